@@ -1,0 +1,21 @@
+// Behavioural model of the 128x64 single-port memory: synchronous read, output held during a write
+module fakeram7_128x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+
+endmodule
