@@ -253,8 +253,9 @@ It acts as follows.
   dropped.
 * An error from a chain belongs to the field that the chain is receiving, or, after its ready report, to the
   field that it reported. If that packet is arriving or waiting, it is dropped. If it is running, the combiner
-  sends ``nf_abort`` to all four partitions and the running packet is dropped. The only error that can reach a
-  running packet is a long field, 11 cycles after its ready report.
+  sends ``nf_abort`` to all four partitions and the running packet is dropped. An error can reach a
+  running packet only from the last cycles of its own field: a long field, found 11 cycles after the ready
+  report, or an early end in one of those 11 cycles.
 * A ready packet starts when all four partitions are idle, with one ``nf_start`` to all four in the same cycle.
   With no newer field begun, it may wait for as long as the partitions are busy.
 * Once any chain has begun a newer field, the waiting packet must start within 16 cycles of the first such

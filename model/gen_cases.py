@@ -1,0 +1,825 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of tests/cases/ from the reference model."""
+
+import shutil
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import ce_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+CASE_FILES = ("stimulus.hex", "axi.hex", "expected.hex", "packets.hex", "summary.hex")
+
+FIELD_CYCLES = model.FIELD_CYCLES
+CHAINS = model.CHAINS
+
+# Nominal packet timing of the design, in cycles
+READY_LEAD = 11
+START_LATENCY = 2
+ROW_LATENCY = 2010
+THRESHOLD_LATENCY = 140
+MERGE_LATENCY = 4
+MERGE_DEPTH = 9
+READY_WINDOW = 8
+BEGIN_DEADLINE = 16
+MAX_SKEW = 4
+RESET_DELAY = (2, 3)
+ACCESS_CYCLES = 10
+THROUGHPUT_BOUND = 2400
+
+# Every outcome must hold with this much room on either side of the nominal timing
+MARGIN = 100
+CONFIG_MARGIN = 30
+
+# Channel taps are integers in units of 1/64 of a sample
+TAP_SHIFT = 6
+
+# AXI operations
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_READ_SLVERR = 0x03
+
+# Registers: address, reset value, writable bits
+REGISTERS = {
+    "ID": (0x00, 0x4443_0001, None),
+    "ROW_SHIFT": (0x04, 0x0000_0008, 0x0000_001F),
+    "NOISE_RANGE": (0x08, 0x005F_0040, 0x007F_007F),
+    "NOISE_FACTOR": (0x0C, 0x0000_0100, 0x0000_FFFF),
+    "STATUS": (0x10, 0, None),
+    "PACKETS": (0x14, 0, None),
+    "DROPS": (0x18, 0, None),
+    "SATURATIONS": (0x1C, 0, None),
+    "PARITY_ERRORS": (0x20, 0, None),
+    "THRESHOLD": (0x24, 0, None),
+}
+CONFIG_REGISTERS = ("ROW_SHIFT", "NOISE_RANGE", "NOISE_FACTOR")
+COUNTERS = ("PACKETS", "DROPS", "SATURATIONS", "PARITY_ERRORS")
+COUNTER_LIMIT = {"PACKETS": None, "DROPS": 0xFFFF, "SATURATIONS": 0xFFFF, "PARITY_ERRORS": 0xFFFF}
+STATUS_RUNNING = 1
+
+
+def noise_range(first, last):
+    return (last << 16) | first
+
+
+# Channels and received samples
+
+def multipath(rng, strong=400, weak=60, floor=6):
+    """Taps of every chain and stream, strong near 0 and 95 and decaying between."""
+    t = np.arange(model.TAPS)
+    envelope = weak * 24 // (24 + t) + floor
+    taps = np.zeros((CHAINS, model.STREAMS, model.TAPS, 2), dtype=np.int64)
+    for c in range(CHAINS):
+        for s in range(model.STREAMS):
+            bound = envelope.copy()
+            bound[:4] = rng.integers(strong // 2, strong + 1, size=4)
+            bound[-4:] = rng.integers(strong // 2, strong + 1, size=4)
+            taps[c, s] = rng.integers(-bound[:, None], bound[:, None] + 1, size=(model.TAPS, 2))
+            taps[c, s, 0] = rng.choice([-1, 1], size=2) * strong
+            taps[c, s, -1] = rng.choice([-1, 1], size=2) * (strong * 3 // 4)
+    return taps
+
+
+def receive(rng, taps, noise=24):
+    """8-bit samples of one chain's field through taps[s][t], with noise and saturation."""
+    total = np.zeros((model.FIELD_SAMPLES, 2), dtype=np.int64)
+    for s in range(model.STREAMS):
+        transmit = model.field(s)
+        for part in (0, 1):
+            total[:, part] += np.convolve(transmit, taps[s, :, part])[:model.FIELD_SAMPLES]
+    total += rng.integers(-noise, noise + 1, size=total.shape)
+    total += rng.integers(-noise, noise + 1, size=total.shape)
+    samples = (total + (1 << (TAP_SHIFT - 1))) >> TAP_SHIFT
+    return np.clip(samples, -128, 127)
+
+
+def lane_words(samples):
+    """48-bit chain data of each field cycle, lane 0 the earliest sample."""
+    halves = (samples[:, 1].astype(np.uint64) & 0xFF) << np.uint64(8) | (samples[:, 0].astype(np.uint64) & 0xFF)
+    lanes = halves.reshape(-1, model.LANES)
+    return lanes[:, 0] | lanes[:, 1] << np.uint64(16) | lanes[:, 2] << np.uint64(32)
+
+
+# Scenario description
+
+@dataclass
+class Packet:
+    index: int
+    starts: list
+    lengths: list
+    samples: list
+    taps: np.ndarray
+    expect: str
+    outcome: str = None
+    ready: int = None
+    start: int = None
+    first_row: int = None
+    last_row: int = None
+    last_matrix: int = None
+    drop: int = None
+    lost: int = None
+    config: model.Config = None
+    result: model.PacketResult = None
+
+    def end(self, chain):
+        return self.starts[chain] + self.lengths[chain]
+
+    def last_sample(self):
+        return max(self.end(c) for c in range(CHAINS) if self.starts[c] is not None) - 1
+
+
+@dataclass
+class Access:
+    cycle: int
+    op: int
+    address: int
+    data: int = 0
+    register: str = None
+    may_be_lost: bool = False
+    begin: int = None
+    finish: int = None
+
+
+@dataclass(order=True)
+class Event:
+    low: int
+    high: int
+    order: int
+    register: str = field(compare=False)
+    kind: str = field(compare=False)
+    value: int = field(compare=False, default=0)
+
+
+class Case:
+    def __init__(self, name, seed, throughput=False):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.throughput = throughput
+        self.packets = []
+        self.stalls = []
+        self.core_resets = [(0, 8)]
+        self.axi_resets = [(0, 8)]
+        self.accesses = []
+        self.ready_fraction = None
+        self.ready_line = None
+        self.events = []
+        self.tuning = []
+        self.length = 0
+
+    # stimulus
+
+    def add_packet(self, base, skews=(0, 0, 0, 0), lengths=None, taps=None, expect="done", missing=(), gain=1):
+        lengths = list(lengths or (FIELD_CYCLES,) * CHAINS)
+        taps = multipath(self.rng) if taps is None else taps
+        starts = []
+        samples = []
+        for c in range(CHAINS):
+            if c in missing:
+                starts.append(None)
+                samples.append(None)
+                continue
+            starts.append(base + skews[c])
+            samples.append(receive(self.rng, taps[c] * gain))
+        packet = Packet(len(self.packets), starts, lengths, samples, taps * gain, expect)
+        assert max(skews) - min(skews) <= MAX_SKEW
+        self.packets.append(packet)
+        return packet
+
+    def follow(self, previous, gap, skews=(0, 0, 0, 0)):
+        """Base line of a packet whose fields come at least gap idle cycles after the previous ones."""
+        return max(previous.end(c) - skews[c] for c in range(CHAINS) if previous.starts[c] is not None) + gap
+
+    def stall(self, first, cycles):
+        self.stalls.append((first, first + cycles))
+
+    def core_reset(self, first, cycles):
+        self.core_resets.append((first, first + cycles))
+
+    def axi_reset(self, first, cycles):
+        self.axi_resets.append((first, first + cycles))
+
+    def write(self, cycle, register, value):
+        self.accesses.append(Access(cycle, OP_WRITE, REGISTERS[register][0], value, register))
+
+    def read(self, cycle, register, address=None):
+        address = REGISTERS[register][0] if address is None else address
+        self.accesses.append(Access(cycle, OP_READ, address, None, register))
+
+    def read_unmapped(self, cycle, address):
+        self.accesses.append(Access(cycle, OP_READ_SLVERR, address))
+
+    def write_unmapped(self, cycle, address, value):
+        self.accesses.append(Access(cycle, OP_WRITE, address, value))
+
+    def read_across_reset(self, cycle, register):
+        self.accesses.append(Access(cycle, OP_READ, REGISTERS[register][0], None, register, may_be_lost=True))
+
+    def configure(self, cycle, row_shift, first, last, factor):
+        self.write(cycle, "ROW_SHIFT", row_shift)
+        self.write(cycle, "NOISE_RANGE", noise_range(first, last))
+        self.write(cycle, "NOISE_FACTOR", factor)
+
+    def read_configuration(self, cycle):
+        for register in CONFIG_REGISTERS:
+            self.read(cycle, register)
+
+    # timeline
+
+    def mat_ready(self, cycle):
+        if cycle >= len(self.ready_line):
+            return True
+        return bool(self.ready_line[cycle])
+
+    def build_ready_line(self):
+        last_stall = max([stop for _, stop in self.stalls], default=0)
+        fields = [p.end(c) for p in self.packets for c in range(CHAINS) if p.starts[c] is not None]
+        horizon = max(fields + [last_stall]) + 8 * THROUGHPUT_BOUND
+        self.ready_line = np.ones(horizon, dtype=bool)
+
+        # random only while fields arrive, so that the held last line agrees with the timeline
+        if self.ready_fraction is not None:
+            self.ready_line[:max(fields)] = self.rng.random(max(fields)) < self.ready_fraction
+        for first, stop in self.stalls:
+            self.ready_line[first:stop] = False
+
+    def readout(self, start):
+        """(first row, last row, last matrix) of a packet from its start, under mat_ready."""
+        rows = []
+        handshakes = []
+        for k in range(model.BINS):
+            cycle = start + ROW_LATENCY + k
+            if rows:
+                cycle = max(cycle, rows[-1] + 1)
+            if k >= MERGE_DEPTH:
+                cycle = max(cycle, handshakes[k - MERGE_DEPTH] + 1)
+            rows.append(cycle)
+            port = cycle + MERGE_LATENCY
+            if handshakes:
+                port = max(port, handshakes[-1] + 1)
+            while not self.mat_ready(port):
+                port += 1
+            handshakes.append(port)
+        return rows[0], rows[-1], handshakes[-1]
+
+    def chain_sees(self, start, length):
+        for first, stop in self.core_resets:
+            if start + length < first + RESET_DELAY[0]:
+                continue
+            if start > stop + RESET_DELAY[1]:
+                continue
+            ambiguous = stop + RESET_DELAY[0] <= start <= stop + RESET_DELAY[1]
+            assert not ambiguous, (self.name, "valid rises as the reset ends")
+            return False
+        return True
+
+    def visible_chains(self, packet):
+        chains = [c for c in range(CHAINS) if packet.starts[c] is not None]
+        return [c for c in chains if self.chain_sees(packet.starts[c], packet.lengths[c])]
+
+    def next_begin(self, packet):
+        later = []
+        for other in self.packets[packet.index + 1:]:
+            later += [other.starts[c] + 1 for c in self.visible_chains(other)]
+        return min(later, default=None)
+
+    def add_event(self, low, high, register, kind, value=0):
+        self.events.append(Event(low, high, len(self.events), register, kind, value))
+
+    def fuzzy(self, cycle, register, kind, value=0):
+        self.add_event(cycle - MARGIN, cycle + MARGIN, register, kind, value)
+
+    def drop(self, packet, cycle):
+        packet.outcome = "dropped"
+        packet.drop = cycle
+
+    def run_packets(self):
+        idle = 0
+        for packet in self.packets:
+            visible = self.visible_chains(packet)
+            if not visible:
+                packet.outcome = "unseen"
+                continue
+            begin = min(packet.starts[c] for c in visible) + 1
+            complete = [c for c in visible if packet.lengths[c] >= FIELD_CYCLES]
+            readies = [packet.starts[c] + FIELD_CYCLES - READY_LEAD for c in complete]
+            early = [packet.end(c) for c in visible if packet.lengths[c] < FIELD_CYCLES]
+            late = [packet.starts[c] + FIELD_CYCLES for c in visible if packet.lengths[c] > FIELD_CYCLES]
+            following = self.next_begin(packet)
+            deadline = None if following is None else following + BEGIN_DEADLINE
+
+            if early:
+                assert not readies or min(early) <= min(readies) - MARGIN
+                self.drop(packet, min(early))
+            elif len(readies) < CHAINS:
+                self.drop(packet, min(readies) + READY_WINDOW)
+            else:
+                assert max(readies) - min(readies) <= MAX_SKEW
+                packet.ready = max(readies)
+                if deadline is not None:
+                    slack = deadline - idle - START_LATENCY
+                    assert abs(slack) >= MARGIN, (self.name, packet.index, "start deadline too close")
+                start = max(packet.ready, idle) + START_LATENCY
+                if deadline is not None and start > deadline:
+                    self.drop(packet, deadline)
+                else:
+                    packet.start = start
+                    if late:
+                        # a long field errors 11 cycles after its ready report, with the packet running
+                        assert start < min(late)
+                        self.drop(packet, min(late))
+                        idle = min(late)
+                    else:
+                        packet.outcome = "done"
+                        packet.first_row, packet.last_row, packet.last_matrix = self.readout(start)
+                        idle = packet.last_row
+
+            # a core reset takes every packet in the block
+            life_end = packet.drop if packet.outcome == "dropped" else packet.last_matrix
+            for first, stop in self.core_resets[1:]:
+                act = first + RESET_DELAY[0]
+                if not begin < act <= life_end + MARGIN:
+                    continue
+                moments = [packet.ready, packet.start, packet.first_row, packet.last_matrix, packet.drop]
+                if packet.start is not None:
+                    moments.append(packet.start + THRESHOLD_LATENCY)
+                for moment in moments:
+                    if moment is not None:
+                        assert abs(act - moment) >= MARGIN, (self.name, packet.index, "reset too close")
+                assert packet.first_row is None or act < packet.first_row
+                packet.outcome = "lost"
+                packet.lost = act
+                packet.first_row = packet.last_row = packet.last_matrix = None
+                idle = stop + RESET_DELAY[1]
+                break
+
+            assert packet.outcome == packet.expect, (self.name, packet.index, packet.outcome, packet.expect)
+
+    def run_accesses(self):
+        blocked = [(first, stop + RESET_DELAY[1]) for first, stop in self.core_resets + self.axi_resets]
+        previous = 0
+        for access in self.accesses:
+            begin = max(access.cycle, previous)
+            if access.may_be_lost:
+                # completed before the reset, lost to it, or accepted once it ends
+                access.begin = begin
+                _, stop = next((first, stop) for first, stop in self.axi_resets if stop > begin)
+                access.finish = stop + RESET_DELAY[1] + ACCESS_CYCLES
+            else:
+                for first, stop in blocked:
+                    if first <= begin < stop:
+                        begin = stop
+                access.begin = begin
+                access.finish = begin + ACCESS_CYCLES
+                for first, _ in blocked:
+                    assert not begin - 2 <= first <= access.finish + 2, (self.name, "reset during an access")
+            previous = access.finish
+
+    def record_writes(self):
+        for first, stop in self.core_resets[1:]:
+            for register, (_, reset, _) in REGISTERS.items():
+                self.add_event(first, stop + RESET_DELAY[1], register, "set", reset)
+
+        for access in self.accesses:
+            if access.op != OP_WRITE or access.register is None:
+                continue
+            _, _, mask = REGISTERS[access.register]
+            if access.register in COUNTERS:
+                self.add_event(access.begin, access.finish, access.register, "set", 0)
+            elif mask is not None:
+                self.add_event(access.begin, access.finish, access.register, "set", access.data & mask)
+
+    def record_packets(self):
+        for packet in self.packets:
+            if packet.outcome == "unseen":
+                continue
+            if packet.ready is not None:
+                self.add_event(packet.ready - MARGIN, (packet.start or packet.drop) + MARGIN, "STATUS", "touch")
+            if packet.outcome == "dropped":
+                self.fuzzy(packet.drop, "DROPS", "add", 1)
+                self.fuzzy(packet.drop, "STATUS", "touch")
+            if packet.start is not None:
+                end = packet.last_matrix or packet.drop or packet.lost
+                self.add_event(packet.start - MARGIN, packet.start + MARGIN, "STATUS", "on", STATUS_RUNNING)
+                self.add_event(end - MARGIN, end + MARGIN, "STATUS", "off", STATUS_RUNNING)
+                sent = packet.start + THRESHOLD_LATENCY
+                if packet.result is not None and (packet.lost is None or sent < packet.lost):
+                    self.fuzzy(sent, "THRESHOLD", "set", packet.result.threshold)
+            if packet.outcome == "done":
+                self.fuzzy(packet.last_matrix, "PACKETS", "add", 1)
+                saturated = sum(packet.result.saturated_rows)
+                if saturated:
+                    self.add_event(packet.first_row - MARGIN, packet.last_row + MARGIN, "SATURATIONS", "add", saturated)
+
+    def value(self, register, low=None, high=None):
+        """Register value over [low, high], or at the end when low is None."""
+        address, reset, _ = REGISTERS[register]
+        value = reset
+        for event in sorted(event for event in self.events if event.register == register):
+            if low is not None and event.low < high and event.high > low:
+                raise AssertionError(f"{self.name}: {register} changes near cycles {low} to {high}")
+            if low is not None and event.high > low:
+                continue
+            if event.kind == "set":
+                value = event.value
+            elif event.kind == "add":
+                limit = COUNTER_LIMIT[register]
+                value = value + event.value
+                value = min(value, limit) if limit else value & model.WORD_MASK
+            elif event.kind == "on":
+                value |= event.value
+            elif event.kind == "off":
+                value &= ~event.value
+        return value
+
+    def packet_config(self, packet):
+        low = packet.start - CONFIG_MARGIN
+        high = packet.start + CONFIG_MARGIN
+        row_shift, ranges, factor = (self.value(register, low, high) for register in CONFIG_REGISTERS)
+        return model.Config.from_registers(row_shift, ranges, factor)
+
+    def run(self):
+        self.accesses.sort(key=lambda access: access.cycle)
+        self.build_ready_line()
+        self.run_packets()
+        self.run_accesses()
+        self.record_writes()
+        for packet in self.packets:
+            if packet.start is None or packet.outcome == "dropped":
+                continue
+            packet.config = self.packet_config(packet)
+            packet.result = model.packet(packet.samples, packet.config)
+        self.record_packets()
+        for access in self.accesses:
+            if access.op == OP_READ:
+                access.data = self.value(access.register, access.begin, access.finish)
+
+        ends = [p.end(c) for p in self.packets for c in range(CHAINS) if p.starts[c] is not None]
+        ends += [stop for _, stop in self.stalls + self.core_resets + self.axi_resets]
+        ends += [access.finish for access in self.accesses]
+        self.length = max(ends) + 16
+        if self.throughput:
+            for packet in self.packets:
+                if packet.outcome == "done":
+                    assert packet.last_matrix - packet.last_sample() <= THROUGHPUT_BOUND - MARGIN
+
+    # files
+
+    def stimulus_lines(self):
+        words = np.zeros((CHAINS, self.length), dtype=np.uint64)
+        for c in range(CHAINS):
+            words[c] = self.rng.integers(0, 1 << 48, size=self.length, dtype=np.uint64)
+        valid = np.zeros((CHAINS, self.length), dtype=bool)
+        for packet in self.packets:
+            for c in range(CHAINS):
+                if packet.starts[c] is None:
+                    continue
+                first = packet.starts[c]
+                stop = packet.end(c)
+                assert not valid[c, first - 1:stop + 1].any(), (self.name, packet.index, "fields touch")
+                valid[c, first:stop] = True
+                data = lane_words(packet.samples[c])
+                cycles = min(stop - first, FIELD_CYCLES)
+                words[c, first:first + cycles] = data[:cycles]
+
+        rst_n = np.ones(self.length, dtype=bool)
+        aresetn = np.ones(self.length, dtype=bool)
+        for first, stop in self.core_resets:
+            rst_n[first:stop] = False
+        for first, stop in self.axi_resets:
+            aresetn[first:stop] = False
+        ready = self.ready_line[:self.length].copy()
+        ready[-1] = True
+        assert rst_n[-1] and aresetn[-1] and not valid[:, -1].any()
+
+        lines = []
+        for cycle in range(self.length):
+            value = int(ready[cycle]) << 196 | int(rst_n[cycle]) << 197 | int(aresetn[cycle]) << 198
+            for c in range(CHAINS):
+                value |= (int(valid[c, cycle]) << 48 | int(words[c, cycle])) << (49 * c)
+            lines.append(f"{value:051x}")
+        return lines
+
+    def write_files(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        stimulus = self.stimulus_lines()
+
+        axi = [f"{a.cycle:08x}{a.op:02x}{a.address:02x}{a.data:08x}" for a in self.accesses]
+        axi.append(f"{0:08x}{OP_END:02x}{0:02x}{0:08x}")
+
+        expected = []
+        packets = []
+        for packet in self.packets:
+            if packet.outcome != "done":
+                continue
+            for f, word in enumerate(packet.result.matrices):
+                expected.append(f"{packet.index:02x}{f:02x}{word:0128x}")
+            packets.append(f"{packet.index:08x}{packet.last_sample():08x}")
+
+        summary = [
+            len(stimulus),
+            len(expected),
+            self.value("PACKETS"),
+            self.value("DROPS"),
+            self.value("SATURATIONS"),
+            self.value("PARITY_ERRORS"),
+            len(packets),
+            1 if self.throughput else 0,
+        ]
+        contents = {
+            "stimulus.hex": stimulus,
+            "axi.hex": axi,
+            "expected.hex": expected,
+            "packets.hex": packets,
+            "summary.hex": [f"{value:08x}" for value in summary],
+        }
+        for name, lines in contents.items():
+            (directory / name).write_text("".join(line + "\n" for line in lines))
+        return summary
+
+    def report(self):
+        outcomes = " ".join(f"{p.index}:{p.outcome}" for p in self.packets)
+        return f"{self.name}: {self.length} cycles, packets {outcomes}"
+
+
+# Cases
+
+WORKLOAD_CONFIG = dict(row_shift=4, first=40, last=55, factor=4)
+SETUP_CYCLE = 16
+FIRST_FIELD = 200
+CONFIG_FIRST_FIELD = 600
+
+
+def case_workload():
+    case = Case("workload", 101, throughput=True)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+    skews = [(0, 1, 2, 3), (4, 0, 2, 1), (2, 4, 0, 3), (1, 3, 4, 0), (0, 0, 0, 0), (3, 2, 1, 4)]
+    gaps = [1, 2, 8, 20, 1]
+    packet = case.add_packet(FIRST_FIELD, skews[0])
+    for gap, skew in zip(gaps, skews[1:]):
+        packet = case.add_packet(case.follow(packet, gap, skew), skew)
+    case.read(packet.starts[0] + 1500, "PACKETS")
+    case.read(packet.last_sample() + 600, "THRESHOLD")
+    return case
+
+
+def case_faults():
+    case = Case("faults", 102)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+    gap = 5
+
+    p0 = case.add_packet(FIRST_FIELD, (0, 1, 0, 2))
+    p1 = case.add_packet(case.follow(p0, gap), lengths=(3072, 3072, 2000, 3072), expect="dropped")
+    p2 = case.add_packet(case.follow(p1, gap), (1, 0, 2, 0))
+    p3 = case.add_packet(case.follow(p2, gap), missing=(3,), expect="dropped")
+    p4 = case.add_packet(case.follow(p3, gap), (0, 0, 3, 1))
+    p5 = case.add_packet(case.follow(p4, gap), (0, 3, 1, 2), lengths=(3072, 3080, 3072, 3072), expect="dropped")
+    p6 = case.add_packet(case.follow(p5, gap, (2, 0, 1, 0)), (2, 0, 1, 0))
+
+    case.read(p1.starts[0] + 2600, "DROPS")
+    case.read(p3.starts[0] + 3300, "DROPS")
+    case.read(p6.starts[0] + 1000, "DROPS")
+    case.read(p6.starts[0] + 1000, "PACKETS")
+    return case
+
+
+def case_stall():
+    case = Case("stall", 103)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+    p0 = case.add_packet(FIRST_FIELD)
+    p1 = case.add_packet(case.follow(p0, 1), (1, 0, 0, 1), expect="dropped")
+    p2 = case.add_packet(case.follow(p1, 1))
+    p3 = case.add_packet(case.follow(p2, 1), (0, 2, 4, 1))
+    case.add_packet(case.follow(p3, 1))
+
+    start0 = p0.last_sample() - READY_LEAD + START_LATENCY
+    case.stall(start0 + ROW_LATENCY - 20, 2000)
+    start2 = p2.last_sample() - READY_LEAD + START_LATENCY
+    case.stall(start2 + ROW_LATENCY + 40, 300)
+
+    case.read(start0 + 2500, "STATUS")
+    case.read(p0.last_sample() + 3600, "DROPS")
+    case.read(p0.last_sample() + 3600, "PACKETS")
+    case.read(start2 + 1000, "STATUS")
+    return case
+
+
+def check_registers(case, cycle):
+    """Reset values, writable bits, read-only and unmapped addresses, before any field."""
+    for register in REGISTERS:
+        case.read(cycle, register)
+    for address in (0x28, 0x2C, 0x40, 0xFC):
+        case.read_unmapped(cycle, address)
+    case.write_unmapped(cycle, 0x30, 0x1234_5678)
+    case.read(cycle, "ROW_SHIFT", address=0x07)
+
+    for register in CONFIG_REGISTERS:
+        case.write(cycle, register, 0xFFFF_FFFF)
+    case.read_configuration(cycle)
+    case.write(cycle, "ROW_SHIFT", 0x0000_0010)
+    case.write(cycle, "NOISE_RANGE", 0x1234_5678)
+    case.write(cycle, "NOISE_FACTOR", 0x0000_8001)
+    case.read_configuration(cycle)
+
+    for register in ("ID", "STATUS", "THRESHOLD"):
+        case.write(cycle, register, 0xA5A5_A5A5)
+        case.read(cycle, register)
+    for register in COUNTERS:
+        case.write(cycle, register, 0xFFFF_FFFF)
+        case.read(cycle, register)
+
+
+def case_config():
+    case = Case("config", 104)
+    case.ready_fraction = 0.75
+    check_registers(case, SETUP_CYCLE)
+    p0 = case.add_packet(CONFIG_FIRST_FIELD)
+    p1 = case.add_packet(case.follow(p0, 3), (0, 1, 1, 0))
+    p2 = case.add_packet(case.follow(p1, 3))
+    end0 = p0.last_sample()
+    end1 = p1.last_sample()
+
+    case.configure(p0.starts[0] + 1500, row_shift=7, first=80, last=95, factor=0x20)
+    case.read_configuration(p0.starts[0] + 1500)
+
+    # first above last makes the noise range empty and the threshold 0
+    case.configure(end0 + 40, row_shift=5, first=60, last=20, factor=0x100)
+    case.read_configuration(end0 + 40)
+    case.read(end0 + 600, "THRESHOLD")
+
+    case.write(end0 + 2600, "PACKETS", 0)
+    case.read(end0 + 2700, "PACKETS")
+    case.read(end1 + 600, "THRESHOLD")
+
+    case.write(end1 + 2060, "ROW_SHIFT", 0xFFFF_FFF1)
+    case.write(end1 + 2060, "NOISE_RANGE", 0xFFFF_0000)
+    case.write(end1 + 2060, "NOISE_FACTOR", 0x0000_0002)
+    case.read_configuration(end1 + 2060)
+    case.read(p2.last_sample() + 600, "THRESHOLD")
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 105)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+    p0 = case.add_packet(FIRST_FIELD)
+    p1 = case.add_packet(case.follow(p0, 1), (0, 2, 1, 0), expect="lost")
+    p2 = case.add_packet(case.follow(p1, 1), expect="unseen")
+    case.read(p2.starts[0] + 1000, "PACKETS")
+    case.read(p2.starts[0] + 1000, "ROW_SHIFT")
+
+    # reset in mid-field, with packet 1 in its transform
+    reset = p2.starts[0] + 1500
+    case.core_reset(reset, 5)
+    case.read(reset + 5, "ROW_SHIFT")
+    case.read(reset + 5, "PACKETS")
+    case.read(reset + 5, "NOISE_RANGE")
+
+    # released one cycle before chains 0 and 1 begin, so they see valid high and skip the field
+    skews = (0, 0, 4, 4)
+    base = case.follow(p2, 40, skews)
+    case.core_reset(base - 21, 20)
+    p3 = case.add_packet(base, skews, expect="dropped")
+    case.write(base - 1, "ROW_SHIFT", 6)
+    case.write(base - 1, "NOISE_FACTOR", 4)
+    case.read(base - 1, "ROW_SHIFT")
+    case.read(base - 1, "NOISE_FACTOR")
+
+    p4 = case.add_packet(case.follow(p3, 12), (1, 0, 3, 2))
+    p5 = case.add_packet(case.follow(p4, 1))
+    case.read(p5.starts[0] + 1000, "DROPS")
+    return case
+
+
+def case_axi_reset():
+    case = Case("axi_reset", 106)
+    case.configure(SETUP_CYCLE, row_shift=6, first=30, last=45, factor=6)
+    p0 = case.add_packet(FIRST_FIELD)
+    p1 = case.add_packet(case.follow(p0, 10), (3, 0, 1, 2))
+    case.add_packet(case.follow(p1, 10))
+    case.stall(p0.last_sample() + ROW_LATENCY + 50, 40)
+
+    # a read presented as aresetn falls, so that its response is likely to be in flight when the reset acts
+    pending = p1.last_sample() + 1000
+    case.axi_reset(pending, 12)
+    case.read_across_reset(pending + 2, "NOISE_RANGE")
+    pending += 12
+    case.read(pending, "ROW_SHIFT")
+    case.read_configuration(pending)
+    case.read(pending, "PACKETS")
+    case.read(pending, "THRESHOLD")
+    case.write(pending + 100, "NOISE_FACTOR", 9)
+    case.read(pending + 100, "NOISE_FACTOR")
+    return case
+
+
+def case_saturation():
+    case = Case("saturation", 107)
+    case.configure(SETUP_CYCLE, row_shift=0, first=0, last=95, factor=0)
+    p0 = case.add_packet(FIRST_FIELD, gain=5)
+    p1 = case.add_packet(case.follow(p0, 20), (0, 1, 2, 3), gain=5)
+    case.write(p0.last_sample() + 500, "ROW_SHIFT", 4)
+    case.read(p0.last_sample() + 2600, "SATURATIONS")
+    case.read(p1.last_sample() + 600, "THRESHOLD")
+    return case
+
+
+def threshold_taps(rng):
+    """Taps spread over many magnitudes on taps 0 to 63, none on 64 to 95."""
+    taps = multipath(rng, strong=200, weak=120, floor=20)
+    taps[:, :, 64:] = 0
+    return taps
+
+
+def tune_threshold(samples, on_tap):
+    """(first, last, factor, threshold, gap) with the threshold one LSB from a tap magnitude.
+
+    With on_tap the threshold equals the magnitude of a tap, which passes; otherwise it is one above a
+    tap, which is zeroed. gap is the distance to the nearest tap on the other side.
+    """
+    responses = np.stack([model.chain_responses(chain) for chain in samples])
+    magnitudes = model.magnitude(responses[..., 0], responses[..., 1])
+    values = np.unique(magnitudes[:, :, :64])
+    middle = values[(values > np.percentile(values, 30)) & (values < np.percentile(values, 70))]
+
+    best = None
+    for first in range(64, 96):
+        for last in range(first, min(first + 4, 96)):
+            levels = [model.noise_level(responses[c], first, last) for c in range(CHAINS)]
+            mean = sum(levels) >> 2
+            if mean == 0:
+                continue
+            for index in range(1, len(middle) - 1):
+                target = int(middle[index]) if on_tap else int(middle[index]) + 1
+                factor = -(-(target << 8) // mean)
+                if factor > 0xFFFF or model.threshold(levels, factor) != target:
+                    continue
+                gap = target - int(middle[index - 1]) if on_tap else int(middle[index + 1]) - target
+                candidate = (gap, first, last, factor, target)
+                if best is None or candidate < best:
+                    best = candidate
+    assert best is not None
+    gap, first, last, factor, target = best
+    return first, last, factor, target, gap
+
+
+def case_threshold():
+    case = Case("threshold", 108)
+    p0 = case.add_packet(FIRST_FIELD, taps=threshold_taps(case.rng))
+    p1 = case.add_packet(case.follow(p0, 20), (2, 0, 1, 0), taps=threshold_taps(case.rng))
+
+    first, last, factor, target, gap = tune_threshold(p0.samples, on_tap=True)
+    case.configure(SETUP_CYCLE, row_shift=5, first=first, last=last, factor=factor)
+    case.tuning.append((0, first, last, factor, target, gap))
+
+    first, last, factor, target, gap = tune_threshold(p1.samples, on_tap=False)
+    case.configure(p0.last_sample() + 500, row_shift=5, first=first, last=last, factor=factor)
+    case.tuning.append((1, first, last, factor, target, gap))
+
+    case.read(p0.last_sample() + 400, "THRESHOLD")
+    case.read(p1.last_sample() + 400, "THRESHOLD")
+    return case
+
+
+CASE_BUILDERS = [
+    case_workload,
+    case_faults,
+    case_stall,
+    case_config,
+    case_core_reset,
+    case_axi_reset,
+    case_saturation,
+    case_threshold,
+]
+
+
+def main():
+    model.check_correlator()
+    model.check_zero_correlation_zone()
+
+    CASES.mkdir(parents=True, exist_ok=True)
+    names = []
+    for builder in CASE_BUILDERS:
+        case = builder()
+        case.run()
+        summary = case.write_files(CASES / case.name)
+        names.append(case.name)
+        print(f"{case.report()}; matrices {summary[1]}, drops {summary[3]}, saturated rows {summary[4]}")
+        for index, first, last, factor, target, gap in case.tuning:
+            print(f"  packet {index}: noise taps {first} to {last}, factor {factor:#06x}, threshold {target}, "
+                  f"gap {gap}")
+
+    # stale case folders from earlier runs
+    for directory in CASES.iterdir():
+        if directory.is_dir() and directory.name not in names:
+            if all(path.name in CASE_FILES for path in directory.iterdir()):
+                shutil.rmtree(directory)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model."""
+
+import sys
+import traceback
+
+import numpy as np
+
+import ce_model as model
+
+GA_START = "+++-++-++++---+-"
+
+
+def convolve(transmit, taps):
+    """Received samples of one stream through an integer channel, taps[t] = (I, Q)."""
+    return np.stack([np.convolve(transmit, taps[:, part])[:len(transmit)] for part in (0, 1)], axis=-1)
+
+
+def multipath(rng, strength):
+    """Integer taps with strong clusters at 0 to 3 and 92 to 95 and weak ones between."""
+    taps = rng.integers(-1, 2, size=(model.TAPS, 2))
+    taps[:4] = rng.integers(-strength, strength + 1, size=(4, 2))
+    taps[-4:] = rng.integers(-strength, strength + 1, size=(4, 2))
+    taps[0] = (strength, -strength)
+    taps[-1] = (-strength, strength // 2)
+    return taps
+
+
+# Golay pair
+
+def test_golay_pair():
+    ga, gb = model.golay_pair()
+    assert "".join("+" if v > 0 else "-" for v in ga[:16]) == GA_START
+    assert len(ga) == len(gb) == 256
+    lags = np.correlate(ga, ga, "full") + np.correlate(gb, gb, "full")
+    assert lags[255] == 512 and np.count_nonzero(lags) == 1
+
+    # the same pair by concatenation, a <- (a, b) and b <- (a, -b) from (1), with Gb reversed
+    a = np.array([1])
+    b = np.array([1])
+    for _ in range(8):
+        a, b = np.concatenate([a, b]), np.concatenate([a, -b])
+    assert np.array_equal(ga, a) and np.array_equal(gb, b[::-1])
+
+
+def test_field_structure():
+    ga, gb = model.golay_pair()
+    for s in range(model.STREAMS):
+        samples = model.field(s)
+        assert len(samples) == 9216
+        for r in range(model.REPETITIONS):
+            repetition = samples[2304 * r:2304 * (r + 1)] * model.cover_sign(s, r)
+            assert np.array_equal(repetition[:128], -gb[-128:])
+            assert np.array_equal(repetition[128:384], ga)
+            assert np.array_equal(repetition[128 + 3 * 256:128 + 4 * 256], gb)
+            assert np.array_equal(repetition[-128:], ga[:128])
+    cover = [[model.cover_sign(s, r) for r in range(4)] for s in range(4)]
+    assert cover == [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]
+
+
+# Golay correlator
+
+def test_correlator_matches_direct():
+    rng = np.random.default_rng(11)
+    samples = rng.integers(-128, 128, size=(3000, 2))
+    samples[1000:1256, 0] = np.where(model.sequence("a") > 0, 127, -128)
+    samples[2000:2256, 1] = np.where(model.sequence("b") > 0, -128, 127)
+    recursive = model.correlate(samples)
+    direct = model.correlate_direct(samples)
+    assert np.array_equal(recursive[0], direct[0])
+    assert np.array_equal(recursive[1], direct[1])
+    assert recursive[0][1255, 0] == 127 * 136 + 128 * 120
+
+
+# Accumulator
+
+def test_zero_correlation_zone():
+    rng = np.random.default_rng(12)
+    for s in range(model.STREAMS):
+        taps = rng.integers(-40, 41, size=(model.TAPS, 2))
+        y = model.accumulate(convolve(model.field(s), taps))
+        for r in range(model.REPETITIONS):
+            assert np.array_equal(y[r], 2048 * model.cover_sign(s, r) * taps), (s, r)
+
+
+def test_accumulator_layout():
+    assert model.accumulator_address(3, 95) == (2, 0x7F)
+    assert model.accumulator_address(1, 4) == (1, 0x21)
+    for k in range(8):
+        for t in range(96):
+            assert model.window_sample(0, k, t) % 3 == model.accumulator_lane(k, t)
+    assert model.window_sample(3, 7, 95) - 3 * 2304 == 2270
+
+
+# Cover code
+
+def test_stream_separation():
+    rng = np.random.default_rng(13)
+    channel = np.stack([multipath(rng, 5) for _ in range(model.STREAMS)])
+    received = sum(convolve(model.field(s), channel[s]) for s in range(model.STREAMS))
+    assert np.abs(received).max() <= 127
+    h = model.cover(model.accumulate(received))
+    assert np.array_equal(h, 8192 * channel)
+
+    # rounded to 8 bits with noise, the separation stays within the noise
+    noise = rng.normal(0.0, 1.0, size=received.shape)
+    quantized = np.clip(np.rint(received + noise), -128, 127).astype(np.int64)
+    error = model.cover(model.accumulate(quantized)) / 8192 - channel
+    assert np.abs(error).max() < 0.2, np.abs(error).max()
+
+
+# Tap threshold
+
+def test_magnitude():
+    assert model.magnitude(-(1 << 31), -(1 << 31)) == (1 << 31) + (1 << 30)
+    assert model.magnitude(-7, 3) == 8
+    assert model.magnitude(2, -5) == 6
+    assert model.magnitude(0, 0) == 0
+
+
+def test_noise_level_and_threshold():
+    h = np.zeros((4, 96, 2), dtype=np.int64)
+    h[:, :, 0] = 10
+    assert model.noise_level(h, 0, 127) == 4 * 96 * 10
+    assert model.noise_level(h, 90, 95) == 4 * 6 * 10
+    assert model.noise_level(h, 95, 90) == 0
+    assert model.noise_level(np.full((4, 96, 2), 1 << 30), 0, 95) == model.LEVEL_MAX
+    assert model.threshold([3, 3, 3, 4], 0x100) == 3
+    assert model.threshold([1000, 0, 0, 0], 0x180) == 375
+    assert model.threshold([model.LEVEL_MAX] * 4, 0xFFFF) == model.LEVEL_MAX
+    config = model.Config.from_registers(0x3F, 0xFFFF_FFFF, 0x1234_5678)
+    assert (config.row_shift, config.noise_first, config.noise_last, config.noise_factor) == (31, 127, 127, 0x5678)
+
+
+# Transform
+
+def test_transform_against_fft():
+    rng = np.random.default_rng(14)
+    for scale in (1 << 10, 1 << 20, 1 << 25):
+        h = rng.integers(-scale, scale, size=(model.TAPS, 2))
+        bins = model.to_complex(model.transform(h))
+        reference = np.fft.fft(model.to_complex(h), model.BINS)
+        error = np.abs(bins - reference).max()
+        assert error <= 32 + np.abs(reference).max() * 2.0 ** -13, (scale, error)
+
+
+def test_butterfly():
+    upper, lower = model.butterfly(np.array([100, 0]), np.array([0, 0]), 16)
+    assert upper.tolist() == [100, 0] and lower.tolist() == [71, -71]
+    upper, lower = model.butterfly(np.array([-3, 5]), np.array([4, -2]), 0)
+    assert upper.tolist() == [1, 3] and lower.tolist() == [-7, 7]
+    upper, lower = model.butterfly(np.array([(1 << 31) - 1, 0]), np.array([1, 0]), 32)
+    assert upper.tolist() == [-(1 << 31), 0] and lower.tolist() == [0, -((1 << 31) - 2)]
+
+
+def test_transform_exact_cases():
+    impulse = np.zeros((96, 2), dtype=np.int64)
+    impulse[0] = (123456, -654321)
+    assert np.array_equal(model.transform(impulse), np.tile(impulse[0], (128, 1)))
+
+    constant = np.zeros((96, 2), dtype=np.int64)
+    constant[:, 0] = 1000
+    bins = model.transform(constant)
+    assert tuple(bins[0]) == (96000, 0)
+    memory = model.transform_memory(constant)
+    assert tuple(memory[model.bitrev7(0)]) == (96000, 0)
+    assert model.bitrev7(1) == 64 and model.bitrev7(6) == 48
+
+    cosine, sine = model.twiddles()
+    assert (cosine[0], sine[0], cosine[32], sine[32], cosine[16], sine[16]) == (16384, 0, 0, -16384, 11585, -11585)
+
+
+def test_transform_threshold():
+    rng = np.random.default_rng(15)
+    h = rng.integers(-5000, 5000, size=(model.TAPS, 2))
+    h[10] = (4000, 0)
+    h[11] = (3999, 0)
+    limit = 4000
+    kept = h.copy()
+    kept[model.magnitude(h[:, 0], h[:, 1]) < limit] = 0
+    assert tuple(kept[10]) == (4000, 0) and tuple(kept[11]) == (0, 0)
+    assert np.array_equal(model.transform(h, limit), model.transform(kept, 0))
+    assert not np.array_equal(model.transform(h, limit), model.transform(h, 0))
+    assert np.count_nonzero(model.transform(h, 1 << 31)) == 0
+
+
+# Row output
+
+def test_row_output():
+    words = np.array([0x7FFF_FFFF, -(1 << 31), 32767, -32768, 32768, 383, -383, 384], dtype=np.int64)
+    values, clipped = model.row_output(words, 0)
+    assert values.tolist() == [32767, -32768, 32767, -32768, 32767, 383, -383, 384]
+    assert clipped.tolist() == [True, True, False, False, True, False, False, False]
+
+    values, clipped = model.row_output(words, 8)
+    assert values.tolist()[5:] == [1, -1, 2]
+    assert not clipped[5:].any()
+
+    values_16, _ = model.row_output(words, 16)
+    values_31, _ = model.row_output(words, 31)
+    assert np.array_equal(values_16, values_31)
+    assert values_16.tolist()[:2] == [32767, -32768]
+
+
+def test_matrix_layout():
+    rows = []
+    for c in range(4):
+        rows.append(model.row_word([(16 * c + 4 * s, -(16 * c + 4 * s + 1)) for s in range(4)]))
+    word = model.matrix_word(rows)
+    assert word >> 512 == 0
+    for c in range(4):
+        for s in range(4):
+            assert model.matrix_entry(word, c, s) == (16 * c + 4 * s, -(16 * c + 4 * s + 1))
+    assert (word >> 32 * 6) & 0xFFFF_FFFF == ((-(25) & 0xFFFF) << 16) | 24
+
+
+# Packet
+
+def test_packet_end_to_end():
+    rng = np.random.default_rng(16)
+    channel = np.stack([np.stack([multipath(rng, 5) for _ in range(4)]) for _ in range(4)])
+    samples = [sum(convolve(model.field(s), channel[c, s]) for s in range(4)) for c in range(4)]
+    config = model.Config(row_shift=6, noise_first=96, noise_last=127)
+    result = model.packet(samples, config)
+    assert result.threshold == 0 and result.levels == [0, 0, 0, 0]
+    assert len(result.matrices) == 128
+
+    for c in range(4):
+        for s in range(4):
+            reference = np.fft.fft(model.to_complex(channel[c, s]), 128) * 8192 / 64
+            for f in (0, 5, 64, 127):
+                i, q = model.matrix_entry(result.matrices[f], c, s)
+                assert abs(complex(i, q) - reference[f]) < 2, (c, s, f)
+
+    loud = model.packet(samples, model.Config(row_shift=0, noise_first=96, noise_last=127))
+    assert loud.saturated_rows == [128, 128, 128, 128]
+
+
+CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for check in CHECKS:
+        try:
+            check()
+        except Exception:
+            failed += 1
+            print(f"FAIL {check.__name__}")
+            traceback.print_exc()
+        else:
+            passed += 1
+            print(f"pass {check.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
