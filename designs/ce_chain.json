@@ -1,22 +1,83 @@
 {
   "top": "ce_chain",
-  "files": ["rtl/ce_pkg.sv", "rtl/clock_gate.sv",
-            "rtl/ram_1r1w_128x64.sv", "rtl/ram_1r1w_64x64.sv", "rtl/ram_sp_128x64.sv",
-            "rtl/ce_golay.sv", "rtl/ce_accumulator.sv", "rtl/ce_cover.sv", "rtl/ce_threshold.sv",
-            "rtl/ce_sequencer.sv", "rtl/ce_transform.sv", "rtl/ce_row_output.sv", "rtl/ce_chain.sv"],
+  "files": [
+    "rtl/ce_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ram_1r1w_128x64.sv",
+    "rtl/ram_1r1w_64x64.sv",
+    "rtl/ram_sp_128x64.sv",
+    "rtl/ce_golay.sv",
+    "rtl/ce_accumulator.sv",
+    "rtl/ce_cover.sv",
+    "rtl/ce_threshold.sv",
+    "rtl/ce_sequencer.sv",
+    "rtl/ce_transform.sv",
+    "rtl/ce_row_output.sv",
+    "rtl/ce_chain.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.85227, "target_ns": 0.85227}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "desna_ce_tb",
-            "files": ["rtl/reset_sync.sv", "rtl/ce_axi_regs.sv", "rtl/ce_noise_combiner.sv", "rtl/ce_merge.sv",
-                      "rtl/ce_symbol_pipe.sv", "rtl/desna_ce.sv", "tb/desna_ce_tb.sv"],
-            "instance": "dut.u_chain0", "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+case=workload"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.85227,
+      "target_ns": 0.85227
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "desna_ce_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/ce_axi_regs.sv",
+      "rtl/ce_noise_combiner.sv",
+      "rtl/ce_merge.sv",
+      "rtl/ce_symbol_pipe.sv",
+      "rtl/desna_ce.sv",
+      "tb/axi_lite_checker.sv",
+      "tb/desna_ce_tb.sv"
+    ],
+    "instance": "dut.u_chain0",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+case=workload",
+      "+case=faults",
+      "+case=stall",
+      "+case=config",
+      "+case=core_reset",
+      "+case=axi_reset",
+      "+case=saturation",
+      "+case=threshold",
+      "+case=axi"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ce_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ce_chain/config.mk", "sdc": ["constraints/ce_chain_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ce_chain/config.mk",
+    "sdc": [
+      "constraints/ce_chain_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

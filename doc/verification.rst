@@ -1,0 +1,214 @@
+Desna-CE verification
+=====================
+
+The top-level testbench, ``desna_ce_tb`` in tb/desna_ce_tb.sv, drives ``desna_ce`` at its ports and checks every
+output against the cases of the reference model and against the rules of the interface description
+(doc/interface.rst). It was written from the specification (doc/specification.rst) and the interface description,
+not from the RTL, and it never looks inside ``dut``. Protocol rules of the AXI4-Lite port are checked by a second
+module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the same pins.
+
+The bench is built once with Verilator (``--binary --timing``) and run once per case, selected by ``+case=NAME``.
+Eight runs play a case from tests/cases/NAME/ in the format of tests/cases/README.rst, and one run, ``axi``,
+exercises the register port with directed accesses and no case files. Every run ends with ``BENCH PASS`` or
+``BENCH FAIL`` as its last line.
+
+How a case is played
+--------------------
+
+``clk`` has the period given by ``+period_ns`` (0.85227 ns by default), and ``aclk`` twice that period. Both come
+from one process, so that every even ``clk`` edge (edge 0 included) is also an ``aclk`` rising edge in the same time
+step. Cycle k means rising edge k of ``clk``, counted from the first line of stimulus.hex.
+
+Line k of stimulus.hex goes onto the ports an eighth of a period after edge k - 1, and the outputs are sampled half
+a period before edge k. A value "in cycle k" is therefore what edge k takes. After the last line the control bits
+of that line are kept and every ``valid`` is held low.
+
+The accesses of axi.hex run one after another. An access with cycle c is presented for the first ``aclk`` edge at
+or after c, once the previous access has completed, so a request written for the cycle in which a reset port rises
+is on the port at the first ``aclk`` edge after the release. A write presents AW and W together with ``wstrb`` = F.
+Responses are taken at once (``bready`` and ``rready`` high). After acceptance the bench scrambles the address and
+data lines, to catch a slave that samples them late. A read expects OKAY and its data (op 02) or SLVERR with data 0
+(op 03), and a write expects OKAY for a mapped address and SLVERR otherwise.
+
+Each matrix that moves (``mat_valid`` and ``mat_ready`` high) is compared with the next line of expected.hex, all
+512 bits and ``mat_bin``. A mismatch is reported with its cycle, packet, bin and the first differing entries.
+
+A case run ends once the stimulus has been played, every expected matrix has been seen and axi.hex is done, and
+no earlier than 2,600 cycles after the last field sample, so that a packet that should have been dropped has time
+to show up. The bench then reads PACKETS, DROPS, SATURATIONS and PARITY_ERRORS and compares them with summary.hex,
+reads STATUS as 0, clears each of the four counters with a write of random data and strobes, and reads each back
+as 0. A matrix still waiting at the port at that point fails the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 24 14
+
+   * - run
+     - what it exercises
+     - specification
+     - design review
+   * - ``workload``
+     - Six packets back to back with idle gaps of 1, 2, 8, 20 and 1 cycles, chain skews of 0 to 4 cycles, multipath
+       channels with strong taps near 0 and 95, ``mat_ready`` always high. Gives both figures.
+     - every data path unit, merge, packet timeline, symbol bus
+     - 1, 7, 10
+   * - ``faults``
+     - Early end on chain 2, no field on chain 3, a field of 3,080 cycles on chain 1 that aborts the running packet,
+       clean packets between them (DROPS 3).
+     - field framing, packet control
+     - 2, 15
+   * - ``stall``
+     - ``mat_ready`` low for 2,000 cycles, so the next packet misses its start deadline (DROPS 1), and a 300-cycle
+       stall that costs nothing.
+     - matrix stall tolerance, packet control
+     - 3, 14
+   * - ``config``
+     - Register writes in mid-field, during the cover pass and during read-out, read back.
+     - configuration copy at the start
+     - 4
+   * - ``core_reset``
+     - ``rst_n`` alone for 5 cycles in mid-traffic, then a release inside the chain skew (DROPS 1), and a write
+       right after the release.
+     - clocks, resets and modes
+     - 2, 16, 17
+   * - ``axi_reset``
+     - ``aresetn`` alone for 6 ``aclk`` cycles with a read waiting, and accesses right after the release.
+     - clocks, resets and modes
+     - 4, 16, 17
+   * - ``saturation``
+     - Full-scale samples with ROW_SHIFT 0.
+     - row output
+     - 12
+   * - ``threshold``
+     - Taps just above and below the threshold.
+     - tap threshold
+     - 8
+   * - ``axi``
+     - Directed register accesses, listed below.
+     - registers, requests that meet
+     - 5, 17
+
+The design review numbers refer to the tables of the design review (doc/design_review.rst). Findings 6, 9, 11 and
+13 are left to other tests, see below.
+
+The ``axi`` run checks:
+
+* the reset value of every register, and the same values with byte address bits 1:0 set;
+* SLVERR with data 0 for a read of every unmapped word address (0x28 to 0xFC), and SLVERR for a write to each,
+  which changes no register;
+* whole-word writes of all ones, all zeros, two checkerboards and a random word to ROW_SHIFT, NOISE_RANGE and
+  NOISE_FACTOR, with the unlisted bits reading as 0;
+* writes of each byte lane alone, of no lane, and of random lanes;
+* writes to ID, STATUS and THRESHOLD, which respond OKAY and change nothing;
+* a read and a write of one register accepted in the same cycle, where the read returns the old value;
+* a write response and a read response held for 4 cycles with ``bready`` or ``rready`` low, while a second request
+  of the same kind waits and is accepted only once the first response is taken;
+* 40 malformed fields of 3 cycles, 23 cycles apart, alternately on all four chains and on one chain, each one
+  dropped packet. Meanwhile DROPS is read and cleared in the same cycle, over and over. The values read must add
+  up to 40, so an increment lost at a clear fails the run, whichever ``aclk`` phase it falls on;
+* ``aresetn`` alone for 6 ``aclk`` cycles while a read response is held: the response must be lost, a write waiting
+  during the reset completes after it, and the configuration and DROPS are kept;
+* ``rst_n`` alone for 12 cycles starting in the cycle a write is accepted: the write still gets OKAY, a read
+  waiting during the reset completes after it, and every register returns to its reset value. The write carries
+  NOISE_RANGE's reset value, because whether it survives the reset is left open.
+
+Checks in every run
+-------------------
+
+=======================================================  ======================================================
+check                                                    rule
+=======================================================  ======================================================
+every matrix equals expected.hex, in order               bit-exact arithmetic, merge order, ``mat_bin``
+no matrix beyond the expected ones, none left waiting    a dropped packet gives no matrix
+``mat_data`` and ``mat_bin`` held while not ready        valid/ready rules of the matrix output
+``sym_out_data`` is the input of two cycles before       symbol bus latency, data untouched by reset
+``sym_out_valid`` is the input of two cycles before      symbol bus, valid bits cleared by the core reset
+ready outputs low while a reset holds the port           no transfer while its logic is in reset
+AW and W accepted in the same cycle                      write acceptance
+at most one write and one read outstanding               one write and one read at a time
+a request accepted in the cycle it is presented          request acceptance, when nothing is pending
+a response in the ``aclk`` cycle after acceptance        request acceptance
+OKAY when mapped, else SLVERR and read data 0            responses
+a response held until it is taken                        AXI4-Lite
+no response without a request, none under ``aresetn``    a pending response is lost under ``aresetn``
+no control output unknown once reset has acted           reset behaviour
+counters at the end equal summary.hex                    PACKETS, DROPS, SATURATIONS, PARITY_ERRORS
+=======================================================  ======================================================
+
+The control outputs are ``mat_valid``, ``sym_out_valid``, the three ready outputs, ``s_axi_bvalid`` and
+``s_axi_rvalid``. Verilator is two-state, so the unknown check only matters in a four-state simulator.
+
+In ``core_reset`` at least one ``rst_n`` release after the first, and in ``axi_reset`` at least one ``aresetn``
+release, must be followed by a request on the port within its first ``aclk`` edges. That request then has to
+complete like any other, so the run fails if the case ever stops testing the first cycle after a reset.
+
+Reset timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset acts two or three cycles after its port changes, counted from the first edge that samples the port low. A
+flop reset at the third edge changes its output only after that edge. We therefore require the ready outputs to be
+low, and any pending response to be gone under ``aresetn``, from the fifth edge of the reset's own clock at which
+the port is sampled low, and allow anything up to then. For ``rst_n`` as seen by the ``aclk`` logic, this is what
+the two synchronizer flops and the next ``aclk`` edge give when the port falls on an odd ``clk`` edge. The strict
+acceptance check applies once ``rst_n`` has been high for more than 8 ``clk`` edges and ``aresetn`` for more than
+4 ``aclk`` edges.
+
+For the symbol bus, the valid bit of cycle n is expected to be cleared for sure when the port was low at both edges
+n - 3 and n - 4, or at both n - 4 and n - 5. It may be cleared when the port was low at any edge from n - 6 to
+n - 2. Otherwise ``sym_out_valid`` must equal ``sym_in_valid`` of cycle n - 2 exactly. A valid bit that appears
+where the input had none always fails. The matrix hold check is suspended while ``rst_n`` was low in the last 7
+cycles, because the core reset empties the merge.
+
+Nothing is judged before the resets have surely acted at the start of a run, so the random start states of a
+gate-level run do not count.
+
+Failing safely
+~~~~~~~~~~~~~~
+
+A check that cannot run fails the run. A missing or unreadable case file, a line of the wrong length, a count that
+disagrees with summary.hex, an empty expected.hex or an axi.hex without its end line stops the run before the
+first cycle. A watchdog stops a case run 4,000 cycles after the later of the stimulus end and the drain above, and
+it prints how many matrices and accesses were done. An access that is not accepted within 4,000 ``aclk`` cycles
+with both resets high, or not answered within 4,000 ``aclk`` cycles of its acceptance, also stops the run. After
+20 errors the run stops.
+
+Figures
+-------
+
+===========================  =========  ======================================================================
+figure                       run        meaning
+===========================  =========  ======================================================================
+``matrix_cycles``            workload   worst packet's cycles from its last field sample (packets.hex) to its
+                                        last matrix handshake. Above 2,400 fails the run.
+``symbol_latency_cycles``    workload   cycles from a marker word driven on ``sym_in_data`` in cycle 64 to its
+                                        appearance on ``sym_out_data``. The per-cycle check already requires 2.
+===========================  =========  ======================================================================
+
+The throughput figure comes from the run whose summary.hex flag bit 0 is set, which is ``workload``. The sign-off
+command reports them as ``bench_matrix_cycles`` and ``bench_symbol_latency_cycles``.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench under build/bench/ with the design files of designs/desna_ce.json and the
+macro models of tb/models/, and runs every case, or the cases named on its command line. It prints each run's
+verdict, processor time, first errors and figures. The sign-off runner is
+``signoff run signoff/desna_ce.toml --only bench``, which adds the macro models itself.
+
+Not covered
+-----------
+
+* Scan shift and test mode. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read.
+  The scan chains are covered by the scan shift simulation (design review 11).
+* A matrix whose four rows differ in parity. No stimulus at the ports can misalign the partitions' rows, so
+  PARITY_ERRORS is only checked at 0 (design review 13).
+* Unknown values after reset, in earnest. Verilator is two-state, and the four-state Icarus simulation covers it
+  (design review 6).
+* Counter saturation at 0xFFFF and the PACKETS wrap, which would take 65,535 events.
+* Back-pressure that changes every cycle. ``mat_ready`` follows the cases, which hold it high or low for long
+  stretches.
+* Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
+* Cell count and timing (design review 9), which belong to the flow and sign-off.

@@ -1,0 +1,1118 @@
+// Self-checking top-level testbench of desna_ce
+
+`timescale 1ns/1ps
+
+module desna_ce_tb;
+
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_MATRICES = 8192;
+  localparam int MAX_ACCESSES = 4096;
+  localparam int MAX_PACKETS = 256;
+  localparam int MAX_ERRORS = 20;
+  localparam int MATRIX_BOUND = 2400;
+  localparam int DRAIN_CYCLES = 2600;
+  localparam int ACCESS_LIMIT = 4000;
+  localparam int MARKER_CYCLE = 64;
+  localparam logic [239:0] MARKER = {8{30'h2b6d_1c35}};
+
+  // Registers
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] ROW_SHIFT = 8'h04;
+  localparam logic [7:0] NOISE_RANGE = 8'h08;
+  localparam logic [7:0] NOISE_FACTOR = 8'h0C;
+  localparam logic [7:0] STATUS = 8'h10;
+  localparam logic [7:0] PACKETS = 8'h14;
+  localparam logic [7:0] DROPS = 8'h18;
+  localparam logic [7:0] SATURATIONS = 8'h1C;
+  localparam logic [7:0] PARITY_ERRORS = 8'h20;
+  localparam logic [7:0] THRESHOLD = 8'h24;
+  localparam int REGISTERS = 10;
+  localparam logic [31:0] RESET_VALUE [REGISTERS] = '{
+    32'h4443_0001, 32'h0000_0008, 32'h005F_0040, 32'h0000_0100, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+  localparam logic [31:0] WRITE_MASK [REGISTERS] = '{
+    32'h0, 32'h0000_001F, 32'h007F_007F, 32'h0000_FFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // Clocks
+  real period_ns = 0.85227;
+  real drive_delay_ns = 0.1;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic sample = 1'b0;
+  int edge_number = -1;
+  int cycle = 0;
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic [47:0] chain0_data = '0;
+  logic chain0_valid = 1'b0;
+  logic [47:0] chain1_data = '0;
+  logic chain1_valid = 1'b0;
+  logic [47:0] chain2_data = '0;
+  logic chain2_valid = 1'b0;
+  logic [47:0] chain3_data = '0;
+  logic chain3_valid = 1'b0;
+  logic [511:0] mat_data;
+  logic [6:0] mat_bin;
+  logic mat_valid;
+  logic mat_ready = 1'b0;
+  logic [239:0] sym_in_data = '0;
+  logic sym_in_valid = 1'b0;
+  logic [239:0] sym_out_data;
+  logic sym_out_valid;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [7:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  desna_ce dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .chain0_data   (chain0_data),
+    .chain0_valid  (chain0_valid),
+    .chain1_data   (chain1_data),
+    .chain1_valid  (chain1_valid),
+    .chain2_data   (chain2_data),
+    .chain2_valid  (chain2_valid),
+    .chain3_data   (chain3_data),
+    .chain3_valid  (chain3_valid),
+    .mat_data      (mat_data),
+    .mat_bin       (mat_bin),
+    .mat_valid     (mat_valid),
+    .mat_ready     (mat_ready),
+    .sym_in_data   (sym_in_data),
+    .sym_in_valid  (sym_in_valid),
+    .sym_out_data  (sym_out_data),
+    .sym_out_valid (sym_out_valid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // AXI protocol checks
+  int axi_errors;
+  int lost_writes;
+  int lost_reads;
+  int core_rises;
+  int core_rises_met;
+  int axi_rises;
+  int axi_rises_met;
+
+  axi_lite_checker u_axi_checker (
+    .sample         (sample),
+    .aclk           (aclk),
+    .cycle          (cycle),
+    .rst_n          (rst_n),
+    .aresetn        (aresetn),
+    .awaddr         (s_axi_awaddr),
+    .awvalid        (s_axi_awvalid),
+    .awready        (s_axi_awready),
+    .wvalid         (s_axi_wvalid),
+    .wready         (s_axi_wready),
+    .bresp          (s_axi_bresp),
+    .bvalid         (s_axi_bvalid),
+    .bready         (s_axi_bready),
+    .araddr         (s_axi_araddr),
+    .arvalid        (s_axi_arvalid),
+    .arready        (s_axi_arready),
+    .rdata          (s_axi_rdata),
+    .rresp          (s_axi_rresp),
+    .rvalid         (s_axi_rvalid),
+    .rready         (s_axi_rready),
+    .errors         (axi_errors),
+    .lost_writes    (lost_writes),
+    .lost_reads     (lost_reads),
+    .core_rises     (core_rises),
+    .core_rises_met (core_rises_met),
+    .axi_rises      (axi_rises),
+    .axi_rises_met  (axi_rises_met)
+  );
+
+  // Case data
+  string case_name = "";
+  logic [203:0] stimulus [MAX_LINES];
+  int stimulus_lines = 0;
+  logic [203:0] tail_line = '0;
+  int last_field_cycle = 0;
+  logic [527:0] expected [MAX_MATRICES];
+  int expected_count = 0;
+  logic [79:0] accesses [MAX_ACCESSES];
+  int access_count = 0;
+  logic [63:0] packet_list [MAX_PACKETS];
+  int packet_count = 0;
+  logic [31:0] summary [8];
+  int summary_count = 0;
+
+  // Run state
+  bit running = 1'b0;
+  bit finished = 1'b0;
+  event never;
+  int error_count = 0;
+  int watchdog_cycle = 0;
+  int matrix_count = 0;
+  int last_handshake [MAX_PACKETS];
+  int accesses_done = 0;
+  int access_index = 0;
+  int marker_latency = -1;
+  logic [31:0] register_model [REGISTERS];
+
+  // Monitor state
+  logic [15:0] core_low_history = '0;
+  bit outputs_known = 1'b0;
+  int outputs_known_from = 0;
+  logic [239:0] sym_data_history [4];
+  logic sym_valid_history [4];
+  bit held_valid = 1'b0;
+  logic [511:0] held_data = '0;
+  logic [6:0] held_bin = '0;
+
+  // AXI signals as the last aclk edge took them
+  int ax_edge = -1;
+  logic ax_awvalid = 1'b0;
+  logic ax_awready = 1'b0;
+  logic ax_wvalid = 1'b0;
+  logic ax_wready = 1'b0;
+  logic ax_bvalid = 1'b0;
+  logic ax_bready = 1'b0;
+  logic [1:0] ax_bresp = '0;
+  logic ax_arvalid = 1'b0;
+  logic ax_arready = 1'b0;
+  logic ax_rvalid = 1'b0;
+  logic ax_rready = 1'b0;
+  logic [31:0] ax_rdata = '0;
+  logic [1:0] ax_rresp = '0;
+
+  // Reporting
+
+  function automatic void report_error(input string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    error_count++;
+  endfunction
+
+  // $finish takes effect only at the end of the time step, so the caller is stopped here and the verdict is
+  // printed once.
+  task automatic end_run(input string reason);
+    int total;
+    if (!finished) begin
+      finished = 1'b1;
+      if (reason != "")
+        report_error(reason);
+      total = error_count + axi_errors;
+      $display("case %s: %0d cycles, %0d of %0d matrices, %0d AXI accesses, %0d errors",
+               case_name, cycle, matrix_count, expected_count, accesses_done, total);
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", total);
+      $finish;
+    end
+    @(never);
+  endtask
+
+  // Case files
+
+  function automatic bit hex_text(input string text);
+    byte character;
+    for (int i = 0; i < text.len(); i++) begin
+      character = text[i];
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+            (character >= "A" && character <= "F")))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Reads one .hex file of the case into the table that kind names, line by line, so that a short or malformed
+  // file is caught here instead of leaving zeros behind.
+  task automatic load_hex(input string kind, input int digits, input int limit, output int count);
+    string path;
+    string text;
+    logic [527:0] value;
+    int file;
+    int line_number;
+
+    path = {"tests/cases/", case_name, "/", kind, ".hex"};
+    count = 0;
+    line_number = 0;
+    file = $fopen(path, "r");
+    if (file == 0)
+      end_run({"cannot open ", path});
+    while ($fgets(text, file) != 0) begin
+      line_number++;
+      while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == "\r" || text[text.len() - 1] == " "))
+        text = text.substr(0, text.len() - 2);
+      if (text.len() == 0 || (text.len() >= 2 && text.substr(0, 1) == "//"))
+        continue;
+      if (text.len() != digits || !hex_text(text)) begin
+        $fclose(file);
+        end_run($sformatf("%s line %0d is not %0d hex digits", path, line_number, digits));
+      end
+      if (count >= limit) begin
+        $fclose(file);
+        end_run($sformatf("%s has more than %0d lines", path, limit));
+      end
+      void'($sscanf(text, "%h", value));
+      if (kind == "stimulus")
+        stimulus[count] = value[203:0];
+      else if (kind == "axi")
+        accesses[count] = value[79:0];
+      else if (kind == "expected")
+        expected[count] = value;
+      else if (kind == "packets")
+        packet_list[count] = value[63:0];
+      else
+        summary[count] = value[31:0];
+      count++;
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_case();
+    logic [203:0] last;
+
+    load_hex("summary", 8, 8, summary_count);
+    load_hex("stimulus", 51, MAX_LINES, stimulus_lines);
+    load_hex("axi", 20, MAX_ACCESSES, access_count);
+    load_hex("expected", 132, MAX_MATRICES, expected_count);
+    load_hex("packets", 16, MAX_PACKETS, packet_count);
+
+    if (summary_count != 8)
+      end_run($sformatf("summary.hex has %0d lines, not 8", summary_count));
+    if (stimulus_lines == 0 || stimulus_lines != int'(summary[0]))
+      end_run($sformatf("stimulus.hex has %0d lines, summary says %0d", stimulus_lines, summary[0]));
+    if (expected_count == 0 || expected_count != int'(summary[1]))
+      end_run($sformatf("expected.hex has %0d matrices, summary says %0d", expected_count, summary[1]));
+    if (packet_count != int'(summary[6]))
+      end_run($sformatf("packets.hex has %0d lines, summary says %0d", packet_count, summary[6]));
+    if (access_count == 0 || accesses[access_count - 1][47:40] != 8'h00)
+      end_run("axi.hex does not end with an op 00 line");
+    for (int k = 0; k < stimulus_lines; k++) begin
+      if (stimulus[k][203:199] != 5'd0)
+        end_run($sformatf("stimulus.hex line %0d sets bits 203:199", k));
+      if (stimulus[k][48] || stimulus[k][97] || stimulus[k][146] || stimulus[k][195])
+        last_field_cycle = k;
+    end
+    for (int i = 0; i < expected_count; i++)
+      if (expected[i][519:512] > 8'd127)
+        end_run($sformatf("expected.hex line %0d has bin %0d", i, expected[i][519:512]));
+
+    last = stimulus[stimulus_lines - 1];
+    tail_line = '0;
+    tail_line[198:196] = last[198:196];
+    watchdog_cycle = (stimulus_lines > last_field_cycle + DRAIN_CYCLES ? stimulus_lines : last_field_cycle + DRAIN_CYCLES) + 4000;
+  endtask
+
+  // Clocks and stimulus
+
+  // Both clocks come from one process with blocking assignments, so that aclk rises in the same time step as clk.
+  // sample rises at every falling time of clk, and once before the first rising edge, which has no falling edge
+  // ahead of it.
+  task automatic run_clocks();
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      sample = 1'b1;
+      #(period_ns / 2.0);
+      sample = 1'b0;
+      edge_number = edge_number + 1;
+      cycle = edge_number + 1;
+      clk = 1'b1;
+      aclk = ~edge_number[0];
+    end
+  endtask
+
+  function automatic logic [203:0] idle_line(input bit ready, input bit core_reset_n, input bit axi_reset_n);
+    logic [203:0] line;
+    line = '0;
+    line[196] = ready;
+    line[197] = core_reset_n;
+    line[198] = axi_reset_n;
+    return line;
+  endfunction
+
+  task automatic drive_cycle(input int k);
+    logic [203:0] line;
+
+    line = k < stimulus_lines ? stimulus[k] : tail_line;
+    {chain0_valid, chain0_data} = line[48:0];
+    {chain1_valid, chain1_data} = line[97:49];
+    {chain2_valid, chain2_data} = line[146:98];
+    {chain3_valid, chain3_data} = line[195:147];
+    mat_ready = line[196];
+    rst_n = line[197];
+    aresetn = line[198];
+
+    for (int i = 0; i < 8; i++)
+      sym_in_data[30 * i +: 30] = 30'($urandom);
+    sym_in_valid = 1'($urandom);
+    if (k == MARKER_CYCLE) begin
+      sym_in_data = MARKER;
+      sym_in_valid = 1'b1;
+    end
+    sym_data_history[k % 4] = sym_in_data;
+    sym_valid_history[k % 4] = sym_in_valid;
+  endtask
+
+  // Line k goes onto the ports just after rising edge k - 1 and is taken at edge k.
+  task automatic play();
+    drive_cycle(0);
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      drive_cycle(edge_number + 1);
+    end
+  endtask
+
+  // Port checks, half a cycle before each rising edge
+
+  always @(posedge sample)
+    if (running)
+      check_cycle();
+
+  task automatic check_cycle();
+    core_low_history = {core_low_history[14:0], !rst_n};
+
+    if (!aclk) begin
+      ax_edge = cycle;
+      ax_awvalid = s_axi_awvalid;
+      ax_awready = s_axi_awready;
+      ax_wvalid = s_axi_wvalid;
+      ax_wready = s_axi_wready;
+      ax_bvalid = s_axi_bvalid;
+      ax_bready = s_axi_bready;
+      ax_bresp = s_axi_bresp;
+      ax_arvalid = s_axi_arvalid;
+      ax_arready = s_axi_arready;
+      ax_rvalid = s_axi_rvalid;
+      ax_rready = s_axi_rready;
+      ax_rdata = s_axi_rdata;
+      ax_rresp = s_axi_rresp;
+    end
+
+    // Outputs are judged once the core reset has surely acted.
+    if (!outputs_known && core_low_history[3:2] == 2'b11) begin
+      outputs_known = 1'b1;
+      outputs_known_from = cycle + 3;
+    end
+    if (outputs_known && cycle >= outputs_known_from) begin
+      if ($isunknown({mat_valid, sym_out_valid}))
+        report_error($sformatf("control output unknown (mat_valid %b, sym_out_valid %b)", mat_valid, sym_out_valid));
+      check_symbols();
+      check_matrix();
+    end
+
+    if (cycle > watchdog_cycle)
+      end_run($sformatf("watchdog expired: %0d of %0d matrices seen, at axi.hex line %0d of %0d, %0d accesses done",
+                        matrix_count, expected_count, access_index, access_count, accesses_done));
+    if (error_count + axi_errors >= MAX_ERRORS)
+      end_run("too many errors, run stopped");
+  endtask
+
+  // The core reset reaches the valid bits two or three cycles after the port. Near a reset the output valid may
+  // be low where the input was high, never the other way.
+  task automatic check_symbols();
+    logic [239:0] want_data;
+    logic want_valid;
+    bit surely_cleared;
+    bit maybe_cleared;
+
+    want_data = sym_data_history[(cycle - 2) % 4];
+    want_valid = sym_valid_history[(cycle - 2) % 4];
+    surely_cleared = (core_low_history[5] && core_low_history[4]) || (core_low_history[4] && core_low_history[3]);
+    maybe_cleared = |core_low_history[6:2];
+
+    if (sym_out_data !== want_data)
+      report_error($sformatf("sym_out_data %h, expected sym_in_data of cycle %0d, %h", sym_out_data, cycle - 2, want_data));
+    if (sym_out_valid !== want_valid) begin
+      if (sym_out_valid || !maybe_cleared)
+        report_error($sformatf("sym_out_valid %b, sym_in_valid of cycle %0d was %b", sym_out_valid, cycle - 2, want_valid));
+    end
+    else if (sym_out_valid && surely_cleared)
+      report_error("sym_out_valid high although the core reset cleared the symbol bus");
+
+    if (marker_latency < 0 && sym_out_valid && sym_out_data == MARKER)
+      marker_latency = cycle - MARKER_CYCLE;
+    if (marker_latency < 0 && cycle == MARKER_CYCLE + 16) begin
+      report_error("symbol bus marker not seen within 16 cycles");
+      marker_latency = 0;
+    end
+  endtask
+
+  task automatic check_matrix();
+    if (held_valid && core_low_history[6:0] == '0) begin
+      if (!mat_valid)
+        report_error($sformatf("mat_valid fell while mat_ready was low (bin %0d)", held_bin));
+      else if (mat_data !== held_data || mat_bin !== held_bin)
+        report_error($sformatf("mat_data or mat_bin changed while mat_ready was low (bin %0d to %0d)", held_bin, mat_bin));
+    end
+
+    if (mat_valid && mat_ready)
+      take_matrix();
+
+    held_valid = mat_valid && !mat_ready;
+    held_data = mat_data;
+    held_bin = mat_bin;
+  endtask
+
+  task automatic take_matrix();
+    logic [527:0] line;
+    logic [7:0] packet;
+    logic [7:0] bin;
+    logic [511:0] data;
+    string message;
+    int differing;
+
+    if (matrix_count >= expected_count) begin
+      report_error($sformatf("matrix beyond the %0d expected ones (mat_bin %0d)", expected_count, mat_bin));
+      matrix_count++;
+      return;
+    end
+
+    line = expected[matrix_count];
+    packet = line[527:520];
+    bin = line[519:512];
+    data = line[511:0];
+    if (mat_bin !== bin[6:0] || mat_data !== data) begin
+      message = $sformatf("matrix %0d (packet %0d, bin %0d) mismatch:", matrix_count, packet, bin);
+      if (mat_bin !== bin[6:0])
+        message = {message, $sformatf(" mat_bin %0d;", mat_bin)};
+      differing = 0;
+      for (int c = 0; c < 4; c++)
+        for (int s = 0; s < 4; s++)
+          if (mat_data[32 * (4 * c + s) +: 32] !== data[32 * (4 * c + s) +: 32]) begin
+            if (differing < 3)
+              message = {message, $sformatf(" chain %0d stream %0d got %h expected %h;", c, s,
+                                            mat_data[32 * (4 * c + s) +: 32], data[32 * (4 * c + s) +: 32])};
+            differing++;
+          end
+      report_error({message, $sformatf(" %0d of 16 entries differ", differing)});
+    end
+    last_handshake[packet] = cycle;
+    matrix_count++;
+  endtask
+
+  // AXI4-Lite master
+
+  task automatic wait_aclk();
+    @(posedge aclk);
+    #(drive_delay_ns);
+  endtask
+
+  function automatic int next_aclk_edge();
+    return ((edge_number + 2) / 2) * 2;
+  endfunction
+
+  task automatic wait_until(input int when);
+    while (next_aclk_edge() < when)
+      wait_aclk();
+  endtask
+
+  function automatic bit resets_high();
+    return rst_n && aresetn;
+  endfunction
+
+  // A write presents AW and W together. The response is taken response_delay aclk cycles after acceptance at
+  // the earliest. lost is set when aresetn takes the pending response away.
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           input int response_delay, output logic [1:0] response, output bit lost,
+                           output int accepted);
+    bit address_done;
+    bit data_done;
+    int waited;
+    int lost_before;
+
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = response_delay == 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      wait_aclk();
+      if (ax_awvalid && ax_awready) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 8'($urandom);
+      end
+      if (ax_wvalid && ax_wready) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = $urandom;
+        s_axi_wstrb = 4'($urandom);
+      end
+      if (resets_high())
+        waited++;
+      if (waited > ACCESS_LIMIT)
+        end_run($sformatf("write to 0x%02h not accepted", address));
+    end
+    accepted = ax_edge;
+
+    lost = 1'b0;
+    lost_before = lost_writes;
+    waited = 0;
+    forever begin
+      wait_aclk();
+      waited++;
+      if (ax_bvalid && ax_bready) begin
+        response = ax_bresp;
+        break;
+      end
+      if (lost_writes != lost_before) begin
+        lost = 1'b1;
+        response = OKAY;
+        break;
+      end
+      if (waited >= response_delay)
+        s_axi_bready = 1'b1;
+      if (waited > ACCESS_LIMIT)
+        end_run($sformatf("no response to the write to 0x%02h", address));
+    end
+    s_axi_bready = 1'b1;
+    accesses_done++;
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, input int response_delay, output logic [31:0] data,
+                          output logic [1:0] response, output bit lost, output int accepted);
+    int waited;
+    int lost_before;
+
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = response_delay == 0;
+    waited = 0;
+    do begin
+      wait_aclk();
+      if (resets_high())
+        waited++;
+      if (waited > ACCESS_LIMIT)
+        end_run($sformatf("read of 0x%02h not accepted", address));
+    end while (!(ax_arvalid && ax_arready));
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 8'($urandom);
+    accepted = ax_edge;
+
+    lost = 1'b0;
+    lost_before = lost_reads;
+    waited = 0;
+    forever begin
+      wait_aclk();
+      waited++;
+      if (ax_rvalid && ax_rready) begin
+        data = ax_rdata;
+        response = ax_rresp;
+        break;
+      end
+      if (lost_reads != lost_before) begin
+        lost = 1'b1;
+        data = '0;
+        response = OKAY;
+        break;
+      end
+      if (waited >= response_delay)
+        s_axi_rready = 1'b1;
+      if (waited > ACCESS_LIMIT)
+        end_run($sformatf("no response to the read of 0x%02h", address));
+    end
+    s_axi_rready = 1'b1;
+    accesses_done++;
+  endtask
+
+  function automatic logic [1:0] response_for(input logic [7:0] address);
+    return address[7:2] <= 6'd9 ? OKAY : SLVERR;
+  endfunction
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] value, input logic [1:0] code);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    int accepted;
+
+    axi_read(address, 0, data, response, lost, accepted);
+    if (lost)
+      report_error($sformatf("read of 0x%02h lost", address));
+    else if (response !== code || data !== value)
+      report_error($sformatf("read of 0x%02h returned %h with response %0d, expected %h with response %0d",
+                             address, data, response, value, code));
+  endtask
+
+  task automatic expect_write(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobes);
+    logic [1:0] response;
+    bit lost;
+    int accepted;
+
+    axi_write(address, value, strobes, 0, response, lost, accepted);
+    if (lost)
+      report_error($sformatf("write to 0x%02h lost", address));
+    else if (response !== response_for(address))
+      report_error($sformatf("write to 0x%02h gave response %0d", address, response));
+  endtask
+
+  // Accesses of axi.hex, each at the first aclk edge at or after its cycle and after the previous one is done
+  task automatic run_case_accesses();
+    logic [31:0] when;
+    logic [7:0] op;
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    int accepted;
+
+    for (int i = 0; i < access_count; i++) begin
+      {when, op, address, value} = accesses[i];
+      access_index = i;
+      if (op == 8'h00)
+        break;
+      wait_until(int'(when));
+      case (op)
+        8'h01: begin
+          axi_write(address, value, 4'hF, 0, response, lost, accepted);
+          if (!lost && response !== response_for(address))
+            report_error($sformatf("axi.hex line %0d: write to 0x%02h gave response %0d", i, address, response));
+        end
+        8'h02, 8'h03: begin
+          axi_read(address, 0, data, response, lost, accepted);
+          if (lost)
+            $display("note cycle %0d: axi.hex line %0d: read of 0x%02h lost to aresetn", cycle, i, address);
+          else if (op == 8'h02 && (response !== OKAY || data !== value))
+            report_error($sformatf("axi.hex line %0d: read of 0x%02h returned %h with response %0d, expected %h",
+                                   i, address, data, response, value));
+          else if (op == 8'h03 && (response !== SLVERR || data !== 32'd0))
+            report_error($sformatf("axi.hex line %0d: read of 0x%02h returned %h with response %0d, expected SLVERR",
+                                   i, address, data, response));
+        end
+        default:
+          end_run($sformatf("axi.hex line %0d has op %02h", i, op));
+      endcase
+    end
+  endtask
+
+  // Case runs
+
+  task automatic run_case();
+    int worst;
+    int worst_packet;
+    int packet;
+    int spent;
+
+    run_case_accesses();
+    wait (edge_number + 1 >= stimulus_lines);
+    wait (matrix_count >= expected_count);
+    wait (edge_number >= last_field_cycle + DRAIN_CYCLES);
+
+    // Counters at the end, then each counter cleared by a write of any data and strobes
+    expect_read(PACKETS, summary[2], OKAY);
+    expect_read(DROPS, summary[3], OKAY);
+    expect_read(SATURATIONS, summary[4], OKAY);
+    expect_read(PARITY_ERRORS, summary[5], OKAY);
+    expect_read(STATUS, 32'd0, OKAY);
+    for (int r = 5; r <= 8; r++) begin
+      expect_write(8'(4 * r), $urandom, 4'($urandom));
+      expect_read(8'(4 * r), 32'd0, OKAY);
+    end
+    if (mat_valid)
+      report_error("a matrix beyond the expected ones is waiting at the port");
+
+    if (case_name == "core_reset" && core_rises_met == 0)
+      report_error($sformatf("no AXI access presented right after any of %0d rst_n releases", core_rises));
+    if (case_name == "axi_reset" && axi_rises_met == 0)
+      report_error($sformatf("no AXI access presented right after any of %0d aresetn releases", axi_rises));
+
+    if (case_name == "workload")
+      $display("FIGURE symbol_latency_cycles %0d", marker_latency);
+
+    if (summary[7][0]) begin
+      worst = -1;
+      worst_packet = 0;
+      for (int i = 0; i < packet_count; i++) begin
+        packet = int'(packet_list[i][63:32]);
+        if (packet >= MAX_PACKETS || last_handshake[packet] < 0) begin
+          report_error($sformatf("packets.hex lists packet %0d, which gave no matrix", packet));
+          continue;
+        end
+        spent = last_handshake[packet] - int'(packet_list[i][31:0]);
+        if (spent > worst) begin
+          worst = spent;
+          worst_packet = packet;
+        end
+      end
+      if (worst < 0)
+        report_error("no packet to measure matrix_cycles on");
+      else begin
+        $display("FIGURE matrix_cycles %0d", worst);
+        if (worst > MATRIX_BOUND)
+          report_error($sformatf("packet %0d took %0d cycles from its last sample to its last matrix, bound %0d",
+                                 worst_packet, worst, MATRIX_BOUND));
+      end
+    end
+
+    end_run("");
+  endtask
+
+  // Directed AXI run
+
+  task automatic schedule_core_reset(input int from, input int length);
+    for (int k = from; k < from + length; k++)
+      stimulus[k][197] = 1'b0;
+  endtask
+
+  task automatic schedule_axi_reset(input int from, input int length);
+    for (int k = from; k < from + length; k++)
+      stimulus[k][198] = 1'b0;
+  endtask
+
+  // Malformed fields of three cycles: even bursts on all four chains at once, odd ones on a single chain. Each
+  // is one dropped packet.
+  task automatic schedule_bursts(input int from, input int count, input int spacing);
+    for (int i = 0; i < count; i++)
+      for (int k = from + i * spacing; k < from + i * spacing + 3; k++)
+        for (int c = 0; c < 4; c++)
+          if (i % 2 == 0 || c == (i / 2) % 4) begin
+            stimulus[k][49 * c +: 48] = {16{3'($urandom)}};
+            stimulus[k][49 * c + 48] = 1'b1;
+          end
+  endtask
+
+  task automatic check_registers();
+    for (int r = 0; r < REGISTERS; r++)
+      expect_read(8'(4 * r), register_model[r], OKAY);
+  endtask
+
+  task automatic axi_directed();
+    logic [31:0] value;
+    logic [3:0] strobes;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_lost;
+    bit read_lost;
+    int write_accepted;
+    int read_accepted;
+    int first;
+    int last;
+    int total;
+    logic [31:0] patterns [5];
+
+    for (int r = 0; r < REGISTERS; r++)
+      register_model[r] = RESET_VALUE[r];
+    wait_until(16);
+
+    // Reset values, with byte address bits 1:0 ignored
+    check_registers();
+    for (int r = 0; r < REGISTERS; r++)
+      expect_read(8'(4 * r + 1 + r % 3), register_model[r], OKAY);
+
+    // Unmapped addresses
+    for (int a = 4 * REGISTERS; a < 256; a += 4) begin
+      expect_read(8'(a + $urandom_range(3, 0)), 32'd0, SLVERR);
+      expect_write(8'(a + $urandom_range(3, 0)), $urandom, 4'hF);
+    end
+    check_registers();
+
+    // Whole-word writes
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, $urandom};
+    for (int r = 1; r <= 3; r++)
+      for (int p = 0; p < 5; p++) begin
+        expect_write(8'(4 * r), patterns[p], 4'hF);
+        register_model[r] = patterns[p] & WRITE_MASK[r];
+        expect_read(8'(4 * r), register_model[r], OKAY);
+      end
+
+    // Byte strobes
+    for (int r = 1; r <= 3; r++) begin
+      expect_write(8'(4 * r), 32'd0, 4'hF);
+      register_model[r] = 32'd0;
+      for (int b = 0; b < 5; b++) begin
+        strobes = b < 4 ? 4'(1 << b) : 4'h0;
+        value = b < 4 ? 32'hFFFF_FFFF : 32'd0;
+        expect_write(8'(4 * r), value, strobes);
+        for (int lane = 0; lane < 4; lane++)
+          if (strobes[lane])
+            register_model[r][8 * lane +: 8] = value[8 * lane +: 8] & WRITE_MASK[r][8 * lane +: 8];
+        expect_read(8'(4 * r), register_model[r], OKAY);
+      end
+      for (int n = 0; n < 4; n++) begin
+        value = $urandom;
+        strobes = 4'($urandom);
+        expect_write(8'(4 * r), value, strobes);
+        for (int lane = 0; lane < 4; lane++)
+          if (strobes[lane])
+            register_model[r][8 * lane +: 8] = value[8 * lane +: 8] & WRITE_MASK[r][8 * lane +: 8];
+        expect_read(8'(4 * r), register_model[r], OKAY);
+      end
+    end
+
+    // Read-only registers ignore writes
+    expect_write(ID, 32'hFFFF_FFFF, 4'hF);
+    expect_write(STATUS, 32'hFFFF_FFFF, 4'hF);
+    expect_write(THRESHOLD, 32'hFFFF_FFFF, 4'hF);
+    check_registers();
+
+    // Read and write of one register accepted in one cycle: the read returns the old value
+    for (int r = 1; r <= 3; r++) begin
+      value = $urandom;
+      fork
+        axi_write(8'(4 * r), value, 4'hF, 0, write_response, write_lost, write_accepted);
+        axi_read(8'(4 * r), 0, data, read_response, read_lost, read_accepted);
+      join
+      if (write_accepted != read_accepted)
+        report_error($sformatf("read and write of 0x%02h accepted in cycles %0d and %0d", 4 * r, read_accepted,
+                               write_accepted));
+      if (write_lost || read_lost || write_response !== OKAY || read_response !== OKAY)
+        report_error($sformatf("read and write of 0x%02h gave responses %0d and %0d", 4 * r, read_response,
+                               write_response));
+      if (data !== register_model[r])
+        report_error($sformatf("read of 0x%02h beside a write returned %h, expected the old value %h", 4 * r, data,
+                               register_model[r]));
+      register_model[r] = value & WRITE_MASK[r];
+      expect_read(8'(4 * r), register_model[r], OKAY);
+    end
+
+    // Held responses: a second request waits until the first response is taken
+    hold_write_response();
+    hold_read_response();
+
+    // Clears racing drops: each pair reads the count and clears it in one cycle, and no drop may be lost
+    first = cycle + 20;
+    schedule_bursts(first, 40, 23);
+    last = first + 40 * 23 + 60;
+    total = 0;
+    do begin
+      fork
+        axi_write(DROPS, $urandom, 4'($urandom), 0, write_response, write_lost, write_accepted);
+        axi_read(DROPS, 0, data, read_response, read_lost, read_accepted);
+      join
+      if (write_accepted != read_accepted)
+        report_error($sformatf("read and clear of DROPS accepted in cycles %0d and %0d", read_accepted, write_accepted));
+      if (write_lost || read_lost || write_response !== OKAY || read_response !== OKAY)
+        report_error($sformatf("read and clear of DROPS gave responses %0d and %0d", read_response, write_response));
+      total += int'(data);
+    end while (cycle < last);
+    if (total != 40)
+      report_error($sformatf("DROPS counted %0d of 40 malformed fields across its clears", total));
+    check_registers();
+
+    reset_scopes();
+    check_registers();
+    end_run("");
+  endtask
+
+  task automatic hold_write_response();
+    int waited;
+
+    s_axi_awaddr = ROW_SHIFT;
+    s_axi_wdata = 32'd5;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    wait_aclk();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!(ax_awready && ax_wready))
+      report_error("write with bready low not accepted at once");
+
+    // Second write while the response waits
+    wait_aclk();
+    s_axi_wdata = 32'd6;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wait_aclk();
+      if (!ax_bvalid)
+        report_error("write response not held while bready is low");
+      if (ax_awready || ax_wready)
+        report_error("second write accepted while the first response is held");
+    end
+    s_axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      wait_aclk();
+      waited++;
+      if (waited > 8)
+        end_run("second write not accepted after the first response was taken");
+    end while (!(ax_awready && ax_wready));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    do
+      wait_aclk();
+    while (!ax_bvalid);
+    register_model[1] = 32'd6;
+    accesses_done += 2;
+    expect_read(ROW_SHIFT, register_model[1], OKAY);
+  endtask
+
+  task automatic hold_read_response();
+    logic [31:0] first_data;
+    int waited;
+
+    s_axi_araddr = ROW_SHIFT;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    wait_aclk();
+    s_axi_arvalid = 1'b0;
+    if (!ax_arready)
+      report_error("read with rready low not accepted at once");
+
+    wait_aclk();
+    first_data = ax_rdata;
+    if (!ax_rvalid || first_data !== register_model[1])
+      report_error($sformatf("read of ROW_SHIFT gave rvalid %b data %h, expected %h", ax_rvalid, ax_rdata,
+                             register_model[1]));
+    s_axi_araddr = NOISE_FACTOR;
+    s_axi_arvalid = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wait_aclk();
+      if (!ax_rvalid || ax_rdata !== first_data)
+        report_error("read response not held while rready is low");
+      if (ax_arready)
+        report_error("second read accepted while the first response is held");
+    end
+    s_axi_rready = 1'b1;
+    waited = 0;
+    do begin
+      wait_aclk();
+      waited++;
+      if (waited > 8)
+        end_run("second read not accepted after the first response was taken");
+    end while (!ax_arready);
+    s_axi_arvalid = 1'b0;
+    do
+      wait_aclk();
+    while (!ax_rvalid);
+    if (ax_rdata !== register_model[3])
+      report_error($sformatf("second read returned %h, expected NOISE_FACTOR %h", ax_rdata, register_model[3]));
+    accesses_done += 2;
+  endtask
+
+  // aresetn alone keeps the configuration and the counters, rst_n alone returns them to reset values
+  task automatic reset_scopes();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    int accepted;
+    int from;
+
+    expect_write(ROW_SHIFT, 32'h0000_000B, 4'hF);
+    expect_write(NOISE_RANGE, 32'h0033_0011, 4'hF);
+    expect_write(NOISE_FACTOR, 32'h0000_0123, 4'hF);
+    register_model[1] = 32'h0000_000B;
+    register_model[2] = 32'h0033_0011;
+    register_model[3] = 32'h0000_0123;
+    from = cycle + 10;
+    schedule_bursts(from, 3, 23);
+    wait_until(from + 3 * 23 + 40);
+    register_model[6] = 32'd3;
+    check_registers();
+
+    // AXI reset while a read response is held: the response is lost
+    from = next_aclk_edge() + 8;
+    schedule_axi_reset(from, 12);
+    axi_read(ROW_SHIFT, 100, data, response, lost, accepted);
+    if (!lost)
+      report_error("read response held across aresetn was not lost");
+    wait_until(from + 8);
+    expect_write(NOISE_FACTOR, 32'h0000_0077, 4'hF);
+    register_model[3] = 32'h0000_0077;
+    if (axi_rises_met == 0)
+      report_error("the write during aresetn was not presented right after its release");
+    check_registers();
+
+    // Core reset in the cycle a write is accepted: the response is still OKAY. The write carries the reset value,
+    // because whether it survives is left open.
+    from = next_aclk_edge() + 2;
+    schedule_core_reset(from, 12);
+    wait_until(from);
+    expect_write(NOISE_RANGE, RESET_VALUE[2], 4'hF);
+    wait_until(from + 8);
+    for (int r = 0; r < REGISTERS; r++)
+      register_model[r] = RESET_VALUE[r];
+    expect_read(ROW_SHIFT, register_model[1], OKAY);
+    if (core_rises_met == 0)
+      report_error("the read during rst_n was not presented right after its release");
+  endtask
+
+  task automatic setup_directed();
+    stimulus_lines = MAX_LINES;
+    for (int k = 0; k < MAX_LINES; k++)
+      stimulus[k] = idle_line(1'($urandom), k >= 8, k >= 8);
+    tail_line = idle_line(1'b1, 1'b1, 1'b1);
+    watchdog_cycle = 40000;
+  endtask
+
+
+  initial begin
+    for (int p = 0; p < MAX_PACKETS; p++)
+      last_handshake[p] = -1;
+    for (int i = 0; i < 4; i++) begin
+      sym_data_history[i] = '0;
+      sym_valid_history[i] = 1'b0;
+    end
+
+    if (!$value$plusargs("case=%s", case_name))
+      end_run("no +case=NAME given");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay_ns = period_ns / 8.0;
+
+    if (case_name == "axi")
+      setup_directed();
+    else
+      load_case();
+
+    fork
+      run_clocks();
+      play();
+    join_none
+    running = 1'b1;
+
+    if (case_name == "axi")
+      axi_directed();
+    else
+      run_case();
+  end
+
+endmodule
