@@ -3,20 +3,29 @@
   "files": [
     "rtl/ce_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/reset_sync.sv",
     "rtl/ram_1r1w_128x64.sv",
     "rtl/ram_1r1w_64x64.sv",
     "rtl/ram_sp_128x64.sv",
+    "rtl/ce_delay_line.sv",
+    "rtl/ce_golay_stage.sv",
+    "rtl/ce_golay_pair.sv",
     "rtl/ce_golay.sv",
     "rtl/ce_accumulator.sv",
     "rtl/ce_cover.sv",
     "rtl/ce_threshold.sv",
     "rtl/ce_sequencer.sv",
+    "rtl/ce_twiddle.sv",
+    "rtl/ce_multiplier.sv",
+    "rtl/ce_product_adder.sv",
+    "rtl/ce_tap_compare.sv",
     "rtl/ce_transform.sv",
     "rtl/ce_row_output.sv",
     "rtl/ce_chain.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ce_event_counter.sv",
     "rtl/ce_axi_regs.sv",
     "rtl/ce_noise_combiner.sv",
+    "rtl/ce_row_fifo.sv",
     "rtl/ce_merge.sv",
     "rtl/ce_symbol_pipe.sv",
     "rtl/desna_ce.sv"

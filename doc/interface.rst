@@ -80,11 +80,13 @@ low unless ``sym_in_valid`` was high in the cycles after the reset ended.
 AXI4-Lite port
 ~~~~~~~~~~~~~~
 
-The port serves one write and one read at a time. A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid``
-are both high: ``s_axi_awready`` and ``s_axi_wready`` are then high together for one cycle, provided no write
-response is pending and neither reset is asserted. The response follows in the next cycle. A read is accepted
-when ``s_axi_arvalid`` is high, no read response is pending and neither reset is asserted, and the data follows
-in the next cycle. A read and a write may be accepted in the same cycle.
+The port serves one write and one read at a time. The ready outputs are registered, so they are high while the
+port is idle and say nothing about the request on the bus. A write is accepted once both its address and its data
+have been taken, in the same cycle or in different ones. The write response follows in the next cycle, and no new
+write address or data is taken until the response has been accepted. A read is accepted when ``s_axi_arvalid`` and
+``s_axi_arready`` are high, and its data follows two cycles later, because the register values are sampled on
+``clk`` at the edge where a write accepted in the same cycle would take effect. A read and a write may be accepted
+in the same cycle. While either reset is asserted the ready outputs are low.
 
 Responses are OKAY (0) for every mapped address and SLVERR (2) for an unmapped one. A read of an unmapped
 address returns 0. The address is a byte address, and bits [1:0] are ignored.
@@ -118,12 +120,15 @@ case                                                   outcome
 =====================================================  ==========================================================
 read and write of one register accepted in one cycle   the read returns the value before the write
 counter increment in the cycle of its clear            the count becomes the increment (no event is lost)
+read of a counter, then a write that clears it         every event is either in the value read or in the count
+                                                       that follows the clear
 several increments of SATURATIONS in one cycle         all are counted (up to four a cycle)
 register write during a packet                         the packet keeps its copy; the next packet takes the value
 write accepted, then ``rst_n`` asserted                the write may be lost; its response is still OKAY
 ``rst_n`` low, AXI request                             not accepted: the ready outputs stay low
 ``aresetn`` low, AXI request                           not accepted; a pending response is lost
-first cycle after either reset ends                    a request presented then is accepted in that cycle
+first cycle after either reset port rises             the request waits while the reset is still asserted
+                                                       inside (two to four cycles) and is then accepted
 ``mat_ready`` low past the tolerance                   the waiting packet is dropped and counted; the running
                                                        one finishes normally once ``mat_ready`` rises
 field on one chain only, or one chain missing          the packet is dropped and counted once

@@ -172,8 +172,8 @@ boundary, because a stage reads what the previous stage wrote.
 
 The complex multiply uses MULTIPLIERS real multipliers (a parameter of ``ce_transform``). Four give one
 butterfly a cycle, and so does the three-multiplier form, which computes the same exact products before the
-rounding, so the result does not depend on the setting. Two need two cycles for each twiddle other than e = 0,
-which takes the transform alone to about 2,824 cycles and misses the 2,400-cycle bound, so that setting builds
+rounding, so the result does not depend on the setting. Two need two cycles for each twiddle other than e = 0 and
+e = 32 (1 and -j, which need no multiplier), which takes the transform alone to about 2,990 cycles and misses the 2,400-cycle bound, so that setting builds
 but is not used.
 
 Read-out and row output (ce_row_output)

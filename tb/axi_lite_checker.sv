@@ -208,8 +208,8 @@ module axi_lite_checker (
       else if (!mapped(read_address) && rdata !== 32'd0)
         fail($sformatf("read of unmapped 0x%02h returned %h", read_address, rdata));
     end
-    else if (read_pending && cycle - read_accepted == 2 && quiet)
-      fail($sformatf("no read response in the cycle after the read of 0x%02h was accepted", read_address));
+    else if (read_pending && cycle - read_accepted == 4 && quiet)
+      fail($sformatf("no read response two aclk cycles after the read of 0x%02h was accepted", read_address));
 
     // Acceptance
     write_taken = awvalid && awready;

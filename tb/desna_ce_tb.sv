@@ -998,6 +998,8 @@ module desna_ce_tb;
     if (!ax_arready)
       report_error("read with rready low not accepted at once");
 
+    // Read data follows two aclk cycles after acceptance
+    wait_aclk();
     wait_aclk();
     first_data = ax_rdata;
     if (!ax_rvalid || first_data !== register_model[1])

@@ -1,0 +1,869 @@
+// Radix-2 transform of the four stream responses, in place in four single-port banks, and the bin-ordered
+// read-out. Bank s holds stream s. In every four-cycle frame it is read in slots s and s+1 and written in
+// slots s+2 and s+3, so the butterfly pipeline takes the streams in turn and finishes one butterfly a cycle.
+// A stage is 65 frames, 64 butterflies and one frame in which the last writes drain, and the read-out
+// starts after stage 6. The bank read registers double as the output register of the read-out.
+module ce_transform #(
+  parameter int MULTIPLIERS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   load_write,
+  input  logic [27:0]  load_address,
+  input  logic [255:0] load_data,
+  input  logic         start,
+  input  logic [31:0]  threshold,
+  input  logic         abort,
+  output logic         busy,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [255:0] out_data,
+  output logic [6:0]   out_bin
+);
+
+  // Pipeline of one butterfly of stream s, by cycle after its first read is at the bank pins:
+  //   0  read x[u]                        4  x[u] + x[v] to the write register, x[u] - x[v] registered
+  //   1  read x[v]                        5  multipliers, carry-save products registered
+  //   2  x[u] in the read register        6  rotated difference to the write register, write x[u]
+  //   3  x[v] in the read register, both  7  write x[v]
+  //      operands compared with the threshold
+  // With MULTIPLIERS = 2 the whole pipeline holds for a cycle while the multipliers take the first half of a
+  // two-cycle rotation, and the bank accesses of that cycle move to the next.
+
+  localparam logic [45:0] ROUNDING = 46'd8192;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    READOUT
+  } state_t;
+
+  state_t state;
+  logic   running;
+  logic   reading;
+  logic   launch;
+  logic   stall;
+  logic   stall_next;
+  logic   advance;
+  logic   last_access;
+  logic   pop;
+
+  assign running = state == RUN;
+  assign reading = state == READOUT;
+  assign launch = state == IDLE && start;
+  assign advance = running && !stall;
+  assign busy = state != IDLE;
+
+  // Position of the accesses at the bank pins: stage, frame 0 to 64, slot
+  logic [2:0] stage;
+  logic [6:0] frame;
+  logic [1:0] slot;
+
+  // The x[v] write of stage 6's last butterfly is at the pins in stage 7, frame 0, slot 2.
+  assign last_access = stage == 3'd7 && slot == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (abort) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (advance && last_access) begin
+            state <= READOUT;
+          end
+        end
+        default: begin
+          if (pop && out_bin == 7'd127) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Position of the next cycle
+  logic [2:0] next_stage;
+  logic [6:0] next_frame;
+  logic [1:0] next_slot;
+  logic [2:0] target_stage;
+  logic [6:0] target_frame;
+  logic [1:0] target_slot;
+
+  always_comb begin
+    next_stage = stage;
+    next_frame = frame;
+    next_slot = slot + 2'd1;
+    if (slot == 2'd3 && frame == 7'd64) begin
+      next_frame = 7'd0;
+      next_stage = stage + 3'd1;
+    end else if (slot == 2'd3) begin
+      next_frame = frame + 7'd1;
+    end
+  end
+
+  always_comb begin
+    if (launch) begin
+      target_stage = 3'd0;
+      target_frame = 7'd0;
+      target_slot = 2'd0;
+    end else if (advance) begin
+      target_stage = next_stage;
+      target_frame = next_frame;
+      target_slot = next_slot;
+    end else begin
+      target_stage = stage;
+      target_frame = frame;
+      target_slot = slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= 3'd0;
+      frame <= 7'd0;
+      slot <= 2'd0;
+    end else begin
+      stage <= target_stage;
+      frame <= target_frame;
+      slot <= target_slot;
+    end
+  end
+
+  // Butterflies of the next cycle's accesses: the current frame's, the previous frame's and the one before.
+  // At frame 0 the one before is the previous stage's last butterfly.
+  logic [5:0] current_number;
+  logic       current_valid;
+  logic [5:0] previous_number;
+  logic       previous_valid;
+  logic [2:0] older_stage;
+  logic [5:0] older_number;
+  logic       older_valid;
+
+  assign current_number = target_frame[5:0];
+  assign current_valid = target_stage <= 3'd6 && !target_frame[6];
+  assign previous_number = 6'(target_frame - 7'd1);
+  assign previous_valid = target_stage <= 3'd6 && target_frame != 7'd0;
+
+  always_comb begin
+    if (target_frame == 7'd0) begin
+      older_stage = target_stage - 3'd1;
+      older_number = 6'd63;
+      older_valid = target_stage != 3'd0;
+    end else begin
+      older_stage = target_stage;
+      older_number = 6'(target_frame - 7'd2);
+      older_valid = target_stage <= 3'd6 && target_frame != 7'd1;
+    end
+  end
+
+  // Stage m pairs the addresses that differ in bit 6 - m.
+  function automatic logic [6:0] butterfly_address(input logic [2:0] stage_number,
+                                                   input logic [5:0] number,
+                                                   input logic       lower);
+    case (stage_number)
+      3'd0: butterfly_address = {lower, number};
+      3'd1: butterfly_address = {number[5], lower, number[4:0]};
+      3'd2: butterfly_address = {number[5:4], lower, number[3:0]};
+      3'd3: butterfly_address = {number[5:3], lower, number[2:0]};
+      3'd4: butterfly_address = {number[5:2], lower, number[1:0]};
+      3'd5: butterfly_address = {number[5:1], lower, number[0]};
+      default: butterfly_address = {number, lower};
+    endcase
+  endfunction
+
+  // The four accesses of the next cycle
+  logic [6:0] upper_read_address;
+  logic       upper_read_valid;
+  logic [6:0] lower_read_address;
+  logic       lower_read_valid;
+  logic [6:0] upper_write_address;
+  logic       upper_write_valid;
+  logic [6:0] lower_write_address;
+  logic       lower_write_valid;
+
+  always_comb begin
+    upper_read_address = butterfly_address(target_stage, current_number, 1'b0);
+    upper_read_valid = current_valid;
+
+    if (target_slot == 2'd0) begin
+      lower_read_address = butterfly_address(target_stage, previous_number, 1'b1);
+      lower_read_valid = previous_valid;
+    end else begin
+      lower_read_address = butterfly_address(target_stage, current_number, 1'b1);
+      lower_read_valid = current_valid;
+    end
+
+    if (target_slot[1]) begin
+      upper_write_address = butterfly_address(target_stage, previous_number, 1'b0);
+      upper_write_valid = previous_valid;
+    end else begin
+      upper_write_address = butterfly_address(older_stage, older_number, 1'b0);
+      upper_write_valid = older_valid;
+    end
+
+    if (target_slot == 2'd3) begin
+      lower_write_address = butterfly_address(target_stage, previous_number, 1'b1);
+      lower_write_valid = previous_valid;
+    end else begin
+      lower_write_address = butterfly_address(older_stage, older_number, 1'b1);
+      lower_write_valid = older_valid;
+    end
+  end
+
+  // Read-out: the memory output holds a word until the next read, and the read registers are the output
+  // register. A read is issued a cycle ahead on the guess that out_ready stays as it is. When the guess
+  // fails, the next read overwrites a word that was not taken, so that word is read again.
+  logic       issued;
+  logic [6:0] issued_bin;
+  logic       fetched;
+  logic [6:0] fetched_bin;
+  logic [7:0] next_bin;
+  logic       move;
+  logic       lost;
+  logic       more;
+  logic       fetched_after;
+  logic       valid_after;
+  logic       issue;
+  logic [6:0] fetch_bin;
+  logic [6:0] fetch_address;
+
+  assign pop = out_valid && out_ready;
+  assign move = fetched && (!out_valid || pop);
+  assign lost = issued && fetched && !move;
+  assign fetch_bin = lost ? fetched_bin : next_bin[6:0];
+  assign more = lost || !next_bin[7];
+  assign fetched_after = !lost && (issued || (fetched && !move));
+  assign valid_after = move || (out_valid && !pop);
+  assign issue = reading && more && (!(fetched_after && valid_after) || out_ready);
+
+  for (genvar i = 0; i < 7; i++) begin : g_bit_reverse
+    assign fetch_address[i] = fetch_bin[6 - i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      fetched <= 1'b0;
+      issued <= 1'b0;
+      next_bin <= 8'd0;
+    end else if (abort || launch) begin
+      out_valid <= 1'b0;
+      fetched <= 1'b0;
+      issued <= 1'b0;
+      next_bin <= 8'd0;
+    end else begin
+      out_valid <= valid_after;
+      fetched <= fetched_after;
+      issued <= issue;
+      if (issue) begin
+        next_bin <= {1'b0, fetch_bin} + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      issued_bin <= fetch_bin;
+    end
+    if (issued) begin
+      fetched_bin <= issued_bin;
+    end
+    if (move) begin
+      out_bin <= fetched_bin;
+    end
+  end
+
+  // Banks
+  logic [6:0]  bank_address [4];
+  logic        bank_enable [4];
+  logic        bank_write [4];
+  logic [63:0] bank_data [4];
+  logic [63:0] bank_read [4];
+  logic [63:0] read_word [4];
+  logic [63:0] butterfly_sum;
+  logic [63:0] rotated;
+
+  for (genvar s = 0; s < 4; s++) begin : g_bank
+    logic [1:0]  access_role;
+    logic [1:0]  pin_role;
+    logic [6:0]  address_next;
+    logic        enable_next;
+    logic        write_next;
+    logic [63:0] data_next;
+    logic        capture;
+    logic        load;
+    logic        read_clk;
+    logic        write_clk;
+    logic [63:0] data;
+    logic [63:0] word;
+
+    // Role 0 reads x[u], 1 reads x[v], 2 writes x[u], 3 writes x[v]
+    assign access_role = 2'(target_slot - 2'(s));
+    assign pin_role = 2'(slot - 2'(s));
+
+    always_comb begin
+      if (reading) begin
+        address_next = fetch_address;
+        enable_next = issue;
+        write_next = 1'b0;
+      end else if (running || launch) begin
+        case (access_role)
+          2'd0: begin
+            address_next = upper_read_address;
+            enable_next = upper_read_valid;
+            write_next = 1'b0;
+          end
+          2'd1: begin
+            address_next = lower_read_address;
+            enable_next = lower_read_valid;
+            write_next = 1'b0;
+          end
+          2'd2: begin
+            address_next = upper_write_address;
+            enable_next = upper_write_valid;
+            write_next = 1'b1;
+          end
+          default: begin
+            address_next = lower_write_address;
+            enable_next = lower_write_valid;
+            write_next = 1'b1;
+          end
+        endcase
+      end else begin
+        address_next = load_address[7 * s +: 7];
+        enable_next = load_write[s];
+        write_next = 1'b1;
+      end
+    end
+
+    // Address and controls are registered right at the macro pins.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_enable[s] <= 1'b0;
+        bank_write[s] <= 1'b0;
+      end else begin
+        bank_enable[s] <= enable_next && !stall_next;
+        bank_write[s] <= write_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_address[s] <= address_next;
+    end
+
+    // Write data: a load, x[u] + x[v] in role 0 or the rotated difference in role 2
+    always_comb begin
+      if (state == IDLE) begin
+        data_next = load_data[64 * s +: 64];
+      end else if (pin_role == 2'd0) begin
+        data_next = butterfly_sum;
+      end else begin
+        data_next = rotated;
+      end
+    end
+
+    assign load = (state == IDLE && load_write[s]) || (advance && !pin_role[0]);
+
+    clock_gate u_gate_write (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      data <= data_next;
+    end
+
+    assign bank_data[s] = data;
+
+    // Read register: the cycle after a butterfly read, or when the read-out moves a word on
+    assign capture = (advance && (pin_role == 2'd1 || pin_role == 2'd2)) || (reading && move);
+
+    clock_gate u_gate_read (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      word <= bank_read[s];
+    end
+
+    assign read_word[s] = word;
+  end
+
+  ram_sp_128x64 u_bank0 (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_data[0]),
+    .read_data  (bank_read[0])
+  );
+
+  ram_sp_128x64 u_bank1 (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_data[1]),
+    .read_data  (bank_read[1])
+  );
+
+  ram_sp_128x64 u_bank2 (
+    .clk        (clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_data[2]),
+    .read_data  (bank_read[2])
+  );
+
+  ram_sp_128x64 u_bank3 (
+    .clk        (clk),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_data[3]),
+    .read_data  (bank_read[3])
+  );
+
+  assign out_data = {read_word[3], read_word[2], read_word[1], read_word[0]};
+
+  // Butterfly pipeline registers, clocked only while the pipeline moves
+  logic pipeline_clk;
+
+  clock_gate u_gate_pipeline (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // Operand selects, one-hot by stream and registered a cycle ahead, because the slot would otherwise fan
+  // out to all 192 operand multiplexers
+  logic [3:0] upper_select;
+  logic [3:0] compare_select;
+  logic [3:0] lower_select;
+
+  function automatic logic [3:0] one_hot(input logic [1:0] stream);
+    one_hot = 4'b0001 << stream;
+  endfunction
+
+  function automatic logic [63:0] pick(input logic [3:0] select, input logic [255:0] words);
+    pick = '0;
+    for (int s = 0; s < 4; s++) begin
+      pick = pick | (words[64 * s +: 64] & {64{select[s]}});
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    upper_select <= one_hot(target_slot - 2'd2);
+    compare_select <= one_hot(target_slot + 2'd1);
+    lower_select <= one_hot(target_slot);
+  end
+
+  // Operands and the stage-0 threshold (cycles 2 and 3)
+  logic [63:0] upper;
+  logic [63:0] upper_late;
+  logic [63:0] lower_word;
+  logic        upper_below;
+  logic        lower_below;
+  logic        first_stage;
+  logic        lower_unwritten;
+  logic        upper_zero;
+  logic        lower_zero;
+
+  assign lower_word = pick(compare_select, out_data);
+  assign first_stage = stage == 3'd0;
+
+  // In stage 0, x[v] is at 64 + the butterfly number, and addresses 96 and up read as zero. In cycle 3 the
+  // butterfly number is the frame, less one unless the slot is 3.
+  assign lower_unwritten = (slot == 2'd3) ? frame >= 7'd32 : frame >= 7'd33;
+
+  ce_tap_compare u_upper_compare (
+    .word      (upper),
+    .threshold (threshold),
+    .below     (upper_below)
+  );
+
+  ce_tap_compare u_lower_compare (
+    .word      (lower_word),
+    .threshold (threshold),
+    .below     (lower_below)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
+    upper <= pick(upper_select, out_data);
+    upper_late <= upper;
+    upper_zero <= first_stage && upper_below;
+    lower_zero <= first_stage && (lower_below || lower_unwritten);
+  end
+
+  // Sum and difference (cycle 4)
+  logic [63:0] upper_operand;
+  logic [63:0] lower_operand;
+  logic [31:0] difference_i;
+  logic [31:0] difference_q;
+  logic [63:0] difference;
+
+  assign upper_operand = upper_zero ? 64'd0 : upper_late;
+  assign lower_operand = lower_zero ? 64'd0 : pick(lower_select, out_data);
+  assign butterfly_sum[31:0] = upper_operand[31:0] + lower_operand[31:0];
+  assign butterfly_sum[63:32] = upper_operand[63:32] + lower_operand[63:32];
+  assign difference_i = upper_operand[31:0] - lower_operand[31:0];
+  assign difference_q = upper_operand[63:32] - lower_operand[63:32];
+
+  always_ff @(posedge pipeline_clk) begin
+    difference <= {difference_q, difference_i};
+  end
+
+  // Twiddle of the butterfly that enters the multipliers: its index is taken in slot 1 of the butterfly's
+  // read frame and the Booth digits in slot 0 of the next frame, where they stay for the four streams.
+  logic [5:0]  twiddle_index;
+  logic [15:0] cosine;
+  logic [15:0] minus_sine;
+  logic [15:0] sine;
+  logic [15:0] minus_sine_minus_cosine;
+  logic [15:0] sine_minus_cosine;
+  logic        twiddle_clk;
+
+  always_ff @(posedge clk) begin
+    if (advance && slot == 2'd1) begin
+      twiddle_index <= 6'(frame[5:0] << stage);
+    end
+  end
+
+  ce_twiddle #(.MULTIPLIERS(MULTIPLIERS)) u_twiddle (
+    .index                   (twiddle_index),
+    .cosine                  (cosine),
+    .minus_sine              (minus_sine),
+    .sine                    (sine),
+    .minus_sine_minus_cosine (minus_sine_minus_cosine),
+    .sine_minus_cosine       (sine_minus_cosine)
+  );
+
+  clock_gate u_gate_twiddle (
+    .clk         (clk),
+    .enable      (advance && slot == 2'd0),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gated_clk   (twiddle_clk)
+  );
+
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] extended;
+    logic [2:0]  group;
+    extended = {value, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      group = extended[2 * j +: 3];
+      booth_digits[3 * j + 2] = group[2] & ~(group[1] & group[0]);
+      booth_digits[3 * j + 1] = group == 3'b011 || group == 3'b100;
+      booth_digits[3 * j] = group[1] ^ group[0];
+    end
+  endfunction
+
+  // Carry-save products: real part = rows 0 + 1, imaginary part = rows 2 + 3
+  logic [45:0] rotation_sum [4];
+  logic [45:0] rotation_carry [4];
+
+  if (MULTIPLIERS == 2) begin : g_two_multipliers
+    // Two cycles for every twiddle but C = 16384 (e = 0) and C = 0 (e = 32). The first half forms
+    // D.I * C and D.Q * -N, the second D.I * N and D.Q * C. With e = 0 or 32 the two multipliers give
+    // the two nonzero products at once, and a constant pair stands in for each zero product.
+    logic [23:0] cosine_digits;
+    logic [23:0] minus_sine_digits;
+    logic [23:0] sine_digits;
+    logic        unit;
+    logic        quarter;
+    logic [23:0] first_digits;
+    logic [23:0] second_digits;
+    logic [45:0] first_sum;
+    logic [45:0] first_carry;
+    logic [45:0] second_sum;
+    logic [45:0] second_carry;
+    logic [45:0] held_first_sum;
+    logic [45:0] held_first_carry;
+    logic [45:0] held_second_sum;
+    logic [45:0] held_second_carry;
+    logic [45:0] product_sum [4];
+    logic [45:0] product_carry [4];
+    logic [5:0]  pending_number;
+    logic        pending_valid;
+    logic [5:0]  pending_index;
+    logic        hold_clk;
+
+    always_ff @(posedge twiddle_clk) begin
+      cosine_digits <= booth_digits(cosine);
+      minus_sine_digits <= booth_digits(minus_sine);
+      sine_digits <= booth_digits(sine);
+      unit <= twiddle_index == 6'd0;
+      quarter <= twiddle_index == 6'd32;
+    end
+
+    // A butterfly in cycle 4 (its number is the frame less one) whose twiddle takes two cycles holds the
+    // pipeline in the next cycle.
+    assign pending_number = 6'(frame - 7'd1);
+    assign pending_valid = stage <= 3'd6 && frame != 7'd0;
+    assign pending_index = 6'(pending_number << stage);
+    assign stall_next = advance && !abort && pending_valid && pending_index[4:0] != 5'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stall <= 1'b0;
+      end else begin
+        stall <= stall_next;
+      end
+    end
+
+    assign first_digits = (stall || unit) ? cosine_digits : minus_sine_digits;
+    assign second_digits = (stall || quarter) ? sine_digits : cosine_digits;
+
+    ce_multiplier #(.WIDTH(32), .OFFSET(ROUNDING)) u_multiplier_0 (
+      .multiplicand (difference[31:0]),
+      .digits       (first_digits),
+      .sum          (first_sum),
+      .carry        (first_carry)
+    );
+
+    ce_multiplier #(.WIDTH(32)) u_multiplier_1 (
+      .multiplicand (difference[63:32]),
+      .digits       (second_digits),
+      .sum          (second_sum),
+      .carry        (second_carry)
+    );
+
+    clock_gate u_gate_hold (
+      .clk         (clk),
+      .enable      (stall),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_first_sum <= first_sum;
+      held_first_carry <= first_carry;
+      held_second_sum <= second_sum;
+      held_second_carry <= second_carry;
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+      if (unit) begin
+        product_sum[0] <= first_sum;
+        product_carry[0] <= first_carry;
+        product_sum[1] <= 46'd0;
+        product_carry[1] <= 46'd0;
+        product_sum[2] <= ROUNDING;
+        product_carry[2] <= 46'd0;
+        product_sum[3] <= second_sum;
+        product_carry[3] <= second_carry;
+      end else if (quarter) begin
+        product_sum[0] <= ROUNDING;
+        product_carry[0] <= 46'd0;
+        product_sum[1] <= second_sum;
+        product_carry[1] <= second_carry;
+        product_sum[2] <= first_sum;
+        product_carry[2] <= first_carry;
+        product_sum[3] <= 46'd0;
+        product_carry[3] <= 46'd0;
+      end else begin
+        product_sum[0] <= held_first_sum;
+        product_carry[0] <= held_first_carry;
+        product_sum[1] <= held_second_sum;
+        product_carry[1] <= held_second_carry;
+        product_sum[2] <= first_sum;
+        product_carry[2] <= first_carry;
+        product_sum[3] <= second_sum;
+        product_carry[3] <= second_carry;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      assign rotation_sum[k] = product_sum[k];
+      assign rotation_carry[k] = product_carry[k];
+    end
+  end else if (MULTIPLIERS == 3) begin : g_three_multipliers
+    // C * (D.I + D.Q) is shared: real = C(D.I + D.Q) + D.Q * -(C + N),
+    // imaginary = C(D.I + D.Q) + D.I * (N - C).
+    // The 33-bit D.I + D.Q is formed beside D from the operands, so it costs no pipeline stage.
+    logic [23:0] cosine_digits;
+    logic [23:0] difference_digits;
+    logic [23:0] sum_digits;
+    logic [31:0] partial_sum;
+    logic [31:0] partial_carry;
+    logic [31:0] total_sum;
+    logic [31:0] total_carry;
+    logic [31:0] combined_low;
+    logic [32:0] combined_next;
+    logic [32:0] combined;
+    logic [45:0] shared_sum;
+    logic [45:0] shared_carry;
+    logic [45:0] real_sum;
+    logic [45:0] real_carry;
+    logic [45:0] imaginary_sum;
+    logic [45:0] imaginary_carry;
+    logic [45:0] product_sum [3];
+    logic [45:0] product_carry [3];
+
+    assign stall_next = 1'b0;
+    assign stall = 1'b0;
+
+    always_ff @(posedge twiddle_clk) begin
+      cosine_digits <= booth_digits(cosine);
+      difference_digits <= booth_digits(minus_sine_minus_cosine);
+      sum_digits <= booth_digits(sine_minus_cosine);
+    end
+
+    // {carry, sum} of a + b + c, carry shifted up with bit 0 free
+    function automatic logic [63:0] compress(input logic [31:0] a,
+                                             input logic [31:0] b,
+                                             input logic [31:0] c);
+      logic [31:0] majority;
+      majority = (a & b) | (a & c) | (b & c);
+      compress = {majority[30:0], 1'b0, a ^ b ^ c};
+    endfunction
+
+    // u.I + u.Q + ~v.I + ~v.Q + 2, with the two +1 in the free carry bits
+    assign {partial_carry, partial_sum} = compress(upper_operand[31:0],
+                                                   upper_operand[63:32],
+                                                   ~lower_operand[31:0]);
+    assign {total_carry, total_sum} = compress(partial_sum, partial_carry | 32'd1, ~lower_operand[63:32]);
+
+    // D.I + D.Q of the wrapped differences. Bit 32 is their sign when D.I and D.Q agree in sign, else the sum
+    // fits 32 bits.
+    assign combined_low = total_sum + (total_carry | 32'd1);
+    assign combined_next[31:0] = combined_low;
+    assign combined_next[32] = (difference_i[31] == difference_q[31]) ? difference_i[31] : combined_low[31];
+
+    always_ff @(posedge pipeline_clk) begin
+      combined <= combined_next;
+    end
+
+    ce_multiplier #(.WIDTH(33), .OFFSET(ROUNDING)) u_multiplier_0 (
+      .multiplicand (combined),
+      .digits       (cosine_digits),
+      .sum          (shared_sum),
+      .carry        (shared_carry)
+    );
+
+    ce_multiplier #(.WIDTH(32)) u_multiplier_1 (
+      .multiplicand (difference[63:32]),
+      .digits       (sum_digits),
+      .sum          (real_sum),
+      .carry        (real_carry)
+    );
+
+    ce_multiplier #(.WIDTH(32)) u_multiplier_2 (
+      .multiplicand (difference[31:0]),
+      .digits       (difference_digits),
+      .sum          (imaginary_sum),
+      .carry        (imaginary_carry)
+    );
+
+    always_ff @(posedge pipeline_clk) begin
+      product_sum[0] <= shared_sum;
+      product_carry[0] <= shared_carry;
+      product_sum[1] <= real_sum;
+      product_carry[1] <= real_carry;
+      product_sum[2] <= imaginary_sum;
+      product_carry[2] <= imaginary_carry;
+    end
+
+    assign rotation_sum[0] = product_sum[0];
+    assign rotation_carry[0] = product_carry[0];
+    assign rotation_sum[1] = product_sum[1];
+    assign rotation_carry[1] = product_carry[1];
+    assign rotation_sum[2] = product_sum[0];
+    assign rotation_carry[2] = product_carry[0];
+    assign rotation_sum[3] = product_sum[2];
+    assign rotation_carry[3] = product_carry[2];
+  end else begin : g_four_multipliers
+    // real = D.I * C + D.Q * -N, imaginary = D.I * N + D.Q * C
+    logic [23:0] cosine_digits;
+    logic [23:0] minus_sine_digits;
+    logic [23:0] sine_digits;
+    logic [45:0] multiplier_sum [4];
+    logic [45:0] multiplier_carry [4];
+    logic [45:0] product_sum [4];
+    logic [45:0] product_carry [4];
+
+    assign stall_next = 1'b0;
+    assign stall = 1'b0;
+
+    always_ff @(posedge twiddle_clk) begin
+      cosine_digits <= booth_digits(cosine);
+      minus_sine_digits <= booth_digits(minus_sine);
+      sine_digits <= booth_digits(sine);
+    end
+
+    ce_multiplier #(.WIDTH(32), .OFFSET(ROUNDING)) u_multiplier_0 (
+      .multiplicand (difference[31:0]),
+      .digits       (cosine_digits),
+      .sum          (multiplier_sum[0]),
+      .carry        (multiplier_carry[0])
+    );
+
+    ce_multiplier #(.WIDTH(32)) u_multiplier_1 (
+      .multiplicand (difference[63:32]),
+      .digits       (sine_digits),
+      .sum          (multiplier_sum[1]),
+      .carry        (multiplier_carry[1])
+    );
+
+    ce_multiplier #(.WIDTH(32), .OFFSET(ROUNDING)) u_multiplier_2 (
+      .multiplicand (difference[31:0]),
+      .digits       (minus_sine_digits),
+      .sum          (multiplier_sum[2]),
+      .carry        (multiplier_carry[2])
+    );
+
+    ce_multiplier #(.WIDTH(32)) u_multiplier_3 (
+      .multiplicand (difference[63:32]),
+      .digits       (cosine_digits),
+      .sum          (multiplier_sum[3]),
+      .carry        (multiplier_carry[3])
+    );
+
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      always_ff @(posedge pipeline_clk) begin
+        product_sum[k] <= multiplier_sum[k];
+        product_carry[k] <= multiplier_carry[k];
+      end
+
+      assign rotation_sum[k] = product_sum[k];
+      assign rotation_carry[k] = product_carry[k];
+    end
+  end
+
+  // Rotated difference (cycle 6)
+  ce_product_adder u_real_adder (
+    .first_sum    (rotation_sum[0]),
+    .first_carry  (rotation_carry[0]),
+    .second_sum   (rotation_sum[1]),
+    .second_carry (rotation_carry[1]),
+    .result       (rotated[31:0])
+  );
+
+  ce_product_adder u_imaginary_adder (
+    .first_sum    (rotation_sum[2]),
+    .first_carry  (rotation_carry[2]),
+    .second_sum   (rotation_sum[3]),
+    .second_carry (rotation_carry[3]),
+    .result       (rotated[63:32])
+  );
+
+endmodule
