@@ -86,7 +86,9 @@ Golay correlator (ce_golay)
 
 The correlator evaluates the recursion above for three samples a cycle. The 128-sample delay of stage 1 holds
 raw samples in the 64x64 register file (three 16-bit samples a word, 48 bits used). The other delays (64 down to
-1 sample) are flip-flops. Stage k's outputs are 8 + k bits wide for I and for Q. The correlator shifts on every
+1 sample) are flip-flops. Stage k's outputs are 8 + k bits wide for I and for Q. Stages 1 to 6 are evaluated in
+pairs, one pipeline register a pair, and the last stage is not built in the correlator: the accumulator forms
+a(8) or b(8) inside its own add, from a(7) one sample back and b(7), with the sub-block's sign. The correlator shifts on every
 cycle of ``valid`` and holds otherwise. Its outputs for samples before a window's first sample are never used,
 so its contents at the start of a field do not matter.
 
@@ -210,7 +212,7 @@ read-out of 128 rows and the top's merge                  about 135
 total, from the start                                     about 2,145
 ========================================================  ================
 
-The start normally comes about 11 cycles before the field's last sample, so the last matrix leaves within
+The start normally comes a few cycles before the field's last sample, so the last matrix leaves within
 2,400 cycles of that sample with more than 250 cycles to spare.
 
 Field framing in the partition (ce_sequencer)
@@ -254,8 +256,8 @@ It acts as follows.
 * An error from a chain belongs to the field that the chain is receiving, or, after its ready report, to the
   field that it reported. If that packet is arriving or waiting, it is dropped. If it is running, the combiner
   sends ``nf_abort`` to all four partitions and the running packet is dropped. An error can reach a
-  running packet only from the last cycles of its own field: a long field, found 11 cycles after the ready
-  report, or an early end in one of those 11 cycles.
+  running packet only from the last cycles of its own field: a long field, found a few cycles after the ready
+  report, or an early end in those few cycles.
 * A ready packet starts when all four partitions are idle, with one ``nf_start`` to all four in the same cycle.
   With no newer field begun, it may wait for as long as the partitions are busy.
 * Once any chain has begun a newer field, the waiting packet must start within 16 cycles of the first such

@@ -4,8 +4,10 @@ Desna-CE verification
 The top-level testbench, ``desna_ce_tb`` in tb/desna_ce_tb.sv, drives ``desna_ce`` at its ports and checks every
 output against the cases of the reference model and against the rules of the interface description
 (doc/interface.rst). It was written from the specification (doc/specification.rst) and the interface description,
-not from the RTL, and it never looks inside ``dut``. Protocol rules of the AXI4-Lite port are checked by a second
-module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the same pins.
+not from the RTL, and it never looks inside ``dut``. The one exception is how the generator picks the noise ranges
+of the threshold case's carry packets, which follows the combiner's adder (tests/cases/README.rst). Protocol rules
+of the AXI4-Lite port are checked by a second module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the
+same pins.
 
 The bench is built once with Verilator (``--binary --timing``) and run once per case, selected by ``+case=NAME``.
 Eight runs play a case from tests/cases/NAME/ in the format of tests/cases/README.rst, and one run, ``axi``,
@@ -71,7 +73,8 @@ Runs
      - 4
    * - ``core_reset``
      - ``rst_n`` alone for 5 cycles in mid-traffic, then a release inside the chain skew (DROPS 1), and a write
-       right after the release.
+       right after the release. A last reset comes while a stalled read-out holds rows in the merge FIFOs and
+       in the partitions' row and skid registers, and no row of that packet may appear after it.
      - clocks, resets and modes
      - 2, 16, 17
    * - ``axi_reset``
@@ -83,8 +86,10 @@ Runs
      - row output
      - 12
    * - ``threshold``
-     - Taps just above and below the threshold.
-     - tap threshold
+     - Taps just above and below the threshold. Five packets whose products of mean and NOISE_FACTOR carry
+       through every four-bit group of the combiner's final adder from bit 8 to 35, and one whose THRESHOLD
+       shows every bit of the mean.
+     - tap threshold, packet control
      - 8
    * - ``axi``
      - Directed register accesses, listed below.
@@ -197,6 +202,37 @@ Running
 macro models of tb/models/, and runs every case, or the cases named on its command line. It prints each run's
 verdict, processor time, first errors and figures. The sign-off runner is
 ``signoff run signoff/desna_ce.toml --only bench``, which adds the macro models itself.
+
+Mutants that no test can catch
+------------------------------
+
+The sign-off mutant check leaves the mutants below alive. None of them can change a port, for the reasons
+given, so they need no further test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - ce_axi_regs, read decode of PARITY_ERRORS at word 12 instead of 8
+     - A read of 0x20 then returns 0, and a read of 0x30 returns the count with SLVERR. Both equal the correct
+       responses while PARITY_ERRORS is 0, and it always is (see below).
+   * - ce_event_counter, bit 9 of the PARITY_ERRORS count stuck at 0
+     - Needs 512 parity errors.
+   * - ce_accumulator, chain 0 bank 2 read enable also set in sub-block 0
+     - The extra read's word is never used. Sub-block 0 adds zero instead of the stored word, and every later
+       use of the bank's output, by sub-blocks 1 to 7 or by the cover pass, comes after a read of its own.
+   * - clock_gate, chain 0 row register gate no longer held open by the reset
+     - The row register has no reset, so it keeps its row through a core reset instead of loading a new
+       word. ``row_valid`` is reset, every rise of it comes with a load of the data and the parity, and the
+       merge takes a row only while ``row_valid`` is high, so the kept word never reaches the merge.
+       ``core_reset`` resets the block while that register holds a row, and that run passes with the
+       mutant.
+
+PARITY_ERRORS counts matrices whose four rows differ in parity. The four partitions share one core reset, take
+``nf_start`` and ``nf_abort`` in the same cycle and deliver exactly one row per bin, in order, so the rows that
+the merge pops together always belong to one packet.
 
 Not covered
 -----------

@@ -120,6 +120,7 @@ class Packet:
     start: int = None
     first_row: int = None
     last_row: int = None
+    first_matrix: int = None
     last_matrix: int = None
     drop: int = None
     lost: int = None
@@ -248,7 +249,7 @@ class Case:
             self.ready_line[first:stop] = False
 
     def readout(self, start):
-        """(first row, last row, last matrix) of a packet from its start, under mat_ready."""
+        """(first row, last row, first matrix, last matrix) of a packet from its start, under mat_ready."""
         rows = []
         handshakes = []
         for k in range(model.BINS):
@@ -264,7 +265,7 @@ class Case:
             while not self.mat_ready(port):
                 port += 1
             handshakes.append(port)
-        return rows[0], rows[-1], handshakes[-1]
+        return rows[0], rows[-1], handshakes[0], handshakes[-1]
 
     def chain_sees(self, start, length):
         for first, stop in self.core_resets:
@@ -335,7 +336,7 @@ class Case:
                         idle = min(late)
                     else:
                         packet.outcome = "done"
-                        packet.first_row, packet.last_row, packet.last_matrix = self.readout(start)
+                        packet.first_row, packet.last_row, packet.first_matrix, packet.last_matrix = self.readout(start)
                         idle = packet.last_row
 
             # a core reset takes every packet in the block
@@ -344,16 +345,20 @@ class Case:
                 act = first + RESET_DELAY[0]
                 if not begin < act <= life_end + MARGIN:
                     continue
-                moments = [packet.ready, packet.start, packet.first_row, packet.last_matrix, packet.drop]
+                moments = [packet.ready, packet.start, packet.first_row, packet.first_matrix, packet.last_matrix,
+                           packet.drop]
                 if packet.start is not None:
                     moments.append(packet.start + THRESHOLD_LATENCY)
                 for moment in moments:
                     if moment is not None:
                         assert abs(act - moment) >= MARGIN, (self.name, packet.index, "reset too close")
-                assert packet.first_row is None or act < packet.first_row
+                # rows may wait in the merge and the partitions, but no matrix may have left
+                assert packet.first_matrix is None or act < packet.first_matrix
                 packet.outcome = "lost"
                 packet.lost = act
-                packet.first_row = packet.last_row = packet.last_matrix = None
+                if packet.first_row is not None and act < packet.first_row:
+                    packet.first_row = None
+                packet.last_row = packet.first_matrix = packet.last_matrix = None
                 idle = stop + RESET_DELAY[1]
                 break
 
@@ -409,6 +414,9 @@ class Case:
                 sent = packet.start + THRESHOLD_LATENCY
                 if packet.result is not None and (packet.lost is None or sent < packet.lost):
                     self.fuzzy(sent, "THRESHOLD", "set", packet.result.threshold)
+            if packet.outcome == "lost" and packet.first_row is not None:
+                # SATURATIONS would count the rows that reached the row registers before the reset
+                assert not any(packet.result.saturated_rows), (self.name, packet.index, "saturated rows lost")
             if packet.outcome == "done":
                 self.fuzzy(packet.last_matrix, "PACKETS", "add", 1)
                 saturated = sum(packet.result.saturated_rows)
@@ -692,6 +700,18 @@ def case_core_reset():
     p4 = case.add_packet(case.follow(p3, 12), (1, 0, 3, 2))
     p5 = case.add_packet(case.follow(p4, 1))
     case.read(p5.starts[0] + 1000, "DROPS")
+
+    # reset with packet 6's rows held in the merge FIFOs, the row registers and the skid registers
+    p6 = case.add_packet(case.follow(p5, 1), (2, 1, 0, 3), expect="lost")
+    first_row = p6.last_sample() - READY_LEAD + START_LATENCY + ROW_LATENCY
+    reset = first_row + 300
+    case.stall(first_row - 100, 600)
+    case.core_reset(reset, 10)
+    case.read(reset + 10, "PACKETS")
+    case.read(reset + 10, "ROW_SHIFT")
+
+    p7 = case.add_packet(reset + 150, (0, 4, 2, 1))
+    case.read(p7.last_sample() + 2600, "PACKETS")
     return case
 
 
@@ -767,6 +787,64 @@ def tune_threshold(samples, on_tap):
     return first, last, factor, target, gap
 
 
+def noise_sums(samples):
+    """Running sums over the taps of each chain's four stream magnitudes, so a range's level is a difference."""
+    responses = np.stack([model.chain_responses(chain) for chain in samples])
+    per_tap = model.magnitude(responses[..., 0], responses[..., 1]).sum(axis=1)
+    return np.concatenate([np.zeros((CHAINS, 1), dtype=np.int64), np.cumsum(per_tap, axis=1)], axis=1)
+
+
+# The combiner forms mean * factor as 16 partial products, reduced three rows at a time by carry-save adders
+# in the order of ce_noise_combiner, and adds the last two rows with a prefix adder.
+PRODUCT_MASK = (1 << 48) - 1
+CARRY_FACTORS = (0xFFFF, 0x7FFF)
+CARRY_GROUP_BITS = 4
+CARRY_GROUPS = range(8, 33)
+THRESHOLD_SATURATION = 1 << 40
+
+
+def carry_save(first, second, third):
+    carry = (first & second | first & third | second & third) << 1
+    return [first ^ second ^ third, carry & PRODUCT_MASK]
+
+
+def product_rows(mean, factor):
+    rows = [mean << b if factor >> b & 1 else 0 for b in range(16)]
+    while len(rows) > 2:
+        reduced = []
+        for k in range(0, len(rows) - 2, 3):
+            reduced += carry_save(*rows[k:k + 3])
+        rows = reduced + rows[len(rows) // 3 * 3:]
+    return rows
+
+
+def carried_groups(mean, factor):
+    """Lowest bits of the 4-bit groups that pass an incoming carry in the final addition of mean * factor."""
+    total, carry = product_rows(mean, factor)
+    assert total + carry == mean * factor
+    propagate = total ^ carry
+    passed = propagate & ((total + carry) ^ propagate)
+    group = (1 << CARRY_GROUP_BITS) - 1
+    return {low for low in CARRY_GROUPS if passed >> low & group == group}
+
+
+def tune_carries(samples, missing):
+    """(first, last, factor, groups): the noise range and factor whose product passes a carry through the most
+    groups still missing, without saturating the threshold."""
+    sums = noise_sums(samples)
+    best = None
+    for factor in CARRY_FACTORS:
+        for first in range(model.TAPS):
+            for last in range(first, model.TAPS):
+                mean = int((sums[:, last + 1] - sums[:, first]).sum()) >> 2
+                if mean * factor >= THRESHOLD_SATURATION:
+                    continue
+                groups = carried_groups(mean, factor) & missing
+                if best is None or len(groups) > len(best[3]):
+                    best = (first, last, factor, groups)
+    return best
+
+
 def case_threshold():
     case = Case("threshold", 108)
     p0 = case.add_packet(FIRST_FIELD, taps=threshold_taps(case.rng))
@@ -774,14 +852,33 @@ def case_threshold():
 
     first, last, factor, target, gap = tune_threshold(p0.samples, on_tap=True)
     case.configure(SETUP_CYCLE, row_shift=5, first=first, last=last, factor=factor)
-    case.tuning.append((0, first, last, factor, target, gap))
+    case.tuning.append(f"packet 0: noise taps {first} to {last}, factor {factor:#06x}, threshold {target}, "
+                       f"gap {gap}")
 
     first, last, factor, target, gap = tune_threshold(p1.samples, on_tap=False)
     case.configure(p0.last_sample() + 500, row_shift=5, first=first, last=last, factor=factor)
-    case.tuning.append((1, first, last, factor, target, gap))
+    case.tuning.append(f"packet 1: noise taps {first} to {last}, factor {factor:#06x}, threshold {target}, "
+                       f"gap {gap}")
 
-    case.read(p0.last_sample() + 400, "THRESHOLD")
-    case.read(p1.last_sample() + 400, "THRESHOLD")
+    # carries through the threshold product
+    missing = set(CARRY_GROUPS)
+    previous = p1
+    for skews in [(0, 3, 1, 2), (1, 0, 0, 4), (2, 2, 0, 1), (4, 1, 3, 0), (0, 0, 2, 2)]:
+        packet = case.add_packet(case.follow(previous, 20, skews), skews)
+        first, last, factor, groups = tune_carries(packet.samples, missing)
+        missing -= groups
+        case.configure(previous.last_sample() + 500, row_shift=5, first=first, last=last, factor=factor)
+        case.tuning.append(f"packet {packet.index}: noise taps {first} to {last}, factor {factor:#06x}, "
+                           f"carries through the groups at bits {', '.join(map(str, sorted(groups)))}")
+        previous = packet
+    assert not missing, (case.name, sorted(missing))
+
+    # the whole tap range at a factor of 4, which leaves every bit of the mean in THRESHOLD
+    case.add_packet(case.follow(previous, 20, (3, 0, 4, 1)), (3, 0, 4, 1))
+    case.configure(previous.last_sample() + 500, row_shift=5, first=0, last=model.TAPS - 1, factor=0x0400)
+
+    for packet in case.packets:
+        case.read(packet.last_sample() + 400, "THRESHOLD")
     return case
 
 
@@ -809,9 +906,8 @@ def main():
         summary = case.write_files(CASES / case.name)
         names.append(case.name)
         print(f"{case.report()}; matrices {summary[1]}, drops {summary[3]}, saturated rows {summary[4]}")
-        for index, first, last, factor, target, gap in case.tuning:
-            print(f"  packet {index}: noise taps {first} to {last}, factor {factor:#06x}, threshold {target}, "
-                  f"gap {gap}")
+        for line in case.tuning:
+            print(f"  {line}")
 
     # stale case folders from earlier runs
     for directory in CASES.iterdir():
