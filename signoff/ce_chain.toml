@@ -36,3 +36,23 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+# Partition budgets, derived from the top's floorplan in doc/floorplan.rst
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["smp_*", "nf_start", "nf_abort", "nf_threshold*", "cfg_*", "row_ready", "scan_en", "test_mode"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["row_*", "nf_begin", "nf_ready", "nf_error", "nf_idle", "nf_level*", "sts_saturated"]
+output_ns = [0.0, 0.5]

@@ -32,6 +32,14 @@ lef = "build/ce_chain/views/ce_chain.lef"
 gds = "build/ce_chain/final.gds"
 lib = { slow = "build/ce_chain/views/ce_chain_slow.lib", fast = "build/ce_chain/views/ce_chain_fast.lib", typical = "build/ce_chain/views/ce_chain_typical.lib" }
 
+# Ports that the specification gives no budget (resets, scan, test mode)
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

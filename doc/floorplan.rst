@@ -1,0 +1,188 @@
+Desna-CE physical plan
+======================
+
+Desna-CE is built as four copies of the hardened partition ``ce_chain`` around a vertical spine that belongs to
+the top, ``desna_ce``. The partitions on the west side (``u_chain0`` north, ``u_chain1`` south) are placed R0,
+and those on the east side (``u_chain2`` north, ``u_chain3`` south) MY, so every partition has its outer edge on
+its chains' die edge and its inner edge on the spine. The mirror is about the spine's axis only, so one pin
+order along the partition's edges serves all four positions. The flow that builds the partition is in
+``flow/scripts`` and its run records are in ``runs/``.
+
+All figures below come from the synthesis of the complete RTL and its placement (place_2 in the
+record *ce_chain placement runs*). They are rederived by the floorplan script on every run, so
+the script's log is the reference when the RTL changes.
+
+Partition outline
+-----------------
+
+The partition is sized from its synthesized netlist for 54% utilization as placed, counting standard cells,
+well taps and memories over the core. The floorplan script does the arithmetic below on every run.
+
+=============================================  ===============  ==================================================
+item                                           area (um²)       source
+=============================================  ===============  ==================================================
+standard cells from synthesis (44,610, of      5,911.0          ORFS synthesis at SS, LVT and RVT
+which 6,664 flops)
+scan flops and lockup latches                  487.6            6,664 x (SDFHx1 - DFFHQNx1) + 8 DLLx1
+growth in repair, clock tree and hold repair   767.8            12% of the two lines above
+well taps and end caps                         73.5             one end cap per row end, a tap every 50 um a row
+memories                                       2,521.4          four register files and four single-port RAMs
+total as placed                                9,761.3
+core at 54%                                    18,076
+=============================================  ===============  ==================================================
+
+The 12% allowance is what we expect the netlist to grow by through timing repair at placement, the clock
+tree and hold repair. At placement the partition stands at 50.0%, which leaves four points for the
+tree and the hold buffers.
+
+The height is set by the outer memory column: 128.8 um of register files plus a gap for the 49 sample pins
+(4.7 um at the pin pitch, and a halo above and below it), rounded up to a multiple of 2.16 um. We keep every
+outline edge and memory on that grid because it is common to the 0.27 um rows and the 0.048 um M4 tracks,
+so the memories' pins land on tracks. The core is therefore 136.08 um high, and 132.84 um wide for the area
+above. With a 2.16 um margin on every side, the partition is 137.16 x 140.40 um.
+
+Note that the first estimate of the plan (85 x 135 um, about 26,000 cells) did not hold. The partition
+synthesizes to 44,618 cells, so it is 52 um wider than planned. The placement record lists the cells by
+unit.
+
+Memory columns
+--------------
+
+Data enters on the west (outer) edge and leaves on the east (inner) edge, and the memories follow that flow.
+The correlator's delay memory and the three accumulator banks form a column along the west core edge, and
+the four transform banks a column along the east core edge. Every memory is flush with its core edge. All
+their signal pins are on one vertical edge on M4 (the left edge in R0), so the west column is placed MY and
+the east column R0, which turns the pins towards the logic in both. The floorplan script reads the pin side
+from the LEF and chooses the orientation from it.
+
+==============================  ====================  =============  ======  ===================
+instance                        macro                 size (um)      orient  lower-left (um)
+==============================  ====================  =============  ======  ===================
+u_accumulator/u_bank0/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 2.160)
+u_accumulator/u_bank1/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 35.760)
+u_golay/u_delay/u_macro         fakeregfile_64x64     8.36 x 28.0    MY      (2.160, 76.608)
+u_accumulator/u_bank2/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 104.640)
+u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 16.896)
+u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 38.496)
+u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 95.040)
+u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 116.640)
+==============================  ====================  =============  ======  ===================
+
+The west column has one gap, between bank 1 and the delay memory (69.36 to 76.61 um), where the sample pins
+enter. The east column is split into a pair above the row pins at the south end and a pair flush with the
+north edge, which leaves a 34.9 um gap in the middle for the clock and control pins.
+
+Every memory has a halo of 2.16 um left and right and 1.08 um above and below, and the rows are cut to it.
+The sides towards the logic carry 138 to 210 pins each on M4, and the halo gives the router room to reach
+them. The gap in the west column only carries the sample pins through, so it has a soft placement blockage
+that keeps logic out and lets the port buffers in.
+
+Pins
+----
+
+All signal pins are on M4, 0.24 um long, two M4 tracks (0.096 um) apart. The sample pins are on the west edge
+and every other pin on the east edge, so the order along the edge is the same in R0 and MY.
+
+=============================  ======  ================================  =================================
+group                          edge    position (partition y, um)        order from south
+=============================  ======  ================================  =================================
+``smp_data``, ``smp_valid``    west    70.67 to 75.28, in the column     bit 0 first, then ``smp_valid``
+                                       gap
+``row_*`` (131 pins)           east    3.28 to 15.76, below the RAMs     ``row_data`` bit 0 to 127, then
+                                                                         parity, ready, valid
+other outputs (46 pins)        east    65.34 to 69.66, below ``clk``     by name, bit 0 first
+``clk``                        east    70.24, the middle of the edge
+other inputs (65 pins)         east    70.72 to 76.86, above ``clk``     by name, bit 0 first
+=============================  ======  ================================  =================================
+
+The row pins sit at the south end so that the northern partitions' rows enter the spine as close to the merge
+as possible. The clock pin is at the middle of the inner edge, so all four clock pins are the same distance
+from the die's centre. The supply pins are the M6 straps of the grid.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails on the rows, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both at a
+5.4 um pitch, and M6 carries the supply pins for the top. The memories' supply pins are M4 bars across the
+whole macro, and a macro grid joins them to the M5 straps that cross over. Nothing of the partition is above
+M6, and the top reaches the M6 pins through M7.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the power grid (DFFHQNx1 by SDFHx1, and so on). After global
+placement the flops are stitched into eight chains by location: each chain takes one horizontal band of the
+partition, runs west along its lower half and back east along its upper half, and ends in a DLLx1 lockup
+latch next to its ``scan_out`` pin. The chains are 833 flops long. ``scan_en`` reaches the 6,699 SE pins
+through a tree that the stitching script builds by location, because timing repair would buffer a net of
+that fanout as one long chain. The placement record gives the figures.
+
+Die
+---
+
+With the partition at 137.16 x 140.40 um, the die follows from the spine, the channel between the northern
+and southern partitions and the top's own logic. The top synthesizes to 3,265 um² (21,737 cells, most of them
+the merge FIFOs), which we take to 4,200 um² with scan and growth and to 7,800 um² at 54%.
+
+=====================================  =============  ===================================================
+band                                   size (um)      contents
+=====================================  =============  ===================================================
+west and east margins                  10 each        port buffers of the chain inputs
+partitions                             2 x 137.16     four copies, two a side
+spine                                  12             symbol bus north, northern rows south, control
+south band                             14             merge FIFOs, first symbol stage, matrix outputs
+channel between north and south        12             packet control, reset synchronizers
+north band                             8              AXI registers, second symbol stage
+=====================================  =============  ===================================================
+
+The die is therefore about 306 x 316 um, and its centre, where the spine crosses the channel, is about 82 um
+from each partition's control pins. The top's floorplan fixes these figures, and the budgets below have to be
+checked against it then.
+
+Port budgets
+------------
+
+Every partition port is timed against ``clk``, from the mean clock arrival at the partition's registers. The
+period is 852.27 ps and the setup uncertainty 25 ps, which leaves 827 ps to share between the top and the
+partition on each path. An input delay is the top's share and the rest is the partition's, and an output
+delay is the top's share of the path after the pin. Every minimum delay is 0 ps, and every input is driven
+by a BUFx4 and every output loaded with 4 fF in the constraints.
+
+To size the top's share, we measured a repeated wire in this flow's parasitic model at SS. A BUFx12f every
+60 um gives 0.65 ps/um (0.68 ps/um with the 5% derate), and a BUFx4 every 60 um gives 1.0 ps/um. A flop's
+clock-to-output is 60 to 100 ps there.
+
+=================================================  =====  =====  =================================================
+ports                                              dir    max    derivation
+                                                          (ps)
+=================================================  =====  =====  =================================================
+``smp_data``, ``smp_valid``                        in     480    400 at the die port, a port buffer and 10 um to
+                                                                 the outer edge (about 30), and 50 of margin
+``rst_n``                                          in     450    the top's reset synchronizer fans out to the
+                                                                 top and four partitions: clock-to-output 70,
+                                                                 four tree levels 140, 82 um 56. The partition
+                                                                 keeps 377 for its own reset tree
+``nf_start``, ``nf_abort``, ``nf_threshold*``,     in     480    a top register 82 um away at the die centre
+``cfg_*``, ``scan_en``, ``test_mode``                            (about 150), and ``row_ready`` from the merge,
+``row_ready``                                                    170 um away for the northern partitions
+                                                                 (about 230)
+``scan_in``                                        in     600    the chain ahead ends in a lockup latch that
+                                                                 launches on the falling edge (426), plus the
+                                                                 latch and the wire
+``row_data``, ``row_parity``, ``row_valid``        out    500    170 um from the northern partitions' row pins to
+                                                                 the merge FIFOs (about 180 with setup)
+``nf_begin``, ``nf_ready``, ``nf_error``,          out    500    82 um to the packet control (about 100), and
+``nf_idle``, ``nf_level*``, ``sts_saturated``                    ``sts_saturated`` 226 um to the SATURATIONS
+                                                                 counter in the north band (about 350)
+``scan_out``                                       out    300    the lockup latch launches at 426, so the top
+                                                                 has what is left of the cycle
+=================================================  =====  =====  =================================================
+
+The spare time is left with the top on purpose, because its routes through the spine are the least known
+part of the plan. The partition closes on its share at placement with every port path positive, the reset the
+closest at 10.7 ps of slack. The top's own ports keep the specification's budgets (chain samples 400 ps, symbol
+bus 340 ps in and 380 ps out, matrices 300 ps, AXI 850 ps against ``aclk``), and its ``scan_out`` gets 250 ps
+for the same reason as the partition's.
+
+In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
+flow's own constraints, which leave it free so that shift paths get hold repair.
