@@ -108,3 +108,9 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 
 # The hash files are checked on every run.
 implementation-inputs:
+
+# ---------------------------------------------------------------------------------------------------
+# Tests, checks and later stages
+# ---------------------------------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

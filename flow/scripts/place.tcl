@@ -22,6 +22,9 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Buffers from port buffering and repair come without supply connections.
+global_connect
 write_db $build_dir/place.odb
 
 # reports

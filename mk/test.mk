@@ -1,0 +1,31 @@
+# Tests that CI runs, and their pieces
+
+.PHONY: test model-test bench cases check-placed early-ce_chain early-desna_ce
+
+test:
+	bash scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	tb/run_bench.sh
+
+# The placed partition against its constraints, macros and supplies. An SDC name that matches nothing
+# only gives a warning in OpenSTA, so the log is searched for those warnings too.
+check-placed: $(CE_BUILD)/place.odb
+	DATABASE=$(CE_BUILD)/place.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_placed.tcl \
+		> $(CE_BUILD)/logs/check_placed.log 2>&1; status=$$?; \
+		grep -v 'STA-11[14][01]' $(CE_BUILD)/logs/check_placed.log; \
+		if grep -E 'STA-036[0-9]|STA-047[01]|not found' $(CE_BUILD)/logs/check_placed.log; then \
+			echo "FAIL constraints that match nothing"; exit 1; fi; \
+		exit $$status
+
+early-ce_chain: $(CE_BUILD)/place.odb
+	signoff run signoff/ce_chain.toml --early $(CE_BUILD)/place.odb -j $(NUM_CORES) --out build/signoff/ce_chain.early
+
+early-desna_ce: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/desna_ce.toml --early $(TOP_BUILD)/1_synth.v -j $(NUM_CORES) --out build/signoff/desna_ce.early
