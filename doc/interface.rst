@@ -115,24 +115,21 @@ writes and respond OKAY. An RC counter is cleared by any write to it, whatever t
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-=====================================================  ==========================================================
-case                                                   outcome
-=====================================================  ==========================================================
-read and write of one register accepted in one cycle   the read returns the value before the write
-counter increment in the cycle of its clear            the count becomes the increment (no event is lost)
-read of a counter, then a write that clears it         every event is either in the value read or in the count
-                                                       that follows the clear
-several increments of SATURATIONS in one cycle         all are counted (up to four a cycle)
-register write during a packet                         the packet keeps its copy; the next packet takes the value
-write accepted, then ``rst_n`` asserted                the write may be lost; its response is still OKAY
-``rst_n`` low, AXI request                             not accepted: the ready outputs stay low
-``aresetn`` low, AXI request                           not accepted; a pending response is lost
-first cycle after either reset port rises             the request waits while the reset is still asserted
-                                                       inside (two to four cycles) and is then accepted
-``mat_ready`` low past the tolerance                   the waiting packet is dropped and counted; the running
-                                                       one finishes normally once ``mat_ready`` rises
-field on one chain only, or one chain missing          the packet is dropped and counted once
-=====================================================  ==========================================================
+======================================================  ================================================================================================
+case                                                    outcome
+======================================================  ================================================================================================
+read and write of one register accepted in one cycle    the read returns the value before the write
+counter increment in the cycle of its clear             the count becomes the increment (no event is lost)
+read of a counter, then a write that clears it          every event is either in the value read or in the count after the clear
+several increments of SATURATIONS in one cycle          all are counted (up to four a cycle)
+register write during a packet                          the packet keeps its copy, and the next packet takes the value
+write accepted, then ``rst_n`` asserted                 the write may be lost, and its response is still OKAY
+``rst_n`` low, AXI request                              not accepted: the ready outputs stay low
+``aresetn`` low, AXI request                            not accepted, and a pending response is lost
+request in the first cycle after a reset port rises     it waits while the reset is still asserted inside (two to four cycles), then is accepted
+``mat_ready`` low past the tolerance                    the waiting packet is dropped and counted, and the running one finishes once ``mat_ready`` rises
+field on one chain only, or one chain missing           the packet is dropped and counted once
+======================================================  ================================================================================================
 
 Resets
 ~~~~~~

@@ -175,8 +175,8 @@ boundary, because a stage reads what the previous stage wrote.
 The complex multiply uses MULTIPLIERS real multipliers (a parameter of ``ce_transform``). Four give one
 butterfly a cycle, and so does the three-multiplier form, which computes the same exact products before the
 rounding, so the result does not depend on the setting. Two need two cycles for each twiddle other than e = 0 and
-e = 32 (1 and -j, which need no multiplier), which takes the transform alone to about 2,990 cycles and misses the 2,400-cycle bound, so that setting builds
-but is not used.
+e = 32 (1 and -j, which need no multiplier), which takes the transform alone to about 2,990 cycles and
+misses the 2,400-cycle bound, so that setting builds but is not used.
 
 Read-out and row output (ce_row_output)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,12 +308,12 @@ bits and leaves the data alone.
 Clocks, resets and modes
 ------------------------
 
-=========  ===========  ===========  ==================================================================
-clock      period       frequency    source
-=========  ===========  ===========  ==================================================================
-``clk``    852.27 ps    1,173.33 MHz the modem clock generator, a third of the bonded chip rate
-``aclk``   1,704.55 ps  586.67 MHz   the same generator, divided by two, rising edges aligned with clk
-=========  ===========  ===========  ==================================================================
+=========  ===========  ============  ==================================================================
+clock      period       frequency     source
+=========  ===========  ============  ==================================================================
+``clk``    852.27 ps    1,173.33 MHz  the modem clock generator, a third of the bonded chip rate
+``aclk``   1,704.54 ps  586.67 MHz    the same generator, divided by two, rising edges aligned with clk
+=========  ===========  ============  ==================================================================
 
 The two clocks are synchronous, and every path between them is timed as a single-cycle path of ``clk``. The
 partitions see ``clk`` alone.
