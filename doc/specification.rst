@@ -167,16 +167,18 @@ The threshold compare acts on the operands of stage 0 as they are read. An addre
 in stage 0.
 
 The four banks are single-port 128x64 memories, one a stream. A butterfly needs two reads and two writes, so
-the butterfly unit serves the streams in turn: bank s reads in slots s and s + 1 of a four-cycle frame and
-writes in slots s + 2 and s + 3. Every bank then makes one access a cycle and the unit completes one butterfly a
-cycle. A pass is 4 streams x 7 stages x 64 butterflies = 1,792 cycles, plus a pipeline drain at each stage
-boundary, because a stage reads what the previous stage wrote.
+the butterfly unit serves the streams in turn. In every four-cycle frame, bank s reads x[u] in slot s and x[v]
+in slot s + 2. In slot s + 1 it writes x[v] of the butterfly it read two frames earlier, and in slot s + 3
+x[u] of the one it read in the previous frame. Every bank then makes one access a cycle and the unit completes
+one butterfly a cycle. A pass is 4 streams x 7 stages x 64 butterflies = 1,792 cycles, plus a pipeline drain at
+each stage boundary, because a stage reads what the previous stage wrote.
 
 The complex multiply uses MULTIPLIERS real multipliers (a parameter of ``ce_transform``). Four give one
 butterfly a cycle, and so does the three-multiplier form, which computes the same exact products before the
-rounding, so the result does not depend on the setting. Two need two cycles for each twiddle other than e = 0 and
-e = 32 (1 and -j, which need no multiplier), which takes the transform alone to about 2,990 cycles and
-misses the 2,400-cycle bound, so that setting builds but is not used.
+rounding, so the result does not depend on the setting. The partition uses three, the smaller form.
+Two need two cycles for each twiddle other than e = 0 and e = 32 (1 and -j, which need no multiplier), which
+takes the transform alone to about 2,990 cycles and misses the 2,400-cycle bound, so that setting builds but
+is not used.
 
 Read-out and row output (ce_row_output)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

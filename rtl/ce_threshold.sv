@@ -94,12 +94,30 @@ module ce_threshold (
       stream_magnitude[s] <= counted[s] ? MAGNITUDE_WIDTH'(magnitude(32'(absolute_i[s]), 32'(absolute_q[s]))) : '0;
   end
 
-  // Sum over the streams
-  logic [MAGNITUDE_WIDTH+1:0] total;
+  // Sum over the streams, as two carry-save rows and one adder
+  localparam int TOTAL_WIDTH = MAGNITUDE_WIDTH + 2;
+
+  function automatic logic [2*TOTAL_WIDTH-1:0] compress(input logic [TOTAL_WIDTH-1:0] a,
+                                                        input logic [TOTAL_WIDTH-1:0] b,
+                                                        input logic [TOTAL_WIDTH-1:0] c);
+    logic [TOTAL_WIDTH-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    compress = {majority[TOTAL_WIDTH-2:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [TOTAL_WIDTH-1:0] partial_sum;
+  logic [TOTAL_WIDTH-1:0] partial_carry;
+  logic [TOTAL_WIDTH-1:0] final_sum;
+  logic [TOTAL_WIDTH-1:0] final_carry;
+  logic [TOTAL_WIDTH-1:0] total;
+
+  assign {partial_carry, partial_sum} = compress(TOTAL_WIDTH'(stream_magnitude[0]),
+                                                 TOTAL_WIDTH'(stream_magnitude[1]),
+                                                 TOTAL_WIDTH'(stream_magnitude[2]));
+  assign {final_carry, final_sum} = compress(partial_sum, partial_carry, TOTAL_WIDTH'(stream_magnitude[3]));
 
   always_ff @(posedge clk_datapath)
-    total <= (MAGNITUDE_WIDTH+2)'(stream_magnitude[0]) + (MAGNITUDE_WIDTH+2)'(stream_magnitude[1])
-           + (MAGNITUDE_WIDTH+2)'(stream_magnitude[2]) + (MAGNITUDE_WIDTH+2)'(stream_magnitude[3]);
+    total <= final_sum + final_carry;
 
   // Level over the pass
   logic                   clk_level;

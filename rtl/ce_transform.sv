@@ -1,10 +1,10 @@
 // Radix-2 transform of the four stream responses, in place in four single-port banks, and the bin-ordered
-// read-out. Bank s holds stream s. In every four-cycle frame it is read in slots s and s+1 and written in
-// slots s+2 and s+3, so the butterfly pipeline takes the streams in turn and finishes one butterfly a cycle.
-// A stage is 65 frames, 64 butterflies and one frame in which the last writes drain, and the read-out
-// starts after stage 6. The bank read registers double as the output register of the read-out.
+// read-out. Bank s holds stream s. In every four-cycle frame it reads x[u] in slot s, writes an x[v] in slot
+// s+1, reads x[v] in slot s+2 and writes an x[u] in slot s+3, so the butterfly pipeline takes the streams in
+// turn and finishes one butterfly a cycle. A stage is 65 frames, 64 butterflies and one frame of drain, and
+// the read-out starts after stage 6. The bank read registers double as the output register of the read-out.
 module ce_transform #(
-  parameter int MULTIPLIERS = 4
+  parameter int MULTIPLIERS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,14 +22,20 @@ module ce_transform #(
   output logic [6:0]   out_bin
 );
 
-  // Pipeline of one butterfly of stream s, by cycle after its first read is at the bank pins:
-  //   0  read x[u]                        4  x[u] + x[v] to the write register, x[u] - x[v] registered
-  //   1  read x[v]                        5  multipliers, carry-save products registered
-  //   2  x[u] in the read register        6  rotated difference to the write register, write x[u]
-  //   3  x[v] in the read register, both  7  write x[v]
-  //      operands compared with the threshold
-  // With MULTIPLIERS = 2 the whole pipeline holds for a cycle while the multipliers take the first half of a
-  // two-cycle rotation, and the bank accesses of that cycle move to the next.
+  // Pipeline of one butterfly of stream s, by cycle after its x[u] read is at the bank pins:
+  //   0  read x[u]
+  //   1  x[u] at the memory output
+  //   2  read x[v], x[u] in the read register
+  //   3  x[u] and x[v] into the pipeline
+  //   4  both operands compared with the threshold
+  //   5  x[u] + x[v] to the write register, x[u] - x[v] registered
+  //   6  multipliers, carry-save products registered
+  //   7  product adder, rotated difference registered, write x[u]
+  //   8  rotated difference to the write register
+  //   9  write x[v]
+  // The writes in slots s+1 and s+3 belong to earlier butterflies, so the last writes of a stage reach into
+  // frame 1 of the next. With MULTIPLIERS = 2 the whole pipeline holds for a cycle while the multipliers take
+  // the first half of a two-cycle rotation, and the bank accesses of that cycle move to the next.
 
   localparam logic [45:0] ROUNDING = 46'd8192;
 
@@ -60,8 +66,8 @@ module ce_transform #(
   logic [6:0] frame;
   logic [1:0] slot;
 
-  // The x[v] write of stage 6's last butterfly is at the pins in stage 7, frame 0, slot 2.
-  assign last_access = stage == 3'd7 && slot == 2'd2;
+  // The x[v] write of stage 6's last butterfly is at the pins in stage 7, frame 1, slot 0.
+  assign last_access = stage == 3'd7 && frame == 7'd1 && slot == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,86 +143,71 @@ module ce_transform #(
     end
   end
 
-  // Butterflies of the next cycle's accesses: the current frame's, the previous frame's and the one before.
-  // At frame 0 the one before is the previous stage's last butterfly.
-  logic [5:0] current_number;
-  logic       current_valid;
-  logic [5:0] previous_number;
-  logic       previous_valid;
-  logic [2:0] older_stage;
-  logic [5:0] older_number;
-  logic       older_valid;
+  // Butterfly of a position some frames back. Before frame 0 come the previous stage's frames 64, 63 and
+  // 62, and frame 64 holds no butterfly.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] stage;
+    logic [5:0] number;
+  } butterfly_t;
 
-  assign current_number = target_frame[5:0];
-  assign current_valid = target_stage <= 3'd6 && !target_frame[6];
-  assign previous_number = 6'(target_frame - 7'd1);
-  assign previous_valid = target_stage <= 3'd6 && target_frame != 7'd0;
-
-  always_comb begin
-    if (target_frame == 7'd0) begin
-      older_stage = target_stage - 3'd1;
-      older_number = 6'd63;
-      older_valid = target_stage != 3'd0;
+  function automatic butterfly_t butterfly_back(input logic [2:0] stage_number,
+                                                input logic [6:0] frame_number,
+                                                input logic [1:0] frames);
+    logic [7:0] position;
+    if (frame_number >= 7'(frames)) begin
+      position = {1'b0, frame_number} - 8'(frames);
+      butterfly_back.stage = stage_number;
+      butterfly_back.valid = stage_number <= 3'd6 && position < 8'd64;
     end else begin
-      older_stage = target_stage;
-      older_number = 6'(target_frame - 7'd2);
-      older_valid = target_stage <= 3'd6 && target_frame != 7'd1;
+      position = {1'b0, frame_number} + 8'd65 - 8'(frames);
+      butterfly_back.stage = stage_number - 3'd1;
+      butterfly_back.valid = stage_number != 3'd0 && position < 8'd64;
     end
-  end
+    butterfly_back.number = position[5:0];
+  endfunction
 
   // Stage m pairs the addresses that differ in bit 6 - m.
-  function automatic logic [6:0] butterfly_address(input logic [2:0] stage_number,
-                                                   input logic [5:0] number,
-                                                   input logic       lower);
-    case (stage_number)
-      3'd0: butterfly_address = {lower, number};
-      3'd1: butterfly_address = {number[5], lower, number[4:0]};
-      3'd2: butterfly_address = {number[5:4], lower, number[3:0]};
-      3'd3: butterfly_address = {number[5:3], lower, number[2:0]};
-      3'd4: butterfly_address = {number[5:2], lower, number[1:0]};
-      3'd5: butterfly_address = {number[5:1], lower, number[0]};
-      default: butterfly_address = {number, lower};
+  function automatic logic [6:0] butterfly_address(input butterfly_t butterfly, input logic lower);
+    case (butterfly.stage)
+      3'd0: butterfly_address = {lower, butterfly.number};
+      3'd1: butterfly_address = {butterfly.number[5], lower, butterfly.number[4:0]};
+      3'd2: butterfly_address = {butterfly.number[5:4], lower, butterfly.number[3:0]};
+      3'd3: butterfly_address = {butterfly.number[5:3], lower, butterfly.number[2:0]};
+      3'd4: butterfly_address = {butterfly.number[5:2], lower, butterfly.number[1:0]};
+      3'd5: butterfly_address = {butterfly.number[5:1], lower, butterfly.number[0]};
+      default: butterfly_address = {butterfly.number, lower};
     endcase
   endfunction
 
-  // The four accesses of the next cycle
+  // The four accesses of the next cycle. In slot t, bank t reads x[u] of the current frame's butterfly,
+  // bank t-1 writes x[v] of the one two frames back (three in slot 0), bank t-2 reads x[v] of the current
+  // one (one back in slots 0 and 1) and bank t-3 writes x[u] of the one two frames back (one in slot 3).
+  butterfly_t current;
+  butterfly_t one_back;
+  butterfly_t two_back;
+  butterfly_t three_back;
+  butterfly_t upper_write;
+  butterfly_t lower_read;
+  butterfly_t lower_write;
   logic [6:0] upper_read_address;
-  logic       upper_read_valid;
-  logic [6:0] lower_read_address;
-  logic       lower_read_valid;
-  logic [6:0] upper_write_address;
-  logic       upper_write_valid;
   logic [6:0] lower_write_address;
-  logic       lower_write_valid;
+  logic [6:0] lower_read_address;
+  logic [6:0] upper_write_address;
 
-  always_comb begin
-    upper_read_address = butterfly_address(target_stage, current_number, 1'b0);
-    upper_read_valid = current_valid;
+  assign current = butterfly_back(target_stage, target_frame, 2'd0);
+  assign one_back = butterfly_back(target_stage, target_frame, 2'd1);
+  assign two_back = butterfly_back(target_stage, target_frame, 2'd2);
+  assign three_back = butterfly_back(target_stage, target_frame, 2'd3);
 
-    if (target_slot == 2'd0) begin
-      lower_read_address = butterfly_address(target_stage, previous_number, 1'b1);
-      lower_read_valid = previous_valid;
-    end else begin
-      lower_read_address = butterfly_address(target_stage, current_number, 1'b1);
-      lower_read_valid = current_valid;
-    end
+  assign lower_write = (target_slot == 2'd0) ? three_back : two_back;
+  assign lower_read = target_slot[1] ? current : one_back;
+  assign upper_write = (target_slot == 2'd3) ? one_back : two_back;
 
-    if (target_slot[1]) begin
-      upper_write_address = butterfly_address(target_stage, previous_number, 1'b0);
-      upper_write_valid = previous_valid;
-    end else begin
-      upper_write_address = butterfly_address(older_stage, older_number, 1'b0);
-      upper_write_valid = older_valid;
-    end
-
-    if (target_slot == 2'd3) begin
-      lower_write_address = butterfly_address(target_stage, previous_number, 1'b1);
-      lower_write_valid = previous_valid;
-    end else begin
-      lower_write_address = butterfly_address(older_stage, older_number, 1'b1);
-      lower_write_valid = older_valid;
-    end
-  end
+  assign upper_read_address = butterfly_address(current, 1'b0);
+  assign lower_write_address = butterfly_address(lower_write, 1'b1);
+  assign lower_read_address = butterfly_address(lower_read, 1'b1);
+  assign upper_write_address = butterfly_address(upper_write, 1'b0);
 
   // Read-out: the memory output holds a word until the next read, and the read registers are the output
   // register. A read is issued a cycle ahead on the guess that out_ready stays as it is. When the guess
@@ -282,14 +273,15 @@ module ce_transform #(
   end
 
   // Banks
-  logic [6:0]  bank_address [4];
-  logic        bank_enable [4];
-  logic        bank_write [4];
-  logic [63:0] bank_data [4];
-  logic [63:0] bank_read [4];
-  logic [63:0] read_word [4];
-  logic [63:0] butterfly_sum;
-  logic [63:0] rotated;
+  logic [6:0]   bank_address [4];
+  logic         bank_enable [4];
+  logic         bank_write [4];
+  logic [63:0]  bank_data [4];
+  logic [63:0]  bank_read [4];
+  logic [63:0]  read_word [4];
+  logic [255:0] bank_outputs;
+  logic [63:0]  butterfly_sum;
+  logic [63:0]  rotated;
 
   for (genvar s = 0; s < 4; s++) begin : g_bank
     logic [1:0]  access_role;
@@ -305,7 +297,7 @@ module ce_transform #(
     logic [63:0] data;
     logic [63:0] word;
 
-    // Role 0 reads x[u], 1 reads x[v], 2 writes x[u], 3 writes x[v]
+    // Role 0 reads x[u], 1 writes x[v], 2 reads x[v], 3 writes x[u]
     assign access_role = 2'(target_slot - 2'(s));
     assign pin_role = 2'(slot - 2'(s));
 
@@ -318,22 +310,22 @@ module ce_transform #(
         case (access_role)
           2'd0: begin
             address_next = upper_read_address;
-            enable_next = upper_read_valid;
+            enable_next = current.valid;
             write_next = 1'b0;
           end
           2'd1: begin
-            address_next = lower_read_address;
-            enable_next = lower_read_valid;
-            write_next = 1'b0;
-          end
-          2'd2: begin
-            address_next = upper_write_address;
-            enable_next = upper_write_valid;
+            address_next = lower_write_address;
+            enable_next = lower_write.valid;
             write_next = 1'b1;
           end
+          2'd2: begin
+            address_next = lower_read_address;
+            enable_next = lower_read.valid;
+            write_next = 1'b0;
+          end
           default: begin
-            address_next = lower_write_address;
-            enable_next = lower_write_valid;
+            address_next = upper_write_address;
+            enable_next = upper_write.valid;
             write_next = 1'b1;
           end
         endcase
@@ -359,18 +351,18 @@ module ce_transform #(
       bank_address[s] <= address_next;
     end
 
-    // Write data: a load, x[u] + x[v] in role 0 or the rotated difference in role 2
+    // Write data: a load, the rotated difference in role 0 or x[u] + x[v] in role 1
     always_comb begin
       if (state == IDLE) begin
         data_next = load_data[64 * s +: 64];
-      end else if (pin_role == 2'd0) begin
+      end else if (pin_role[0]) begin
         data_next = butterfly_sum;
       end else begin
         data_next = rotated;
       end
     end
 
-    assign load = (state == IDLE && load_write[s]) || (advance && !pin_role[0]);
+    assign load = (state == IDLE && load_write[s]) || (advance && !pin_role[1]);
 
     clock_gate u_gate_write (
       .clk         (clk),
@@ -386,8 +378,8 @@ module ce_transform #(
 
     assign bank_data[s] = data;
 
-    // Read register: the cycle after a butterfly read, or when the read-out moves a word on
-    assign capture = (advance && (pin_role == 2'd1 || pin_role == 2'd2)) || (reading && move);
+    // Read register: x[u] the cycle after its read, or when the read-out moves a word on
+    assign capture = (advance && pin_role == 2'd1) || (reading && move);
 
     clock_gate u_gate_read (
       .clk         (clk),
@@ -402,6 +394,7 @@ module ce_transform #(
     end
 
     assign read_word[s] = word;
+    assign bank_outputs[64 * s +: 64] = bank_read[s];
   end
 
   ram_sp_128x64 u_bank0 (
@@ -453,11 +446,10 @@ module ce_transform #(
     .gated_clk   (pipeline_clk)
   );
 
-  // Operand selects, one-hot by stream and registered a cycle ahead, because the slot would otherwise fan
-  // out to all 192 operand multiplexers
-  logic [3:0] upper_select;
-  logic [3:0] compare_select;
-  logic [3:0] lower_select;
+  // Operand select, one-hot by stream and registered a cycle ahead, because the slot would otherwise fan
+  // out to all 128 operand multiplexers. It picks the bank in role 3, which holds x[u] in its read register
+  // and x[v] at its memory output.
+  logic [3:0] operand_select;
 
   function automatic logic [3:0] one_hot(input logic [1:0] stream);
     one_hot = 4'b0001 << stream;
@@ -471,15 +463,14 @@ module ce_transform #(
   endfunction
 
   always_ff @(posedge clk) begin
-    upper_select <= one_hot(target_slot - 2'd2);
-    compare_select <= one_hot(target_slot + 2'd1);
-    lower_select <= one_hot(target_slot);
+    operand_select <= one_hot(target_slot + 2'd1);
   end
 
-  // Operands and the stage-0 threshold (cycles 2 and 3)
+  // Operands (cycle 3) and the stage-0 threshold (cycle 4)
   logic [63:0] upper;
   logic [63:0] upper_late;
-  logic [63:0] lower_word;
+  logic [63:0] lower;
+  logic [63:0] lower_late;
   logic        upper_below;
   logic        lower_below;
   logic        first_stage;
@@ -487,12 +478,11 @@ module ce_transform #(
   logic        upper_zero;
   logic        lower_zero;
 
-  assign lower_word = pick(compare_select, out_data);
   assign first_stage = stage == 3'd0;
 
-  // In stage 0, x[v] is at 64 + the butterfly number, and addresses 96 and up read as zero. In cycle 3 the
-  // butterfly number is the frame, less one unless the slot is 3.
-  assign lower_unwritten = (slot == 2'd3) ? frame >= 7'd32 : frame >= 7'd33;
+  // In stage 0, x[v] is at 64 + the butterfly number, and addresses 96 and up read as zero. In cycle 4 the
+  // butterfly number is the frame less one.
+  assign lower_unwritten = frame >= 7'd33;
 
   ce_tap_compare u_upper_compare (
     .word      (upper),
@@ -501,38 +491,37 @@ module ce_transform #(
   );
 
   ce_tap_compare u_lower_compare (
-    .word      (lower_word),
+    .word      (lower),
     .threshold (threshold),
     .below     (lower_below)
   );
 
   always_ff @(posedge pipeline_clk) begin
-    upper <= pick(upper_select, out_data);
+    upper <= pick(operand_select, out_data);
+    lower <= pick(operand_select, bank_outputs);
     upper_late <= upper;
+    lower_late <= lower;
     upper_zero <= first_stage && upper_below;
     lower_zero <= first_stage && (lower_below || lower_unwritten);
   end
 
-  // Sum and difference (cycle 4)
+  // Sum and difference (cycle 5)
   logic [63:0] upper_operand;
   logic [63:0] lower_operand;
-  logic [31:0] difference_i;
-  logic [31:0] difference_q;
   logic [63:0] difference;
 
   assign upper_operand = upper_zero ? 64'd0 : upper_late;
-  assign lower_operand = lower_zero ? 64'd0 : pick(lower_select, out_data);
+  assign lower_operand = lower_zero ? 64'd0 : lower_late;
   assign butterfly_sum[31:0] = upper_operand[31:0] + lower_operand[31:0];
   assign butterfly_sum[63:32] = upper_operand[63:32] + lower_operand[63:32];
-  assign difference_i = upper_operand[31:0] - lower_operand[31:0];
-  assign difference_q = upper_operand[63:32] - lower_operand[63:32];
 
   always_ff @(posedge pipeline_clk) begin
-    difference <= {difference_q, difference_i};
+    difference[31:0] <= upper_operand[31:0] - lower_operand[31:0];
+    difference[63:32] <= upper_operand[63:32] - lower_operand[63:32];
   end
 
   // Twiddle of the butterfly that enters the multipliers: its index is taken in slot 1 of the butterfly's
-  // read frame and the Booth digits in slot 0 of the next frame, where they stay for the four streams.
+  // read frame and the Booth digits in slot 1 of the next frame, where they stay for the four streams.
   logic [5:0]  twiddle_index;
   logic [15:0] cosine;
   logic [15:0] minus_sine;
@@ -558,7 +547,7 @@ module ce_transform #(
 
   clock_gate u_gate_twiddle (
     .clk         (clk),
-    .enable      (advance && slot == 2'd0),
+    .enable      (advance && slot == 2'd1),
     .test_enable (scan_en),
     .rst_n       (rst_n),
     .gated_clk   (twiddle_clk)
@@ -601,8 +590,7 @@ module ce_transform #(
     logic [45:0] held_second_carry;
     logic [45:0] product_sum [4];
     logic [45:0] product_carry [4];
-    logic [5:0]  pending_number;
-    logic        pending_valid;
+    butterfly_t  pending;
     logic [5:0]  pending_index;
     logic        hold_clk;
 
@@ -614,12 +602,11 @@ module ce_transform #(
       quarter <= twiddle_index == 6'd32;
     end
 
-    // A butterfly in cycle 4 (its number is the frame less one) whose twiddle takes two cycles holds the
+    // A butterfly in cycle 5 (one frame back, two in slot 0) whose twiddle takes two cycles holds the
     // pipeline in the next cycle.
-    assign pending_number = 6'(frame - 7'd1);
-    assign pending_valid = stage <= 3'd6 && frame != 7'd0;
-    assign pending_index = 6'(pending_number << stage);
-    assign stall_next = advance && !abort && pending_valid && pending_index[4:0] != 5'd0;
+    assign pending = butterfly_back(stage, frame, (slot == 2'd0) ? 2'd2 : 2'd1);
+    assign pending_index = 6'(pending.number << pending.stage);
+    assign stall_next = advance && !abort && pending.valid && pending_index[4:0] != 5'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -699,16 +686,17 @@ module ce_transform #(
   end else if (MULTIPLIERS == 3) begin : g_three_multipliers
     // C * (D.I + D.Q) is shared: real = C(D.I + D.Q) + D.Q * -(C + N),
     // imaginary = C(D.I + D.Q) + D.I * (N - C).
-    // The 33-bit D.I + D.Q is formed beside D from the operands, so it costs no pipeline stage.
+    // D.I + D.Q is taken as (u.I + u.Q) - (v.I + v.Q). We form the pair sums a cycle early from the operand
+    // registers, so the low 32 bits need one subtraction as D does, and bit 32 is formed in front of the
+    // multiplier. The sum then costs no pipeline stage and is no deeper than D.
     logic [23:0] cosine_digits;
     logic [23:0] difference_digits;
     logic [23:0] sum_digits;
-    logic [31:0] partial_sum;
-    logic [31:0] partial_carry;
-    logic [31:0] total_sum;
-    logic [31:0] total_carry;
+    logic [31:0] upper_pair;
+    logic [31:0] lower_pair;
+    logic [31:0] upper_pair_operand;
+    logic [31:0] lower_pair_operand;
     logic [31:0] combined_low;
-    logic [32:0] combined_next;
     logic [32:0] combined;
     logic [45:0] shared_sum;
     logic [45:0] shared_carry;
@@ -728,30 +716,23 @@ module ce_transform #(
       sum_digits <= booth_digits(sine_minus_cosine);
     end
 
-    // {carry, sum} of a + b + c, carry shifted up with bit 0 free
-    function automatic logic [63:0] compress(input logic [31:0] a,
-                                             input logic [31:0] b,
-                                             input logic [31:0] c);
-      logic [31:0] majority;
-      majority = (a & b) | (a & c) | (b & c);
-      compress = {majority[30:0], 1'b0, a ^ b ^ c};
-    endfunction
+    // Pair sums (cycle 4)
+    always_ff @(posedge pipeline_clk) begin
+      upper_pair <= upper[31:0] + upper[63:32];
+      lower_pair <= lower[31:0] + lower[63:32];
+    end
 
-    // u.I + u.Q + ~v.I + ~v.Q + 2, with the two +1 in the free carry bits
-    assign {partial_carry, partial_sum} = compress(upper_operand[31:0],
-                                                   upper_operand[63:32],
-                                                   ~lower_operand[31:0]);
-    assign {total_carry, total_sum} = compress(partial_sum, partial_carry | 32'd1, ~lower_operand[63:32]);
-
-    // D.I + D.Q of the wrapped differences. Bit 32 is their sign when D.I and D.Q agree in sign, else the sum
-    // fits 32 bits.
-    assign combined_low = total_sum + (total_carry | 32'd1);
-    assign combined_next[31:0] = combined_low;
-    assign combined_next[32] = (difference_i[31] == difference_q[31]) ? difference_i[31] : combined_low[31];
+    // Low 32 bits of D.I + D.Q (cycle 5)
+    assign upper_pair_operand = upper_zero ? 32'd0 : upper_pair;
+    assign lower_pair_operand = lower_zero ? 32'd0 : lower_pair;
 
     always_ff @(posedge pipeline_clk) begin
-      combined <= combined_next;
+      combined_low <= upper_pair_operand - lower_pair_operand;
     end
+
+    // Bit 32 (cycle 6) is the sign of D.I and D.Q when they agree, and otherwise the sum fits 32 bits.
+    assign combined[31:0] = combined_low;
+    assign combined[32] = (difference[31] == difference[63]) ? difference[31] : combined_low[31];
 
     ce_multiplier #(.WIDTH(33), .OFFSET(ROUNDING)) u_multiplier_0 (
       .multiplicand (combined),
@@ -849,13 +830,15 @@ module ce_transform #(
     end
   end
 
-  // Rotated difference (cycle 6)
+  // Rotated difference (cycle 7), registered ahead of the write-data select
+  logic [63:0] rotated_next;
+
   ce_product_adder u_real_adder (
     .first_sum    (rotation_sum[0]),
     .first_carry  (rotation_carry[0]),
     .second_sum   (rotation_sum[1]),
     .second_carry (rotation_carry[1]),
-    .result       (rotated[31:0])
+    .result       (rotated_next[31:0])
   );
 
   ce_product_adder u_imaginary_adder (
@@ -863,7 +846,11 @@ module ce_transform #(
     .first_carry  (rotation_carry[2]),
     .second_sum   (rotation_sum[3]),
     .second_carry (rotation_carry[3]),
-    .result       (rotated[63:32])
+    .result       (rotated_next[63:32])
   );
+
+  always_ff @(posedge pipeline_clk) begin
+    rotated <= rotated_next;
+  end
 
 endmodule

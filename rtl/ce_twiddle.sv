@@ -2,7 +2,7 @@
 // Twiddle table: C[e] and N[e] for exp(-2 pi j e / 128) at 14 fraction bits, and the sums that the
 // multipliers take as constants. sine is -N. Columns of the other multiplier form are zero.
 module ce_twiddle #(
-  parameter int MULTIPLIERS = 4
+  parameter int MULTIPLIERS = 3
 ) (
   input  logic [5:0]  index,
   output logic [15:0] cosine,

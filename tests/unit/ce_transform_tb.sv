@@ -1,7 +1,7 @@
 // Unit testbench of ce_transform and ce_row_output against the reference model (vectors from
 // tests/unit/transform_vectors.py, directory given by +vectors=DIR)
 module ce_transform_tb #(
-  parameter int MULTIPLIERS = 4
+  parameter int MULTIPLIERS = 3
 );
 
   localparam int MAX_RUNS = 16;
