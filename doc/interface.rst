@@ -86,7 +86,10 @@ have been taken, in the same cycle or in different ones. The write response foll
 write address or data is taken until the response has been accepted. A read is accepted when ``s_axi_arvalid`` and
 ``s_axi_arready`` are high, and its data follows two cycles later, because the register values are sampled on
 ``clk`` at the edge where a write accepted in the same cycle would take effect. A read and a write may be accepted
-in the same cycle. While either reset is asserted the ready outputs are low.
+in the same cycle. The ready outputs are low while the AXI reset is asserted. They follow the core reset one
+``aclk`` edge after it is asserted inside, so they are low from at most four ``clk`` cycles after ``rst_n`` falls
+until the core reset has ended. A request accepted in that last cycle completes with OKAY, and a write may be
+lost.
 
 Responses are OKAY (0) for every mapped address and SLVERR (2) for an unmapped one. A read of an unmapped
 address returns 0. The address is a byte address, and bits [1:0] are ignored.

@@ -84,7 +84,6 @@ module desna_ce_top_tb;
   int           first_row_seen;
   int           first_matrix_seen;
 
-  logic         core_sampled;
   logic [239:0] symbol_data_history [2];
   logic         symbol_valid_history [2];
   logic         core_history [2];
@@ -361,13 +360,17 @@ module desna_ce_top_tb;
     end
   end
 
-  // While either reset holds the AXI side, no ready may be high. The core reset
-  // reaches the ready flags at the next aclk edge.
+  // No ready may be high at an aclk edge during the AXI reset, or once the core reset has been seen at an
+  // earlier aclk edge. The ready flags are aclk registers, so they follow the core reset one aclk edge late.
+  logic core_seen_low = 1'b0;
+
   always @(posedge aclk) begin
-    if (!core_sampled || !dut.axi_rst_n) begin
-      check(!awready && !wready && !arready, "ready high during a reset");
+    if (!dut.axi_rst_n) begin
+      check(!awready && !wready && !arready, "ready high during the AXI reset");
+    end else if (!dut.core_rst_n && core_seen_low) begin
+      check(!awready && !wready && !arready, "ready high during the core reset");
     end
-    core_sampled = dut.core_rst_n;
+    core_seen_low = !dut.core_rst_n;
   end
 
   // Symbol bus: exactly two cycles, valid cleared by the core reset
@@ -575,6 +578,9 @@ module desna_ce_top_tb;
     check(arready, "read not taken");
     @(negedge clk);
     araddr = ADDRESS_ROW_SHIFT;
+    @(posedge aclk);
+    check(!arready, "second read taken while the first is pending");
+    check(!rvalid, "read data one cycle early");
     repeat (4) begin
       @(posedge aclk);
       check(!arready, "second read taken while the first is pending");
@@ -588,6 +594,8 @@ module desna_ce_top_tb;
     check(arready, "second read not taken after the first");
     @(negedge clk);
     arvalid = 1'b0;
+    @(posedge aclk);
+    check(!rvalid, "second read data one cycle early");
     @(posedge aclk);
     check(rvalid && rdata == 32'h0000_0005, "second read data wrong");
     @(posedge aclk);
@@ -609,7 +617,9 @@ module desna_ce_top_tb;
     awvalid = 1'b0;
     wvalid = 1'b0;
     @(posedge aclk);
-    check(rvalid && bvalid, "responses of the same cycle missing");
+    check(bvalid, "write response of the same cycle missing");
+    @(posedge aclk);
+    check(rvalid, "read response of the same cycle missing");
     data = rdata;
     check(data == 32'h0000_0200, $sformatf("read beside a write returned 0x%08x, not the old value", data));
     expect_register(ADDRESS_NOISE_FACTOR, 32'h0000_0345);
@@ -1051,7 +1061,7 @@ module desna_ce_top_tb;
     @(negedge clk);
     arvalid = 1'b0;
     bready = 1'b1;
-    @(posedge aclk);
+    repeat (2) @(posedge aclk);
     check(rvalid && rdata == 32'h0000_0008, "ROW_SHIFT not reset");
     mat_ready = 1'b1;
     expect_register(ADDRESS_NOISE_FACTOR, 32'h0000_0100);
@@ -1086,7 +1096,7 @@ module desna_ce_top_tb;
     @(posedge aclk);
     @(negedge clk);
     arvalid = 1'b0;
-    @(posedge aclk);
+    repeat (2) @(posedge aclk);
     check(rvalid, "read not pending");
     @(negedge clk);
     aresetn = 1'b0;
@@ -1140,7 +1150,6 @@ module desna_ce_top_tb;
     araddr = 8'd0;
     arvalid = 1'b0;
     rready = 1'b1;
-    core_sampled = 1'b0;
     expected_bin = 0;
     matrices_seen = 0;
     starts_total = 0;
