@@ -229,6 +229,10 @@ given, so they need no further test.
        merge takes a row only while ``row_valid`` is high, so the kept word never reaches the merge.
        ``core_reset`` resets the block while that register holds a row, and that run passes with the
        mutant.
+   * - ce_transform, bit 4 of the cosine stuck at 0 in the Booth decode of the three-multiplier form
+     - It only turns a digit of -0 (bits 111) into a negative digit of magnitude zero. The row is then all ones
+       and the digit's +1 makes it zero again, so every product is unchanged. The mutant check could not
+       decide this within its time limit.
 
 PARITY_ERRORS counts matrices whose four rows differ in parity. The four partitions share one core reset, take
 ``nf_start`` and ``nf_abort`` in the same cycle and deliver exactly one row per bin, in order, so the rows that
@@ -248,3 +252,172 @@ Not covered
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
 * Cell count and timing (design review 9), which belong to the flow and sign-off.
+
+Own checks
+----------
+
+Sign-off does not trace scan chains, time the assembled block flat, or measure every target of the
+specification. Five make targets in mk/checks.mk cover the rest. Each prints one line per item, starting with
+PASS or FAIL, and exits non-zero when any item fails. A missing netlist or database, a tool that stops and a
+simulation that runs past its time limit are failures too. Scratch files go to build/checks/.
+
+======================  ================================================  =====================================
+target                  reads (make variable, default)                    passes when
+======================  ================================================  =====================================
+``scan-sim-ce_chain``   ``CE_CHECK_NETLIST``, build/ce_chain/final.odb    each of the 8 chains shifts a pattern
+                                                                          through in exactly its length
+``scan-sim-desna_ce``   ``TOP_CHECK_NETLIST``, build/desna_ce/final.odb,  the same for the top's 8 chains
+                        and ``CE_CHECK_NETLIST``
+``xcheck``              the RTL of designs/desna_ce.json                  no control output is unknown after
+                                                                          reset
+``flat-timing``         signoff's final.v and parasitics of both levels   flat setup and hold slack is not
+                        (``FLAT_*``)                                      negative, and every partition port
+                                                                          meets its budgeted slack
+``check-targets``       ``CE_CHECK_NETLIST``, ``TOP_CHECK_NETLIST``,      SLVT at most 25% of the cells,
+                        ``LATENCY_NETLIST`` (build/desna_ce/1_synth.v),   matrix latency at most 4 cycles,
+                        ``TOP_CHECK_DATABASE``                            channels at most 12 um
+======================  ================================================  =====================================
+
+A netlist variable also takes a database (.odb), which the scripts write out as Verilog first. For example,
+``make scan-sim-ce_chain CE_CHECK_NETLIST=build/checks/ce_chain_place.v`` runs the scan check on the placed
+partition.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+scripts/scan_shift.py first follows each chain through the netlist, from ``scan_in[i]`` to ``scan_out[i]``. It
+passes buffers and inverters, enters each scan flip-flop at SI and leaves at QN, passes the lockup latches,
+and follows a chain into a partition instance and out again. This gives the chain's length in flip-flops and
+its number of inversions, which is odd or even. It also counts the scan flip-flops in the whole netlist, so a
+flip-flop left out of every chain, or one without scan, fails. This is the test for design review 11.
+
+The testbench (tests/scan/scan_shift_tb.sv) then runs the netlist in Icarus in the shift mode: ``scan_en`` and
+``test_mode`` high, both resets released, ``clk`` and ``aclk`` at 100 MHz with aligned edges, and every other
+input left open. ``scan_in`` changes 1 ns after a rising edge and ``scan_out`` is sampled 1 ns before the next
+one, while the lockup latches are open. Each chain is fed a random pattern that runs 256 cycles past the
+longest chain. A chain of length L passes when ``scan_out[i]`` in every cycle from L + 1 on equals ``scan_in[i]``
+of L cycles before, inverted when the inversions are odd, with no unknown bit. When it fails, the line gives
+the delay and sense at which the pattern did come out, or says that it never did.
+
+The standard cells are modelled from the platform's Liberty files, which Yosys writes out as Verilog under the
+scratch folder. Flip-flops in these models update with non-blocking assignments, so a zero-delay simulation
+through a clock tree has no races. Liberty does not describe the clock gate, whose model is
+tb/models/ICGx1_ASAP7_75t_L.v, and the memories use their models in tb/models/ as well. Taps have no model
+and no pins, and get an empty module. ``SCAN_SIMULATOR=verilator`` builds the same bench with Verilator, which
+is two-state but much faster on the top.
+
+Note that the scan stitching gives each ``scan_en`` buffer the name of the net it drives. Verilog does not allow
+an instance and a net of one name, so Icarus stops on such a netlist. The script then simulates a copy in which
+those instances are renamed, and says so in a note.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/xcheck.sh builds tests/xcheck/xcheck_tb.sv with the RTL in Icarus, which keeps X apart from 0 and 1.
+The bench holds every input at 0, in the functional mode, with ``rst_n`` and ``aresetn`` low for 16 cycles of
+``clk`` (8 of ``aclk``), and then runs 3,000 more cycles. From cycle 12, when both synchronizers and the AXI logic
+have acted, it samples these outputs a quarter period before every rising edge of ``clk``: ``mat_valid``,
+``mat_bin``, ``sym_out_valid``, the three AXI ready outputs, ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_bresp``,
+``s_axi_rresp`` and ``scan_out``. An output passes when no bit of it was unknown in any sampled cycle. Only
+ports are looked at.
+
+This is the test for design review 6. Note that a clock gate that ignores its reset only leaves data registers
+unknown in this design (the delay-line pointers of the correlator), and those do not reach the control outputs
+while no field arrives, so a fault of that kind is not seen at these ports.
+
+Flat timing and the budget table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/flat_timing.tcl runs in OpenSTA (``sta``) and starts one session for each mode and corner, because a
+session with several corners mixes their clock latencies. The flat sessions read the top's netlist and the
+partition's netlist, link ``desna_ce``, and read the top's parasitics and, for each ``ce_chain`` instance, the
+partition's parasitics with ``read_spef -path``. The Liberty is SS or FF, and the SDC is the top's for the mode
+(constraints/desna_ce_func.sdc or desna_ce_shift.sdc). The top's SDC does not know the partition's memories, so
+the session gives them the same 10% derate as the partition's own SDC. Parasitics are read before the SDC,
+because the port budgets follow the clock arrival, and the top's own again after it, because a load that the
+SDC sets is only timed right once they are read again. The partition's are read once: a second
+``read_spef -path`` adds to the first instead of replacing it, and doubled the wire capacitance in a trial.
+The clocks are propagated (``FLAT_CLOCKS=ideal`` before the trees are built). Every flat session reports setup
+and hold WNS and TNS, and a negative WNS fails. The five worst paths of each kind go to the session's .paths
+file under build/checks/flat_timing/.
+
+Two more sessions time the partition alone with constraints/ce_chain_func.sdc, at SS and FF. The slack of a
+partition port is taken at the pins that the port's net reaches inside the partition: the loads of an input
+(the port buffer) or the driver of an output. The flat sessions take the slack at the same pins under each
+instance. The budgeted slack is the partition's own, setup at SS and hold at FF, and a bit whose flat slack is
+below it fails. So does a bit that has a timed path alone but none in the flat block. The table is written to
+runs/budget_table.csv, one row per bit and instance, and runs/budget_table.rst, one row per port and instance
+with its worst bit.
+
+Other targets
+~~~~~~~~~~~~~
+
+scripts/check_targets.py counts the cells for the SLVT share: every standard cell whose master ends in
+``_ASAP7_75t_SL``, over all standard cells, with taps, fill and decaps left out, and memories and partitions,
+which are not standard cells. Given the top and the partition together, it gives the top's own cells, the four
+partitions' and the assembled block's, and each must be at most 25%.
+
+The matrix latency is counted in the top's synthesized netlist. From each ``u_chainN/row_data`` bit the script
+follows the logic to the registers it reaches (through D alone, so scan and clock pins end a path), and from
+each register on to ``mat_data``. The largest number of registers on such a path is the latency in cycles,
+because the partition's row register counts as cycle 0. A loop through more than one register would make it
+unbounded, and fails.
+
+scripts/check_channels.tcl reads the top's database in OpenROAD and finds the four ``ce_chain`` instances. Two
+partitions face each other across a channel when their outlines overlap along one axis and no third partition
+lies between them, and the gap between their outlines must be at most 12 um. Utilization of the partition is
+held by scripts/check_floorplan.tcl.
+
+Results
+~~~~~~~
+
+Neither level is routed yet, so every check ran on what exists. The placed partition netlist was written from
+build/ce_chain/place.odb, and its parasitics were estimated from the placement.
+
+==================  ==============================================================  ================================
+check               run on                                                          result
+==================  ==============================================================  ================================
+scan, partition     placed ce_chain netlist, Icarus (1 min 42 s) and Verilator      pass: 8 chains of 833 flip-flops,
+                                                                                    all inverted
+scan, top           the same partition four times in a stand-in top with 1 to 8     pass: chains of 3,333 to 3,340,
+                    flip-flops, an inverter and a lockup latch per chain, Icarus    in 21 min (Icarus) and 4 min
+                    and Verilator                                                   (Verilator)
+xcheck              RTL                                                             fail: ``mat_bin`` is unknown from
+                                                                                    reset until the first matrix,
+                                                                                    every other output passes
+flat timing         top synthesis netlist without parasitics, the placed            runs end to end in 6 min; setup
+                    partition at every position with estimated parasitics, ideal    WNS 0.5 ps, hold WNS -15.7 ps;
+                    clocks                                                          50 of 100 port groups miss their
+                                                                                    budget, on hold by 0.4 to 13 ps,
+                                                                                    and ``u_chain2/scan_out`` has no
+                                                                                    flat path
+SLVT                placed ce_chain                                                 pass: 65 of 45,265 (0.1%)
+SLVT                top synthesis netlist                                           fail: 5,722 of 21,733 (26.3%)
+matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
+                                                                                    u_chain0 to u_chain3
+channels            two databases made for the test, with four partition outlines   12 um passes, 13 um fails
+==================  ==============================================================  ================================
+
+The stand-in top and the estimated parasitics only test the scripts. In the flat trial the top's nets are
+ideal wires, so each partition output drives less than the 4 fF that its budget assumes and switches earlier,
+and the merge registers' hold time comes on top of the 0 ps minimum output delay. Both cost hold slack
+against the budget. ``u_chain2/scan_out`` reaches nothing until the layout stitches the top's segment. The scan simulation of the routed
+partition and of the real top, flat timing with extracted parasitics and propagated clocks, the SLVT share of
+the final netlists and the channels of the top's floorplan have not been run.
+
+Each check was also seen to fail on a bad input:
+
+========================================================  =================================================
+bad input                                                 result
+========================================================  =================================================
+placed partition, SI of chain 5's first flip-flop tied    FAIL chain 5 structure, 5,831 of 6,664 flops in
+low                                                       chains
+placed partition, SE of chain 2's last flip-flop tied     structure passes, FAIL chain 2, pattern never seen
+low
+RTL copy, reset of ``s_axi_bvalid`` removed               FAIL ``s_axi_bvalid``, ``s_axi_awready`` and
+                                                          ``s_axi_wready``
+RTL copy with one more spine register for the northern    FAIL matrix latency for u_chain0 and u_chain2, 5
+chains, synthesized like the top                          stages
+floorplan with 13 um channels                             FAIL on all four channels
+missing netlist, database or parasitics                   FAIL with the missing path
+========================================================  =================================================

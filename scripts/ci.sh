@@ -36,7 +36,7 @@ step check_placed make NUM_CORES=8 check-placed
 step synth_desna_ce make NUM_CORES=8 synth-desna_ce
 
 # the partition's own bench level, once the flow's threads are free
-step signoff_ce_chain signoff run signoff/ce_chain.toml --only lock,design,bench -j 4 --out build/signoff/ce_chain.ci
+step signoff_ce_chain signoff run signoff/ce_chain.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ce_chain.ci
 step early_ce_chain make NUM_CORES=4 early-ce_chain
 step early_desna_ce make NUM_CORES=4 early-desna_ce
 
