@@ -119,6 +119,7 @@ module ce_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mat_valid <= 1'b0;
+      mat_bin <= 7'd0;
       last_parity <= 1'b0;
       packet_done <= 1'b0;
       parity_error <= 1'b0;
@@ -126,13 +127,14 @@ module ce_merge (
       mat_valid <= pop | (mat_valid & ~mat_ready);
       if (pop) begin
         last_parity <= head[0][128];
+        mat_bin <= parity_change ? 7'd0 : mat_bin + 7'd1;
       end
       packet_done <= mat_valid && mat_ready && mat_bin == 7'd127;
       parity_error <= pop & parity_mismatch;
     end
   end
 
-  // Output register, data only, so its gate needs no reset
+  // Output data register, no reset, so its gate needs none
   clock_gate u_matrix_clock_gate (
     .clk         (clk),
     .enable      (pop),
@@ -145,7 +147,6 @@ module ce_merge (
     for (int chain = 0; chain < 4; chain++) begin
       mat_data[128 * chain +: 128] <= head[chain][127:0];
     end
-    mat_bin <= parity_change ? 7'd0 : mat_bin + 7'd1;
   end
 
 endmodule

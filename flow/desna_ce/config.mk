@@ -23,8 +23,9 @@ MACROS = fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# libraries: LVT first, so flops and clock gates are LVT
-export ASAP7_USE_VT = LVT RVT SLVT
+# libraries: LVT first, so flops and clock gates are LVT. SLVT is left to timing repair, because with it
+# in synthesis 26.3% of the top's cells were SLVT, over the specification's quarter.
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
 # mapping for speed at this clock, as for ce_chain
