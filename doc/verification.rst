@@ -261,26 +261,26 @@ specification. Five make targets in mk/checks.mk cover the rest. Each prints one
 PASS or FAIL, and exits non-zero when any item fails. A missing netlist or database, a tool that stops and a
 simulation that runs past its time limit are failures too. Scratch files go to build/checks/.
 
-======================  ================================================  =====================================
-target                  reads (make variable, default)                    passes when
-======================  ================================================  =====================================
-``scan-sim-ce_chain``   ``CE_CHECK_NETLIST``, build/ce_chain/final.odb    each of the 8 chains shifts a pattern
-                                                                          through in exactly its length
-``scan-sim-desna_ce``   ``TOP_CHECK_NETLIST``, build/desna_ce/final.odb,  the same for the top's 8 chains
+======================  =================================================  =====================================
+target                  reads (make variable, default)                     passes when
+======================  =================================================  =====================================
+``scan-sim-ce_chain``   ``CE_CHECK_NETLIST``, build/ce_chain/final.v       each of the 8 chains shifts a pattern
+                                                                           through in exactly its length
+``scan-sim-desna_ce``   ``TOP_CHECK_NETLIST``, build/desna_ce/final.v,     the same for the top's 8 chains
                         and ``CE_CHECK_NETLIST``
-``xcheck``              the RTL of designs/desna_ce.json                  no control output is unknown after
-                                                                          reset
-``flat-timing``         signoff's final.v and parasitics of both levels   flat setup and hold slack is not
-                        (``FLAT_*``)                                      negative, and every partition port
-                                                                          meets its budgeted slack
-``check-targets``       ``CE_CHECK_NETLIST``, ``TOP_CHECK_NETLIST``,      SLVT at most 25% of the cells,
-                        ``LATENCY_NETLIST`` (build/desna_ce/1_synth.v),   matrix latency at most 4 cycles,
-                        ``TOP_CHECK_DATABASE``                            channels at most 12 um
-======================  ================================================  =====================================
+``xcheck``              the RTL of designs/desna_ce.json                   no control output is unknown after
+                                                                           reset
+``flat-timing``         final.v and final.spef of both levels              flat setup and hold slack is not
+                        (``FLAT_*``)                                       negative, and every partition port
+                                                                           meets its budgeted slack
+``check-targets``       ``CE_CHECK_NETLIST``, ``TOP_CHECK_NETLIST``,       SLVT at most 25% of the cells,
+                        ``LATENCY_NETLIST`` (build/desna_ce/1_synth.v),    matrix latency at most 4 cycles,
+                        ``TOP_CHECK_DATABASE`` (build/desna_ce/final.odb)  channels at most 12 um
+======================  =================================================  =====================================
 
 A netlist variable also takes a database (.odb), which the scripts write out as Verilog first. For example,
-``make scan-sim-ce_chain CE_CHECK_NETLIST=build/checks/ce_chain_place.v`` runs the scan check on the placed
-partition.
+``make scan-sim-ce_chain CE_CHECK_NETLIST=build/ce_chain/place.odb`` runs the scan check on the placed
+partition, and ``make own-checks`` runs all five targets.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,23 +1,24 @@
 # Own checks: scan shift, four-state reset, flat timing and the targets that signoff does not measure
 
-CHECKS = build/checks
+CHECK_WORK = build/checks
 CHECK_OPENROAD ?= openroad
 
 # Databases and netlists. Each can be pointed at an earlier stage, for example
 # make scan-sim-ce_chain CE_CHECK_NETLIST=build/checks/ce_chain_place.v
-CE_CHECK_NETLIST ?= build/ce_chain/final.odb
-TOP_CHECK_NETLIST ?= build/desna_ce/final.odb
+CE_CHECK_NETLIST ?= build/ce_chain/final.v
+TOP_CHECK_NETLIST ?= build/desna_ce/final.v
 TOP_CHECK_DATABASE ?= build/desna_ce/final.odb
 LATENCY_NETLIST ?= build/desna_ce/1_synth.v
 
 # Icarus is four-state; Verilator takes a few minutes to build the top and then runs in seconds.
 SCAN_SIMULATOR ?= icarus
 
-# Flat timing reads the views of each level's signoff run. {corner} stands for SS or FF.
-FLAT_TOP_NETLIST ?= build/signoff/desna_ce/layout/final.v
-FLAT_TOP_SPEF ?= build/signoff/desna_ce/parasitics/{corner}.spef
-FLAT_PARTITION_NETLIST ?= build/signoff/ce_chain/layout/final.v
-FLAT_PARTITION_SPEF ?= build/signoff/ce_chain/parasitics/{corner}.spef
+# Flat timing reads each level's final netlist and parasitics. In a path, {corner} stands for SS or FF,
+# as in a signoff run's parasitics folder (build/signoff/NAME/parasitics/{corner}.spef).
+FLAT_TOP_NETLIST ?= build/desna_ce/final.v
+FLAT_TOP_SPEF ?= build/desna_ce/final.spef
+FLAT_PARTITION_NETLIST ?= build/ce_chain/final.v
+FLAT_PARTITION_SPEF ?= build/ce_chain/final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_TABLE ?= runs/budget_table
 
@@ -25,30 +26,30 @@ FLAT_TABLE ?= runs/budget_table
 
 scan-sim-ce_chain:
 	python3 scripts/scan_shift.py --top ce_chain --netlist $(CE_CHECK_NETLIST) \
-		--work $(CHECKS)/scan/ce_chain --simulator $(SCAN_SIMULATOR)
+		--work $(CHECK_WORK)/scan/ce_chain --simulator $(SCAN_SIMULATOR)
 
 scan-sim-desna_ce:
 	python3 scripts/scan_shift.py --top desna_ce --netlist $(TOP_CHECK_NETLIST) --netlist $(CE_CHECK_NETLIST) \
-		--work $(CHECKS)/scan/desna_ce --simulator $(SCAN_SIMULATOR)
+		--work $(CHECK_WORK)/scan/desna_ce --simulator $(SCAN_SIMULATOR)
 
 xcheck:
-	scripts/xcheck.sh $(CHECKS)/xcheck
+	scripts/xcheck.sh $(CHECK_WORK)/xcheck
 
 flat-timing:
 	FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
 	FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' FLAT_PARTITION_SPEF='$(FLAT_PARTITION_SPEF)' \
-	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TABLE=$(FLAT_TABLE) FLAT_WORK=$(CHECKS)/flat_timing \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TABLE=$(FLAT_TABLE) FLAT_WORK=$(CHECK_WORK)/flat_timing \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
-# Every target is checked, and the first failure is reported at the end.
+# Every target is checked even when an earlier one fails.
 check-targets:
 	@status=0; \
 	python3 scripts/check_targets.py slvt --top ce_chain --netlist $(CE_CHECK_NETLIST) \
-		--work $(CHECKS)/targets || status=1; \
+		--work $(CHECK_WORK)/targets || status=1; \
 	python3 scripts/check_targets.py slvt --top desna_ce --netlist $(TOP_CHECK_NETLIST) \
-		--netlist $(CE_CHECK_NETLIST) --work $(CHECKS)/targets || status=1; \
+		--netlist $(CE_CHECK_NETLIST) --work $(CHECK_WORK)/targets || status=1; \
 	python3 scripts/check_targets.py latency --top desna_ce --netlist $(LATENCY_NETLIST) \
-		--work $(CHECKS)/targets || status=1; \
+		--work $(CHECK_WORK)/targets || status=1; \
 	DATABASE=$(TOP_CHECK_DATABASE) $(CHECK_OPENROAD) -no_splash -no_init -threads 1 -exit \
 		scripts/check_channels.tcl || status=1; \
 	exit $$status
@@ -56,6 +57,6 @@ check-targets:
 own-checks:
 	@status=0; \
 	for target in scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing check-targets; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

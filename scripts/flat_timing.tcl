@@ -1,0 +1,414 @@
+# Flat timing of desna_ce from both levels' netlists and parasitics, and the partition's port budget table.
+# From the project root: sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set script [file normalize [info script]]
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+cd $project_dir
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Inputs. A parasitics path may hold {corner}, which becomes SS or FF as in a signoff run's folders.
+set top desna_ce
+set partition ce_chain
+set top_netlist [setting FLAT_TOP_NETLIST build/desna_ce/final.v]
+set top_spef [setting FLAT_TOP_SPEF build/desna_ce/final.spef]
+set partition_netlist [setting FLAT_PARTITION_NETLIST build/ce_chain/final.v]
+set partition_spef [setting FLAT_PARTITION_SPEF build/ce_chain/final.spef]
+set work [setting FLAT_WORK build/checks/flat_timing]
+set table [setting FLAT_TABLE runs/budget_table]
+set timeout [setting FLAT_TIMEOUT 3600]
+# Before the clock trees are built, the clocks must be ideal.
+set clocks [setting FLAT_CLOCKS propagated]
+
+set modes {func shift}
+set corners {slow fast}
+set vts {L R SL}
+set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+
+proc parasitics {path corner} {
+    return [string map [list "{corner}" [dict get {slow SS fast FF} $corner]] $path]
+}
+
+# A pin without a timed path has no slack, written as "none".
+proc slack_value {value} {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return none
+    }
+    return [format %.1f $value]
+}
+
+proc worst {values} {
+    set found none
+    foreach value $values {
+        if {$value ne "none" && ($found eq "none" || $value < $found)} {
+            set found $value
+        }
+    }
+    return $found
+}
+
+# ---------------------------------------------------------------------------------------------------
+# One session, one corner: FLAT_SESSION is "flat MODE CORNER" or "partition func CORNER"
+# ---------------------------------------------------------------------------------------------------
+
+if {[info exists ::env(FLAT_SESSION)]} {
+    lassign $::env(FLAT_SESSION) role mode corner
+    set output $::env(FLAT_RESULT)
+
+    # libraries, with the platform's message suppressions where the tool has the command
+    if {[llength [info commands suppress_message]]} {
+        source $platform_dir/liberty_suppressions.tcl
+    }
+    set tag [dict get {slow SS fast FF} $corner]
+    foreach vt $vts {
+        foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+                          OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+                          SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
+        }
+    }
+    foreach macro $macros {
+        read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+
+    # netlists
+    read_verilog $partition_netlist
+    if {$role eq "flat"} {
+        read_verilog $top_netlist
+        link_design $top
+        set sdc constraints/${top}_$mode.sdc
+        set instances {}
+        foreach inst [get_cells *] {
+            if {[get_property $inst ref_name] eq $partition} {
+                lappend instances [get_full_name $inst]
+            }
+        }
+        set instances [lsort $instances]
+    } else {
+        link_design $partition
+        set sdc constraints/${partition}_$mode.sdc
+    }
+
+    # Parasitics come first, then the SDC, whose port budgets follow the clock arrival at the registers.
+    # A load that the SDC sets on a port is timed wrongly until the parasitics are read again, so the
+    # level's own file is read twice. read_spef -path adds to what an instance already has instead of
+    # replacing it (the wire capacitance doubled), so the partitions' files are read once.
+    proc read_parasitics {again} {
+        global role top_spef partition_spef corner instances
+        if {$role eq "partition"} {
+            read_spef [parasitics $partition_spef $corner]
+            return
+        }
+        if {$top_spef ne "none"} {
+            read_spef [parasitics $top_spef $corner]
+        }
+        if {!$again} {
+            foreach inst $instances {
+                read_spef -path $inst [parasitics $partition_spef $corner]
+            }
+        }
+    }
+    read_parasitics 0
+    set ::clock_tree_built [expr {$clocks eq "propagated"}]
+    read_sdc $sdc
+    # The top's SDC does not know the partition's memories, which have a typical view only. They get
+    # the same doubled derate as in the partition's own SDC.
+    if {$role eq "flat"} {
+        set memories [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64 */fakeregfile_64x64}]
+        set_timing_derate -early -cell_delay 0.90 $memories
+        set_timing_derate -late -cell_delay 1.10 $memories
+    }
+    if {$clocks eq "propagated"} {
+        set_propagated_clock [all_clocks]
+    }
+    read_parasitics 1
+
+    # worst paths, for the record
+    set paths [file rootname $output].paths
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
+    report_parasitic_annotation >> $paths
+
+    set result [open $output.new w]
+    foreach {kind side} {setup max hold min} {
+        puts $result [list summary ${kind}_wns [slack_value [sta::time_sta_ui [sta::worst_slack_cmd $side]]]]
+        puts $result [list summary ${kind}_tns [slack_value [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]]
+    }
+
+    # The slack at a partition port is taken at the cells that its net reaches inside the partition: the
+    # loads of an input, the driver of an output. Both sessions read the same partition netlist, so a
+    # flat session finds the partition session's pins under each instance. Setup is judged at the slow
+    # corner and hold at the fast one.
+    set property [expr {$corner eq "slow" ? "slack_max" : "slack_min"}]
+    if {$mode eq "func" && $role eq "partition"} {
+        foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+            if {[llength [get_clocks -quiet $port]]} continue
+            set direction [get_property [get_ports $port] direction]
+            set leaves {}
+            set slacks {}
+            # The flow names each port's net after the port.
+            set net [get_nets -quiet $port]
+            if {![llength $net]} {
+                error "no net named after port $port"
+            }
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] eq $direction} {
+                    lappend leaves [get_full_name $pin]
+                    lappend slacks [slack_value [get_property $pin $property]]
+                }
+            }
+            puts $result [list port - $port $direction [worst $slacks] $leaves]
+        }
+    } elseif {$mode eq "func"} {
+        set budget [open [file join [file dirname $output] partition_func_$corner.txt]]
+        set lines [split [read $budget] "\n"]
+        close $budget
+        foreach line $lines {
+            if {[lindex $line 0] ne "port"} continue
+            lassign $line - - port direction - leaves
+            foreach inst $instances {
+                set slacks {}
+                foreach leaf $leaves {
+                    set pin [get_pins -quiet $inst/$leaf]
+                    if {![llength $pin]} {
+                        error "$inst/$leaf is missing from the flat netlist"
+                    }
+                    lappend slacks [slack_value [get_property $pin $property]]
+                }
+                puts $result [list port $inst $port $direction [worst $slacks]]
+            }
+        }
+    }
+    close $result
+    file rename -force $output.new $output
+    exit 0
+}
+
+# ---------------------------------------------------------------------------------------------------
+# Driver: the partition alone, then the flat block, one session per mode and corner
+# ---------------------------------------------------------------------------------------------------
+
+set failures 0
+proc verdict {name passed detail} {
+    global failures
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+    if {!$passed} {
+        incr failures
+    }
+}
+
+set missing {}
+foreach path [list $top_netlist $partition_netlist] {
+    if {![file exists $path]} {
+        lappend missing $path
+    }
+}
+foreach corner $corners {
+    foreach path [list $top_spef $partition_spef] {
+        if {$path ne "none" && ![file exists [parasitics $path $corner]]} {
+            lappend missing [parasitics $path $corner]
+        }
+    }
+}
+if {[llength $missing]} {
+    verdict inputs 0 "missing [join [lsort -unique $missing] {, }]"
+    exit 1
+}
+if {$top_spef eq "none"} {
+    puts "note: no parasitics for the top's own nets, which are timed as ideal wires"
+}
+if {$clocks ne "propagated"} {
+    puts "note: ideal clocks"
+}
+
+file mkdir $work
+set sessions {}
+foreach corner $corners {
+    lappend sessions [list partition func $corner]
+}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend sessions [list flat $mode $corner]
+    }
+}
+
+set results {}
+foreach session $sessions {
+    lassign $session role mode corner
+    set name [join $session _]
+    set output [file join $work $name.txt]
+    file delete -force $output
+    set ::env(FLAT_SESSION) $session
+    set ::env(FLAT_RESULT) $output
+    set status [catch {exec timeout $timeout sta -no_init -no_splash -exit $script > [file join $work $name.log] 2>@1}]
+    unset ::env(FLAT_SESSION)
+    if {$status || ![file exists $output]} {
+        verdict "session $name" 0 "no result, see [file join $work $name.log]"
+        continue
+    }
+    set handle [open $output]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line]} {
+            dict lappend results $name $line
+        }
+    }
+    close $handle
+}
+
+# worst slack per mode and corner
+foreach session $sessions {
+    lassign $session role mode corner
+    set name [join $session _]
+    if {![dict exists $results $name]} continue
+    set summary {}
+    foreach line [dict get $results $name] {
+        if {[lindex $line 0] eq "summary"} {
+            dict set summary [lindex $line 1] [lindex $line 2]
+        }
+    }
+    set label [expr {$role eq "flat" ? "flat $mode $corner" : "$partition alone $mode $corner"}]
+    foreach kind {setup hold} {
+        set wns [dict get $summary ${kind}_wns]
+        set tns [dict get $summary ${kind}_tns]
+        set detail "WNS $wns ps, TNS $tns ps"
+        if {$role eq "flat"} {
+            verdict "$label $kind" [expr {$wns eq "none" || $wns >= 0}] $detail
+        } else {
+            puts "note: $label $kind $detail"
+        }
+    }
+}
+
+# Budget table: flat slack at every partition port of every instance beside the partition's own
+set budget {}
+set flat {}
+foreach corner $corners {
+    set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+    if {[dict exists $results partition_func_$corner]} {
+        foreach line [dict get $results partition_func_$corner] {
+            if {[lindex $line 0] eq "port"} {
+                lassign $line - - port direction slack
+                dict set budget $port direction $direction
+                dict set budget $port $kind $slack
+            }
+        }
+    }
+    if {[dict exists $results flat_func_$corner]} {
+        foreach line [dict get $results flat_func_$corner] {
+            if {[lindex $line 0] eq "port"} {
+                lassign $line - inst port direction slack
+                dict set flat $inst $port $kind $slack
+            }
+        }
+    }
+}
+if {![dict size $budget] || ![dict size $flat]} {
+    verdict "budget table" 0 "no port slacks from the functional sessions"
+    exit 1
+}
+
+# Each bit is judged on its own, and the .rst table gives each port's bit with the least margin. A port
+# without a budgeted path has nothing to meet, and one that is timed alone but not flat fails.
+proc margin {flat_slack budget_slack} {
+    if {$budget_slack eq "none"} {
+        return 1e9
+    }
+    if {$flat_slack eq "none"} {
+        return -1e9
+    }
+    return [expr {$flat_slack - $budget_slack}]
+}
+
+file mkdir [file dirname $table]
+set csv [open $table.csv w]
+puts $csv "instance,port,direction,flat_setup_ps,budget_setup_ps,flat_hold_ps,budget_hold_ps"
+set rows {}
+foreach inst [lsort [dict keys $flat]] {
+    set groups {}
+    foreach port [lsort -dictionary [dict keys $budget]] {
+        set direction [dict get $budget $port direction]
+        set values {}
+        set bit_margin 1e9
+        foreach kind {setup hold} {
+            set budget_slack none
+            if {[dict exists $budget $port $kind]} {
+                set budget_slack [dict get $budget $port $kind]
+            }
+            set flat_slack none
+            if {[dict exists $flat $inst $port $kind]} {
+                set flat_slack [dict get $flat $inst $port $kind]
+            }
+            lappend values $flat_slack $budget_slack
+            set bit_margin [expr {min($bit_margin, [margin $flat_slack $budget_slack])}]
+        }
+        puts $csv [join [list $inst $port $direction {*}$values] ,]
+        set group [regsub {\[\d+\]$} $port ""]
+        if {![dict exists $groups $group] || $bit_margin < [lindex [dict get $groups $group] 0]} {
+            dict set groups $group [list $bit_margin $port $direction {*}$values]
+        }
+    }
+    dict for {group entry} $groups {
+        lassign $entry bit_margin port direction flat_setup budget_setup flat_hold budget_hold
+        set passed [expr {$bit_margin >= 0}]
+        verdict "budget $inst/$group" $passed \
+            "worst bit $port: setup $flat_setup flat, $budget_setup budget; hold $flat_hold flat, $budget_hold budget (ps)"
+        lappend rows [list $inst $group $direction $port $flat_setup $budget_setup $flat_hold $budget_hold \
+                          [expr {$passed ? "met" : "missed"}]]
+    }
+}
+close $csv
+
+set rst [open $table.rst w]
+puts $rst "Partition port budgets"
+puts $rst "======================"
+puts $rst ""
+puts $rst "For every port of each ``$partition`` instance, the table gives the slack in the flat block next to the slack"
+puts $rst "of the partition timed alone against its own functional constraints, which is the budgeted slack. Setup"
+puts $rst "is taken at the slow corner and hold at the fast one, in ps. Each row gives the bit of the port with the"
+puts $rst "least margin, and [file tail $table].csv lists every bit. A port meets its budget when the flat slack is at"
+puts $rst "least the budgeted slack. \"none\" marks a port without a timed path."
+puts $rst ""
+puts $rst "The flat block was read from $top_netlist and $partition_netlist, with the parasitics"
+puts $rst "$top_spef and $partition_spef ({corner} is SS or FF)."
+if {$top_spef eq "none" || $clocks ne "propagated"} {
+    puts $rst "[expr {$top_spef eq "none" ? "The top's own nets had no parasitics. " : ""}][expr {$clocks ne "propagated" ? "The clocks were ideal." : ""}]"
+}
+puts $rst ""
+set header {instance port dir bit {setup flat} {setup budget} {hold flat} {hold budget} result}
+set widths {}
+foreach column $header {
+    lappend widths [string length $column]
+}
+foreach row $rows {
+    set index 0
+    foreach value $row {
+        lset widths $index [expr {max([lindex $widths $index], [string length $value])}]
+        incr index
+    }
+}
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+proc table_line {values widths} {
+    set cells {}
+    foreach value $values width $widths {
+        lappend cells [format "%-${width}s" $value]
+    }
+    return [string trimright [join $cells "  "]]
+}
+puts $rst $rule
+puts $rst [table_line $header $widths]
+puts $rst $rule
+foreach row $rows {
+    puts $rst [table_line $row $widths]
+}
+puts $rst $rule
+close $rst
+puts "note: budget table in $table.csv and $table.rst"
+
+puts "flat timing $top: [expr {$failures ? "FAIL" : "PASS"}]"
+exit [expr {$failures > 0}]
