@@ -53,7 +53,7 @@ First review
      - Clock gates with synchronous resets held their flops in X through reset.
      - moderate
      - ``clock_gate`` is enabled while its reset is asserted.
-     - four-state Icarus simulation after reset (not yet run)
+     - four-state Icarus simulation after reset (``make xcheck``), which passes
    * - 7
      - No cyclic prefix ahead of sub-block 0, so the first window of a repetition read the previous repetition.
      - moderate
@@ -79,7 +79,8 @@ First review
      - Top chains ran from the top's flops into a partition without a lockup latch.
      - minor
      - Each top chain passes the partitions first and ends in the top's segment, which ends in a latch.
-     - scan shift simulation (not yet run)
+     - scan shift simulation (``make scan-sim-desna_ce``), run so far on a stand-in top built from the placed
+       partition, not on the routed top
    * - 12
      - The row output rounded without saturating, so strong bins wrapped.
      - minor

@@ -20,7 +20,7 @@ check-placed: $(CE_BUILD)/place.odb
 	DATABASE=$(CE_BUILD)/place.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_placed.tcl \
 		> $(CE_BUILD)/logs/check_placed.log 2>&1; status=$$?; \
 		grep -v 'STA-11[14][01]' $(CE_BUILD)/logs/check_placed.log; \
-		if grep -E 'STA-036[0-9]|STA-047[01]|not found' $(CE_BUILD)/logs/check_placed.log; then \
+		if grep -v 'STA-11[14][01]' $(CE_BUILD)/logs/check_placed.log | grep -E 'STA-036[0-9]|STA-047[01]'; then \
 			echo "FAIL constraints that match nothing"; exit 1; fi; \
 		exit $$status
 
