@@ -105,7 +105,8 @@ Power grid
 The grid uses M1 and M2 rails on the rows, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both at a
 5.4 um pitch, and M6 carries the supply pins for the top. The memories' supply pins are M4 bars across the
 whole macro, and a macro grid joins them to the M5 straps that cross over. Nothing of the partition is above
-M6, and the top reaches the M6 pins through M7.
+M6, and the top reaches the M6 pins through M7. Sign-off feeds the partition's grid over these M6 pins, as the
+top will, so no sources are named in its configuration.
 
 Scan
 ----
@@ -116,6 +117,30 @@ partition, runs west along its lower half and back east along its upper half, an
 latch next to its ``scan_out`` pin. The chains are 833 flops long. ``scan_en`` reaches the 6,699 SE pins
 through a tree that the stitching script builds by location, because timing repair would buffer a net of
 that fanout as one long chain. The placement record gives the figures.
+
+Clock tree
+----------
+
+The clock enters at ``clk`` on the inner edge and reaches 6,664 scan flops, the 8 lockup latches, 35 clock
+gates from synthesis and the 12 clock pins of the memories. Most flops sit behind a gate, and the largest
+gate (``u_golay/u_gate_first``) drives 1,364 of them. A gate at the top of such a subtree is clocked by the
+subtree's depth ahead of its flops (about 180 ps at SS), and its enable loses that much setup. Before the
+tree is built, the clock-tree script therefore splits every gate by location until no copy drives more than
+32 sinks, and places each copy at the centre of its group. The 35 gates become 301, and the gap between a
+gate and its flops falls to about 120 ps. The copies share the original gate's enable nets, so the logic is
+unchanged.
+
+The tree builder uses BUFx12f (LVT) for the root and every branch, with the clock wires estimated at M5's
+resistance (19 ohm/um) rather than the platform's 51 ohm/um, since the tree is routed on M4 to M6. The
+memories are kept off it: their clock pins are disconnected before the tree is built, because the builder
+would otherwise give them a macro tree of their own, clocked apart from the flops that feed them. Afterwards
+each memory is joined to the net of the ungated tree within 40 um of its clock pin whose arrival is closest
+to 30 ps ahead of the flops' mean. Their inputs then need 30 ps less hold repair against the 50 ps hold
+requirement, and the read paths gain as much.
+
+Once the tree exists, the constraints are read again with ``::clock_tree_built`` set, so that every port
+delay counts from the register nearest the mean arrival (``at_mean_arrival``). Setup is then repaired at SS
+and hold at FF with 10 ps of margin, with both corners loaded.
 
 Die
 ---
@@ -186,3 +211,130 @@ for the same reason as the partition's.
 
 In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
 flow's own constraints, which leave it free so that shift paths get hold repair.
+
+Top level
+---------
+
+The top, ``desna_ce``, holds the four partitions as fixed blocks and places its own cells around them: the
+merge FIFOs and the matrix register, the packet control, the registers and the two symbol stages. Its
+floorplan script (``flow/scripts/top_floorplan.tcl``) derives the die from the partition's outline and the
+top's synthesized netlist on every run, and its log is the reference when either changes.
+
+Die size
+~~~~~~~~
+
+Every partition's lower edge lies on the 2.16 um grid, so its M4 pins land on the top's M4 tracks, and its
+left edge on the 0.054 um site grid. The spine and the channel between the northern and southern partitions
+are the widest widths on those grids under the 12 um limit.
+
+==================================  ==========  ==========  ==============================================
+item                                axis        size (um)   reason
+==================================  ==========  ==========  ==============================================
+west and east margins               x           10.80 each  port buffers of the chain inputs
+partitions                          x           2 x 137.16
+spine                               x           11.88       220 sites
+die width                           x           307.80
+south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
+partitions                          y           2 x 140.40
+channel                             y           10.80       packet control, reset synchronizers
+north band                          y           8.64        registers, second symbol stage, 380 north pins
+die height                          y           321.84
+==================================  ==========  ==========  ==============================================
+
+The bands are sized for their own cells at the partitions' 54% across the full width of the die. The cells
+that the south band is meant for (``u_merge`` and the first symbol stage) come to 2,497.9 um² with 5,716
+flops. Scan adds 0.073 um² a flop (SDFHx1 against DFFHQNx1) and growth 12%, which gives 3,264.3 um² as placed
+and 19.6 um of band, rounded up to 21.60 um. The north band's cells need only 2.0 um, so its height is a
+minimum of 8.64 um, which holds the second symbol stage in five rows under its pins and leaves room for the
+port buffers. Outside the partitions the die has 22,033 um², of which the top's cells take 19% as placed.
+
+The plan's estimate was 306 x 316 um. The south band came out 7.6 um taller, because it was sized for all
+the merge FIFOs at 54%, and the channel 1.2 um narrower, to stay on the grid.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The placer is free to use every row outside the partitions and their 0.54 um halos, and follows the
+connections rather than the bands. The FIFOs of the northern partitions gather in the spine at the
+channel, next to those partitions' row pins, and the FIFOs of the southern ones in the spine's lower half
+and the south band. The packet control sits in the spine's upper half, between the partitions' control
+pins, and the AXI registers under their pins at the north edge. The two symbol stages are fixed in rows
+against their pins before placement, so the bus crosses the die once, between the stages, over the spine
+and the partitions on M5 to M7. The run record *desna_ce placement runs* gives the utilization of each
+region.
+
+Pins
+~~~~
+
+The chain samples are on M4 at the west and east edges, level with the partition's own sample pins, so
+each bit runs straight across the margin. All other pins are on M5 at the north and south edges, one on
+every sixth track (0.288 um). Each row is ordered so that its middle faces the spine.
+
+=======  ==================================================================  ===================================
+edge     order (west to east, or south to north)                             position (um)
+=======  ==================================================================  ===================================
+west     ``chain1_data`` bit 0 first, ``chain1_valid``                       y 92.27 to 96.88
+west     ``chain0_data`` bit 0 first, ``chain0_valid``                       y 243.47 to 248.08
+east     ``chain3_data``, ``chain3_valid``                                   y 92.27 to 96.88
+east     ``chain2_data``, ``chain2_valid``                                   y 243.47 to 248.08
+south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,         x 44.2 to 263.3
+         ``mat_ready``, ``mat_valid``, ``mat_bin``, ``sym_in_data`` bits
+         120 to 239, ``sym_in_valid``, ``mat_data`` bits 256 to 511
+north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits    x 90.3 to 193.8
+         0 to 119, ``clk`` and ``aclk`` at the spine's middle,
+         ``sym_out_data`` bits 120 to 239, ``sym_out_valid``, ``scan_en``,
+         ``test_mode``, ``scan_in``, ``scan_out``
+=======  ==================================================================  ===================================
+
+The matrix handshake sits at the spine because ``mat_ready`` reaches the read side of all four FIFOs, which
+are placed along the spine. At the east end of the row it was the worst path at placement.
+
+Power grid
+~~~~~~~~~~
+
+The top's own cells get the partition's lower grid (M1 and M2 rails, M5 and M6 straps at 5.4 um), which
+pdngen leaves out over the partitions. Above it, three layers cover the whole die, and the block's supply
+pins are the M9 straps.
+
+=====  ==========  ==========  ==========  ==========================================================
+layer  direction   width (um)  pitch (um)  joins
+=====  ==========  ==========  ==========  ==========================================================
+M7     vertical    0.544       21.6        the partitions' M6 supply pins and the top's M6 straps
+M8     horizontal  1.6         21.6        M7
+M9     vertical    1.6         21.6        M8, supply pins of the block
+=====  ==========  ==========  ==========  ==========================================================
+
+The M7 straps are far apart because the long buses over the partitions use the M7 tracks between them. The
+V6 arrays have a cut pitch of 0.34 x 0.08 um and the V8 arrays 0.114 um, since pdngen's own arrays break
+the rule deck's cut spacing there. The platform gives M8 and M9 no resistance, so the flow sets the
+extraction rules' 8.4 and 8.9 mohm a square.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge and splits at once into three branches, each behind a root
+buffer of its own. The partitions' branch has its buffer where the spine crosses the channel, about 82 um
+from each partition's clock pin, so the four pins are reached alike. The clock gates' branch has its buffer
+among the 33 gates, each of which drives a tree of its own (32 FIFO entries of 129 flops and the matrix
+register's 519). The ungated branch has its buffer under the clock pin and a tree over the top's other
+1,834 sinks. ``aclk`` has a root buffer and tree of its own as well. The trees are built around the
+partitions, with leaf clusters of at most 30 um and repeaters at most 60 um apart.
+
+A partition's flops are clocked at its pin's arrival plus its insertion delay. The final views give only
+the clock pin's shortest path (20 ps, to a memory) and longest (316 ps), so we take the flops' mean from the
+routed partition's own report (290.6 ps at SS). The top's gated and ungated flops are measured as two
+groups. Every ``clk`` branch that is early against the latest of the three gets a chain of BUFx4 in front of
+its root buffer, sized from the delay that a first one adds, until all are within 10 ps. The AXI tree is
+then delayed the same way to the core tree's mean, since the two clocks trade data over one core cycle.
+
+Scan
+~~~~
+
+Each of the eight chains runs through ``u_chain0``, ``u_chain1``, ``u_chain3`` and ``u_chain2`` (the RTL
+links the partitions' scan ports in that order), and then through a segment of about 820 of the top's
+6,556 flops, which ends in a DLLx1 lockup latch at the chain's ``scan_out`` pin. The segments are stitched
+after global placement. A segment starts at the free flop nearest its entry pin on ``u_chain2`` and ends at
+the one nearest its port, because the paths from the partition's lockup latch and into the top's latch have
+half a cycle. Between the two it takes one vertical slice of the remaining flops, west to east by chain, in
+5.4 um strips from south to north. ``scan_en`` reaches the SE pins through a tree that is built by location,
+as in the partition.

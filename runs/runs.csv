@@ -2,3 +2,18 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cells,utilization_pct
 ce_chain_place_0,place (stopped in setup repair),-1411.6,,,,,,
 ce_chain_place_1,place,-1.9,-4.4,-16.1,0,,44270,49.5
 ce_chain_place_2,place,-6.0,-42.1,-13.8,0,,45265,50.0
+desna_ce_place_0,place,-575.7,-247236.5,-1.4,0,,23832,21.3
+desna_ce_place_1,place,23.9,0.0,-1.3,0,,23789,21.2
+desna_ce_place_2,place,71.0,0.0,-1.7,0,,23788,21.2
+desna_ce_place_3,place,53.9,0.0,-204.1,0,,23774,21.2
+desna_ce_cts_0,cts (stopped in setup repair),-346.4,,,,,,
+desna_ce_cts_1,cts (stopped in hold repair),-70.9,,-118.9,,,,
+desna_ce_cts_2,cts,-87.1,-267.0,-99.1,,,,
+desna_ce_cts_3,cts,4.7,0.0,-149.7,,,,
+desna_ce_cts_4,cts,2.0,0.0,-114.1,,,,
+ce_chain_cts_0,cts (stopped before repair),-220.8,-158453.0,-306.9,,,46358,51.3
+ce_chain_cts_1,cts,-27.4,-1364.4,8.2,,,51700,54.2
+ce_chain_groute_1,global route (stopped in setup repair),-74.1,-16317.3,0.4,0,,51700,54.2
+ce_chain_groute_2,global route,-77.1,-19176.0,9.5,0,,52171,54.4
+ce_chain_final_1,final (detailed route and fill),-64.5,-12757.2,-1.6,0,2,52171,54.4
+desna_ce_cts_5,cts (stopped in hold repair),3.8,0.0,-72.3,,,,

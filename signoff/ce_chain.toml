@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a DLLx1 lockup latch that holds its last bit for half a cycle"
+
 [power]
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeregfile_128x64 = 3.0

@@ -1,0 +1,70 @@
+# ce_chain from the placed database to GDS, its views for the top, and its sign-off run
+
+CE_ROUTE_SETUP = $(CE_SETUP) flow/scripts/route_setup.tcl
+CE_VIEWS = $(CE_BUILD)/views
+CE_VIEW_CORNERS = slow typical fast
+
+.PHONY: cts-ce_chain groute-ce_chain route-ce_chain final-ce_chain views-ce_chain signoff-ce_chain
+
+cts-ce_chain: $(CE_BUILD)/cts.odb
+groute-ce_chain: $(CE_BUILD)/groute.odb
+route-ce_chain: $(CE_BUILD)/route.odb
+final-ce_chain: $(CE_BUILD)/final.gds runs/ce_chain_routed.png
+views-ce_chain: $(CE_VIEWS)/ce_chain.lef
+signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
+	signoff run signoff/ce_chain.toml -j $(NUM_CORES) --out build/signoff/ce_chain
+
+# clock tree and repair
+$(CE_BUILD)/cts.inputs: $(CE_BUILD)/place.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/place.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/cts.tcl)
+$(CE_BUILD)/cts.odb: $(CE_BUILD)/cts.inputs
+	$(call run_stage,cts)
+
+# global routing and repair, then detailed routing
+$(CE_BUILD)/groute.inputs: $(CE_BUILD)/cts.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/cts.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/groute.tcl)
+$(CE_BUILD)/groute.odb: $(CE_BUILD)/groute.inputs
+	$(call run_stage,groute)
+
+$(CE_BUILD)/route.inputs: $(CE_BUILD)/groute.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/groute.odb $(CE_BUILD)/route.guide $(CE_ROUTE_SETUP) flow/scripts/route.tcl)
+$(CE_BUILD)/route.odb: $(CE_BUILD)/route.inputs
+	$(call run_stage,route)
+
+# fill, final database, netlist, DEF and parasitics, then the GDS. KLayout reads the DEF with the
+# platform's layer map and finds the LEFs relative to the DEF's folder. The memories have no layout, so
+# their cells stay empty in the stream.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CE_STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lef/$(macro).lef)
+CE_STREAM_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CE_BUILD)/final.inputs: $(CE_BUILD)/route.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/route.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
+$(CE_BUILD)/final.gds: $(CE_BUILD)/final.inputs
+	$(call run_stage,finish)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(CE_BUILD)/klayout.lyt --lef-files $(CE_STREAM_LEFS) --reference-dir $(CE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ce_chain -rd in_def=$(CE_BUILD)/final.def \
+		-rd in_files="$(CE_STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CE_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(CE_BUILD)/logs/stream.log 2>&1 || \
+		{ tail -n 30 $(CE_BUILD)/logs/stream.log; exit 1; }
+
+# abstract and timing views, one corner a session
+$(CE_BUILD)/views.inputs: $(CE_BUILD)/final.gds implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/final.odb $(CE_BUILD)/final.spef constraints/ce_chain_views.sdc \
+		$(CE_ROUTE_SETUP) flow/scripts/views.tcl)
+$(CE_VIEWS)/ce_chain.lef: $(CE_BUILD)/views.inputs
+	@mkdir -p $(CE_VIEWS) $(CE_BUILD)/logs
+	@for corner in $(CE_VIEW_CORNERS); do \
+		echo "openroad views $$corner"; \
+		VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/scripts/views.tcl > $(CE_BUILD)/logs/views_$$corner.log 2>&1 || \
+			{ tail -n 30 $(CE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# picture of the routed partition for the run record
+$(CE_BUILD)/routed_picture.inputs: $(CE_BUILD)/final.gds implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/final.gds flow/scripts/routed_picture.py)
+runs/ce_chain_routed.png: $(CE_BUILD)/routed_picture.inputs
+	klayout -b -r flow/scripts/routed_picture.py -rd gds=$(CE_BUILD)/final.gds -rd image=$@ \
+		> $(CE_BUILD)/logs/routed_picture.log 2>&1

@@ -1,0 +1,136 @@
+ce_chain clock tree and routing runs
+====================================
+
+These runs took the placed ``ce_chain`` (place_2, rerun with the current ``place.tcl`` and the same figures)
+through the clock tree, global and detailed routing, fill and the views for the top, with the scripts
+``cts.tcl``, ``groute.tcl``, ``route.tcl``, ``finish.tcl`` and ``views.tcl``. Every run used 8 threads and
+both corners (SS and FF) in the same session, except the views, which load one corner each. The RTL is the
+one of place_2, before the transform's extra pipeline stage.
+
+=================  ==========================================  =======  =========  =======  ======  ============
+run                change                                      WNS ps   TNS ps     hold ps  cells   utilization
+=================  ==========================================  =======  =========  =======  ======  ============
+cts_0              stock tree builder, gates as synthesized    -220.8   -158,453   -306.9   46,358  51.3%
+                   (stopped before repair)
+cts_1              gates split to 32 sinks, then repair        -27.4    -1,364     +8.2     51,700  54.2%
+groute_1           setup repair on global-route parasitics     -74.1    -16,317    +0.4     51,700  54.2%
+                   (stopped, no iteration in ten minutes)
+groute_2           hold repair only                            -77.1    -19,176    +9.5     52,171  54.4%
+final_1            detailed route, fill, extracted             -64.5    -12,757    -1.6     52,171  54.4%
+=================  ==========================================  =======  =========  =======  ======  ============
+
+Global routing ended without overflow in both runs. The first pass, which is the same in both, used 19.0%
+of the M2 to M6 resources (M2 32.7%, M3 35.6%, M4 9.3%, M5 7.5%, M6 almost none). Detailed routing of final_1 took 18.5 minutes and 64
+iterations, and left 2 violations. Its wire length is 247,828 um with 491,025 vias.
+
+cts_0: clock gates at the top of deep subtrees
+----------------------------------------------
+
+Synthesis gives 35 clock gates, and most of the 6,664 flops sit behind one of them (1,364 behind
+``u_golay/u_gate_first``). The tree builder, run with BUFx12f and the clock wires at M5's resistance, put the
+gates on a tree of their own and built a subtree of four or five levels under each. The gates were then
+clocked about 185 ps ahead of their flops, and every enable lost that much setup::
+
+    Clock clk
+      276.1 source latency u_golay/sample_valid$_DFF_P_/CLK ^
+      -91.8 target latency u_golay/u_gate_second/u_icg/CLK ^
+
+Timed again with the port budgets on the tree (in a rerun without sink clustering), the worst functional
+path ran from ``rst_n`` into a gate's enable at -130 ps, and ``scan_en`` into the gates' SE pins at -223 ps. We stopped the run. The tree script now splits every gate by location, halving its sinks
+until no copy drives more than 32, and places each copy at the centre of its group. The 35 gates became 301,
+and the gap between a gate and its flops fell to about 120 ps.
+
+The ``scan_en`` paths at the functional clock exist only in the flow's constraints. Both sign-off modes hold
+``scan_en`` (at 0 in the functional mode, and shifting at 100 MHz), so the later stages take these paths out
+of setup repair with ``set_false_path -setup -from scan_en`` and keep them for hold repair.
+
+cts_1: repair after the tree
+----------------------------
+
+Before repair, the worst path was a gate enable that now drove 64 gate copies unbuffered (-541.8 ps).
+``repair_design`` buffered it, and setup repair ended at -27.4 ps with 91 endpoints, all of them gate enables
+behind ``rst_n``. Hold repair at FF with a 10 ps margin inserted 4,470 buffers, mostly on scan paths between
+flops of different gate groups, and took the cells from 47,089 to 51,700.
+
+The memories' clock pins are taken off the clock net before the tree and joined to the ungated tree
+afterwards, at the net whose arrival is closest to 30 ps ahead of the flops' mean. In this run the
+arrivals were read before the timer had updated, so every net read 0 ps and each memory went to the first
+net within 40 um. The memories are therefore clocked from 224 ps ahead of the flops to 50 ps after them:
+
+====================================  ===============  ========================
+memory clock pin                      arrival at SS    against the flops' mean
+====================================  ===============  ========================
+``u_accumulator/u_bank0/u_macro``     216.1 ps         -74.5 ps
+``u_accumulator/u_bank1/u_macro``     224.6 ps         -66.0 ps
+``u_accumulator/u_bank2/u_macro``     313.1 ps         +22.5 ps
+``u_golay/u_delay/u_macro``           211.3 ps         -79.3 ps
+``u_transform/u_bank0/u_macro``       120.8 ps         -169.8 ps
+``u_transform/u_bank1/u_macro``       66.2 ps          -224.4 ps
+``u_transform/u_bank2/u_macro``       234.2 ps         -56.4 ps
+``u_transform/u_bank3/u_macro``       340.6 ps         +50.0 ps
+====================================  ===============  ========================
+
+The script now updates timing before it reads the arrivals. On the cts_1 database it reads 113 ps at the
+root's first net and 145 to 181 ps one and two levels down, so the next run places the memories as
+intended. None of the failing paths below touches a memory.
+
+groute_1 and groute_2: repair at global route
+---------------------------------------------
+
+At global route the worst paths were again ``rst_n`` into gate enables (-74.1 ps), and 740 endpoints
+failed. Setup repair on global-route parasitics ran for ten minutes without finishing its first iteration,
+so we stopped it. groute_2 repairs hold only, which added 471 buffers, and leaves setup to the tree stage.
+
+final_1: what is left
+---------------------
+
+Setup after extraction agrees with sign-off's to the tenth of a picosecond, and hold is 0.4 ps apart. The worst setup path is no longer the reset.
+It is the path that place_2 already showed with 0.5 ps to spare, from the transform's select register
+through the product adder and the write-data select into the bank write registers::
+
+    setup/func/SS: -0.064503 ns, u_transform/lower_select[2]$_SDFF_PN0_/QN to
+    u_transform/g_bank[2].data[61]$_DFF_P_/D; 548 of 14210 endpoints miss, by 12.83 ns in all
+
+The RTL change in progress adds a pipeline stage there. Hold misses by 1.2 ps at FF on four inputs from
+the spine (``nf_threshold[29]`` and others), whose registers are clocked later than the mean arrival that
+the port budget counts from.
+
+The two routing violations are M4 spacing at pins of the transform banks where two banks of a pair abut
+(``u_bank0`` under ``u_bank1`` at y = 38.496 um, and ``u_bank2`` under ``u_bank3`` at y = 116.64 um). The
+wire to the pin next to the shared edge comes too close to the other bank's obstruction. A gap of one M4
+pitch between the banks of a pair in the floorplan would remove them.
+
+The final database was patched once after it was written: the 545 ``scan_enable_N`` buffers were renamed
+``scan_enable_buffer_N``, as ``scan_stitch.tcl`` now names them, because a Verilog netlist cannot hold an
+instance and a net of one name. The DEF, netlist, SPEF and GDS were written again from the patched
+database. The next run from placement has the new names from the start.
+
+Sign-off
+--------
+
+``signoff run signoff/ce_chain.toml -j 8 --out build/signoff/ce_chain`` on final_1 took 15 minutes. The
+first run failed structure also on the eight lockup latches, which ``signoff/ce_chain.toml`` now lists
+under ``[[allow]]``. The second run ends ``SIGNOFF OPEN``, with 21 checks passed (drc and lvs among them)
+and every failing item in ``signoff/pending``:
+
+===========  ===============================================  =========================================
+check        item and figure                                  cause
+===========  ===============================================  =========================================
+slack        setup/func/SS -64.5 ps, 548 endpoints            transform write-data path (RTL)
+slack        hold at FF -1.2 ps, 4 endpoints, both modes      inputs to late registers
+clocks       slew at TT 87.0 ps against 60, 2 pins            memory joined to a tree net (cts_1)
+routing      2 M4 spacing markers                             abutted transform banks (floorplan)
+ir           VDD 1.46%, VSS 1.34% against 1%                  M5 straps alone over the memories
+structure    nf_level[30:31] constant, test_mode unread       RTL
+rtl          938 registers differ                             layout older than the RTL
+record       no row in runs/signoff.csv                       first layout, not recorded
+===========  ===============================================  =========================================
+
+Sign-off measured 87.6 mW, 247,830 um of signal wire and a cell area of 7,255 um². Not run on this layout:
+the project's own scan shift, four-state and flat timing checks, and the views at the top. The views were
+written (``build/ce_chain/views``) but not read back by the top's flow.
+
+.. image:: ce_chain_routed.png
+
+The picture shows M2 to M6 of the final layout. M6 carries only the supply straps and M5 little beyond its
+straps, and the logic is densest along the transform banks on the east side.
