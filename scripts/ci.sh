@@ -29,7 +29,8 @@ top_job=$!
 
 step model make model-test
 
-# partition flow through placement, 8 threads
+# partition flow through placement. Every make call keeps 8 threads, because the thread count is one of
+# the inputs of each stage and another count would redo the flow.
 step place make NUM_CORES=8 place-ce_chain
 step check_floorplan make NUM_CORES=8 check-floorplan
 step check_placed make NUM_CORES=8 check-placed
@@ -37,8 +38,8 @@ step synth_desna_ce make NUM_CORES=8 synth-desna_ce
 
 # the partition's own bench level, once the flow's threads are free
 step signoff_ce_chain signoff run signoff/ce_chain.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ce_chain.ci
-step early_ce_chain make NUM_CORES=4 early-ce_chain
-step early_desna_ce make NUM_CORES=4 early-desna_ce
+step early_ce_chain make NUM_CORES=8 early-ce_chain
+step early_desna_ce make NUM_CORES=8 early-desna_ce
 
 wait $top_job
 echo "== signoff_desna_ce"

@@ -61,3 +61,13 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["row_*", "nf_begin", "nf_ready", "nf_error", "nf_idle", "nf_level*", "sts_saturated"]
 output_ns = [0.0, 0.5]
+
+[[allow]]
+what = "constant_output"
+names = ["nf_level[30]", "nf_level[31]"]
+reason = "the noise level is at most 384 taps of 1.57e6, under 2**30, so the sum is built 30 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or test logic of its own; the port keeps its list equal to the top's scan ports"
