@@ -223,16 +223,16 @@ top's synthesized netlist on every run, and its log is the reference when either
 Die size
 ~~~~~~~~
 
-Every partition's lower edge lies on the 2.16 um grid, so its M4 pins land on the top's M4 tracks, and its
-left edge on the 0.054 um site grid. The spine and the channel between the northern and southern partitions
-are the widest widths on those grids under the 12 um limit.
+Every partition's lower left corner lies on the 2.16 um grid, so its M4 pins land on the top's M4 tracks and
+its edges on the site grid. The channel between the northern and southern partitions is the widest multiple
+of 2.16 um under the 12 um limit, and the spine is 11.88 um, which keeps the eastern partitions on the grid.
 
 ==================================  ==========  ==========  ==============================================
 item                                axis        size (um)   reason
 ==================================  ==========  ==========  ==============================================
 west and east margins               x           10.80 each  port buffers of the chain inputs
 partitions                          x           2 x 137.16
-spine                               x           11.88       220 sites
+spine                               x           11.88       eastern partitions on the 2.16 um grid
 die width                           x           307.80
 south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
 partitions                          y           2 x 140.40
@@ -245,8 +245,8 @@ The bands are sized for their own cells at the partitions' 54% across the full w
 that the south band is meant for (``u_merge`` and the first symbol stage) come to 2,497.9 um² with 5,716
 flops. Scan adds 0.073 um² a flop (SDFHx1 against DFFHQNx1) and growth 12%, which gives 3,264.3 um² as placed
 and 19.6 um of band, rounded up to 21.60 um. The north band's cells need only 2.0 um, so its height is a
-minimum of 8.64 um, which holds the second symbol stage in five rows under its pins and leaves room for the
-port buffers. Outside the partitions the die has 22,033 um², of which the top's cells take 19% as placed.
+minimum of 8.64 um, which holds the second symbol stage in six rows under its pins and leaves room for the
+port buffers. Outside the partitions the die has 22,033 um², of which the top's cells are expected to take 19%.
 
 The plan's estimate was 306 x 316 um. The south band came out 7.6 um taller, because it was sized for all
 the merge FIFOs at 54%, and the channel 1.2 um narrower, to stay on the grid.
@@ -259,8 +259,8 @@ connections rather than the bands. The FIFOs of the northern partitions gather i
 channel, next to those partitions' row pins, and the FIFOs of the southern ones in the spine's lower half
 and the south band. The packet control sits in the spine's upper half, between the partitions' control
 pins, and the AXI registers under their pins at the north edge. The two symbol stages are fixed in rows
-against their pins before placement, so the bus crosses the die once, between the stages, over the spine
-and the partitions on M5 to M7. The run record *desna_ce placement runs* gives the utilization of each
+against their pins before placement, so the bus crosses the die once, between the stages, through the
+spine and over the partitions on M7, the only layer that the partitions leave free below the grid. The run record *desna_ce placement runs* gives the utilization of each
 region.
 
 Pins
@@ -270,21 +270,21 @@ The chain samples are on M4 at the west and east edges, level with the partition
 each bit runs straight across the margin. All other pins are on M5 at the north and south edges, one on
 every sixth track (0.288 um). Each row is ordered so that its middle faces the spine.
 
-=======  ==================================================================  ===================================
-edge     order (west to east, or south to north)                             position (um)
-=======  ==================================================================  ===================================
-west     ``chain1_data`` bit 0 first, ``chain1_valid``                       y 92.27 to 96.88
-west     ``chain0_data`` bit 0 first, ``chain0_valid``                       y 243.47 to 248.08
-east     ``chain3_data``, ``chain3_valid``                                   y 92.27 to 96.88
-east     ``chain2_data``, ``chain2_valid``                                   y 243.47 to 248.08
-south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,         x 44.2 to 263.3
-         ``mat_ready``, ``mat_valid``, ``mat_bin``, ``sym_in_data`` bits
-         120 to 239, ``sym_in_valid``, ``mat_data`` bits 256 to 511
-north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits    x 90.3 to 193.8
-         0 to 119, ``clk`` and ``aclk`` at the spine's middle,
-         ``sym_out_data`` bits 120 to 239, ``sym_out_valid``, ``scan_en``,
-         ``test_mode``, ``scan_in``, ``scan_out``
-=======  ==================================================================  ===================================
+=======  ======================================================================  ====================
+edge     order (west to east, or south to north)                                 position (um)
+=======  ======================================================================  ====================
+west     ``chain1_data`` bit 0 first, ``chain1_valid``                           y 92.27 to 96.88
+west     ``chain0_data`` bit 0 first, ``chain0_valid``                           y 243.47 to 248.08
+east     ``chain3_data``, ``chain3_valid``                                       y 92.27 to 96.88
+east     ``chain2_data``, ``chain2_valid``                                       y 243.47 to 248.08
+south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,              x 44.2 to 263.3
+         ``mat_ready``, ``mat_valid``, ``mat_bin``, ``sym_in_data`` bits 120 to
+         239, ``sym_in_valid``, ``mat_data`` bits 256 to 511
+north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0    x 90.3 to 193.8
+         to 119, ``clk`` and ``aclk`` at the spine's middle, ``sym_out_data``
+         bits 120 to 239, ``sym_out_valid``, ``scan_en``, ``test_mode``,
+         ``scan_in``, ``scan_out``
+=======  ======================================================================  ====================
 
 The matrix handshake sits at the spine because ``mat_ready`` reaches the read side of all four FIFOs, which
 are placed along the spine. At the east end of the row it was the worst path at placement.
@@ -307,24 +307,26 @@ M9     vertical    1.6         21.6        M8, supply pins of the block
 The M7 straps are far apart because the long buses over the partitions use the M7 tracks between them. The
 V6 arrays have a cut pitch of 0.34 x 0.08 um and the V8 arrays 0.114 um, since pdngen's own arrays break
 the rule deck's cut spacing there. The platform gives M8 and M9 no resistance, so the flow sets the
-extraction rules' 8.4 and 8.9 mohm a square.
+extraction rules' values (8.4e-3 and 8.9e-3).
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge and splits at once into three branches, each behind a root
+``clk`` enters at the middle of the north edge and splits at once into five branches, each behind a root
 buffer of its own. The partitions' branch has its buffer where the spine crosses the channel, about 82 um
 from each partition's clock pin, so the four pins are reached alike. The clock gates' branch has its buffer
 among the 33 gates, each of which drives a tree of its own (32 FIFO entries of 129 flops and the matrix
-register's 519). The ungated branch has its buffer under the clock pin and a tree over the top's other
-1,834 sinks. ``aclk`` has a root buffer and tree of its own as well. The trees are built around the
-partitions, with leaf clusters of at most 30 um and repeaters at most 60 um apart.
+register's 519). Each symbol stage has a branch of its own, with its buffer amid the stage's 241 flops,
+because those flops face their pins and their clock has to match the mean for the bus's budgets. The
+ungated branch has its buffer under the clock pin and a tree over the top's other 1,352 sinks. ``aclk``
+has a root buffer and tree of its own as well. The trees are built around the partitions, with leaf
+clusters of at most 30 um and repeaters at most 60 um apart.
 
 A partition's flops are clocked at its pin's arrival plus its insertion delay. The final views give only
 the clock pin's shortest path (20 ps, to a memory) and longest (316 ps), so we take the flops' mean from the
-routed partition's own report (290.6 ps at SS). The top's gated and ungated flops are measured as two
-groups. Every ``clk`` branch that is early against the latest of the three gets a chain of BUFx4 in front of
-its root buffer, sized from the delay that a first one adds, until all are within 10 ps. The AXI tree is
+routed partition's own report (290.6 ps at SS). The top's flops are measured in four groups, one for each
+branch. Every ``clk`` branch that is early against the latest one gets a chain of BUFx4 in front of its root
+buffer, sized from the delay that a first one adds, until all are within 10 ps of it. The AXI tree is
 then delayed the same way to the core tree's mean, since the two clocks trade data over one core cycle.
 
 Scan

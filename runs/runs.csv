@@ -17,3 +17,6 @@ ce_chain_groute_1,global route (stopped in setup repair),-74.1,-16317.3,0.4,0,,5
 ce_chain_groute_2,global route,-77.1,-19176.0,9.5,0,,52171,54.4
 ce_chain_final_1,final (detailed route and fill),-64.5,-12757.2,-1.6,0,2,52171,54.4
 desna_ce_cts_5,cts (stopped in hold repair),3.8,0.0,-72.3,,,,
+desna_ce_place_4,place,48.9,0.0,-1.5,44085,,23782,21.2
+desna_ce_cts_6,cts,-207.2,-4901.4,-65.3,,,,
+desna_ce_cts_7,cts,-96.4,-6318.2,-190.4,,,,

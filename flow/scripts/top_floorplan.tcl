@@ -1,0 +1,235 @@
+# desna_ce floorplan: die from the partitions and the top's own cells, partitions around the spine, pins
+source [file join [file dirname [info script]] top_setup.tcl]
+
+read_cell_lefs
+read_libraries
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc $sdc_file
+set_parasitics
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc dbu {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc master_area {name} {
+    global db
+    set master [$db findMaster $name]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# top cells by band
+#
+# The merge FIFOs, the matrix register and the first symbol stage go to the south band, the registers and
+# the second symbol stage to the north band. Packet control, reset synchronizers and the configuration
+# stage sit in the channel between the northern and southern partitions.
+proc band_of {name} {
+    if {[string match u_merge/* $name] || [string match u_symbol_pipe/south_stage* $name]} {
+        return south
+    }
+    if {[string match u_regs/* $name] || [string match u_symbol_pipe/* $name]} {
+        return north
+    }
+    return channel
+}
+
+set scan_delta [expr {[master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L]}]
+set area [dict create south 0.0 north 0.0 channel 0.0]
+set flops [dict create south 0 north 0 channel 0]
+set partition_master ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set partition_master $master
+        continue
+    }
+    set band [band_of [$inst getName]]
+    dict set area $band [expr {[dict get $area $band] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match DFF* [$master getName]]} {
+        dict incr flops $band
+    }
+}
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+
+set placed [dict create]
+set total_cells 0.0
+set total_placed 0.0
+foreach band {south north channel} {
+    set cells [dict get $area $band]
+    set grown [expr {($cells + [dict get $flops $band] * $scan_delta + ($band eq "north" ? $scan_chains * [master_area $lockup_cell] : 0)) \
+                     * (1 + $growth_allowance)}]
+    dict set placed $band $grown
+    set total_cells [expr {$total_cells + $cells}]
+    set total_placed [expr {$total_placed + $grown}]
+    puts "Floorplan: $band [format %.1f $cells] um2 synthesized, [dict get $flops $band] flops, [format %.1f $grown] um2 as placed"
+}
+
+# die width: two partitions a side, the spine and a margin at each side edge for the port buffers
+set die_width [expr {2 * $side_margin + 2 * $partition_width + $spine_width}]
+set west_x $side_margin
+set east_x [expr {$side_margin + $partition_width + $spine_width}]
+set spine_left [expr {$west_x + $partition_width}]
+set spine_right $east_x
+
+# The bands are sized for their cells at the target utilization across the full width. The north band
+# holds few cells, so the pin rows and port buffers of 400 north ports set its minimum.
+set band_minimum 8.64
+set south_band [snap_up [expr {max($band_minimum, [dict get $placed south] / ($target_utilization * $die_width))}] $outline_grid]
+set north_band [snap_up [expr {max($band_minimum, [dict get $placed north] / ($target_utilization * $die_width))}] $outline_grid]
+set die_height [expr {$south_band + 2 * $partition_height + $channel_height + $north_band}]
+set south_y $south_band
+set north_y [expr {$south_band + $partition_height + $channel_height}]
+
+set free_area [expr {$die_width * $die_height - 4 * $partition_width * $partition_height}]
+puts "Floorplan: partition [format %.2f $partition_width] x [format %.2f $partition_height] um, spine [format %.2f $spine_width] um, channel [format %.2f $channel_height] um"
+puts "Floorplan: south band [format %.2f $south_band] um, north band [format %.2f $north_band] um, side margins [format %.2f $side_margin] um"
+puts "Floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, top cells [format %.1f $total_cells] um2, [format %.1f $total_placed] um2 as placed, [format %.1f [expr {100 * $total_placed / $free_area}]]% of the [format %.1f $free_area] um2 outside the partitions"
+
+# The core reaches almost to the die edge, so the port buffers sit next to their pins.
+set core_margin 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# partitions: the west pair R0, the east pair mirrored about the spine's axis
+foreach name $instances {
+    set x [expr {$name in $west_instances ? $west_x : $east_x}]
+    set y [expr {$name in {u_chain0 u_chain2} ? $north_y : $south_y}]
+    set orient [expr {$name in $west_instances ? "R0" : "MY"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set inst [$block findInst $name]
+    set halo [dbu $partition_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    puts "Floorplan: $name [$inst getOrient] at ([format %.3f [microns [$box xMin]]], [format %.3f [microns [$box yMin]]])"
+}
+
+# pins
+#
+# West and east pins are on M4, north and south pins on M5, each on a track.
+set m4_offset 0.012
+set m4_pitch 0.048
+set m5_offset 0.012
+set m5_pitch 0.048
+
+proc place_edge_pin {name side position} {
+    global edge_pin_layer north_south_pin_layer pin_length die_width die_height
+    switch $side {
+        west  { place_pin -pin_name $name -layer $edge_pin_layer -location [list [expr {$pin_length / 2}] $position] -pin_size [list $pin_length 0.024] -placed_status }
+        east  { place_pin -pin_name $name -layer $edge_pin_layer -location [list [expr {$die_width - $pin_length / 2}] $position] -pin_size [list $pin_length 0.024] -placed_status }
+        south { place_pin -pin_name $name -layer $north_south_pin_layer -location [list $position [expr {$pin_length / 2}]] -pin_size [list 0.024 $pin_length] -placed_status }
+        north { place_pin -pin_name $name -layer $north_south_pin_layer -location [list $position [expr {$die_height - $pin_length / 2}]] -pin_size [list 0.024 $pin_length] -placed_status }
+    }
+}
+
+# Pins along the north or south edge from first_x eastward, one every pitch tracks. Returns the next free x.
+proc place_pin_row {names side first_x tracks} {
+    global m5_offset m5_pitch
+    set x [expr {$m5_offset + [snap_up [expr {$first_x - $m5_offset}] $m5_pitch]}]
+    foreach name $names {
+        place_edge_pin $name $side $x
+        set x [expr {$x + $tracks * $m5_pitch}]
+    }
+    return $x
+}
+
+proc bus {base width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$base\[$bit\]"
+    }
+    return $names
+}
+
+# Chain samples enter level with the partition's own sample pins, so each bit runs straight in on M4.
+foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
+    set inst [$block findInst $name]
+    set side [expr {$name in $west_instances ? "west" : "east"}]
+    foreach port [concat [bus chain${chain}_data 48] chain${chain}_valid] \
+            pin [concat [bus smp_data 48] smp_valid] {
+        set box [[$inst findITerm $pin] getBBox]
+        place_edge_pin $port $side [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# South edge, west to east: matrix bits 0 to 255, the symbol bus split around the matrix handshake at the
+# spine's middle, and matrix bits 256 to 511. mat_ready reaches the read side of all four FIFOs, which sit
+# along the spine. Every sixth M5 track carries a pin.
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+set south_tracks 6
+set handshake [concat mat_ready mat_valid [bus mat_bin 7]]
+set middle_span [expr {(241 + [llength $handshake]) * $south_tracks * $m5_pitch}]
+set matrix_span [expr {256 * $south_tracks * $m5_pitch}]
+set x [expr {$spine_middle - $middle_span / 2 - $matrix_span}]
+set x [place_pin_row [lrange [bus mat_data 512] 0 255] south $x $south_tracks]
+set x [place_pin_row [lrange [bus sym_in_data 240] 0 119] south $x $south_tracks]
+set x [place_pin_row $handshake south $x $south_tracks]
+set x [place_pin_row [concat [lrange [bus sym_in_data 240] 120 239] sym_in_valid] south $x $south_tracks]
+place_pin_row [lrange [bus mat_data 512] 256 511] south $x $south_tracks
+
+# North edge, west to east: AXI, the resets, the symbol bus split around the two clocks at the spine's
+# middle, and the test ports.
+set north_tracks 6
+set clock_space 8
+set half_symbol [expr {120 * $north_tracks * $m5_pitch}]
+set x [expr {$spine_middle - $clock_space * $m5_pitch / 2 - $half_symbol}]
+set axi_ports {}
+foreach port [$block getBTerms] {
+    if {[string match s_axi_* [$port getName]]} {
+        lappend axi_ports [$port getName]
+    }
+}
+set axi_ports [lsort -dictionary $axi_ports]
+set west_group [concat $axi_ports aresetn rst_n]
+place_pin_row $west_group north [expr {$x - [llength $west_group] * $north_tracks * $m5_pitch}] $north_tracks
+place_pin_row [lrange [bus sym_out_data 240] 0 119] north $x $north_tracks
+place_edge_pin clk north [expr {$m5_offset + [snap_down [expr {$spine_middle - $m5_pitch - $m5_offset}] $m5_pitch]}]
+place_edge_pin aclk north [expr {$m5_offset + [snap_down [expr {$spine_middle + $m5_pitch - $m5_offset}] $m5_pitch]}]
+set x [place_pin_row [concat [lrange [bus sym_out_data 240] 120 239] sym_out_valid] north \
+           [expr {$spine_middle + $clock_space * $m5_pitch / 2}] $north_tracks]
+place_pin_row [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]] north $x $north_tracks
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "ports without a pin: [lrange $unplaced 0 9]"
+}
+
+# constant drivers, one tie cell for each load
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
+# well taps and end caps, with the rows cut around each partition and its halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,38 @@
+# desna_ce power grid: rails and M5/M6 straps for the top's own cells, M7 to M9 over the whole die
+source [file join [file dirname [info script]] top_setup.tcl]
+
+read_cell_lefs
+read_db $build_dir/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top cells in the bands, the spine and the margins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The M7 straps are spread out, since the buses over the partitions use the M7 tracks between them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's own via arrays break the V6 and V8 cut spacing, so the pitches are set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' supply pins are their M6 straps, joined to the M7 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -orient {R0 MY}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+write_db $build_dir/pdn.odb

@@ -1,0 +1,252 @@
+# desna_ce scan flops, symbol stages, placement, scan segments and repair
+source [file join [file dirname [info script]] top_setup.tcl]
+
+load_stage pdn
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# scan flops
+#
+# SE and SI stay open until the segments are stitched after global placement, so that the placer's
+# timing repair does not buffer scan_en.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^DFF(H|L)QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> edge drive suffix]} {
+        if {[string match DFF* $name] || [string match DH* $name] || [string match DL* $name]} {
+            error "[$inst getName] is a $name, which has no scan twin"
+        }
+        continue
+    }
+    set twin [$db findMaster SDF${edge}x${drive}_$suffix]
+    if {$twin eq "NULL"} {
+        error "no scan twin for $name"
+    }
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $net
+        }
+    }
+    incr swapped
+}
+puts "Scan: $swapped top flops replaced by scan flops"
+global_connect
+
+# symbol stages
+#
+# The first stage is fixed against the sym_in pins on the south edge and the second against the sym_out
+# pins on the north edge, so the bus crosses the die once, between the stages. Bit i goes to row
+# i mod rows of the block, in the column under its pin, and moves east past taps and other stage flops.
+proc free_x {row_y x width} {
+    global block occupied
+    set key $row_y
+    if {![dict exists $occupied $key]} {
+        dict set occupied $key {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+            set box [$inst getBBox]
+            if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+                dict lappend occupied $key [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [dict get $occupied $key] {
+            lassign $span left right
+            if {$x < $right && $x + $width > $left} {
+                set x $right
+                set moved 1
+            }
+        }
+    }
+    dict lappend occupied $key [list $x [expr {$x + $width}]]
+    return $x
+}
+
+proc fix_stage {flops ports side} {
+    global block dbu row_orient
+    set core [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set width [[[lindex $flops 0] getMaster] getWidth]
+    set xs [lmap port $ports {[[lindex [[$block findBTerm $port] getBPins] 0] getBBox] xMin}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set rows [expr {int(ceil(1.25 * [llength $flops] * $width / double($span)))}]
+    set index 0
+    foreach flop $flops port_x $xs {
+        set row [expr {$index % $rows}]
+        if {$side eq "south"} {
+            set y [expr {[$core yMin] + $row * $row_height}]
+        } else {
+            set y [expr {[$core yMax] - ($row + 1) * $row_height}]
+        }
+        set x [expr {[$core xMin] + (($port_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+        set x [free_x $y $x $width]
+        $flop setOrient [dict get $row_orient $y]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        incr index
+    }
+    return $rows
+}
+
+set occupied [dict create]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Register names keep the escaped brackets and the flop suffix of synthesis.
+set stage_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_symbol_pipe/(south_stage|out)_(?:data\\\[([0-9]+)\\\]|valid)\$} [$inst getName] -> stage bit]} {
+        dict set stage_flops $stage [expr {$bit eq "" ? 240 : $bit}] $inst
+    }
+}
+set south_flops {}
+set north_flops {}
+set south_ports {}
+set north_ports {}
+for {set bit 0} {$bit <= 240} {incr bit} {
+    foreach stage {south_stage out} {
+        if {![dict exists $stage_flops $stage $bit]} {
+            error "no flop for bit $bit of the symbol stage $stage"
+        }
+    }
+    lappend south_flops [dict get $stage_flops south_stage $bit]
+    lappend north_flops [dict get $stage_flops out $bit]
+    lappend south_ports [expr {$bit < 240 ? "sym_in_data\[$bit\]" : "sym_in_valid"}]
+    lappend north_ports [expr {$bit < 240 ? "sym_out_data\[$bit\]" : "sym_out_valid"}]
+}
+set rows [fix_stage $south_flops $south_ports south]
+puts "Place: first symbol stage fixed in $rows rows at the south edge"
+set rows [fix_stage $north_flops $north_ports north]
+puts "Place: second symbol stage fixed in $rows rows at the north edge"
+
+# timing-driven global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Repair may size the stage flops up, so from here on the legalizer may move them a little.
+foreach flop [concat $south_flops $north_flops] {
+    $flop setPlacementStatus PLACED
+}
+
+source [file join [file dirname [info script]] top_scan.tcl]
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Buffers from port buffering and repair come without supply connections.
+global_connect
+write_db $build_dir/place.odb
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+    > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+    > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+sta::redirect_file_begin $report_dir/place_area.rpt
+report_design_area
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/place_cells.rpt
+report_cell_usage
+sta::redirect_file_end
+
+# utilization of each band
+#
+# Row area is counted outside the partitions and their halos, and each cell counts in the band of its
+# centre.
+set die [$block getDieArea]
+set halo [expr {round($partition_halo * $dbu)}]
+foreach name $instances {
+    set box [[$block findInst $name] getBBox]
+    dict set outline $name [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+lassign [dict get $outline u_chain1] west_left south_band_top west_right south_pair_top
+set east_left [lindex [dict get $outline u_chain3] 0]
+set east_right [lindex [dict get $outline u_chain3] 2]
+set north_pair_bottom [lindex [dict get $outline u_chain0] 1]
+set north_band_bottom [lindex [dict get $outline u_chain0] 3]
+set bands [dict create \
+    south [list [list [$die xMin] [$die yMin] [$die xMax] $south_band_top]] \
+    north [list [list [$die xMin] $north_band_bottom [$die xMax] [$die yMax]]] \
+    channel [list [list $west_left $south_pair_top $east_right $north_pair_bottom]] \
+    spine [list [list $west_right $south_band_top $east_left $south_pair_top] \
+                [list $west_right $north_pair_bottom $east_left $north_band_bottom]] \
+    west [list [list [$die xMin] $south_band_top $west_left $north_band_bottom]] \
+    east [list [list $east_right $south_band_top [$die xMax] $north_band_bottom]]]
+
+proc overlap {a1 a2 b1 b2} {
+    return [expr {max(0, min($a2, $b2) - max($a1, $b1))}]
+}
+
+set metrics [open $report_dir/place_metrics.txt w]
+set total_rows 0.0
+set total_cells 0.0
+dict for {band boxes} $bands {
+    set row_area 0.0
+    set cell_area 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set row_area [expr {$row_area + [overlap [$row_box xMin] [$row_box xMax] $x1 $x2] * double([overlap [$row_box yMin] [$row_box yMax] $y1 $y2])}]
+        }
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            lassign [center $inst] x y
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+            }
+        }
+    }
+    set total_rows [expr {$total_rows + $row_area}]
+    set total_cells [expr {$total_cells + $cell_area}]
+    puts $metrics "utilization_${band}_pct [format %.1f [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]"
+}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        incr cells
+    }
+}
+puts $metrics "utilization_top_pct [format %.1f [expr {100 * $total_cells / $total_rows}]]"
+puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $metrics "cells $cells"
+close $metrics
+
+# Congestion estimate, for the record only. With the final abstract each extra iteration takes about
+# 40 s, so the count is kept low.
+set congestion $report_dir/place_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $congestion
+puts "Place: global route [expr {[file exists $congestion] ? "overflows, see $congestion" : "without overflow"}]"
+write_db $build_dir/place_groute.odb

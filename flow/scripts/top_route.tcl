@@ -1,0 +1,35 @@
+# desna_ce global routing, repair and detailed routing on M1 to M7
+source [file join [file dirname [info script]] top_setup.tcl]
+
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+detailed_placement
+global_route -end_incremental
+global_connect
+write_db $build_dir/groute.odb
+
+estimate_parasitics -global_routing
+set metrics [open $report_dir/groute_metrics.txt w]
+puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+close $metrics
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+write_db $build_dir/route.odb

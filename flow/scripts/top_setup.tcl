@@ -1,0 +1,162 @@
+# desna_ce stage settings and libraries
+
+set design desna_ce
+set partition ce_chain
+set project_dir [file normalize [file join [file dirname [info script]] ../..]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $project_dir/build/desna_ce
+set work_dir $build_dir/work
+set report_dir $build_dir/reports
+set sdc_file $project_dir/constraints/desna_ce.sdc
+file mkdir $work_dir $report_dir
+
+set threads 4
+if {[info exists ::env(NUM_CORES)]} {
+    set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
+
+# Partition views: "placed" is the abstract and timing model that top_views.tcl writes from the placed
+# partition, "final" the views of the routed partition.
+set partition_views placed
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
+switch $partition_views {
+    placed {
+        set partition_lef $work_dir/${partition}_placed.lef
+        set partition_lib_pattern $work_dir/${partition}_placed_%s.lib
+    }
+    final {
+        set partition_lef $project_dir/build/ce_chain/views/$partition.lef
+        set partition_lib_pattern $project_dir/build/ce_chain/views/${partition}_%s.lib
+    }
+    default {
+        error "PARTITION_VIEWS is placed or final, not $partition_views"
+    }
+}
+
+# libraries
+set vts {L R SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
+
+# floorplan
+set instances {u_chain0 u_chain1 u_chain2 u_chain3}
+set west_instances {u_chain0 u_chain1}
+set spine_width 11.88
+set channel_height 10.8
+set side_margin 10.8
+set outline_grid 2.16
+set site_grid 0.054
+set target_utilization 0.54
+set growth_allowance 0.12
+set partition_halo 0.54
+set edge_pin_layer M4
+set north_south_pin_layer M5
+set pin_length 0.24
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# placement
+set place_density 0.55
+set scan_chains 8
+set lockup_cell DLLx1_ASAP7_75t_L
+set enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set enable_fanout 20
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_diameter 30
+set clock_buffer_distance 60
+
+proc partition_lib {corner} {
+    global partition_lib_pattern
+    return [format $partition_lib_pattern $corner]
+}
+
+# Insertion delay of the partition at the slow corner, from its own reports. The final views' clock
+# tree paths run from the memories (20 ps) to the latest flop, so their midpoint says little about the
+# flops, and the routed partition's report gives the flops' mean instead. The placed partition had only
+# an early tree, whose report gives its earliest and latest register, and we take their midpoint.
+proc partition_insertion {} {
+    global project_dir partition_views
+    if {$partition_views eq "final"} {
+        set path $project_dir/build/ce_chain/reports/final_memory_clocks.rpt
+        set pattern {flops mean slow ([0-9.]+) ps}
+    } else {
+        set path $project_dir/build/ce_chain/reports/cts_latency.rpt
+        set pattern {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency}
+    }
+    if {![file exists $path]} {
+        error "$path does not exist, and the partition's insertion delay is taken from it"
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp $pattern $text -> first second]} {
+        error "no clock latency in $path"
+    }
+    return [expr {$second eq "" ? $first : ($first + $second) / 2}]
+}
+
+proc read_libraries {} {
+    global platform_dir vts
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt $vts {
+            foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+                              OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+                              SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+                read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$name
+            }
+        }
+        read_liberty -corner $corner [partition_lib $corner]
+    }
+}
+
+proc read_cell_lefs {} {
+    global platform_dir vts tech_lef partition_lef
+    read_lef $tech_lef
+    foreach vt $vts {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $partition_lef
+}
+
+# M8 and M9 carry only the grid, and the platform gives them no resistance. The platform estimates
+# clock wires at the lower layers' 51 ohm/um, while the trees run mostly on M5.
+proc set_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+# scan_en and test_mode are held in the functional mode and switch at 100 MHz at most in the shift mode,
+# so at the functional clock their paths are repaired for hold only. Without this, repair chases paths
+# such as test_mode through the reset bypass to s_axi_arready, which no mode times.
+proc set_test_exceptions {} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# Every stage after the floorplan starts here.
+proc load_stage {input} {
+    global build_dir sdc_file dont_use min_routing_layer max_routing_layer min_clock_layer
+    read_libraries
+    read_db $build_dir/$input.odb
+    read_sdc $sdc_file
+    set_test_exceptions
+    set_parasitics
+    set_dont_use $dont_use
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
