@@ -29,3 +29,11 @@ early-ce_chain: $(CE_BUILD)/place.odb
 
 early-desna_ce: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/desna_ce.toml --early $(TOP_BUILD)/1_synth.v -j $(NUM_CORES) --out build/signoff/desna_ce.early
+
+# Every level to GDS, then the sign-off command and the own checks. It takes hours, so CI does not run it.
+.PHONY: signoff
+signoff:
+	$(MAKE) NUM_CORES=$(NUM_CORES) signoff-ce_chain
+	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce
+	signoff run signoff/desna_ce.toml -j $(NUM_CORES) --out build/signoff/desna_ce
+	$(MAKE) own-checks

@@ -6,25 +6,34 @@ returns 128 bin matrices, one 4x4 complex matrix per frequency bin. It is built 
 the hardened partition `ce_chain`, one per receive chain, around the spine of the top level `desna_ce`. The RTL
 is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are the project's own Tcl.
 
-![ce_chain placed](runs/ce_chain_placed.png)
+![the assembled block as placed](runs/desna_ce_placed.png)
 
-The design is **not signed off**. The partition is placed; routing, the top level's layout and the sign-off
-runs are still to come (see the table below and signoff/pending).
+The design is **not signed off**. The partition `ce_chain` has been routed once, on the RTL before its last
+pipeline change, and its first whole sign-off run ended SIGNOFF OPEN with the misses listed in
+signoff/pending. The top level is placed with a first clock tree on a model of the placed partition; it has
+not been routed or run through sign-off. The RTL is not frozen yet.
 
 ## Targets and results
 
+Figures from the routed partition rest on the fakeram and fakeregfile models, which have a typical view
+only, and figures at the top rest on a timing model of the placed partition, so both are estimates.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1,173.33 MHz (852.27 ps) | placed `ce_chain` at SS: WNS -6.0 ps, all on flow-only `scan_en` paths | runs/ce_chain_place.rst, place_2 |
-| AXI clock | 586.67 MHz, synchronous | not yet timed after placement | |
-| throughput | last matrix within 2,400 cycles of the last field sample | 2,107 cycles (bench) | bench run `workload` |
-| symbol bus latency | exactly 2 cycles | 2 (bench) | bench run `workload` |
-| partition size | about 26,000 cells (limit 52,000) | 44,788 synthesized, 45,265 placed | runs/ce_chain_place.rst, place_2 |
-| utilization | 54% in the partitions | 50.0% as placed | place_2 |
-| SLVT share | at most 25% of cells | 0.1% as placed | place_2 |
-| static IR drop | 1% partition, 2% top | not yet run | |
-| matrix latency | at most 4 cycles from the row register to the port | 4 (top unit bench) | tests/unit/run_top.sh |
-| hold, OCV, FF corner | 8 ps, 5% | not yet run after the clock tree | |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition routed and extracted: -64.5 ps (548 endpoints, transform write data; the RTL's extra stage, committed since, is meant to remove it) | runs/ce_chain_route.rst, final_1 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition: -1.2 ps on 4 inputs from the spine | final_1 |
+| AXI clock | 586.67 MHz, synchronous | top at placement: met on the partition model (estimate) | runs/desna_ce_place.rst |
+| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
+| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the top netlist |
+| partition size | about 26,000 cells (limit 52,000) | 44,618 synthesized, 52,171 routed | runs/ce_chain_route.rst |
+| utilization | 54% in the partitions | 54.4% routed | final_1 |
+| channels between partitions | at most 12 um | checked by scripts/check_top_floorplan.tcl on the top floorplan | runs/desna_ce_place.rst |
+| SLVT share | at most 25% of cells | partition 0.1% at placement; top synthesis now without SLVT | place_2 |
+| static IR drop | 1% partition, 2% top | partition 1.46% (VDD), 1.34% (VSS) | signoff run of final_1 |
+| DRC | no marker | partition: 2 M4 spacing markers in the router's check | final_1 |
+| mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), 29 of 30 at the partition | `make test` |
+| coverage | 90% of lines and branches | passes at both levels | `make test` |
 
 ## Using it
 
@@ -48,7 +57,10 @@ Other targets:
 | `make bench` | builds and runs the testbench (tb/run_bench.sh) |
 | `make synth-ce_chain`, `make place-ce_chain` | partition synthesis and placement, under build/ce_chain |
 | `make synth-desna_ce` | top synthesis with the partition as a black box |
-| `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make check-floorplan`, `make check-placed` | hold the placed partition to the floorplan, scan, constraint and supply targets |
+| `make cts-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, GDS, views and sign-off |
+| `make place-desna_ce`, `make cts-desna_ce` | the top level's floorplan, power grid, placement, scan and clock tree |
+| `make own-checks` | scan shift simulation, four-state run, flat timing, SLVT share, matrix latency, channels |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
