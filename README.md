@@ -10,8 +10,10 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 The design is **not signed off**. The partition `ce_chain` has been routed once, on the RTL before its last
 pipeline change, and its first whole sign-off run ended SIGNOFF OPEN with the misses listed in
-signoff/pending. The top level is placed with a first clock tree on a model of the placed partition; it has
-not been routed or run through sign-off. The RTL is not frozen yet.
+signoff/pending. The top level is placed, with its power grid, scan segments and a first clock tree, but on
+the routed partition's views its congestion estimate still overflows, so it has not been routed or run
+through sign-off. The RTL is not frozen yet. The picture shows the assembled block as placed, with the
+partitions as abstracts (runs/desna_ce_place.rst).
 
 ## Targets and results
 
@@ -45,9 +47,11 @@ The test command, which CI runs:
 
     make test
 
-It runs the reference model's self-checks, `signoff run --only lock,design,bench,mutants` at both levels,
-the partition's flow through placement with its checks, the floorplan check, and `signoff run --early` on
-both levels.
+It runs the reference model's self-checks, `signoff run --only` with lock, design, bench and mutants at
+both levels (and coverage at the top), the partition's flow through placement with its floorplan and
+placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
+on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
+checks; it takes hours and has not yet run end to end, because the top does not route yet.
 
 Other targets:
 
