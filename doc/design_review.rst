@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who were given only the
-requirements and the plan. Each finding below is a concrete case that broke the plan. The plan and the
-specification carry the fix, and the last column names the test or run that covers it. A second set of cases,
-found later by reading the plan against the requirements, is in the second table.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is
+a concrete case that broke the plan. The plan and the specification carry the fix, and the last column names
+the test or run that covers it. A second set of cases, found later by reading the plan against the
+requirements, is in the second table.
 
 First review
 ------------
