@@ -124,3 +124,26 @@ physical plan entered in a scratch copy, all of its sdc items passed.
 
 The picture colours the cells by unit. The correlator sits west at the sample pins, the accumulator along its
 banks, the transform north-east around its upper banks and the row output at the row pins in the south-east.
+
+place_3: the transform's extra stage
+------------------------------------
+
+place_2's worst functional path ran through the transform's product adder into the bank write data with
+0.5 ps to spare, and the routed partition missed there by 64.5 ps. The adder's result is now registered, x[v]
+comes straight from the memory outputs, and the transform uses three multipliers. place_3 is the placement
+of that RTL from a clean checkout, as CI runs it (8 threads).
+
+==============================  ==============  ==============
+figure                          place_2         place_3
+==============================  ==============  ==============
+cells at synthesis              44,618          44,293
+cells placed                    45,265          44,375
+utilization                     50.0%           49.8%
+worst setup slack               -6.0 ps         -2.9 ps
+worst functional setup slack    +0.5 ps         +7.3 ps
+==============================  ==============  ==============
+
+The functional figure comes from a session on place.odb with the setup checks from ``scan_en`` cut, as the
+clock tree stage does. Its worst endpoints are now in the correlator (``u_golay/u_stages_5_6/b_out[26]``,
++7.3 ps) and the sequencer (+8.1 ps), not in the transform. The clock tree, routing and sign-off of this RTL
+have not been run yet.

@@ -2,6 +2,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cells,utilization_pct
 ce_chain_place_0,place (stopped in setup repair),-1411.6,,,,,,
 ce_chain_place_1,place,-1.9,-4.4,-16.1,0,,44270,49.5
 ce_chain_place_2,place,-6.0,-42.1,-13.8,0,,45265,50.0
+ce_chain_place_3,place,-2.9,-315.9,-15.2,,,44375,49.8
 desna_ce_place_0,place,-575.7,-247236.5,-1.4,0,,23832,21.3
 desna_ce_place_1,place,23.9,0.0,-1.3,0,,23789,21.2
 desna_ce_place_2,place,71.0,0.0,-1.7,0,,23788,21.2
