@@ -22,13 +22,13 @@ only, and figures at the top rest on a timing model of the placed partition, so 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition routed and extracted: -64.5 ps (548 endpoints, transform write data; the RTL's extra stage, committed since, is meant to remove it) | runs/ce_chain_route.rst, final_1 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition routed and extracted, on the RTL before the transform's extra stage: -64.5 ps (548 endpoints, transform write data). Current RTL at placement: +7.3 ps on functional paths | runs/ce_chain_route.rst final_1, runs/ce_chain_place.rst place_3 |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | partition: -1.2 ps on 4 inputs from the spine | final_1 |
 | AXI clock | 586.67 MHz, synchronous | top at placement: met on the partition model (estimate) | runs/desna_ce_place.rst |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the top netlist |
-| partition size | about 26,000 cells (limit 52,000) | 44,618 synthesized, 52,171 routed | runs/ce_chain_route.rst |
+| partition size | about 26,000 cells (limit 52,000) | current RTL: 44,293 synthesized, 44,375 placed; the routed layout of the earlier RTL has 52,171 after the tree and hold repair | place_3, final_1 |
 | utilization | 54% in the partitions | 54.4% routed | final_1 |
 | channels between partitions | at most 12 um | checked by scripts/check_top_floorplan.tcl on the top floorplan | runs/desna_ce_place.rst |
 | SLVT share | at most 25% of cells | partition 0.1% at placement; top synthesis now without SLVT | place_2 |
