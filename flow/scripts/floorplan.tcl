@@ -196,11 +196,15 @@ set ram_height [height_of [lindex $transform_banks 0]]
 set ram_x [expr {$core_right - $ram_width}]
 set row_span [expr {[llength $row_pins] * $pin_pitch}]
 set lower_pair_y [snap_up [expr {$core_bottom + $row_span + 2 * $macro_halo_y}] $macro_grid]
-set upper_pair_y [expr {$core_top - 2 * $ram_height}]
-foreach bank $transform_banks y [list $lower_pair_y [expr {$lower_pair_y + $ram_height}] $upper_pair_y [expr {$upper_pair_y + $ram_height}]] {
+# The banks of a pair keep two M4 pitches apart: abutted, the pins next to the shared edge of one bank
+# came closer to the supply bar of the other than the M4 spacing rule allows.
+set pair_gap [expr {2 * $macro_grid}]
+set upper_pair_y [snap_down [expr {$core_top - 2 * $ram_height - $pair_gap}] $macro_grid]
+foreach bank $transform_banks y [list $lower_pair_y [expr {$lower_pair_y + $ram_height + $pair_gap}] \
+                                     $upper_pair_y [expr {$upper_pair_y + $ram_height + $pair_gap}]] {
     place_macro -macro_name [$bank getName] -location [list $ram_x $y] -orientation $east_orient
 }
-set middle_gap_bottom [expr {$lower_pair_y + 2 * $ram_height}]
+set middle_gap_bottom [expr {$lower_pair_y + 2 * $ram_height + $pair_gap}]
 set middle_gap_top $upper_pair_y
 
 # halos

@@ -18,10 +18,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The memories' supply pins are M4 bars across the whole macro, reached from the M5 straps above.
+# The memories' supply pins are M4 bars across the whole macro. The core's M5 straps at 5.4 um cross a
+# register file (8.36 um wide) once or twice per net, which left 1.46% of static drop at the west column;
+# the memories get M5 straps of their own at 1.08 um, joined to the bars below and the M6 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
