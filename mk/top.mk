@@ -8,9 +8,11 @@ RUN_TOP_OPENROAD = NUM_CORES=$(TOP_NUM_CORES) $(OPENROAD) -no_splash -no_init -t
 # final (the routed partition's views).
 TOP_PARTITION_VIEWS ?= placed
 TOP_WORK = $(TOP_BUILD)/work
+# The partition's results that the top reads; another folder with the same layout can stand in.
+PARTITION_DIR ?= $(CE_BUILD)
 ifeq ($(TOP_PARTITION_VIEWS),final)
-TOP_PARTITION_LEF = $(CE_BUILD)/views/ce_chain.lef
-TOP_PARTITION_LIBS = $(CE_BUILD)/views/ce_chain_slow.lib $(CE_BUILD)/views/ce_chain_fast.lib
+TOP_PARTITION_LEF = $(PARTITION_DIR)/views/ce_chain.lef
+TOP_PARTITION_LIBS = $(PARTITION_DIR)/views/ce_chain_slow.lib $(PARTITION_DIR)/views/ce_chain_fast.lib
 else
 TOP_PARTITION_LEF = $(TOP_WORK)/ce_chain_placed.lef
 TOP_PARTITION_LIBS = $(TOP_WORK)/ce_chain_placed_slow.lib $(TOP_WORK)/ce_chain_placed_fast.lib
@@ -23,12 +25,12 @@ TOP_PARTITION_VIEW_PREREQS = $(if $(filter final,$(TOP_PARTITION_VIEWS)),,$(TOP_
 TOP_SETUP = flow/scripts/top_setup.tcl
 
 # The view choice is part of every stage's inputs.
-top_inputs_hash = @mkdir -p $(@D) && { echo "NUM_CORES=$(TOP_NUM_CORES) VIEWS=$(TOP_PARTITION_VIEWS)"; sha256sum $(1); } \
+top_inputs_hash = @mkdir -p $(@D) && { echo "NUM_CORES=$(TOP_NUM_CORES) VIEWS=$(TOP_PARTITION_VIEWS)"; sha256sum $(1) | sed 's| .*/| |'; } \
 	| sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # An OpenROAD stage of desna_ce, logged under build/desna_ce/logs.
 run_top_stage = @mkdir -p $(TOP_BUILD)/logs && echo "openroad $(1)" && \
-	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) $(RUN_TOP_OPENROAD) flow/scripts/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) PARTITION_DIR=$(PARTITION_DIR) $(RUN_TOP_OPENROAD) flow/scripts/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	{ tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: partition-views-desna_ce floorplan-desna_ce place-desna_ce cts-desna_ce route-desna_ce final-desna_ce \
@@ -43,7 +45,7 @@ final-desna_ce: $(TOP_BUILD)/final.gds
 check-top-floorplan: $(TOP_BUILD)/check_floorplan.log
 
 # The placed views and the tree take the partition's insertion delay from its own tree report.
-TOP_INSERTION_REPORT = $(CE_BUILD)/reports/$(if $(filter final,$(TOP_PARTITION_VIEWS)),final_memory_clocks,cts_latency).rpt
+TOP_INSERTION_REPORT = $(PARTITION_DIR)/reports/$(if $(filter final,$(TOP_PARTITION_VIEWS)),final_memory_clocks,cts_latency).rpt
 
 # Abstract and timing models of the placed partition, one corner a session. The partition's database is
 # hashed but not a prerequisite, so that no top target starts the partition's own flow.
@@ -99,7 +101,7 @@ TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 TOP_STREAM_LEFS = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TOP_PARTITION_LEF))
 TOP_STREAM_GDS = $(foreach vt,L R SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(if $(filter final,$(TOP_PARTITION_VIEWS)),$(CE_BUILD)/final.gds)
+	$(if $(filter final,$(TOP_PARTITION_VIEWS)),$(PARTITION_DIR)/final.gds)
 TOP_EMPTY_CELLS = $(if $(filter final,$(TOP_PARTITION_VIEWS)),fake.*,ce_chain|fake.*)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb implementation-inputs

@@ -228,6 +228,21 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     repair_tie_fanout -separation 0 $library/$cell/$pin
 }
 
+# The spine carries wires only. Over the partitions the abstract leaves the top nothing below M7, and M7
+# runs north and south, so every net that turns east or west must do it in a band, the channel or the
+# spine. With cells in the spine (place_4), the placer filled it to 49% and global routing overflowed on
+# M3 beside it. Its rows are removed, so its tracks serve the partitions' inner pins and the nets that pass.
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [dbu $spine_left] && [$box xMax] <= [dbu $spine_right]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "Floorplan: $removed rows removed from the spine"
+
 # well taps and end caps, with the rows cut around each partition and its halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $partition_halo -halo_width_y $partition_halo

@@ -5,7 +5,7 @@ load_stage pdn
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_routing_layers
 
 # scan flops
 #
@@ -149,17 +149,18 @@ source [file join [file dirname [info script]] top_scan.tcl]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement -verbose
 
 # Buffers from port buffering and repair come without supply connections.
 global_connect
+signal_routing_layers
 write_db $build_dir/place.odb
 
 # reports
@@ -247,6 +248,8 @@ close $metrics
 # 40 s, so the count is kept low.
 set congestion $report_dir/place_congestion.rpt
 file delete $congestion
+global_routing_layers
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $congestion
 puts "Place: global route [expr {[file exists $congestion] ? "overflows, see $congestion" : "without overflow"}]"
+signal_routing_layers
 write_db $build_dir/place_groute.odb

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # global route
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_routing_layers
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on the global routes
@@ -16,9 +16,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental
 global_connect
+signal_routing_layers
 write_db $build_dir/groute.odb
 
 estimate_parasitics -global_routing

@@ -17,7 +17,12 @@ if {[info exists ::env(NUM_CORES)]} {
 set_thread_count $threads
 
 # Partition views: "placed" is the abstract and timing model that top_views.tcl writes from the placed
-# partition, "final" the views of the routed partition.
+# partition, "final" the views of the routed partition. PARTITION_DIR is the folder of the partition's
+# results (build/ce_chain unless set), so that the top can be run on a kept copy of them.
+set partition_dir $project_dir/build/ce_chain
+if {[info exists ::env(PARTITION_DIR)]} {
+    set partition_dir [file normalize $::env(PARTITION_DIR)]
+}
 set partition_views placed
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
@@ -28,8 +33,8 @@ switch $partition_views {
         set partition_lib_pattern $work_dir/${partition}_placed_%s.lib
     }
     final {
-        set partition_lef $project_dir/build/ce_chain/views/$partition.lef
-        set partition_lib_pattern $project_dir/build/ce_chain/views/${partition}_%s.lib
+        set partition_lef $partition_dir/views/$partition.lef
+        set partition_lib_pattern $partition_dir/views/${partition}_%s.lib
     }
     default {
         error "PARTITION_VIEWS is placed or final, not $partition_views"
@@ -66,6 +71,9 @@ set tap_distance 25
 
 # placement
 set place_density 0.55
+# Repair puts buffers along long wires, over the partitions too, and the legalizer must be able to move
+# them to the nearest band, up to half a partition away (um).
+set legalize_reach {160 80}
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
 set enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -87,12 +95,12 @@ proc partition_lib {corner} {
 # flops, and the routed partition's report gives the flops' mean instead. The placed partition had only
 # an early tree, whose report gives its earliest and latest register, and we take their midpoint.
 proc partition_insertion {} {
-    global project_dir partition_views
+    global partition_dir partition_views
     if {$partition_views eq "final"} {
-        set path $project_dir/build/ce_chain/reports/final_memory_clocks.rpt
+        set path $partition_dir/reports/final_memory_clocks.rpt
         set pattern {flops mean slow ([0-9.]+) ps}
     } else {
-        set path $project_dir/build/ce_chain/reports/cts_latency.rpt
+        set path $partition_dir/reports/cts_latency.rpt
         set pattern {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency}
     }
     if {![file exists $path]} {
@@ -147,6 +155,22 @@ proc set_parasitics {} {
 # such as test_mode through the reset bypass to s_axi_arready, which no mode times.
 proc set_test_exceptions {} {
     set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# With M7 as the highest layer of its range, the global router gave M7 no room over the partitions
+# (602,307 tracks' worth against 1,456,493 with M8 in the range), so every bus over them overflowed on the
+# blocked layers below. M8 is therefore in the global router's range with no capacity, and the guides
+# stay on M1 to M7. The database keeps M7 as its highest signal layer.
+proc global_routing_layers {} {
+    global min_routing_layer max_routing_layer min_clock_layer
+    set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    set_global_routing_layer_adjustment M8 1.0
+}
+
+proc signal_routing_layers {} {
+    global min_routing_layer max_routing_layer min_clock_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
 # Every stage after the floorplan starts here.
