@@ -16,7 +16,7 @@ signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
 
 # clock tree and repair
 $(CE_BUILD)/cts.inputs: $(CE_BUILD)/place.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/place.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/cts.tcl)
+	$(call inputs_hash,$(CE_BUILD)/place.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/clock_gates.tcl flow/scripts/cts.tcl)
 $(CE_BUILD)/cts.odb: $(CE_BUILD)/cts.inputs
 	$(call run_stage,cts)
 

@@ -1,6 +1,7 @@
 # ce_chain clock tree, port budgets on the tree, setup and hold repair
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 load_stage place
 set block [ord::get_db_block]
@@ -24,78 +25,35 @@ foreach inst [$block getInsts] {
 puts "CTS: [llength $memory_clock_pins] memory clock pins held off the tree"
 
 # clock gates split by location
-#
-# A gate that drives a thousand flops sits at the top of a deep subtree, so it is clocked some 180 ps
-# ahead of its flops and its enable loses that much setup. Each gate is cloned until no copy drives
-# more than gate_fanout sinks, and each copy is placed at the centre of its own group.
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc location_groups {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [location_groups [lrange $sorted $half end] $limit]]
-}
-
-proc move_to_center {inst group} {
-    set xs [lmap item $group {lindex $item 1}]
-    set ys [lmap item $group {lindex $item 2}]
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setPlacementStatus PLACED
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
-    }
-}
-set clones 0
-foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend sinks [list $iterm {*}[center [$iterm getInst]]]
-        }
-    }
-    if {[llength $sinks] <= $gate_fanout} continue
-    set groups [location_groups $sinks $gate_fanout]
-    move_to_center $gate [lindex $groups 0]
-    set index 0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
-        foreach pin {CLK ENA SE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_$index"]
-        [$clone findITerm GCLK] connect $net
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        move_to_center $clone $group
-        incr clones
-    }
-}
-puts "CTS: [llength $gates] clock gates, $clones copies added"
+split_clock_gates $gate_fanout
 global_connect
 detailed_placement
 
 # register tree
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -apply_ndr none -repair_clock_nets
+#
+# By default the tree builder puts the 461 ungated flops on a tree of their own behind four delay
+# buffers, to match what it expects of the gates' subtrees, and they came out 72 ps behind the gated
+# flops that they feed (row_shift into row_data, -80.8 ps at final_2).
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -apply_ndr none -repair_clock_nets \
+    -no_insertion_delay
+
+# The port drove the tree's root 64 um away, which gave the clock pin 42 fF in the partition's views
+# and the top a slow wire into it. A buffer next to the pin takes that wire.
+set port_net [[$block findBTerm clk] getNet]
+set clock_input [odb::dbInst_create $block [[ord::get_db] findMaster $clock_input_buffer] clock_input]
+set input_net [odb::dbNet_create $block clock_input]
+$input_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+}
+[$clock_input findITerm A] connect $port_net
+[$clock_input findITerm Y] connect $input_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set input_width [[$clock_input getMaster] getWidth]
+$clock_input setLocation [expr {[$pin_box xMin] - $input_width - round(2 * [$block getDbUnitsPerMicron])}] [$pin_box yMin]
+$clock_input setPlacementStatus PLACED
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,10 +2,13 @@
 
 # clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_input_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set gate_fanout 32
-set memory_advance 30
-set memory_reach 40
+# A memory's own wire from the joined net added 43 to 114 ps (place_4's tree), so the net is chosen that
+# much earlier than the arrival wanted at the pin, about 30 ps ahead of the flops.
+set memory_advance 110
+set memory_reach 30
 
 # repair
 set hold_margin 10

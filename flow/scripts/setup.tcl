@@ -3,7 +3,11 @@
 set design ce_chain
 set project_dir [file normalize [file join [file dirname [info script]] ../..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# CE_BUILD_DIR moves the stages onto a copy of the partition's results (build/ce_chain unless set).
 set build_dir $project_dir/build/ce_chain
+if {[info exists ::env(CE_BUILD_DIR)]} {
+    set build_dir [file normalize $::env(CE_BUILD_DIR)]
+}
 set report_dir $build_dir/reports
 set sdc_file $project_dir/constraints/ce_chain.sdc
 file mkdir $report_dir
