@@ -254,14 +254,18 @@ the merge FIFOs at 54%, and the channel 1.2 um narrower, to stay on the grid.
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
 
-The placer is free to use every row outside the partitions and their 0.54 um halos, and follows the
-connections rather than the bands. The FIFOs of the northern partitions gather in the spine at the
-channel, next to those partitions' row pins, and the FIFOs of the southern ones in the spine's lower half
-and the south band. The packet control sits in the spine's upper half, between the partitions' control
-pins, and the AXI registers under their pins at the north edge. The two symbol stages are fixed in rows
-against their pins before placement, so the bus crosses the die once, between the stages, through the
-spine and over the partitions on M7, the only layer that the partitions leave free below the grid. The run record *desna_ce placement runs* gives the utilization of each
-region.
+The spine has no rows. Over the partitions the abstract leaves the top nothing below M7, and M7 runs
+north and south, so every net that turns east or west has to do it in a band, in the channel or in the
+spine. When the spine had rows, the placer filled it to 49% with FIFOs and packet control, and global
+routing overflowed on M3 beside it (*desna_ce placement runs*, place_4). Without them, its tracks serve
+the partitions' inner pins and the nets that pass along it.
+
+The placer is free to use every other row outside the partitions and their 0.54 um halos, and follows the
+connections. The FIFOs of the southern partitions and the matrix register fill the south band, and the
+packet control and most FIFO entries of the northern partitions sit in the channel, next to those
+partitions' row pins. The AXI registers sit under their pins at the north edge. The two symbol stages are
+fixed in rows against their pins before placement, so the bus crosses the die once, between the stages,
+over the partitions on M7. The run record gives the utilization of each region.
 
 Pins
 ~~~~
@@ -286,8 +290,8 @@ north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0   
          ``scan_in``, ``scan_out``
 =======  ======================================================================  ====================
 
-The matrix handshake sits at the spine because ``mat_ready`` reaches the read side of all four FIFOs, which
-are placed along the spine. At the east end of the row it was the worst path at placement.
+The matrix handshake sits at the spine's axis because ``mat_ready`` reaches the read side of all four
+FIFOs. At the east end of the row it was the worst path at placement.
 
 Power grid
 ~~~~~~~~~~

@@ -83,7 +83,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 # clock trees and hold repair
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/place.odb $(TOP_PARTITION_LIBS) $(TOP_INSERTION_REPORT) constraints/desna_ce.sdc \
-		$(TOP_SETUP) flow/scripts/top_cts.tcl)
+		$(TOP_SETUP) flow/scripts/clock_gates.tcl flow/scripts/top_cts.tcl)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call run_top_stage,top_cts)
 

@@ -257,6 +257,40 @@ the first of a chain and less further on, and the single correction after the fi
 Hold repair then stopped after 46 buffers with 190.4 ps left (RSZ-0064), and the cause was not looked
 into.
 
+place_5 to place_7: the spine and the top routing layer
+--------------------------------------------------------
+
+place_5 put a hard placement blockage over the spine, so that the FIFOs would go to the bands. The
+blockage does not cut rows, so the end caps that the tap stage had put in the spine's rows failed the
+placement check (``DPL-0004 Placed in rows check failed (2080)``), and the repair buffers along wires over
+the partitions could not be legalized within the default reach. The floorplan now removes the spine's
+rows before the taps, and the legalizer may move a cell up to 160 x 80 um.
+
+place_6 placed every top cell in the bands and the channel (spine 0%, south band 42.8%, channel 34.6%),
+and the overflow estimate fell from 44,085 to 16,353, still mostly M3. In the congestion report the
+vertical capacity of the tiles over the partitions read zero, where M7 should have been free::
+
+    violation type: Vertical congestion
+        srcs: net:u_merge/net4397
+        comment: capacity:0 usage:1 overflow:1
+
+That net runs from a FIFO entry in the channel (x 84.1 um) straight down to the matrix register in the
+south band (x 79.4 um). The global router's own table shows the cause. With M7 the highest layer of its
+range, M7 had 602,307 tracks' worth of resource, and with M8 added it had 1,456,493, so M7 was taken as
+blocked over the partitions. The top stages now give the global router M2 to M8 with M8 at no capacity
+(``global_routing_layers`` in ``top_setup.tcl``), and the database keeps M7 as its highest signal layer.
+place_7 is the same placement with that range:
+
+=======  =========================  ===========  ===========  =======  ========
+run      change                     overflow     M3 overflow  WNS ps   cells
+=======  =========================  ===========  ===========  =======  ========
+place_4  rows in the spine          44,085       37,646       +48.9    23,782
+place_6  no rows in the spine       16,353       11,948       +8.1     23,964
+place_7  M8 at no capacity          906          173          +3.6     23,959
+=======  =========================  ===========  ===========  =======  ========
+
+The overflow of place_7 is after 10 congestion iterations of the estimate, and the routing stage allows 50.
+
 What is open
 ------------
 

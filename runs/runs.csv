@@ -21,3 +21,17 @@ desna_ce_cts_5,cts (stopped in hold repair),3.8,0.0,-72.3,,,,
 desna_ce_place_4,place,48.9,0.0,-1.5,44085,,23782,21.2
 desna_ce_cts_6,cts,-207.2,-4901.4,-65.3,,,,
 desna_ce_cts_7,cts,-96.4,-6318.2,-190.4,,,,
+ce_chain_place_4,place,1.4,0.0,-15.0,0,,44301,49.8
+ce_chain_cts_2,cts,-49.5,-1803.4,2.4,,,52812,54.8
+ce_chain_groute_3,global route,-96.5,-18983.0,10.0,0,,53226,54.9
+ce_chain_final_2,final (detailed route and fill),-80.8,-15579.3,2.8,0,0,53226,54.9
+desna_ce_place_5,place (stopped in legalization: spine under a placement blockage),,,,,,,
+desna_ce_place_6,place (no rows in the spine),8.1,0.0,-0.2,16353,,23964,24.9
+desna_ce_place_7,place (M8 in the global router's range at no capacity),3.6,0.0,-0.2,906,,23959,24.9
+desna_ce_cts_8,cts (stopped in setup repair),-246.7,,,,,,
+desna_ce_cts_9,cts,-188.1,-13623.5,-258.9,,,,
+desna_ce_cts_10,cts,-127.7,-20010.4,-174.8,,,,
+desna_ce_cts_11,cts,-286.8,-21882.3,-13.9,,,,
+ce_chain_cts_3,cts,-57.8,-147.5,4.0,,,50551,53.8
+ce_chain_groute_4,global route,-56.0,-2325.8,9.0,0,,51321,54.1
+ce_chain_final_3,final (detailed route and fill),-38.5,-669.1,4.5,0,0,51321,54.1

@@ -1,5 +1,14 @@
 # desna_ce clock trees by branch, balanced against the partitions' insertion delay, and repair
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# tree settings
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_diameter 20
+set clock_buffer_distance 30
+set gate_fanout 32
+set gate_cluster_size 8
 
 load_stage place
 set db [ord::get_db]
@@ -12,10 +21,12 @@ puts "CTS: partition insertion delay [format %.1f $partition_insertion] ps at th
 
 # branches
 #
-# The clock port feeds a root buffer for each branch: one where the spine crosses the channel for the four
-# partitions, one among the FIFO entries' clock gates, one at each symbol stage and one under the clock
-# pin for the top's other sinks. The AXI clock gets a root buffer under its pin too. Each branch can then
-# be delayed on its own.
+# The clock port feeds three root buffers under its pin: one for the four partitions, one for the clock
+# gates and one for every other clk sink of the top (flops and lockup latches). Each branch can then be
+# delayed on its own, with a chain of a few buffers at most, so that the chains track the partitions' own
+# tree at every corner. The tree builder treats clock gates as macros and gives them a tree apart from
+# the registers, which left the gated flops 54 ps behind the ungated ones on one root (cts_8). The AXI
+# clock gets a root buffer under its pin too.
 proc net_of_port {name} {
     global block
     return [[$block findBTerm $name] getNet]
@@ -41,23 +52,24 @@ proc below_pin {port} {
 
 set clock_net [net_of_port clk]
 set axi_net [net_of_port aclk]
-set spine_x [expr {([[[$block findInst u_chain0] getBBox] xMax] + [[[$block findInst u_chain2] getBBox] xMin]) / 2}]
-set crossing_y [expr {([[[$block findInst u_chain1] getBBox] yMax] + [[[$block findInst u_chain0] getBBox] yMin]) / 2}]
 
-# The tree builder gives each clock gate's net a tree of its own and balances them against the ungated
-# sinks only coarsely, so the gated flops are remembered by name and measured as a group. The timer
-# names them without the escapes that the database keeps.
+# clock gates split by location
+#
+# Each FIFO entry's gate drove 129 flops spread along a band, and its tree's long wires, whose delay
+# does not shrink at FF, put a gated flop at 694 ps there against 381 ps for an ungated one that was
+# balanced with it at SS (cts_9).
+split_clock_gates $gate_fanout
+detailed_placement -max_displacement $legalize_reach
+
+# The tree builder gives each clock gate's net a tree of its own, so the gated nets are passed to it with
+# the rest, and the gated flops are remembered by name to be measured as a group. The timer names them
+# without the escapes that the database keeps.
 set gates {}
 set gated_nets {}
 set flop_group [dict create]
-set gate_x 0
-set gate_y 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     lappend gates $inst
-    lassign [$inst getLocation] x y
-    incr gate_x $x
-    incr gate_y $y
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     lappend gated_nets [$net getName]
@@ -68,47 +80,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The symbol stages face their pins at the die's edges, at the far ends of the ungated tree, and hold
-# repair on the symbol bus inputs then cost setup. Each stage gets a branch of its own.
-set stage_flops [dict create south {} north {}]
-foreach inst [$block getInsts] {
-    if {![string match u_symbol_pipe/* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
-    set stage [expr {[[$inst getBBox] yMin] < [[$block getDieArea] yMax] / 2 ? "south" : "north"}]
-    dict lappend stage_flops $stage $inst
-    dict set flop_group [string map {\\ ""} [$inst getName]] $stage
-}
-
-proc centroid {insts} {
-    set x 0
-    set y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-    }
-    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
-}
-
-set stage_nets [dict create]
-foreach stage {south north} {
-    dict set stage_nets $stage [root_buffer clock_symbols_$stage $clock_net {*}[centroid [dict get $stage_flops $stage]]]
-}
-
-set partition_net [root_buffer clock_partitions $clock_net $spine_x $crossing_y]
-set gate_net [root_buffer clock_gates $clock_net [expr {$gate_x / [llength $gates]}] [expr {$gate_y / [llength $gates]}]]
+# An unbuffered port net from the north edge to the channel put the partitions' pins at 390 ps (cts_8), so
+# every root sits under the pin and the tree builder buffers the way down.
+set partition_net [root_buffer clock_partitions $clock_net {*}[below_pin clk]]
+set gate_net [root_buffer clock_gates $clock_net {*}[below_pin clk]]
 set core_net [root_buffer clock_core $clock_net {*}[below_pin clk]]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] in {clock_partitions clock_gates clock_core clock_symbols_south clock_symbols_north}} continue
+    if {[$inst getName] in {clock_partitions clock_gates clock_core}} continue
     $iterm disconnect
     if {[[$inst getMaster] isBlock]} {
         $iterm connect $partition_net
     } elseif {$inst in $gates} {
         $iterm connect $gate_net
-    } elseif {$inst in [dict get $stage_flops south]} {
-        $iterm connect [dict get $stage_nets south]
-    } elseif {$inst in [dict get $stage_flops north]} {
-        $iterm connect [dict get $stage_nets north]
     } else {
         $iterm connect $core_net
     }
@@ -119,21 +103,34 @@ foreach iterm [$axi_net getITerms] {
     $iterm disconnect
     $iterm connect $axi_core_net
 }
-puts "CTS: [llength $instances] partitions, [llength $gates] clock gates, [llength [dict get $stage_flops south]] and [llength [dict get $stage_flops north]] symbol stage flops, [expr {[llength [$core_net getITerms]] - 1}] other sinks"
+puts "CTS: [llength $instances] partitions, [llength $gates] clock gates, [expr {[llength [$core_net getITerms]] - 1}] sinks on the top's tree"
+
+# The spine has no rows, but the tree builder only avoids macros and placement blockages. Its buffers
+# there were legalized into the channel, one of them 160 um from the gates that it drove (cts_10), so
+# the spine is blocked for the tree.
+set chain0 [[$block findInst u_chain0] getBBox]
+set chain1 [[$block findInst u_chain1] getBBox]
+set chain2 [[$block findInst u_chain2] getBBox]
+foreach {bottom top} [list [$chain1 yMin] [$chain1 yMax] [$chain0 yMin] [$chain0 yMax]] {
+    odb::dbBlockage_create $block [$chain0 xMax] $bottom [$chain2 xMin] $top
+}
 
 # clock trees
 # The tree builder splits -clk_nets at spaces and looks up each name as it stands, so the names, which
 # keep the escaped brackets of synthesis, are joined rather than passed as a Tcl list.
 set tree_nets [join [concat [$core_net getName] [$gate_net getName] $gated_nets [$partition_net getName] \
-    [[dict get $stage_nets south] getName] [[dict get $stage_nets north] getName] [$axi_core_net getName]] " "]
+    [$axi_core_net getName]] " "]
 # Without obstruction awareness, leaf clusters reach across the partitions: one BUFx8 drove nine flops
 # spread over 110 x 145 um, with 163 ps of wire to the farthest. The trunks from the north edge to the
 # south band need repeaters too, or a 66 fF wire adds 200 ps that the fast corner does not shrink.
+# The tree builder takes clock gates for macros and clusters them on settings of their own, and with
+# its defaults one BUFx8 drove 88 fF of wire to gate copies, 244 ps at FF (cts_10).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none -clk_nets $tree_nets \
-    -obstruction_aware -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance
+    -obstruction_aware -balance_levels -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $gate_cluster_size \
+    -distance_between_buffers $clock_buffer_distance -no_insertion_delay
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 
 # balance
@@ -185,14 +182,6 @@ proc ungated_latency {} {
     return [register_latency ungated]
 }
 
-proc south_stage_latency {} {
-    return [register_latency south]
-}
-
-proc north_stage_latency {} {
-    return [register_latency north]
-}
-
 proc top_latency {} {
     return [mean_clock_arrival clk slow]
 }
@@ -203,7 +192,7 @@ proc axi_latency {} {
 
 set delay_count 0
 proc delay_branch {root count} {
-    global block db delay_count
+    global block db delay_count legalize_reach
     set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
     set input [$root findITerm A]
     set source [$input getNet]
@@ -221,39 +210,38 @@ proc delay_branch {root count} {
         set source $net
     }
     $input connect $source
-    detailed_placement
+    detailed_placement -max_displacement $legalize_reach
     estimate_parasitics -placement
 }
 
-# Delays the branch under root until the latency that measure gives reaches target.
+# Delays the branch under root until the latency that measure gives reaches target. A buffer's delay
+# depends on its place in the chain, so the chain grows in steps and is measured after each.
 proc delay_until {root measure target} {
     set early [expr {$target - [$measure]}]
     puts "CTS: [$root getName] is [format %.1f $early] ps early"
-    if {$early < 10} {
-        return
-    }
-    set before [$measure]
-    delay_branch $root 1
-    set step [expr {[$measure] - $before}]
-    set remaining [expr {$target - [$measure]}]
-    puts "CTS: a delay buffer adds [format %.1f $step] ps, [format %.1f $remaining] ps to go"
-    if {$step > 0 && $remaining > $step / 2} {
-        delay_branch $root [expr {round($remaining / $step)}]
+    set step 0.0
+    for {set round 0} {$round < 6 && $early > 10} {incr round} {
+        set before [$measure]
+        set count [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
+        delay_branch $root $count
+        set step [expr {([$measure] - $before) / $count}]
+        set early [expr {$target - [$measure]}]
+        puts "CTS: [$root getName] gets $count delay buffers of [format %.1f $step] ps, [format %.1f $early] ps to go"
+        if {$step <= 0} break
     }
 }
 
 proc report_branches {} {
     set figures {}
-    foreach {label measure} {ungated ungated_latency gated gated_latency "south stage" south_stage_latency
-                             "north stage" north_stage_latency partitions partition_latency AXI axi_latency} {
+    foreach {label measure} {ungated ungated_latency gated gated_latency partitions partition_latency
+                             AXI axi_latency} {
         lappend figures "$label [format %.1f [$measure]] ps"
     }
     puts "CTS: registers at [join $figures {, }]"
 }
 
 report_branches
-set branches {clock_core ungated_latency clock_gates gated_latency clock_partitions partition_latency
-    clock_symbols_south south_stage_latency clock_symbols_north north_stage_latency}
+set branches {clock_core ungated_latency clock_gates gated_latency clock_partitions partition_latency}
 set target 0.0
 foreach {root measure} $branches {
     set target [expr {max($target, [$measure])}]
@@ -264,6 +252,15 @@ foreach {root measure} $branches {
 delay_until [$block findInst clock_axi] axi_latency [top_latency]
 report_branches
 
+# The tree's cells are fixed before repair. The legalizer had moved leaf buffers aside for hold buffers in
+# the crowded south band, which changed the arrivals that hold repair had worked from (cts_11).
+foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Port budgets count from the mean arrival, so the constraints are read again now that the tree exists.
 read_sdc $sdc_file
 set_test_exceptions
@@ -273,7 +270,7 @@ estimate_parasitics -placement
 # setup and hold repair
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_connect
 write_db $build_dir/cts.odb

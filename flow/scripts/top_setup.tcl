@@ -79,12 +79,6 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set enable_fanout 20
 
-# clock tree
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_cluster_diameter 30
-set clock_buffer_distance 60
-
 proc partition_lib {corner} {
     global partition_lib_pattern
     return [format $partition_lib_pattern $corner]
