@@ -15,8 +15,9 @@ module ce_delay_line #(
 
   logic [3*WIDTH-1:0] newest;
 
+  // A packed array, so that synthesis keeps one named register per bit rather than inferring a memory
   if (CYCLES > 0) begin : g_history
-    logic [3*WIDTH-1:0] history [CYCLES];
+    logic [CYCLES-1:0][3*WIDTH-1:0] history;
 
     always_ff @(posedge clk)
       history[0] <= current;

@@ -35,3 +35,6 @@ desna_ce_cts_11,cts,-286.8,-21882.3,-13.9,,,,
 ce_chain_cts_3,cts,-57.8,-147.5,4.0,,,50551,53.8
 ce_chain_groute_4,global route,-56.0,-2325.8,9.0,0,,51321,54.1
 ce_chain_final_3,final (detailed route and fill),-38.5,-669.1,4.5,0,0,51321,54.1
+desna_ce_place_8,place (partition views of final_3),8.2,0.0,-0.3,1006,,23949,24.9
+desna_ce_cts_12,cts (stopped in hold repair: buffer limit),,,-523.0,,,,
+desna_ce_cts_13,cts,-169.3,-735.4,9.8,,,,

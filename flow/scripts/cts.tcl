@@ -40,7 +40,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -apply_ndr 
 # The port drove the tree's root 64 um away, which gave the clock pin 42 fF in the partition's views
 # and the top a slow wire into it. A buffer next to the pin takes that wire.
 set port_net [[$block findBTerm clk] getNet]
-set clock_input [odb::dbInst_create $block [[ord::get_db] findMaster $clock_input_buffer] clock_input]
+set clock_input [odb::dbInst_create $block [[ord::get_db] findMaster $clock_input_buffer] clock_input_buffer]
 set input_net [odb::dbNet_create $block clock_input]
 $input_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
