@@ -38,3 +38,4 @@ ce_chain_final_3,final (detailed route and fill),-38.5,-669.1,4.5,0,0,51321,54.1
 desna_ce_place_8,place (partition views of final_3),8.2,0.0,-0.3,1006,,23949,24.9
 desna_ce_cts_12,cts (stopped in hold repair: buffer limit),,,-523.0,,,,
 desna_ce_cts_13,cts,-169.3,-735.4,9.8,,,,
+desna_ce_cts_14,cts,-35.0,-200.7,9.8,,,,

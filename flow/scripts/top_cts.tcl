@@ -61,9 +61,28 @@ set axi_net [net_of_port aclk]
 split_clock_gates $gate_fanout
 detailed_placement -max_displacement $legalize_reach
 
+# regional roots
+#
+# Over the partitions the tree builder has no rows for its buffers. A tree over the whole die left a
+# BUFx8 driving 97 fF of wire to a leaf 588 ps away at FF (cts_12), and such wires do not shrink with the
+# corner. Each band (north, channel, south) therefore gets its own roots, one for its flops and latches
+# and one for its clock gates, placed amid their sinks, so that its tree stays inside the band. A root
+# buffer under the pin feeds them, and the partitions get a root where the spine crosses the channel.
+set chain0 [[$block findInst u_chain0] getBBox]
+set chain1 [[$block findInst u_chain1] getBBox]
+proc band_of {y} {
+    global chain0 chain1
+    if {$y < [$chain1 yMax]} {
+        return south
+    } elseif {$y > [$chain0 yMin]} {
+        return north
+    }
+    return channel
+}
+
 # The tree builder gives each clock gate's net a tree of its own, so the gated nets are passed to it with
-# the rest, and the gated flops are remembered by name to be measured as a group. The timer names them
-# without the escapes that the database keeps.
+# the rest, and the flops are remembered by name to be measured by group. The timer names them without
+# the escapes that the database keeps.
 set gates {}
 set gated_nets {}
 set flop_group [dict create]
@@ -73,29 +92,62 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     lappend gated_nets [$net getName]
+    set band [band_of [lindex [center $inst] 1]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            dict set flop_group [string map {\\ ""} [[$iterm getInst] getName]] gated
+            dict set flop_group [string map {\\ ""} [[$iterm getInst] getName]] "$band gates"
         }
     }
 }
 
-# An unbuffered port net from the north edge to the channel put the partitions' pins at 390 ps (cts_8), so
-# every root sits under the pin and the tree builder buffers the way down.
-set partition_net [root_buffer clock_partitions $clock_net {*}[below_pin clk]]
-set gate_net [root_buffer clock_gates $clock_net {*}[below_pin clk]]
-set core_net [root_buffer clock_core $clock_net {*}[below_pin clk]]
+set top_root [root_buffer clock_root $clock_net {*}[below_pin clk]]
+set crossing_x [expr {([$chain0 xMax] + [[[$block findInst u_chain2] getBBox] xMin]) / 2}]
+set crossing_y [expr {([$chain1 yMax] + [$chain0 yMin]) / 2}]
+set partition_net [root_buffer clock_partitions $top_root $crossing_x $crossing_y]
+set region_sinks [dict create]
+set partition_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] in {clock_partitions clock_gates clock_core}} continue
+    if {[$inst getName] eq "clock_root"} continue
     $iterm disconnect
     if {[[$inst getMaster] isBlock]} {
-        $iterm connect $partition_net
-    } elseif {$inst in $gates} {
-        $iterm connect $gate_net
-    } else {
-        $iterm connect $core_net
+        lappend partition_pins $iterm
+        continue
     }
+    set band [band_of [lindex [center $inst] 1]]
+    set kind [expr {$inst in $gates ? "gates" : "flops"}]
+    dict lappend region_sinks "$band $kind" $iterm
+    if {$kind eq "flops"} {
+        dict set flop_group [string map {\\ ""} [$inst getName]] "$band flops"
+    }
+}
+# The partitions' clock pins sit halfway up the spine, where the tree builder can put no buffer, and its
+# tree gave u_chain0's pin 418 ps and u_chain1's 241 ps, so the half-cycle scan path between them failed
+# by 169 ps (cts_13). Each pin gets a buffer of its own at the spine's edge of the channel instead, all
+# four alike.
+foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set y [expr {[$box yMin] > $crossing_y ? [$chain0 yMin] - 2 * $dbu : [$chain1 yMax] + $dbu}]
+    set x [expr {[$inst getOrient] eq "R0" ? [$box xMax] - 4 * $dbu : [$box xMin] + $dbu}]
+    $iterm connect [root_buffer clock_[$inst getName] $partition_net $x $y]
+}
+
+set region_nets {}
+set branches {clock_partitions partition_latency}
+dict for {region iterms} $region_sinks {
+    lassign $region band kind
+    set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
+    set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
+    set name "clock_${band}_$kind"
+    set net [root_buffer $name $top_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lappend region_nets [$net getName]
+    lappend branches $name [list register_latency $region]
+    puts "CTS: $name drives [llength $iterms] sinks"
 }
 set axi_core_net [root_buffer clock_axi $axi_net {*}[below_pin aclk]]
 foreach iterm [$axi_net getITerms] {
@@ -103,13 +155,11 @@ foreach iterm [$axi_net getITerms] {
     $iterm disconnect
     $iterm connect $axi_core_net
 }
-puts "CTS: [llength $instances] partitions, [llength $gates] clock gates, [expr {[llength [$core_net getITerms]] - 1}] sinks on the top's tree"
+puts "CTS: [llength $instances] partitions, [llength $gates] clock gates, [dict size $region_sinks] regional roots"
 
 # The spine has no rows, but the tree builder only avoids macros and placement blockages. Its buffers
 # there were legalized into the channel, one of them 160 um from the gates that it drove (cts_10), so
 # the spine is blocked for the tree.
-set chain0 [[$block findInst u_chain0] getBBox]
-set chain1 [[$block findInst u_chain1] getBBox]
 set chain2 [[$block findInst u_chain2] getBBox]
 foreach {bottom top} [list [$chain1 yMin] [$chain1 yMax] [$chain0 yMin] [$chain0 yMax]] {
     odb::dbBlockage_create $block [$chain0 xMax] $bottom [$chain2 xMin] $top
@@ -118,8 +168,7 @@ foreach {bottom top} [list [$chain1 yMin] [$chain1 yMax] [$chain0 yMin] [$chain0
 # clock trees
 # The tree builder splits -clk_nets at spaces and looks up each name as it stands, so the names, which
 # keep the escaped brackets of synthesis, are joined rather than passed as a Tcl list.
-set tree_nets [join [concat [$core_net getName] [$gate_net getName] $gated_nets [$partition_net getName] \
-    [$axi_core_net getName]] " "]
+set tree_nets [join [concat $region_nets $gated_nets [$axi_core_net getName]] " "]
 # Without obstruction awareness, leaf clusters reach across the partitions: one BUFx8 drove nine flops
 # spread over 110 x 145 um, with 163 ps of wire to the farthest. The trunks from the north edge to the
 # south band need repeaters too, or a 66 fF wire adds 200 ps that the fast corner does not shrink.
@@ -158,28 +207,20 @@ proc partition_latency {} {
     return [expr {$sum / [llength $instances] + $partition_insertion}]
 }
 
-# mean latency of one group of the top's clk registers at the slow corner
-proc register_latency {group} {
+# mean latency of one group of the top's clk registers
+proc register_latency {group {corner slow}} {
     global flop_group
     set all [::clock_arrival::latencies [::clock_arrival::macros]]
     set sum 0.0
     set count 0
     dict for {pin corners} [dict get $all clk] {
         set name [file dirname [sta::get_full_name $pin]]
-        set own [expr {[dict exists $flop_group $name] ? [dict get $flop_group $name] : "ungated"}]
+        set own [expr {[dict exists $flop_group $name] ? [dict get $flop_group $name] : "other"}]
         if {$own ne $group} continue
-        set sum [expr {$sum + [dict get $corners slow]}]
+        set sum [expr {$sum + [dict get $corners $corner]}]
         incr count
     }
     return [sta::time_sta_ui [expr {$sum / $count}]]
-}
-
-proc gated_latency {} {
-    return [register_latency gated]
-}
-
-proc ungated_latency {} {
-    return [register_latency ungated]
 }
 
 proc top_latency {} {
@@ -217,40 +258,45 @@ proc delay_branch {root count} {
 # Delays the branch under root until the latency that measure gives reaches target. A buffer's delay
 # depends on its place in the chain, so the chain grows in steps and is measured after each.
 proc delay_until {root measure target} {
-    set early [expr {$target - [$measure]}]
+    set early [expr {$target - [{*}$measure]}]
     puts "CTS: [$root getName] is [format %.1f $early] ps early"
     set step 0.0
     for {set round 0} {$round < 6 && $early > 10} {incr round} {
-        set before [$measure]
+        set before [{*}$measure]
         set count [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
         delay_branch $root $count
-        set step [expr {([$measure] - $before) / $count}]
-        set early [expr {$target - [$measure]}]
+        set step [expr {([{*}$measure] - $before) / $count}]
+        set early [expr {$target - [{*}$measure]}]
         puts "CTS: [$root getName] gets $count delay buffers of [format %.1f $step] ps, [format %.1f $early] ps to go"
         if {$step <= 0} break
     }
 }
 
 proc report_branches {} {
+    global branches
     set figures {}
-    foreach {label measure} {ungated ungated_latency gated gated_latency partitions partition_latency
-                             AXI axi_latency} {
-        lappend figures "$label [format %.1f [$measure]] ps"
+    foreach {root measure} $branches {
+        if {$root eq "clock_partitions"} {
+            lappend figures "partitions [format %.1f [partition_latency]] ps"
+        } else {
+            lappend figures "[lindex $measure 1] [format %.1f [{*}$measure]] / [format %.1f [{*}$measure fast]] ps"
+        }
     }
-    puts "CTS: registers at [join $figures {, }]"
+    lappend figures "AXI [format %.1f [axi_latency]] / [format %.1f [mean_clock_arrival aclk fast]] ps"
+    puts "CTS: at SS / FF [join $figures {, }]"
 }
 
 report_branches
-set branches {clock_core ungated_latency clock_gates gated_latency clock_partitions partition_latency}
 set target 0.0
 foreach {root measure} $branches {
-    set target [expr {max($target, [$measure])}]
+    set target [expr {max($target, [{*}$measure])}]
 }
 foreach {root measure} $branches {
     delay_until [$block findInst $root] $measure $target
 }
 delay_until [$block findInst clock_axi] axi_latency [top_latency]
 report_branches
+write_db $build_dir/cts_tree.odb
 
 # The tree's cells are fixed before repair. The legalizer had moved leaf buffers aside for hold buffers in
 # the crowded south band, which changed the arrivals that hold repair had worked from (cts_11).
@@ -269,7 +315,11 @@ estimate_parasitics -placement
 
 # setup and hold repair
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+# Hold repair that reaches its buffer limit stops with an error. The stage then goes on with what is left,
+# which the reports below and sign-off show.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 50} message]} {
+    puts "CTS: hold repair stopped: $message"
+}
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_connect
@@ -285,8 +335,11 @@ report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
 set metrics [open $report_dir/cts_metrics.txt w]
 puts $metrics "partition_insertion_ps [format %.1f $partition_insertion]"
 puts $metrics "top_latency_ps [format %.1f [top_latency]]"
-puts $metrics "ungated_latency_ps [format %.1f [ungated_latency]]"
-puts $metrics "gated_latency_ps [format %.1f [gated_latency]]"
+foreach {root measure} $branches {
+    if {$root ne "clock_partitions"} {
+        puts $metrics "[string map {clock_ ""} $root]_latency_ps [format %.1f [{*}$measure]]"
+    }
+}
 puts $metrics "partition_latency_ps [format %.1f [partition_latency]]"
 puts $metrics "axi_latency_ps [format %.1f [axi_latency]]"
 puts $metrics "delay_buffers $delay_count"
