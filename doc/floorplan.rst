@@ -62,15 +62,17 @@ u_accumulator/u_bank0/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.
 u_accumulator/u_bank1/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 35.760)
 u_golay/u_delay/u_macro         fakeregfile_64x64     8.36 x 28.0    MY      (2.160, 76.608)
 u_accumulator/u_bank2/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 104.640)
-u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 16.896)
-u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 38.496)
-u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 95.040)
-u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.284, 116.640)
+u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 16.896)
+u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 38.592)
+u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 94.944)
+u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 116.640)
 ==============================  ====================  =============  ======  ===================
 
 The west column has one gap, between bank 1 and the delay memory (69.36 to 76.61 um), where the sample pins
 enter. The east column is split into a pair above the row pins at the south end and a pair flush with the
-north edge, which leaves a 34.9 um gap in the middle for the clock and control pins.
+north edge, which leaves a 34.7 um gap in the middle for the clock and control pins. The banks of a pair are
+0.096 um (two M4 pitches) apart: abutted, the wires to the pins next to the shared edge came closer to the
+other bank's supply bar than the M4 spacing rule allows (two markers in final_1).
 
 Every memory has a halo of 2.16 um left and right and 1.08 um above and below, and the rows are cut to it.
 The sides towards the logic carry 138 to 210 pins each on M4, and the halo gives the router room to reach
@@ -102,9 +104,12 @@ from the die's centre. The supply pins are the M6 straps of the grid.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails on the rows, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both at a
-5.4 um pitch, and M6 carries the supply pins for the top. The memories' supply pins are M4 bars across the
-whole macro, and a macro grid joins them to the M5 straps that cross over. Nothing of the partition is above
+The grid uses M1 and M2 rails on the rows, M5 straps (0.12 um wide) at a 2.7 um pitch and M6 straps
+(0.288 um wide) at 5.4 um, and M6 carries the supply pins for the top. The memories' supply pins are M4 bars
+across the whole macro. A macro grid gives each memory M5 straps of its own at 1.08 um, joined to the bars
+below and the M6 straps above, because the core's straps crossed a 8.36 um register file only once or twice
+a net. With the core's straps alone, static drop reached 1.46% at the west column's delay memory (final_1),
+and with the memory grid and M5 at 5.4 um, 1.06% on VSS in the logic (final_3). Nothing of the partition is above
 M6, and the top reaches the M6 pins through M7. Sign-off feeds the partition's grid over these M6 pins, as the
 top will, so no sources are named in its configuration.
 
@@ -316,22 +321,23 @@ extraction rules' values (8.4e-3 and 8.9e-3).
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge and splits at once into five branches, each behind a root
-buffer of its own. The partitions' branch has its buffer where the spine crosses the channel, about 82 um
-from each partition's clock pin, so the four pins are reached alike. The clock gates' branch has its buffer
-among the 33 gates, each of which drives a tree of its own (32 FIFO entries of 129 flops and the matrix
-register's 519). Each symbol stage has a branch of its own, with its buffer amid the stage's 241 flops,
-because those flops face their pins and their clock has to match the mean for the bus's budgets. The
-ungated branch has its buffer under the clock pin and a tree over the top's other 1,352 sinks. ``aclk``
-has a root buffer and tree of its own as well. The trees are built around the partitions, with leaf
-clusters of at most 30 um and repeaters at most 60 um apart.
+``clk`` enters at the middle of the north edge and drives one root buffer under its pin. Over the
+partitions there are no rows for clock buffers, so the top's sinks are not put on one tree over the
+whole die. Each band (north, channel and south) has a root for its flops and latches and one for its
+clock gates, placed amid their sinks, and each of these gets a tree that stays inside its band. The
+FIFO entries' and the matrix register's gates are first split by location until no copy drives more than
+32 flops. The partitions' branch has a root where the spine crosses the channel and one BUFx12f for each
+partition's clock pin at the spine's edge of the channel, about 70 um below or above the pin, so the four
+pins are reached alike. ``aclk`` has a root buffer and tree of its own under its pin. The trees have leaf
+clusters of at most 20 um and repeaters at most 30 um apart.
 
-A partition's flops are clocked at its pin's arrival plus its insertion delay. The final views give only
-the clock pin's shortest path (20 ps, to a memory) and longest (316 ps), so we take the flops' mean from the
-routed partition's own report (290.6 ps at SS). The top's flops are measured in four groups, one for each
-branch. Every ``clk`` branch that is early against the latest one gets a chain of BUFx4 in front of its root
-buffer, sized from the delay that a first one adds, until all are within 10 ps of it. The AXI tree is
-then delayed the same way to the core tree's mean, since the two clocks trade data over one core cycle.
+A partition's flops are clocked at its pin's arrival plus its insertion delay, which the final views do
+not give as a mean (their clock pin only has the shortest path, to a memory, and the longest), so we take
+the flops' mean from the routed partition's own report (228.2 ps at SS for final_3). Every branch that is
+early against the latest one gets a chain of BUFx4 in front of its root buffer, grown in steps and
+measured after each, until it is within 10 ps. The AXI tree is then delayed the same way to the core
+tree's mean, since the two clocks trade data over one core cycle. The tree's cells are fixed before
+timing repair. The run record *desna_ce clock tree runs* shows how the structure came about.
 
 Scan
 ~~~~

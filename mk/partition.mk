@@ -4,11 +4,12 @@ CE_ROUTE_SETUP = $(CE_SETUP) flow/scripts/route_setup.tcl
 CE_VIEWS = $(CE_BUILD)/views
 CE_VIEW_CORNERS = slow typical fast
 
-.PHONY: cts-ce_chain groute-ce_chain route-ce_chain final-ce_chain views-ce_chain signoff-ce_chain
+.PHONY: cts-ce_chain groute-ce_chain route-ce_chain eco-ce_chain final-ce_chain views-ce_chain signoff-ce_chain
 
 cts-ce_chain: $(CE_BUILD)/cts.odb
 groute-ce_chain: $(CE_BUILD)/groute.odb
 route-ce_chain: $(CE_BUILD)/route.odb
+eco-ce_chain: $(CE_BUILD)/eco.odb
 final-ce_chain: $(CE_BUILD)/final.gds runs/ce_chain_routed.png
 views-ce_chain: $(CE_VIEWS)/ce_chain.lef
 signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
@@ -39,8 +40,14 @@ CE_STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASA
 	$(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lef/$(macro).lef)
 CE_STREAM_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(CE_BUILD)/final.inputs: $(CE_BUILD)/route.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/route.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
+# timing repair on the extracted routed layout, and rerouting of the nets that it changed
+$(CE_BUILD)/eco.inputs: $(CE_BUILD)/route.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/route.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/eco.tcl)
+$(CE_BUILD)/eco.odb: $(CE_BUILD)/eco.inputs
+	$(call run_stage,eco)
+
+$(CE_BUILD)/final.inputs: $(CE_BUILD)/eco.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/eco.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
 $(CE_BUILD)/final.gds: $(CE_BUILD)/final.inputs
 	$(call run_stage,finish)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \

@@ -32,8 +32,11 @@ early-desna_ce: $(TOP_BUILD)/1_synth.v
 
 # Every level to GDS, then the sign-off command and the own checks. It takes hours, so CI does not run it.
 .PHONY: signoff
+# A level that is not signed off does not stop the next one: the target fails at the end instead.
 signoff:
-	$(MAKE) NUM_CORES=$(NUM_CORES) signoff-ce_chain
-	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce
-	signoff run signoff/desna_ce.toml -j $(NUM_CORES) --out build/signoff/desna_ce
-	$(MAKE) own-checks
+	@status=0; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) signoff-ce_chain || status=1; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || exit 1; \
+	signoff run signoff/desna_ce.toml -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -39,3 +39,11 @@ desna_ce_place_8,place (partition views of final_3),8.2,0.0,-0.3,1006,,23949,24.
 desna_ce_cts_12,cts (stopped in hold repair: buffer limit),,,-523.0,,,,
 desna_ce_cts_13,cts,-169.3,-735.4,9.8,,,,
 desna_ce_cts_14,cts,-35.0,-200.7,9.8,,,,
+ce_chain_place_5,place (packed delay line; M5 straps at 2.7 um),-21.4,-166.8,,,,,
+ce_chain_cts_4,cts,-50.1,-2477.0,6.4,,,50352,53.7
+ce_chain_groute_5,global route (route stopped: hold repair spent setup),-112.0,-10348.4,9.3,0,,50921,54.0
+ce_chain_cts_5,cts (hold repair may not spend setup),-39.6,-2056.0,6.4,,,50352,53.7
+ce_chain_groute_6,global route,-76.6,-9084.8,9.3,0,,50921,54.0
+ce_chain_final_4,final (detailed route and fill),-70.6,-6044.3,3.0,0,0,50921,54.0
+desna_ce_route_1,global route (detailed route stopped on a deprecated option),-1068.0,-56325.1,-508.6,0,,,
+ce_chain_eco_1,eco (repair on extracted parasitics; 165 cells added; 0 routing violations),-27.4,-583.3,3.4,0,0,51083,54.0

@@ -32,6 +32,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[retimed]]
+registers = ["u_sequencer.state*"]
+reason = "synthesis re-encodes the sequencer's state machine, so its flops carry new names (_563_ and _564_ in final_4)"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

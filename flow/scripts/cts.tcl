@@ -148,7 +148,9 @@ report_stage cts_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold repair may not spend setup. Allowed to, it put five buffers on a Golay path's shared start
+# (groute_5: -112.0 ps); what it leaves is repaired after routing.
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_scan_enable_exception

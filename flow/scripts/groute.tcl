@@ -28,7 +28,7 @@ global_route -end_incremental -congestion_report_file $congestion
 # which no resizing reaches, and repair on global-route parasitics spent over ten minutes on it without
 # finishing an iteration.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -11,10 +11,13 @@ global_routing_layers
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on the global routes
+#
+# No new buffers for setup or slew here. Along a net over a partition they can only be legalized far
+# into a band, which lengthened the nets they were meant to speed up (route_1: -1068.0 ps after repair,
+# with 1,370 buffers from repair_design).
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental
@@ -23,6 +26,8 @@ signal_routing_layers
 write_db $build_dir/groute.odb
 
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/groute_hold.rpt
 set metrics [open $report_dir/groute_metrics.txt w]
 puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
@@ -30,7 +35,5 @@ puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd 
 close $metrics
 
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 write_db $build_dir/route.odb
