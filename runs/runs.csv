@@ -47,3 +47,4 @@ ce_chain_groute_6,global route,-76.6,-9084.8,9.3,0,,50921,54.0
 ce_chain_final_4,final (detailed route and fill),-70.6,-6044.3,3.0,0,0,50921,54.0
 desna_ce_route_1,global route (detailed route stopped on a deprecated option),-1068.0,-56325.1,-508.6,0,,,
 ce_chain_eco_1,eco (repair on extracted parasitics; 165 cells added; 0 routing violations),-27.4,-583.3,3.4,0,0,51083,54.0
+desna_ce_route_2,global route (stopped in hold repair after 20 minutes),,,-581.4,0,,,

@@ -12,13 +12,13 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 
 # repair on the global routes
 #
+# Hold is left as the tree stage repaired it. On global routes the partitions' sample inputs read -581 ps
+# at FF, against 0.0 ps on placement estimates, and hold repair made no progress in 20 minutes (route_2).
 # No new buffers for setup or slew here. Along a net over a partition they can only be legalized far
-# into a band, which lengthened the nets they were meant to speed up (route_1: -1068.0 ps after repair,
-# with 1,370 buffers from repair_design).
+# into a band, and route_1 ended at -1068.0 ps after repair, with 1,370 buffers from repair_design.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental
 global_connect
