@@ -134,3 +134,76 @@ written (``build/ce_chain/views``) but not read back by the top's flow.
 
 The picture shows M2 to M6 of the final layout. M6 carries only the supply straps and M5 little beyond its
 straps, and the logic is densest along the transform banks on the east side.
+
+Current RTL: final_2 to eco_1
+-----------------------------
+
+These runs rebuilt the partition on the current RTL from synthesis, with 8 threads. place_4 met setup at
++1.4 ps (flow-only ``scan_en`` paths, functional +2.5 ps) with 44,301 cells at 49.8%. The banks of each
+transform pair are now two M4 pitches apart, and the memories have M5 straps of their own at 1.08 um.
+
+==========  =============================================================  ========  =========  =======  ======
+run         change                                                         WNS ps    TNS ps     hold ps  cells
+==========  =============================================================  ========  =========  =======  ======
+final_2     tree as in final_1, memories joined by arrival                 -80.8     -15,579.3  +2.8     53,226
+final_3     no delay buffers on the ungated tree, input buffer at the      -38.5     -669.1     +4.5     51,321
+            clock pin
+final_4     delay line as a packed array, M5 straps at 2.7 um, hold        -70.6     -6,044.3   +3.0     50,921
+            repair that may not spend setup
+eco_1       the ECO stage on final_4's routed database                     -27.4     -583.3     +3.4     51,083
+==========  =============================================================  ========  =========  =======  ======
+
+Every run routed with 0 violations, and sign-off's drc and lvs passed on final_3 to eco_1.
+
+final_2 failed by 80.8 ps from ``u_sequencer/row_shift[4]`` into the row output. The tree builder had put
+the 461 ungated flops on a tree of their own behind four delay buffers, to match what it expected of the
+gates' subtrees, and they came out 72 ps behind the gated flops that they feed::
+
+     20.4   71.8 ^ delaybuf_23_clk/Y (BUFx12f_ASAP7_75t_L)
+     ...
+     80.6  300.4 ^ clkbuf_6_34_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+      6.4  306.7 ^ u_sequencer/row_shift[4]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_L)
+     ...
+      0.2 1067.0 ^ u_row_output/row_data[11]$_DFF_P_/CLK      (behind u_gate_row, 214.7 ps)
+
+final_3 builds the tree with ``-no_insertion_delay`` and has a BUFx16f next to the clock pin, which took
+the partition's clock pin from 42 fF to 2.7 fF in its views. Sign-off of final_3 then found 165 registers
+of the first Golay pair's delay line without a partner (synthesis had taken the unpacked ``history``
+array for a memory and renamed its rows), VSS at 1.063% next to a clock buffer in the east half, and the
+clock input buffer sharing its name with its net, which the netlist readers refuse. The buffer was
+renamed in the cts, groute and route databases of final_3 before its views were written, and cts.tcl
+names it ``clock_input_buffer`` since.
+
+final_4 has the delay line as a packed array and the core's M5 straps at 2.7 um. Its first global route
+(groute_5) lost 112 ps to hold repair, which was allowed to spend setup and put five BUFx2 on the shared
+start of a Golay path; hold repair at the tree and at global route now keeps setup, and groute_6 ended at
+-76.6 ps. final_4's worst paths ran from ``rst_n`` into the enables of the clock gates, which are clocked
+about 120 ps ahead of the flops::
+
+    setup/func/SS: -0.069305 ns, rst_n to u_golay/u_gate_first/u_icg_61/ENA; 230 of 14602 endpoints miss
+
+The ECO stage (``flow/scripts/eco.tcl``) extracts the routed layout, repairs setup and then hold on those
+parasitics, legalizes the cells that moved and routes again only the nets that changed. On final_4 it
+added 165 cells, resized 30, and rerouted 343 nets with 0 violations::
+
+    eco_before_repair: setup_wns_ps -70.6, setup_tns_ps -6044.3, hold_wns_ps 3.0
+    eco: setup_wns_ps -27.4, setup_tns_ps -583.3, hold_wns_ps 3.4
+
+Sign-off of eco_1 (``signoff run signoff/ce_chain.toml --record``) passes rtl (with the sequencer's
+re-encoded state listed under ``[[retimed]]``), IR drop, routing, hold, DRC, LVS, equivalence, bench,
+gate-level simulation, coverage and mutants, 21 checks in all, and fails:
+
+==========  ===========================================================  =============================================
+check       item and figure                                              cause
+==========  ===========================================================  =============================================
+slack       setup/func/SS -27.4 ps, 108 endpoints                        transform ``lower[31]`` into ``lower_zero``,
+                                                                         ``rst_n`` into gate enables
+clocks      port skew 86.2 ps against 42.6 at SS, 202 of 391 registers   ungated flops about 90 ps ahead of gated ones
+clocks      slew 126.4 ps at TT, 22 pins                                 ``u_accumulator/u_bank2``'s clock pins on a
+                                                                         leaf net
+electrical  slew at FF, 8 pins at 0.3213 ns against 0.32                 row-shift select nets in the row output
+==========  ===========================================================  =============================================
+
+The scan shift simulation passes on eco_1's netlist (8 chains of 857 flops), and so does the four-state
+run. The tree's balance between gated and ungated flops and the memories' own clock buffers are the next
+changes for this partition.

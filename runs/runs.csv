@@ -48,3 +48,6 @@ ce_chain_final_4,final (detailed route and fill),-70.6,-6044.3,3.0,0,0,50921,54.
 desna_ce_route_1,global route (detailed route stopped on a deprecated option),-1068.0,-56325.1,-508.6,0,,,
 ce_chain_eco_1,eco (repair on extracted parasitics; 165 cells added; 0 routing violations),-27.4,-583.3,3.4,0,0,51083,54.0
 desna_ce_route_2,global route (stopped in hold repair after 20 minutes),,,-581.4,0,,,
+desna_ce_route_3,global route (final_3's views; estimates only),-1254.0,-74057.1,-581.4,0,,,
+desna_ce_place_9,place (final_5's views),6.9,0.0,-0.2,888,,23984,25.0
+desna_ce_cts_15,cts (final_5's views),-19.0,-253.6,9.0,,,,

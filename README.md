@@ -6,35 +6,41 @@ returns 128 bin matrices, one 4x4 complex matrix per frequency bin. It is built 
 the hardened partition `ce_chain`, one per receive chain, around the spine of the top level `desna_ce`. The RTL
 is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are the project's own Tcl.
 
-![the assembled block as placed](runs/desna_ce_placed.png)
+![the assembled block](runs/desna_ce_placed.png)
 
-The design is **not signed off**. The partition `ce_chain` has been routed once, on the RTL before its last
-pipeline change, and its first whole sign-off run ended SIGNOFF OPEN with the misses listed in
-signoff/pending. The top level is placed, with its power grid, scan segments and a first clock tree, but on
-the routed partition's views its congestion estimate still overflows, so it has not been routed or run
-through sign-off. The RTL is not frozen yet. The picture shows the assembled block as placed, with the
-partitions as abstracts (runs/desna_ce_place.rst).
+The design is **not signed off**. Both levels have been taken from the RTL to GDS and through a whole
+`signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
+`ce_chain` was rebuilt on the current RTL, repaired by an ECO stage on its routed database, and its run
+ends with 21 checks passed and setup, port skew, clock slew and fast-corner slew open
+(runs/ce_chain_route.rst). The top level `desna_ce` is placed with the spine kept for wires, clocked by a
+tree for each band and routed to M7 (runs/desna_ce_place.rst, runs/desna_ce_cts.rst). The picture shows
+the assembled block, with the partitions as abstracts.
+
+RTL freeze: the RTL is frozen at commit 69fc8c7 (the delay line as a packed array). Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the routed partition rest on the fakeram and fakeregfile models, which have a typical view
-only, and figures at the top rest on a timing model of the placed partition, so both are estimates.
+Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
+are estimates where a path touches a memory. Figures at the top rest on the partition's timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition routed and extracted, on the RTL before the transform's extra stage: -64.5 ps (548 endpoints, transform write data). Current RTL at placement: +7.3 ps on functional paths | runs/ce_chain_route.rst final_1, runs/ce_chain_place.rst place_3 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition: -1.2 ps on 4 inputs from the spine | final_1 |
-| AXI clock | 586.67 MHz, synchronous | top at placement: met on the partition model (estimate) | runs/desna_ce_place.rst |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition -27.4 ps (108 of 14,602 endpoints) after the ECO stage; top: see the top's sign-off run | signoff run of ce_chain eco_1 (runs/signoff.csv) |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps | eco_1 |
+| skew at port registers | at most 42.6 ps | partition 86.2 ps at SS | eco_1 |
+| clock slew | at most 60 ps | partition 126.4 ps at 22 pins (a memory's leaf net) | eco_1 |
+| AXI clock | 586.67 MHz, synchronous | top tree balanced to the core tree's mean (537.4 against 544.8 ps at SS) | runs/desna_ce_cts.rst cts_15 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the top netlist |
-| partition size | about 26,000 cells (limit 52,000) | current RTL: 44,293 synthesized, 44,375 placed; the routed layout of the earlier RTL has 52,171 after the tree and hold repair | place_3, final_1 |
-| utilization | 54% in the partitions | 54.4% routed | final_1 |
-| channels between partitions | at most 12 um | checked by scripts/check_top_floorplan.tcl on the top floorplan | runs/desna_ce_place.rst |
-| SLVT share | at most 25% of cells | partition 0.1% at placement; top synthesis now without SLVT | place_2 |
-| static IR drop | 1% partition, 2% top | partition 1.46% (VDD), 1.34% (VSS) | signoff run of final_1 |
-| DRC | no marker | partition: 2 M4 spacing markers in the router's check | final_1 |
-| mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), 29 of 30 at the partition | `make test` |
+| partition size | about 26,000 cells (limit 52,000) | 44,238 synthesized, 51,083 routed | eco_1 |
+| utilization | 54% in the partitions | 54.0% routed | eco_1 |
+| channels between partitions | at most 12 um | spine 11.88 um, channel 10.80 um | scripts/check_top_floorplan.tcl |
+| SLVT share | at most 25% of cells | see `make check-targets` | final netlists |
+| static IR drop | 1% partition, 2% top | partition passes | eco_1 |
+| DRC, LVS | no marker | partition passes both | eco_1 |
+| mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), partition passes | `make test` |
 | coverage | 90% of lines and branches | passes at both levels | `make test` |
 
 ## Using it
