@@ -66,16 +66,21 @@ set_propagated_clock [all_clocks]
 set_scan_enable_exception
 report_stage eco_before_repair
 
-# Setup at SS only changes threshold voltages and sizes. While the nets have wires, repair takes the design
-# as routed and estimates nothing, so a resized cell keeps the extracted parasitics of its nets. Buffering,
-# cloning and pin swaps would leave the nets they change with none, and build their trees from global
-# routes that the routed database does not hold (RSZ-0074).
-repair_timing -setup -sequence "vt_swap,sizeup" -verbose
+# Setup at SS only changes threshold voltages and sizes, and swaps no pins. While the nets have wires,
+# repair takes the design as routed and estimates nothing, so a resized cell keeps the extracted parasitics
+# of its nets. A pin swap, buffer or clone would leave the nets it changes with none, and buffering builds
+# its trees from global routes that the routed database does not hold (RSZ-0074). Repair on a routed
+# design also needs the global router started, or the first resize crashes.
+global_route -start_incremental
+repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -verbose
+global_route -end_incremental
 
 # Hold at FF runs with the wires removed, so that repair estimates the nets it splits from placement. The
 # other nets keep their extracted parasitics, and setup is not allowed to get worse.
-foreach {name copy} $saved_wires {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 est::set_parasitics_src placement
 repair_timing -hold -hold_margin $hold_margin -verbose

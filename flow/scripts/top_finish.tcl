@@ -7,7 +7,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of every threshold voltage: with LVT fillers alone the fill stopped with DPL-0050 (no fillers for RVTN)
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
