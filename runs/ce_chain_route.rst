@@ -204,6 +204,19 @@ clocks      slew 126.4 ps at TT, 22 pins                                 ``u_acc
 electrical  slew at FF, 8 pins at 0.3213 ns against 0.32                 row-shift select nets in the row output
 ==========  ===========================================================  =============================================
 
+eco_1 ran an early version of the ECO stage, which put every wire aside before setup repair and let it
+buffer, clone and swap pins on placement estimates. On the older final_1 layout the same kind of repair
+either stopped with RSZ-0074 or crashed, so the stage as committed repairs setup by threshold-voltage
+swaps and upsizing only, with the wires in place and the global router started, and puts the wires aside
+for hold repair alone. Run again on final_4 as eco_2, it left setup where it was::
+
+    eco_before_repair: setup_wns_ps -70.6, setup_tns_ps -6044.3, hold_wns_ps 3.0
+    eco: setup_wns_ps -70.6, setup_tns_ps -5712.2, hold_wns_ps 3.4
+
+Sizing does not reach the ``rst_n`` paths into the gate enables, which need the buffering and cloning
+that eco_1 did. eco_2 is the partition that the top's sign-off reads, since make rebuilds it from the
+committed stage. Which of the two repairs to keep is open.
+
 The scan shift simulation passes on eco_1's netlist (8 chains of 857 flops), and so does the four-state
 run. The tree's balance between gated and ungated flops and the memories' own clock buffers are the next
 changes for this partition.

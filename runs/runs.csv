@@ -51,3 +51,6 @@ desna_ce_route_2,global route (stopped in hold repair after 20 minutes),,,-581.4
 desna_ce_route_3,global route (final_3's views; estimates only),-1254.0,-74057.1,-581.4,0,,,
 desna_ce_place_9,place (final_5's views),6.9,0.0,-0.2,888,,23984,25.0
 desna_ce_cts_15,cts (final_5's views),-19.0,-253.6,9.0,,,,
+desna_ce_route_3,final (final_3's views),-662.8,-41521.3,-135.4,0,2,,
+desna_ce_route_4,final (eco_1's views),-665.1,-45886.2,-399.6,0,0,,
+ce_chain_eco_2,eco (committed stage: sizing only with the wires in place),-70.6,-5712.2,3.4,0,0,51071,54.0

@@ -35,7 +35,8 @@ proc net_of_port {name} {
 proc root_buffer {name input x y} {
     global block db clock_root_buffer
     set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    # A Verilog netlist cannot hold an instance and a net of one name.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
@@ -241,7 +242,7 @@ proc delay_branch {root count} {
     $input disconnect
     for {set index 0} {$index < $count} {incr index} {
         set buffer [odb::dbInst_create $block $buffer_master "clock_delay_$delay_count"]
-        set net [odb::dbNet_create $block "clock_delay_$delay_count"]
+        set net [odb::dbNet_create $block "clock_delay_net_$delay_count"]
         incr delay_count
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source

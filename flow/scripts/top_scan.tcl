@@ -214,7 +214,7 @@ while {[llength $loads] > $enable_fanout} {
     foreach group [location_groups $loads $enable_fanout] {
         set xs [lmap item $group {lindex $item 1}]
         set ys [lmap item $group {lindex $item 2}]
-        set buffer [odb::dbInst_create $block $buffer_master "scan_enable_$buffers"]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_$buffers"]
         set net [odb::dbNet_create $block "scan_enable_$buffers"]
         incr buffers
         foreach item $group {

@@ -6,7 +6,7 @@ returns 128 bin matrices, one 4x4 complex matrix per frequency bin. It is built 
 the hardened partition `ce_chain`, one per receive chain, around the spine of the top level `desna_ce`. The RTL
 is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are the project's own Tcl.
 
-![the assembled block](runs/desna_ce_placed.png)
+![the assembled block, routed](runs/desna_ce_routed.png)
 
 The design is **not signed off**. Both levels have been taken from the RTL to GDS and through a whole
 `signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
