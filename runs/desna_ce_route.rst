@@ -47,6 +47,12 @@ clock gates (-399.6 ps in route_4), and from the first symbol stage to the secon
 The trees' estimated arrivals had met hold after repair (+9.0 ps), so the extracted clock wires differ
 from the estimate by hundreds of picoseconds on some leaves; the clock nets were not read one by one.
 
+route_4's netlist had 612 instances with the name of a net (the scan-enable buffers of ``top_scan.tcl``
+and the clock root and delay buffers of ``top_cts.tcl``), which a Verilog netlist cannot hold. Both scripts
+now name them apart. The routed database was patched once in the same way (the 546 buffers renamed
+``scan_enable_buffer_N``, the 66 clock nets given a ``_net`` suffix), and its netlist, DEF, parasitics and
+GDS were written again from it, with eco_2's partition GDS merged in.
+
 The assembled GDS (``build/desna_ce/final.gds``) holds the four routed partitions. The picture shows M2 to
 M6.
 

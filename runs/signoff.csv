@@ -1,15 +1,15 @@
 name,figure,value
 ce_chain,bench_matrix_cycles,2109
 ce_chain,bench_symbol_latency_cycles,2
-ce_chain,cell_area_um2,7143.66
+ce_chain,cell_area_um2,7141.82
 ce_chain,core_area_um2,17996
 ce_chain,die_area_um2,19173.9
 ce_chain,excepted_endpoints,0
 ce_chain,exceptions,2
 ce_chain,hold_slack_ns,0.003386
 ce_chain,period_ns,0.85227
-ce_chain,power_mw,87.1329
-ce_chain,setup_slack_ns,-0.027388
+ce_chain,power_mw,87.1345
+ce_chain,setup_slack_ns,-0.069335
 ce_chain,synth_cells,44238
 ce_chain,timed_endpoints,29552
-ce_chain,wire_length_um,247731
+ce_chain,wire_length_um,247522

@@ -1,5 +1,7 @@
 include = "signoff/desna_ce.limits.toml"
 design = "designs/desna_ce.json"
+# aclk is clk divided by two outside the block, rising edges aligned (Desna-CE specification, Clocks, resets and modes)
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/desna_ce/1_synth.v"
@@ -47,12 +49,33 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[crossing]]
+scheme = "static"
+from = ["u_chain*.nf_level"]
+to = ["u_combiner.level_q"]
+reason = "nf_level[31:30] are tied low in the partition, whose level stays under 2**30, so its timing model gives them no clock; the other bits are timed against clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "each reset port passes two flops of its own clock before any register uses it"
 
+# The memories sit inside the partitions, whose own sign-off measures 87.1 mW each (eco_2, with the memories
+# at 3 mW for a 1R1W and 2.5 mW for a single-port macro)
 [power]
-macro_mw.fakeram7_128x64 = 2.5
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.ce_chain = 87.1
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a DLLx1 lockup latch that holds its last bit for half a cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are whole 32-bit words at word addresses, and none has a bit above 22 (Desna-CE interface, Registers)"
