@@ -39,7 +39,9 @@ The height is set by the outer memory column: 128.8 um of register files plus a 
 (4.7 um at the pin pitch, and a halo above and below it), rounded up to a multiple of 2.16 um. We keep every
 outline edge and memory on that grid because it is common to the 0.27 um rows and the 0.048 um M4 tracks,
 so the memories' pins land on tracks. The core is therefore 136.08 um high, and 132.84 um wide for the area
-above. With a 2.16 um margin on every side, the partition is 137.16 x 140.40 um.
+above. With a 2.16 um margin on every side, the partition is 137.16 x 140.40 um. The current RTL
+synthesizes to 5,857.0 um² of cells, which gives a core 132.25 um wide and a partition of 136.57 x 140.40 um
+(the floorplan log of final_4).
 
 Note that the first estimate of the plan (85 x 135 um, about 26,000 cells) did not hold. The partition
 synthesizes to 44,618 cells, so it is 52 um wider than planned. The placement record lists the cells by
@@ -150,7 +152,7 @@ and hold at FF with 10 ps of margin, with both corners loaded.
 Die
 ---
 
-With the partition at 137.16 x 140.40 um, the die follows from the spine, the channel between the northern
+With the partition at 136.57 x 140.40 um, the die follows from the spine, the channel between the northern
 and southern partitions and the top's own logic. The top synthesizes to 3,265 um² (21,737 cells, most of them
 the merge FIFOs), which we take to 4,200 um² with scan and growth and to 7,800 um² at 54%.
 
@@ -158,8 +160,8 @@ the merge FIFOs), which we take to 4,200 um² with scan and growth and to 7,800 
 band                                   size (um)      contents
 =====================================  =============  ===================================================
 west and east margins                  10 each        port buffers of the chain inputs
-partitions                             2 x 137.16     four copies, two a side
-spine                                  12             symbol bus north, northern rows south, control
+partitions                             2 x 136.57     four copies, two a side
+spine                                  12             wires only: symbol bus, rows, control, clock
 south band                             14             merge FIFOs, first symbol stage, matrix outputs
 channel between north and south        12             packet control, reset synchronizers
 north band                             8              AXI registers, second symbol stage
@@ -228,17 +230,18 @@ top's synthesized netlist on every run, and its log is the reference when either
 Die size
 ~~~~~~~~
 
-Every partition's lower left corner lies on the 2.16 um grid, so its M4 pins land on the top's M4 tracks and
-its edges on the site grid. The channel between the northern and southern partitions is the widest multiple
-of 2.16 um under the 12 um limit, and the spine is 11.88 um, which keeps the eastern partitions on the grid.
+The channel between the northern and southern partitions is the widest multiple of 2.16 um under the 12 um
+limit, and the spine is 11.88 um. The partition's width follows its synthesized area on every run
+(137.16 um for final_1, 136.57 um for the current RTL), so the die and the eastern partitions' x move with
+it. The figures below are those of route_4.
 
 ==================================  ==========  ==========  ==============================================
 item                                axis        size (um)   reason
 ==================================  ==========  ==========  ==============================================
 west and east margins               x           10.80 each  port buffers of the chain inputs
-partitions                          x           2 x 137.16
-spine                               x           11.88       eastern partitions on the 2.16 um grid
-die width                           x           307.80
+partitions                          x           2 x 136.57
+spine                               x           11.88
+die width                           x           306.61
 south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
 partitions                          y           2 x 140.40
 channel                             y           10.80       packet control, reset synchronizers

@@ -371,39 +371,37 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-Neither level is routed yet, so every check ran on what exists. The placed partition netlist was written from
-build/ce_chain/place.odb, and its parasitics were estimated from the placement.
+The checks ran on the final layouts: the partition after its ECO stage (eco_2 for flat timing and the
+targets, eco_1 for the partition's scan run, whose chains are the same) and the routed top (route_4).
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
 ==================  ==============================================================  ================================
-scan, partition     placed ce_chain netlist, Icarus (1 min 42 s) and Verilator      pass: 8 chains of 833 flip-flops,
-                                                                                    all inverted
-scan, top           the same partition four times in a stand-in top with 1 to 8     pass: chains of 3,333 to 3,340,
-                    flip-flops, an inverter and a lockup latch per chain, Icarus    in 21 min (Icarus) and 4 min
-                    and Verilator                                                   (Verilator)
-xcheck              RTL                                                             fail: ``mat_bin`` is unknown from
-                                                                                    reset until the first matrix,
-                                                                                    every other output passes
-flat timing         top synthesis netlist without parasitics, the placed            runs end to end in 6 min; setup
-                    partition at every position with estimated parasitics, ideal    WNS 0.5 ps, hold WNS -15.7 ps;
-                    clocks                                                          50 of 100 port groups miss their
-                                                                                    budget, on hold by 0.4 to 13 ps,
-                                                                                    and ``u_chain2/scan_out`` has no
-                                                                                    flat path
-SLVT                placed ce_chain                                                 pass: 65 of 45,265 (0.1%)
-SLVT                top synthesis netlist                                           fail: 5,722 of 21,733 (26.3%)
+scan, partition     final ce_chain netlist (eco_1), Icarus                          pass: 8 chains of 857
+                                                                                    flip-flops, all inverted
+scan, top           routed desna_ce netlist with the final partition netlist,       pass: 8 chains of 4,247 and
+                    Verilator                                                       4,248 flip-flops, through all
+                                                                                    four partitions and the top's
+                                                                                    segment of 819 or 820
+xcheck              RTL                                                             pass: every control output is
+                                                                                    known from cycle 12 on
+flat timing         both levels' final netlists and extracted parasitics,           fail: func setup -191.2 ps at
+                    propagated clocks, SS and FF, both modes                        SS, hold -399.6 ps at FF, shift
+                                                                                    hold -43.2 ps; 58 of 100 port
+                                                                                    rows miss their budget
+SLVT                final netlists                                                  pass: 0.8% in the partition and
+                                                                                    in the assembled block
 matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
                                                                                     u_chain0 to u_chain3
-channels            two databases made for the test, with four partition outlines   12 um passes, 13 um fails
+channels            routed top database                                             pass: 11.88 um east-west,
+                                                                                    10.80 um north-south
 ==================  ==============================================================  ================================
 
-The stand-in top and the estimated parasitics only test the scripts. In the flat trial the top's nets are
-ideal wires, so each partition output drives less than the 4 fF that its budget assumes and switches earlier,
-and the merge registers' hold time comes on top of the 0 ps minimum output delay. Both cost hold slack
-against the budget. ``u_chain2/scan_out`` reaches nothing until the layout stitches the top's segment. The scan simulation of the routed
-partition and of the real top, flat timing with extracted parasitics and propagated clocks, the SLVT share of
-the final netlists and the channels of the top's floorplan have not been run.
+Flat timing and the top's own sign-off timing disagree by far on the northern partitions' row nets (flat
+setup -191.2 ps against -1,127 ps through the partition's timing model). Those nets detour by some 500 um
+in the routed top (runs/desna_ce_route.rst), and the model's arcs and the partition's own output cells
+take that load differently; which of the two comes closer has not been looked into. Neither figure is
+close to passing.
 
 Each check was also seen to fail on a bad input:
 

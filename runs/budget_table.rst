@@ -7,6 +7,8 @@ is taken at the slow corner and hold at the fast one, in ps. Each row gives the 
 least margin, and budget_table.csv lists every bit. A port meets its budget when the flat slack is at
 least the budgeted slack. "none" marks a port without a timed path.
 
+This page and budget_table.csv are written by scripts/flat_timing.tcl (make flat-timing).
+
 The flat block was read from build/desna_ce/final.v and build/ce_chain/final.v, with the parasitics
 build/desna_ce/final.spef and build/ce_chain/final.spef ({corner} is SS or FF).
 

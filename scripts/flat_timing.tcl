@@ -374,6 +374,8 @@ puts $rst "is taken at the slow corner and hold at the fast one, in ps. Each row
 puts $rst "least margin, and [file tail $table].csv lists every bit. A port meets its budget when the flat slack is at"
 puts $rst "least the budgeted slack. \"none\" marks a port without a timed path."
 puts $rst ""
+puts $rst "This page and [file tail $table].csv are written by scripts/flat_timing.tcl (make flat-timing)."
+puts $rst ""
 puts $rst "The flat block was read from $top_netlist and $partition_netlist, with the parasitics"
 puts $rst "$top_spef and $partition_spef ({corner} is SS or FF)."
 if {$top_spef eq "none" || $clocks ne "propagated"} {

@@ -10,11 +10,13 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 The design is **not signed off**. Both levels have been taken from the RTL to GDS and through a whole
 `signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
-`ce_chain` was rebuilt on the current RTL, repaired by an ECO stage on its routed database, and its run
-ends with 21 checks passed and setup, port skew, clock slew and fast-corner slew open
-(runs/ce_chain_route.rst). The top level `desna_ce` is placed with the spine kept for wires, clocked by a
-tree for each band and routed to M7 (runs/desna_ce_place.rst, runs/desna_ce_cts.rst). The picture shows
-the assembled block, with the partitions as abstracts.
+`ce_chain` was rebuilt on the current RTL and repaired by an ECO stage on its routed database; its run
+ends SIGNOFF OPEN with 24 checks passed and setup, port skew, clock slew and fast-corner slew open
+(runs/ce_chain_route.rst). The top level `desna_ce` keeps its spine for wires, has a clock tree for each
+band and routes to M7 with 0 violations, but the northern partitions' row nets find no room in the spine
+next to the channel and detour through the north band, so its timing is far from closed
+(runs/desna_ce_place.rst, runs/desna_ce_cts.rst, runs/desna_ce_route.rst). The picture shows the
+assembled block with its routed partitions (M2 to M6).
 
 RTL freeze: the RTL is frozen at commit 69fc8c7 (the delay line as a packed array). Later RTL changes need
 a reason from a report, a review or a failing test.
@@ -22,24 +24,27 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
-are estimates where a path touches a memory. Figures at the top rest on the partition's timing views.
+are estimates where a path touches a memory. Figures at the top rest on the partition's timing views,
+and the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition -27.4 ps (108 of 14,602 endpoints) after the ECO stage; top: see the top's sign-off run | signoff run of ce_chain eco_1 (runs/signoff.csv) |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps | eco_1 |
-| skew at port registers | at most 42.6 ps | partition 86.2 ps at SS | eco_1 |
-| clock slew | at most 60 ps | partition 126.4 ps at 22 pins (a memory's leaf net) | eco_1 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition -69.3 ps (194 endpoints); top -1,127 ps (254 endpoints); flat -191.2 ps | sign-off runs of eco_2 and route_4, `make flat-timing` |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps; top -390 ps; flat -399.6 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 86.2 ps at SS; top 47.3 ps at SS, 87.2 ps at FF | as above |
+| clock slew | at most 60 ps | partition 126.4 ps at 22 pins; top 1,381.9 ps at 122 pins | as above |
+| partition port budgets | flat slack at least the budget | 58 of 100 port rows missed, most in hold | runs/budget_table.rst |
 | AXI clock | 586.67 MHz, synchronous | top tree balanced to the core tree's mean (537.4 against 544.8 ps at SS) | runs/desna_ce_cts.rst cts_15 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the top netlist |
-| partition size | about 26,000 cells (limit 52,000) | 44,238 synthesized, 51,083 routed | eco_1 |
-| utilization | 54% in the partitions | 54.0% routed | eco_1 |
-| channels between partitions | at most 12 um | spine 11.88 um, channel 10.80 um | scripts/check_top_floorplan.tcl |
-| SLVT share | at most 25% of cells | see `make check-targets` | final netlists |
-| static IR drop | 1% partition, 2% top | partition passes | eco_1 |
-| DRC, LVS | no marker | partition passes both | eco_1 |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
+| partition size | about 26,000 cells (limit 52,000) | 44,238 synthesized, 51,071 routed | eco_2 |
+| utilization | 54% in the partitions | 54.0% routed | eco_2 |
+| channels between partitions | at most 12 um | spine 11.88 um, channel 10.80 um | `make check-targets` on route_4 |
+| SLVT share | at most 25% of cells | 0.8% in the partition and in the assembled block | `make check-targets` |
+| static IR drop | 1% partition, 2% top | partition passes | eco_2 |
+| DRC, LVS | no marker | partition passes both; top LVS passes | eco_2, route_4 |
+| scan | every chain shifts | 8 chains pass at both levels (857 flops a partition, 4,247 or 4,248 through the top) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
 | mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), partition passes | `make test` |
 | coverage | 90% of lines and branches | passes at both levels | `make test` |
 
@@ -57,7 +62,8 @@ It runs the reference model's self-checks, `signoff run --only` with lock, desig
 both levels (and coverage at the top), the partition's flow through placement with its floorplan and
 placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
 on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
-checks; it takes hours and has not yet run end to end, because the top does not route yet.
+checks. It has not been run end to end as one command (the stages were run
+one by one, see runs/).
 
 Other targets:
 
@@ -68,8 +74,8 @@ Other targets:
 | `make synth-ce_chain`, `make place-ce_chain` | partition synthesis and placement, under build/ce_chain |
 | `make synth-desna_ce` | top synthesis with the partition as a black box |
 | `make check-floorplan`, `make check-placed` | hold the placed partition to the floorplan, scan, constraint and supply targets |
-| `make cts-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, GDS, views and sign-off |
-| `make place-desna_ce`, `make cts-desna_ce` | the top level's floorplan, power grid, placement, scan and clock tree |
+| `make cts-ce_chain` ... `make eco-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, ECO repair, GDS, views and sign-off |
+| `make place-desna_ce`, `make cts-desna_ce`, `make final-desna_ce` | the top level's floorplan, power grid, placement, scan, clock tree, routing and GDS (`TOP_PARTITION_VIEWS=final` for the routed partition's views) |
 | `make own-checks` | scan shift simulation, four-state run, flat timing, SLVT share, matrix latency, channels |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
