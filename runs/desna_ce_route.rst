@@ -57,3 +57,33 @@ The assembled GDS (``build/desna_ce/final.gds``) holds the four routed partition
 M6.
 
 .. image:: desna_ce_routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/desna_ce.toml`` on route_4 ran twice. The first run failed on configuration as much
+as on the layout: the top's ``[power]`` still named the memories, which sit inside the partitions; the
+top's lockup latches, the AXI response's constant bit 0 and the unread low address and high data bits had
+no ``[[allow]]`` entry; and ``aclk`` against ``clk`` showed as 1,144 unlisted crossings. The configuration
+now has ``related_clocks`` for the two clocks (``aclk`` is ``clk`` divided by two, rising edges aligned), a
+static crossing for the partitions' tied ``nf_level[31:30]``, those entries, and each partition at its own
+sign-off power of 87.1 mW. The second run was recorded with ``--record``.
+
+==============  ==================================================================================
+check           second run
+==============  ==================================================================================
+pass            lock, size, placement, structure, design, grid, parasitics, equiv, corners,
+                crossings, bench, gatesim, exceptions, power, sdc, rtl, routing, lvs, coverage
+slack           setup -1,127 ps at SS (254 endpoints), hold -422.8 ps, pulse width -1,007 ps
+electrical      slew over 0.32 ns at 852 pins, 6 outputs over 92 fF
+clocks          slew 1,381.9 ps at 122 pins, port skew 47.3 ps at SS and 87.2 ps at FF
+constrained     8 endpoints untimed (``u_combiner/level_q[*][30]`` and ``[31]``)
+ir              VDD 7.25%, VSS 7.04% against 2%, at ``u_chain0``'s middle
+mutants         25 of 30 (26 needed), as before
+levels          the partition's own run is OPEN
+==============  ==================================================================================
+
+DRC passed in both runs (the first on 205 of the die's 1,023 windows; 97,100 markers lie in 17 rules that
+stock blocks break too, which the check does not judge). The second run ended SIGNOFF FAIL with 22 checks
+passed, because the pending row for IR drop was written while it ran. Every failing item now stands in
+signoff/pending. The block draws 359.9 mW in sign-off's power analysis.

@@ -55,3 +55,4 @@ desna_ce_route_3,final (final_3's views),-662.8,-41521.3,-135.4,0,2,,
 desna_ce_route_4,final (eco_1's views),-665.1,-45886.2,-399.6,0,0,,
 ce_chain_eco_2,eco (committed stage: sizing only with the wires in place),-70.6,-5712.2,3.4,0,0,51071,54.0
 desna_ce_route_4,signoff (whole run; 18 checks passed; drc and lvs pass),-1127.0,,-422.8,0,0,,
+desna_ce_route_4,signoff (second whole run; 22 checks passed),-1127.0,,-422.8,0,0,,

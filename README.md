@@ -12,7 +12,8 @@ The design is **not signed off**. Both levels have been taken from the RTL to GD
 `signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
 `ce_chain` was rebuilt on the current RTL and repaired by an ECO stage on its routed database; its run
 ends SIGNOFF OPEN with 24 checks passed and setup, port skew, clock slew and fast-corner slew open
-(runs/ce_chain_route.rst). The top level `desna_ce` keeps its spine for wires, has a clock tree for each
+(runs/ce_chain_route.rst). The top's run passes 22 checks, DRC and LVS among them, and fails on slack,
+clocks, slew, IR drop and a few untimed endpoints. The top level `desna_ce` keeps its spine for wires, has a clock tree for each
 band and routes to M7 with 0 violations, but the northern partitions' row nets find no room in the spine
 next to the channel and detour through the north band, so its timing is far from closed
 (runs/desna_ce_place.rst, runs/desna_ce_cts.rst, runs/desna_ce_route.rst). The picture shows the
@@ -42,8 +43,8 @@ and the flat figures on both levels' netlists and parasitics.
 | utilization | 54% in the partitions | 54.0% routed | eco_2 |
 | channels between partitions | at most 12 um | spine 11.88 um, channel 10.80 um | `make check-targets` on route_4 |
 | SLVT share | at most 25% of cells | 0.8% in the partition and in the assembled block | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition passes | eco_2 |
-| DRC, LVS | no marker | partition passes both; top LVS passes | eco_2, route_4 |
+| static IR drop | 1% partition, 2% top | partition passes; top VDD 7.25%, VSS 7.04% | eco_2, route_4 |
+| DRC, LVS | no marker | both pass at both levels | eco_2, route_4 |
 | scan | every chain shifts | 8 chains pass at both levels (857 flops a partition, 4,247 or 4,248 through the top) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
 | mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), partition passes | `make test` |
 | coverage | 90% of lines and branches | passes at both levels | `make test` |
