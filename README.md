@@ -12,10 +12,10 @@ The design is **not signed off**. Both levels have been taken from the RTL to GD
 `signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
 `ce_chain` was rebuilt on the current RTL and repaired by an ECO stage on its routed database; its run
 ends SIGNOFF OPEN with 24 checks passed and setup, port skew, clock slew and fast-corner slew open
-(runs/ce_chain_route.rst). The top's run passes 22 checks, DRC and LVS among them, and fails on slack,
-clocks, slew, IR drop and a few untimed endpoints. The top level `desna_ce` keeps its spine for wires, has a clock tree for each
+(runs/ce_chain_route.rst). The top level `desna_ce` keeps its spine for wires, has a clock tree for each
 band and routes to M7 with 0 violations, but the northern partitions' row nets find no room in the spine
-next to the channel and detour through the north band, so its timing is far from closed
+next to the channel and detour through the north band, so its timing is far from closed. Its run passes
+22 checks, DRC and LVS among them, and fails on slack, clocks, slew, IR drop and a few untimed endpoints
 (runs/desna_ce_place.rst, runs/desna_ce_cts.rst, runs/desna_ce_route.rst). The picture shows the
 assembled block with its routed partitions (M2 to M6).
 
@@ -31,7 +31,7 @@ and the flat figures on both levels' netlists and parasitics.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition -69.3 ps (194 endpoints); top -1,127 ps (254 endpoints); flat -191.2 ps | sign-off runs of eco_2 and route_4, `make flat-timing` |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps; top -390 ps; flat -399.6 ps | as above |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps; top -422.8 ps; flat -399.6 ps | as above |
 | skew at port registers | at most 42.6 ps | partition 86.2 ps at SS; top 47.3 ps at SS, 87.2 ps at FF | as above |
 | clock slew | at most 60 ps | partition 126.4 ps at 22 pins; top 1,381.9 ps at 122 pins | as above |
 | partition port budgets | flat slack at least the budget | 58 of 100 port rows missed, most in hold | runs/budget_table.rst |
