@@ -189,10 +189,10 @@ added 165 cells, resized 30, and rerouted 343 nets with 0 violations::
     eco_before_repair: setup_wns_ps -70.6, setup_tns_ps -6044.3, hold_wns_ps 3.0
     eco: setup_wns_ps -27.4, setup_tns_ps -583.3, hold_wns_ps 3.4
 
-Sign-off of eco_1 (``signoff run signoff/ce_chain.toml --record``) passed IR drop, routing, hold, DRC,
-LVS, equivalence, bench, gate-level simulation, coverage and mutants, 21 checks in all, and failed as
-below; rtl then failed on the sequencer's re-encoded state, which ``[[retimed]]`` now lists. The run
-that is recorded in runs/signoff.csv is eco_2's, further down.
+Sign-off of eco_1 (``signoff run signoff/ce_chain.toml --record``) passed rtl (with the sequencer's
+re-encoded state listed under ``[[retimed]]``, on which final_4's run had failed), IR drop, routing, hold,
+DRC, LVS, equivalence, bench, gate-level simulation, coverage and mutants, 21 checks in all, and failed
+as below. The run that is recorded in runs/signoff.csv now is eco_2's, further down.
 
 ==========  ===========================================================  =============================================
 check       item and figure                                              cause
@@ -214,8 +214,7 @@ for hold repair alone. Run again on final_4 as eco_2, it left setup where it was
     eco_before_repair: setup_wns_ps -70.6, setup_tns_ps -6044.3, hold_wns_ps 3.0
     eco: setup_wns_ps -70.6, setup_tns_ps -5712.2, hold_wns_ps 3.4
 
-Sign-off of eco_2 (``--record``) ends SIGNOFF OPEN with 24 checks passed, rtl now among them, and the
-same four open items, with setup at -69.3 ps (194 endpoints, ``rst_n`` to
+Sign-off of eco_2 (``--record``) ends SIGNOFF OPEN with 24 checks passed and the same four open items, with setup at -69.3 ps (194 endpoints, ``rst_n`` to
 ``u_golay/u_gate_first/u_icg_61/ENA``).
 
 Sizing does not reach the ``rst_n`` paths into the gate enables, which need the buffering and cloning
