@@ -1,4 +1,4 @@
-# ce_chain flow constraints (ps, fF), scan_en and test_mode left free
+# ce_chain flow constraints (ps, fF), scan_en left free
 source /opt/signoff/sdc.tcl
 
 # core clock
@@ -38,7 +38,7 @@ set_input_delay {*}$outside -max 480 $control
 set_input_delay {*}$outside -min 0 $control
 
 # test inputs
-set test [get_ports {scan_en test_mode}]
+set test [get_ports scan_en]
 set_input_delay {*}$outside -max 480 $test
 set_input_delay {*}$outside -min 0 $test
 

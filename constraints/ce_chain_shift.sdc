@@ -41,7 +41,7 @@ set_input_delay {*}$outside -max 480 $control
 set_input_delay {*}$outside -min 0 $control
 
 # test inputs
-set test [get_ports {scan_en test_mode}]
+set test [get_ports scan_en]
 set_input_delay {*}$outside -max 480 $test
 set_input_delay {*}$outside -min 0 $test
 

@@ -154,14 +154,14 @@ Partition ports (ce_chain)
 --------------------------
 
 The partition is instantiated four times. Every port is a ``clk`` signal. ``smp_`` ports sit on the outer edge,
-all others on the inner edge, which faces the spine.
+``row_`` ports on the south edge next to the inner corner, and all others on the inner edge, which faces the
+spine.
 
 ===================  =====  =====  ===========================================================================
 port                 dir    width  meaning
 ===================  =====  =====  ===========================================================================
 clk                  in     1      core clock
-rst_n                in     1      synchronous reset from the top, active low
-test_mode            in     1      test mode (kept for the scan structure)
+rst_n                in     1      synchronous reset from the top, active low, registered at the pin (one cycle)
 scan_en              in     1      scan shift enable and clock-gate test enable
 scan_in              in     8      scan chain inputs
 scan_out             out    8      scan chain outputs
@@ -175,7 +175,7 @@ nf_begin             out    1      pulse: a field began
 nf_ready             out    1      pulse: repetition 3's last window is written
 nf_error             out    1      pulse: the field ended early or ran long
 nf_idle              out    1      no packet is running
-nf_level             out    32     noise level of the packet
+nf_level             out    30     noise level of the packet (it stays below 2**30)
 nf_level_valid       out    1      pulse: nf_level is valid
 nf_start             in     1      pulse: start the cover pass of the field in the banks
 nf_abort             in     1      pulse: stop the running packet

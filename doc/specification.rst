@@ -321,10 +321,15 @@ The two clocks are synchronous, and every path between them is timed as a single
 partitions see ``clk`` alone.
 
 The resets are ``rst_n`` for the core (``clk``) and ``aresetn`` for the AXI channel logic (``aclk``), both active
-low. Each passes through two plain flip-flops of its own clock, and every other flip-flop resets
-synchronously from the second, so both assertion and release are synchronous. A reset must stay asserted for
-at least 3 cycles of its clock while the clock runs. In test mode the synchronizers are bypassed and the reset
-ports drive the resets directly.
+low. Each passes through two plain flip-flops of its own clock, so both assertion and release are
+synchronous. The AXI channel logic resets synchronously from its synchronizer's second stage, two ``aclk``
+cycles after ``aresetn`` changes. The core reset passes one more register: each partition registers it at
+its pin, one copy for each unit's region, and the top's own ``clk`` logic takes registered copies in the
+same cycle, so every ``clk`` flip-flop enters and leaves reset three ``clk`` cycles after ``rst_n`` changes
+(the reset entry, one cycle more than the synchronizer alone). A reset must stay asserted for at least 3
+cycles of its clock while the clock runs. In test mode the synchronizers are bypassed: ``aresetn`` drives the
+AXI channel logic directly, and ``rst_n`` reaches the ``clk`` flip-flops through the reset entry's register,
+one cycle later.
 
 A core reset alone returns every partition to idle, empties the merge, clears the packet control, the
 configuration registers (to their reset values), the counters and the symbol bus's valid bits. The AXI side

@@ -2,7 +2,6 @@
 module ce_chain (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
@@ -16,7 +15,7 @@ module ce_chain (
   output logic         nf_ready,
   output logic         nf_error,
   output logic         nf_idle,
-  output logic [31:0]  nf_level,
+  output logic [29:0]  nf_level,
   output logic         nf_level_valid,
   input  logic         nf_start,
   input  logic         nf_abort,
@@ -31,6 +30,25 @@ module ce_chain (
   // Scan chains are stitched in the layout.
   assign scan_out = 8'd0;
 
+  // Reset entry: rst_n is registered at the pin, one copy for each unit's region, and each unit's
+  // synchronous resets and clock-gate reset terms come from its own copy. This adds one cycle of reset
+  // latency. The copies are kept apart so that synthesis does not merge them into one flop.
+  logic rst_golay_n;
+  logic rst_sequencer_n;
+  logic rst_accumulator_n;
+  logic rst_cover_n;
+  logic rst_threshold_n;
+  logic rst_transform_n;
+  logic rst_row_n;
+
+  (* keep *) always_ff @(posedge clk) rst_golay_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_sequencer_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_accumulator_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_cover_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_threshold_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_transform_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) rst_row_n <= rst_n;
+
   // Correlator
   logic        sample_valid;
   logic [89:0] a7_delayed;
@@ -38,7 +56,7 @@ module ce_chain (
 
   ce_golay u_golay (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_golay_n),
     .scan_en      (scan_en),
     .smp_data     (smp_data),
     .smp_valid    (smp_valid),
@@ -64,7 +82,7 @@ module ce_chain (
 
   ce_sequencer u_sequencer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_sequencer_n),
     .sample_valid       (sample_valid),
     .window_valid       (window_valid),
     .window_subblock    (window_subblock),
@@ -100,7 +118,7 @@ module ce_chain (
 
   ce_accumulator u_accumulator (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_accumulator_n),
     .scan_en           (scan_en),
     .a7_delayed        (a7_delayed),
     .b7                (b7),
@@ -121,7 +139,7 @@ module ce_chain (
 
   ce_cover u_cover (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_cover_n),
     .scan_en      (scan_en),
     .start        (cover_start),
     .abort        (abort),
@@ -139,7 +157,7 @@ module ce_chain (
 
   ce_threshold u_threshold (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_threshold_n),
     .scan_en            (scan_en),
     .start              (cover_start),
     .abort              (abort),
@@ -166,7 +184,7 @@ module ce_chain (
 
   ce_transform u_transform (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_transform_n),
     .scan_en      (scan_en),
     .load_write   (load_write),
     .load_address (load_address),
@@ -184,7 +202,7 @@ module ce_chain (
   // Row output
   ce_row_output u_row_output (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_row_n),
     .scan_en    (scan_en),
     .shift      (row_shift),
     .parity     (parity),

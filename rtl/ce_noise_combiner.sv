@@ -13,7 +13,7 @@ module ce_noise_combiner (
   input  logic [3:0]   nf_ready,
   input  logic [3:0]   nf_error,
   input  logic [3:0]   nf_idle,
-  input  logic [127:0] nf_level,
+  input  logic [119:0] nf_level,
   input  logic [3:0]   nf_level_valid,
   output logic         nf_start,
   output logic         nf_abort,
@@ -44,7 +44,7 @@ module ce_noise_combiner (
   logic [3:0]  error_q;
   logic [3:0]  idle_q;
   logic [3:0]  level_valid_q;
-  logic [31:0] level_q [4];
+  logic [29:0] level_q [4];
 
   // Packet state
   logic [3:0]  receiving;
@@ -115,7 +115,7 @@ module ce_noise_combiner (
 
   always_ff @(posedge clk) begin
     for (int chain = 0; chain < 4; chain++) begin
-      level_q[chain] <= nf_level[32 * chain +: 32];
+      level_q[chain] <= nf_level[30 * chain +: 30];
     end
   end
 

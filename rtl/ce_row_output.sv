@@ -30,15 +30,14 @@ module ce_row_output (
 
   assign shift_amount = (shift > 5'd16) ? 5'd16 : shift;
 
-  // reach[i] is set when bit i + 15 of a word lies in the part that the shift drops below bit 16
-  logic [15:0] reach;
-
-  for (genvar i = 0; i < 16; i++) begin : g_reach
-    assign reach[i] = 5'(i) >= shift_amount;
-  end
-
   // Components in row order: stream s I at 2s, Q at 2s + 1
   for (genvar k = 0; k < 8; k++) begin : g_component
+    // Each component has its own registered copy of the shift, so that the select of its 17-bit shifter
+    // is a short net with one driver near it (one shared select drove all eight over 0.32 ns of slew). The
+    // shift is the packet's copy, taken at the packet's start, and the first row of a packet comes more
+    // than a thousand cycles later, so the copy's cycle of delay is never seen at the row.
+    logic [4:0]  shift_copy;
+    logic [15:0] reach;
     logic [31:0] word;
     logic [16:0] window;
     logic [16:0] incremented;
@@ -49,8 +48,15 @@ module ce_row_output (
 
     // With t = 2x >>> sh, the result (x + 2**(sh - 1)) >>> sh is (t + 1) >>> 1, which also gives x at
     // sh = 0. Its low 16 bits come from bits 16:0 of t.
+    (* keep *) always_ff @(posedge clk) shift_copy <= shift_amount;
+
+    // reach[i] is set when bit i + 15 of a word lies in the part that the shift drops below bit 16
+    for (genvar i = 0; i < 16; i++) begin : g_reach
+      assign reach[i] = 5'(i) >= shift_copy;
+    end
+
     assign word = in_data[32 * k +: 32];
-    assign window = 17'({word, 1'b0} >> shift_amount);
+    assign window = 17'({word, 1'b0} >> shift_copy);
     assign incremented = window + 17'd1;
 
     // It fits 16 bits when bits 32:16 of t + 1 agree. Without a carry out of bits 15:0 that is bits 32:16

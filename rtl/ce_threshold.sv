@@ -11,7 +11,7 @@ module ce_threshold (
   input  logic [27:0]  load_address,
   input  logic [255:0] load_data,
   input  logic         load_last,
-  output logic [31:0]  level,
+  output logic [29:0]  level,
   output logic         level_valid,
   input  logic         threshold_accept,
   input  logic [31:0]  nf_threshold,
@@ -22,7 +22,7 @@ module ce_threshold (
   import ce_pkg::*;
 
   // A response is below 2**20 in magnitude and its mag() below 1.5 * 2**20, so four streams over 96 taps
-  // stay below 2**30 and the level never reaches the 32-bit saturation.
+  // stay below 2**30, and the 30-bit level carries every bit that can be nonzero.
   localparam int RESPONSE_WIDTH = 21;
   localparam int MAGNITUDE_WIDTH = 21;
   localparam int LEVEL_WIDTH = 30;
@@ -134,7 +134,7 @@ module ce_threshold (
   always_ff @(posedge clk_level)
     sum <= start ? '0 : sum + LEVEL_WIDTH'(total);
 
-  assign level = 32'(sum);
+  assign level = sum;
 
   // Threshold of the running packet, taken from the port
   always_ff @(posedge clk)

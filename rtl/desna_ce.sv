@@ -60,7 +60,7 @@ module desna_ce (
   logic [3:0]   nf_ready;
   logic [3:0]   nf_error;
   logic [3:0]   nf_idle;
-  logic [127:0] nf_level;
+  logic [119:0] nf_level;
   logic [3:0]   nf_level_valid;
   logic         nf_start;
   logic         nf_abort;
@@ -102,11 +102,23 @@ module desna_ce (
     .rst_n_out (axi_rst_n)
   );
 
+  // Each partition registers core_rst_n at its pin, so the top's own clk logic takes registered copies
+  // too, one for each unit's region: every clk flop leaves reset in the same cycle, one cycle after the
+  // synchronizer. The copies are kept apart so that synthesis does not merge them into one flop.
+  logic rst_regs_n;
+  logic rst_combiner_n;
+  logic rst_merge_n;
+  logic rst_symbol_n;
+
+  (* keep *) always_ff @(posedge clk) rst_regs_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) rst_combiner_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) rst_merge_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) rst_symbol_n <= core_rst_n;
+
   // Partitions
   ce_chain u_chain0 (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in),
     .scan_out           (scan_chain0_to_chain1),
@@ -120,7 +132,7 @@ module desna_ce (
     .nf_ready           (nf_ready[0]),
     .nf_error           (nf_error[0]),
     .nf_idle            (nf_idle[0]),
-    .nf_level           (nf_level[31:0]),
+    .nf_level           (nf_level[29:0]),
     .nf_level_valid     (nf_level_valid[0]),
     .nf_start           (nf_start),
     .nf_abort           (nf_abort),
@@ -135,7 +147,6 @@ module desna_ce (
   ce_chain u_chain1 (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_chain0_to_chain1),
     .scan_out           (scan_chain1_to_chain3),
@@ -149,7 +160,7 @@ module desna_ce (
     .nf_ready           (nf_ready[1]),
     .nf_error           (nf_error[1]),
     .nf_idle            (nf_idle[1]),
-    .nf_level           (nf_level[63:32]),
+    .nf_level           (nf_level[59:30]),
     .nf_level_valid     (nf_level_valid[1]),
     .nf_start           (nf_start),
     .nf_abort           (nf_abort),
@@ -164,7 +175,6 @@ module desna_ce (
   ce_chain u_chain2 (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_chain3_to_chain2),
     .scan_out           (scan_partitions_out),
@@ -178,7 +188,7 @@ module desna_ce (
     .nf_ready           (nf_ready[2]),
     .nf_error           (nf_error[2]),
     .nf_idle            (nf_idle[2]),
-    .nf_level           (nf_level[95:64]),
+    .nf_level           (nf_level[89:60]),
     .nf_level_valid     (nf_level_valid[2]),
     .nf_start           (nf_start),
     .nf_abort           (nf_abort),
@@ -193,7 +203,6 @@ module desna_ce (
   ce_chain u_chain3 (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_chain1_to_chain3),
     .scan_out           (scan_chain3_to_chain2),
@@ -207,7 +216,7 @@ module desna_ce (
     .nf_ready           (nf_ready[3]),
     .nf_error           (nf_error[3]),
     .nf_idle            (nf_idle[3]),
-    .nf_level           (nf_level[127:96]),
+    .nf_level           (nf_level[119:90]),
     .nf_level_valid     (nf_level_valid[3]),
     .nf_start           (nf_start),
     .nf_abort           (nf_abort),
@@ -228,7 +237,7 @@ module desna_ce (
   ce_axi_regs u_regs (
     .clk             (clk),
     .aclk            (aclk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (rst_regs_n),
     .axi_rst_n       (axi_rst_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
@@ -270,7 +279,7 @@ module desna_ce (
   // Packet control
   ce_noise_combiner u_combiner (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_combiner_n),
     .nf_begin           (nf_begin),
     .nf_ready           (nf_ready),
     .nf_error           (nf_error),
@@ -290,7 +299,7 @@ module desna_ce (
   // Matrices
   ce_merge u_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_merge_n),
     .scan_en      (scan_en),
     .row_data     (row_data),
     .row_parity   (row_parity),
@@ -307,7 +316,7 @@ module desna_ce (
   // Symbol bus
   ce_symbol_pipe u_symbol_pipe (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_symbol_n),
     .in_data   (sym_in_data),
     .in_valid  (sym_in_valid),
     .out_data  (sym_out_data),

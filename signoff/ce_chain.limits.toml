@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                  # 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 54% utilization, from the frozen RTL's synthesis (136.57 x 140.40 um), with room for the reset entry
+[[goal]]
+figure = "die_area_um2"
+max = 19500

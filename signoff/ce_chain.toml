@@ -55,7 +55,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
-name = ["smp_*", "nf_start", "nf_abort", "nf_threshold*", "cfg_*", "row_ready", "scan_en", "test_mode"]
+name = ["smp_*", "nf_start", "nf_abort", "nf_threshold*", "cfg_*", "row_ready", "scan_en"]
 input_ns = [0.0, 0.48]
 
 [[timing.port]]
@@ -66,12 +66,3 @@ input_ns = [0.0, 0.6]
 name = ["row_*", "nf_begin", "nf_ready", "nf_error", "nf_idle", "nf_level*", "sts_saturated"]
 output_ns = [0.0, 0.5]
 
-[[allow]]
-what = "constant_output"
-names = ["nf_level[30]", "nf_level[31]"]
-reason = "the noise level is at most 384 taps of 1.57e6, under 2**30, so the sum is built 30 bits wide"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer or test logic of its own; the port keeps its list equal to the top's scan ports"

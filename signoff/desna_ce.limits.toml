@@ -63,6 +63,11 @@ modes = ["func"]
 input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
 
+# die outline: four partitions at 54%, channels of at most 12 um, the bands (306.61 x 321.84 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 100000
+
 # throughput: cycles from a packet's last field sample to its last bin matrix
 [[goal]]
 figure = "bench_matrix_cycles"

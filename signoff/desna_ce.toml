@@ -49,12 +49,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[crossing]]
-scheme = "static"
-from = ["u_chain*.nf_level"]
-to = ["u_combiner.level_q"]
-reason = "nf_level[31:30] are tied low in the partition, whose level stays under 2**30, so its timing model gives them no clock; the other bits are timed against clk"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]

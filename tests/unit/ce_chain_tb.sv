@@ -33,7 +33,7 @@ module ce_chain_tb;
   logic         nf_ready;
   logic         nf_error;
   logic         nf_idle;
-  logic [31:0]  nf_level;
+  logic [29:0]  nf_level;
   logic         nf_level_valid;
   logic         nf_start = 1'b0;
   logic         nf_abort = 1'b0;
@@ -47,7 +47,6 @@ module ce_chain_tb;
   ce_chain dut (
     .clk                (clk),
     .rst_n              (rst_n),
-    .test_mode          (1'b0),
     .scan_en            (1'b0),
     .scan_in            (8'd0),
     .scan_out           (scan_out),
