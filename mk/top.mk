@@ -34,7 +34,7 @@ run_top_stage = @mkdir -p $(TOP_BUILD)/logs && echo "openroad $(1)" && \
 	{ tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: partition-views-desna_ce floorplan-desna_ce place-desna_ce cts-desna_ce route-desna_ce final-desna_ce \
-	check-top-floorplan
+	check-top-floorplan check-top-floorplan-early
 
 partition-views-desna_ce: $(TOP_WORK)/ce_chain_placed.lef
 floorplan-desna_ce: $(TOP_BUILD)/pdn.odb
@@ -128,3 +128,7 @@ $(TOP_BUILD)/check_floorplan.inputs: $(TOP_BUILD)/place.odb implementation-input
 $(TOP_BUILD)/check_floorplan.log: $(TOP_BUILD)/check_floorplan.inputs
 	DATABASE=$(TOP_BUILD)/place.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl > $@.new 2>&1; \
 		status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+# The same floorplan targets on the power grid's database, ahead of placement (CI runs this one).
+check-top-floorplan-early: $(TOP_BUILD)/pdn.odb
+	DATABASE=$(TOP_BUILD)/pdn.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl

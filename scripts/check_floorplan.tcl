@@ -7,6 +7,8 @@ set lockup_pattern DLLx1_*
 set outer_memories {fakeregfile_64x64 fakeregfile_128x64}
 set inner_memories {fakeram7_128x64}
 set min_halo 1.0
+# The row pins must stay in the partition's south-inner corner, beside the inner memory column.
+set row_reach 40.0
 
 set failures 0
 proc verdict {name passed detail} {
@@ -107,12 +109,11 @@ check routing_layers {
 
 check pin_sides {
     set problems {}
-    set west 0
-    set east 0
+    set counts [dict create west 0 east 0 south 0]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
-        set side [expr {[string match smp_* $name] ? "west" : "east"}]
+        set side [expr {[string match smp_* $name] ? "west" : [string match row_* $name] ? "south" : "east"}]
         set bpins [$bterm getBPins]
         if {![llength $bpins]} {
             lappend problems "$name has no pin"
@@ -120,15 +121,72 @@ check pin_sides {
         }
         foreach bpin $bpins {
             foreach box [$bpin getBoxes] {
-                if {$side eq "west" && [$box xMin] != [$die xMin] || $side eq "east" && [$box xMax] != [$die xMax]} {
+                switch $side {
+                    west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+                    east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+                    south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+                }
+                if {!$on_edge} {
                     lappend problems "$name is not on the $side edge"
                 }
             }
         }
-        incr $side
+        dict incr counts $side
     }
     verdict pin_sides [expr {![llength $problems]}] \
-        [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "$west smp_ pins west, $east others east"}]
+        [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "[dict get $counts west] smp_ pins west, [dict get $counts south] row_ pins south, [dict get $counts east] others east"}]
+}
+
+# Row pins on the south edge, in the stretch next to the inner (east) corner, in the order valid, ready,
+# parity, data 0 to 127 counted from that corner, each on an M5 track, with no other pin between them.
+check row_pins {
+    set problems {}
+    set expected [list row_valid row_ready row_parity]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend expected "row_data\[$bit\]"
+    }
+    set m5_offset [expr {round(0.012 * $dbu)}]
+    set m5_pitch [expr {round(0.048 * $dbu)}]
+    set distances {}
+    foreach name $expected {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend problems "$name is missing"
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName] ne "M5"} {
+            lappend problems "$name is not on M5"
+        }
+        if {($x - $m5_offset) % $m5_pitch} {
+            lappend problems "$name is off the M5 tracks at x [expr {double($x) / $dbu}]"
+        }
+        lappend distances [expr {[$die xMax] - $x}]
+    }
+    if {[llength $distances] == [llength $expected]} {
+        if {$distances ne [lsort -integer -increasing $distances] || [llength [lsort -unique $distances]] != [llength $distances]} {
+            lappend problems "row pins are not in order from the inner corner"
+        }
+        set far [expr {double([lindex $distances end]) / $dbu}]
+        if {$far > $row_reach} {
+            lappend problems "the last row pin is [format %.2f $far] um from the inner corner (at most $row_reach)"
+        }
+        # no other pin inside the row stretch
+        set low [expr {[$die xMax] - [lindex $distances end]}]
+        set high [expr {[$die xMax] - [lindex $distances 0]}]
+        foreach bterm [$block getBTerms] {
+            if {[string match row_* [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                if {[$box yMin] == [$die yMin] && [$box xMax] >= $low && [$box xMin] <= $high} {
+                    lappend problems "[$bterm getName] lies among the row pins"
+                }
+            }
+        }
+    }
+    verdict row_pins [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "[llength $expected] row pins on M5 tracks, in order from the inner corner, the last [format %.2f $far] um from it"}]
 }
 
 check macros {

@@ -346,4 +346,103 @@ check supplies {
     verdict supplies [expr {![llength $problems]}] [summary $problems [join $found "; "]]
 }
 
+# Every signal pin of every partition, at each of the four positions, on a top routing track: the
+# centre of a pin on a vertical layer on one of the layer's x tracks, on a horizontal layer on a y track.
+proc on_grid {value grids} {
+    foreach {origin count step} $grids {
+        if {$value >= $origin && $value <= $origin + ($count - 1) * $step && ($value - $origin) % $step == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+check pin_tracks {
+    set problems {}
+    set counted 0
+    foreach name [dict keys $orientations] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "$name is missing"
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    set grid [$block findTrackGrid $layer]
+                    if {$grid eq "NULL"} {
+                        lappend problems "no tracks on [$layer getName]"
+                        continue
+                    }
+                    # the shape's centre in the top's coordinates
+                    set outline [$inst getBBox]
+                    set local_x [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
+                    set local_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+                    switch [$inst getOrient] {
+                        R0 { set top_x [expr {[$outline xMin] + $local_x}] }
+                        MY { set top_x [expr {[$outline xMax] - $local_x}] }
+                        default { error "$name is [$inst getOrient]" }
+                    }
+                    set top_y [expr {[$outline yMin] + $local_y}]
+                    if {[$layer getDirection] eq "VERTICAL"} {
+                        set centre $top_x
+                        set grids {}
+                        for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+                            lappend grids {*}[$grid getGridPatternX $index]
+                        }
+                    } else {
+                        set centre $top_y
+                        set grids {}
+                        for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+                            lappend grids {*}[$grid getGridPatternY $index]
+                        }
+                    }
+                    if {![on_grid $centre $grids]} {
+                        lappend problems "$name/[[$iterm getMTerm] getName] ([$inst getOrient]) is off the [$layer getName] tracks at [microns $centre] um"
+                    }
+                    incr counted
+                }
+            }
+        }
+    }
+    verdict pin_tracks [expr {![llength $problems]}] \
+        [summary $problems "$counted pin shapes of the four partitions on top tracks, in R0 and MY"]
+}
+
+# Row pins on each partition's south edge in the same order from the inner corner at every position:
+# the distance of each row pin from the instance's inner edge is the same in all four.
+check row_pin_order {
+    set problems {}
+    set reference {}
+    foreach name [dict keys $orientations] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set west [expr {[lindex [dict get $positions $name] 0] eq "west"}]
+        set inner [expr {$west ? [$box xMax] : [$box xMin]}]
+        set distances {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match row_* $pin]} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box yMin] != [$box yMin]} {
+                lappend problems "$name/$pin is not on the south edge"
+            }
+            lappend distances $pin [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $inner)}]
+        }
+        set distances [lsort -stride 2 -index 0 $distances]
+        if {![llength $distances]} {
+            lappend problems "$name has no row pins"
+        } elseif {![llength $reference]} {
+            set reference $distances
+        } elseif {$distances ne $reference} {
+            lappend problems "$name's row pins lie at other distances from its inner edge than [lindex [dict keys $orientations] 0]'s"
+        }
+    }
+    verdict row_pin_order [expr {![llength $problems]}] \
+        [summary $problems "[expr {[llength $reference] / 2}] row pins on the south edge of each partition, at the same distances from its inner corner in all four"]
+}
+
 exit [expr {$failures > 0}]

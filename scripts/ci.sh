@@ -35,6 +35,7 @@ step place make NUM_CORES=8 place-ce_chain
 step check_floorplan make NUM_CORES=8 check-floorplan
 step check_placed make NUM_CORES=8 check-placed
 step synth_desna_ce make NUM_CORES=8 synth-desna_ce
+step check_top_floorplan make NUM_CORES=8 TOP_NUM_CORES=8 check-top-floorplan-early
 
 # the partition's own bench level, once the flow's threads are free
 step signoff_ce_chain signoff run signoff/ce_chain.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ce_chain.ci

@@ -190,12 +190,11 @@ place_macro -macro_name [$delay_memory getName] -location [list $core_left $dela
 set sample_gap_bottom [expr {$core_bottom + 2 * $bank_height}]
 set sample_gap_top $delay_y
 
-# inner column: a pair above the row pins at the south end, a pair flush with the north edge
+# inner column: a pair flush with the south edge, a pair flush with the north edge
 set ram_width [width_of [lindex $transform_banks 0]]
 set ram_height [height_of [lindex $transform_banks 0]]
 set ram_x [expr {$core_right - $ram_width}]
-set row_span [expr {[llength $row_pins] * $pin_pitch}]
-set lower_pair_y [snap_up [expr {$core_bottom + $row_span + 2 * $macro_halo_y}] $macro_grid]
+set lower_pair_y $core_bottom
 # The banks of a pair keep two M4 pitches apart: abutted, the pins next to the shared edge of one bank
 # came closer to the supply bar of the other than the M4 spacing rule allows.
 set pair_gap [expr {2 * $macro_grid}]
@@ -237,11 +236,24 @@ proc place_pin_column {names side first_y} {
 set sample_span [expr {[llength $west_pins] * $pin_pitch}]
 place_pin_column $west_pins west [expr {($sample_gap_bottom + $sample_gap_top - $sample_span) / 2}]
 
-# rows at the south end of the inner edge
-set end [place_pin_column $row_pins east [expr {$core_bottom + $macro_halo_y}]]
-if {$end > $lower_pair_y} {
-    error "row pins run into the inner column"
+# rows on the south edge beside the inner column
+#
+# The pins run west from the column's halo, counted from the inner corner (valid, ready, parity, then the
+# data bits), so the order is the same in a mirrored instance. They are on M5, one every two tracks.
+set m5_offset 0.012
+set m5_pitch 0.048
+set row_order [concat row_valid row_ready row_parity [lsearch -all -inline -glob $row_pins row_data*]]
+if {[llength $row_order] != [llength $row_pins]} {
+    error "unexpected row pins: $row_pins"
 }
+set row_tracks 2
+set x [expr {$m5_offset + [snap_down [expr {$ram_x - $macro_halo_x - $m5_offset}] $m5_pitch]}]
+foreach name $row_order {
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_length / 2}]] -pin_size [list 0.024 $pin_length] -placed_status
+    set x [expr {$x - $row_tracks * $m5_pitch}]
+}
+set row_pins_west [expr {$x + $row_tracks * $m5_pitch}]
+puts "Floorplan: row pins on the south edge from x [format %.3f $row_pins_west] to [format %.3f [expr {$ram_x - $macro_halo_x}]] um"
 
 # clk at the middle of the inner edge, outputs below it and the other inputs above
 set clock_y [expr {$die_height / 2}]

@@ -42,6 +42,10 @@ proc snap_down {value grid} {
 # the second symbol stage to the north band. Packet control, reset synchronizers and the configuration
 # stage sit in the channel between the northern and southern partitions.
 proc band_of {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^u_merge/g_chain\[[02]\]\.edge_} $name]} {
+        return channel
+    }
     if {[string match u_merge/* $name] || [string match u_symbol_pipe/south_stage* $name]} {
         return south
     }
@@ -84,16 +88,29 @@ foreach band {south north channel} {
 }
 
 # die width: two partitions a side, the spine and a margin at each side edge for the port buffers
-set die_width [expr {2 * $side_margin + 2 * $partition_width + $spine_width}]
+#
+# Mirroring moves the partition's south-edge pins in x, so the east instances' x is chosen to put them on
+# the top's M5 tracks too: a pin at x p of the partition lands at east_x + width - p, which is on track
+# when east_x + width is twice the track offset, modulo the pitch. The spine gives up the difference.
+set m5_offset 0.012
+set m5_pitch 0.048
 set west_x $side_margin
-set east_x [expr {$side_margin + $partition_width + $spine_width}]
+set east_x [expr {$west_x + $partition_width + $spine_width}]
+set mirror_phase [expr {fmod($east_x + $partition_width - 2 * $m5_offset, $m5_pitch)}]
+if {$mirror_phase > 1e-6 && $mirror_phase < $m5_pitch - 1e-6} {
+    set east_x [expr {$east_x - $mirror_phase}]
+}
+set spine_width [expr {$east_x - $west_x - $partition_width}]
+set die_width [expr {2 * $side_margin + 2 * $partition_width + $spine_width}]
 set spine_left [expr {$west_x + $partition_width}]
 set spine_right $east_x
 
 # The bands are sized for their cells at the target utilization across the full width. The north band
 # holds few cells, so the pin rows and port buffers of 400 north ports set its minimum.
 set band_minimum 8.64
-set south_band [snap_up [expr {max($band_minimum, [dict get $placed south] / ($target_utilization * $die_width))}] $outline_grid]
+# The south band holds the four row FIFOs in regions beside their rows' and matrix bits' pins, so it is
+# sized at a lower utilization than the rest to give those regions room.
+set south_band [snap_up [expr {max($band_minimum, [dict get $placed south] / ($south_band_utilization * $die_width))}] $outline_grid]
 set north_band [snap_up [expr {max($band_minimum, [dict get $placed north] / ($target_utilization * $die_width))}] $outline_grid]
 set die_height [expr {$south_band + 2 * $partition_height + $channel_height + $north_band}]
 set south_y $south_band
@@ -130,8 +147,6 @@ foreach name $instances {
 # West and east pins are on M4, north and south pins on M5, each on a track.
 set m4_offset 0.012
 set m4_pitch 0.048
-set m5_offset 0.012
-set m5_pitch 0.048
 
 proc place_edge_pin {name side position} {
     global edge_pin_layer north_south_pin_layer pin_length die_width die_height
@@ -228,23 +243,143 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     repair_tie_fanout -separation 0 $library/$cell/$pin
 }
 
-# The spine carries wires only. Over the partitions the abstract leaves the top nothing below M7, and M7
-# runs north and south, so every net that turns east or west must do it in a band, the channel or the
-# spine. With cells in the spine (place_4), the placer filled it to 49% and global routing overflowed on
-# M3 beside it. Its rows are removed, so its tracks serve the partitions' inner pins and the nets that pass.
+# The spine keeps its rows for the clock trunk's buffers, which the tree stage places at fixed sites,
+# but the placer is kept out of it. With cells in the spine (place_4), the placer filled it to 49% and
+# global routing overflowed on M3 beside it.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
-set removed 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= [dbu $spine_left] && [$box xMax] <= [dbu $spine_right]} {
-        odb::dbRow_destroy $row
-        incr removed
-    }
-}
-puts "Floorplan: $removed rows removed from the spine"
+set spine_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $partition_width}]] [dbu $south_y] \
+                        [dbu $east_x] [dbu [expr {$north_y + $partition_height}]]]
+puts "Floorplan: spine [format %.3f $spine_width] um wide, blocked for placement from y [format %.2f $south_y] to [format %.2f [expr {$north_y + $partition_height}]] um"
 
 # well taps and end caps, with the rows cut around each partition and its halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# scan flops
+#
+# SE and SI stay open until the segments are stitched after global placement, so that the placer's
+# timing repair does not buffer scan_en.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^DFF(H|L)QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> edge drive suffix]} {
+        if {[string match DFF* $name] || [string match DH* $name] || [string match DL* $name]} {
+            error "[$inst getName] is a $name, which has no scan twin"
+        }
+        continue
+    }
+    set twin [$db findMaster SDF${edge}x${drive}_$suffix]
+    if {$twin eq "NULL"} {
+        error "no scan twin for $name"
+    }
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $net
+        }
+    }
+    incr swapped
+}
+puts "Scan: $swapped top flops replaced by scan flops"
+
+# merge registers by region
+#
+# The rows come out of each partition's south edge near its inner corner. The northern chains' edge
+# registers sit in the channel under their partition's row pins, and their rows run south on M7 over the
+# southern partition to the spine register under the southern partition's row pins, beside the southern
+# chain's own edge register. Each chain's FIFO then lies in the south band between that stretch and its
+# matrix bits' pins, and the matrix register along the south edge under those pins. Regions are set after
+# the scan swap, which creates the flops anew.
+proc row_stretch {name} {
+    global block
+    set inst [$block findInst $name]
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {[string match row_* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc pin_span {names} {
+    global block
+    set xs {}
+    foreach name $names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc add_region {name box} {
+    global block
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    return [odb::dbGroup_create $region $name]
+}
+
+set core [$block getCoreArea]
+set halo [dbu $partition_halo]
+set channel_bottom [expr {[dbu [expr {$south_y + $partition_height}]] + $halo}]
+set channel_top [expr {[dbu $north_y] - $halo}]
+set band_top [expr {[dbu $south_y] - $halo}]
+set strip_top [expr {[$core yMin] + [dbu $matrix_strip]}]
+set stretch_margin [dbu 4.32]
+set groups [dict create]
+foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
+    lassign [row_stretch $name] left right
+    if {$name in {u_chain0 u_chain2}} {
+        dict set groups edge$chain [add_region merge_edge_$chain [list [expr {$left - $stretch_margin}] $channel_bottom \
+                                                                     [expr {$right + $stretch_margin}] $channel_top]]
+    }
+    lassign [pin_span [lrange [bus mat_data 512] [expr {128 * $chain}] [expr {128 * $chain + 127}]]] mat_left mat_right
+    dict set groups matrix$chain [add_region merge_matrix_$chain [list $mat_left [$core yMin] $mat_right $strip_top]]
+    dict set stretch $chain [list $left $right]
+    dict set matrix_pins $chain [list $mat_left $mat_right]
+}
+# Each FIFO reaches from its matrix pins to the row stretch of its side, the inner chain's up to the
+# stretch's far edge and the outer chain's up to the inner chain's pins.
+foreach {chain inner_chain west} {0 1 1 1 1 1 2 2 0 3 2 0} {
+    lassign [dict get $matrix_pins $chain] mat_left mat_right
+    lassign [dict get $stretch [expr {$west ? 1 : 3}]] left right
+    if {$west} {
+        set box [list [expr {$chain == $inner_chain ? $mat_left : [$core xMin]}] $strip_top \
+                     [expr {$chain == $inner_chain ? $right + $stretch_margin : $mat_right}] $band_top]
+    } else {
+        set box [list [expr {$chain == $inner_chain ? $left - $stretch_margin : $mat_left}] $strip_top \
+                     [expr {$chain == $inner_chain ? $mat_right : [$core xMax]}] $band_top]
+    }
+    dict set groups fifo$chain [add_region merge_fifo_$chain $box]
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
+        set group fifo$chain
+    } elseif {[regexp {^u_merge/g_chain\[([02])\]\.edge_} $name -> chain]} {
+        set group edge$chain
+    } elseif {[regexp {^u_merge/mat_data\[([0-9]+)\]} $name -> bit]} {
+        set group matrix[expr {$bit / 128}]
+    } else {
+        continue
+    }
+    [dict get $groups $group] addInst $inst
+    dict incr members $group
+}
+dict for {group count} $members {
+    set box [lindex [[[dict get $groups $group] getRegion] getBoundaries] 0]
+    puts "Floorplan: region $group holds $count cells in ([format %.2f [microns [$box xMin]]], [format %.2f [microns [$box yMin]]]) to ([format %.2f [microns [$box xMax]]], [format %.2f [microns [$box yMax]]])"
+}
 
 write_db $build_dir/floorplan.odb

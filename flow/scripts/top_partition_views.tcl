@@ -41,7 +41,12 @@ read_sdc $project_dir/constraints/ce_chain.sdc
 
 # The arcs count from the clock pin, and an ideal latency stands in for the tree that the partition
 # does not have yet, so the top sees its registers clocked that much after the pin.
-set insertion [partition_insertion]
+# Without the partition's tree report (a checkout that has run only placement) the views carry no
+# insertion delay, which serves the floorplan and its checks but not the top's tree.
+if {[catch {partition_insertion} insertion]} {
+    puts "Views: $insertion, so the views carry no insertion delay"
+    set insertion 0.0
+}
 set_clock_latency $insertion [get_clocks clk]
 puts "Views: ideal clock latency [format %.1f $insertion] ps"
 

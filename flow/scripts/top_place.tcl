@@ -7,41 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 global_routing_layers
 
-# scan flops
-#
-# SE and SI stay open until the segments are stitched after global placement, so that the placer's
-# timing repair does not buffer scan_en.
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
-    if {![regexp {^DFF(H|L)QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> edge drive suffix]} {
-        if {[string match DFF* $name] || [string match DH* $name] || [string match DL* $name]} {
-            error "[$inst getName] is a $name, which has no scan twin"
-        }
-        continue
-    }
-    set twin [$db findMaster SDF${edge}x${drive}_$suffix]
-    if {$twin eq "NULL"} {
-        error "no scan twin for $name"
-    }
-    set inst_name [$inst getName]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block $twin $inst_name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$scan_flop findITerm $pin] connect $net
-        }
-    }
-    incr swapped
-}
-puts "Scan: $swapped top flops replaced by scan flops"
-global_connect
-
 # symbol stages
 #
 # The first stage is fixed against the sym_in pins on the south edge and the second against the sym_out

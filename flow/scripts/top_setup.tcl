@@ -4,7 +4,11 @@ set design desna_ce
 set partition ce_chain
 set project_dir [file normalize [file join [file dirname [info script]] ../..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# TOP_BUILD_DIR moves the stages onto a copy of the top's results (build/desna_ce unless set).
 set build_dir $project_dir/build/desna_ce
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+    set build_dir [file normalize $::env(TOP_BUILD_DIR)]
+}
 set work_dir $build_dir/work
 set report_dir $build_dir/reports
 set sdc_file $project_dir/constraints/desna_ce.sdc
@@ -56,6 +60,9 @@ set side_margin 10.8
 set outline_grid 2.16
 set site_grid 0.054
 set target_utilization 0.54
+set south_band_utilization 0.48
+# height of the strip along the south edge that holds the matrix register
+set matrix_strip 3.24
 set growth_allowance 0.12
 set partition_halo 0.54
 set edge_pin_layer M4
