@@ -1,0 +1,151 @@
+desna_ce hand-off views
+=======================
+
+These runs wrote the hand-off views of both levels with ``make handoff`` and compared the timing model of the
+assembled block with the flat timing it was written from (``make handoff-compare``). Both ran on kept copies
+of the first pass's final databases, route_4 for the top and eco_2 for the partition, with
+``HANDOFF_NUM_CORES=1`` and one thread for the comparison. Every figure below is first pass, route_4, and has
+to be made again on the final databases.
+
+Views
+-----
+
+``make handoff`` wrote the 18 views and the two pin files and ended with its own check::
+
+    PASS files: 18 files
+    note: ce_chain slow model lists VDD, VSS as signal pins
+    PASS ce_chain slow model: 292 pins, 292 in the abstract
+    PASS desna_ce slow model: 1319 pins, 1319 in the abstract
+    PASS pin file: 1319 pins, 1319 in the abstract
+    PASS top layout: 4 placements of ce_chain
+    PASS partition in top layout: 472922 shapes and 880203 instances in ce_chain
+    hand-off views: PASS
+
+Its first run failed on the partition's models, which list ``VDD`` and ``VSS`` as input pins because they
+are written from the partition's database, while the abstract gives them as supply pins. The check now leaves
+the supply pins out on both sides and prints the note above. The models themselves were not changed. The
+check was also run on a copy of the views with the partition's GDS and fast model in place of the top's,
+and failed on both (``no cell desna_ce or ce_chain``, ``has no cell desna_ce``).
+
+The pin-order generator was run on a missing database and on a copy of route_4's database whose
+``mat_ready`` had its pin removed. Both runs failed and left the integration notes unchanged::
+
+    FAIL pin order: /var/cache/desna-ce/handoff_dev/scratch/missing/final.odb does not exist
+    FAIL pin order: port mat_ready has 0 pin shapes, not one
+
+How the model was written and compared
+--------------------------------------
+
+The model is written in one ``sta`` session for each corner from the top's netlist and parasitics, with the
+partition's read once for each of the four instances, as the flat timing check reads them. The constraints
+hold the two clocks and nothing else, the clocks are propagated and their source latency is 0, so the arcs
+carry the block's own insertion delay and no driving cell. In the flat sessions 2,580 drivers have no
+parasitics. They are the unread AXI address and data inputs, tie cells, the clock tree's dummy loads in the
+partitions (407 in each), 32 cells of each partition's twiddle table and unread memory outputs. They were
+listed by kind and not examined one by one.
+
+The comparison times the flat block and the model, placed in a harness with the top's ports, in the same
+way. Both clocks are propagated from their pins, every input gets a delay of 0 against the clock of its
+interface (``aclk`` for the AXI port and ``aresetn``, ``clk`` for the rest) and 10 ps of slew, and every
+output a delay of 0 and 4 fF. For an input, the setup requirement is the distance from the launch to the
+capture edge less the setup slack, and the hold requirement is the hold slack negated. For an output, the
+latest delay is the same distance less the setup slack, and the earliest is the hold slack. All of them
+count from the clock edge at the block's pin. The distance is 1,704.54 ps from ``aclk`` to ``aclk`` and
+852.27 ps between every other pair, since the rising edges are aligned.
+
+Model against flat timing
+-------------------------
+
+The worst port of each interface, by the flat figure, in ps. The difference is the model's figure less the
+flat one. None of these paths passes a memory, so none rests on the memories' typical views.
+
+==============  ======  =========  =====================  =========  ==========  ==========
+interface       corner  figure     port                   flat (ps)  model (ps)  difference
+==============  ======  =========  =====================  =========  ==========  ==========
+chain samples   SS      setup req  ``chain0_data[43]``    -341.4     -341.1      +0.3
+chain samples   SS      hold req   ``chain2_data[30]``    976.3      976.0       -0.3
+chain samples   FF      setup req  ``chain0_data[43]``    -307.1     -307.2      -0.1
+chain samples   FF      hold req   ``chain2_data[21]``    795.1      796.2       +1.1
+symbol bus in   SS      setup req  ``sym_in_data[36]``    -205.8     -206.5      -0.7
+symbol bus in   SS      hold req   ``sym_in_data[124]``   414.5      415.3       +0.8
+symbol bus in   FF      setup req  ``sym_in_data[36]``    -245.0     -245.8      -0.8
+symbol bus in   FF      hold req   ``sym_in_data[147]``   344.1      345.2       +1.1
+symbol bus out  SS      max delay  ``sym_out_data[10]``   729.3      725.9       -3.4
+symbol bus out  SS      min delay  ``sym_out_data[238]``  663.3      679.8       +16.5
+symbol bus out  FF      max delay  ``sym_out_data[10]``   413.6      411.0       -2.6
+symbol bus out  FF      min delay  ``sym_out_data[238]``  383.5      389.7       +6.2
+matrix out      SS      max delay  ``mat_data[232]``      779.7      776.3       -3.4
+matrix out      SS      min delay  ``mat_data[167]``      634.8      658.4       +23.6
+matrix out      FF      max delay  ``mat_bin[0]``         521.1      518.5       -2.6
+matrix out      FF      min delay  ``mat_data[167]``      442.8      454.4       +11.6
+mat_ready       SS      setup req  ``mat_ready``          -140.8     -140.6      +0.2
+mat_ready       SS      hold req   ``mat_ready``          456.4      456.2       -0.2
+mat_ready       FF      setup req  ``mat_ready``          -57.8      -58.2       -0.4
+mat_ready       FF      hold req   ``mat_ready``          353.6      354.0       +0.4
+AXI requests    SS      setup req  ``s_axi_awvalid``      -194.8     -195.7      -0.9
+AXI requests    SS      hold req   ``s_axi_awaddr[6]``    405.8      406.7       +0.9
+AXI requests    FF      setup req  ``s_axi_awvalid``      -143.7     -144.4      -0.7
+AXI requests    FF      hold req   ``s_axi_awaddr[6]``    247.1      247.8       +0.7
+AXI responses   SS      max delay  ``s_axi_bresp[1]``     780.3      777.3       -3.0
+AXI responses   SS      min delay  ``s_axi_arready``      135.9      144.5       +8.6
+AXI responses   FF      max delay  ``s_axi_bresp[1]``     422.6      420.0       -2.6
+AXI responses   FF      min delay  ``s_axi_wready``       71.2       73.2        +2.0
+==============  ======  =========  =====================  =========  ==========  ==========
+
+Over every port of each interface, the largest difference (ps) was as below, where late stands for the setup
+requirement or the latest delay, and early for the hold requirement or the earliest delay.
+
+==============  ========  =========  ========  =========
+interface       SS late   SS early   FF late   FF early
+==============  ========  =========  ========  =========
+chain samples   -0.8      +0.8       -0.9      +1.1
+symbol bus in   -0.8      +0.8       -1.1      +1.1
+symbol bus out  -3.6      +18.5      -2.6      +7.4
+matrix out      -4.0      +34.4      -3.0      +18.0
+mat_ready       +0.2      -0.2       -0.4      +0.4
+AXI requests    -1.0      +0.9       -0.9      +0.9
+AXI responses   -3.3      +26.0      -2.7      +12.5
+==============  ========  =========  ========  =========
+
+The inputs' requirements agree within about 1 ps, and the outputs' latest delays are 2.3 to 4.0 ps earlier
+in the model, which is slightly optimistic for the integrator's setup. The outputs' earliest delays are the
+real difference. ``write_timing_model`` gives each output one clock-to-output arc per corner, from the
+latest path, and the timing tool takes it for the earliest change too. In the model the matrix outputs
+change up to 34.4 ps (SS) and 18.0 ps (FF) later than in the flat block, the AXI responses 26.0 and 12.5 ps
+and the symbol bus 18.5 and 7.4 ps, which hides that much hold at the integrator's registers. *Desna-CE
+integration notes* ask for that margin at the block's outputs. The few picoseconds on the latest delays were
+not traced.
+
+The earliest AXI response at SS (``s_axi_arready``, 135.9 ps) is the combinational path from ``test_mode``
+through the reset bypass, which the functional mode holds off. The scan outputs, not in the tables, agree
+within 3.4 ps on their latest delay and change up to 11.4 ps later in the model.
+
+The comparison first ran on a scratch copy of the same models (identical files), where the AXI requests were
+picked out by ``s_axi_aw*`` and similar patterns, which also took in the ready outputs. ``make
+handoff-compare`` then ran with the groups named port by port, and its SS results matched the scratch run's
+line by line. Its tables were written again with ``COMPARE_REUSE=1`` once the scan outputs, which had shared
+a group with the test inputs, had one of their own.
+
+Other figures of these runs
+---------------------------
+
+The model gives ``clk`` a clock tree path of 489.9 to 1,197.9 ps at SS and 311.5 to 938.5 ps at FF, and
+``aclk`` one of 505.2 to 521.5 ps and 296.8 to 306.4 ps. The long end of ``clk`` was not traced. We expect
+it behind the clock nets with a slew of up to 1,381.9 ps that sign-off of route_4 reports. The functional
+constraints, read on the top's database for the written SDC, found the mean arrival at the top's registers
+at 572.7 ps (SS) and 406.0 ps (FF) for ``clk`` and 525.9 ps and 307.0 ps for ``aclk``.
+
+With the inputs at 0 ps against the pin, the chain samples need data held 976.3 ps after the clock edge at
+the pin at SS (``chain2_data[30]``), which is 403.6 ps after the mean arrival that their 0 ps minimum budget
+counts from. This matches the hold miss at the sample inputs that sign-off of route_4 lists.
+
+``report_power`` in the flat sessions, with the tool's default switching activity, gave 645 mW at SS and
+970 mW at FF, of which the memories' typical views are 156 mW. These are estimates.
+
+Not checked
+-----------
+
+The written constraints were not timed again against the block, and sign-off was not run on the views.
+The memory flag of the comparison found no memory on any port's path, but it has not been seen to find
+one. The partition's models were written as the flow writes its own and were not compared with the
+partition's flat timing.

@@ -90,3 +90,16 @@ inputs changes.
 - doc/verification.rst: the testbench, its runs, and what is not covered
 - doc/design_review.rst: the review cases and what covers each
 - runs/: run records and pictures
+
+## Hand-off views
+
+`make handoff` writes the views that the modem integrator receives into `build/handoff/`, from the final
+databases of both levels (`HANDOFF_CE_DIR` and `HANDOFF_TOP_DIR` point it at other copies of them), and
+checks that they agree. `make pin-order` rewrites only the pin order of the integration notes and the pin
+files. The notes themselves are *Desna-CE integration notes*, and the model's comparison with flat timing is
+the run record *desna_ce hand-off views* (`make handoff-compare`).
+
+| level | views |
+|---|---|
+| ce_chain | abstract LEF, GDS, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes |
+| desna_ce | abstract LEF, GDS with the four partitions, Liberty at SS and FF from flat timing, netlist, SPEF of the top's nets, SDC of both modes, pin file as CSV and as `place_pin` commands |
