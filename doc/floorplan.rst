@@ -305,21 +305,104 @@ Power grid
 ~~~~~~~~~~
 
 The top's own cells get the partition's lower grid (M1 and M2 rails, M5 and M6 straps at 5.4 um), which
-pdngen leaves out over the partitions. Above it, three layers cover the whole die, and the block's supply
-pins are the M9 straps.
+pdngen leaves out over the partitions. Above it, M7, M8 and M9 cover the whole die, and the block's supply
+pins are the M9 straps. Over each partition a macro grid replaces the die's M7 and M8 with denser straps,
+placed from the instance's edges, so the pattern moves with the partition when the floorplan changes. Every
+crossing of these M7 straps with a partition's M6 supply pins has a via array.
 
-=====  ==========  ==========  ==========  ==========================================================
-layer  direction   width (um)  pitch (um)  joins
-=====  ==========  ==========  ==========  ==========================================================
-M7     vertical    0.544       21.6        the partitions' M6 supply pins and the top's M6 straps
-M8     horizontal  1.6         21.6        M7
-M9     vertical    1.6         21.6        M8, supply pins of the block
-=====  ==========  ==========  ==========  ==========================================================
+=====  =====================  ==========  ==========  ===================  ===================================
+layer  where                  direction   width (um)  pitch (um)           joins
+=====  =====================  ==========  ==========  ===================  ===================================
+M7     bands, spine, margins  vertical    0.544       21.6                 the top's M6 straps, M8
+M7     over the partitions    vertical    0.544       5.4, and 2.7 within  the partitions' M6 supply pins, M8
+                                                      14 um of the axis
+M8     bands, spine, margins  horizontal  1.6         21.6                 M7, M9
+M8     over the partitions    horizontal  1.6         6.4                  M7, M9
+M9     whole die              vertical    1.6         21.6                 M8, supply pins of the block
+=====  =====================  ==========  ==========  ===================  ===================================
 
-The M7 straps are far apart because the long buses over the partitions use the M7 tracks between them. The
-V6 arrays have a cut pitch of 0.34 x 0.08 um and the V8 arrays 0.114 um, since pdngen's own arrays break
-the rule deck's cut spacing there. The platform gives M8 and M9 no resistance, so the flow sets the
-extraction rules' values (8.4e-3 and 8.9e-3).
+The pitch is that of one net, and the VSS and VDD straps of a pair are 0.544 um apart. The V6 arrays have a
+cut pitch of 0.34 x 0.08 um (six cuts where an M7 strap crosses a pin) and the V8 arrays 0.114 um, since
+pdngen's own arrays break the rule deck's cut spacing there. The platform gives M8 and M9 no resistance, so
+the flow sets the extraction rules' values (8.4e-3 and 8.9e-3).
+
+Sizing over the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each partition draws 87.1 mW, which is 124 mA on each rail at 0.7 V, and the top's share of the static drop
+is 2% (14 mV). Each net's pin is 27 M6 straps of 0.288 um across the partition, so 4.6 mA a strap. The
+sign-off's drop analysis draws each strap's current at the strap's midpoint. The straps leave the same margin
+at both ends, so every midpoint lies on the partition's vertical axis, 68.28 um from either edge, and the
+drop is decided by how close the M7 straps of each net come to that axis. On the route_4 grid the nearest VDD strap was 9.4 um
+from the axis of ``u_chain0``, and that length of pin strap (1.32 ohm/um) alone accounts for 38 mV of the 50.7 mV
+that sign-off measured.
+
+A VSS and VDD pair is therefore centred on the axis, each strap 0.544 um from it, and within 14 um of the
+axis a second set of pairs sits halfway between the regular ones. We aimed at 10 mV, which leaves 4 mV for
+the top's own cells and for a partition that moves or changes width, and split it as below. Resistances
+are the technology LEF's: 0.38, 0.40 and 0.34 ohm per square on M6, M7 and M8, 8.2 ohm a V6 or V7 cut and
+6.3 ohm a V8 cut. The measured column is the drop that goes away when the analysis makes that element
+ideal, for the worst partition (``u_chain0``), VDD and VSS.
+
+======================  ==================================================  ========  =====  ==========
+element                 hand estimate                                       estimate  share  measured
+                                                                            (mV)      (mV)   (mV)
+======================  ==================================================  ========  =====  ==========
+V6 and the pins' M6     straps of the net 0.54, 2.16, 3.24 and 4.86 um      4.5       5      5.5, 5.2
+                        from the axis, each 1.37 ohm of V6 plus its M6,
+                        0.98 ohm in parallel, at 4.6 mA
+M7                      the four straps nearest the axis carry about        0.8       1      0.7, 0.7
+                        0.22 mA/um each (0.74 ohm/um), fed by an M8 strap
+                        of the net every 6.4 um
+V7 and V8               147 and 196 cuts at a crossing (0.056 and 0.032     0.5       1      0.6, 0.9
+                        ohm), 5.7 mA an M8 strap
+M8                      an M8 strap of the net collects 5.7 mA near the     6.5       3      2.1, 3.3
+                        axis and carries it to M9 straps 21.6 um apart,
+                        at worst 10.8 um each way (0.21 ohm/um)
+total                                                                                 10     8.9, 10.1
+======================  ==================================================  ========  =====  ==========
+
+The first line is measured for V6 alone (2.1 and 2.0 mV) plus what is left of the total, which is mostly the
+pins' M6. The hand estimate for M8 takes one strap alone. The M7 straps spread its current over the
+neighbouring M8 straps and M9 crossings, so the analysis gives less, and the figure depends on where the M9
+straps fall against the axis (1.8 to 7.8 um from it on the route_4 floorplan). M8 is at the closest pitch
+that 1.6 um straps with 1.6 um spacing allow, since it carries no signals.
+
+The drop was estimated with OpenROAD's ``analyze_power_grid`` on the route_4 floorplan (run pdn_dev), fed at
+the M9 pins, with 87.1 mW on each partition at 0.7 V and the top's own cells left out, as they are not
+placed at the floorplan. The same estimate of the old grid agrees with sign-off's figure for route_4.
+
+=========================================  ===========  ===========  ====================================
+grid                                       VDD          VSS          run
+=========================================  ===========  ===========  ====================================
+21.6 um M7 and M8 (route_4), sign-off      7.25%        7.04%        route_4 sign-off
+21.6 um M7 and M8, estimate                7.12%        6.96%        pdn_dev
+this grid, estimate                        1.27%        1.44%        pdn_dev
+this grid, partitions moved by 1 um        1.31%        1.47%        pdn_dev
+=========================================  ===========  ===========  ====================================
+
+M7 tracks for the buses
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A 0.544 um strap and its spacing take 10 M7 tracks (0.064 um pitch), and a pair 20. The regular 5.4 um
+pitch takes a quarter of the tracks over a partition, and the extra pairs stay within 14 um of the axis,
+away from the spine and the row pins. The northern partitions' 131 row pins need one track every 0.096 um
+in the stretch 21 to 34 um from the inner edge, on their way south over ``u_chain1`` and ``u_chain3``, and
+the 240-bit symbol bus crosses the middle of the die. The free tracks counted on the grid of run pdn_dev
+are below, the same for ``u_chain1`` and ``u_chain3``.
+
+=====================================================  ======  ======  =====  ======================
+span over a southern partition                         tracks  free    taken  needed
+=====================================================  ======  ======  =====  ======================
+row pin stretch (21 to 34 um from the inner edge)      203     163     20%    131 (at most 33% taken)
+inner 40 um                                            625     485     22%    row pins and most of
+                                                                              the symbol bus
+whole partition width (136.57 um)                      2,134   1,514   29%
+spine (11.88 um)                                       185     165     11%
+=====================================================  ======  ======  =====  ======================
+
+The route_4 grid left 2,014 tracks free over a partition, so the denser grid costs 500 tracks a partition,
+40 of them in the row pin stretch.
 
 Clock structure
 ~~~~~~~~~~~~~~~

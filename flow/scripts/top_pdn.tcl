@@ -15,8 +15,6 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# The M7 straps are spread out, since the buses over the partitions use the M7 tracks between them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
@@ -29,9 +27,28 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The partitions' supply pins are their M6 straps, joined to the M7 straps that cross them.
+# partitions: own M7 and M8 straps over each instance
+set m7_pitch 5.4
+set m7_pair 1.088
+set m8_pitch 6.4
+
+# The sign-off's drop analysis draws the current of each M6 supply strap at the strap's midpoint, which is
+# on the partition's vertical axis. A VSS and VDD pair is therefore centred on that axis, with extra pairs
+# halfway between the regular ones within 14 um of it. Offsets count from the instance's left edge, in
+# either orientation.
+set axis [expr {[[[ord::get_db] findMaster $partition] getWidth] / 2000.0}]
+set m7_offset [expr {fmod($axis - $m7_pair / 2, $m7_pitch)}]
+set band_offset [expr {$axis - $m7_pair / 2 - 2.5 * $m7_pitch}]
+
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -orient {R0 MY}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset \
+    -starts_with GROUND
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $band_offset \
+    -number_of_straps 6 -starts_with GROUND
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset 1.6
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
