@@ -52,7 +52,8 @@
     "instance": "dut.u_chain0",
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/bench/cases"
     ],
     "seconds": 5,
     "plusargs": [
@@ -63,6 +64,7 @@
       "+case=core_reset",
       "+case=axi_reset",
       "+case=saturation",
+      "+case=low_shift +cases=tests/bench/cases",
       "+case=threshold",
       "+case=axi"
     ]

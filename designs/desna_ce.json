@@ -63,7 +63,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/bench/cases"
     ],
     "seconds": 5,
     "plusargs": [
@@ -74,6 +75,7 @@
       "+case=core_reset",
       "+case=axi_reset",
       "+case=saturation",
+      "+case=low_shift +cases=tests/bench/cases",
       "+case=threshold",
       "+case=axi"
     ]

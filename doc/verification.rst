@@ -10,9 +10,14 @@ of the AXI4-Lite port are checked by a second module, ``axi_lite_checker`` in tb
 same pins.
 
 The bench is built once with Verilator (``--binary --timing``) and run once per case, selected by ``+case=NAME``.
-Eight runs play a case from tests/cases/NAME/ in the format of tests/cases/README.rst, and one run, ``axi``,
-exercises the register port with directed accesses and no case files. Every run ends with ``BENCH PASS`` or
-``BENCH FAIL`` as its last line.
+Nine runs play a case in the format of the testbench cases description (tests/cases/README.rst): eight from
+tests/cases/NAME/ and ``low_shift`` from tests/bench/cases/, which ``+cases=tests/bench/cases`` selects. The
+``core_reset`` and ``axi_reset`` runs go on after their case with a reset phase of their own (see below). One run,
+``axi``, exercises the register port with directed accesses and no case files. Every run ends with ``BENCH PASS``
+or ``BENCH FAIL`` as its last line.
+
+Row parity faults cannot be caused at the ports, so they are tested by a second bench, ``parity_faults_tb``, which
+does reach inside the design (see parity faults below).
 
 How a case is played
 --------------------
@@ -74,15 +79,22 @@ Runs
    * - ``core_reset``
      - ``rst_n`` alone for 5 cycles in mid-traffic, then a release inside the chain skew (DROPS 1), and a write
        right after the release. A last reset comes while a stalled read-out holds rows in the merge FIFOs and
-       in the partitions' row and skid registers, and no row of that packet may appear after it.
+       in the partitions' row and skid registers, and no row of that packet may appear after it. The reset
+       phase follows.
      - clocks, resets and modes
      - 2, 16, 17
    * - ``axi_reset``
-     - ``aresetn`` alone for 6 ``aclk`` cycles with a read waiting, and accesses right after the release.
+     - ``aresetn`` alone for 6 ``aclk`` cycles with a read waiting, and accesses right after the release. The
+       reset phase follows.
      - clocks, resets and modes
      - 4, 16, 17
    * - ``saturation``
      - Full-scale samples with ROW_SHIFT 0.
+     - row output
+     - 12
+   * - ``low_shift``
+     - Four packets with the workload's channels at ROW_SHIFT 0, 1, 2 and 3, where many components lie just
+       above or just below the clip (1,371 of 2,048 rows saturate).
      - row output
      - 12
    * - ``threshold``
@@ -147,28 +159,79 @@ The control outputs are ``mat_valid``, ``sym_out_valid``, the three ready output
 ``s_axi_rvalid``. Verilator is two-state, so the unknown check only matters in a four-state simulator.
 
 In ``core_reset`` at least one ``rst_n`` release after the first, and in ``axi_reset`` at least one ``aresetn``
-release, must be followed by a request on the port within its first ``aclk`` edges. That request then has to
-complete like any other, so the run fails if the case ever stops testing the first cycle after a reset.
+release, must be followed by a request on the port at the first ``aclk`` edge after the reset has ended (see below).
+That request then has to complete like any other, so the run fails if the runs ever stop testing the first cycle
+after a reset.
 
 Reset timing at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset acts two or three cycles after its port changes, counted from the first edge that samples the port low. A
-flop reset at the third edge changes its output only after that edge. We therefore require the ready outputs to be
-low, and any pending response to be gone under ``aresetn``, from the fifth edge of the reset's own clock at which
-the port is sampled low, and allow anything up to then. For ``rst_n`` as seen by the ``aclk`` logic, this is what
-the two synchronizer flops and the next ``aclk`` edge give when the port falls on an odd ``clk`` edge. The strict
-acceptance check applies once ``rst_n`` has been high for more than 8 ``clk`` edges and ``aresetn`` for more than
-4 ``aclk`` edges.
+The bench takes the reset latencies of the specification (Desna-CE specification, Clocks, resets and modes) as
+exact. Counting from edge j, the first edge of its own clock that samples the port low, every ``clk`` flip-flop
+takes the core reset at edges j + 3 on, and the AXI channel logic takes ``aresetn`` at ``aclk`` edges j + 2 on.
+Release works the same way from the first edge that samples the port high, so the first cycle after a core reset
+is cycle j + 3 and the first after an AXI reset is ``aclk`` cycle j + 2. The ready flags are registered on ``aclk``
+from the core reset, so at an ``aclk`` edge they show the core reset of the ``aclk`` edge before. That gives these
+rules, in edges of ``clk`` (k is the edge being checked):
 
-For the symbol bus, the valid bit of cycle n is expected to be cleared for sure when the port was low at both edges
-n - 3 and n - 4, or at both n - 4 and n - 5. It may be cleared when the port was low at any edge from n - 6 to
-n - 2. Otherwise ``sym_out_valid`` must equal ``sym_in_valid`` of cycle n - 2 exactly. A valid bit that appears
-where the input had none always fails. The matrix hold check is suspended while ``rst_n`` was low in the last 7
-cycles, because the core reset empties the merge.
+=================================================  ===========================================================
+condition                                          rule
+=================================================  ===========================================================
+``rst_n`` low at edge k - 5                         ready outputs low at ``aclk`` edge k
+``aresetn`` low at ``aclk`` edge k - 4              ready outputs low at ``aclk`` edge k, pending responses lost
+``aresetn`` low at ``aclk`` edge k - 6              no response at ``aclk`` edge k
+neither of the first two                            a request with nothing pending is accepted at edge k
+``rst_n`` low at edge k - 4 or k - 5                ``sym_out_valid`` low in cycle k, else ``sym_in_valid`` of
+                                                    cycle k - 2
+``rst_n`` low in the last 8 cycles                  the matrix hold check is suspended
+=================================================  ===========================================================
+
+For example, with ``rst_n`` low at edges 100 to 107 the clk logic is in reset at edges 103 to 110, the ready
+outputs are low at every ``aclk`` edge from 106 to 112, a field whose first sample is in cycle 111 (the first cycle
+after the reset) is taken, and a read presented at edge 112 (the first ``aclk`` edge after the reset) is accepted at
+edge 114. A response
+already visible at the first edge of an AXI reset is neither taken nor judged.
 
 Nothing is judged before the resets have surely acted at the start of a run, so the random start states of a
 gate-level run do not count.
+
+Reset phases
+~~~~~~~~~~~~
+
+After its case, each reset run plays packets of the ``workload`` case again, with that case's configuration and
+expected matrices. The bench finds each chain's field as the run of ``valid`` that ends at the packet's last sample
+and places it where the phase needs it. Both phases first make one dropped packet, a three-cycle field on all four
+chains, so that DROPS is not 0 when the reset comes.
+
+In ``core_reset`` packets A and B (workload packets 0 and 1) follow each other as in that case, and ``rst_n`` is low
+for 8 cycles from field cycle 1,500 of B, while A is in its transform. A read and a write are accepted 7 cycles
+before the port falls and their responses are held until after the reset has acted. B's samples go on through
+the reset, and its ``valid`` falls in the last cycle that the clk logic is still in reset. Packet C, workload packet
+4, whose four chains start together, then starts in the first cycle after the reset, and a read and a write are
+presented at that ``aclk`` edge. A second reset of 4 cycles ends between two ``aclk`` edges, and the next field
+starts on chains 0 and 1 in the last cycle of the reset and on chains 2 and 3 in the first cycle after it.
+
+==========================================  =================================================================
+checked                                     expected
+==========================================  =================================================================
+held read and write                         OKAY, the read with the value before the reset
+read and write in the first cycle after     accepted one ``aclk`` edge later, NOISE_RANGE at its reset
+                                            value, the write kept
+packets A and B                             no matrix, nothing counted
+packet C                                    its 128 matrices, PACKETS 1
+field of the second reset                   chains 0 and 1 skip it, so it is dropped: DROPS 1, no matrix
+counters and configuration                  back to reset values after each reset
+==========================================  =================================================================
+
+In ``axi_reset`` packets A, B and C are workload packets 0 to 2, in their order and spacing. ``aresetn`` is low for
+6 ``aclk`` cycles from field cycle 1,500 of B, while A is in its transform, and a read and a write whose responses
+are held at that point must be lost. A read and a write presented in the first cycle after the reset must be
+accepted at that edge. A second ``aresetn`` pulse of 4 ``aclk`` cycles covers the end of B's field and B's start,
+and ends so that C's first sample and another read and write come in the first cycle after it. All three packets
+must give their matrices, the configuration and DROPS must be kept across both resets, and PACKETS must end at 3.
+
+The placement is checked before the first cycle of the phase. A donor packet that is missing, or whose fields are
+not 3,072 cycles long, stops the run. Each access of the phase must be presented at the edge it was planned for.
 
 Failing safely
 ~~~~~~~~~~~~~~
@@ -198,16 +261,131 @@ command reports them as ``bench_matrix_cycles`` and ``bench_symbol_latency_cycle
 Running
 -------
 
-``tb/run_bench.sh`` builds the bench under build/bench/ with the design files of designs/desna_ce.json and the
-macro models of tb/models/, and runs every case, or the cases named on its command line. It prints each run's
-verdict, processor time, first errors and figures. The sign-off runner is
-``signoff run signoff/desna_ce.toml --only bench``, which adds the macro models itself.
+``tb/run_bench.sh`` builds both benches under build/bench/ (or the folder that ``BENCH_DIR`` names) with the design
+files of designs/desna_ce.json and the macro models of tb/models/, and runs every run, or the runs named on its
+command line. ``parity_faults`` names the parity fault bench. It prints each run's verdict, processor time, first
+errors and figures. The sign-off runner is ``signoff run signoff/desna_ce.toml --only bench``, which adds the macro
+models itself. The ``low_shift`` case is written by ``python3 tests/bench/low_shift.py``, which builds it with the
+case generator of tests/cases/ and a seed of its own.
+
+Partition unit bench
+~~~~~~~~~~~~~~~~~~~~
+
+tests/unit/run_chain.sh runs one ``ce_chain`` against the reference model (tests/unit/ce_chain_tb.sv, with vectors
+from tests/unit/chain_vectors.py) and then checks that the bench rejects one corrupted expected row. The partition
+registers ``rst_n`` at its pin, so its flip-flops follow the pin one cycle later. The last two fields check that
+edge: a field whose ``valid`` rises in the cycle where the pin returns high is still inside the partition's reset
+and must be skipped, and one that rises a cycle later must be processed.
+
+Parity faults
+-------------
+
+PARITY_ERRORS counts matrices whose four rows differ in parity. The four partitions share one core reset, take
+``nf_start`` and ``nf_abort`` in the same cycle and deliver exactly one row per bin, in order, so the rows that
+the merge pops together always belong to one packet. No input at the ports can make a parity error.
+
+The parity fault bench, ``parity_faults_tb`` in tests/bench/parity_faults_tb.sv, plays the ``workload`` case and
+makes such matrices from inside the design. It holds the clock of one partition's row register (the gate
+``u_chainN.u_row_output.u_gate_row``) low for the first rows of a packet. That register then still shows the last
+row of the previous packet, with the other parity, while ``row_valid`` and the merge go on as usual. We hold the
+gate instead of forcing the partition's ``row_parity``, because the sign-off mutant check simulates a flattened
+copy of the design in which the partition's ports have no names left. The clock gate cells keep their instance
+names in both forms, so a module bound into the cell finds its gate by the text of its instance path and forces
+the gate's output. Chain 0 is never held. The specification does not say which row's parity numbers a matrix
+whose rows disagree, and with chain 0 left alone ``mat_bin`` has to go on counting bins.
+
+=======  ==============  ==============  ==============  ===============
+packet   chain 1 held    chain 2 held    chain 3 held    faulty matrices
+=======  ==============  ==============  ==============  ===============
+0        0               0               0               0
+1        128             0               0               128
+2        0               128             40              128
+3        64              0               128             128
+4        96              128             0               128
+5        20              0               77              77
+=======  ==============  ==============  ==============  ===============
+
+A chain held for a whole packet is never held in the next one, whose kept row would then be two packets old and
+have the right parity. The run checks:
+
+* every matrix against expected.hex, with the held chains' entries taken from the previous packet's last matrix,
+  and ``mat_bin`` as the bin;
+* PARITY_ERRORS read as 512 after packet 4, before any clear, so bit 9 is set;
+* during packet 5, a read and a clear of PARITY_ERRORS accepted in the same cycle, over and over (510 times in
+  the run), the clear with random data and strobes. The values read, with a last read after the packet, must add
+  up to 589, so an increment lost at a clear or counted twice fails the run;
+* PARITY_ERRORS read as 0 after that, PACKETS 6, DROPS 0 and STATUS 0;
+* exactly 809 row loads held, and exactly three gates found.
+
+A plan that breaks the rule above, fewer than 512 faults before the last packet or a gate that is not found stops
+the run before it starts. A watchdog stops it 8,000 cycles after the stimulus.
+
+The bench is an ``[[extra_bench]]`` of signoff/desna_ce.toml. An extra bench counts for the coverage and mutant checks
+of sign-off, but not at a release, where only the figures of the main bench bind. The sign-off bench check runs
+the main bench alone.
+
+Results
+-------
+
+These are the figures of ``signoff run signoff/desna_ce.toml --only lock,design,bench,coverage,mutants -j 4`` with
+its output in build/bench_work/signoff_top/, of ``signoff run signoff/ce_chain.toml --only lock,design,bench,mutants
+-j 4`` with its output in build/bench_work/signoff_ce/, and of ``tb/run_bench.sh`` with
+``BENCH_DIR=build/bench_work/bench``. The partition's sign-off runs the same ten runs with ``u_chain0`` as its design.
+
+=========================  ==================================================================================
+check                      result
+=========================  ==================================================================================
+bench                      10 of 10 runs pass, 3.33 s of simulation in all; ``matrix_cycles`` 2,109,
+                           ``symbol_latency_cycles`` 2
+parity fault bench         pass, 0.54 s processor time (``tb/run_bench.sh``)
+line coverage              99.6% (1,086 of 1,090), the same with the main bench alone
+branch coverage            99.2% (500 of 504), the same with the main bench alone
+mutants                    25 of 30 caught (26 needed), 22 of them by the main bench alone, 2 more proved
+                           equivalent and replaced
+mutants in control logic   20 of 20 caught
+partition, bench           10 of 10 runs pass, 3.50 s of simulation in all
+partition, mutants         28 of 30 caught, control logic 19 of 20 (2 more set aside), which passes
+=========================  ==================================================================================
+
+The lines and branches not reached are the saturation of the event counters at 0xFFFF, the drop of a waiting
+packet in the combiner's per-chain report (ce_noise_combiner line 181), the saturation of THRESHOLD (line 379) and
+the test mode bypass of the reset synchronizer. The parity fault bench catches three mutants that the main bench
+cannot: the read decode of PARITY_ERRORS, the parity compare of chain 2, and bit 9 of the count stuck at 0.
+
+The partition's survivors are ``reach[14]`` of the row output stuck at 0 in stream 1 Q and inverted in the carry
+test of stream 3 Q, which can only matter for a component of 2**29 or more, and the reset term of the transform's
+pipeline clock gate inverted, which has not been looked into further. The partition's mutant check passes with
+all three.
+
+The reset checks and the parity fault bench were each seen to fail on copies of the RTL made for that purpose:
+
+==========================================================  ==============================================
+copy of the RTL                                             result
+==========================================================  ==============================================
+the previous commit, core reset latency 2                   ``core_reset``, ``axi_reset``, ``axi`` and
+                                                            ``workload`` fail: ready high while the core
+                                                            reset holds, ``sym_out_valid`` a cycle early
+one more core reset register at the top, latency 4          every run fails at the symbol bus check, and
+                                                            ``core_reset`` at acceptance
+one more ``aresetn`` synchronizer stage                     ``axi_reset`` and ``axi`` fail: ready high and
+                                                            a response under the reset
+partition without its pin register                          ``core_reset`` fails: the field of the second
+                                                            reset is taken and gives matrices, DROPS 0
+partition with two pin registers                            ``core_reset`` fails: packet C never comes
+                                                            (watchdog with 512 of 640 matrices)
+partition without its pin register, unit bench              ``ce_chain_tb`` fails: the skipped field begins
+PARITY_ERRORS read without bit 9                            parity fault bench: reads 0 after packet 4
+chain 2 left out of the parity compare                      parity fault bench: 392 after packet 4
+PARITY_ERRORS read at word 12                               parity fault bench: reads 0
+one count per row of chain 1 instead of per matrix          parity fault bench: 288 after packet 4
+a clear that drops the increment of its own cycle           parity fault bench: 576 of 589 counted
+==========================================================  ==============================================
 
 Mutants that no test can catch
 ------------------------------
 
-The sign-off mutant check leaves the mutants below alive. None of them can change a port, for the reasons
-given, so they need no further test.
+The sign-off mutant check (build/bench_work/signoff_top/) leaves the five mutants below alive. None of them can
+change a port in a run that a field of 8-bit samples can drive, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +393,18 @@ given, so they need no further test.
 
    * - mutant
      - reason
-   * - ce_axi_regs, read decode of PARITY_ERRORS at word 12 instead of 8
-     - A read of 0x20 then returns 0, and a read of 0x30 returns the count with SLVERR. Both equal the correct
-       responses while PARITY_ERRORS is 0, and it always is (see below).
-   * - ce_event_counter, bit 9 of the PARITY_ERRORS count stuck at 0
-     - Needs 512 parity errors.
+   * - ce_row_output, chain 3, stream 1 Q, bit 2 of the component's shift copy stuck at 1 in the compare
+       that sets ``reach[10]``
+     - It changes ``reach[10]`` only at ROW_SHIFT 8 to 10, and then drops bit 25 of the word from the clip test.
+       The output changes only when bit 25 is the one bit at or above bit 15 + ROW_SHIFT that differs from the
+       sign, so the component must be at least 2**25. The largest bin component of any case, computed by the
+       reference model, is 1,055,098 (about 2**20, in ``saturation``, with a quarter of its samples at the
+       rails).
+   * - ce_chain, chain 3's copy of the reset for the threshold unit stuck high
+     - The unit's pipeline flags still clear on an abort, and once the cover pass has stopped in reset they run
+       empty within four cycles. The one ``level_valid`` that can leave them after a reset reaches a sequencer
+       that is idle and ignores it, and the combiner, which takes the levels only when all four chains give them
+       in the same cycle. The unit's data registers have no reset.
    * - ce_accumulator, chain 0 bank 2 read enable also set in sub-block 0
      - The extra read's word is never used. Sub-block 0 adds zero instead of the stored word, and every later
        use of the bank's output, by sub-blocks 1 to 7 or by the cover pass, comes after a read of its own.
@@ -234,20 +419,16 @@ given, so they need no further test.
        and the digit's +1 makes it zero again, so every product is unchanged. The mutant check could not
        decide this within its time limit.
 
-PARITY_ERRORS counts matrices whose four rows differ in parity. The four partitions share one core reset, take
-``nf_start`` and ``nf_abort`` in the same cycle and deliver exactly one row per bin, in order, so the rows that
-the merge pops together always belong to one packet.
-
 Not covered
 -----------
 
 * Scan shift and test mode. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read.
   The scan chains are covered by the scan shift simulation (design review 11).
-* A matrix whose four rows differ in parity. No stimulus at the ports can misalign the partitions' rows, so
-  PARITY_ERRORS is only checked at 0 (design review 13).
+* A matrix whose four rows differ in parity, at the ports. The parity fault bench makes them from inside, and
+  does not count at a release (design review 13).
 * Unknown values after reset, in earnest. Verilator is two-state, and the four-state Icarus simulation covers it
   (design review 6).
-* Counter saturation at 0xFFFF and the PACKETS wrap, which would take 65,535 events.
+* Counter saturation at 0xFFFF and the PACKETS wrap, which would take 65,535 events. PARITY_ERRORS reaches 512.
 * Back-pressure that changes every cycle. ``mat_ready`` follows the cases, which hold it high or low for long
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.

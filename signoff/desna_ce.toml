@@ -34,6 +34,12 @@ lef = "build/ce_chain/views/ce_chain.lef"
 gds = "build/ce_chain/final.gds"
 lib = { slow = "build/ce_chain/views/ce_chain_slow.lib", fast = "build/ce_chain/views/ce_chain_fast.lib", typical = "build/ce_chain/views/ce_chain_typical.lib" }
 
+# Row parity faults forced into the partitions, which no port can cause (Desna-CE verification, Parity faults)
+[[extra_bench]]
+top = "parity_faults_tb"
+files = ["tests/bench/parity_faults_tb.sv"]
+plusargs = ["+case=parity_faults"]
+
 # Ports that the specification gives no budget (resets, scan, test mode)
 [[timing.port]]
 name = ["*"]

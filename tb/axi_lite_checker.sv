@@ -32,16 +32,19 @@ module axi_lite_checker (
   output int          axi_rises_met
 );
 
-  // A reset acts two or three cycles after its port changes, and a flop that it resets changes its output after
-  // that edge. Counting the current edge, a reset port low for more than ACTED edges has surely reached the
-  // logic, and one high for more than ACTED edges has surely released it.
-  localparam int ACTED = 4;
+  // Reset latencies from the port to the logic, in cycles of each reset's own clock. The core reset reaches
+  // every clk flop in exactly CORE_RESET_LATENCY cycles, and the registered ready flags take it at the next
+  // aclk edge. The channel logic takes the AXI reset in exactly AXI_RESET_LATENCY aclk cycles.
+  localparam int CORE_RESET_LATENCY = 3;
+  localparam int AXI_RESET_LATENCY = 2;
+
+  // Port history: bit i is set when the port was low at the edge i cycles of its own clock back
+  logic [15:0] core_history = '0;
+  logic [7:0] axi_history = '0;
 
   // Run lengths of each reset at the port, in edges of its own clock
   int core_low = 0;
-  int core_high = 0;
   int axi_low = 0;
-  int axi_high = 0;
   int core_rise_cycle = -100;
   int axi_rise_cycle = -100;
   bit core_rise_open = 1'b0;
@@ -88,6 +91,7 @@ module axi_lite_checker (
 
   // Inputs change just after the rising edge, so a sample before an aclk rise sees what that edge takes.
   always @(posedge sample) begin
+    core_history = {core_history[14:0], !rst_n};
     if (rst_n) begin
       if (core_low > 0 && core_released) begin
         core_rise_cycle = cycle;
@@ -96,26 +100,25 @@ module axi_lite_checker (
       end
       core_released = core_released || (core_low > 0 && core_seen);
       core_low = 0;
-      core_high++;
     end
-    else begin
+    else
       core_low++;
-      core_high = 0;
-    end
 
     if (!aclk)
       check_edge();
   end
 
   task automatic check_edge();
-    bit holding;
-    bit quiet;
+    bit axi_inside;
+    bit axi_before;
+    bit core_inside;
     bit settled;
     bit write_response;
     bit read_response;
     bit write_taken;
     bit read_taken;
 
+    axi_history = {axi_history[6:0], !aresetn};
     if (aresetn) begin
       if (axi_low > 0 && axi_released) begin
         axi_rise_cycle = cycle;
@@ -124,12 +127,15 @@ module axi_lite_checker (
       end
       axi_released = axi_released || (axi_low > 0 && axi_seen);
       axi_low = 0;
-      axi_high++;
     end
-    else begin
+    else
       axi_low++;
-      axi_high = 0;
-    end
+
+    // The channel logic is in reset at this edge, or was at the previous one. The ready flags were registered
+    // at the previous aclk edge, two clk cycles back, from the core reset of that edge.
+    axi_inside = axi_history[AXI_RESET_LATENCY];
+    axi_before = axi_history[AXI_RESET_LATENCY + 1];
+    core_inside = core_history[CORE_RESET_LATENCY + 2];
 
     // Nothing is judged before both resets have acted.
     core_seen = core_seen || core_low > 3;
@@ -144,26 +150,28 @@ module axi_lite_checker (
     if ($isunknown({awready, wready, arready, bvalid, rvalid}))
       fail("a control output is unknown");
 
-    // Requests presented in the first cycles after a reset ends
-    if (core_rise_open && cycle - core_rise_cycle <= 3 && ((awvalid && wvalid) || arvalid)) begin
-      core_rises_met++;
+    // Requests presented at the first aclk edge after a reset has ended inside
+    if (core_rise_open && cycle - core_rise_cycle >= CORE_RESET_LATENCY) begin
+      if (rst_n && ((awvalid && wvalid) || arvalid))
+        core_rises_met++;
       core_rise_open = 1'b0;
     end
-    if (axi_rise_open && cycle - axi_rise_cycle <= 3 && ((awvalid && wvalid) || arvalid)) begin
-      axi_rises_met++;
+    if (axi_rise_open && cycle - axi_rise_cycle >= 2 * AXI_RESET_LATENCY) begin
+      if (aresetn && ((awvalid && wvalid) || arvalid))
+        axi_rises_met++;
       axi_rise_open = 1'b0;
     end
 
-    // Ready low while a reset holds the port
-    holding = core_low > ACTED || axi_low > ACTED;
-    if (holding && (awready || wready || arready))
+    // Ready low while either reset holds the port logic
+    if ((axi_inside || core_inside) && (awready || wready || arready))
       fail($sformatf("ready high while a reset is asserted (awready %b, wready %b, arready %b, rst_n low %0d, aresetn low %0d)",
                      awready, wready, arready, core_low, axi_low));
 
-    // An AXI reset loses the pending responses
-    if (axi_low > ACTED) begin
-      if (bvalid || rvalid)
-        fail($sformatf("response while aresetn is asserted (bvalid %b, rvalid %b)", bvalid, rvalid));
+    // An AXI reset loses the pending responses. One that is still visible in the first cycle of the reset
+    // is neither taken nor judged.
+    if (axi_before && (bvalid || rvalid))
+      fail($sformatf("response while aresetn is asserted (bvalid %b, rvalid %b)", bvalid, rvalid));
+    if (axi_inside) begin
       if (write_pending)
         lost_writes++;
       if (read_pending)
@@ -172,15 +180,14 @@ module axi_lite_checker (
       read_pending = 1'b0;
     end
 
-    // Response stability, unless aresetn was low in the last few aclk cycles
-    quiet = axi_high > ACTED;
-    if (held_bvalid && quiet) begin
+    // Response stability, unless aresetn has reached the logic since the last edge
+    if (held_bvalid && !axi_inside) begin
       if (!bvalid)
         fail("bvalid fell before bready");
       else if (bresp !== held_bresp)
         fail($sformatf("bresp changed from %0d to %0d before bready", held_bresp, bresp));
     end
-    if (held_rvalid && quiet) begin
+    if (held_rvalid && !axi_inside) begin
       if (!rvalid)
         fail("rvalid fell before rready");
       else if (rdata !== held_rdata || rresp !== held_rresp)
@@ -188,19 +195,19 @@ module axi_lite_checker (
     end
 
     // Write response
-    write_response = bvalid && bready;
-    if (bvalid && axi_low <= ACTED) begin
+    write_response = bvalid && bready && !axi_inside;
+    if (bvalid && !axi_inside) begin
       if (!write_pending)
         fail($sformatf("write response (bresp %0d) with no accepted write", bresp));
       else if (bresp !== (mapped(write_address) ? 2'd0 : 2'd2))
         fail($sformatf("bresp %0d for a write to 0x%02h", bresp, write_address));
     end
-    else if (write_pending && cycle - write_accepted == 2 && quiet)
+    else if (write_pending && cycle - write_accepted == 2 && !axi_inside)
       fail($sformatf("no write response in the cycle after the write to 0x%02h was accepted", write_address));
 
     // Read response
-    read_response = rvalid && rready;
-    if (rvalid && axi_low <= ACTED) begin
+    read_response = rvalid && rready && !axi_inside;
+    if (rvalid && !axi_inside) begin
       if (!read_pending)
         fail($sformatf("read response (rresp %0d, rdata %h) with no accepted read", rresp, rdata));
       else if (rresp !== (mapped(read_address) ? 2'd0 : 2'd2))
@@ -208,7 +215,7 @@ module axi_lite_checker (
       else if (!mapped(read_address) && rdata !== 32'd0)
         fail($sformatf("read of unmapped 0x%02h returned %h", read_address, rdata));
     end
-    else if (read_pending && cycle - read_accepted == 4 && quiet)
+    else if (read_pending && cycle - read_accepted == 4 && !axi_inside)
       fail($sformatf("no read response two aclk cycles after the read of 0x%02h was accepted", read_address));
 
     // Acceptance
@@ -222,8 +229,8 @@ module axi_lite_checker (
     if (read_taken && read_pending && !read_response)
       fail($sformatf("read of 0x%02h accepted while a read response is pending", araddr));
 
-    // A request with nothing pending and both resets long released is accepted at once.
-    settled = core_high > 2 * ACTED && axi_high > ACTED;
+    // A request with nothing pending and neither reset holding the port is accepted at once.
+    settled = !axi_inside && !core_inside;
     if (settled && awvalid && wvalid && !write_taken && !write_pending)
       fail($sformatf("write to 0x%02h not accepted in the cycle it was presented", awaddr));
     if (settled && arvalid && !read_taken && !read_pending)

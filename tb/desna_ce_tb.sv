@@ -15,6 +15,9 @@ module desna_ce_tb;
   localparam int MARKER_CYCLE = 64;
   localparam logic [239:0] MARKER = {8{30'h2b6d_1c35}};
 
+  // Cycles of clk from the rst_n port to every clk flop
+  localparam int CORE_RESET_LATENCY = 3;
+
   // Registers
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] ROW_SHIFT = 8'h04;
@@ -171,6 +174,7 @@ module desna_ce_tb;
 
   // Case data
   string case_name = "";
+  string case_root = "tests/cases";
   logic [203:0] stimulus [MAX_LINES];
   int stimulus_lines = 0;
   logic [203:0] tail_line = '0;
@@ -183,6 +187,19 @@ module desna_ce_tb;
   int packet_count = 0;
   logic [31:0] summary [8];
   int summary_count = 0;
+
+  // Donor case: its packets are played again by the reset runs, with their expected matrices
+  localparam string DONOR_CASE = "workload";
+  logic [203:0] donor_stimulus [MAX_LINES];
+  int donor_lines = 0;
+  logic [527:0] donor_expected [MAX_MATRICES];
+  int donor_matrices = 0;
+  logic [79:0] donor_accesses [MAX_ACCESSES];
+  int donor_access_count = 0;
+  logic [63:0] donor_packet_list [MAX_PACKETS];
+  int donor_packets = 0;
+  int donor_first [MAX_PACKETS][4];
+  logic [31:0] donor_config [4];
 
   // Run state
   bit running = 1'b0;
@@ -263,16 +280,16 @@ module desna_ce_tb;
     return 1'b1;
   endfunction
 
-  // Reads one .hex file of the case into the table that kind names, line by line, so that a short or malformed
-  // file is caught here instead of leaving zeros behind.
-  task automatic load_hex(input string kind, input int digits, input int limit, output int count);
+  // Reads one .hex file of a case into the table that kind names, line by line, so that a short or malformed
+  // file is caught here instead of leaving zeros behind. Files of the donor case go to the donor tables.
+  task automatic load_hex(input string folder, input string kind, input int digits, input int limit, output int count);
     string path;
     string text;
     logic [527:0] value;
     int file;
     int line_number;
 
-    path = {"tests/cases/", case_name, "/", kind, ".hex"};
+    path = {folder == case_name ? case_root : "tests/cases", "/", folder, "/", kind, ".hex"};
     count = 0;
     line_number = 0;
     file = $fopen(path, "r");
@@ -293,7 +310,17 @@ module desna_ce_tb;
         end_run($sformatf("%s has more than %0d lines", path, limit));
       end
       void'($sscanf(text, "%h", value));
-      if (kind == "stimulus")
+      if (folder != case_name) begin
+        if (kind == "stimulus")
+          donor_stimulus[count] = value[203:0];
+        else if (kind == "axi")
+          donor_accesses[count] = value[79:0];
+        else if (kind == "expected")
+          donor_expected[count] = value;
+        else
+          donor_packet_list[count] = value[63:0];
+      end
+      else if (kind == "stimulus")
         stimulus[count] = value[203:0];
       else if (kind == "axi")
         accesses[count] = value[79:0];
@@ -311,11 +338,11 @@ module desna_ce_tb;
   task automatic load_case();
     logic [203:0] last;
 
-    load_hex("summary", 8, 8, summary_count);
-    load_hex("stimulus", 51, MAX_LINES, stimulus_lines);
-    load_hex("axi", 20, MAX_ACCESSES, access_count);
-    load_hex("expected", 132, MAX_MATRICES, expected_count);
-    load_hex("packets", 16, MAX_PACKETS, packet_count);
+    load_hex(case_name, "summary", 8, 8, summary_count);
+    load_hex(case_name, "stimulus", 51, MAX_LINES, stimulus_lines);
+    load_hex(case_name, "axi", 20, MAX_ACCESSES, access_count);
+    load_hex(case_name, "expected", 132, MAX_MATRICES, expected_count);
+    load_hex(case_name, "packets", 16, MAX_PACKETS, packet_count);
 
     if (summary_count != 8)
       end_run($sformatf("summary.hex has %0d lines, not 8", summary_count));
@@ -341,6 +368,62 @@ module desna_ce_tb;
     tail_line = '0;
     tail_line[198:196] = last[198:196];
     watchdog_cycle = (stimulus_lines > last_field_cycle + DRAIN_CYCLES ? stimulus_lines : last_field_cycle + DRAIN_CYCLES) + 4000;
+  endtask
+
+  // The donor's fields are found as runs of valid, one per chain, that end within 8 cycles of the packet's
+  // last sample. Its configuration is what it writes before its first field.
+  task automatic load_donor();
+    logic [31:0] when;
+    logic [7:0] op;
+    logic [7:0] address;
+    logic [31:0] value;
+    int run_start;
+    int last;
+    int word;
+
+    load_hex(DONOR_CASE, "stimulus", 51, MAX_LINES, donor_lines);
+    load_hex(DONOR_CASE, "axi", 20, MAX_ACCESSES, donor_access_count);
+    load_hex(DONOR_CASE, "expected", 132, MAX_MATRICES, donor_matrices);
+    load_hex(DONOR_CASE, "packets", 16, MAX_PACKETS, donor_packets);
+    if (donor_packets < 5)
+      end_run($sformatf("%s has %0d packets, the reset runs need 5", DONOR_CASE, donor_packets));
+
+    for (int i = 0; i < donor_packets; i++)
+      for (int c = 0; c < 4; c++)
+        donor_first[i][c] = -1;
+    for (int c = 0; c < 4; c++) begin
+      run_start = -1;
+      for (int k = 0; k <= donor_lines; k++) begin
+        if (k < donor_lines && donor_stimulus[k][49 * c + 48]) begin
+          if (run_start < 0)
+            run_start = k;
+        end
+        else if (run_start >= 0) begin
+          for (int i = 0; i < donor_packets; i++) begin
+            last = int'(donor_packet_list[i][31:0]);
+            if (k - 1 <= last && k - 1 >= last - 8) begin
+              if (k - run_start != 3072)
+                end_run($sformatf("%s packet %0d: chain %0d field of %0d cycles", DONOR_CASE, i, c, k - run_start));
+              donor_first[i][c] = run_start;
+            end
+          end
+          run_start = -1;
+        end
+      end
+    end
+    for (int i = 0; i < donor_packets; i++)
+      for (int c = 0; c < 4; c++)
+        if (donor_first[i][c] < 0)
+          end_run($sformatf("%s packet %0d: no field on chain %0d", DONOR_CASE, i, c));
+
+    for (int r = 0; r < 4; r++)
+      donor_config[r] = RESET_VALUE[r];
+    for (int i = 0; i < donor_access_count; i++) begin
+      {when, op, address, value} = donor_accesses[i];
+      word = int'(address[7:2]);
+      if (op == 8'h01 && int'(when) < donor_first[0][0] && word >= 1 && word <= 3)
+        donor_config[word] = value & WRITE_MASK[word];
+    end
   endtask
 
   // Clocks and stimulus
@@ -431,9 +514,9 @@ module desna_ce_tb;
     end
 
     // Outputs are judged once the core reset has surely acted.
-    if (!outputs_known && core_low_history[3:2] == 2'b11) begin
+    if (!outputs_known && core_low_history[1:0] == 2'b11) begin
       outputs_known = 1'b1;
-      outputs_known_from = cycle + 3;
+      outputs_known_from = cycle + CORE_RESET_LATENCY + 2;
     end
     if (outputs_known && cycle >= outputs_known_from) begin
       if ($isunknown({mat_valid, sym_out_valid}))
@@ -449,27 +532,23 @@ module desna_ce_tb;
       end_run("too many errors, run stopped");
   endtask
 
-  // The core reset reaches the valid bits two or three cycles after the port. Near a reset the output valid may
-  // be low where the input was high, never the other way.
+  // Both valid bits of the symbol bus are clk flops, so the output valid of cycle n is cleared exactly when the
+  // port was low at edge n - 4 or n - 5.
   task automatic check_symbols();
     logic [239:0] want_data;
     logic want_valid;
-    bit surely_cleared;
-    bit maybe_cleared;
+    bit cleared;
 
     want_data = sym_data_history[(cycle - 2) % 4];
-    want_valid = sym_valid_history[(cycle - 2) % 4];
-    surely_cleared = (core_low_history[5] && core_low_history[4]) || (core_low_history[4] && core_low_history[3]);
-    maybe_cleared = |core_low_history[6:2];
+    cleared = core_low_history[CORE_RESET_LATENCY + 1] || core_low_history[CORE_RESET_LATENCY + 2];
+    want_valid = cleared ? 1'b0 : sym_valid_history[(cycle - 2) % 4];
 
     if (sym_out_data !== want_data)
       report_error($sformatf("sym_out_data %h, expected sym_in_data of cycle %0d, %h", sym_out_data, cycle - 2, want_data));
-    if (sym_out_valid !== want_valid) begin
-      if (sym_out_valid || !maybe_cleared)
-        report_error($sformatf("sym_out_valid %b, sym_in_valid of cycle %0d was %b", sym_out_valid, cycle - 2, want_valid));
-    end
-    else if (sym_out_valid && surely_cleared)
-      report_error("sym_out_valid high although the core reset cleared the symbol bus");
+    if (sym_out_valid !== want_valid)
+      report_error($sformatf("sym_out_valid %b, expected %b (sym_in_valid of cycle %0d %b, rst_n low at %0d and %0d: %b%b)",
+                             sym_out_valid, want_valid, cycle - 2, sym_valid_history[(cycle - 2) % 4], cycle - 4,
+                             cycle - 5, core_low_history[4], core_low_history[5]));
 
     if (marker_latency < 0 && sym_out_valid && sym_out_data == MARKER)
       marker_latency = cycle - MARKER_CYCLE;
@@ -480,7 +559,7 @@ module desna_ce_tb;
   endtask
 
   task automatic check_matrix();
-    if (held_valid && core_low_history[6:0] == '0) begin
+    if (held_valid && core_low_history[CORE_RESET_LATENCY + 4:0] == '0) begin
       if (!mat_valid)
         report_error($sformatf("mat_valid fell while mat_ready was low (bin %0d)", held_bin));
       else if (mat_data !== held_data || mat_bin !== held_bin)
@@ -757,6 +836,11 @@ module desna_ce_tb;
     if (mat_valid)
       report_error("a matrix beyond the expected ones is waiting at the port");
 
+    if (case_name == "core_reset")
+      core_reset_phase();
+    if (case_name == "axi_reset")
+      axi_reset_phase();
+
     if (case_name == "core_reset" && core_rises_met == 0)
       report_error($sformatf("no AXI access presented right after any of %0d rst_n releases", core_rises));
     if (case_name == "axi_reset" && axi_rises_met == 0)
@@ -791,6 +875,278 @@ module desna_ce_tb;
     end
 
     end_run("");
+  endtask
+
+  // Reset phases of the core_reset and axi_reset runs
+
+  // Idle lines up to the given one, random data on the chains
+  task automatic extend_stimulus(input int lines);
+    if (lines > MAX_LINES)
+      end_run($sformatf("reset phase needs %0d lines, the table has %0d", lines, MAX_LINES));
+    for (int k = stimulus_lines; k < lines; k++) begin
+      stimulus[k] = idle_line(1'b1, 1'b1, 1'b1);
+      for (int c = 0; c < 4; c++)
+        stimulus[k][49 * c +: 48] = {$urandom, $urandom};
+    end
+    stimulus_lines = lines;
+    tail_line = idle_line(1'b1, 1'b1, 1'b1);
+  endtask
+
+  function automatic void place_field(input int packet, input int chain, input int at, input int length);
+    for (int k = 0; k < length; k++)
+      stimulus[at + k][49 * chain +: 49] = donor_stimulus[donor_first[packet][chain] + k][49 * chain +: 49];
+  endfunction
+
+  function automatic int donor_start(input int packet);
+    int first;
+    first = donor_first[packet][0];
+    for (int c = 1; c < 4; c++)
+      if (donor_first[packet][c] < first)
+        first = donor_first[packet][c];
+    return first;
+  endfunction
+
+  task automatic expect_packet(input int packet);
+    int found;
+
+    found = 0;
+    for (int m = 0; m < donor_matrices; m++)
+      if (donor_expected[m][527:520] == donor_packet_list[packet][39:32]) begin
+        expected[expected_count] = donor_expected[m];
+        expected_count++;
+        found++;
+      end
+    if (found != 128)
+      end_run($sformatf("%s packet %0d has %0d expected matrices", DONOR_CASE, packet, found));
+  endtask
+
+  task automatic write_donor_config();
+    for (int r = 1; r <= 3; r++)
+      expect_write(8'(4 * r), donor_config[r], 4'hF);
+    for (int r = 1; r <= 3; r++)
+      expect_read(8'(4 * r), donor_config[r], OKAY);
+  endtask
+
+  // A read and a write presented together at the first aclk edge at or after the given cycle. That edge must
+  // be the wanted one, and both must be accepted by the edge given as the limit.
+  task automatic access_pair(input int at, input int limit, input logic [7:0] read_address, input logic [31:0] read_value,
+                             input logic [7:0] write_address, input logic [31:0] write_value);
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_lost;
+    bit read_lost;
+    int write_accepted;
+    int read_accepted;
+    int presented;
+
+    wait_until(at);
+    presented = next_aclk_edge();
+    if (presented != at)
+      report_error($sformatf("accesses meant for cycle %0d presented at %0d", at, presented));
+    fork
+      axi_write(write_address, write_value, 4'hF, 0, write_response, write_lost, write_accepted);
+      axi_read(read_address, 0, data, read_response, read_lost, read_accepted);
+    join
+    if (write_accepted > limit || read_accepted > limit)
+      report_error($sformatf("accesses presented at %0d accepted at %0d (write) and %0d (read), limit %0d", presented,
+                             write_accepted, read_accepted, limit));
+    if (write_lost || write_response !== OKAY)
+      report_error($sformatf("write to 0x%02h presented at %0d: lost %b, response %0d", write_address, presented,
+                             write_lost, write_response));
+    if (read_lost || read_response !== OKAY || data !== read_value)
+      report_error($sformatf("read of 0x%02h presented at %0d: lost %b, response %0d, data %h, expected %h", read_address,
+                             presented, read_lost, read_response, data, read_value));
+  endtask
+
+  // rst_n alone, twice. The first reset comes in packet B's field while packet A is in its transform and a read
+  // and a write response are held, and B's valid falls in the last cycle that the flops are still in reset.
+  // Packet C then starts on all four chains in the first cycle after the reset, with a read and a write. The
+  // second reset is released so that chains 0 and 1 start one cycle too early and chains 2 and 3 just in time.
+  task automatic core_reset_phase();
+    int base;
+    int shift;
+    int reset_from;
+    int release_at;
+    int aligned;
+    int second_from;
+    int second_release;
+    int phase_end;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_lost;
+    bit read_lost;
+    int write_accepted;
+    int read_accepted;
+
+    aligned = -1;
+    for (int i = 0; i < donor_packets && aligned < 0; i++)
+      if (donor_first[i][0] == donor_first[i][1] && donor_first[i][0] == donor_first[i][2] &&
+          donor_first[i][0] == donor_first[i][3])
+        aligned = i;
+    if (aligned < 0)
+      end_run($sformatf("%s has no packet without chain skew", DONOR_CASE));
+
+    base = next_aclk_edge() + 40;
+    shift = base + 400 - donor_start(0);
+    reset_from = donor_start(1) + shift + 1500;
+    if ((reset_from + 8 + CORE_RESET_LATENCY) % 2 != 0)
+      reset_from++;
+    release_at = reset_from + 8;
+    second_from = release_at + CORE_RESET_LATENCY + 3072 + 2700;
+    if ((second_from + 4 + CORE_RESET_LATENCY) % 2 == 0)
+      second_from++;
+    second_release = second_from + 4;
+    phase_end = second_release + CORE_RESET_LATENCY + 3072 + DRAIN_CYCLES + 10;
+
+    extend_stimulus(phase_end);
+    schedule_bursts(base + 60, 1, 23);
+    for (int c = 0; c < 4; c++) begin
+      place_field(0, c, donor_first[0][c] + shift, 3072);
+      place_field(1, c, donor_first[1][c] + shift, release_at + 2 - (donor_first[1][c] + shift));
+      place_field(aligned, c, release_at + CORE_RESET_LATENCY, 3072);
+      place_field(aligned, c, second_release + CORE_RESET_LATENCY - (c < 2 ? 1 : 0), 3072);
+    end
+    schedule_core_reset(reset_from, release_at - reset_from);
+    schedule_core_reset(second_from, second_release - second_from);
+    expect_packet(aligned);
+    watchdog_cycle = phase_end + 4000;
+    $display("note cycle %0d: rst_n low at %0d to %0d and %0d to %0d, packet C from %0d", cycle, reset_from,
+             release_at - 1, second_from, second_release - 1, release_at + CORE_RESET_LATENCY);
+
+    wait_until(base);
+    write_donor_config();
+    wait_until(base + 120);
+    expect_read(DROPS, 32'd1, OKAY);
+
+    // Responses held across the reset: the AXI side keeps them
+    wait_until(reset_from - 8);
+    fork
+      axi_write(NOISE_FACTOR, donor_config[3], 4'hF, 7, write_response, write_lost, write_accepted);
+      axi_read(ROW_SHIFT, 7, data, read_response, read_lost, read_accepted);
+    join
+    if (write_accepted >= reset_from || read_accepted >= reset_from || read_accepted + 16 < reset_from + 4)
+      report_error($sformatf("held accesses accepted at %0d and %0d do not span the reset from %0d", write_accepted,
+                             read_accepted, reset_from));
+    if (write_lost || write_response !== OKAY || read_lost || read_response !== OKAY || data !== donor_config[1])
+      report_error($sformatf("responses held across rst_n: write lost %b response %0d, read lost %b response %0d data %h",
+                             write_lost, write_response, read_lost, read_response, data));
+
+    // First cycle after the reset, an aclk edge: the ready flags follow one aclk edge later
+    access_pair(release_at + CORE_RESET_LATENCY, release_at + CORE_RESET_LATENCY + 2, NOISE_RANGE, RESET_VALUE[2],
+                ROW_SHIFT, donor_config[1]);
+    expect_write(NOISE_RANGE, donor_config[2], 4'hF);
+    expect_write(NOISE_FACTOR, donor_config[3], 4'hF);
+    for (int r = 1; r <= 3; r++)
+      expect_read(8'(4 * r), donor_config[r], OKAY);
+    expect_read(PACKETS, 32'd0, OKAY);
+    expect_read(DROPS, 32'd0, OKAY);
+    expect_read(STATUS, 32'd0, OKAY);
+
+    wait (matrix_count >= expected_count);
+    wait_aclk();
+    expect_read(PACKETS, 32'd1, OKAY);
+
+    // Second reset: one early pair of chains, so the packet is dropped. Its end falls between aclk edges.
+    access_pair(second_release + CORE_RESET_LATENCY + 1, second_release + CORE_RESET_LATENCY + 3, PACKETS, 32'd0,
+                ROW_SHIFT, 32'h0000_000C);
+    expect_read(ROW_SHIFT, 32'h0000_000C, OKAY);
+    wait_until(second_release + CORE_RESET_LATENCY + 3072 + 100);
+    expect_read(DROPS, 32'd1, OKAY);
+
+    wait (edge_number >= phase_end - 10);
+    wait_aclk();
+    expect_read(PACKETS, 32'd0, OKAY);
+    expect_read(DROPS, 32'd1, OKAY);
+    expect_read(SATURATIONS, 32'd0, OKAY);
+    expect_read(PARITY_ERRORS, 32'd0, OKAY);
+    expect_read(STATUS, 32'd0, OKAY);
+    if (mat_valid)
+      report_error("a matrix beyond the expected ones is waiting at the port");
+  endtask
+
+  // aresetn alone, twice. The first reset comes in packet B's field while packet A is in its transform and a
+  // read and a write response are held, which must be lost. A read and a write follow in the first cycle after
+  // it. The second reset ends so that packet C's first sample comes in the first cycle after it, again with a
+  // read and a write. A, B and C must all give their matrices.
+  task automatic axi_reset_phase();
+    int base;
+    int shift;
+    int reset_from;
+    int release_at;
+    int second_from;
+    int second_release;
+    int c_first;
+    int phase_end;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_lost;
+    bit read_lost;
+    int write_accepted;
+    int read_accepted;
+
+    base = next_aclk_edge() + 40;
+    shift = base + 400 - donor_start(0);
+    if ((donor_start(2) + shift) % 2 != 0)
+      shift++;
+    c_first = donor_start(2) + shift;
+    reset_from = donor_start(1) + shift + 1500;
+    reset_from += reset_from % 2;
+    release_at = reset_from + 12;
+    second_release = c_first - 4;
+    second_from = second_release - 8;
+    phase_end = donor_start(2) + shift + 3076 + DRAIN_CYCLES + 10;
+
+    extend_stimulus(phase_end);
+    schedule_bursts(base + 60, 1, 23);
+    for (int p = 0; p < 3; p++)
+      for (int c = 0; c < 4; c++)
+        place_field(p, c, donor_first[p][c] + shift, 3072);
+    schedule_axi_reset(reset_from, release_at - reset_from);
+    schedule_axi_reset(second_from, second_release - second_from);
+    for (int p = 0; p < 3; p++)
+      expect_packet(p);
+    watchdog_cycle = phase_end + 4000;
+    $display("note cycle %0d: aresetn low at %0d to %0d and %0d to %0d, packet C from %0d", cycle, reset_from,
+             release_at - 1, second_from, second_release - 1, c_first);
+
+    wait_until(base);
+    write_donor_config();
+    wait_until(base + 120);
+    expect_read(DROPS, 32'd1, OKAY);
+
+    // Responses held into the reset are lost
+    wait_until(reset_from - 8);
+    fork
+      axi_write(NOISE_FACTOR, donor_config[3], 4'hF, 100, write_response, write_lost, write_accepted);
+      axi_read(NOISE_RANGE, 100, data, read_response, read_lost, read_accepted);
+    join
+    if (!write_lost || !read_lost)
+      report_error($sformatf("responses held across aresetn were not lost (write %b, read %b)", write_lost, read_lost));
+
+    // First cycle after the reset: accepted at once
+    access_pair(release_at + 4, release_at + 4, ROW_SHIFT, donor_config[1], NOISE_FACTOR, donor_config[3]);
+    for (int r = 1; r <= 3; r++)
+      expect_read(8'(4 * r), donor_config[r], OKAY);
+    expect_read(DROPS, 32'd1, OKAY);
+
+    // Second reset, ending as packet C begins
+    access_pair(c_first, c_first, PACKETS, 32'd1, ROW_SHIFT, donor_config[1]);
+
+    wait (matrix_count >= expected_count);
+    wait (edge_number >= phase_end - 10);
+    wait_aclk();
+    expect_read(PACKETS, 32'd3, OKAY);
+    expect_read(DROPS, 32'd1, OKAY);
+    expect_read(SATURATIONS, 32'd0, OKAY);
+    expect_read(PARITY_ERRORS, 32'd0, OKAY);
+    expect_read(STATUS, 32'd0, OKAY);
+    for (int r = 1; r <= 3; r++)
+      expect_read(8'(4 * r), donor_config[r], OKAY);
+    if (mat_valid)
+      report_error("a matrix beyond the expected ones is waiting at the port");
   endtask
 
   // Directed AXI run
@@ -1098,12 +1454,15 @@ module desna_ce_tb;
     if (!$value$plusargs("case=%s", case_name))
       end_run("no +case=NAME given");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_root));
     drive_delay_ns = period_ns / 8.0;
 
     if (case_name == "axi")
       setup_directed();
     else
       load_case();
+    if (case_name == "core_reset" || case_name == "axi_reset")
+      load_donor();
 
     fork
       run_clocks();

@@ -19,6 +19,9 @@ ABANDONED = 3
 IGNORED = 4
 
 RESET_CYCLES = 8
+# The partition registers rst_n at its pin, so its flops enter and leave reset this many cycles after the pin.
+# The rest of the core reset latency is the top's two synchronizer stages.
+PIN_RESET_LATENCY = model.CORE_RESET_LATENCY - 2
 SAMPLE_RMS = 35.0
 NOISE_SIGMA = 2.0
 TRANSMIT = np.array([model.field(s) for s in range(model.STREAMS)], dtype=float)
@@ -164,13 +167,16 @@ def build(seed):
     stimulus.field(GOOD, full_scale(rng), config=(4, 90, 120, 2))
     stimulus.idle(2400)
 
-    # valid rises in the last cycle of a reset: the field is skipped
-    stimulus.append(3, rst_n=0)
-    stimulus.field(IGNORED, receive(rng, multipath(rng)), reset_at=0, reset_cycles=1)
+    # valid rises in the last cycle of a reset, as the flops behind the pin register see it: the field is skipped
+    assert PIN_RESET_LATENCY >= 1
+    stimulus.append(4, rst_n=0)
+    stimulus.idle(PIN_RESET_LATENCY - 1)
+    stimulus.field(IGNORED, receive(rng, multipath(rng)))
     stimulus.idle(1)
 
     # valid rises in the first cycle after a reset: the field counts
     stimulus.append(4, rst_n=0)
+    stimulus.idle(PIN_RESET_LATENCY)
     stimulus.field(GOOD, receive(rng, multipath(rng, strong_edges=False)), config=(31, 0, 95, 1))
     stimulus.idle(2400)
     return stimulus
