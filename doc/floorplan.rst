@@ -128,26 +128,107 @@ that fanout as one long chain. The placement record gives the figures.
 Clock tree
 ----------
 
-The clock enters at ``clk`` on the inner edge and reaches 6,664 scan flops, the 8 lockup latches, 35 clock
-gates from synthesis and the 12 clock pins of the memories. Most flops sit behind a gate, and the largest
-gate (``u_golay/u_gate_first``) drives 1,364 of them. A gate at the top of such a subtree is clocked by the
-subtree's depth ahead of its flops (about 180 ps at SS), and its enable loses that much setup. Before the
-tree is built, the clock-tree script therefore splits every gate by location until no copy drives more than
-32 sinks, and places each copy at the centre of its group. The 35 gates become 301, and the gap between a
-gate and its flops falls to about 120 ps. The copies share the original gate's enable nets, so the logic is
-unchanged.
+The clock enters at ``clk`` on the inner edge and reaches 6,911 register clock pins (scan flops and the 8
+lockup latches), 35 clock gates from synthesis and the 12 clock pins of the memories. Of the registers, 6,402
+sit behind a gate, and the largest gate (``u_golay/u_gate_first``) drives 1,364 of them.
 
-The tree builder uses BUFx12f (LVT) for the root and every branch, with the clock wires estimated at M5's
-resistance (19 ohm/um) rather than the platform's 51 ohm/um, since the tree is routed on M4 to M6. The
-memories are kept off it: their clock pins are disconnected before the tree is built, because the builder
-would otherwise give them a macro tree of their own, clocked apart from the flops that feed them. Afterwards
-each memory is joined to the net of the ungated tree within 40 um of its clock pin whose arrival is closest
-to 30 ps ahead of the flops' mean. Their inputs then need 30 ps less hold repair against the 50 ps hold
-requirement, and the read paths gain as much.
+The tree has two parts. At the first level, every group of registers hangs from exactly one cell, which drives
+the group's clock pins directly: a copy of its clock gate for a gated group, and a clock buffer for an ungated
+one. Above that level the tree builder builds a tree of BUFx12f (LVT) to the inputs of the first-level cells
+only. Gated and ungated registers are therefore at the same depth, behind cells of the same delay, and the
+tree above them does not need to know which is which.
+
+The groups are cut by location. Each gate's registers, and the ungated registers as one set, are cut into
+near-equal parts of at most 16, and each part is halved again until its estimated load is at most 13 fF. The
+estimate counts 0.46 fF for each clock pin (SDFHx1 at SS) and 0.3 fF for each um of the group's half
+perimeter, which is what the leaf nets of a trial run took. Cut by count alone, some ungated groups of 16
+spanned 67 um and reached 99 ps of slew at SS (cts_dev run1). Every copy of a gate keeps the original's
+enable and test-enable nets and is placed at the centre of its group, so the logic is unchanged. The 35 gates
+become 474 first-level gates, and the 509 ungated registers get 58 buffers.
+
+The first-level gate is ICGx3 rather than the ICGx1 that synthesis gives, and the buffer is BUFx3. The two
+cells have the same output stage, so they track each other at every corner and load, while no buffer follows
+ICGx1. The table gives the rising delay from the Liberty tables at 30 ps of input slew (LVT):
+
+=====================  ============  ============  ============  ============  ============  ============
+cell                   SS 4 fF       SS 12 fF      TT 4 fF       TT 12 fF      FF 4 fF       FF 12 fF
+=====================  ============  ============  ============  ============  ============  ============
+ICGx1                  35.8 ps       76.6 ps       24.6 ps       51.1 ps       17.9 ps       36.4 ps
+ICGx3                  27.8 ps       42.2 ps       20.5 ps       29.9 ps       15.7 ps       22.5 ps
+BUFx3                  28.4 ps       42.5 ps       21.2 ps       30.4 ps       16.3 ps       22.8 ps
+BUFx2                  32.8 ps       53.6 ps       24.1 ps       37.7 ps       18.4 ps       27.9 ps
+=====================  ============  ============  ============  ============  ============  ============
+
+ICGx3 and BUFx3 differ by at most 1.6 ps over 2 to 12 fF and 20 to 50 ps of input slew, and their output slews
+by less than 1 ps. At 12 fF both give 52 ps of slew at SS and 34 ps at TT, which sets the 13 fF limit of a
+group. ICGx1 gains 5 ps a femtofarad at SS, against 2.7 for BUFx2 and 1.8 for BUFx3, so any buffer chosen to
+match it at one load and corner misses it at the others. A gate's clock pin loads the tree's leaf buffers with
+2.1 fF against 0.6 fF for BUFx3, but the measured means below still agree within 1.3 ps. The script swaps the
+gates to ICGx3 itself, since timing repair may not use ICG cells.
+
+The tree builder is given only the root net (``-clk_nets clk``), so it leaves every group's net to its
+first-level cell, and it builds without insertion delays, since every first-level cell has a load of the same
+kind. The clock wires are estimated at M5's resistance (19 ohm/um) rather than the platform's 51 ohm/um,
+since the tree is routed on M4 to M6. A BUFx16f next to the clock pin then takes the wire from the port to the
+tree's root.
+
+The memories are kept off the builder's tree, because it would give them a macro tree of their own, clocked
+apart from the flops that feed them. Their clock pins are disconnected before the tree is built. Afterwards
+each memory gets a BUFx16f of its own beside its clock pins, which drives the memory's 25 fF (RAM) or 50 fF
+(register file, write and read clock). The buffer's input is joined to the net above the first level that
+has a pin within 40 um of it and whose arrival is closest to 85 ps ahead of the flops' mean: 55 ps for the
+buffer and its input wire, and 30 ps of lead at the pins. The memories' inputs then need less hold repair
+against their 50 ps hold requirement, and the read paths gain the same in setup.
 
 Once the tree exists, the constraints are read again with ``::clock_tree_built`` set, so that every port
 delay counts from the register nearest the mean arrival (``at_mean_arrival``). Setup is then repaired at SS
 and hold at FF with 10 ps of margin, with both corners loaded.
+
+The figures below are from the clock-tree stage on the current placement (``place.odb`` of 02:24 UTC on
+22 December), with estimated parasitics, in the folder ``cts_dev``. *base* is the previous script (gates
+split to 32, the builder's tree under them, memories joined to a leaf net) and *run4* is the tree described
+here. Arrivals are given against the mean of all register clock pins. Port registers are those on paths
+from the inputs other than ``clk`` and ``scan_en``, or to the outputs (290 of them). Slew at TT was measured
+in a session of its own with only the TT libraries loaded.
+
+===========================================  =====================  =====================
+figure                                       base                   run4
+===========================================  =====================  =====================
+gated minus ungated mean, SS / FF            65.1 / 38.0 ps         1.3 / 0.3 ps
+port registers from the mean, SS             -79.2 to +26.7 ps      -20.3 to +18.0 ps
+port registers from the mean, FF             -46.9 to +23.8 ps      -12.9 to +14.1 ps
+worst register clock slew, SS                143.9 ps               59.1 ps
+worst clock-pin slew with memories, TT       150.4 ps               40.0 ps
+memory clocks from the mean, SS              -86.9 to -10.1 ps      -34.8 to -16.2 ps
+memory clocks from the mean, FF              -43.3 to +15.3 ps      -18.5 to -4.2 ps
+setup / hold slack after repair              -2.5 / +3.8 ps         -2.4 / +7.9 ps
+hold buffers                                 4,627                  2,702
+===========================================  =====================  =====================
+
+The port registers stay well inside 5% of the period (42.6 ps) at both corners, and the gated and ungated
+groups agree at SS and at FF, as the matched cells predict. In both runs the worst setup path goes from a
+lockup latch to its ``scan_out`` port. Note that ``cts_skew.rpt`` now names a gate's clock pin as the
+target: the gates sit one cell ahead of their registers, so that skew is the gating check's, not the
+registers'.
+
+Both trees were also taken through the project's global-route stage, and measured again with global-route
+parasitics:
+
+===========================================  =====================  =====================
+figure after global routing                  base                   run4
+===========================================  =====================  =====================
+gated minus ungated mean, SS / FF            69.6 / 40.5 ps         1.4 / 0.2 ps
+port registers from the mean, SS             -86.4 to +28.2 ps      -23.8 to +19.0 ps
+port registers from the mean, FF             -54.2 to +24.6 ps      -15.5 to +14.9 ps
+worst register clock slew, SS                175.1 ps               63.6 ps
+worst clock-pin slew with memories, TT       not measured           44.5 ps
+memory clocks from the mean, SS              -87.3 to +3.3 ps       -36.0 to -17.7 ps
+memory clocks from the mean, FF              -42.4 to +30.4 ps      -18.0 to -5.0 ps
+setup / hold slack after repair              -30.6 / +9.8 ps        -29.1 / +8.8 ps
+===========================================  =====================  =====================
+
+The routed partition has not been built from this tree yet, so the port skew and the clock slew after
+detailed routing and extraction are still to be confirmed by sign-off.
 
 Die
 ---

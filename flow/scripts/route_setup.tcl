@@ -4,11 +4,25 @@
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_input_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set gate_fanout 32
-# A memory's own wire from the joined net added 43 to 114 ps (place_4's tree), so the net is chosen that
-# much earlier than the arrival wanted at the pin, about 30 ps ahead of the flops.
-set memory_advance 110
-set memory_reach 30
+# Every group of registers hangs from one first-level cell: an ICGx3 for a gated group, a BUFx3 for an
+# ungated one. The two have the same output stage, so their delay and slew agree within 1.6 ps at SS, TT
+# and FF over 2 to 12 fF and 20 to 50 ps of input slew. No buffer follows ICGx1, whose delay at SS grows
+# by 5 ps a femtofarad, against 2.7 for BUFx2.
+set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_leaf_buffer BUFx3_ASAP7_75t_L
+set gate_fanout 16
+# A group is split until its estimated load is at most 13 fF, where an ICGx3 gives about 55 ps of slew at
+# SS and 36 at TT. A flop's clock pin takes 0.46 fF at SS, and the leaf nets of cts_dev run1 took about
+# 0.3 fF of wire for each um of their half perimeter.
+set leaf_load 13
+set leaf_pin_cap 0.46
+set leaf_wire_cap 0.3
+# A memory's buffer and the wire to it took 50 to 70 ps at SS in cts_dev run3, so the net that feeds it
+# is chosen 55 ps earlier than the arrival wanted at the pins, 30 ps ahead of the flops.
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_advance 30
+set memory_buffer_delay 55
+set memory_reach 40
 
 # repair
 set hold_margin 10
@@ -52,6 +66,85 @@ proc report_memory_clocks {file} {
             }
         }
     }
+    close $report
+}
+
+# Register arrivals behind clock gates and without, and the spread of the port registers (those on paths
+# from inputs other than clk and scan_en, or to outputs), at every corner.
+proc report_clock_groups {file} {
+    set report [open $file w]
+    lassign [::clock_arrival::measure clk] name pins means
+    if {![dict size $means]} {
+        puts $report "clk is not propagated"
+        close $report
+        return
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set port_registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+    }
+
+    set groups {}
+    set worst_slew 0.0
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set kind ungated
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            set cell [$driver getInst]
+            if {[string match ICG* [[$cell getMaster] getName]]} {
+                set kind gated
+                break
+            }
+            set input ""
+            foreach candidate [$cell getITerms] {
+                if {[$candidate isInputSignal]} {
+                    set input $candidate
+                    break
+                }
+            }
+            if {$input eq ""} break
+            set net [$input getNet]
+        }
+        set port [dict exists $port_registers [$inst getName]]
+        dict for {corner time} $corners {
+            set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+            dict lappend groups [list $kind $corner] $offset
+            if {$port} {
+                dict lappend groups [list port $corner] $offset
+            }
+        }
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+
+    puts $report [format "%-8s %-6s %6s %9s %9s %9s" group corner pins "mean ps" "min ps" "max ps"]
+    foreach kind {gated ungated port} {
+        dict for {corner mean} $means {
+            if {![dict exists $groups [list $kind $corner]]} continue
+            set offsets [dict get $groups [list $kind $corner]]
+            puts $report [format "%-8s %-6s %6d %+9.1f %+9.1f %+9.1f" $kind $corner [llength $offsets] \
+                              [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
+                              [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        }
+    }
+    dict for {corner mean} $means {
+        puts $report "flops mean $corner [format %.1f [expr {$mean * 1e12}]] ps"
+    }
+    puts $report "worst register clock slew [format %.1f $worst_slew] ps over the corners"
     close $report
 }
 
