@@ -96,24 +96,78 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
 
     # Parasitics come first, then the SDC, whose port budgets follow the clock arrival at the registers.
-    # A load that the SDC sets on a port is timed wrongly until the parasitics are read again, so the
-    # level's own file is read twice. read_spef -path adds to what an instance already has instead of
-    # replacing it (the wire capacitance doubled), so the partitions' files are read once.
+    # A load that the SDC sets on a port drops the parasitics of the port's net, so those nets are read
+    # again after it. In the flat session that must be the top's own port nets only, from a copy of the
+    # top's file that holds just them. Reading the whole file again keeps only the top's share of every
+    # net that crosses into a partition, and the row nets and the partitions' clock nets are then timed
+    # as ideal wires. read_spef -path adds to what an instance already has, so the partitions' files are
+    # read once.
     proc read_parasitics {again} {
-        global role top_spef partition_spef corner instances
+        global role mode top_spef partition_spef corner instances work
         if {$role eq "partition"} {
             read_spef [parasitics $partition_spef $corner]
             return
         }
-        if {$top_spef ne "none"} {
-            read_spef [parasitics $top_spef $corner]
-        }
         if {!$again} {
+            if {$top_spef ne "none"} {
+                read_spef [parasitics $top_spef $corner]
+            }
             foreach inst $instances {
                 read_spef -path $inst [parasitics $partition_spef $corner]
             }
+        } elseif {$top_spef ne "none"} {
+            set ports_spef [file join $work ${role}_${mode}_${corner}_ports.spef]
+            set count [port_nets_spef [parasitics $top_spef $corner] $ports_spef $instances]
+            puts "note: $count port nets of the top read again"
+            read_spef $ports_spef
         }
     }
+
+    # Copies the header and name map of a SPEF, and the nets that reach a port of the design but no pin
+    # of the named instances.
+    proc port_nets_spef {source target skip} {
+        set input [open $source]
+        set output [open $target w]
+        set skipped {}
+        set block {}
+        set in_net 0
+        set to_port 0
+        set crossing 0
+        set count 0
+        while {[gets $input line] >= 0} {
+            if {!$in_net} {
+                if {[string match {\*D_NET *} $line]} {
+                    set in_net 1
+                    set block [list $line]
+                    set to_port 0
+                    set crossing 0
+                    continue
+                }
+                if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && $name in $skip} {
+                    lappend skipped $index
+                }
+                puts $output $line
+                continue
+            }
+            lappend block $line
+            if {[string match {\*P *} $line]} {
+                set to_port 1
+            } elseif {[regexp {^\*I (\S+):} $line -> owner] && ($owner in $skipped || $owner in $skip)} {
+                set crossing 1
+            } elseif {[string match {\*END*} $line]} {
+                if {$to_port && !$crossing} {
+                    puts $output [join $block "\n"]
+                    puts $output ""
+                    incr count
+                }
+                set in_net 0
+            }
+        }
+        close $input
+        close $output
+        return $count
+    }
+
     read_parasitics 0
     set ::clock_tree_built [expr {$clocks eq "propagated"}]
     read_sdc $sdc
@@ -129,6 +183,55 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
     read_parasitics 1
 
+    # Every driver with a load must be annotated in full, since a net that is left out, wholly or in
+    # part, is timed as an ideal wire. Drivers without a load (clock tree dummies, ties, unread memory
+    # outputs) are listed too and pass.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set unannotated {}
+    set partial {}
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set section unannotated
+        } elseif {[regexp {^Found \d+ partially} $line]} {
+            set section partial
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+            lappend $section $driver
+        }
+    }
+    set bare {}
+    foreach driver $unannotated {
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $driver]]} {
+            set net [get_nets -quiet $driver]
+        } else {
+            error "unannotated driver $driver not found"
+        }
+        # A pin without a net drives nothing.
+        if {![llength $net] || $net eq "NULL"} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_net [get_full_name $net]
+        if {![regexp {Number of loads: (\d+)} [sta::redirect_string_end] -> loads]} {
+            error "no load count for the net of $driver"
+        }
+        if {$loads > 0} {
+            lappend bare $driver
+        }
+    }
+    set annotation_file [file rootname $output].annotation
+    set handle [open $annotation_file w]
+    puts $handle "loaded drivers without parasitics: [llength $bare]"
+    puts $handle [join $bare "\n"]
+    puts $handle "partially annotated drivers: [llength $partial]"
+    puts $handle [join $partial "\n"]
+    close $handle
+
     # worst paths, for the record
     set paths [file rootname $output].paths
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
@@ -136,6 +239,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
     report_parasitic_annotation >> $paths
 
     set result [open $output.new w]
+    puts $result [list summary unannotated [llength $bare]]
+    puts $result [list summary partial [llength $partial]]
     foreach {kind side} {setup max hold min} {
         puts $result [list summary ${kind}_wns [slack_value [sta::time_sta_ui [sta::worst_slack_cmd $side]]]]
         puts $result [list summary ${kind}_tns [slack_value [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]]
@@ -273,6 +378,10 @@ foreach session $sessions {
         }
     }
     set label [expr {$role eq "flat" ? "flat $mode $corner" : "$partition alone $mode $corner"}]
+    set unannotated [dict get $summary unannotated]
+    set partial [dict get $summary partial]
+    verdict "$label parasitics" [expr {$unannotated == 0 && $partial == 0}] \
+        "$unannotated loaded drivers without parasitics, $partial partially annotated, see [file join $work $name.annotation]"
     foreach kind {setup hold} {
         set wns [dict get $summary ${kind}_wns]
         set tns [dict get $summary ${kind}_tns]

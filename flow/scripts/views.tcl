@@ -26,7 +26,23 @@ set_propagated_clock [all_clocks]
 
 # The clock's latency inside the partition goes into every arc, and none from outside it.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+set view_lib $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view_lib
+
+# clock slew limit
+# write_timing_model gives clk no limit, and its arcs hold only near the 30 ps edge of the views' SDC.
+# The cap puts a slower clock net at a partition into the top's slew report instead of hiding it.
+set clock_slew_limit 60
+set handle [open $view_lib]
+set text [read $handle]
+close $handle
+set pattern {(\n( *)pin\("clk"\) \{\n *direction : input;\n *clock : true;\n)}
+if {![regsub $pattern $text "\\1\\2  max_transition : $clock_slew_limit;\n" text]} {
+    error "$view_lib has no clock pin clk"
+}
+set handle [open $view_lib w]
+puts -nonewline $handle $text
+close $handle
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
