@@ -219,8 +219,87 @@ Sign-off of eco_2 (``--record``) ends SIGNOFF OPEN with 24 checks passed and the
 
 Sizing does not reach the ``rst_n`` paths into the gate enables, which need the buffering and cloning
 that eco_1 did. eco_2 is the partition that the top's sign-off reads, since make rebuilds it from the
-committed stage. Which of the two repairs to keep is open.
+committed stage. The ECO stage that replaced both is described in the next section.
 
 The scan shift simulation passes on eco_1's netlist (8 chains of 857 flops), and so does the four-state
 run. The tree's balance between gated and ungated flops and the memories' own clock buffers are the next
 changes for this partition.
+
+ECO stage on extracted parasitics: eco_7 to eco_11
+--------------------------------------------------
+
+The ECO stage now repairs setup with every move of the resizer, buffering and cloning included, then slew
+and capacitance, then hold, all on the extracted parasitics of the routed layout. Only the nets whose pins
+changed or moved are routed again. All of these runs read final_4's routed database, the one that eco_1
+and eco_2 read, from a copy of the build folder, with 4 threads.
+
+eco_2 could not move the worst paths. All 242 failing endpoints before repair were ``rst_n`` into the
+enables of the clock gates (-70.6 ps). Every cell on that path was already an SLVT buffer of the largest
+size or a NAND2x2, behind a chain of three ``load_slew`` BUFx12f, so threshold-voltage swaps and upsizing
+found nothing to do there. eco_2 resized 37 cells, TNS went from -6,044.3 to -5,712.2 ps and WNS stayed at
+-70.6 ps. The buffering moves are what helps on such a path, and they fail on a routed database in three
+ways, all seen in the development runs on final_1's layout:
+
+* With the wires in place the resizer builds trees from global routes that the database does not hold.
+  The first buffer removal crashed (signal 11 in ``GlobalRouter::getPinGridPositions``), and with fresh
+  global routes it stopped with RSZ-0074.
+* With the global router started incremental, repair stopped at the first new buffer (GRT-0703).
+* A run that rerouted 1,075 nets stopped in detailed routing with DRT-1231 (no access point at
+  ``u_threshold/total[4]$_DFF_P_/SI``). The footprint comparison, which keeps the wires of cells swapped
+  to another threshold voltage, brought the same repair down to 558 nets, and it then routed with only
+  the two violations of that floorplan.
+
+The stage therefore removes every wire before repair (copies are kept aside) and lets the resizer
+estimate from placement only the nets it changes. Every other net keeps its extracted parasitics, and the
+first iteration of each repair reports the extracted slack (-70.567 ps for setup, +3.003 ps for hold).
+eco_7 added 166 cells, resized 30 and ended at -27.4 ps, as eco_1 did with 165 and 30, so eco_1 most
+likely ran this way. Its log was overwritten by eco_2's, and its figures in the table come from its run
+record above.
+
+==============================  =========  =========  ========  ==========  ==========  =======  ======
+run                             WNS ps     TNS ps     hold ps   slew pins   cap pins    routing  cells
+==============================  =========  =========  ========  ==========  ==========  =======  ======
+final_4 routed, before repair   -70.6      -6,044.3   +3.0      8           0           0        50,921
+eco_1                           -27.4      -583.3     +3.4      8           0           0        51,083
+eco_2                           -70.6      -5,712.2   +3.4      8           0           0        51,071
+eco_7                           -27.4      -530.9     +3.4      0           0           0        51,084
+eco_8, round 1 (stopped)        -25.9      -660.4     +3.4      8           0           25       51,089
+eco_11                          -27.4      -530.9     +3.4      0           0           0        51,084
+==============================  =========  =========  ========  ==========  ==========  =======  ======
+
+Setup is at SS and hold at FF, both on parasitics extracted after the reroute. Slew and capacitance count
+the pins over their limits (the slew pins are at FF, up to 321.3 ps against 320). eco_1's slew pins are
+from its sign-off. eco_7 and eco_11 ran the same stage, eco_11 with the slew and capacitance margins
+written into ``eco.tcl`` rather than into the shared settings. It added 166 cells (11 setup buffers, one
+slew buffer and 122 hold buffers among them), resized 30, rerouted 345 nets, and the router moved 18
+others. The run took 12 minutes.
+
+The worst path left is in the transform, and it shows the weak point of the method::
+
+    u_transform/lower[31]$_DFF_P_ to u_transform/lower_zero$_DFF_P_         -37.8 ps before, -27.4 after
+      36   41.4   48.7   42.8  407.2 v place1892/Y (BUFx10_ASAP7_75t_L)
+                 156.0   50.8  458.0 v u_transform/u_lower_compare/place1891/A (BUFx3_ASAP7_75t_SL)
+
+Repair swapped ``place1891`` to SLVT, so the net from ``place1892`` was estimated from placement, and it
+stopped at -6.4 ps on those estimates. The routed net has 156 ps of slew at ``place1891`` and 50.8 ps of
+wire delay, which the estimate missed by at least 21 ps. The ``rst_n`` paths follow at -15.7 ps, and the
+registered reset copies in the RTL remove them.
+
+eco_8 asked setup repair for a 15 ps margin, and was to repair a second time on the extracted result. It
+resized 152 cells, and detailed routing then stopped with DRT-1231 at
+``u_transform/g_three_multipliers.combined_low[26]$_DFF_P_/SI``. The stage catches that error, removes the
+wires of every cell within 2 um of the pin and routes again in the same session. eco_8 finished round 1
+that way, but with 25 shorts that 60 iterations did not clear, and we stopped it in the second round.
+eco_10 legalized the new and resized cells with a site of space on each side and met the same error at
+the same pin, so both changes were dropped. (eco_9, its first attempt, stopped in ``check_placement`` on
+the padding itself, DPL-0033.)
+The recovery after DRT-1231 stays in the stage so that it does not stop, but the shorts it left in eco_8
+are counted in the log and in ``eco_drc.rpt``, and sign-off's routing check must pass on the result.
+
+Open for this stage:
+
+* ``lower_zero`` needs either a second repair on extracted parasitics that routes clean, or the
+  pipeline stage in the transform's compare.
+* The recovery after DRT-1231 has only been seen to finish with shorts. A pin without access after an
+  ECO is better removed by legalizing its cell again, which has not been tried.
+* eco_11 has not been through sign-off.

@@ -66,23 +66,26 @@ set_propagated_clock [all_clocks]
 set_scan_enable_exception
 report_stage eco_before_repair
 
-# Setup at SS only changes threshold voltages and sizes, and swaps no pins. While the nets have wires,
-# repair takes the design as routed and estimates nothing, so a resized cell keeps the extracted parasitics
-# of its nets. A pin swap, buffer or clone would leave the nets it changes with none, and buffering builds
-# its trees from global routes that the routed database does not hold (RSZ-0074). Repair on a routed
-# design also needs the global router started, or the first resize crashes.
-global_route -start_incremental
-repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -verbose
-global_route -end_incremental
-
-# Hold at FF runs with the wires removed, so that repair estimates the nets it splits from placement. The
-# other nets keep their extracted parasitics, and setup is not allowed to get worse.
+# Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
+# placement only the nets it changes, and every other net keeps its extracted parasitics. With the wires
+# in place it builds buffer trees from global routes, which a routed database does not hold (RSZ-0074, or
+# a crash in unbuffering). Starting the global router incremental is no cure either, since it then stops
+# at the first buffered net (GRT-0703).
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 est::set_parasitics_src placement
+
+# setup
+repair_timing -setup -verbose
+
+# Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from placement
+# here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
+repair_design -slew_margin 2 -cap_margin 2 -verbose
+
+# hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement -incremental
@@ -175,8 +178,50 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # incremental detailed route
-detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# The router can stop with DRT-1231 at a pin without an access point, on a net that kept its old wire. The
+# nets of every cell within 2 um of that pin (4 and 6 um on later tries) then lose their wires too, and
+# both routers run again in this session. In eco_8 that finished, but with 25 shorts that the router did
+# not clear, so the count printed below must be read.
+set attempts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
+            -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+        error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO: no cell for pin $pin"
+    }
+    set reach [expr {[$block micronsToDbu 2.0] * $attempts}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set freed 0
+    foreach other [$block getInsts] {
+        set bounds [$other getBBox]
+        if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+            dict set rerouted [$net getName] 1
+        }
+    }
+    puts "ECO: DRT-1231 at $pin, $freed more nets around it to reroute"
+    global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+}
 check_antennas
 
 set others 0
