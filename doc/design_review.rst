@@ -134,3 +134,46 @@ Second review
      - The AXI ready outputs stay low while either reset is asserted. ``aresetn`` alone clears only the channel
        logic and keeps the configuration.
      - bench runs ``core_reset`` and ``axi_reset``
+
+Review after the first full pass
+--------------------------------
+
+The changes that followed the first full pass (row pins on the south edge, spine rows for the clock trunk,
+clock balance across corners, the reset entry and the top's grid) were reviewed with the first pass's
+figures. The review found no serious fault. Two moderate cases hold and the design carries their fix, and a
+third is contradicted by a measured run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The trunk ended at the die's centre (y 160.92 um). The southern partitions' clock pins are 69.12 um from
+       it and the northern 82.08 um, because the south band is 12.96 um taller than the north band, so the
+       northern port registers come about 8.4 ps late at SS out of a 42.6 ps port-skew window.
+     - moderate
+     - The trunk ends where the spine crosses the channel's centre line, which is equally far from the four
+       clock pins, and each band gets a branch of its own, balanced to the partitions' registers.
+     - top clock-tree record (``cts_tree.rpt``): latency of each partition pin and of each band's registers at
+       SS and FF
+   * - 19
+     - Pins on the south edge are on a vertical layer, so mirroring changes their x. With the east instances at
+       x 159.246 um and a partition 136.566 um wide, every mirrored M5 pin lands 0.012 um off the top's M5
+       tracks.
+     - moderate
+     - The east instances' x is chosen so that the mirrored pins land on the top's tracks, and the spine takes
+       up the difference.
+     - top floorplan check ``pin_tracks`` in CI (every partition pin at the four positions on a top track),
+       seen to fail on an instance moved by 0.012 um
+   * - 20
+     - At 54% the partition's outline cannot hold the netlist once scan, the tree and repair are added (56 to
+       61% estimated), so the new die-area goal would force a miss.
+     - none
+     - No change. The first pass routed the partition at 54.0% in 19,174 um² with scan, the tree and repair
+       included (eco_2).
+     - partition sign-off figure ``die_area_um2`` and the utilization check of the final run

@@ -21,27 +21,33 @@ well taps and memories over the core. The floorplan script does the arithmetic b
 =============================================  ===============  ==================================================
 item                                           area (um²)       source
 =============================================  ===============  ==================================================
-standard cells from synthesis (44,610, of      5,911.0          ORFS synthesis at SS, LVT and RVT
-which 6,664 flops)
-scan flops and lockup latches                  487.6            6,664 x (SDFHx1 - DFFHQNx1) + 8 DLLx1
-growth in repair, clock tree and hold repair   767.8            12% of the two lines above
+standard cells from synthesis (6,903 flops)    5,879.3          ORFS synthesis at SS, LVT and RVT
+scan flops and lockup latches                  505.0            6,903 x (SDFHx1 - DFFHQNx1) + 8 DLLx1
+growth in repair, clock tree and hold repair   766.0            12% of the two lines above
 well taps and end caps                         73.5             one end cap per row end, a tap every 50 um a row
 memories                                       2,521.4          four register files and four single-port RAMs
-total as placed                                9,761.3
-core at 54%                                    18,076
+total as placed                                9,745.2
+core at 54%                                    18,048
 =============================================  ===============  ==================================================
 
 The 12% allowance is what we expect the netlist to grow by through timing repair at placement, the clock
-tree and hold repair. At placement the partition stands at 50.0%, which leaves four points for the
-tree and the hold buffers.
+tree and hold repair. At placement the partition stands at 49.7%, and after the tree at 51.8%.
 
 The height is set by the outer memory column: 128.8 um of register files plus a gap for the 49 sample pins
 (4.7 um at the pin pitch, and a halo above and below it), rounded up to a multiple of 2.16 um. We keep every
 outline edge and memory on that grid because it is common to the 0.27 um rows and the 0.048 um M4 tracks,
-so the memories' pins land on tracks. The core is therefore 136.08 um high, and 132.84 um wide for the area
-above. With a 2.16 um margin on every side, the partition is 137.16 x 140.40 um. The current RTL
-synthesizes to 5,857.0 um² of cells, which gives a core 132.25 um wide and a partition of 136.57 x 140.40 um
-(the floorplan log of final_4).
+so the memories' pins land on tracks. The core is therefore 136.08 um high, and the width follows from the
+area, in steps of one site (0.054 um). The RTL with the reset entry synthesizes to 5,879.3 um² of cells,
+which gives a core 132.624 um wide and, with a 2.16 um margin on every side, a partition of
+136.944 x 140.40 um (19,227 um², against the goal of 19,500).
+
+The placer packs to a target density of 60%, above the 49.7% the cells fill. It leaves the north-west of
+the core and the middle of its south half thin, while the transform's half is dense. We keep 60% because
+the critical paths are the transform's multipliers and the correlator's adder stages, which a lower target
+would spread, and the dense half does not crowd the router: at placement the global router has no overflow,
+with M2 at 30% and M3 at 36% of its capacity, and after the tree the worst setup path is a scan output
+(-2.4 ps), with the datapath within 1 ps of it. The empty areas cost nothing but area that the outline's
+54% already includes.
 
 Note that the first estimate of the plan (85 x 135 um, about 26,000 cells) did not hold. The partition
 synthesizes to 44,618 cells, so it is 52 um wider than planned. The placement record lists the cells by
@@ -64,15 +70,15 @@ u_accumulator/u_bank0/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.
 u_accumulator/u_bank1/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 35.760)
 u_golay/u_delay/u_macro         fakeregfile_64x64     8.36 x 28.0    MY      (2.160, 76.608)
 u_accumulator/u_bank2/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 104.640)
-u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 16.896)
-u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 38.592)
-u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 94.944)
-u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (117.686, 116.640)
+u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 2.160)
+u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 23.856)
+u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 94.944)
+u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 116.640)
 ==============================  ====================  =============  ======  ===================
 
 The west column has one gap, between bank 1 and the delay memory (69.36 to 76.61 um), where the sample pins
-enter. The east column is split into a pair above the row pins at the south end and a pair flush with the
-north edge, which leaves a 34.7 um gap in the middle for the clock and control pins. The banks of a pair are
+enter. The east column is split into a pair flush with the south edge and a pair flush with the north edge,
+which leaves a 49.5 um gap in the middle for the clock and control pins. The banks of a pair are
 0.096 um (two M4 pitches) apart: abutted, the wires to the pins next to the shared edge came closer to the
 other bank's supply bar than the M4 spacing rule allows (two markers in final_1).
 
@@ -84,24 +90,35 @@ that keeps logic out and lets the port buffers in.
 Pins
 ----
 
-All signal pins are on M4, 0.24 um long, two M4 tracks (0.096 um) apart. The sample pins are on the west edge
-and every other pin on the east edge, so the order along the edge is the same in R0 and MY.
+Signal pins are 0.24 um long and two tracks apart. The sample pins are on the west edge and the row pins on
+the south edge, beside the inner memory column, both on the layer that crosses their edge. Every other pin is
+on the east edge. The order counted from the inner corner is the same in R0 and MY.
 
-=============================  ======  ================================  =================================
-group                          edge    position (partition y, um)        order from south
-=============================  ======  ================================  =================================
-``smp_data``, ``smp_valid``    west    70.67 to 75.28, in the column     bit 0 first, then ``smp_valid``
-                                       gap
-``row_*`` (131 pins)           east    3.28 to 15.76, below the RAMs     ``row_data`` bit 0 to 127, then
-                                                                         parity, ready, valid
-other outputs (46 pins)        east    65.34 to 69.66, below ``clk``     by name, bit 0 first
-``clk``                        east    70.24, the middle of the edge
-other inputs (65 pins)         east    70.72 to 76.86, above ``clk``     by name, bit 0 first
-=============================  ======  ================================  =================================
+=============================  ======  ======  ==============================  ===============================
+group                          edge    layer   position (um)                   order
+=============================  ======  ======  ==============================  ===============================
+``smp_data``, ``smp_valid``    west    M4      y 70.67 to 75.28, in the        from south: bit 0 first, then
+                                               column gap                      ``smp_valid``
+``row_*`` (131 pins)           south   M5      x 115.88 down to 103.40, west   from the inner corner: valid,
+                                               of the inner column's halo      ready, parity, data bit 0 to 127
+other outputs (44 pins)        east    M4      y 65.53 to 69.66, below         from south: by name, bit 0 first
+                                               ``clk``
+``clk``                        east    M4      y 70.24, the middle of the edge
+other inputs (64 pins)         east    M4      y 70.72 to 76.76, above         from south: by name, bit 0 first
+                                               ``clk``
+=============================  ======  ======  ==============================  ===============================
 
-The row pins sit at the south end so that the northern partitions' rows enter the spine as close to the merge
-as possible. The clock pin is at the middle of the inner edge, so all four clock pins are the same distance
-from the die's centre. The supply pins are the M6 straps of the grid.
+The row pins face the channel (in the northern partitions) or the south band (in the southern ones), so the
+northern rows go south on the top's M7 over the southern partitions and never enter the spine. The row output
+logic is placed by the tool in the south-inner corner, between the pins and the transform banks
+(runs/ce_chain_placed.png). The clock pin is at the middle of the inner edge, so all four clock pins are the
+same distance from the point where the spine crosses the channel's centre line. The supply pins are the M6
+straps of the grid.
+
+Mirroring moves a south-edge pin in x, so the top puts the east instances where the mirrored M5 pins land
+on its own tracks (see Top level, Die size). The floorplan checks hold both: the partition's check that the row
+pins are on the south edge in this order and on M5 tracks, and the top's check that every pin of every
+instance lies on a top track in R0 and MY.
 
 Power grid
 ----------
@@ -312,49 +329,73 @@ Die size
 ~~~~~~~~
 
 The channel between the northern and southern partitions is the widest multiple of 2.16 um under the 12 um
-limit, and the spine is 11.88 um. The partition's width follows its synthesized area on every run
-(137.16 um for final_1, 136.57 um for the current RTL), so the die and the eastern partitions' x move with
-it. The figures below are those of route_4.
+limit. The partition's width follows its synthesized area on every run (136.944 um with the reset entry), so
+the die and the eastern partitions' x move with it. The spine starts at 11.88 um and gives up what puts the
+mirrored partitions' south-edge pins on the top's M5 tracks. A pin at x p of the partition lands at
+x_east + width - p, which lies on a track (offset 0.012 um, pitch 0.048 um) when x_east + width is 0.024 um
+modulo 0.048 um. With this width the spine needs no change: x_east = 159.624 um and x_east + width =
+296.568 um = 6,178.5 pitches. The figures below are those of the current floorplan log.
 
 ==================================  ==========  ==========  ==============================================
 item                                axis        size (um)   reason
 ==================================  ==========  ==========  ==============================================
 west and east margins               x           10.80 each  port buffers of the chain inputs
-partitions                          x           2 x 136.57
-spine                               x           11.88
-die width                           x           306.61
+partitions                          x           2 x 136.944
+spine                               x           11.88       clock trunk, partitions' control nets
+die width                           x           307.368
 south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
 partitions                          y           2 x 140.40
-channel                             y           10.80       packet control, reset synchronizers
-north band                          y           8.64        registers, second symbol stage, 380 north pins
+channel                             y           10.80       packet control, northern edge registers
+north band                          y           8.64        registers, second symbol stage, 361 north pins
 die height                          y           321.84
+die area                                        98,923 um²  goal at most 100,000
 ==================================  ==========  ==========  ==============================================
 
-The bands are sized for their own cells at the partitions' 54% across the full width of the die. The cells
-that the south band is meant for (``u_merge`` and the first symbol stage) come to 2,497.9 um² with 5,716
-flops. Scan adds 0.073 um² a flop (SDFHx1 against DFFHQNx1) and growth 12%, which gives 3,264.3 um² as placed
-and 19.6 um of band, rounded up to 21.60 um. The north band's cells need only 2.0 um, so its height is a
-minimum of 8.64 um, which holds the second symbol stage in six rows under its pins and leaves room for the
-port buffers. Outside the partitions the die has 22,033 um², of which the top's cells are expected to take 19%.
-
-The plan's estimate was 306 x 316 um. The south band came out 7.6 um taller, because it was sized for all
-the merge FIFOs at 54%, and the channel 1.2 um narrower, to stay on the grid.
+The bands are sized for their own cells across the full width of the die, the south band at 48% and the
+others at the partitions' 54%. The south band's cells (``u_merge`` without the northern edge registers, and
+the first symbol stage) come to 2,339.8 um² with 5,196 flops, which with scan and 12% growth is 3,044.8 um²
+as placed and 20.6 um of band at 48%, rounded up to 21.60 um. We size it lower because its FIFOs sit in
+regions next to their pins (below), not spread over the band. The north band's cells need only 2.0 um, so
+its height is a minimum of 8.64 um, which holds the second symbol stage in six rows under its pins and
+leaves room for the port buffers.
 
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
 
-The spine has no rows. Over the partitions the abstract leaves the top nothing below M7, and M7 runs
-north and south, so every net that turns east or west has to do it in a band, in the channel or in the
-spine. When the spine had rows, the placer filled it to 49% with FIFOs and packet control, and global
-routing overflowed on M3 beside it (*desna_ce placement runs*, place_4). Without them, its tracks serve
-the partitions' inner pins and the nets that pass along it.
+Over the partitions the abstract leaves the top nothing below M7, and M7 runs north and south, so every net
+that turns east or west does it in a band, in the channel or in the spine. The rows come out of each
+partition's south edge, 21 to 34 um from its inner corner, so they meet neither the spine nor the control
+pins at the middle of the inner edge. The floorplan script places the merge's registers by region, from the
+data flow:
 
-The placer is free to use every other row outside the partitions and their 0.54 um halos, and follows the
-connections. The FIFOs of the southern partitions and the matrix register fill the south band, and the
-packet control and most FIFO entries of the northern partitions sit in the channel, next to those
-partitions' row pins. The AXI registers sit under their pins at the north edge. The two symbol stages are
-fixed in rows against their pins before placement, so the bus crosses the die once, between the stages,
-over the partitions on M7. The run record gives the utilization of each region.
+================================  ==========================================  ===============================
+registers                         region                                      reason
+================================  ==========================================  ===============================
+edge and spine registers of       channel, under the partition's row pins,    the rows leave the partition
+``u_chain0`` and ``u_chain2``     8.6 um either side of them                  into the channel
+FIFO of each chain                south band between its matrix bits' pins    one cycle from the rows of its
+                                  and the row stretch of its side             side, one to its matrix bits
+matrix register                   a 3.24 um strip along the south edge under  ``mat_data`` leaves from one
+                                  each chain's 128 ``mat_data`` pins          register
+packet control                    the channel's middle 150 um, outside the    between the four partitions'
+                                  edge registers' boxes                       inner pins
+================================  ==========================================  ===============================
+
+The northern rows thus run from the channel south on M7 over the southern partitions to their FIFO, and no
+row net uses the spine. The southern chains' edge registers sit under their own row pins because nothing
+else pulls them. Their nets get no repeaters at any stage: repair put the repeaters of a net over a
+partition wherever rows were nearest, up to 100 um off its path (the channel's ends and the west margin),
+so the 258 nets from the northern spine registers are kept free of buffers and their drivers are sized
+instead. The regions steer the global placer and are lifted before legalization, which otherwise searched
+for over 18 minutes to keep the port buffers of ``mat_data`` out of the matrix strip.
+
+The spine keeps its rows behind a soft placement blockage. The placer stays out of it (its rows are taken
+away during global placement and restored after), and the tree stage puts the clock trunk's buffers there at
+fixed sites. Repair may put buffers there, and the symbol bus gets its repeaters there. When the spine
+held cells freely, the placer filled it to 49% and global routing overflowed on M3 beside it
+(*desna_ce placement runs*, place_4). The AXI registers sit under their pins at the north edge. The two
+symbol stages are fixed in rows against their pins before placement, so the bus crosses the die once,
+between the stages, over the partitions on M7. The run record gives the utilization of each region.
 
 Pins
 ~~~~

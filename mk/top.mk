@@ -1,7 +1,7 @@
 # desna_ce from its netlist to GDS, around four placed copies of ce_chain
 
-# The top runs beside the partition's flow, so it gets fewer threads.
-TOP_NUM_CORES ?= 4
+# The top's stages start once the partition's views exist, so they get the same thread count.
+TOP_NUM_CORES ?= 8
 RUN_TOP_OPENROAD = NUM_CORES=$(TOP_NUM_CORES) $(OPENROAD) -no_splash -no_init -threads $(TOP_NUM_CORES) -exit
 
 # Partition views: placed (an abstract and timing model written here from build/ce_chain/place.odb) or
@@ -33,7 +33,7 @@ run_top_stage = @mkdir -p $(TOP_BUILD)/logs && echo "openroad $(1)" && \
 	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) PARTITION_DIR=$(PARTITION_DIR) $(RUN_TOP_OPENROAD) flow/scripts/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	{ tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: partition-views-desna_ce floorplan-desna_ce place-desna_ce cts-desna_ce route-desna_ce final-desna_ce \
+.PHONY: partition-views-desna_ce floorplan-desna_ce place-desna_ce cts-desna_ce route-desna_ce eco-desna_ce final-desna_ce \
 	check-top-floorplan check-top-floorplan-early
 
 partition-views-desna_ce: $(TOP_WORK)/ce_chain_placed.lef
@@ -41,6 +41,7 @@ floorplan-desna_ce: $(TOP_BUILD)/pdn.odb
 place-desna_ce: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 cts-desna_ce: $(TOP_BUILD)/cts.odb
 route-desna_ce: $(TOP_BUILD)/route.odb
+eco-desna_ce: $(TOP_BUILD)/eco.odb
 final-desna_ce: $(TOP_BUILD)/final.gds
 check-top-floorplan: $(TOP_BUILD)/check_floorplan.log
 
@@ -94,6 +95,13 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb implementation-inputs
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top_stage,top_route)
 
+# timing repair on the extracted routed layout, and rerouting of the nets that it changed
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/route.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
+		flow/scripts/top_eco.tcl)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call run_top_stage,top_eco)
+
 # Fill, final database, DEF and parasitics, then the GDS of the assembled block. KLayout reads the DEF
 # with the platform's layer map and finds the LEFs relative to the DEF's folder. With the placed views
 # there is no partition layout yet, so the four ce_chain cells stay empty in the stream.
@@ -104,8 +112,8 @@ TOP_STREAM_GDS = $(foreach vt,L R SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_22012
 	$(if $(filter final,$(TOP_PARTITION_VIEWS)),$(PARTITION_DIR)/final.gds)
 TOP_EMPTY_CELLS = $(if $(filter final,$(TOP_PARTITION_VIEWS)),fake.*,ce_chain|fake.*)
 
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb implementation-inputs
-	$(call top_inputs_hash,$(TOP_BUILD)/route.odb $(TOP_PARTITION_VIEW_FILES) $(TOP_SETUP) flow/scripts/top_finish.tcl)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/eco.odb $(TOP_PARTITION_VIEW_FILES) $(TOP_SETUP) flow/scripts/top_finish.tcl)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	$(call run_top_stage,top_finish)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_ASAP7)/KLayout/asap7.lyt \

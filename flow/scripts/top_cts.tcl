@@ -10,67 +10,135 @@ set clock_buffer_distance 30
 set gate_fanout 32
 set gate_cluster_size 8
 
+# trunk and branches
+#
+# The trunk and branch cells are the partition's own tree buffer, and no wire between two of them is
+# longer than trunk_spacing, so that their delay is mostly cell delay and scales between corners as the
+# partition's tree does (chains of BUFx4 behind long wires gave 47.3 ps of port skew at SS and 87.2 at FF
+# in route_4).
+set trunk_root_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_spacing 36
+
 load_stage place
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # partition insertion delay
-set partition_insertion [partition_insertion]
-puts "CTS: partition insertion delay [format %.1f $partition_insertion] ps at the slow corner"
+set partition_insertion [dict create slow [partition_insertion slow]]
+if {![catch {partition_insertion fast} fast]} {
+    dict set partition_insertion fast $fast
+}
+dict for {corner delay} $partition_insertion {
+    puts "CTS: partition insertion delay [format %.1f $delay] ps at the $corner corner"
+}
 
 # branches
 #
-# The clock port feeds three root buffers under its pin: one for the four partitions, one for the clock
-# gates and one for every other clk sink of the top (flops and lockup latches). Each branch can then be
-# delayed on its own, with a chain of a few buffers at most, so that the chains track the partitions' own
-# tree at every corner. The tree builder treats clock gates as macros and gives them a tree apart from
-# the registers, which left the gated flops 54 ps behind the ungated ones on one root (cts_8). The AXI
-# clock gets a root buffer under its pin too.
+# The clock port feeds a trunk down the spine to the point where the spine crosses the channel's centre
+# line, which is equally far from the four partitions' clock pins (the die's centre is not, since the
+# bands differ in height). There each partition gets a branch of two buffers to its pin, and each band
+# (north, channel, south) a branch to two roots of its own, one for its flops and latches and one for its
+# clock gates, since the tree builder takes gates for macros and clusters them apart (cts_8: gated flops
+# 54 ps behind ungated ones on one root). The trunk and branch buffers are fixed at spine sites, which the
+# placer is kept out of. Each band root is then delayed until its registers meet the partitions'
+# registers, which see the clock at their pin plus the insertion delay. The AXI clock gets a root under
+# its pin and is aligned with the core clock's mean.
 proc net_of_port {name} {
     global block
     return [[$block findBTerm $name] getNet]
 }
 
-proc root_buffer {name input x y} {
-    global block db clock_root_buffer
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
-    # A Verilog netlist cannot hold an instance and a net of one name.
+# A buffer named name, driven by input, with a net of its own. A Verilog netlist cannot hold an instance
+# and a net of one name.
+proc clock_buffer {name master input} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $net
+    return $buffer
 }
 
-proc below_pin {port} {
-    global block dbu
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    return [list [$box xMin] [expr {[[$block getDieArea] yMax] - 4 * $dbu}]]
+proc output_net {buffer} {
+    return [[$buffer findITerm Y] getNet]
+}
+
+# Fixes inst at the free site nearest (x, y) in the rows that cover x, searching outward row by row.
+set site_use [dict create]
+proc fix_at {inst x y} {
+    global block site_use
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        lappend candidates [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set row [lindex $candidate 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set key [$row getName]
+        set used [expr {[dict exists $site_use $key] ? [dict get $site_use $key] : {}}]
+        # offsets of one site either way from the wanted x, nearest first
+        for {set step 0} {$step < 40} {incr step} {
+            foreach sign {1 -1} {
+                set left [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site + $sign * $step) * $site}]
+                if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+                set free 1
+                foreach span $used {
+                    if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                dict lappend site_use $key [list $left [expr {$left + $width}]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "no free site for [$inst getName] near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# A chain of buffers from input through the points given, each fixed at its point. Returns the last.
+proc buffer_chain {prefix master input points} {
+    set index 0
+    set buffer ""
+    foreach point $points {
+        incr index
+        set buffer [clock_buffer ${prefix}_$index $master $input]
+        fix_at $buffer {*}$point
+        set input [output_net $buffer]
+    }
+    return $buffer
+}
+
+# Points from (x, y1) to (x, y2), no two more than trunk_spacing apart, y1 excluded and y2 included.
+proc spine_points {x y1 y2} {
+    global trunk_spacing dbu
+    set count [expr {max(1, int(ceil(abs($y2 - $y1) / ($trunk_spacing * $dbu))))}]
+    set points {}
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend points [list $x [expr {round($y1 + ($y2 - $y1) * $index / double($count))}]]
+    }
+    return $points
 }
 
 set clock_net [net_of_port clk]
 set axi_net [net_of_port aclk]
-
-# clock gates split by location
-#
-# Each FIFO entry's gate drove 129 flops spread along a band, and its tree's long wires, whose delay
-# does not shrink at FF, put a gated flop at 694 ps there against 381 ps for an ungated one that was
-# balanced with it at SS (cts_9).
-split_clock_gates $gate_fanout
-detailed_placement -max_displacement $legalize_reach
-
-# regional roots
-#
-# Over the partitions the tree builder has no rows for its buffers. A tree over the whole die left a
-# BUFx8 driving 97 fF of wire to a leaf 588 ps away at FF (cts_12), and such wires do not shrink with the
-# corner. Each band (north, channel, south) therefore gets its own roots, one for its flops and latches
-# and one for its clock gates, placed amid their sinks, so that its tree stays inside the band. A root
-# buffer under the pin feeds them, and the partitions get a root where the spine crosses the channel.
 set chain0 [[$block findInst u_chain0] getBBox]
 set chain1 [[$block findInst u_chain1] getBBox]
+set chain2 [[$block findInst u_chain2] getBBox]
+set spine_x [expr {([$chain0 xMax] + [$chain2 xMin]) / 2}]
+set centre_y [expr {([$chain1 yMax] + [$chain0 yMin]) / 2}]
+set die [$block getDieArea]
 proc band_of {y} {
     global chain0 chain1
     if {$y < [$chain1 yMax]} {
@@ -80,6 +148,14 @@ proc band_of {y} {
     }
     return channel
 }
+
+# clock gates split by location
+#
+# Each FIFO entry's gate drove 129 flops spread along a band, and its tree's long wires, whose delay
+# does not shrink at FF, put a gated flop at 694 ps there against 381 ps for an ungated one that was
+# balanced with it at SS (cts_9).
+split_clock_gates $gate_fanout
+detailed_placement -max_displacement $legalize_reach
 
 # The tree builder gives each clock gate's net a tree of its own, so the gated nets are passed to it with
 # the rest, and the flops are remembered by name to be measured by group. The timer names them without
@@ -101,15 +177,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-set top_root [root_buffer clock_root $clock_net {*}[below_pin clk]]
-set crossing_x [expr {([$chain0 xMax] + [[[$block findInst u_chain2] getBBox] xMin]) / 2}]
-set crossing_y [expr {([$chain1 yMax] + [$chain0 yMin]) / 2}]
-set partition_net [root_buffer clock_partitions $top_root $crossing_x $crossing_y]
+
+# trunk
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_y [expr {[$die yMax] - 4 * $dbu}]
+set clock_root [clock_buffer clock_root $trunk_root_cell $clock_net]
+fix_at $clock_root [$port_box xMin] $root_y
+set trunk_end [buffer_chain clock_trunk $trunk_cell [output_net $clock_root] [spine_points $spine_x $root_y $centre_y]]
+set centre_net [output_net $trunk_end]
+set trunk_stages [expr {[llength [spine_points $spine_x $root_y $centre_y]] + 1}]
+puts "CTS: trunk of $trunk_stages buffers from the clk pin to the spine's crossing at y [format %.2f [expr {$centre_y / double($dbu)}]] um"
+
+# sinks by band and kind, taken off the clock net
 set region_sinks [dict create]
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] eq "clock_root"} continue
+    if {$inst eq $clock_root} continue
     $iterm disconnect
     if {[[$inst getMaster] isBlock]} {
         lappend partition_pins $iterm
@@ -122,54 +206,64 @@ foreach iterm [$clock_net getITerms] {
         dict set flop_group [string map {\\ ""} [$inst getName]] "$band flops"
     }
 }
-# The partitions' clock pins sit halfway up the spine, where the tree builder can put no buffer, and its
-# tree gave u_chain0's pin 418 ps and u_chain1's 241 ps, so the half-cycle scan path between them failed
-# by 169 ps (cts_13). Each pin gets a buffer of its own at the spine's edge of the channel instead, all
-# four alike.
+
+# partition branches: a root at the crossing that any padding goes in front of, then for each partition
+# a buffer beside it and one at the spine's edge halfway to the pin
+set partition_root [clock_buffer clock_partitions $trunk_cell $centre_net]
+fix_at $partition_root $spine_x $centre_y
+set partition_net [output_net $partition_root]
 foreach iterm $partition_pins {
     set inst [$iterm getInst]
-    set box [$inst getBBox]
-    set y [expr {[$box yMin] > $crossing_y ? [$chain0 yMin] - 2 * $dbu : [$chain1 yMax] + $dbu}]
-    set x [expr {[$inst getOrient] eq "R0" ? [$box xMax] - 4 * $dbu : [$box xMin] + $dbu}]
-    $iterm connect [root_buffer clock_[$inst getName] $partition_net $x $y]
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edge_x [expr {[$inst getOrient] eq "R0" ? [$chain0 xMax] + 2 * $dbu : [$chain2 xMin] - 2 * $dbu}]
+    set last [buffer_chain clock_[$inst getName] $trunk_cell $partition_net \
+                  [list [list $spine_x [expr {$centre_y + ($pin_y > $centre_y ? 1 : -1) * $dbu}]] \
+                        [list $edge_x [expr {($centre_y + $pin_y) / 2}]]]]
+    $iterm connect [output_net $last]
 }
 
+# band branches: up and down the spine to the north and south bands, and straight into the channel
+set band_ends [dict create channel $centre_net]
+set north_edge [expr {[$chain0 yMax] + 2 * $dbu}]
+set south_edge [expr {[$chain1 yMin] - 2 * $dbu}]
+dict set band_ends north [output_net [buffer_chain clock_north_branch $trunk_cell $centre_net \
+                                          [spine_points $spine_x $centre_y $north_edge]]]
+dict set band_ends south [output_net [buffer_chain clock_south_branch $trunk_cell $centre_net \
+                                          [spine_points $spine_x $centre_y $south_edge]]]
+
 set region_nets {}
-set branches {clock_partitions partition_latency}
+set branches {}
 dict for {region iterms} $region_sinks {
     lassign $region band kind
     set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
     set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
     set name "clock_${band}_$kind"
-    set net [root_buffer $name $top_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set root [clock_buffer $name $clock_root_buffer [dict get $band_ends $band]]
+    $root setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $root setPlacementStatus PLACED
     foreach iterm $iterms {
-        $iterm connect $net
+        $iterm connect [output_net $root]
     }
-    lappend region_nets [$net getName]
-    lappend branches $name [list register_latency $region]
+    lappend region_nets [[output_net $root] getName]
+    lappend branches $name $region
     puts "CTS: $name drives [llength $iterms] sinks"
 }
-set axi_core_net [root_buffer clock_axi $axi_net {*}[below_pin aclk]]
+set axi_root [clock_buffer clock_axi $clock_root_buffer $axi_net]
+set axi_box [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
 foreach iterm [$axi_net getITerms] {
-    if {[[$iterm getInst] getName] eq "clock_axi"} continue
+    if {[$iterm getInst] eq $axi_root} continue
     $iterm disconnect
-    $iterm connect $axi_core_net
+    $iterm connect [output_net $axi_root]
 }
+fix_at $axi_root [$axi_box xMin] $root_y
 puts "CTS: [llength $instances] partitions, [llength $gates] clock gates, [dict size $region_sinks] regional roots"
-
-# The spine has no rows, but the tree builder only avoids macros and placement blockages. Its buffers
-# there were legalized into the channel, one of them 160 um from the gates that it drove (cts_10), so
-# the spine is blocked for the tree.
-set chain2 [[$block findInst u_chain2] getBBox]
-foreach {bottom top} [list [$chain1 yMin] [$chain1 yMax] [$chain0 yMin] [$chain0 yMax]] {
-    odb::dbBlockage_create $block [$chain0 xMax] $bottom [$chain2 xMin] $top
-}
+detailed_placement -max_displacement $legalize_reach
 
 # clock trees
 # The tree builder splits -clk_nets at spaces and looks up each name as it stands, so the names, which
 # keep the escaped brackets of synthesis, are joined rather than passed as a Tcl list.
-set tree_nets [join [concat $region_nets $gated_nets [$axi_core_net getName]] " "]
+set tree_nets [join [concat $region_nets $gated_nets [[output_net $axi_root] getName]] " "]
 # Without obstruction awareness, leaf clusters reach across the partitions: one BUFx8 drove nine flops
 # spread over 110 x 145 um, with 163 ps of wire to the farthest. The trunks from the north edge to the
 # south band need repeaters too, or a 66 fF wire adds 200 ps that the fast corner does not shrink.
@@ -185,31 +279,33 @@ estimate_parasitics -placement
 
 # balance
 #
-# The partitions' registers see the clock at their pin plus the insertion delay. Every branch that is
-# early against the latest one gets a chain of buffers in front of its root buffer, sized from the delay
-# of a first one. The AXI registers trade data with the core clock's over one core cycle, so their tree
-# then ends with the mean of the core's.
+# A band's registers must see the clock when the partitions' registers do, that is at the partitions'
+# pin plus their insertion delay, at SS and at FF. Each band root gets pad buffers in front of it, the
+# trunk's cell at a few um apart, and the count is chosen from the measured delay of one pad at each
+# corner so that the larger of the two corners' errors is smallest. The AXI registers trade data with the
+# core clock's over one core cycle, so their tree ends with the mean of the core's.
 set ::clock_tree_built 1
 
-proc pin_latency {pin_name} {
+proc pin_latency {pin_name corner} {
     # arrivals are searched only on demand
     sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+    set clock [expr {[dict exists $arrivals clk] ? "clk" : [lindex [dict keys $arrivals] 0]}]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
 }
 
-proc partition_latency {} {
+proc partition_latency {corner} {
     global instances partition_insertion
     set sum 0.0
     foreach name $instances {
-        set sum [expr {$sum + [pin_latency $name/clk]}]
+        set sum [expr {$sum + [pin_latency $name/clk $corner]}]
     }
-    return [expr {$sum / [llength $instances] + $partition_insertion}]
+    return [expr {$sum / [llength $instances] + [dict get $partition_insertion $corner]}]
 }
 
 # mean latency of one group of the top's clk registers
-proc register_latency {group {corner slow}} {
+proc register_latency {group corner} {
     global flop_group
     set all [::clock_arrival::latencies [::clock_arrival::macros]]
     set sum 0.0
@@ -224,79 +320,136 @@ proc register_latency {group {corner slow}} {
     return [sta::time_sta_ui [expr {$sum / $count}]]
 }
 
-proc top_latency {} {
-    return [mean_clock_arrival clk slow]
-}
-
-proc axi_latency {} {
-    return [mean_clock_arrival aclk slow]
-}
-
-set delay_count 0
-proc delay_branch {root count} {
-    global block db delay_count legalize_reach
-    set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set corners [dict keys $partition_insertion]
+set pad_count 0
+proc add_pads {root count} {
+    global block db trunk_cell pad_count legalize_reach
     set input [$root findITerm A]
     set source [$input getNet]
-    set location [$root getLocation]
+    set box [$root getBBox]
     $input disconnect
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $buffer_master "clock_delay_$delay_count"]
-        set net [odb::dbNet_create $block "clock_delay_net_$delay_count"]
-        incr delay_count
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}$location
+        set buffer [clock_buffer clock_pad_$pad_count $trunk_cell $source]
+        incr pad_count
+        $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        set source $net
+        set source [output_net $buffer]
     }
     $input connect $source
     detailed_placement -max_displacement $legalize_reach
     estimate_parasitics -placement
 }
 
-# Delays the branch under root until the latency that measure gives reaches target. A buffer's delay
-# depends on its place in the chain, so the chain grows in steps and is measured after each.
-proc delay_until {root measure target} {
-    set early [expr {$target - [{*}$measure]}]
-    puts "CTS: [$root getName] is [format %.1f $early] ps early"
-    set step 0.0
-    for {set round 0} {$round < 6 && $early > 10} {incr round} {
-        set before [{*}$measure]
-        set count [expr {$step > 0 ? max(1, int($early / $step)) : 1}]
-        delay_branch $root $count
-        set step [expr {([{*}$measure] - $before) / $count}]
-        set early [expr {$target - [{*}$measure]}]
-        puts "CTS: [$root getName] gets $count delay buffers of [format %.1f $step] ps, [format %.1f $early] ps to go"
-        if {$step <= 0} break
-    }
+# latency of a branch's registers: the partitions' registers or one group of the top's
+proc branch_latency {group corner} {
+    return [expr {$group eq "partitions" ? [partition_latency $corner] : [register_latency $group $corner]}]
 }
 
-proc report_branches {} {
-    global branches
-    set figures {}
-    foreach {root measure} $branches {
-        if {$root eq "clock_partitions"} {
-            lappend figures "partitions [format %.1f [partition_latency]] ps"
-        } else {
-            lappend figures "[lindex $measure 1] [format %.1f [{*}$measure]] / [format %.1f [{*}$measure fast]] ps"
+# errors of a branch against the target, one per corner, in ps (positive: the branch is early)
+proc group_errors {group} {
+    global corners targets
+    return [lmap corner $corners {expr {[dict get $targets $corner] - [branch_latency $group $corner]}}]
+}
+
+proc worst {errors} {
+    return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
+proc balance_group {root group} {
+    global corners
+    set errors [group_errors $group]
+    puts "CTS: [$root getName] is [join [lmap e $errors {format %.1f $e}] { / }] ps early at [join $corners { / }]"
+    for {set round 0} {$round < 5} {incr round} {
+        if {[lindex $errors 0] < 8} break
+        # one pad measures the step at each corner
+        add_pads $root 1
+        set after [group_errors $group]
+        set steps [lmap before $errors now $after {expr {$before - $now}}]
+        set errors $after
+        if {[lindex $steps 0] <= 0.5} break
+        set best 0
+        set best_error [worst $errors]
+        for {set count 1} {$count <= 40} {incr count} {
+            set trial [worst [lmap error $errors step $steps {expr {$error - $count * $step}}]]
+            if {$trial < $best_error} {
+                set best $count
+                set best_error $trial
+            }
         }
+        puts "CTS: [$root getName] pad of [join [lmap s $steps {format %.1f $s}] { / }] ps, adding $best"
+        if {$best == 0} break
+        add_pads $root $best
+        set errors [group_errors $group]
+        puts "CTS: [$root getName] now [join [lmap e $errors {format %.1f $e}] { / }] ps early"
     }
-    lappend figures "AXI [format %.1f [axi_latency]] / [format %.1f [mean_clock_arrival aclk fast]] ps"
-    puts "CTS: at SS / FF [join $figures {, }]"
 }
 
-report_branches
-set target 0.0
-foreach {root measure} $branches {
-    set target [expr {max($target, [{*}$measure])}]
+proc report_branches {file} {
+    global branches corners
+    set handle [open $file a]
+    set lines [list "partitions [join [lmap corner $corners {format %.1f [partition_latency $corner]}] { / }] ps"]
+    foreach {root group} $branches {
+        lappend lines "$group [join [lmap corner $corners {format %.1f [register_latency $group $corner]}] { / }] ps"
+    }
+    lappend lines "AXI [join [lmap corner $corners {format %.1f [mean_clock_arrival aclk $corner]}] { / }] ps"
+    puts $handle "registers' mean latency at [join $corners { / }]:"
+    foreach line $lines {
+        puts $handle "  $line"
+        puts "CTS: $line"
+    }
+    close $handle
 }
-foreach {root measure} $branches {
-    delay_until [$block findInst $root] $measure $target
+
+# The target is the latest branch at SS, and at FF that branch's own latency, so that the latest branch
+# gets no pads. The partitions' branch takes pads in front of its root like any band.
+set tree_report $report_dir/cts_tree.rpt
+file delete $tree_report
+report_branches $tree_report
+set all_branches [concat [list clock_partitions partitions] $branches]
+set latest partitions
+foreach {root group} $all_branches {
+    if {[branch_latency $group slow] > [branch_latency $latest slow]} {
+        set latest $group
+    }
 }
-delay_until [$block findInst clock_axi] axi_latency [top_latency]
-report_branches
+set targets [dict create]
+foreach corner $corners {
+    dict set targets $corner [branch_latency $latest $corner]
+}
+puts "CTS: $latest is the latest branch, [join [lmap c $corners {format %.1f [dict get $targets $c]}] { / }] ps"
+foreach {root group} $all_branches {
+    if {$group ne $latest} {
+        balance_group [$block findInst $root] $group
+    }
+}
+
+# AXI root: aligned with the core's mean at SS, by the same pads
+set axi_early [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+for {set round 0} {$round < 4 && $axi_early > 8} {incr round} {
+    set before [mean_clock_arrival aclk slow]
+    add_pads $axi_root 1
+    set step [expr {[mean_clock_arrival aclk slow] - $before}]
+    set axi_early [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+    if {$step <= 0.5} break
+    set count [expr {int(round($axi_early / $step))}]
+    if {$count > 0} {
+        add_pads $axi_root $count
+    }
+    set axi_early [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+}
+report_branches $tree_report
+
+# the tree's stages, for the run record
+set handle [open $tree_report a]
+puts $handle "trunk and branch buffers (cell, location um, arrival at the input ps at [join $corners { / }]):"
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(root|trunk|partitions|u_chain|north_branch|south_branch|axi|pad|north|south|channel)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set arrivals [lmap corner $corners {format %.1f [pin_latency [$inst getName]/A $corner]}]
+    puts $handle [format "  %-28s %-22s (%7.2f, %7.2f) %s" [$inst getName] [[$inst getMaster] getName] \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $arrivals { / }]]
+}
+close $handle
 write_db $build_dir/cts_tree.odb
 
 # The tree's cells are fixed before repair. The legalizer had moved leaf buffers aside for hold buffers in
@@ -334,16 +487,15 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins 
     > $report_dir/cts_hold.rpt
 report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
 set metrics [open $report_dir/cts_metrics.txt w]
-puts $metrics "partition_insertion_ps [format %.1f $partition_insertion]"
-puts $metrics "top_latency_ps [format %.1f [top_latency]]"
-foreach {root measure} $branches {
-    if {$root ne "clock_partitions"} {
-        puts $metrics "[string map {clock_ ""} $root]_latency_ps [format %.1f [{*}$measure]]"
+foreach corner $corners {
+    puts $metrics "partition_insertion_${corner}_ps [format %.1f [dict get $partition_insertion $corner]]"
+    puts $metrics "partition_latency_${corner}_ps [format %.1f [partition_latency $corner]]"
+    foreach {root group} $branches {
+        puts $metrics "[string map {clock_ ""} $root]_latency_${corner}_ps [format %.1f [register_latency $group $corner]]"
     }
+    puts $metrics "axi_latency_${corner}_ps [format %.1f [mean_clock_arrival aclk $corner]]"
 }
-puts $metrics "partition_latency_ps [format %.1f [partition_latency]]"
-puts $metrics "axi_latency_ps [format %.1f [axi_latency]]"
-puts $metrics "delay_buffers $delay_count"
+puts $metrics "pad_buffers $pad_count"
 puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"

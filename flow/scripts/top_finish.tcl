@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -43,7 +43,7 @@ proc snap_down {value grid} {
 # stage sit in the channel between the northern and southern partitions.
 proc band_of {name} {
     set name [string map {\\ ""} $name]
-    if {[regexp {^u_merge/g_chain\[[02]\]\.edge_} $name]} {
+    if {[regexp {^u_merge/g_chain\[[02]\]\.(edge_|fifo_row|fifo_write)} $name]} {
         return channel
     }
     if {[string match u_merge/* $name] || [string match u_symbol_pipe/south_stage* $name]} {
@@ -245,10 +245,12 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 # The spine keeps its rows for the clock trunk's buffers, which the tree stage places at fixed sites,
 # but the placer is kept out of it. With cells in the spine (place_4), the placer filled it to 49% and
-# global routing overflowed on M3 beside it.
+# global routing overflowed on M3 beside it. The blockage is soft, since the placement checks count every
+# cell under a hard one (the spine's taps and end caps, and the trunk) as outside the rows.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 set spine_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $partition_width}]] [dbu $south_y] \
                         [dbu $east_x] [dbu [expr {$north_y + $partition_height}]]]
+$spine_blockage setSoft
 puts "Floorplan: spine [format %.3f $spine_width] um wide, blocked for placement from y [format %.2f $south_y] to [format %.2f [expr {$north_y + $partition_height}]] um"
 
 # well taps and end caps, with the rows cut around each partition and its halo
@@ -291,12 +293,12 @@ puts "Scan: $swapped top flops replaced by scan flops"
 
 # merge registers by region
 #
-# The rows come out of each partition's south edge near its inner corner. The northern chains' edge
-# registers sit in the channel under their partition's row pins, and their rows run south on M7 over the
-# southern partition to the spine register under the southern partition's row pins, beside the southern
-# chain's own edge register. Each chain's FIFO then lies in the south band between that stretch and its
-# matrix bits' pins, and the matrix register along the south edge under those pins. Regions are set after
-# the scan swap, which creates the flops anew.
+# The rows come out of each partition's south edge near its inner corner. The northern chains' edge and
+# spine registers sit in the channel under their partition's row pins (left free, the placer put 47 spine
+# registers of u_chain2 in the east margin), and their rows run south on M7 over the southern partition
+# to the FIFO. Each chain's FIFO lies in the south band between the row stretch of its side and its matrix
+# bits' pins, and the matrix register along the south edge under those pins. Regions are set after the
+# scan swap, which creates the flops anew.
 proc row_stretch {name} {
     global block
     set inst [$block findInst $name]
@@ -320,11 +322,13 @@ proc pin_span {names} {
     return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
-proc add_region {name box} {
+proc add_region {name boxes} {
     global block
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
     return [odb::dbGroup_create $region $name]
 }
 
@@ -339,11 +343,12 @@ set groups [dict create]
 foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
     lassign [row_stretch $name] left right
     if {$name in {u_chain0 u_chain2}} {
-        dict set groups edge$chain [add_region merge_edge_$chain [list [expr {$left - $stretch_margin}] $channel_bottom \
-                                                                     [expr {$right + $stretch_margin}] $channel_top]]
+        set edge_box [list [expr {$left - 2 * $stretch_margin}] $channel_bottom [expr {$right + 2 * $stretch_margin}] $channel_top]
+        dict set groups edge$chain [add_region merge_edge_$chain [list $edge_box]]
+        dict set edge_boxes $chain $edge_box
     }
     lassign [pin_span [lrange [bus mat_data 512] [expr {128 * $chain}] [expr {128 * $chain + 127}]]] mat_left mat_right
-    dict set groups matrix$chain [add_region merge_matrix_$chain [list $mat_left [$core yMin] $mat_right $strip_top]]
+    dict set groups matrix$chain [add_region merge_matrix_$chain [list [list $mat_left [$core yMin] $mat_right $strip_top]]]
     dict set stretch $chain [list $left $right]
     dict set matrix_pins $chain [list $mat_left $mat_right]
 }
@@ -359,15 +364,31 @@ foreach {chain inner_chain west} {0 1 1 1 1 1 2 2 0 3 2 0} {
         set box [list [expr {$chain == $inner_chain ? $left - $stretch_margin : $mat_left}] $strip_top \
                      [expr {$chain == $inner_chain ? $mat_right : [$core xMax]}] $band_top]
     }
-    dict set groups fifo$chain [add_region merge_fifo_$chain $box]
+    dict set groups fifo$chain [add_region merge_fifo_$chain [list $box]]
 }
+
+# Packet control sits in the channel's middle stretch, between the partitions' inner pins. Left free,
+# the placer split its multiplier between the channel and the north band (-155.7 ps at placement).
+# Its region leaves out the northern edge registers' boxes.
+set packet_reach [dbu 70.0]
+set left [expr {[dbu $spine_left] - $packet_reach}]
+set boxes {}
+foreach chain {0 2} {
+    lassign [dict get $edge_boxes $chain] edge_left - edge_right -
+    lappend boxes [list $left $channel_bottom $edge_left $channel_top]
+    set left $edge_right
+}
+lappend boxes [list $left $channel_bottom [expr {[dbu $spine_right] + $packet_reach}] $channel_top]
+dict set groups packet [add_region packet_control $boxes]
 
 set members [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
+    if {[string match u_combiner/* $name]} {
+        set group packet
+    } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
         set group fifo$chain
-    } elseif {[regexp {^u_merge/g_chain\[([02])\]\.edge_} $name -> chain]} {
+    } elseif {[regexp {^u_merge/g_chain\[([02])\]\.(edge_|fifo_row|fifo_write)} $name -> chain]} {
         set group edge$chain
     } elseif {[regexp {^u_merge/mat_data\[([0-9]+)\]} $name -> bit]} {
         set group matrix[expr {$bit / 128}]

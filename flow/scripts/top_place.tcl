@@ -100,20 +100,99 @@ puts "Place: first symbol stage fixed in $rows rows at the south edge"
 set rows [fix_stage $north_flops $north_ports north]
 puts "Place: second symbol stage fixed in $rows rows at the north edge"
 
+# The northern rows' nets from the spine registers in the channel to the FIFOs run on M7 over the southern
+# partitions, and repair placed their repeaters at the channel's ends and in the west margin, up to 100
+# um off their path. They get no buffers at any stage, and their drivers are sized instead.
+# The scan stitching connects to them, so it runs with the nets free.
+set row_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.fifo_row} [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend row_nets [$iterm getNet]
+            }
+        }
+    }
+}
+proc hold_row_nets {flag} {
+    global row_nets
+    foreach net $row_nets {
+        $net setDoNotTouch $flag
+    }
+}
+hold_row_nets 1
+puts "Place: [llength $row_nets] northern row nets kept free of buffers"
+
 # timing-driven global placement
+#
+# The global placer counts every placement blockage into the fixed area of each region, clipped or not,
+# so the spine's blockage (3,464 um2) left the 206 um2 region of an edge register at -1.3% and the placer
+# diverged (GPL-0305). Without the blockage it filled the spine's rows, and legalizing those cells out of
+# the spine took over ten minutes. For global placement the blockage is lifted and the rows under it are
+# taken away, since the placer keeps out of areas without rows, and both are restored afterwards.
+set blockages {}
+set spine_rows {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
+            [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+            lappend spine_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+                                    [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+            odb::dbRow_destroy $row
+        }
+    }
+    odb::dbBlockage_destroy $blockage
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach row $spine_rows {
+    odb::dbRow_create $block {*}$row
+}
+foreach box $blockages {
+    set blockage [odb::dbBlockage_create $block {*}[lrange $box 0 3]]
+    if {[lindex $box 4]} {
+        $blockage setSoft
+    }
+}
+puts "Place: [llength $spine_rows] spine rows and [llength $blockages] blockages restored after global placement"
+
+# The merge's regions steer the global placer only. The legalizer keeps every other cell out of a region,
+# and with the port buffers of mat_data under their pins in the matrix strip it searched for over 18
+# minutes, so the regions are lifted once the registers are in place.
+set lifted 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+        incr lifted
+    }
+}
+puts "Place: $lifted merge regions lifted after global placement"
 
 # Repair may size the stage flops up, so from here on the legalizer may move them a little.
 foreach flop [concat $south_flops $north_flops] {
     $flop setPlacementStatus PLACED
 }
 
+hold_row_nets 0
 source [file join [file dirname [info script]] top_scan.tcl]
+hold_row_nets 1
 
 # port buffers and electrical repair
+#
+# Nets that cross a partition run on M7, where a repeater cannot stand, and repair_design cut them by
+# length all the same: the 129 spine-register nets of u_chain0 got repeaters legalized into the west
+# margin, 100 um off their path. The wire-length limit is therefore above the longest such net (the
+# symbol bus, about 330 um), and only slew and capacitance are repaired.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $legalize_reach
 
 # setup repair

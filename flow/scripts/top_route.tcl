@@ -25,6 +25,41 @@ global_connect
 signal_routing_layers
 write_db $build_dir/groute.odb
 
+# longest nets against their pins' span, for the run record
+report_wire_length -net [get_nets *] -global_route -file $report_dir/groute_wire_length.csv
+set handle [open $report_dir/groute_wire_length.csv]
+gets $handle
+set lengths {}
+while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] >= 2 && [string is double -strict [lindex $fields 1]]} {
+        lappend lengths [list [lindex $fields 0] [lindex $fields 1]]
+    }
+}
+close $handle
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $report_dir/groute_long_nets.rpt w]
+puts $handle [format "%-48s %10s %10s %7s" net "route (um)" "span (um)" ratio]
+foreach item [lrange [lsort -real -decreasing -index 1 $lengths] 0 19] {
+    lassign $item name length
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    puts $handle [format "%-48s %10.1f %10.1f %7.2f" $name $length $span [expr {$span > 0 ? $length / $span : 0}]]
+}
+close $handle
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/groute_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/groute_hold.rpt

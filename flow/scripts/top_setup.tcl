@@ -81,6 +81,8 @@ set place_density 0.55
 # Repair puts buffers along long wires, over the partitions too, and the legalizer must be able to move
 # them to the nearest band, up to half a partition away (um).
 set legalize_reach {160 80}
+# longest wire (um) that repair_design leaves uncut
+set max_wire_length 400
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
 set enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -91,18 +93,21 @@ proc partition_lib {corner} {
     return [format $partition_lib_pattern $corner]
 }
 
-# Insertion delay of the partition at the slow corner, from its own reports. The final views' clock
-# tree paths run from the memories (20 ps) to the latest flop, so their midpoint says little about the
-# flops, and the routed partition's report gives the flops' mean instead. The placed partition had only
-# an early tree, whose report gives its earliest and latest register, and we take their midpoint.
-proc partition_insertion {} {
+# Insertion delay of the partition at a corner, from its own reports. The final views' clock tree paths
+# run from the memories (20 ps) to the latest flop, so their midpoint says little about the flops, and
+# the routed partition's report gives the flops' mean at each corner instead. The placed partition had
+# only an early tree, whose report gives its earliest and latest register at the slow corner, and we take
+# their midpoint; it has no fast figure.
+proc partition_insertion {{corner slow}} {
     global partition_dir partition_views
     if {$partition_views eq "final"} {
         set path $partition_dir/reports/final_memory_clocks.rpt
-        set pattern {flops mean slow ([0-9.]+) ps}
-    } else {
+        set pattern "flops mean $corner (\[0-9.\]+) ps"
+    } elseif {$corner eq "slow"} {
         set path $partition_dir/reports/cts_latency.rpt
         set pattern {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency}
+    } else {
+        error "the placed partition's report has no $corner insertion delay"
     }
     if {![file exists $path]} {
         error "$path does not exist, and the partition's insertion delay is taken from it"

@@ -1,0 +1,272 @@
+# desna_ce timing repair on the extracted routed layout, and rerouting of the nets it changed
+source [file join [file dirname [info script]] top_setup.tcl]
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+set hold_margin 10
+
+# timing, size and utilization of a stage, for the run table
+proc report_stage {stage} {
+    global report_dir
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+        > $report_dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+        > $report_dir/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
+    set metrics [open $report_dir/${stage}_metrics.txt w]
+    puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    puts $metrics "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+    close $metrics
+    puts "$stage: [string map {\n ", "} [string trim [exec cat $report_dir/${stage}_metrics.txt]]]"
+}
+
+set ::clock_tree_built 1
+load_stage route
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_test_exceptions
+
+# cells, connections and wires as routed
+set decoder [odb::dbWireDecoder]
+proc wire_signature {net} {
+    global decoder
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    $decoder begin $wire
+    set shapes {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+            lappend shapes [$decoder getPoint]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend shapes via
+        }
+    }
+    return $shapes
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    dict set signatures [$net getName] [wire_signature $net]
+}
+
+# Extraction rewrites the wires in place and drops the router's patches. Each wire is copied aside before
+# it, and the copies go back on the nets that repair leaves alone.
+set saved_wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend saved_wires [$net getName] $copy
+}
+
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+# The timer keeps the SPEF, and the database drops the network, which would be stale after repair.
+$block destroyParasitics [$block getNets]
+
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_test_exceptions
+report_stage eco_before_repair
+
+# Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
+# placement only the nets it changes, and every other net keeps its extracted parasitics. With the wires
+# in place it builds buffer trees from global routes, which a routed database does not hold (RSZ-0074, or
+# a crash in unbuffering). Starting the global router incremental is no cure either, since it then stops
+# at the first buffered net (GRT-0703).
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+est::set_parasitics_src placement
+
+# setup
+repair_timing -setup -verbose
+
+# Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from placement
+# here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
+repair_design -slew_margin 2 -cap_margin 2 -max_wire_length $max_wire_length -verbose
+
+# hold, without spending setup
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement -max_displacement $legalize_reach
+check_placement -verbose
+global_connect
+
+# Threshold-voltage variants share their pins and routing obstructions, so a cell swapped to one keeps
+# its wires.
+proc footprint {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+
+set db [ord::get_db]
+set added 0
+set resized 0
+set swapped 0
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+        dict set moved $name 1
+        continue
+    }
+    lassign [dict get $cells $name] master location orient
+    set now [$inst getMaster]
+    if {$master ne [$now getName]} {
+        incr resized
+        if {[footprint [$db findMaster $master]] eq [footprint $now]} {
+            incr swapped
+        } else {
+            dict set moved $name 1
+        }
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        dict set moved $name 1
+    }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+
+# A net gets its wire back unless its pins changed or moved.
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        dict set rerouted $name 1
+    }
+}
+# The copies of nets that repair removed belong to no net, and each warns (ODB-0062) as it is destroyed.
+suppress_message ODB 62
+foreach {name copy} $saved_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        odb::dbWire_destroy $copy
+        continue
+    }
+    $copy attach $net
+    if {[dict exists $rerouted $name]} {
+        odb::dbWire_destroy $copy
+    }
+}
+unsuppress_message ODB 62
+unset saved_wires
+puts "ECO: $added cells added, $resized resized ($swapped with the same pins), $removed removed, [dict size $rerouted] nets to reroute"
+
+# The global router skips every net that has a wire, so only the changed nets are routed and get new guides.
+# It gets M8 at no capacity, as in routing, or it takes M7 over the partitions as blocked.
+global_routing_layers
+global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+signal_routing_layers
+
+# incremental detailed route
+# The router can stop with DRT-1231 at a pin without an access point, on a net that kept its old wire. The
+# nets of every cell within 2 um of that pin (4 and 6 um on later tries) then lose their wires too, and
+# both routers run again in this session. In eco_8 that finished, but with 25 shorts that the router did
+# not clear, so the count printed below must be read.
+set attempts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
+            -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+        error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO: no cell for pin $pin"
+    }
+    set reach [expr {[$block micronsToDbu 2.0] * $attempts}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set freed 0
+    foreach other [$block getInsts] {
+        set bounds [$other getBBox]
+        if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+            dict set rerouted [$net getName] 1
+        }
+    }
+    puts "ECO: DRT-1231 at $pin, $freed more nets around it to reroute"
+    global_routing_layers
+    global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+    signal_routing_layers
+}
+check_antennas
+
+set others 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $rerouted $name]} continue
+    if {[dict get $signatures $name] ne [wire_signature $net]} {
+        incr others
+    }
+}
+puts "ECO: [detailed_route_num_drvs] routing violations, $others other nets rerouted by the router"
+
+# The second extraction damages the wires as well, so the database is written before it.
+write_db $build_dir/eco.odb
+
+# timing on the new wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_test_exceptions
+report_stage eco
