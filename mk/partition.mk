@@ -40,11 +40,22 @@ CE_STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASA
 	$(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lef/$(macro).lef)
 CE_STREAM_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# timing repair on the extracted routed layout, and rerouting of the nets that it changed
-$(CE_BUILD)/eco.inputs: $(CE_BUILD)/route.odb implementation-inputs
+# timing repair on the extracted routed layout, and rerouting of the nets that it changed, in two rounds:
+# the second sizes on the first one's extraction with a setup margin
+CE_ECO_MARGIN = 10
+eco_round = @mkdir -p $(CE_BUILD)/logs && echo "openroad eco $(2)" && \
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) $(RUN_OPENROAD) flow/scripts/eco.tcl \
+		> $(CE_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(CE_BUILD)/logs/$(2).log; exit 1; }
+
+$(CE_BUILD)/eco_1.inputs: $(CE_BUILD)/route.odb implementation-inputs
 	$(call inputs_hash,$(CE_BUILD)/route.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/eco.tcl)
+$(CE_BUILD)/eco_1.odb: $(CE_BUILD)/eco_1.inputs
+	$(call eco_round,route,eco_1,0,full)
+
+$(CE_BUILD)/eco.inputs: $(CE_BUILD)/eco_1.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/eco_1.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/eco.tcl mk/partition.mk)
 $(CE_BUILD)/eco.odb: $(CE_BUILD)/eco.inputs
-	$(call run_stage,eco)
+	$(call eco_round,eco_1,eco,$(CE_ECO_MARGIN),sizing)
 
 $(CE_BUILD)/final.inputs: $(CE_BUILD)/eco.odb implementation-inputs
 	$(call inputs_hash,$(CE_BUILD)/eco.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)

@@ -475,8 +475,15 @@ module ce_transform #(
   logic        lower_below;
   logic        first_stage;
   logic        lower_unwritten;
-  logic        upper_zero;
-  logic        lower_zero;
+  // The zero flags each select 96 operand bits. With one register a flag, the lower flag drove 52 loads
+  // from one buffer with 205 ps of slew at the far ones, so each flag has a registered copy for the I
+  // half, the Q half and the pair sum.
+  logic        upper_zero_i;
+  logic        upper_zero_q;
+  logic        upper_zero_pair;
+  logic        lower_zero_i;
+  logic        lower_zero_q;
+  logic        lower_zero_pair;
 
   assign first_stage = stage == 3'd0;
 
@@ -501,17 +508,24 @@ module ce_transform #(
     lower <= pick(operand_select, bank_outputs);
     upper_late <= upper;
     lower_late <= lower;
-    upper_zero <= first_stage && upper_below;
-    lower_zero <= first_stage && (lower_below || lower_unwritten);
   end
+
+  (* keep *) always_ff @(posedge pipeline_clk) upper_zero_i <= first_stage && upper_below;
+  (* keep *) always_ff @(posedge pipeline_clk) upper_zero_q <= first_stage && upper_below;
+  (* keep *) always_ff @(posedge pipeline_clk) upper_zero_pair <= first_stage && upper_below;
+  (* keep *) always_ff @(posedge pipeline_clk) lower_zero_i <= first_stage && (lower_below || lower_unwritten);
+  (* keep *) always_ff @(posedge pipeline_clk) lower_zero_q <= first_stage && (lower_below || lower_unwritten);
+  (* keep *) always_ff @(posedge pipeline_clk) lower_zero_pair <= first_stage && (lower_below || lower_unwritten);
 
   // Sum and difference (cycle 5)
   logic [63:0] upper_operand;
   logic [63:0] lower_operand;
   logic [63:0] difference;
 
-  assign upper_operand = upper_zero ? 64'd0 : upper_late;
-  assign lower_operand = lower_zero ? 64'd0 : lower_late;
+  assign upper_operand[31:0] = upper_zero_i ? 32'd0 : upper_late[31:0];
+  assign upper_operand[63:32] = upper_zero_q ? 32'd0 : upper_late[63:32];
+  assign lower_operand[31:0] = lower_zero_i ? 32'd0 : lower_late[31:0];
+  assign lower_operand[63:32] = lower_zero_q ? 32'd0 : lower_late[63:32];
   assign butterfly_sum[31:0] = upper_operand[31:0] + lower_operand[31:0];
   assign butterfly_sum[63:32] = upper_operand[63:32] + lower_operand[63:32];
 
@@ -723,8 +737,8 @@ module ce_transform #(
     end
 
     // Low 32 bits of D.I + D.Q (cycle 5)
-    assign upper_pair_operand = upper_zero ? 32'd0 : upper_pair;
-    assign lower_pair_operand = lower_zero ? 32'd0 : lower_pair;
+    assign upper_pair_operand = upper_zero_pair ? 32'd0 : upper_pair;
+    assign lower_pair_operand = lower_zero_pair ? 32'd0 : lower_pair;
 
     always_ff @(posedge pipeline_clk) begin
       combined_low <= upper_pair_operand - lower_pair_operand;

@@ -306,3 +306,39 @@ What is open
   cts_6) is a half-cycle path between two partitions and may need the partitions' scan budget changed.
 - Not run: ``signoff run`` on the top, flat timing, the scan shift simulation of the top, IR drop.
 
+
+Row pins on the south edge, merge regions and spine rows
+--------------------------------------------------------
+
+These runs placed the top around the partition with the reset entry, its row pins on the south edge
+(``TOP_PARTITION_VIEWS=placed`` for place_10 to place_16, from ``ce_chain`` place_6). Each failed or
+misplaced run decided one change.
+
+========  ==========================================================  =======  ========  ========
+run       change, and what the run showed                             WNS ps   overflow  cells
+========  ==========================================================  =======  ========  ========
+place_10  regions for each chain's edge register, FIFO and matrix     stopped
+          register, spine rows kept behind a hard blockage: the
+          global placer counted the spine's 3,464 um² blockage in
+          every region and diverged (GPL-0305)
+place_11  blockage lifted for global placement: the placer filled     stopped
+          the spine's rows, and legalization searched for 18 minutes
+place_12  spine rows taken away during global placement, regions      stopped
+          lifted before legalization: the row check failed on the
+          spine's taps under the hard blockage (DPL-0033)
+place_13  soft blockage: packet control split between the channel     -155.7   0         24,718
+          and the north band (its multiplier -155.7 ps)
+place_14  packet control in a channel region: the northern spine      -4.4     0         25,364
+          registers sat in the channel's ends and the east margin
+place_15  spine registers with the edge registers: repair put the     -12.0    0         25,323
+          repeaters of their 129-bit nets at the channel's west end
+          and in the west margin, 100 um off the path
+place_16  the 258 nets from the northern spine registers get no       see the cts record
+          buffers, their drivers are sized
+========  ==========================================================  =======  ========  ========
+
+The global router's overflow is that of the placement stage's estimate (10 congestion iterations).
+place_13's picture showed the regions doing their job for the FIFOs, with the merge's own logic where its
+connections pulled it. The first placement on the routed partition's views (place_17) then showed 46 of
+the southern chains' edge registers in the side margins, which took the south band's clock root up the
+spine; those registers now have a strip along the band's top edge under their row pins.

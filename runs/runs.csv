@@ -56,3 +56,8 @@ desna_ce_route_4,final (eco_1's views),-665.1,-45886.2,-399.6,0,0,,
 ce_chain_eco_2,eco (committed stage: sizing only with the wires in place),-70.6,-5712.2,3.4,0,0,51071,54.0
 desna_ce_route_4,signoff (whole run; 18 checks passed; drc and lvs pass),-1127.0,,-422.8,0,0,,
 desna_ce_route_4,signoff (second whole run; 22 checks passed),-1127.0,,-422.8,0,0,,
+ce_chain_place_6,place (reset entry; row pins on the south edge),-25.6,-3987.0,-14.1,0,,44481,49.7
+ce_chain_cts_6,cts (one matched cell above every register group; a buffer per memory),-2.4,-2.4,7.9,,,47882,51.8
+ce_chain_groute_7,global route,-29.1,-658.2,8.8,0,,48155,52.0
+ce_chain_eco_3,eco (repair with every move on extracted parasitics),-8.1,-22.1,9.3,0,0,48410,52.1
+ce_chain_eco_3,signoff (24 passed; setup -8.1 ps at 4 endpoints; IR VDD 1.22%),-8.1,,9.3,0,0,,

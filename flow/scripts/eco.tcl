@@ -2,8 +2,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
 
+# A round reads one stage's database and writes another's. The second round repairs what the first left,
+# on parasitics extracted after the first one's reroute, by sizing alone with a setup margin.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# full: every move on nets estimated from placement; sizing: sizes and threshold voltages on the routed nets
+set repair_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+
 set ::clock_tree_built 1
-load_stage route
+load_stage $input_stage
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
@@ -54,9 +62,9 @@ foreach net [$block getNets] {
 # parasitics of the routed layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
+write_spef $build_dir/$input_stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$input_stage.spef
 }
 # The timer keeps the SPEF, and the database drops the network, which would be stale after repair.
 $block destroyParasitics [$block getNets]
@@ -64,7 +72,18 @@ $block destroyParasitics [$block getNets]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
-report_stage eco_before_repair
+report_stage ${output_stage}_before_repair
+
+if {$repair_mode eq "sizing"} {
+    # Setup at SS only changes threshold voltages and sizes, and swaps no pins. While the nets have wires,
+    # repair takes the design as routed and estimates nothing, so a resized cell keeps the extracted
+    # parasitics of its nets: with the wires removed, a second full round believed +8.7 ps and routed to
+    # -7.2 ps, because the 52-load net that it left alone was estimated from placement once a cell on it
+    # changed. Repair on a routed design needs the global router started, or the first resize crashes.
+    global_route -start_incremental
+    repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -setup_margin $setup_margin -verbose
+    global_route -end_incremental
+}
 
 # Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
 # placement only the nets it changes, and every other net keeps its extracted parasitics. With the wires
@@ -78,12 +97,14 @@ foreach net [$block getNets] {
 }
 est::set_parasitics_src placement
 
-# setup
-repair_timing -setup -verbose
+if {$repair_mode eq "full"} {
+    # setup
+    repair_timing -setup -setup_margin $setup_margin -verbose
 
-# Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from placement
-# here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
-repair_design -slew_margin 2 -cap_margin 2 -verbose
+    # Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from
+    # placement here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
+    repair_design -slew_margin 2 -cap_margin 2 -verbose
+}
 
 # hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -175,7 +196,7 @@ puts "ECO: $added cells added, $resized resized ($swapped with the same pins), $
 
 # The global router skips every net that has a wire, so only the changed nets are routed and get new guides.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
 
 # incremental detailed route
 # The router can stop with DRT-1231 at a pin without an access point, on a net that kept its old wire. The
@@ -186,7 +207,7 @@ set attempts 0
 while 1 {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
+        detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -output_maze $build_dir/${output_stage}_maze.log \
             -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
@@ -220,7 +241,7 @@ while 1 {
         }
     }
     puts "ECO: DRT-1231 at $pin, $freed more nets around it to reroute"
-    global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+    global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
 }
 check_antennas
 
@@ -235,15 +256,15 @@ foreach net [$block getNets] {
 puts "ECO: [detailed_route_num_drvs] routing violations, $others other nets rerouted by the router"
 
 # The second extraction damages the wires as well, so the database is written before it.
-write_db $build_dir/eco.odb
+write_db $build_dir/$output_stage.odb
 
 # timing on the new wires
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$output_stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$output_stage.spef
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
-report_stage eco
+report_stage $output_stage

@@ -213,10 +213,24 @@ foreach inst [concat $delay_memory $accumulator_banks $transform_banks] {
     odb::dbBox_create $inst $x_halo $y_halo $x_halo $y_halo
 }
 
-# The gap in the outer column only carries the sample pins in, so keep logic out of it.
-set blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($sample_gap_bottom * $dbu)}] \
-                  [expr {round(($core_left + [width_of $delay_memory] + $macro_halo_x) * $dbu)}] [expr {round($sample_gap_top * $dbu)}]]
-$blockage setSoft
+# The gap in the outer column only carries the sample pins in, so its rows start east of the column and
+# its halo. Its M5 straps stop short of the memories' halos, and a hold buffer in the gap's lowest row, 11 um
+# from the nearest strap that reaches its rail, dropped 1.22% of VDD (against 1%) in the first run with the
+# reset entry. The port buffers now sit just east of the gap, beside a full-height strap.
+set gap_right [expr {round(($core_left + [width_of $delay_memory] + $macro_halo_x) * $dbu)}]
+set shortened 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($sample_gap_bottom * $dbu) || [$box yMax] > round($sample_gap_top * $dbu)} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + int(ceil(double($gap_right - [$box xMin]) / $site_width)) * $site_width}]
+    lassign [$row getOrigin] - y
+    odb::dbRow_create $block [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] \
+        [expr {([$box xMax] - $x) / $site_width}] $site_width
+    odb::dbRow_destroy $row
+    incr shortened
+}
+puts "Floorplan: $shortened rows in the sample gap start at x [format %.3f [expr {$gap_right / double($dbu)}]] um"
 
 # pins
 set m4_offset 0.012

@@ -139,11 +139,14 @@ set chain2 [[$block findInst u_chain2] getBBox]
 set spine_x [expr {([$chain0 xMax] + [$chain2 xMin]) / 2}]
 set centre_y [expr {([$chain1 yMax] + [$chain0 yMin]) / 2}]
 set die [$block getDieArea]
+# The bands are the rows below the southern partitions, above the northern ones, and the channel
+# between. Registers anywhere else (the spine or a side margin) count with the channel, whose root sits at
+# the crossing.
 proc band_of {y} {
     global chain0 chain1
-    if {$y < [$chain1 yMax]} {
+    if {$y < [$chain1 yMin]} {
         return south
-    } elseif {$y > [$chain0 yMin]} {
+    } elseif {$y > [$chain0 yMax]} {
         return north
     }
     return channel

@@ -352,19 +352,34 @@ foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
     dict set stretch $chain [list $left $right]
     dict set matrix_pins $chain [list $mat_left $mat_right]
 }
+# The southern chains' edge registers sit in a strip along the band's top edge, under their row pins.
+# Left free, the placer put 46 of them in the side margins, and the south band's clock root followed them
+# up the spine (cts of the first run with final views).
+set landing_bottom [expr {$band_top - [dbu 4.32]}]
+foreach chain {1 3} {
+    lassign [dict get $stretch $chain] left right
+    set edge_box [list [expr {$left - $stretch_margin}] $landing_bottom [expr {$right + $stretch_margin}] $band_top]
+    dict set groups edge$chain [add_region merge_edge_$chain [list $edge_box]]
+    dict set edge_boxes $chain $edge_box
+}
+
 # Each FIFO reaches from its matrix pins to the row stretch of its side, the inner chain's up to the
-# stretch's far edge and the outer chain's up to the inner chain's pins.
+# stretch's far edge (below the edge registers' strip) and the outer chain's up to the inner chain's pins.
 foreach {chain inner_chain west} {0 1 1 1 1 1 2 2 0 3 2 0} {
     lassign [dict get $matrix_pins $chain] mat_left mat_right
-    lassign [dict get $stretch [expr {$west ? 1 : 3}]] left right
-    if {$west} {
-        set box [list [expr {$chain == $inner_chain ? $mat_left : [$core xMin]}] $strip_top \
-                     [expr {$chain == $inner_chain ? $right + $stretch_margin : $mat_right}] $band_top]
+    lassign [dict get $edge_boxes [expr {$west ? 1 : 3}]] edge_left - edge_right -
+    if {$chain != $inner_chain && $west} {
+        set boxes [list [list [$core xMin] $strip_top $mat_right $band_top]]
+    } elseif {$chain != $inner_chain} {
+        set boxes [list [list $mat_left $strip_top [$core xMax] $band_top]]
+    } elseif {$west} {
+        set boxes [list [list $mat_left $strip_top $edge_right $landing_bottom] \
+                        [list $mat_left $landing_bottom $edge_left $band_top]]
     } else {
-        set box [list [expr {$chain == $inner_chain ? $left - $stretch_margin : $mat_left}] $strip_top \
-                     [expr {$chain == $inner_chain ? $mat_right : [$core xMax]}] $band_top]
+        set boxes [list [list $edge_left $strip_top $mat_right $landing_bottom] \
+                        [list $edge_right $landing_bottom $mat_right $band_top]]
     }
-    dict set groups fifo$chain [add_region merge_fifo_$chain [list $box]]
+    dict set groups fifo$chain [add_region merge_fifo_$chain $boxes]
 }
 
 # Packet control sits in the channel's middle stretch, between the partitions' inner pins. Left free,
@@ -388,7 +403,7 @@ foreach inst [$block getInsts] {
         set group packet
     } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
         set group fifo$chain
-    } elseif {[regexp {^u_merge/g_chain\[([02])\]\.(edge_|fifo_row|fifo_write)} $name -> chain]} {
+    } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.(edge_|fifo_row|fifo_write)} $name -> chain]} {
         set group edge$chain
     } elseif {[regexp {^u_merge/mat_data\[([0-9]+)\]} $name -> bit]} {
         set group matrix[expr {$bit / 128}]
