@@ -94,19 +94,19 @@ Signal pins are 0.24 um long and two tracks apart. The sample pins are on the we
 the south edge, beside the inner memory column, both on the layer that crosses their edge. Every other pin is
 on the east edge. The order counted from the inner corner is the same in R0 and MY.
 
-=============================  ======  ======  ==============================  ===============================
+=============================  ======  ======  ==============================  ==================================
 group                          edge    layer   position (um)                   order
-=============================  ======  ======  ==============================  ===============================
+=============================  ======  ======  ==============================  ==================================
 ``smp_data``, ``smp_valid``    west    M4      y 70.67 to 75.28, in the        from south: bit 0 first, then
                                                column gap                      ``smp_valid``
 ``row_*`` (131 pins)           south   M5      x 115.88 down to 103.40, west   from the inner corner: valid,
                                                of the inner column's halo      ready, parity, data bit 0 to 127
 other outputs (44 pins)        east    M4      y 65.53 to 69.66, below         from south: by name, bit 0 first
                                                ``clk``
-``clk``                        east    M4      y 70.24, the middle of the edge
+``clk``                        east    M4      y 70.24, middle of the edge
 other inputs (64 pins)         east    M4      y 70.72 to 76.76, above         from south: by name, bit 0 first
                                                ``clk``
-=============================  ======  ======  ==============================  ===============================
+=============================  ======  ======  ==============================  ==================================
 
 The row pins face the channel (in the northern partitions) or the south band (in the southern ones), so the
 northern rows go south on the top's M7 over the southern partitions and never enter the spine. The row output
@@ -289,12 +289,15 @@ ports                                              dir    max    derivation
 ``smp_data``, ``smp_valid``                        in     480    400 at the die port, a port buffer and 10 um to
                                                                  the outer edge (about 30), and 50 of margin
 ``rst_n``                                          in     450    the top's reset synchronizer fans out to the
-                                                                 top and four partitions: clock-to-output 70,
-                                                                 four tree levels 140, 82 um 56. The partition
-                                                                 keeps 377 for its own reset tree
+                                                                 top's four copies and four partitions:
+                                                                 clock-to-output 70, four tree levels 140, 82 um
+                                                                 56. The partition keeps 377 for its pin's wire
+                                                                 to the seven copy registers, at most 140 um
+                                                                 (about 150 with setup), so the budget holds
+                                                                 with 200 to spare
 ``nf_start``, ``nf_abort``, ``nf_threshold*``,     in     480    a top register 82 um away at the die centre
-``cfg_*``, ``scan_en``, ``test_mode``                            (about 150), and ``row_ready`` from the merge,
-``row_ready``                                                    170 um away for the northern partitions
+``cfg_*``, ``scan_en``, ``row_ready``                           (about 150), and ``row_ready`` from the merge,
+                                                                 170 um away for the northern partitions
                                                                  (about 230)
 ``scan_in``                                        in     600    the chain ahead ends in a lockup latch that
                                                                  launches on the falling edge (426), plus the
@@ -308,11 +311,13 @@ ports                                              dir    max    derivation
                                                                  has what is left of the cycle
 =================================================  =====  =====  =================================================
 
-The spare time is left with the top on purpose, because its routes through the spine are the least known
-part of the plan. The partition closes on its share at placement with every port path positive, the reset the
-closest at 10.7 ps of slack. The top's own ports keep the specification's budgets (chain samples 400 ps, symbol
-bus 340 ps in and 380 ps out, matrices 300 ps, AXI 850 ps against ``aclk``), and its ``scan_out`` gets 250 ps
-for the same reason as the partition's.
+The spare time is left with the top on purpose, because its routes through the spine are the least known part
+of the plan. The partition closes on its share at placement with every port path positive, the reset the
+closest at 10.7 ps of slack in the first pass. The reset entry moved the partition's reset tree behind
+registers, so ``rst_n`` now ends at seven flops and its path has the largest margin of the inputs. The top's
+own ports keep the specification's budgets (chain samples 400 ps, symbol bus 340 ps in and 380 ps out,
+matrices 300 ps, AXI 850 ps against ``aclk``), and its ``scan_out`` gets 250 ps for the same reason as the
+partition's.
 
 In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
 flow's own constraints, which leave it free so that shift paths get hold repair.
@@ -529,23 +534,34 @@ The route_4 grid left 2,014 tracks free over a partition, so the denser grid cos
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge and drives one root buffer under its pin. Over the
-partitions there are no rows for clock buffers, so the top's sinks are not put on one tree over the
-whole die. Each band (north, channel and south) has a root for its flops and latches and one for its
-clock gates, placed amid their sinks, and each of these gets a tree that stays inside its band. The
-FIFO entries' and the matrix register's gates are first split by location until no copy drives more than
-32 flops. The partitions' branch has a root where the spine crosses the channel and one BUFx12f for each
-partition's clock pin at the spine's edge of the channel, about 70 um below or above the pin, so the four
-pins are reached alike. ``aclk`` has a root buffer and tree of its own under its pin. The trees have leaf
-clusters of at most 20 um and repeaters at most 30 um apart.
+``clk`` enters at the middle of the north edge. A BUFx16f under its pin drives a trunk down the spine, a
+BUFx12f at most 36 um from the next, to the point where the spine crosses the channel's centre line (y 167.4
+um). That point is equally far from the four partitions' clock pins, which sit at the middle of their inner
+edges, 75.6 um above or below it. The die's centre is not: the south band is 12.96 um taller than the north
+band, so a trunk ending there would reach the northern pins 13 um later. The trunk's buffers are fixed at
+sites in the spine's rows, which the placer keeps out of.
 
-A partition's flops are clocked at its pin's arrival plus its insertion delay, which the final views do
-not give as a mean (their clock pin only has the shortest path, to a memory, and the longest), so we take
-the flops' mean from the routed partition's own report (228.2 ps at SS for final_3). Every branch that is
-early against the latest one gets a chain of BUFx4 in front of its root buffer, grown in steps and
-measured after each, until it is within 10 ps. The AXI tree is then delayed the same way to the core
-tree's mean, since the two clocks trade data over one core cycle. The tree's cells are fixed before
-timing repair. The run record *desna_ce clock tree runs* shows how the structure came about.
+From the crossing, a root for the partitions feeds two BUFx12f for each partition, one beside the crossing
+and one at the spine's edge halfway to the pin, so the four pins are reached alike. A branch of the same
+buffers runs up the spine to the north band and one down to the south band, and the channel is fed at the
+crossing. Each band has a root for its flops and latches and, in the south band, one for its clock gates,
+placed amid their sinks, and the tree builder makes a tree under each that stays inside its band (leaf
+clusters of at most 20 um, repeaters at most 30 um apart). The FIFO entries' and the matrix register's gates
+are first split by location until no copy drives more than 32 flops, and each copy is an ICGx3. ``aclk`` has
+a root under its pin and a tree of its own.
+
+A partition's registers are clocked at its pin's arrival plus its insertion delay, which the routed
+partition's report gives as the flops' mean at SS and at FF. Every branch but the latest is then delayed by
+pads, BUFx12f at the branch root, so that its registers' mean meets the latest branch's at both corners. The
+count comes from the delay of one pad measured at each corner, and is the one that makes the larger of the
+two corners' errors smallest. We use the trunk's own cell and short wires because the partition's insertion
+delay is cell delay too: a pad scales between SS and FF as the partition's tree does (9.7 against 15.9 ps a
+pad, a ratio of 0.61, against 130.4 and 208.0 ps of insertion, 0.63). The first pass padded with BUFx4 behind
+long wires, whose delay does not shrink at FF, and its port skew was 47.3 ps at SS and 87.2 ps at FF. The AXI
+tree is padded the same way to the core tree's mean, since the two clocks trade data over one core cycle.
+The tree's cells are fixed before timing repair, and the tree stage writes ``cts_tree.rpt``, which lists
+each trunk, branch and pad buffer with its place and its arrival at SS and FF, and the mean latency of each
+branch's registers.
 
 Scan
 ~~~~

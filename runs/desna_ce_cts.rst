@@ -71,3 +71,38 @@ What is open
   the tree. They are left to repair at global route.
 - The partition pins' latencies are not trimmed one by one, and the north band's FF skew against the
   others is not balanced.
+
+Trunk down the spine, branches padded at both corners
+-----------------------------------------------------
+
+From cts_16 the tree is the one the floorplan document describes: a trunk of BUFx12f fixed in the spine's
+rows from the ``clk`` pin to the crossing of the spine and the channel's centre line, two buffers to each
+partition pin, a branch to each band, and pads of the trunk's cell in front of every branch root but the
+latest, counted so that the larger of the SS and FF errors is smallest. cts_16 ran on the placed
+partition's views, which give no insertion delay at FF; cts_17 to cts_19 on the routed partition's views
+(eco_3, insertion 208.0 ps at SS and 130.4 ps at FF). Each run's latencies are the registers' means from
+``cts_tree.rpt``.
+
+=======  =============================================  ===============  ===============  =======  =======
+run      change                                         spread of the    spread of the    setup    hold
+                                                        branches, SS     branches, FF     ps       ps
+=======  =============================================  ===============  ===============  =======  =======
+cts_16   trunk, branches, pads (placed views)           492.0 to 501.7   not measured     -125.8   -171.1
+cts_17   routed partition's views                       558.5 to 588.3   354.3 to 385.9   -204.5   -81.2
+cts_18   southern edge registers in a strip under       503.7 to 510.9   311.4 to 325.6   -59.1    +10.0
+         their row pins, bands counted from the
+         partitions' outer edges
+cts_19   clock gate copies as ICGx3                     494.8 to 507.6   309.7 to 315.6   -37.6    +9.5
+=======  =============================================  ===============  ===============  =======  =======
+
+In cts_17 the south band's flop root sat at y 67 um, inside the spine, because 46 of the southern chains'
+edge registers had been placed in the side margins and counted with the south band. Its tree then reached
+a FIFO counter 876 ps after the clock, against the band's mean of 558.5 ps, and the FIFO's enable into the
+matrix register's gates failed by 204.5 ps. With those registers in a strip under their row pins
+(cts_18), every branch meets the partitions' registers within 7.2 ps at SS and 11.3 ps at FF, with 57 pads, and
+hold repair leaves +10.0 ps. The worst path is then ``mat_ready`` into the matrix register's gate copies:
+an ICGx1 copy reached its 32 flops 110 ps after its own clock pin, so its enable had that much less time.
+As ICGx3 (cts_19) the path is at -37.6 ps.
+
+Open after cts_19: ``mat_ready`` through the pop logic to the 16 gate copies along 220 um of the south edge
+(-37.6 ps); the routed result and the extracted clock arrivals are in *desna_ce routing runs*.

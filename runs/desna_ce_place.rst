@@ -333,8 +333,9 @@ place_14  packet control in a channel region: the northern spine      -4.4     0
 place_15  spine registers with the edge registers: repair put the     -12.0    0         25,323
           repeaters of their 129-bit nets at the channel's west end
           and in the west margin, 100 um off the path
-place_16  the 258 nets from the northern spine registers get no       see the cts record
-          buffers, their drivers are sized
+place_16  the 258 nets from the northern spine registers get no       -37.6    0
+          buffers, their drivers are sized (WNS after the tree,
+          cts_19)
 ========  ==========================================================  =======  ========  ========
 
 The global router's overflow is that of the placement stage's estimate (10 congestion iterations).

@@ -158,6 +158,16 @@ proc band_of {y} {
 # does not shrink at FF, put a gated flop at 694 ps there against 381 ps for an ungated one that was
 # balanced with it at SS (cts_9).
 split_clock_gates $gate_fanout
+
+# Each copy drives its 32 flops as ICGx3, as the partition's gates do. An ICGx1 copy of the matrix
+# register's gate reached its flops 110 ps after its own clock pin, which the gate's enable from mat_ready
+# lost (-59.1 ps at the tree stage of the first run on the routed partition's views).
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+    }
+}
 detailed_placement -max_displacement $legalize_reach
 
 # The tree builder gives each clock gate's net a tree of its own, so the gated nets are passed to it with
