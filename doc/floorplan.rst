@@ -296,7 +296,7 @@ ports                                              dir    max    derivation
                                                                  (about 150 with setup), so the budget holds
                                                                  with 200 to spare
 ``nf_start``, ``nf_abort``, ``nf_threshold*``,     in     480    a top register 82 um away at the die centre
-``cfg_*``, ``scan_en``, ``row_ready``                           (about 150), and ``row_ready`` from the merge,
+``cfg_*``, ``scan_en``, ``row_ready``                            (about 150), and ``row_ready`` from the merge,
                                                                  170 um away for the northern partitions
                                                                  (about 230)
 ``scan_in``                                        in     600    the chain ahead ends in a lockup latch that
@@ -345,7 +345,7 @@ modulo 0.048 um. With this width the spine needs no change: x_east = 159.624 um 
 item                                axis        size (um)   reason
 ==================================  ==========  ==========  ==============================================
 west and east margins               x           10.80 each  port buffers of the chain inputs
-partitions                          x           2 x 136.944
+partitions                          x           2 x 136.94
 spine                               x           11.88       clock trunk, partitions' control nets
 die width                           x           307.368
 south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
