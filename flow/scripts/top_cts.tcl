@@ -335,17 +335,25 @@ proc register_latency {group corner} {
 
 set corners [dict keys $partition_insertion]
 set pad_count 0
+# Pads go at free sites in the spine, level with the cell that drives the branch root (kept inside the
+# spine), where they crowd no band. Stacked at the root and legalized, up to 20 of them sat among the
+# packet control at the crossing and among the AXI registers in the north band.
 proc add_pads {root count} {
-    global block db trunk_cell pad_count legalize_reach
+    global block trunk_cell pad_count legalize_reach spine_x chain0 chain1 dbu
     set input [$root findITerm A]
     set source [$input getNet]
-    set box [$root getBBox]
+    set anchor_y [lindex [center $root] 1]
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set anchor_y [lindex [center [$iterm getInst]] 1]
+        }
+    }
+    set anchor_y [expr {min(max($anchor_y, [$chain1 yMin] + 2 * $dbu), [$chain0 yMax] - 2 * $dbu)}]
     $input disconnect
     for {set index 0} {$index < $count} {incr index} {
         set buffer [clock_buffer clock_pad_$pad_count $trunk_cell $source]
         incr pad_count
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
+        fix_at $buffer $spine_x $anchor_y
         set source [output_net $buffer]
     }
     $input connect $source

@@ -190,24 +190,29 @@ foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
 
 # South edge, west to east: matrix bits 0 to 255, the symbol bus split around the matrix handshake at the
 # spine's middle, and matrix bits 256 to 511. mat_ready reaches the read side of all four FIFOs, which sit
-# along the spine. Every sixth M5 track carries a pin.
+# along the spine. Every sixth M5 track carries a matrix pin.
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 set south_tracks 6
+# The symbol bus and the handshake take every fourth track, so that the bus's M7 columns over the inner
+# partitions stay clear of the northern rows, which come down 21 to 34 um from the spine. At every sixth
+# track the two overlapped by 10 um on each side, and global routing overflowed beside the south-east
+# partition's inner pins.
+set symbol_tracks 4
 set handshake [concat mat_ready mat_valid [bus mat_bin 7]]
-set middle_span [expr {(241 + [llength $handshake]) * $south_tracks * $m5_pitch}]
+set middle_span [expr {(241 + [llength $handshake]) * $symbol_tracks * $m5_pitch}]
 set matrix_span [expr {256 * $south_tracks * $m5_pitch}]
 set x [expr {$spine_middle - $middle_span / 2 - $matrix_span}]
 set x [place_pin_row [lrange [bus mat_data 512] 0 255] south $x $south_tracks]
-set x [place_pin_row [lrange [bus sym_in_data 240] 0 119] south $x $south_tracks]
-set x [place_pin_row $handshake south $x $south_tracks]
-set x [place_pin_row [concat [lrange [bus sym_in_data 240] 120 239] sym_in_valid] south $x $south_tracks]
+set x [place_pin_row [lrange [bus sym_in_data 240] 0 119] south $x $symbol_tracks]
+set x [place_pin_row $handshake south $x $symbol_tracks]
+set x [place_pin_row [concat [lrange [bus sym_in_data 240] 120 239] sym_in_valid] south $x $symbol_tracks]
 place_pin_row [lrange [bus mat_data 512] 256 511] south $x $south_tracks
 
 # North edge, west to east: AXI, the resets, the symbol bus split around the two clocks at the spine's
 # middle, and the test ports.
 set north_tracks 6
 set clock_space 8
-set half_symbol [expr {120 * $north_tracks * $m5_pitch}]
+set half_symbol [expr {120 * $symbol_tracks * $m5_pitch}]
 set x [expr {$spine_middle - $clock_space * $m5_pitch / 2 - $half_symbol}]
 set axi_ports {}
 foreach port [$block getBTerms] {
@@ -218,11 +223,11 @@ foreach port [$block getBTerms] {
 set axi_ports [lsort -dictionary $axi_ports]
 set west_group [concat $axi_ports aresetn rst_n]
 place_pin_row $west_group north [expr {$x - [llength $west_group] * $north_tracks * $m5_pitch}] $north_tracks
-place_pin_row [lrange [bus sym_out_data 240] 0 119] north $x $north_tracks
+place_pin_row [lrange [bus sym_out_data 240] 0 119] north $x $symbol_tracks
 place_edge_pin clk north [expr {$m5_offset + [snap_down [expr {$spine_middle - $m5_pitch - $m5_offset}] $m5_pitch]}]
 place_edge_pin aclk north [expr {$m5_offset + [snap_down [expr {$spine_middle + $m5_pitch - $m5_offset}] $m5_pitch]}]
 set x [place_pin_row [concat [lrange [bus sym_out_data 240] 120 239] sym_out_valid] north \
-           [expr {$spine_middle + $clock_space * $m5_pitch / 2}] $north_tracks]
+           [expr {$spine_middle + $clock_space * $m5_pitch / 2}] $symbol_tracks]
 place_pin_row [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]] north $x $north_tracks
 
 set unplaced {}
@@ -363,23 +368,30 @@ foreach chain {1 3} {
     dict set edge_boxes $chain $edge_box
 }
 
-# Each FIFO reaches from its matrix pins to the row stretch of its side, the inner chain's up to the
-# stretch's far edge (below the edge registers' strip) and the outer chain's up to the inner chain's pins.
-foreach {chain inner_chain west} {0 1 1 1 1 1 2 2 0 3 2 0} {
-    lassign [dict get $matrix_pins $chain] mat_left mat_right
-    lassign [dict get $edge_boxes [expr {$west ? 1 : 3}]] edge_left - edge_right -
-    if {$chain != $inner_chain && $west} {
-        set boxes [list [list [$core xMin] $strip_top $mat_right $band_top]]
-    } elseif {$chain != $inner_chain} {
-        set boxes [list [list $mat_left $strip_top [$core xMax] $band_top]]
-    } elseif {$west} {
-        set boxes [list [list $mat_left $strip_top $edge_right $landing_bottom] \
-                        [list $mat_left $landing_bottom $edge_left $band_top]]
+# The two FIFOs of a side share the band from the die's edge to the spine, split where they get equal
+# areas, since the inner one also leaves the edge registers' strip free. Split at the matrix pins, the
+# inner FIFOs' regions came to 79% and global routing overflowed over them.
+set spine_west [expr {[dbu $spine_left] - $halo}]
+set spine_east [expr {[dbu $spine_right] + $halo}]
+foreach {outer inner west} {0 1 1 3 2 0} {
+    lassign [dict get $edge_boxes $inner] edge_left - edge_right -
+    set strip_area [expr {double($edge_right - $edge_left) * ($band_top - $landing_bottom)}]
+    set height [expr {double($band_top - $strip_top)}]
+    if {$west} {
+        set split [expr {round(([$core xMin] + $spine_west + $strip_area / $height) / 2)}]
+        set outer_boxes [list [list [$core xMin] $strip_top $split $band_top]]
+        set inner_boxes [list [list $split $strip_top $spine_west $landing_bottom] \
+                              [list $split $landing_bottom $edge_left $band_top] \
+                              [list $edge_right $landing_bottom $spine_west $band_top]]
     } else {
-        set boxes [list [list $edge_left $strip_top $mat_right $landing_bottom] \
-                        [list $edge_right $landing_bottom $mat_right $band_top]]
+        set split [expr {round(([$core xMax] + $spine_east - $strip_area / $height) / 2)}]
+        set outer_boxes [list [list $split $strip_top [$core xMax] $band_top]]
+        set inner_boxes [list [list $spine_east $strip_top $split $landing_bottom] \
+                              [list $spine_east $landing_bottom $edge_left $band_top] \
+                              [list $edge_right $landing_bottom $split $band_top]]
     }
-    dict set groups fifo$chain [add_region merge_fifo_$chain $boxes]
+    dict set groups fifo$outer [add_region merge_fifo_$outer $outer_boxes]
+    dict set groups fifo$inner [add_region merge_fifo_$inner $inner_boxes]
 }
 
 # Packet control sits in the channel's middle stretch, between the partitions' inner pins. Left free,

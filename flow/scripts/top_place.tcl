@@ -102,11 +102,13 @@ puts "Place: second symbol stage fixed in $rows rows at the north edge"
 
 # The northern rows' nets from the spine registers in the channel to the FIFOs run on M7 over the southern
 # partitions, and repair placed their repeaters at the channel's ends and in the west margin, up to 100
-# um off their path. They get no buffers at any stage, and their drivers are sized instead.
-# The scan stitching connects to them, so it runs with the nets free.
+# um off their path. The symbol bus between its two stages crosses the die the same way, and its
+# repeaters in the spine pulled 240 nets sideways over the south-east partition, where nothing runs east
+# or west (346 overflows at placement). These nets get no buffers at any stage, and their drivers are
+# sized instead. The scan stitching connects to them, so it runs with the nets free.
 set row_nets {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.fifo_row} [$inst getName]]} {
+    if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.fifo_row|^u_symbol_pipe/south_stage_} [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend row_nets [$iterm getNet]
@@ -121,7 +123,7 @@ proc hold_row_nets {flag} {
     }
 }
 hold_row_nets 1
-puts "Place: [llength $row_nets] northern row nets kept free of buffers"
+puts "Place: [llength $row_nets] northern row and symbol bus nets kept free of buffers"
 
 # timing-driven global placement
 #
@@ -146,7 +148,10 @@ foreach blockage [$block getBlockages] {
     }
     odb::dbBlockage_destroy $blockage
 }
-global_placement -timing_driven -routability_driven -density $place_density
+# Its timing-driven mode keeps the repeaters of its trial repairs, made while the cells were elsewhere: one
+# of them sat 44 um off a 129-bit net between two channel registers, and global routing overflowed in the
+# channel (top route run on the routed partition's views). Repair after placement buffers instead.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 foreach row $spine_rows {
     odb::dbRow_create $block {*}$row
 }

@@ -60,7 +60,7 @@ set side_margin 10.8
 set outline_grid 2.16
 set site_grid 0.054
 set target_utilization 0.54
-set south_band_utilization 0.48
+set south_band_utilization 0.44
 # height of the strip along the south edge that holds the matrix register
 set matrix_strip 3.24
 set growth_allowance 0.12
