@@ -61,3 +61,8 @@ ce_chain_cts_6,cts (one matched cell above every register group; a buffer per me
 ce_chain_groute_7,global route,-29.1,-658.2,8.8,0,,48155,52.0
 ce_chain_eco_3,eco (repair with every move on extracted parasitics),-8.1,-22.1,9.3,0,0,48410,52.1
 ce_chain_eco_3,signoff (24 passed; setup -8.1 ps at 4 endpoints; IR VDD 1.22%),-8.1,,9.3,0,0,,
+ce_chain_place_7,place (zero flags copied per operand half; sample gap rows start east of the column),-38.9,-8769.8,-13.9,0,,44295,49.6
+ce_chain_cts_7,cts,-4.5,-6.0,7.4,,,47679,51.7
+ce_chain_groute_8,global route,-49.0,-1421.6,10.0,0,,47911,51.8
+ce_chain_eco_4,eco round 1 (every move; wires removed),-23.3,-36.0,5.2,0,0,48134,51.9
+ce_chain_eco_5,eco round 2 (sizing with the wires in place; 10 ps margin),5.0,0.0,5.2,0,0,48145,51.9

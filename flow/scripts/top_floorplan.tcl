@@ -43,7 +43,7 @@ proc snap_down {value grid} {
 # stage sit in the channel between the northern and southern partitions.
 proc band_of {name} {
     set name [string map {\\ ""} $name]
-    if {[regexp {^u_merge/g_chain\[[02]\]\.(edge_|fifo_row|fifo_write)} $name]} {
+    if {[regexp {^u_merge/g_chain\[[02]\]\.edge_} $name]} {
         return channel
     }
     if {[string match u_merge/* $name] || [string match u_symbol_pipe/south_stage* $name]} {
@@ -298,10 +298,9 @@ puts "Scan: $swapped top flops replaced by scan flops"
 
 # merge registers by region
 #
-# The rows come out of each partition's south edge near its inner corner. The northern chains' edge and
-# spine registers sit in the channel under their partition's row pins (left free, the placer put 47 spine
-# registers of u_chain2 in the east margin), and their rows run south on M7 over the southern partition
-# to the FIFO. Each chain's FIFO lies in the south band between the row stretch of its side and its matrix
+# The rows come out of each partition's south edge near its inner corner. The northern chains' edge
+# registers sit in the channel under their partition's row pins, and their rows run south on M7 over the
+# southern partition to the spine registers under that partition's row pins. Each chain's FIFO lies in the south band between the row stretch of its side and its matrix
 # bits' pins, and the matrix register along the south edge under those pins. Regions are set after the
 # scan swap, which creates the flops anew.
 proc row_stretch {name} {
@@ -348,7 +347,7 @@ set groups [dict create]
 foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
     lassign [row_stretch $name] left right
     if {$name in {u_chain0 u_chain2}} {
-        set edge_box [list [expr {$left - 2 * $stretch_margin}] $channel_bottom [expr {$right + 2 * $stretch_margin}] $channel_top]
+        set edge_box [list [expr {$left - $stretch_margin}] $channel_bottom [expr {$right + $stretch_margin}] $channel_top]
         dict set groups edge$chain [add_region merge_edge_$chain [list $edge_box]]
         dict set edge_boxes $chain $edge_box
     }
@@ -357,10 +356,12 @@ foreach {chain name} {0 u_chain0 1 u_chain1 2 u_chain2 3 u_chain3} {
     dict set stretch $chain [list $left $right]
     dict set matrix_pins $chain [list $mat_left $mat_right]
 }
-# The southern chains' edge registers sit in a strip along the band's top edge, under their row pins.
-# Left free, the placer put 46 of them in the side margins, and the south band's clock root followed them
-# up the spine (cts of the first run with final views).
-set landing_bottom [expr {$band_top - [dbu 4.32]}]
+# The southern chains' edge registers and the northern chains' spine registers sit in a strip along the
+# band's top edge, under the southern partition's row pins. Left free, the placer put 46 of the edge
+# registers in the side margins, and the south band's clock root followed them up the spine (cts_17).
+# With the spine registers in the channel beside the edge registers, three 129-bit buses met in the
+# channel's 10 um and global routing overflowed there.
+set landing_bottom [expr {$band_top - [dbu 8.64]}]
 foreach chain {1 3} {
     lassign [dict get $stretch $chain] left right
     set edge_box [list [expr {$left - $stretch_margin}] $landing_bottom [expr {$right + $stretch_margin}] $band_top]
@@ -415,8 +416,10 @@ foreach inst [$block getInsts] {
         set group packet
     } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
         set group fifo$chain
-    } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.(edge_|fifo_row|fifo_write)} $name -> chain]} {
+    } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.edge_} $name -> chain]} {
         set group edge$chain
+    } elseif {[regexp {^u_merge/g_chain\[([02])\]\.(fifo_row|fifo_write)} $name -> chain]} {
+        set group edge[expr {$chain + 1}]
     } elseif {[regexp {^u_merge/mat_data\[([0-9]+)\]} $name -> bit]} {
         set group matrix[expr {$bit / 128}]
     } else {

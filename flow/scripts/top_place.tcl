@@ -100,15 +100,15 @@ puts "Place: first symbol stage fixed in $rows rows at the south edge"
 set rows [fix_stage $north_flops $north_ports north]
 puts "Place: second symbol stage fixed in $rows rows at the north edge"
 
-# The northern rows' nets from the spine registers in the channel to the FIFOs run on M7 over the southern
-# partitions, and repair placed their repeaters at the channel's ends and in the west margin, up to 100
+# The northern rows' nets from the edge registers in the channel to the spine registers run on M7 over
+# the southern partitions, and repair placed their repeaters at the channel's ends and in the west margin, up to 100
 # um off their path. The symbol bus between its two stages crosses the die the same way, and its
 # repeaters in the spine pulled 240 nets sideways over the south-east partition, where nothing runs east
 # or west (346 overflows at placement). These nets get no buffers at any stage, and their drivers are
 # sized instead. The scan stitching connects to them, so it runs with the nets free.
 set row_nets {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.fifo_row|^u_symbol_pipe/south_stage_} [$inst getName]]} {
+    if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.edge_row|^u_symbol_pipe/south_stage_} [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 lappend row_nets [$iterm getNet]

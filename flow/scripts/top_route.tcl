@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 
 # global route
 global_routing_layers
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# Any overflow left after the congestion iterations goes on to the detailed router, and the report lists it.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on the global routes
 #

@@ -14,15 +14,15 @@ module scan_shift_tb;
   int         cycles;
   int         response;
 
-  // Shift mode: scan_en and test_mode high, resets released, every other input left open
+  // Shift mode: scan_en high (and test_mode at the top), resets released, every other input left open
   `DUT dut (
     .clk       (clk),
 `ifdef TWO_CLOCKS
     .aclk      (clk),
     .aresetn   (1'b1),
+    .test_mode (1'b1),
 `endif
     .rst_n     (1'b1),
-    .test_mode (1'b1),
     .scan_en   (1'b1),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
