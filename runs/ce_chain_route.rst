@@ -303,3 +303,68 @@ Open for this stage:
 * The recovery after DRT-1231 has only been seen to finish with shorts. A pin without access after an
   ECO is better removed by legalizing its cell again, which has not been tried.
 * eco_11 has not been through sign-off.
+
+Reset entry, new tree and two ECO rounds: place_6 to eco_5
+----------------------------------------------------------
+
+These runs rebuilt the partition from synthesis on the RTL with the reset entry (each unit's reset from a
+register at the pin), the 30-bit ``nf_level``, the row output's per-component shift copies and, from
+place_7, the transform's zero flags copied per operand half. The row pins are on the south edge. Every
+stage ran with 8 threads; setup is at SS and hold at FF, on extracted parasitics from eco_3 on.
+
+==========  ===========================================================  =======  =========  =======  ======
+run         change                                                       WNS ps   TNS ps     hold ps  cells
+==========  ===========================================================  =======  =========  =======  ======
+place_6     reset entry, row pins on the south edge                      -25.6    -3,987.0   -14.1    44,481
+cts_6       one matched cell above every register group, a BUFx16f for   -2.4     -2.4       +7.9     47,882
+            each memory
+groute_7    global route, hold repair only                               -29.1    -658.2     +8.8     48,155
+eco_3       ECO with every move on extracted parasitics (eco_11)         -8.1     -22.1      +9.3     48,410
+place_7     zero flags copied; the sample gap's rows start east of the    -38.9    -8,769.8   -13.9    44,295
+            column and its halo
+cts_7                                                                    -4.5     -6.0       +7.4     47,679
+groute_8                                                                 -49.0    -1,421.6   +10.0    47,911
+eco_4       first ECO round (every move, wires removed)                  -23.3    -36.0      +5.2     48,134
+eco_5       second round: sizes and threshold voltages with the wires    +5.0     0.0        +5.2     48,145
+            in place, 10 ps margin
+==========  ===========================================================  =======  =========  =======  ======
+
+Global routing had no overflow at any placement, and every ECO round ended with 0 routing violations.
+
+The sign-off run of eco_3 passed 24 checks and failed on three causes. Setup was -8.1 ps at four endpoints,
+all behind ``u_transform/lower_zero``, whose 96 loads hung 52 deep on one BUFx10 with 205 ps of slew at
+the far ones (the RTL now has a copy of each zero flag for the I half, the Q half and the pair sum). A scan
+output missed by 1.7 ps. Static IR was 1.22% of VDD at a hold buffer in the lowest row of the sample gap,
+where the M5 straps stop short of the memories' halos and the buffer's rail reached a strap 11 um away (the
+gap's rows now start east of the column). The tree's port skew, clock slew and fast-corner slew, open after
+eco_2, passed.
+
+A second full ECO round on eco_3's extraction (a test in a copy of the build) believed +8.7 ps on its
+estimates and routed to -7.2 ps, because a resized cell's nets were estimated from placement, the 52-load
+net among them. Sizing with the wires in place keeps every net's extracted parasitics, and that became the
+second round: on eco_4 it reached +5.0 ps with 11 cells added and 77 resized, 47 nets rerouted and 0
+violations.
+
+Sign-off of eco_5
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ce_chain.toml --record`` on eco_5: **SIGNOFF PASS**, 28 checks passed.
+
+============================  ====================  =====================
+figure                        eco_5                 limit
+============================  ====================  =====================
+setup slack (SS)              +6.0 ps               0
+hold slack (FF)               +5.2 ps               0
+port skew                     17.6 ps               42.6 ps
+clock slew (TT)               40.7 ps               60 ps
+clock latency                 206.3 ps
+static IR drop                0.53%                 1%
+power                         83.1 mW
+die area                      19,235 um²            19,500 um²
+cell area                     6,795 um²
+============================  ====================  =====================
+
+The memories' timing and power are typical-only models, so figures on paths through them, power and IR
+drop are estimates. Mutants: two survivors in the row output's reach logic and one in a clock gate's reset
+term, inside the bar. Scan shift of the final netlist (``make scan-sim-ce_chain``) passes on all 8 chains
+(6,907 flops), and 0.3% of the cells are SLVT.
