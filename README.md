@@ -8,46 +8,55 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-The design is **not signed off**. Both levels have been taken from the RTL to GDS and through a whole
-`signoff run`, and every miss stands in signoff/pending with its figure and cause. The partition
-`ce_chain` was rebuilt on the current RTL and repaired by an ECO stage on its routed database; its run
-ends SIGNOFF OPEN with 24 checks passed and setup, port skew, clock slew and fast-corner slew open
-(runs/ce_chain_route.rst). The top level `desna_ce` keeps its spine for wires, has a clock tree for each
-band and routes to M7 with 0 violations, but the northern partitions' row nets find no room in the spine
-next to the channel and detour through the north band, so its timing is far from closed. Its run passes
-22 checks, DRC and LVS among them, and fails on slack, clocks, slew, IR drop and a few untimed endpoints
-(runs/desna_ce_place.rst, runs/desna_ce_cts.rst, runs/desna_ce_route.rst). The picture shows the
-assembled block with its routed partitions (M2 to M6).
+The design is **not signed off**. The partition `ce_chain` is: its sign-off run on the current RTL
+(eco_5, the second round of the ECO stage on its routed database) ends SIGNOFF PASS with 28 checks, setup
++6.0 ps, hold +5.2 ps, port skew 17.6 ps and clock slew 40.7 ps (runs/ce_chain_route.rst,
+runs/signoff.csv). The top level `desna_ce` has a new floorplan, clock trunk and power grid that remove the
+first pass's causes of failure (the northern rows now leave their partitions' south edges and run south on
+M7; the clock runs down the spine in buffered stages; the grid over the partitions is four times denser),
+and its tree meets the partitions' registers within 13 ps at both corners on estimates. Its global routing
+on the new floorplan has not yet cleared its overflow at the southern partitions' inner pins, so the last
+routed and signed-off top is still the first pass's route_4 (22 checks passed), and its figures below are
+those of that layout. The picture shows route_4. Every open item stands in signoff/pending with its figure
+and cause.
 
-RTL freeze: the RTL is frozen at commit 69fc8c7 (the delay line as a packed array). Later RTL changes need
-a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
+with the report that called for it:
+
+- reset entry, 30-bit `nf_level`, per-component row shift copies, no `test_mode` on the partition
+  (2045c62: partition sign-off eco_2, setup -69.3 ps at 194 endpoints from `rst_n` into the clock-gate
+  enables, and 8 pins at 0.3213 ns on the shared row-shift select; top sign-off route_4, 8 untimed
+  endpoints behind the tied `nf_level[31:30]`)
+- the transform's zero flags copied per operand half (8f80f7e: partition sign-off eco_3, -8.1 ps at four
+  endpoints behind `lower_zero`'s 52-load net)
 
 ## Targets and results
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
-are estimates where a path touches a memory. Figures at the top rest on the partition's timing views,
-and the flat figures on both levels' netlists and parasitics.
+are estimates where a path touches a memory. Figures at the top rest on the partition's timing views, and
+the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition -69.3 ps (194 endpoints); top -1,127 ps (254 endpoints); flat -191.2 ps | sign-off runs of eco_2 and route_4, `make flat-timing` |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.4 ps; top -422.8 ps; flat -399.6 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 86.2 ps at SS; top 47.3 ps at SS, 87.2 ps at FF | as above |
-| clock slew | at most 60 ps | partition 126.4 ps at 22 pins; top 1,381.9 ps at 122 pins | as above |
-| partition port budgets | flat slack at least the budget | 58 of 100 port rows missed, most in hold | runs/budget_table.rst |
-| AXI clock | 586.67 MHz, synchronous | top tree balanced to the core tree's mean (537.4 against 544.8 ps at SS) | runs/desna_ce_cts.rst cts_15 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +6.0 ps; top -1,127 ps (first pass); flat -1,258.8 ps (first pass, corrected flat script) | partition sign-off eco_5; top sign-off route_4; runs/desna_ce_timing_views.rst |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +5.2 ps; top -422.8 ps (first pass) | as above |
+| skew at port registers | at most 42.6 ps | partition 17.6 ps; top 47.3 ps at SS, 87.2 ps at FF (first pass); new top tree within 12.8 / 5.9 ps between branches on estimates | eco_5; route_4; cts_19 |
+| clock slew | at most 60 ps | partition 40.7 ps; top 1,381.9 ps (first pass, unbuffered spine) | eco_5; route_4 |
+| partition port budgets | flat slack at least the budget | not measured on the new floorplan; the committed table came from a flat script that dropped the wires into the partitions | runs/budget_table.rst, runs/desna_ce_timing_views.rst |
+| AXI clock | 586.67 MHz, synchronous | aligned with the core tree's mean within 12 ps at SS (new tree, estimates) | cts_19 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
-| partition size | about 26,000 cells (limit 52,000) | 44,238 synthesized, 51,071 routed | eco_2 |
-| utilization | 54% in the partitions | 54.0% routed | eco_2 |
-| channels between partitions | at most 12 um | spine 11.88 um, channel 10.80 um | `make check-targets` on route_4 |
-| SLVT share | at most 25% of cells | 0.8% in the partition and in the assembled block | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition passes; top VDD 7.25%, VSS 7.04% | eco_2, route_4 |
-| DRC, LVS | no marker | both pass at both levels | eco_2, route_4 |
-| scan | every chain shifts | 8 chains pass at both levels (857 flops a partition, 4,247 or 4,248 through the top) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
-| mutants | 26 of 30 | 25 of 30 at the top (five survivors cannot change a port), partition passes | `make test` |
-| coverage | 90% of lines and branches | passes at both levels | `make test` |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,145 routed | eco_5 |
+| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | eco_5; top floorplan |
+| utilization | 54% in the partitions | 51.9% routed | eco_5 |
+| channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
+| SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
+| static IR drop | 1% partition, 2% top | partition 0.53%; top 7.25% / 7.04% (first pass); new grid 1.27% / 1.44% in OpenROAD's own analysis | eco_5; route_4; doc/floorplan.rst |
+| DRC, LVS | no marker | both pass on the partition (eco_5) and on the first-pass top (route_4) | sign-off runs |
+| scan | every chain shifts | 8 chains of the final partition (6,907 flops); through the top on route_4 | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
+| mutants | 26 of 30 | partition passes; top 25 of 30 (five survivors change no port) | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | `signoff run --only coverage` |
 
 ## Using it
 
@@ -64,7 +73,8 @@ both levels (and coverage at the top), the partition's flow through placement wi
 placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
 on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
 checks. It has not been run end to end as one command (the stages were run
-one by one, see runs/).
+one by one, see runs/). The partition's ECO stage runs in two rounds (`make eco-ce_chain`), and the
+top has an ECO stage of its own (`make eco-desna_ce`).
 
 Other targets:
 
@@ -78,6 +88,8 @@ Other targets:
 | `make cts-ce_chain` ... `make eco-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, ECO repair, GDS, views and sign-off |
 | `make place-desna_ce`, `make cts-desna_ce`, `make final-desna_ce` | the top level's floorplan, power grid, placement, scan, clock tree, routing and GDS (`TOP_PARTITION_VIEWS=final` for the routed partition's views) |
 | `make own-checks` | scan shift simulation, four-state run, flat timing, SLVT share, matrix latency, channels |
+| `make check-top-floorplan-early` | the top's floorplan targets on its power grid: partition pins on top tracks in R0 and MY, row pin order, channels, pin sides |
+| `make handoff`, `make pin-order` | the integrator's views and pin files, from the final databases |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
