@@ -406,20 +406,23 @@ Pins
 ~~~~
 
 The chain samples are on M4 at the west and east edges, level with the partition's own sample pins, so
-each bit runs straight across the margin. All other pins are on M5 at the north and south edges, one on
-every sixth track (0.288 um). Each row is ordered so that its middle faces the spine.
+each bit runs straight across the margin. All other pins are on M5 at the north and south edges, the
+matrix bits, AXI and test ports one on every sixth track (0.288 um), the symbol bus and the matrix handshake
+one on every fourth (0.192 um), so that the bus's M7 columns over the inner partitions (x 129.8 to 177.6 um)
+keep clear of the northern rows, which come down 21 to 34 um from the spine. Each row is ordered so that its
+middle faces the spine.
 
 =======  ======================================================================  ====================
 edge     order (west to east, or south to north)                                 position (um)
 =======  ======================================================================  ====================
-west     ``chain1_data`` bit 0 first, ``chain1_valid``                           y 92.27 to 96.88
-west     ``chain0_data`` bit 0 first, ``chain0_valid``                           y 243.47 to 248.08
-east     ``chain3_data``, ``chain3_valid``                                       y 92.27 to 96.88
-east     ``chain2_data``, ``chain2_valid``                                       y 243.47 to 248.08
-south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,              x 44.2 to 263.3
+west     ``chain1_data`` bit 0 first, ``chain1_valid``                           y 94.43 to 99.04
+west     ``chain0_data`` bit 0 first, ``chain0_valid``                           y 245.63 to 250.24
+east     ``chain3_data``, ``chain3_valid``                                       y 94.43 to 99.04
+east     ``chain2_data``, ``chain2_valid``                                       y 245.63 to 250.24
+south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,              x 56.0 to 251.2
          ``mat_ready``, ``mat_valid``, ``mat_bin``, ``sym_in_data`` bits 120 to
          239, ``sym_in_valid``, ``mat_data`` bits 256 to 511
-north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0    x 90.3 to 193.8
+north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0    x 101.7 to 182.1
          to 119, ``clk`` and ``aclk`` at the spine's middle, ``sym_out_data``
          bits 120 to 239, ``sym_out_valid``, ``scan_en``, ``test_mode``,
          ``scan_in``, ``scan_out``
