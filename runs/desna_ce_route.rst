@@ -87,3 +87,39 @@ DRC passed in both runs (the first on 205 of the die's 1,023 windows; 97,100 mar
 stock blocks break too, which the check does not judge). The second run ended SIGNOFF FAIL with 22 checks
 passed, because the pending row for IR drop was written while it ran. Every failing item now stands in
 signoff/pending. The block draws 359.9 mW in sign-off's power analysis.
+
+New floorplan: rows on the south edge (route_5 and route_6)
+-----------------------------------------------------------
+
+These runs route the top of the new floorplan around the partition of eco_5 (``TOP_PARTITION_VIEWS=final``,
+8 threads): the northern rows leave their partitions' south edges, the clock trunk runs down the spine,
+the symbol bus and the northern rows' crossing nets carry no repeaters, and the grid over the partitions is
+the new one. Placement (place_20) reached +9.0 ps of setup on estimates, and the tree (cts_20) met the
+partitions' registers within 14.6 ps at SS and 30.0 ps at FF (channel flops 331.7 ps at FF against the
+partitions' 312.0), with setup +0.8 ps and hold -7.0 ps.
+
+Global routing did not clear its overflow. After 30 congestion iterations (16 minutes 45 seconds) route_5
+ended with 306 overflows, all of them horizontal at gcells of no capacity just inside the southern
+partitions' inner edges, from y 60 to 120 um:
+
+==========  ==========  ========================================================================
+layer       overflow    where
+==========  ==========  ========================================================================
+M5          84          the spine beside the southern partitions' inner pins
+M6          172         one gcell inside ``u_chain1`` (x 140 to 147 um) and ``u_chain3``
+M7          47          as above
+==========  ==========  ========================================================================
+
+The nets in those gcells are mostly the northern rows' crossing nets (``u_merge/g_chain[*].edge_row``, 57
+of the 172 M6 markers), the southern partitions' ``nf_level`` outputs (37) and ``nf_threshold`` inputs. The
+rows therefore went down beside the spine rather than straight down on M7 over ``u_chain1`` 21 to 34 um
+from it, which the plan intends and which the M7 tracks there allow (163 of 203 free beside the straps).
+Why the router leaves those tracks is not found yet. The stage then stopped in the repair on global routes
+(EST-0005: with overflow left, no routes to estimate from), and route_6 runs the same with that repair
+skipped, to see what the detailed router makes of the overflow.
+
+Earlier tries on the way to this floorplan, each with the first partition views of the new RTL, overflowed
+in other places, and each cause was removed: the symbol bus's repeaters in the spine pulling its nets
+sideways over ``u_chain3`` (346 overflows at placement), the global placer's kept trial repeaters (one 44 um
+off a channel net), the inner FIFOs' regions at 79%, and the edge and spine registers of a northern chain
+meeting in the channel's 10 um (497 markers after five iterations).
