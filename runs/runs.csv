@@ -66,3 +66,17 @@ ce_chain_cts_7,cts,-4.5,-6.0,7.4,,,47679,51.7
 ce_chain_groute_8,global route,-49.0,-1421.6,10.0,0,,47911,51.8
 ce_chain_eco_4,eco round 1 (every move; wires removed),-23.3,-36.0,5.2,0,0,48134,51.9
 ce_chain_eco_5,eco round 2 (sizing with the wires in place; 10 ps margin),5.0,0.0,5.2,0,0,48145,51.9
+desna_ce_place_10,place (merge regions under a hard spine blockage; stopped: GPL-0305),,,,,,,
+desna_ce_place_11,place (blockage lifted; stopped: legalization over 18 minutes),,,,,,,
+desna_ce_place_12,place (spine rows out of global placement; stopped: DPL-0033 on the spine's taps),,,,,,,
+desna_ce_place_13,place (soft spine blockage; packet control split),-155.7,,,0,,24718,
+desna_ce_place_14,place (packet control in a channel region),-4.4,-6.8,,0,,25364,
+desna_ce_place_15,place (northern spine registers with their edge registers),-12.0,-20.1,,0,,25323,
+desna_ce_cts_16,cts (trunk down the spine; branches padded; placed views),-125.8,-3087.4,-171.1,,,,
+desna_ce_cts_17,cts (routed partition's views),-204.5,-8060.3,-81.2,,,,
+desna_ce_cts_18,cts (southern edge registers in a strip; bands from the partitions' outer edges),-59.1,-623.7,10.0,,,,
+desna_ce_cts_19,cts (clock gate copies as ICGx3),-37.6,,9.5,,,,
+desna_ce_place_20,place (symbol bus and crossing nets without buffers; FIFO regions by area; band 23.76 um),9.0,,,1569,,,
+desna_ce_cts_20,cts (pads at spine sites),0.8,,-7.0,,,,
+desna_ce_route_5,global route (306 overflows after 30 iterations; stopped in repair: EST-0005),,,,306,,,
+desna_ce_route_6,global route (same; stopped in repair: EST-0005 after the incremental start),,,,306,,,

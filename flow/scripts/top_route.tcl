@@ -17,17 +17,16 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # at FF, against 0.0 ps on placement estimates, and hold repair made no progress in 20 minutes (route_2).
 # No new buffers for setup or slew here. Along a net over a partition they can only be legalized far
 # into a band, and route_1 ended at -1068.0 ps after repair, with 1,370 buffers from repair_design.
-# With overflow left, the global router keeps no routes to estimate from (EST-0005), and repair waits for
-# the ECO stage.
+# With overflow left, the incremental global router keeps no routes to estimate from (EST-0005 in
+# route_5 and route_6), and repair waits for the ECO stage.
+global_route -start_incremental
 if {[catch {estimate_parasitics -global_routing} message]} {
     puts "Route: no repair on global routes: $message"
 } else {
-    global_route -start_incremental
-    estimate_parasitics -global_routing
     repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap"
     detailed_placement -max_displacement $legalize_reach
-    global_route -end_incremental
 }
+global_route -end_incremental
 global_connect
 signal_routing_layers
 write_db $build_dir/groute.odb
