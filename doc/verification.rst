@@ -552,26 +552,30 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-The checks ran on the final layouts: the partition after its ECO stage (eco_2 for flat timing and the
-targets, eco_1 for the partition's scan run, whose chains are the same) and the routed top (route_4).
+The partition's checks ran on its signed-off layout (eco_5, the second ECO round on the RTL with the reset
+entry). The top's ran on the first pass's routed top (route_4) with the partition of that pass, because no
+top of the new floorplan has been routed yet; flat timing of route_4 is given from the corrected script
+(runs/desna_ce_timing_views.rst).
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
 ==================  ==============================================================  ================================
-scan, partition     final ce_chain netlist (eco_1), Icarus                          pass: 8 chains of 857
-                                                                                    flip-flops, all inverted
+scan, partition     final ce_chain netlist (eco_5), Icarus                          pass: 8 chains of 863 or 864
+                                                                                    flip-flops (6,907 in all)
 scan, top           routed desna_ce netlist with the final partition netlist,       pass: 8 chains of 4,247 and
                     Verilator                                                       4,248 flip-flops, through all
                                                                                     four partitions and the top's
                                                                                     segment of 819 or 820
 xcheck              RTL                                                             pass: every control output is
                                                                                     known from cycle 12 on
-flat timing         both levels' final netlists and extracted parasitics,           fail: func setup -191.2 ps at
-                    propagated clocks, SS and FF, both modes                        SS, hold -399.6 ps at FF, shift
-                                                                                    hold -43.2 ps; 58 of 100 port
-                                                                                    rows miss their budget
-SLVT                final netlists                                                  pass: 0.8% in the partition and
-                                                                                    in the assembled block
+flat timing         both levels' final netlists and extracted parasitics,           fail: func setup -1,258.8 ps at
+                    propagated clocks, SS and FF, both modes (route_4)              SS, hold -412.0 ps at FF; the
+                                                                                    first script read -191.2 ps
+                                                                                    because it dropped the wires
+                                                                                    into the partitions
+SLVT                final netlists                                                  pass: 0.3% in the partition
+                                                                                    (eco_5), 0.8% in the first
+                                                                                    pass's assembled block
 matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
                                                                                     u_chain0 to u_chain3
 channels            routed top database                                             pass: 11.88 um east-west,
