@@ -106,12 +106,23 @@ puts "Place: second symbol stage fixed in $rows rows at the north edge"
 # repeaters in the spine pulled 240 nets sideways over the south-east partition, where nothing runs east
 # or west (346 overflows at placement). These nets get no buffers at any stage, and their drivers are
 # sized instead. The scan stitching connects to them, so it runs with the nets free.
+# A flop has only QN, so the net that crosses is often the one behind the inverter that synthesis put on
+# QN: in place_20 that net got a repeater in the spine and took its rows down beside it.
 set row_nets {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_merge/g_chain\\?\[[02]\\?\]\.edge_row|^u_symbol_pipe/south_stage_} [$inst getName]]} {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend row_nets [$iterm getNet]
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            lappend row_nets $net
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                    set output [[$cell getFirstOutput] getNet]
+                    if {$output ne "NULL"} {
+                        lappend row_nets $output
+                    }
+                }
             }
         }
     }

@@ -171,6 +171,10 @@ proc global_routing_layers {} {
     global min_routing_layer max_routing_layer min_clock_layer
     set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    # Over the partitions M7 carries only long straight nets, the rows and the symbol bus, which need no room
+    # for pin access. At 25% off, the 163 tracks that the grid leaves beside a row stretch counted as 122
+    # for 129 rows, and the rest went down beside the spine (306 overflows in route_5).
+    set_global_routing_layer_adjustment M7 0.05
     set_global_routing_layer_adjustment M8 1.0
 }
 
