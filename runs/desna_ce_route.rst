@@ -114,7 +114,7 @@ The nets in those gcells are mostly the northern rows' crossing nets (``u_merge/
 of the 172 M6 markers), the southern partitions' ``nf_level`` outputs (37) and ``nf_threshold`` inputs. The
 rows therefore went down beside the spine rather than straight down on M7 over ``u_chain1`` 21 to 34 um
 from it, which the plan intends and which the M7 tracks there allow (163 of 203 free beside the straps).
-Why the router leaves those tracks is not found yet. The stage then stopped in the repair on global routes
+Why the router leaves those tracks is not found yet (see below). The stage then stopped in the repair on global routes
 (EST-0005: with overflow left, no routes to estimate from), and route_6 runs the same with that repair
 skipped, to see what the detailed router makes of the overflow.
 
@@ -123,3 +123,23 @@ in other places, and each cause was removed: the symbol bus's repeaters in the s
 sideways over ``u_chain3`` (346 overflows at placement), the global placer's kept trial repeaters (one 44 um
 off a channel net), the inner FIFOs' regions at 79%, and the edge and spine registers of a northern chain
 meeting in the channel's 10 um (497 markers after five iterations).
+
+Two causes removed, one open (place_21, place_22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two of the causes were ours. The global router took 25% off every layer, so the 163 M7 tracks that the
+grid leaves beside a row stretch counted as 122 for 129 rows: M7 now loses 5%, since over the partitions it
+carries only long straight nets. And a flop has only QN, so the net that crosses a partition is often the
+one behind the inverter that synthesis put on QN; that net had been left to repair, which put a repeater in
+the spine. With both fixed, the placement estimate went from 1,349 overflows (place_21) to 738 (place_22),
+and every crossing net is a clean two-pin net, for example ``u_merge/g_chain[2].edge_row[33]`` from the
+inverter at (178, 168) in the channel to its spine register at (178, 17) in the south band.
+
+The global router still routes that net through the spine. Its guides, after three congestion iterations on
+place_22's database, run west on M6 along the channel to x 156.75 um, down the spine on M5 and M3, and
+east on M4 along the band back to x 178 um, and never use M7, although the partition's abstract blocks only
+M1 to M6 and the M7 straps there leave 70% of the tracks free. Removing the partitions' placement halos
+gave the same guides. So over the partitions the router sees no vertical room at all, and this, not the
+rows' floorplan, is what sent the northern rows round in route_4 too. It is the first thing to settle next,
+on a small case: one partition abstract and one net across it, with the router's own capacity at each
+layer.

@@ -80,3 +80,5 @@ desna_ce_place_20,place (symbol bus and crossing nets without buffers; FIFO regi
 desna_ce_cts_20,cts (pads at spine sites),0.8,,-7.0,,,,
 desna_ce_route_5,global route (306 overflows after 30 iterations; stopped in repair: EST-0005),,,,306,,,
 desna_ce_route_6,global route (same; stopped in repair: EST-0005 after the incremental start),,,,306,,,
+desna_ce_place_21,place (M7 at 5% off in global routing),,,,1349,,,
+desna_ce_place_22,place (nets behind the crossing flops' inverters free of buffers),,,,738,,,
