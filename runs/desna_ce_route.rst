@@ -139,7 +139,8 @@ The global router still routes that net through the spine. Its guides, after thr
 place_22's database, run west on M6 along the channel to x 156.75 um, down the spine on M5 and M3, and
 east on M4 along the band back to x 178 um, and never use M7, although the partition's abstract blocks only
 M1 to M6 and the M7 straps there leave 70% of the tracks free. Removing the partitions' placement halos
-gave the same guides. So over the partitions the router sees no vertical room at all, and this, not the
+gave the same guides, and so did removing all 327 of the top's M7 straps (the net then went down the spine at
+x 153.9 um on M5). So over the partitions the router sees no vertical room at all, and this, not the
 rows' floorplan, is what sent the northern rows round in route_4 too. It is the first thing to settle next,
 on a small case: one partition abstract and one net across it, with the router's own capacity at each
 layer.
