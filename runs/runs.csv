@@ -82,3 +82,4 @@ desna_ce_route_5,global route (306 overflows after 30 iterations; stopped in rep
 desna_ce_route_6,global route (same; stopped in repair: EST-0005 after the incremental start),,,,306,,,
 desna_ce_place_21,place (M7 at 5% off in global routing),,,,1349,,,
 desna_ce_place_22,place (nets behind the crossing flops' inverters free of buffers),,,,738,,,
+desna_ce_route_7,global route (458 overflows after 30 iterations; stopped at the incremental end: GRT-0116),,,,458,,,

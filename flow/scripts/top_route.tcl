@@ -18,15 +18,16 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # No new buffers for setup or slew here. Along a net over a partition they can only be legalized far
 # into a band, and route_1 ended at -1068.0 ps after repair, with 1,370 buffers from repair_design.
 # With overflow left, the incremental global router keeps no routes to estimate from (EST-0005 in
-# route_5 and route_6), and repair waits for the ECO stage.
+# route_5 to route_7) and would stop at its end, so repair then waits for the ECO stage.
 global_route -start_incremental
 if {[catch {estimate_parasitics -global_routing} message]} {
     puts "Route: no repair on global routes: $message"
+    global_route -end_incremental -allow_congestion
 } else {
     repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap"
     detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental
 }
-global_route -end_incremental
 global_connect
 signal_routing_layers
 write_db $build_dir/groute.odb
