@@ -498,7 +498,7 @@ neighbouring M8 straps and M9 crossings, so the analysis gives less, and the fig
 straps fall against the axis (1.8 to 7.8 um from it on the route_4 floorplan). M8 is at the closest pitch
 that 1.6 um straps with 1.6 um spacing allow, since it carries no signals.
 
-The drop was estimated with OpenROAD's ``analyze_power_grid`` on the route_4 floorplan (run pdn_dev), fed at
+The drop was estimated with OpenROAD's ``analyze_power_grid`` on the route_4 floorplan (a grid-only run, not a sign-off run), fed at
 the M9 pins, with 87.1 mW on each partition at 0.7 V and the top's own cells left out, as they are not
 placed at the floorplan. The same estimate of the old grid agrees with sign-off's figure for route_4.
 
@@ -506,9 +506,9 @@ placed at the floorplan. The same estimate of the old grid agrees with sign-off'
 grid                                       VDD          VSS          run
 =========================================  ===========  ===========  ====================================
 21.6 um M7 and M8 (route_4), sign-off      7.25%        7.04%        route_4 sign-off
-21.6 um M7 and M8, estimate                7.12%        6.96%        pdn_dev
-this grid, estimate                        1.27%        1.44%        pdn_dev
-this grid, partitions moved by 1 um        1.31%        1.47%        pdn_dev
+21.6 um M7 and M8, estimate                7.12%        6.96%        grid-only run
+this grid, estimate                        1.27%        1.44%        grid-only run
+this grid, partitions moved by 1 um        1.31%        1.47%        grid-only run
 =========================================  ===========  ===========  ====================================
 
 M7 tracks for the buses
@@ -518,7 +518,7 @@ A 0.544 um strap and its spacing take 10 M7 tracks (0.064 um pitch), and a pair 
 pitch takes a quarter of the tracks over a partition, and the extra pairs stay within 14 um of the axis,
 away from the spine and the row pins. The northern partitions' 131 row pins need one track every 0.096 um
 in the stretch 21 to 34 um from the inner edge, on their way south over ``u_chain1`` and ``u_chain3``, and
-the 240-bit symbol bus crosses the middle of the die. The free tracks counted on the grid of run pdn_dev
+the 240-bit symbol bus crosses the middle of the die. The free tracks counted on the grid of that run
 are below, the same for ``u_chain1`` and ``u_chain3``.
 
 =====================================================  ======  ======  =====  ======================
