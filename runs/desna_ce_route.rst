@@ -140,7 +140,12 @@ place_22's database, run west on M6 along the channel to x 156.75 um, down the s
 east on M4 along the band back to x 178 um, and never use M7, although the partition's abstract blocks only
 M1 to M6 and the M7 straps there leave 70% of the tracks free. Removing the partitions' placement halos
 gave the same guides, and so did removing all 327 of the top's M7 straps (the net then went down the spine at
-x 153.9 um on M5). So over the partitions the router sees no vertical room at all, and this, not the
-rows' floorplan, is what sent the northern rows round in route_4 too. It is the first thing to settle next,
-on a small case: one partition abstract and one net across it, with the router's own capacity at each
-layer.
+x 153.9 um on M5). Routed alone (``grt::add_net_to_route``), the same net goes straight down on M7 from the channel to the
+band, so M7 over the partitions is open to the router, and the detour is the congestion's doing. The net
+lands among the southern partition's own 129 row nets, which drop on M5 from its pins into the same strip
+of the south band, and among the 258 registers there and the FIFO's write bus. Our reading is that the
+landing strip and the channel beside the edge registers are where the vertical routes run out of room, so
+the router sends the northern rows round through the spine. The next floorplan separates the two bundles:
+the northern chains' edge and spine registers about 20 um beside the southern row stretch (west of it on
+the west side, east of it on the east side), so that their M7 columns and their landings do not share
+gcells with the southern rows. This has not been run.
