@@ -149,3 +149,33 @@ the router sends the northern rows round through the spine. The next floorplan s
 the northern chains' edge and spine registers about 20 um beside the southern row stretch (west of it on
 the west side, east of it on the east side), so that their M7 columns and their landings do not share
 gcells with the southern rows. This has not been run.
+
+The 20 longest nets of route_8's global routes (``groute_long_nets.rpt``), their routed length against
+the span of their pins, show the detours plainly: the symbol bus at 1.7 to 1.9 times its span, the
+southern partitions' ``nf_level`` outputs at 4 to 4.8 times on their way to the packet control, and the
+northern rows at 2.7 to 2.9 times. The plan's condition, no detour among them, is not met.
+
+=======================================  ==========  =========  =====
+net                                      route (um)  span (um)  ratio
+=======================================  ==========  =========  =====
+``u_symbol_pipe/south_stage_data[234]``       603.1      322.4   1.87
+``u_symbol_pipe/_255_``                       600.8      317.4   1.89
+``u_symbol_pipe/_268_``                       595.1      318.8   1.87
+``net2491``                                   572.3       94.6   6.05
+``u_symbol_pipe/_315_``                       559.2      319.5   1.75
+``u_symbol_pipe/south_stage_data[162]``       554.6      320.6   1.73
+``u_symbol_pipe/south_stage_data[168]``       551.2      316.5   1.74
+``nf_level[32]``                              541.5      118.4   4.57
+``nf_level[92]``                              536.4      112.8   4.76
+``nf_level[31]``                              521.0      120.1   4.34
+``net2493``                                   516.4       98.9   5.22
+``nf_level[91]``                              514.7      114.6   4.49
+``nf_level[30]``                              511.3      128.4   3.98
+``nf_begin[3]``                               509.6      108.2   4.71
+``net2485``                                   507.9      104.5   4.86
+``nf_level[90]``                              485.6      114.5   4.24
+``u_merge/net2462``                           470.8      105.7   4.45
+``cfg_noise_last[0]``                         459.4      233.5   1.97
+``u_merge/g_chain[0].edge_row[71]``           457.1      158.3   2.89
+``u_merge/g_chain[0].edge_row[48]``           426.9      156.2   2.73
+=======================================  ==========  =========  =====

@@ -37,10 +37,11 @@ report_wire_length -net [get_nets *] -global_route -file $report_dir/groute_wire
 set handle [open $report_dir/groute_wire_length.csv]
 gets $handle
 set lengths {}
+# lines of 'grt: NET LENGTH PINS'
 while {[gets $handle line] >= 0} {
-    set fields [split $line ,]
-    if {[llength $fields] >= 2 && [string is double -strict [lindex $fields 1]]} {
-        lappend lengths [list [lindex $fields 0] [lindex $fields 1]]
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] >= 3 && [string is double -strict [lindex $fields 2]]} {
+        lappend lengths [list [lindex $fields 1] [lindex $fields 2]]
     }
 }
 close $handle
