@@ -179,3 +179,7 @@ net                                      route (um)  span (um)  ratio
 ``u_merge/g_chain[0].edge_row[71]``           457.1      158.3   2.89
 ``u_merge/g_chain[0].edge_row[48]``           426.9      156.2   2.73
 =======================================  ==========  =========  =====
+
+route_8 went on to detailed routing with the 458 overflows: after 14 of its up to 64 iterations it stood at
+452 violations, down from 4,712 in the first pass of its 0th iteration but barely moving since the 10th
+(481). It was still running at the end of this session, and its result is not recorded.

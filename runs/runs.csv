@@ -83,4 +83,4 @@ desna_ce_route_6,global route (same; stopped in repair: EST-0005 after the incre
 desna_ce_place_21,place (M7 at 5% off in global routing),,,,1349,,,
 desna_ce_place_22,place (nets behind the crossing flops' inverters free of buffers),,,,738,,,
 desna_ce_route_7,global route (458 overflows after 30 iterations; stopped at the incremental end: GRT-0116),,,,458,,,
-desna_ce_route_8,global route (458 overflows; repair skipped; detailed routing started),,,,458,,,
+desna_ce_route_8,detailed route (458 global overflows; 452 violations after 14 of 64 iterations; not finished),,,,458,452,,
