@@ -183,3 +183,41 @@ net                                      route (um)  span (um)  ratio
 route_8 went on to detailed routing with the 458 overflows: after 14 of its up to 64 iterations it stood at
 452 violations, down from 4,712 in the first pass of its 0th iteration but barely moving since the 10th
 (481). It was still running at the end of this session, and its result is not recorded.
+
+A taller south band does not remove the overflow (route_9a, route_9b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route_8's global routes were read net by net. The crossing nets are placed straight: a northern row's
+inverter in the channel and its spine register in the band stand 3.5 um apart in x on average (chain 0,
+largest 14.4 um) and 1.9 um (chain 2). Yet 111 of chain 0's 129 rows and 113 of chain 2's have guides that
+spread more than 20 um in x, and so do 18 and 33 of the southern chains' own short row nets. Across the
+band west of the landing, 500 to 710 nets crossed each vertical line (x 60 to 135 um) on M2, M4 and M6,
+which suggested that the band's horizontal room ran out and the rest spilled into the partitions.
+
+Two floorplans tested that reading, each at 7 threads side by side with the signed-off partition's views:
+side margins of 4.32 um in place of 10.8 (they hold only the chain samples' input buffers, taps and end
+caps), and the area so freed given to the south band, 36.72 um in place of 23.76 (die 294.504 x 336.960 um,
+99,236 um2). route_9a kept the landing strip shared by the southern edge registers and the northern spine
+registers; route_9b stacked the northern spine registers in a strip of their own below it. Both passed the
+top floorplan check (pin tracks and row pin order).
+
+=========  ============================  =====================  =================================
+run        placement estimate overflow   global route overflow  detailed route
+=========  ============================  =====================  =================================
+route_9a   996 (M6 947)                  420 (M6 413)           226 violations at iteration 46
+route_9b   1,138 (M6 1,007)              388                    218 violations at iteration 48
+=========  ============================  =====================  =================================
+
+The reading was wrong. In both, the overflow sits where it sat before, on M6 inside the southern
+partitions within 30 um of the spine at y 80 to 140 um, and the nets are the northern rows (1,030 of the
+markers in route_9a's placement estimate). One of them, ``u_merge/g_chain[0].edge_row[32]``, goes down on
+M7 at x 128 um to y 127 um, then steps diagonally east on M6 and M7 through the partition to the spine,
+down the spine on M3 and back west on M2 in the band. At y 80, 110 and 140 um the rows' own M7 columns
+(x 100 to 136 um) carry only 15 of the 129 rows, while the top's M7 straps cover 9.25 of those 46 um
+(20%), so neither the straps nor other nets fill M7 there. What makes the router leave M7 below
+y 127 um is not found. Open leads: the router's own capacity figures for those gcells (not read), and the
+pin access at the landing, where the southern partition's rows drop on M5 beside the registers that the
+northern rows must reach through M6 to M2.
+
+Neither floorplan was committed, since neither fixes the overflow and the records describe the committed
+one. Both detailed routes were still running at 218 to 226 violations when the session ended.
