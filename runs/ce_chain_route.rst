@@ -368,3 +368,30 @@ The memories' timing and power are typical-only models, so figures on paths thro
 drop are estimates. Mutants: two survivors in the row output's reach logic and one in a clock gate's reset
 term, inside the bar. Scan shift of the final netlist (``make scan-sim-ce_chain``) passes on all 8 chains
 (6,907 flops), and 0.3% of the cells are SLVT.
+
+Rebuilt on an empty build folder: eco_6
+---------------------------------------
+
+The machine's build folder was lost between sessions, so ``make views-ce_chain`` rebuilt the partition from
+synthesis with the committed scripts (8 threads, 62 minutes from synthesis to views). It did not come out
+identical to eco_5: 48,171 cells against 48,145, setup +4.0 ps and hold +6.0 ps on the ECO stage's own
+analysis. Why the two builds differ is not known; eco_5's build folder no longer exists to compare. The
+top is built around eco_6, and eco_6 was signed off again:
+
+``signoff run signoff/ce_chain.toml --record`` on eco_6 (4 jobs): **SIGNOFF PASS**, 28 checks passed.
+
+============================  ====================  =====================
+figure                        eco_6                 limit
+============================  ====================  =====================
+setup slack (SS)              +4.6 ps               0
+hold slack                    +6.0 ps               0
+port skew (SS / FF)           17.6 / 13.8 ps        42.6 ps
+clock slew (TT)               40.4 ps               60 ps
+static IR drop (VDD / VSS)    0.534% / 0.506%       1%
+power                         83.1 mW
+die area                      19,235 um²            19,500 um²
+cell area                     6,797 um²
+============================  ====================  =====================
+
+The worst setup path is the scan output ``scan_lockup_7/Q`` to ``scan_out[7]``; the worst functional one
+is +6.2 ps in ``u_cover``. Power and IR drop rest on the memories' typical-only models and are estimates.
