@@ -1,7 +1,8 @@
 # desna_ce from its netlist to GDS, around four placed copies of ce_chain
 
-# The top's stages start once the partition's views exist, so they get the same thread count.
-TOP_NUM_CORES ?= 8
+# Seven threads, so that two top runs fit side by side on the 15 cores; the count is fixed, since a
+# run repeats exactly only at the same count.
+TOP_NUM_CORES ?= 7
 RUN_TOP_OPENROAD = NUM_CORES=$(TOP_NUM_CORES) $(OPENROAD) -no_splash -no_init -threads $(TOP_NUM_CORES) -exit
 
 # Partition views: placed (an abstract and timing model written here from build/ce_chain/place.odb) or

@@ -221,3 +221,51 @@ northern rows must reach through M6 to M2.
 
 Neither floorplan was committed, since neither fixes the overflow and the records describe the committed
 one. Both detailed routes were still running at 218 to 226 violations when the session ended.
+
+The cause: the global router's model of M7 over a block (route_10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's own figures were read this time. After global routing, OpenROAD keeps each gcell's capacity
+and use per layer in the database (``dbGCellGrid``), and its use counts what blockages take. The gcells
+are 0.57 um square, so M7 (pitch 0.064 um) has 9 tracks in each. With every signal net removed and the
+global router run once on the placed top (6 threads, diagnostic scripts outside the flow), M7 over a
+partition kept only 3 of 9 tracks in every gcell between the straps, and none under the straps, while the
+same columns in the band and the channel kept 8 of 9 (one goes to the layer's 5% adjustment). So the router
+saw about 3 free M7 tracks per um over a partition, about 150 beside a 46 um row stretch, where the layout
+has some 500: too few for a chain's 129 rows and the other nets that cross there, hence the overflow and
+the detours through the spine.
+
+Each part of the layout was taken away in turn to find what takes the tracks, always with no nets routed:
+
+====================================================================  =================================
+taken away                                                            M7 over a partition, free of 9
+====================================================================  =================================
+nothing                                                               3 (0 under straps)
+the top's M8 straps and their vias                                    3
+the M6 to M7 vias on the partitions' supply pins                      3
+every M7 strap                                                        3 (also under the straps)
+all special wiring                                                    3
+the partitions' M6 supply pins                                        3
+the four partition instances                                          8
+the abstract's obstructions (M1 to M6), put back as the top's own
+routing obstructions over each instance                               8, with M5 and M6 closed
+the abstract's M6 obstruction only, put back the same way             8, with M5 and M6 closed
+====================================================================  =================================
+
+(Destroying a master's obstruction in the database does nothing, so the obstruction rows were made with
+abstracts written without them.) The global router thus takes a block's obstruction on one layer as
+taking most of the layer above as well; the detailed router does not, and the partition's abstract blocks
+only M1 to M6. The flow now reads the partition's abstract without the obstruction on its highest routing
+layer and puts that obstruction back over each instance as a routing obstruction of the top
+(``add_partition_obstructions``, after the grid, so that the grid still connects the M6 supply pins). M6
+stays closed to the top's signals, as before, and M7 is counted as it is.
+
+route_10 (the committed floorplan, the signed-off partition eco_6's views, 7 threads) then global-routes
+with no overflow at placement and again after the clock tree, where the congestion iterations ended at the
+6th of 30. The 20 longest nets of its global routes are the scan enable's tree (342.0 um over a span of
+274.9 um, 1.24) and the symbol bus's crossing nets, each 1.03 to 1.07 times its span: no detour is left.
+On the global routes, setup is +0.1 ps and hold -17.1 ps (the hold repair waits for the ECO stage).
+
+The same change on the taller-band floorplan of route_9a (side margins 4.32 um, south band 36.72 um) also
+reached no overflow after the tree; that run was stopped when route_10 had cleared, since the committed
+floorplan needs no more area.

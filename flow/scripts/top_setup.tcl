@@ -138,12 +138,118 @@ proc read_libraries {} {
 }
 
 proc read_cell_lefs {} {
-    global platform_dir vts tech_lef partition_lef
+    global platform_dir vts tech_lef
     read_lef $tech_lef
     foreach vt $vts {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $partition_lef
+    read_lef [partition_top_lef]
+}
+
+# The partition's obstruction on its highest routing layer, as a routing obstruction of the top.
+#
+# The global router takes a block's obstruction on one layer as blocking most of the layer above too.
+# With the abstract's obstructions on M1 to M6 and no nets routed, M7 over a partition kept 3 of the 9
+# tracks of each gcell between the straps, where the same gcells outside the partitions kept 8; the
+# northern rows, which may cross a southern partition only on M7, then overflowed and went round through
+# the spine (route_5 to route_9b). With the M6 obstruction placed as a routing obstruction of the top over
+# each instance instead, M6 stays closed and M7 keeps 8 of 9 (the detailed router treats both kinds
+# alike). The M6 pins of the partition are its supply pins only, which the grid connects.
+proc partition_obstructions {} {
+    global partition_lef
+    set handle [open $partition_lef]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> body]} {
+        error "no OBS section in $partition_lef"
+    }
+    set rects [dict create]
+    set layer ""
+    foreach line [split $body \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            continue
+        }
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            dict lappend rects $layer [list $x0 $y0 $x1 $y1]
+        } elseif {[string trim $line] ne ""} {
+            error "unread line in the OBS section of $partition_lef: $line"
+        }
+    }
+    return $rects
+}
+
+proc partition_top_layer {} {
+    set top ""
+    set level 0
+    dict for {layer rects} [partition_obstructions] {
+        if {[regexp {^M([0-9])$} $layer -> n] && $n > $level} {
+            set level $n
+            set top $layer
+        }
+    }
+    if {$top eq ""} {
+        error "the partition's abstract has no obstruction on a routing layer"
+    }
+    return $top
+}
+
+# The abstract without its obstruction on the highest routing layer, written to the work folder.
+proc partition_top_lef {} {
+    global partition_lef work_dir partition
+    set top [partition_top_layer]
+    set handle [open $partition_lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set out {}
+    set in_obs 0
+    set skip 0
+    foreach line $lines {
+        if {$line eq "  OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $line eq "  END"} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skip [expr {$layer eq $top}]
+        }
+        if {!($in_obs && $skip)} {
+            lappend out $line
+        }
+    }
+    file mkdir $work_dir
+    set path $work_dir/${partition}_top.lef
+    set handle [open $path w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+    return $path
+}
+
+# Once after the grid: the removed obstruction over each instance, in its orientation.
+proc add_partition_obstructions {} {
+    global partition
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set top [partition_top_layer]
+    set layer [$tech findLayer $top]
+    set master [[ord::get_db] findMaster $partition]
+    set width [$master getWidth]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        foreach rect [dict get [partition_obstructions] $top] {
+            lassign [lmap v $rect {expr {round($v * $dbu)}}] x0 y0 x1 y1
+            switch $orient {
+                R0 { set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+                MY { set box [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+                default { error "partition [$inst getName] in orientation $orient" }
+            }
+            odb::dbObstruction_create $block $layer {*}$box
+            incr count
+        }
+    }
+    puts "Partitions: $count routing obstructions on $top over the instances"
 }
 
 # M8 and M9 carry only the grid, and the platform gives them no resistance. The platform estimates
