@@ -534,6 +534,15 @@ spine (11.88 um)                                       185     165     11%
 The route_4 grid left 2,014 tracks free over a partition, so the denser grid costs 500 tracks a partition,
 40 of them in the row pin stretch.
 
+The global router counts these tracks only when the partition's obstruction on M6 is not the block's own.
+It takes a block's obstruction on one layer as taking most of the layer above too: with the abstract's
+obstructions on M1 to M6, it left 3 of the 9 M7 tracks in each 0.57 um gcell over a partition, a third of
+the table's figures, and the rows overflowed and went round through the spine (route_5 to route_9b). The
+top therefore reads the abstract without its M6 obstruction and puts that obstruction back over each
+instance as a routing obstruction of its own, after the grid has connected the M6 supply pins. Both
+routers keep M6 closed over the partitions either way, and the global router then counts 8 of 9 M7 tracks
+where the straps leave them free (runs/desna_ce_route.rst, route_10).
+
 Clock structure
 ~~~~~~~~~~~~~~~
 

@@ -158,22 +158,31 @@ proc read_cell_lefs {} {
 proc partition_obstructions {} {
     global partition_lef
     set handle [open $partition_lef]
-    set text [read $handle]
+    set lines [split [read $handle] \n]
     close $handle
-    if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> body]} {
-        error "no OBS section in $partition_lef"
-    }
     set rects [dict create]
+    set in_obs 0
+    set found 0
     set layer ""
-    foreach line [split $body \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    foreach line $lines {
+        if {$line eq "  OBS"} {
+            set in_obs 1
+            set found 1
             continue
         }
-        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        if {!$in_obs} continue
+        if {$line eq "  END"} {
+            set in_obs 0
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            continue
+        } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
             dict lappend rects $layer [list $x0 $y0 $x1 $y1]
         } elseif {[string trim $line] ne ""} {
             error "unread line in the OBS section of $partition_lef: $line"
         }
+    }
+    if {!$found} {
+        error "no OBS section in $partition_lef"
     }
     return $rects
 }
