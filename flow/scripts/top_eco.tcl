@@ -175,6 +175,27 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
+# Nets that the detailed router left with a violation are routed again as well, from new guides.
+set drc_report $report_dir/route_drc.rpt
+if {![file exists $drc_report]} {
+    error "ECO: no routing violation report $drc_report"
+}
+set violating 0
+set handle [open $drc_report]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {![dict exists $rerouted [$net getName]]} {
+            incr violating
+            dict set rerouted [$net getName] 1
+        }
+    }
+}
+close $handle
+puts "ECO: $violating more nets to reroute, from the routing violations in $drc_report"
+
 # The copies of nets that repair removed belong to no net, and each warns (ODB-0062) as it is destroyed.
 suppress_message ODB 62
 foreach {name copy} $saved_wires {

@@ -232,9 +232,14 @@ proc partition_top_lef {} {
     return $path
 }
 
-# Once after the grid: the removed obstruction over each instance, in its orientation.
+# Once after the grid: the removed obstruction over each instance, in its orientation, short of a strip
+# along the inner edge. The inner edge's pins are on M4 and M5, and beside the spine's straps the router
+# reaches some of them only through M6: with the obstruction up to the edge, route_10 left shorts at 9 of
+# the eastern instances' pins. The partition's own M6 wires keep 1.87 um from that edge (eco_6's DEF), so
+# the strip's 0.48 um stay clear of them.
+set partition_pin_strip 0.48
 proc add_partition_obstructions {} {
-    global partition
+    global partition partition_pin_strip
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set dbu [$block getDbUnitsPerMicron]
@@ -249,6 +254,8 @@ proc add_partition_obstructions {} {
         set orient [$inst getOrient]
         foreach rect [dict get [partition_obstructions] $top] {
             lassign [lmap v $rect {expr {round($v * $dbu)}}] x0 y0 x1 y1
+            # The inner edge is the partition's east edge, in R0 and in MY.
+            set x1 [expr {min($x1, $width - round($partition_pin_strip * $dbu))}]
             switch $orient {
                 R0 { set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
                 MY { set box [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
