@@ -269,3 +269,12 @@ On the global routes, setup is +0.1 ps and hold -17.1 ps (the hold repair waits 
 The same change on the taller-band floorplan of route_9a (side margins 4.32 um, south band 36.72 um) also
 reached no overflow after the tree; that run was stopped when route_10 had cleared, since the committed
 floorplan needs no more area.
+
+route_10 went on to detailed routing: 9,451 violations after the first pass, 1,684 after the first
+iteration, 54 after the fourth, and then 22 from the 29th iteration on, when it was stopped at the 32nd. Of
+the 22, 13 were at the eastern instances' inner pins (``nf_threshold``, ``nf_start``, ``nf_abort``): the
+pins are on M4 and M5, the spine's straps stand beside them, and the new M6 obstruction reached the
+instance's edge, so the router found no landing for them. The other 9 were row and symbol nets dropping
+from M7 between the two M6 supply straps that run along the south band's top edge (y 23.05 to 23.72 um). The
+obstruction now stops 0.48 um short of each partition's inner edge (the partition's own M6 wires keep
+1.87 um from it), and the ECO stage reroutes every net that the route stage's violation report names.
