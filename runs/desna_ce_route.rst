@@ -278,3 +278,14 @@ instance's edge, so the router found no landing for them. The other 9 were row a
 from M7 between the two M6 supply straps that run along the south band's top edge (y 23.05 to 23.72 um). The
 obstruction now stops 0.48 um short of each partition's inner edge (the partition's own M6 wires keep
 1.87 um from it), and the ECO stage reroutes every net that the route stage's violation report names.
+
+route_11 (the 0.48 um strip along the inner edges) routed the same global routes; its detailed routing
+went from 9,310 violations to 22 at the 5th iteration and 16 at the 10th, none of them at a partition pin.
+All 16 were row and symbol nets (``g_chain[0].edge_row[64]``, ``g_chain[2].edge_row[10, 11, 14, 89, 104,
+105]``, two symbol stage nets) at x 111.7, 176.2 to 177.0 and 197.7 to 198.1 um, where the south band's M7
+supply straps (21.6 um pitch) end at y 23.148 um on the top M6 pair of the band (VSS y 23.049 to 23.337, VDD
+23.433 to 23.721 um). A net that comes down M7 in such a strap's column must step aside on M6 above the
+strap's end, and there M6 is supply up to the partition's obstruction at 23.76 um, except for the 0.096 um
+between the pair, which no wire fits. The run was stopped at the 10th iteration. The band's M6 pairs now
+sit 2.7 um lower (offset 3.213 um in place of 0.513), so that the top pair ends at y 21.02 um, the band's M7
+straps end on it, and the 2.7 um below the partitions are free M6 for those steps.

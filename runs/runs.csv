@@ -88,3 +88,4 @@ desna_ce_route_9a,global route (side margins 4.32 um; south band 36.72 um; 420 o
 desna_ce_route_9b,global route (as route_9a with the northern spine registers in a strip of their own; 388 overflows; 218 violations at iteration 48; not committed),,,,388,218,,
 ce_chain_eco_6,eco round 2 rebuilt from synthesis on an empty build folder (same scripts as eco_5; 8 threads),4.0,0.0,6.0,0,0,48171,51.9
 desna_ce_route_10,global route then detailed route stopped at iteration 32 with 22 violations (partition's M6 obstruction as the top's routing obstruction; 0 overflows; setup +0.1 ps; hold -17.1 ps on global routes),0.1,0.0,-17.1,0,22,,
+desna_ce_route_11,detailed route stopped at iteration 10 with 16 violations (0.48 um pin strip; all 16 at the band-top M6 supply pair),0.1,0.0,-17.1,0,16,,
