@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] top_setup.tcl]
 
 read_cell_lefs
 read_db $build_dir/floorplan.odb
+# The partitions' M6 obstruction comes first: without it the core grid's M6 straps ran across the
+# partitions (48 of them in route_10 and route_11), and with it the partitions' own grid still lays its
+# V6 arrays on their M6 supply pins (6,996 V6 arrays in the whole grid).
+add_partition_obstructions
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -14,11 +18,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-# The M6 pairs keep 2.7 um below the southern partitions free. At an offset of 0.513 um a pair ran along
+# The M6 pairs keep the 4 um below the southern partitions free. At an offset of 0.513 um a pair ran along
 # the south band's top edge (y 23.05 to 23.72 um), where the band's M7 straps end on it; a row that came
 # down M7 over one of those straps could then step aside only in the 0.096 um between the pair, and route_11
-# kept 16 such violations to its end.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213
+# kept 16 such violations to its end. The pairs also stay 0.7 um off the partitions' own M6 supply pins
+# (VSS at 4.149 to 4.437 um and VDD at 5.073 to 5.361 um in each 5.4 um), since at an offset of 3.213 um
+# the grid laid its straps over those pins across the partitions and global routing failed (GRT-0228).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.82
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4

@@ -5,7 +5,6 @@ load_stage pdn
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-add_partition_obstructions
 global_routing_layers
 
 # symbol stages

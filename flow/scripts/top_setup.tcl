@@ -154,7 +154,8 @@ proc read_cell_lefs {} {
 # northern rows, which may cross a southern partition only on M7, then overflowed and went round through
 # the spine (route_5 to route_9b). With the M6 obstruction placed as a routing obstruction of the top over
 # each instance instead, M6 stays closed and M7 keeps 8 of 9 (the detailed router treats both kinds
-# alike). The M6 pins of the partition are its supply pins only, which the grid connects.
+# alike). The M6 pins of the partition are its supply pins only, which the grid connects; the obstruction is
+# placed before the grid, so that the core grid's M6 straps stop at the partitions.
 proc partition_obstructions {} {
     global partition_lef
     set handle [open $partition_lef]
@@ -232,7 +233,7 @@ proc partition_top_lef {} {
     return $path
 }
 
-# Once after the grid: the removed obstruction over each instance, in its orientation, short of a strip
+# Once, before the grid: the removed obstruction over each instance, in its orientation, short of a strip
 # along the inner edge. The inner edge's pins are on M4 and M5, and beside the spine's straps the router
 # reaches some of them only through M6: with the obstruction up to the edge, route_10 left shorts at 9 of
 # the eastern instances' pins. The partition's own M6 wires keep 1.87 um from that edge (eco_6's DEF), so
