@@ -289,3 +289,14 @@ strap's end, and there M6 is supply up to the partition's obstruction at 23.76 u
 between the pair, which no wire fits. The run was stopped at the 10th iteration. The band's M6 pairs now
 sit 2.7 um lower (offset 3.213 um in place of 0.513), so that the top pair ends at y 21.02 um, the band's M7
 straps end on it, and the 2.7 um below the partitions are free M6 for those steps.
+
+Two more findings before route_12. Moving the band's M6 pairs by 2.7 um (offset 3.213 um) put them over the
+partitions' own M6 VSS pins, and the grid then laid those straps across the partitions; the global router
+stopped on it (GRT-0228, an edge's use above its limit), so the offset is now 1.82 um, which keeps 4 um
+free under the southern partitions and 0.7 um between the pairs and the partitions' pins. Looking for why
+showed the larger fault: since the partition's M6 obstruction had left the abstract (route_10), the grid
+no longer saw it, and 48 of the core grid's M6 straps ran across the partitions in route_10 and route_11,
+over the partitions' own M6 wiring. The obstruction is now placed before the grid. With it, no core M6
+strap crosses a partition, and the partitions' grid still lays its V6 arrays on their M6 supply pins:
+6,996 V6 arrays in the whole grid, against 13,388 with the stray straps (counted on the two grids built
+from the same floorplan).
