@@ -43,7 +43,7 @@ place-desna_ce: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 cts-desna_ce: $(TOP_BUILD)/cts.odb
 route-desna_ce: $(TOP_BUILD)/route.odb
 eco-desna_ce: $(TOP_BUILD)/eco.odb
-final-desna_ce: $(TOP_BUILD)/final.gds
+final-desna_ce: $(TOP_BUILD)/final.gds runs/desna_ce_routed.png
 check-top-floorplan: $(TOP_BUILD)/check_floorplan.log
 
 # The placed views and the tree take the partition's insertion delay from its own tree report.
@@ -123,6 +123,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 		-rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/stream.log 2>&1 || \
 		{ tail -n 30 $(TOP_BUILD)/logs/stream.log; exit 1; }
+
+# layout picture of the routed top, M2 to M7, from its GDS
+$(TOP_BUILD)/routed_picture.inputs: $(TOP_BUILD)/final.gds implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/final.gds flow/scripts/routed_picture.py)
+runs/desna_ce_routed.png: $(TOP_BUILD)/routed_picture.inputs
+	klayout -b -r flow/scripts/routed_picture.py -rd gds=$(TOP_BUILD)/final.gds -rd image=$@ -rd upper=1 \
+		> $(TOP_BUILD)/logs/routed_picture.log 2>&1
 
 # layout picture of the placed top
 $(TOP_BUILD)/picture.inputs: $(TOP_BUILD)/place.odb implementation-inputs

@@ -300,3 +300,58 @@ over the partitions' own M6 wiring. The obstruction is now placed before the gri
 strap crosses a partition, and the partitions' grid still lays its V6 arrays on their M6 supply pins:
 6,996 V6 arrays in the whole grid, against 13,388 with the stray straps (counted on the two grids built
 from the same floorplan).
+
+route_12: routed with no violation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route_12 is the committed flow from the floorplan on (``make TOP_PARTITION_VIEWS=final route-desna_ce``, 7
+threads, 24 minutes): the partitions' M6 obstruction before the grid, the 0.48 um pin strip, the band's M6
+pairs at the new offset, and the signed-off partition eco_6's views. Global routing after the tree ended
+with no overflow at the 12th congestion iteration. Detailed routing went 9,785, 1,842, 1,232, 36, 5, 5 and
+0 violations and finished after its 6th iteration (13 minutes): 360,265 um of wire and 315,266 vias. The
+global routes read setup -4.6 ps and hold -69.1 ps, both left to the ECO stage; the hold miss is a scan
+path from a channel edge register into the packet control, whose leaf buffer in the 300 um long channel
+drives 30 sinks with a 122.8 ps delay at FF where its neighbour takes 62.3 ps.
+
+The 20 longest nets of its global routes, routed length against the span of their pins
+(``groute_long_nets.rpt``): no net runs more than 1.4 times its span, and the two longest are multi-pin
+scan-enable trees, whose span understates the tree.
+
+=======================================  ==========  =========  =====
+net                                      route (um)  span (um)  ratio
+=======================================  ==========  =========  =====
+``scan_enable_539``                           362.5      259.2   1.40
+``scan_enable_537``                           355.1      284.6   1.25
+``u_symbol_pipe/_296_``                       339.1      318.8   1.06
+``u_symbol_pipe/_300_``                       339.1      319.4   1.06
+``u_symbol_pipe/south_stage_data[180]``       338.6      321.3   1.05
+``u_symbol_pipe/_301_``                       338.0      318.0   1.06
+``u_symbol_pipe/_426_``                       338.0      318.9   1.06
+``u_symbol_pipe/south_stage_data[60]``        338.0      318.9   1.06
+``u_symbol_pipe/south_stage_data[173]``       337.4      320.2   1.05
+``u_symbol_pipe/south_stage_data[182]``       336.3      321.4   1.05
+``u_symbol_pipe/south_stage_data[50]``        336.3      316.7   1.06
+``u_symbol_pipe/_308_``                       335.2      317.5   1.06
+``u_symbol_pipe/south_stage_data[162]``       335.2      321.3   1.04
+``u_symbol_pipe/south_stage_data[65]``        335.2      317.4   1.06
+``u_symbol_pipe/_318_``                       334.6      319.7   1.05
+``u_symbol_pipe/south_stage_data[175]``       334.6      316.8   1.06
+``u_symbol_pipe/south_stage_data[56]``        334.6      315.4   1.06
+``u_symbol_pipe/south_stage_data[68]``        334.6      318.7   1.05
+``u_symbol_pipe/_408_``                       334.0      319.2   1.05
+``u_symbol_pipe/south_stage_data[225]``       334.0      325.4   1.03
+=======================================  ==========  =========  =====
+
+The top's first ECO stage (eco_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make TOP_PARTITION_VIEWS=final eco-desna_ce`` ran for the first time on route_12 (7 threads, 14
+minutes) and did not crash. Extracted, route_12 reads setup -149.4 ps (TNS -1,783 ps, 27 endpoints, all
+on the symbol bus's crossing into ``u_symbol_pipe/out_data``) and hold -43.1 ps, where its global routes
+had read -4.6 and -69.1 ps. Repair sized 26 cells to a faster threshold voltage and 4 for slew, added 15
+buffers for slew and capacitance and 225 hold buffers, and rerouted 2,958 nets with no violation left. On
+the new wires, extracted again: setup -30.1 ps (``south_stage_data[59]`` to ``out_data[59]``, then -22.6
+and -7.3 ps on two more bits), hold -43.2 ps. The hold repair left 343 endpoints (RSZ-0064: not all
+within margin); the worst is still the scan path from ``g_chain[2].edge_row[13]`` into
+``u_combiner/level_q[2][18]``, behind the channel's slow leaf buffer (above). The route stage's violation
+report was empty, so no net was rerouted for it.

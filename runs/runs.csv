@@ -89,3 +89,5 @@ desna_ce_route_9b,global route (as route_9a with the northern spine registers in
 ce_chain_eco_6,eco round 2 rebuilt from synthesis on an empty build folder (same scripts as eco_5; 8 threads),4.0,0.0,6.0,0,0,48171,51.9
 desna_ce_route_10,global route then detailed route stopped at iteration 32 with 22 violations (partition's M6 obstruction as the top's routing obstruction; 0 overflows; setup +0.1 ps; hold -17.1 ps on global routes),0.1,0.0,-17.1,0,22,,
 desna_ce_route_11,detailed route stopped at iteration 10 with 16 violations (0.48 um pin strip; all 16 at the band-top M6 supply pair),0.1,0.0,-17.1,0,16,,
+desna_ce_route_12,detailed route (0 global overflows; 0 violations after 6 iterations),-4.6,-5.1,-69.1,0,0,,
+desna_ce_eco_1,top eco (sizing; 15 slew buffers; 225 hold buffers; 2958 nets rerouted; 0 violations),-30.1,-64.5,-43.2,0,0,,
