@@ -8,17 +8,17 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-The design is **not signed off**. The partition `ce_chain` is: its sign-off run on the current RTL
-(eco_5, the second round of the ECO stage on its routed database) ends SIGNOFF PASS with 28 checks, setup
-+6.0 ps, hold +5.2 ps, port skew 17.6 ps and clock slew 40.7 ps (runs/ce_chain_route.rst,
-runs/signoff.csv). The top level `desna_ce` has a new floorplan, clock trunk and power grid that remove the
-first pass's causes of failure (the northern rows now leave their partitions' south edges and run south on
-M7; the clock runs down the spine in buffered stages; the grid over the partitions is four times denser),
-and its tree meets the partitions' registers within 13 ps at both corners on estimates. Its global routing
-on the new floorplan has not yet cleared its overflow at the southern partitions' inner pins, so the last
-routed and signed-off top is still the first pass's route_4 (22 checks passed), and its figures below are
-those of that layout. The picture shows route_4. Every open item stands in signoff/pending with its figure
-and cause.
+The design is **not signed off**. The partition `ce_chain` is: rebuilt from synthesis on an empty build
+folder (eco_6), its sign-off run ends SIGNOFF PASS with 28 checks, setup +4.6 ps, hold +6.0 ps, port skew
+17.6 ps and clock slew 40.4 ps (runs/ce_chain_route.rst, runs/signoff.csv). The top level `desna_ce` now
+routes on its new floorplan with no violation (route_12): the cause of the earlier overflow was the global
+router's model of M7 over a block, which the flow now avoids by carrying the partitions' M6 obstruction as
+the top's own (runs/desna_ce_route.rst). Its first ECO round (eco_1) brings the extracted setup from
+-149.4 ps to -30.1 ps. The top's sign-off run on that layout is SIGNOFF OPEN: setup -30.1 ps and hold
+-43.2 ps, slew on the symbol bus's unrepeated 320 um crossing nets, port skew 86.6 ps at SS, clock slew
+343.9 ps at four reset flops, VSS drop 2.90% at the south band's top rows, and mutants 25 of 30; DRC (on 205 of the die's 1,023 windows)
+and LVS pass. Every open item stands in signoff/pending with its figure and cause. The picture
+shows route_12.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -38,23 +38,23 @@ the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +6.0 ps; top -1,127 ps (first pass); flat -1,258.8 ps (first pass, corrected flat script) | partition sign-off eco_5; top sign-off route_4; runs/desna_ce_timing_views.rst |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +5.2 ps; top -422.8 ps (first pass) | as above |
-| skew at port registers | at most 42.6 ps | partition 17.6 ps; top 47.3 ps at SS, 87.2 ps at FF (first pass); new top tree within 12.8 / 5.9 ps between branches on estimates | eco_5; route_4; cts_19 |
-| clock slew | at most 60 ps | partition 40.7 ps; top 1,381.9 ps (first pass, unbuffered spine) | eco_5; route_4 |
-| partition port budgets | flat slack at least the budget | not measured on the new floorplan; the committed table came from a flat script that dropped the wires into the partitions | runs/budget_table.rst, runs/desna_ce_timing_views.rst |
-| AXI clock | 586.67 MHz, synchronous | aligned with the core tree's mean within 12 ps at SS (new tree, estimates) | cts_19 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top -30.1 ps; flat -108.1 ps (u_chain3's scan output into the top's chain) | partition sign-off eco_6; top sign-off eco_1 (route_12); `make flat-timing` on both |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top -43.2 ps; flat -43.2 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at FF; top 86.6 ps at SS, 48.4 ps at FF | eco_6; top sign-off eco_1 |
+| clock slew | at most 60 ps | partition 40.4 ps; top 343.9 ps at 4 reset flops | eco_6; top sign-off eco_1 |
+| partition port budgets | flat slack at least the budget | 54 of 96 port rows met, 42 missed | runs/budget_table.rst (eco_1 with eco_6) |
+| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 13.4 ps after `clk`'s mean at SS, 2.1 ps at FF | top sign-off eco_1 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,145 routed | eco_5 |
-| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | eco_5; top floorplan |
-| utilization | 54% in the partitions | 51.9% routed | eco_5 |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | eco_6 |
+| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | eco_6; top floorplan |
+| utilization | 54% in the partitions | 51.9% routed | eco_6 |
 | channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
 | SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition 0.53%; top 7.25% / 7.04% (first pass); new grid 1.27% / 1.44% in OpenROAD's own analysis | eco_5; route_4; doc/floorplan.rst |
-| DRC, LVS | no marker | both pass on the partition (eco_5) and on the first-pass top (route_4) | sign-off runs |
-| scan | every chain shifts | 8 chains of the final partition (6,907 flops); through the top on route_4 | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
+| static IR drop | 1% partition, 2% top | partition 0.534% / 0.506%; top VDD 1.77%, VSS 2.90% | eco_6; top sign-off eco_1 |
+| DRC, LVS | no marker | both pass on the partition (eco_6); top: both pass (DRC on 205 of 1,023 windows) | sign-off runs |
+| scan | every chain shifts | 8 chains of the final partition (6,907 flops, eco_6); through the routed top (eco_1) 8 chains of 4,270 to 4,275 flops | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
 | mutants | 26 of 30 | partition passes; top 25 of 30 (five survivors change no port) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | `signoff run --only coverage` |
 
@@ -72,8 +72,7 @@ It runs the reference model's self-checks, `signoff run --only` with lock, desig
 both levels (and coverage at the top), the partition's flow through placement with its floorplan and
 placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
 on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
-checks. It has not been run end to end as one command (the stages were run
-one by one, see runs/). The partition's ECO stage runs in two rounds (`make eco-ce_chain`), and the
+checks. A run of it from a clean clone is recorded in runs/desna_ce_route.rst. The partition's ECO stage runs in two rounds (`make eco-ce_chain`), and the
 top has an ECO stage of its own (`make eco-desna_ce`).
 
 Other targets:
