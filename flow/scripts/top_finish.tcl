@@ -16,6 +16,32 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# For the final database: the partition's master gets its obstruction on the highest routing layer back,
+# so that the block carries the partition's abstract as delivered, and the top's own copies of it go.
+proc restore_partition_obstructions {} {
+    global partition
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set top [partition_top_layer]
+    set layer [$tech findLayer $top]
+    set master [[ord::get_db] findMaster $partition]
+    foreach rect [dict get [partition_obstructions] $top] {
+        lassign [lmap v $rect {expr {round($v * $dbu)}}] x0 y0 x1 y1
+        odb::dbBox_create $master $layer $x0 $y0 $x1 $y1
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq $top} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    puts "Partitions: the $top obstruction back on $partition, $removed routing obstructions of the top removed"
+}
+
+restore_partition_obstructions
+
 # Extraction drops the router's patches, so everything is written before it.
 write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
