@@ -355,3 +355,35 @@ and -7.3 ps on two more bits), hold -43.2 ps. The hold repair left 343 endpoints
 within margin); the worst is still the scan path from ``g_chain[2].edge_row[13]`` into
 ``u_combiner/level_q[2][18]``, behind the channel's slow leaf buffer (above). The route stage's violation
 report was empty, so no net was rerouted for it.
+
+Top sign-off of route_12/eco_1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/desna_ce.toml -j 7 --record`` on the final database of eco_1 (about 36 minutes):
+SIGNOFF FAIL, 21 checks passed, DRC (205 of the die's 1,023 windows; 212,477 markers in the 16 rules that
+stock blocks break too, which the check does not judge) and LVS (metal and vias traced to the cells' pins)
+among them. Three checks failed on the project's side, not on the layout: ``constrained`` and ``levels``
+because their pending rows no longer matched a failure (the rows were removed), and ``macros`` because the
+final database carried the partition's abstract without its M6 obstruction. The finish stage now puts that
+obstruction back on the partition's master and drops the top's copies before the database is written; on
+the database so rewritten, ``signoff run --only macros,constrained,levels`` passes all three.
+
+==============  =============================================================================================
+open            figure on eco_1
+==============  =============================================================================================
+slack           setup -30.1 ps at SS (3 bits of the symbol bus into ``out_data``); hold -20.3 ps at SS and
+                -43.2 ps at FF (scan path into ``u_combiner/level_q[2][18]``, 43 endpoints at FF)
+electrical      slew over 0.32 ns at 1,022 pins at SS (worst 1.83 ns) and capacitance at 141 drivers (worst
+                87.7 fF), on the symbol bus's unrepeated crossing nets
+clocks          port skew 86.6 ps at SS, 62.6 ps at TT, 48.4 ps at FF; clock slew 343.9 ps at 4 reset flops
+ir              VSS 2.90% at the south band's top rows; VDD 1.77%
+mutants         25 of 30 (26 needed), as before
+==============  =============================================================================================
+
+The block draws 342.6 mW in the sign-off's power analysis, 332.4 mW of it in the four partitions (their own
+sign-off's 83.1 mW each, an estimate, since the memories have typical models only). ``aclk`` arrives 13.4 ps
+after ``clk``'s mean at SS and 2.1 ps at FF. Flat timing (``make flat-timing``) on both levels' final
+netlists and parasitics: func setup -108.1 ps at SS (``u_chain3/scan_out[2]`` into the top's chain),
+hold -20.3 ps at SS and -43.2 ps at FF; 54 of the 96 port rows of runs/budget_table.rst meet their budget.
+Scan shift through the routed top (``make scan-sim-desna_ce``, Verilator): 8 chains of 4,270 to 4,275
+flops pass, 34,174 scan flops in all.

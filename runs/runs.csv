@@ -91,3 +91,4 @@ desna_ce_route_10,global route then detailed route stopped at iteration 32 with 
 desna_ce_route_11,detailed route stopped at iteration 10 with 16 violations (0.48 um pin strip; all 16 at the band-top M6 supply pair),0.1,0.0,-17.1,0,16,,
 desna_ce_route_12,detailed route (0 global overflows; 0 violations after 6 iterations),-4.6,-5.1,-69.1,0,0,,
 desna_ce_eco_1,top eco (sizing; 15 slew buffers; 225 hold buffers; 2958 nets rerouted; 0 violations),-30.1,-64.5,-43.2,0,0,,
+desna_ce_signoff_eco_1,top sign-off (SIGNOFF FAIL: stale pending rows and the M6 obstruction; DRC and LVS pass; setup -30.1 ps; hold -43.2 ps),-30.1,-64.5,-43.2,0,0,31395,
