@@ -387,3 +387,24 @@ netlists and parasitics: func setup -108.1 ps at SS (``u_chain3/scan_out[2]`` in
 hold -20.3 ps at SS and -43.2 ps at FF; 54 of the 96 port rows of runs/budget_table.rst meet their budget.
 Scan shift through the routed top (``make scan-sim-desna_ce``, Verilator): 8 chains of 4,270 to 4,275
 flops pass, 34,174 scan flops in all.
+
+``make signoff`` from a clean clone (not a release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` ran as one command in a clean clone with an empty build folder, started at
+commit 742d92c and moved to 3f97a5f (the grid and obstruction commits) before its top stages began, so its
+top flow is that of route_12 without the finish stage's obstruction fix. It rebuilt every level to GDS and
+ran both sign-offs in about three hours, beside the runs above.
+
+- The partition came out identical to eco_5 (48,145 cells, setup +6.0 ps, hold +5.2 ps, port skew 17.6 ps,
+  clock slew 40.7 ps) and signed off: SIGNOFF PASS, 29 checks. The build in the working folder (eco_6) had
+  not; so eco_5 is what the committed scripts make from nothing, and why eco_6 differs is not known.
+- The top, on eco_5's views, routed with no violation, but its ECO stage stopped on DRT-1231 (a scan
+  flop's SE pin without an access point in a FIFO entry of chain 2), freed 174 more nets around it and
+  ended with 1,845 routing violations in the session; the final database kept 37. Its sign-off ended
+  SIGNOFF FAIL: routing and LVS on 6 shorts (rows and symbol nets on M6 and M7), macros (the obstruction
+  fix came later), setup -40.7 ps, hold -41.7 ps, port skew 76.2 ps, clock slew 338.2 ps, VSS drop 2.92%,
+  DRC 0 markers judged.
+
+The figures of the README are those of route_12/eco_1 in the working build folder, not of this run, and
+the two differ. A release needs the ECO stage made safe against DRT-1231 first.
