@@ -10,7 +10,9 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 The design is **not signed off**. The partition `ce_chain` is: rebuilt from synthesis on an empty build
 folder (eco_6), its sign-off run ends SIGNOFF PASS with 28 checks, setup +4.6 ps, hold +6.0 ps, port skew
-17.6 ps and clock slew 40.4 ps (runs/ce_chain_route.rst, runs/signoff.csv). The top level `desna_ce` now
+17.6 ps and clock slew 40.4 ps (runs/ce_chain_route.rst, runs/signoff.csv); `make signoff` from a clean
+clone rebuilt it as eco_5 instead (setup +6.0 ps, hold +5.2 ps), which signs off too, and why the two
+builds differ is not known. The top level `desna_ce` now
 routes on its new floorplan with no violation (route_12): the cause of the earlier overflow was the global
 router's model of M7 over a block, which the flow now avoids by carrying the partitions' M6 obstruction as
 the top's own (runs/desna_ce_route.rst). Its first ECO round (eco_1) brings the extracted setup from
@@ -18,7 +20,8 @@ the top's own (runs/desna_ce_route.rst). Its first ECO round (eco_1) brings the 
 -43.2 ps, slew on the symbol bus's unrepeated 320 um crossing nets, port skew 86.6 ps at SS, clock slew
 343.9 ps at four reset flops, VSS drop 2.90% at the south band's top rows, and mutants 25 of 30; DRC (on 205 of the die's 1,023 windows)
 and LVS pass. Every open item stands in signoff/pending with its figure and cause. The picture
-shows route_12.
+shows route_12. In the clean-clone run the top's ECO stage stopped at a pin without an access point and
+left 37 routing violations, so that run does not reproduce these figures and no release is made.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
