@@ -16,7 +16,9 @@ builds differ is not known. The top level `desna_ce` now
 routes on its new floorplan with no violation (route_12): the cause of the earlier overflow was the global
 router's model of M7 over a block, which the flow now avoids by carrying the partitions' M6 obstruction as
 the top's own (runs/desna_ce_route.rst). Its first ECO round (eco_1) brings the extracted setup from
--149.4 ps to -30.1 ps. The top's sign-off run on that layout is SIGNOFF OPEN: setup -30.1 ps and hold
+-149.4 ps to -30.1 ps. The top's sign-off run on that layout ended SIGNOFF FAIL on two stale pending rows and the
+partition's M6 obstruction missing from the final database, all three since fixed and passing in a
+partial run; open on the layout: setup -30.1 ps and hold
 -43.2 ps, slew on the symbol bus's unrepeated 320 um crossing nets, port skew 86.6 ps at SS, clock slew
 343.9 ps at four reset flops, VSS drop 2.90% at the south band's top rows, and mutants 25 of 30; DRC (on 205 of the die's 1,023 windows)
 and LVS pass. Every open item stands in signoff/pending with its figure and cause. The picture
