@@ -149,3 +149,12 @@ The written constraints were not timed again against the block, and sign-off was
 The memory flag of the comparison found no memory on any port's path, but it has not been seen to find
 one. The partition's models were written as the flow writes its own and were not compared with the
 partition's flat timing.
+
+Views of route_12/eco_1
+-----------------------
+
+``make handoff`` (2 threads) ran on the final databases of eco_6 (partition) and eco_1 (top, new
+floorplan): all its checks pass (18 files; 289 partition pins and 1,319 top pins in both models and
+abstracts; constraints with their clocks written out; the top layout with four placements of ``ce_chain``),
+and the pin order of the integration notes was rewritten from it. ``make handoff-compare`` was not run on
+these views, so the comparison above is still the first pass's.
