@@ -94,7 +94,8 @@ Runs
      - 12
    * - ``low_shift``
      - Four packets with the workload's channels at ROW_SHIFT 0, 1, 2 and 3, where many components lie just
-       above or just below the clip (1,371 of 2,048 rows saturate).
+       above or just below the clip, then three rail fields at ROW_SHIFT 8, 9 and 10 with NOISE_FACTOR 0
+       (1,375 of 3,584 rows saturate, see large components below).
      - row output
      - 12
    * - ``threshold``
@@ -268,6 +269,24 @@ errors and figures. The sign-off runner is ``signoff run signoff/desna_ce.toml -
 models itself. The ``low_shift`` case is written by ``python3 tests/bench/low_shift.py``, which builds it with the
 case generator of tests/cases/ and a seed of its own.
 
+Large components
+~~~~~~~~~~~~~~~~
+
+The workload's channels keep every bin component near 2**20 or below, so the upper bits of the transform and of
+the row output's clip test are only reached by fields built for it. A bin component is a weighted sum of the
+field's samples, so it is largest when each sample sits on the rail (127 or -128) that matches the sign of its
+weight. The last three packets of ``low_shift`` are such rail fields. In each packet every chain drives one
+component (stream 0 I or stream 1, 2 or 3 Q, in bin 27 or 101, a different one on each chain and in each
+packet) to its largest value, half of them positive and half negative, at ROW_SHIFT 8, 9 and 10. NOISE_FACTOR is
+0 for these packets, so that the threshold is 0 and every tap enters the transform.
+
+The largest component in the case is 12,370,960 (about 2**23.6), and no field of 8-bit samples can give more
+than 15,461,479, whatever taps the threshold drops. The generator prints both figures. The bound holds because a
+component is at most 128 times the 1-norm of its sample weights over I and Q, hence at most 128 sqrt(2n) times
+their 2-norm (n = 8,572 samples used by the windows), and that 2-norm is at most sqrt(96) times the square root
+of the largest eigenvalue of the taps' Gram matrix (8,865). No bin component can therefore reach 2**24, well
+inside the 28 bits that the specification allows.
+
 Partition unit bench
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -331,19 +350,23 @@ These are the figures of ``signoff run signoff/desna_ce.toml --only lock,design,
 its output in build/bench_work/signoff_top/, of ``signoff run signoff/ce_chain.toml --only lock,design,bench,mutants
 -j 4`` with its output in build/bench_work/signoff_ce/, and of ``tb/run_bench.sh`` with
 ``BENCH_DIR=build/bench_work/bench``. The partition's sign-off runs the same ten runs with ``u_chain0`` as its design.
+The bench and mutant rows of both levels' benches were measured again after ``low_shift`` gained its rail fields,
+by ``signoff run signoff/desna_ce.toml --only design,bench -j 4``, ``--only mutants -j 4`` and ``signoff run
+signoff/ce_chain.toml --only design,bench -j 4``, each with its own output folder under build/signoff/. The
+coverage rows and the partition's mutant row are from the earlier runs and were not repeated.
 
 =========================  ==================================================================================
 check                      result
 =========================  ==================================================================================
-bench                      10 of 10 runs pass, 3.33 s of simulation in all; ``matrix_cycles`` 2,109,
-                           ``symbol_latency_cycles`` 2
+bench                      10 of 10 runs pass, 4.83 s of simulation in all (``low_shift`` 0.85 s);
+                           ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
 parity fault bench         pass, 0.54 s processor time (``tb/run_bench.sh``)
 line coverage              99.6% (1,086 of 1,090), the same with the main bench alone
 branch coverage            99.2% (500 of 504), the same with the main bench alone
 mutants                    25 of 30 caught (26 needed), 22 of them by the main bench alone, 2 more proved
-                           equivalent and replaced
+                           equivalent and replaced; the five survivors are listed below
 mutants in control logic   20 of 20 caught
-partition, bench           10 of 10 runs pass, 3.50 s of simulation in all
+partition, bench           10 of 10 runs pass, 4.05 s of simulation in all
 partition, mutants         28 of 30 caught, control logic 19 of 20 (2 more set aside), which passes
 =========================  ==================================================================================
 
@@ -384,8 +407,14 @@ a clear that drops the increment of its own cycle           parity fault bench: 
 Mutants that no test can catch
 ------------------------------
 
-The sign-off mutant check (build/bench_work/signoff_top/) leaves the five mutants below alive. None of them can
-change a port in a run that a field of 8-bit samples can drive, for the reasons given.
+The sign-off mutant check leaves the five mutants below alive, with the parity fault bench and without it. None
+of them can change a port in a run that the main bench can make, for the reasons given.
+
+Each was also compared once, output port by output port in every cycle, valid or not, against the unmutated
+design, under stimuli built to reach its logic (rail fields at ROW_SHIFT 8 to 10, fields back to back at every
+cover-pass start that the deadline lets through, and core resets at the end of the cover pass and during held
+read-outs). No output of any of the five differed. That comparison ran outside the bench and sign-off, and its
+scripts are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -397,27 +426,35 @@ change a port in a run that a field of 8-bit samples can drive, for the reasons 
        that sets ``reach[10]``
      - It changes ``reach[10]`` only at ROW_SHIFT 8 to 10, and then drops bit 25 of the word from the clip test.
        The output changes only when bit 25 is the one bit at or above bit 15 + ROW_SHIFT that differs from the
-       sign, so the component must be at least 2**25. The largest bin component of any case, computed by the
-       reference model, is 1,055,098 (about 2**20, in ``saturation``, with a quarter of its samples at the
-       rails).
-   * - ce_chain, chain 3's copy of the reset for the threshold unit stuck high
-     - The unit's pipeline flags still clear on an abort, and once the cover pass has stopped in reset they run
-       empty within four cycles. The one ``level_valid`` that can leave them after a reset reaches a sequencer
-       that is idle and ignores it, and the combiner, which takes the levels only when all four chains give them
-       in the same cycle. The unit's data registers have no reset.
+       sign, so the component must be 2**25 or more in magnitude. No field of 8-bit samples gives more than
+       15,461,479 (see large components). ``low_shift`` drives this very component to -12,370,960 at
+       ROW_SHIFT 8, and the mutant survives it.
+   * - ce_transform, chain 3, bit 4 of the cosine stuck at 0 in the Booth decode of the three-multiplier form
+     - It only turns a digit of -0 (bits 111) into a negative digit of magnitude zero. The row is then all ones,
+       which is -1, and the digit's +1 in the next row makes it zero again, so every product is unchanged. The
+       carry-save pair that leaves the multiplier differs, but only its sum is used. The mutant check could
+       not decide this within its time limit.
    * - ce_accumulator, chain 0 bank 2 read enable also set in sub-block 0
-     - The extra read's word is never used. Sub-block 0 adds zero instead of the stored word, and every later
-       use of the bank's output, by sub-blocks 1 to 7 or by the cover pass, comes after a read of its own.
+     - The extra read's word is never used. Sub-block 0 adds zero instead of the stored word, and the read
+       register is otherwise read only by later sub-blocks, after a read of their own, and by the cover pass.
+       The cover pass can overlap sub-block 0 of the next field, when it starts after that field has begun,
+       but it reads in every cycle of its pass. The first extra read after its last read reaches the read
+       register at the same edge at which lane 2 takes the pass's last word.
    * - clock_gate, chain 0 row register gate no longer held open by the reset
      - The row register has no reset, so it keeps its row through a core reset instead of loading a new
        word. ``row_valid`` is reset, every rise of it comes with a load of the data and the parity, and the
        merge takes a row only while ``row_valid`` is high, so the kept word never reaches the merge.
-       ``core_reset`` resets the block while that register holds a row, and that run passes with the
-       mutant.
-   * - ce_transform, bit 4 of the cosine stuck at 0 in the Booth decode of the three-multiplier form
-     - It only turns a digit of -0 (bits 111) into a negative digit of magnitude zero. The row is then all ones
-       and the digit's +1 makes it zero again, so every product is unchanged. The mutant check could not
-       decide this within its time limit.
+       ``core_reset`` resets the block while that register holds a row, and that run passes with the mutant.
+   * - ce_chain, chain 3's copy of the reset for the threshold unit stuck high
+     - The unit's pipeline flags still clear on an abort, and once the cover pass has stopped in reset they run
+       empty within four cycles. The one ``level_valid`` that can leave them after a reset reaches a sequencer
+       that is idle and ignores it, and the combiner, which forms a threshold only when all four chains give
+       their levels in the same cycle. The unit's data registers and its level are not reset, and a start
+       clears the level before it is used.
+
+The main bench also cannot catch the three PARITY_ERRORS mutants that the parity fault bench kills (see parity
+faults). At a release, where only the main bench counts, 22 of 30 is therefore the most it can reach with this
+draw, four short of the 26 that the sign-off bar asks for.
 
 Not covered
 -----------
