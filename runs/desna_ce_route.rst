@@ -408,3 +408,74 @@ ran both sign-offs in about three hours, beside the runs above.
 
 The figures of the README are those of route_12/eco_1 in the working build folder, not of this run, and
 the two differ. A release needs the ECO stage made safe against DRT-1231 first.
+
+Crossing repeaters, clock roots by piece, and the grid's edge rails (route_13, eco_2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of eco_1 left four misses with one cause each, and route_13 (``make TOP_PARTITION_VIEWS=final
+final-desna_ce`` from the grid on, 7 threads, 59 minutes to GDS) took all four fixes together.
+
+- Slew and capacitance. The crossing nets were kept free of buffers, so each of the symbol bus's 320 um nets
+  and each northern row's 140 um net hung on a stage flop or an inverter. The placement stage now puts a
+  BUFx6f beside the driver of every net that crosses a partition (500 nets), and a second one in the channel
+  where the net crosses it (240, the symbol bus), on the net's own vertical line. The two long scan links
+  between partitions (``u_chain3`` to ``u_chain2`` and ``u_chain0`` to ``u_chain1``, 160 um along the spine,
+  16 nets) get a repeater where the spine crosses the channel.
+- Clock. The channel's one tree had spread 591 flops over 300 um. Each band is now cut at the spine and at the
+  partitions' centre lines, and each piece gets its own roots, fed along the band by a chain of BUFx12f and
+  padded there (13 roots). After balancing, the branch means lie within 476.5 and 450.2 ps at SS and 298.4
+  and 280.3 ps at FF (``cts_tree.rpt``).
+- IR drop. The south band's top VSS rail had no via to the M5 straps from x 160 to 240 um, because pdngen
+  trimmed each strap back to its last via and the strap ended on that rail, at the partitions' halo. The grid
+  now sees the halo half a row smaller, so each strap lands its via on the edge rails; the placement halo is
+  restored after the grid.
+- Hold on the scan paths. The nets that the placement keeps free of buffers included the short QN nets on
+  which the next scan input hangs, so hold repair could not touch ``level_q[2][18]/SI``. The ECO stage now
+  releases every such net shorter than 30 um (998 nets), and pads its new cells by a site on each side.
+
+=====================  ===========  ===========  ===========  ==========================================
+stage                  setup ps     hold ps      overflow     note
+=====================  ===========  ===========  ===========  ==========================================
+place                  -4.9         -8.6         0            24,454 cells, 500 crossing repeaters
+cts                    +0.3         -11.5        -            13 regional roots, 105 pads
+groute                 +0.2         -9.5         0            estimates
+route                  -            -            -            0 violations
+eco_2, before repair   -5.9         -13.2        -            extracted
+eco_2                  +3.7         +8.0         -            282 cells added, 3,200 nets rerouted, 0
+                                                              violations
+=====================  ===========  ===========  ===========  ==========================================
+
+The top's sign-off on eco_2 (``signoff run signoff/desna_ce.toml -j 7 --record``, 37 minutes) ended SIGNOFF
+FAIL with 23 checks passed. Setup +3.7 ps at SS and hold +8.0 ps at FF (+21.2 and +16.2 ps at SS and TT) now
+pass, and so does the drop (VDD 1.39%, VSS 1.47%), where the pending rows still held eco_1's misses. DRC,
+LVS, macros, levels and goals pass. Left open:
+
+==============  =============================================================================================
+check           figure on eco_2
+==============  =============================================================================================
+routing         37 markers on M6 (shorts, spacing, end of line) between top nets and the partitions' abstract
+                obstruction in the 0.48 um strip along their inner edges, where the top reaches the inner pins
+                (``cfg_noise_first[6]`` at x 147.814 um, ``scan_link_repeater_12_net`` at x 159.662 um). The
+                partition's own M6 keeps 2.16 um from that edge, so the abstract now stops its M6 obstruction
+                0.48 um short of it (``views.tcl``, which fails if any M6 shape of the block comes closer).
+electrical      slew over 0.32 ns at 37 pins at SS (worst 0.460 ns at ``crossing_repeater_473_channel/A``),
+                all on symbol bus nets within 5 um of the spine, which the router had run 164 um up the spine on
+                M3 (5.6 kOhm where the same length on M7 is 2.1 kOhm). The global router now gets 10% of the
+                spine's M3 and M5 beside the partitions.
+clocks          port skew 81.8 ps at SS, 77.5 ps at TT, 74.6 ps at FF and clock slew 186.3 ps at TT, all at one
+                register, ``u_merge/packet_done``, which stands in the spine at y 32.4 um and was given to the
+                channel's tree, 133 um from its leaves. A register beside a partition now joins the nearest band.
+mutants         25 of 30, 22 of them by the main bench alone (see the verification document)
+==============  =============================================================================================
+
+The block draws 344.0 mW in the sign-off's power analysis (an estimate, on the partition's 83.1 mW). Flat timing
+(``make flat-timing``, eco_2 with eco_6): func setup -51.0 ps at SS, all on the half-cycle scan links from a
+partition's lockup latch into the next partition (``u_chain3/scan_lockup_2`` to ``u_chain2``'s
+``row_count[2]/SI``), hold -1.5 ps at FF on ``u_chain0/row_data[0]`` into ``g_chain[0].edge_row[0]``, shift
+mode met at both corners; 70 of the 96 port rows meet their budget (was 54). On the scan link the launch
+latch sees the falling edge 95 ps after the capture flop sees the rising one (547.7 against 452.0 ps of
+network delay), because every BUFx12f of the top's trunk and of the partition's tree is slower falling than
+rising at SS, and the partition's four hold buffers behind its ``scan_in`` pin take 130 ps. The partition's
+view takes its ``scan_in`` setup as a scalar and expects those buffers 65 ps faster than the flat timing finds
+them. The row-output holds were repaired to 10 ps on the views and read 11 ps less flat, so the ECO stage now
+repairs hold to 20 ps.

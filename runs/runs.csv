@@ -92,3 +92,6 @@ desna_ce_route_11,detailed route stopped at iteration 10 with 16 violations (0.4
 desna_ce_route_12,detailed route (0 global overflows; 0 violations after 6 iterations),-4.6,-5.1,-69.1,0,0,,
 desna_ce_eco_1,top eco (sizing; 15 slew buffers; 225 hold buffers; 2958 nets rerouted; 0 violations),-30.1,-64.5,-43.2,0,0,,
 desna_ce_signoff_eco_1,top sign-off (SIGNOFF FAIL: stale pending rows and the M6 obstruction; DRC and LVS pass; setup -30.1 ps; hold -43.2 ps),-30.1,-64.5,-43.2,0,0,31395,
+desna_ce_route_13,crossing repeaters (500 nets; 240 also in the channel; 16 scan links); 13 clock roots by band piece; edge-rail vias; detailed route 0 violations,0.2,0.0,-9.5,0,0,,
+desna_ce_eco_2,top eco (998 short nets released; 282 cells added; 3200 nets rerouted; 0 violations),3.7,0.0,8.0,0,0,,
+desna_ce_signoff_eco_2,top sign-off (SIGNOFF FAIL: 37 M6 markers at the partitions' inner strip; 37 slew pins; port skew 81.8 ps at packet_done; IR 1.47%),3.7,0.0,8.0,0,37,31749,

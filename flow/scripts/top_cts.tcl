@@ -140,16 +140,38 @@ set spine_x [expr {([$chain0 xMax] + [$chain2 xMin]) / 2}]
 set centre_y [expr {([$chain1 yMax] + [$chain0 yMin]) / 2}]
 set die [$block getDieArea]
 # The bands are the rows below the southern partitions, above the northern ones, and the channel
-# between. Registers anywhere else (the spine or a side margin) count with the channel, whose root sits at
-# the crossing.
+# between. A register beside a partition (in the spine or a side margin) joins the band nearest to it: with
+# the channel's tree, u_merge/packet_done in the spine at y 32.4 um hung 133 um from its leaves, 82 ps late
+# at SS with a clock slew of 186 ps (top sign-off on eco_2).
 proc band_of {y} {
     global chain0 chain1
     if {$y < [$chain1 yMin]} {
         return south
     } elseif {$y > [$chain0 yMax]} {
         return north
+    } elseif {$y < [$chain1 yMax]} {
+        return [expr {$y - [$chain1 yMin] < [$chain1 yMax] - $y ? "south" : "channel"}]
+    } elseif {$y > [$chain0 yMin]} {
+        return [expr {[$chain0 yMax] - $y < $y - [$chain0 yMin] ? "north" : "channel"}]
     }
     return channel
+}
+
+# Each band is split along x at the spine and at the partitions' vertical centre lines, and every piece
+# gets roots of its own, fed along the band by a chain of the trunk's cell. With one root for a band, the
+# channel's tree spread 591 flops over 300 um: a BUFx8 drove twelve leaves along 150 um, the farthest leaf
+# took 122.8 ps at FF where its neighbour took 66.1 (hold -43.2 ps at u_combiner/level_q[2][18] in
+# eco_1), and four reset flops sat on that wire itself, at a clock slew of 343.9 ps (top sign-off on eco_1).
+set segment_edges [list [expr {([$chain0 xMin] + [$chain0 xMax]) / 2}] $spine_x \
+                       [expr {([$chain2 xMin] + [$chain2 xMax]) / 2}]]
+proc segment_of {x} {
+    global segment_edges
+    set index 0
+    foreach edge $segment_edges {
+        if {$x < $edge} break
+        incr index
+    }
+    return $index
 }
 
 # clock gates split by location
@@ -182,10 +204,11 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     lappend gated_nets [$net getName]
-    set band [band_of [lindex [center $inst] 1]]
+    lassign [center $inst] x y
+    set region "[band_of $y][segment_of $x] gates"
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            dict set flop_group [string map {\\ ""} [[$iterm getInst] getName]] "$band gates"
+            dict set flop_group [string map {\\ ""} [[$iterm getInst] getName]] $region
         }
     }
 }
@@ -212,11 +235,12 @@ foreach iterm [$clock_net getITerms] {
         lappend partition_pins $iterm
         continue
     }
-    set band [band_of [lindex [center $inst] 1]]
+    lassign [center $inst] x y
     set kind [expr {$inst in $gates ? "gates" : "flops"}]
-    dict lappend region_sinks "$band $kind" $iterm
+    set region "[band_of $y][segment_of $x] $kind"
+    dict lappend region_sinks $region $iterm
     if {$kind eq "flops"} {
-        dict set flop_group [string map {\\ ""} [$inst getName]] "$band flops"
+        dict set flop_group [string map {\\ ""} [$inst getName]] $region
     }
 }
 
@@ -247,13 +271,28 @@ dict set band_ends south [output_net [buffer_chain clock_south_branch $trunk_cel
 
 set region_nets {}
 set branches {}
+set band_y [dict create channel $centre_y north $north_edge south $south_edge]
 dict for {region iterms} $region_sinks {
-    lassign $region band kind
+    lassign $region piece kind
+    regexp {^([a-z]+)([0-9])$} $piece -> band segment
     set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
     set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
-    set name "clock_${band}_$kind"
-    set root [clock_buffer $name $clock_root_buffer [dict get $band_ends $band]]
-    $root setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set root_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name "clock_${piece}_$kind"
+    # the feed along the band, no hop longer than trunk_spacing, the root itself being the last
+    set source [dict get $band_ends $band]
+    set hops [expr {int(ceil(abs($root_x - $spine_x) / ($trunk_spacing * $dbu)))}]
+    set points {}
+    for {set index 1} {$index < $hops} {incr index} {
+        lappend points [list [expr {round($spine_x + ($root_x - $spine_x) * $index / double($hops))}] \
+                            [dict get $band_y $band]]
+    }
+    if {[llength $points] > 0} {
+        set source [output_net [buffer_chain clock_${piece}_${kind}_feed $trunk_cell $source $points]]
+    }
+    set root [clock_buffer $name $clock_root_buffer $source]
+    $root setLocation $root_x $root_y
     $root setPlacementStatus PLACED
     foreach iterm $iterms {
         $iterm connect [output_net $root]
@@ -339,21 +378,25 @@ set pad_count 0
 # spine), where they crowd no band. Stacked at the root and legalized, up to 20 of them sat among the
 # packet control at the crossing and among the AXI registers in the north band.
 proc add_pads {root count} {
-    global block trunk_cell pad_count legalize_reach spine_x chain0 chain1 dbu
+    global block trunk_cell pad_count legalize_reach spine_x chain0 chain1 chain2 dbu
     set input [$root findITerm A]
     set source [$input getNet]
-    set anchor_y [lindex [center $root] 1]
+    lassign [center $root] anchor_x anchor_y
     foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal]} {
-            set anchor_y [lindex [center [$iterm getInst]] 1]
+            lassign [center [$iterm getInst]] anchor_x anchor_y
         }
     }
-    set anchor_y [expr {min(max($anchor_y, [$chain1 yMin] + 2 * $dbu), [$chain0 yMax] - 2 * $dbu)}]
+    # A root fed from the spine gets its pads in the spine; one fed along a band gets them beside its feed.
+    if {$anchor_x > [$chain0 xMax] && $anchor_x < [$chain2 xMin]} {
+        set anchor_x $spine_x
+        set anchor_y [expr {min(max($anchor_y, [$chain1 yMin] + 2 * $dbu), [$chain0 yMax] - 2 * $dbu)}]
+    }
     $input disconnect
     for {set index 0} {$index < $count} {incr index} {
         set buffer [clock_buffer clock_pad_$pad_count $trunk_cell $source]
         incr pad_count
-        fix_at $buffer $spine_x $anchor_y
+        fix_at $buffer $anchor_x $anchor_y
         set source [output_net $buffer]
     }
     $input connect $source

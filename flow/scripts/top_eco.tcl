@@ -2,7 +2,10 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
 set extraction_rules $platform_dir/rcx_patterns.rules
-set hold_margin 10
+# The flat timing of both levels found the row outputs' hold about 11 ps worse than the partition's views
+# (u_chain0/row_data[0] into u_merge/g_chain[0].edge_row[0] at -1.5 ps at FF after eco_2, which repaired to
+# 10 ps on the views), so hold is repaired to 20 ps.
+set hold_margin 20
 
 # timing, size and utilization of a stage, for the run table
 proc report_stage {stage} {
@@ -97,6 +100,31 @@ foreach net [$block getNets] {
 }
 est::set_parasitics_src placement
 
+# The placement stage keeps the rows' and the symbol bus's nets free of buffers, and that holds both the net
+# that crosses a partition and the short net between a flop's QN and its inverter, on which the scan path
+# to the next flop hangs. Hold repair could not touch those scan inputs (u_combiner/level_q[2][18]/SI stayed
+# at -43.2 ps at FF in eco_1). The flag therefore stays only on nets that span more than a band's height;
+# the short ones are repaired like any other.
+set short_span [$block micronsToDbu 30.0]
+set released 0
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $short_span &&
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $short_span} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+puts "ECO: $released short nets released for repair"
+
 # setup
 repair_timing -setup -verbose
 
@@ -107,6 +135,14 @@ repair_design -slew_margin 2 -cap_margin 2 -max_wire_length $max_wire_length -ve
 # hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# The cells that repair added keep a site clear on each side. In the run of the committed flow from a clean
+# clone, a hold buffer legalized against a FIFO scan flop left the flop's SE pin without an access point
+# (DRT-1231), and the rerouting around it ended with 37 violations.
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+        dpl::set_padding_inst $inst 1 1
+    }
+}
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_connect

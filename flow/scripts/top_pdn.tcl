@@ -8,6 +8,19 @@ read_db $build_dir/floorplan.odb
 # V6 arrays on their M6 supply pins (6,996 V6 arrays in the whole grid).
 add_partition_obstructions
 
+# The rows stop at the partitions' halo, so the edge rail of the last row lies on the halo's boundary, and
+# pdngen stops the core straps there too. A strap that ends on a rail gets no via to it, and pdngen then
+# trims the strap back to its last via: in route_12 the south band's top VSS rail (y 23.22 um) had no
+# connection between x 160 and 240 um and reached a drop of 2.90%. For the grid the halo is therefore
+# half a row smaller, so each core strap reaches past the edge rails and lands its via on them, and the
+# placement halo is restored afterwards.
+set strap_halo [expr {round(($partition_halo - 0.135) * 1000)}]
+foreach name $instances {
+    set inst [[ord::get_db_block] findInst $name]
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst $strap_halo $strap_halo $strap_halo $strap_halo
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -61,5 +74,12 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+set halo [expr {round($partition_halo * 1000)}]
+foreach name $instances {
+    set inst [[ord::get_db_block] findInst $name]
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
 
 write_db $build_dir/pdn.odb

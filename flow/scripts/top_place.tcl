@@ -198,7 +198,83 @@ foreach flop [concat $south_flops $north_flops] {
 
 hold_row_nets 0
 source [file join [file dirname [info script]] top_scan.tcl]
+
+# repeaters on the crossing nets
+#
+# Unrepeated, the symbol bus's 320 um nets loaded their stage flop or inverter with 88 fF and reached a
+# slew of 1.83 ns at SS, and the northern rows' 140 um nets from the channel down to the south band reached
+# 1.11 ns at their FIFO registers (1,022 pins over 0.32 ns and 141 drivers over their capacitance limit in
+# the top sign-off on eco_1). Every net that crosses a partition therefore gets a repeater beside its
+# driver, which drives the wire over the partition, and a net that crosses the channel as well gets a
+# second one in the channel, on its own vertical line. Each piece is then a straight M7 run of at most
+# about 160 um, and the nets stay free of the repair's own buffers.
+set crossing_repeater BUFx6f_ASAP7_75t_L
+set crossing_length [expr {100 * $dbu}]
+set channel_y [expr {([[[$block findInst u_chain1] getBBox] yMax] + [[[$block findInst u_chain0] getBBox] yMin]) / 2}]
+proc repeater {name input x y} {
+    global block db crossing_repeater
+    set buffer [odb::dbInst_create $block [$db findMaster $crossing_repeater] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set repeated 0
+set channel_repeated 0
+foreach net $row_nets {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    lassign [center [$driver getInst]] driver_x driver_y
+    set far [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && abs([lindex [center [$iterm getInst]] 1] - $driver_y) > $crossing_length ? $iterm : [continue]}
+    }]
+    if {[llength $far] == 0} continue
+    lassign [center [[lindex $far 0] getInst]] far_x far_y
+    foreach iterm $far {
+        $iterm disconnect
+    }
+    set step [expr {$far_y > $driver_y ? 2 : -2}]
+    set output [repeater crossing_repeater_$repeated $net $driver_x [expr {$driver_y + $step * $dbu}]]
+    lappend row_nets $output
+    if {abs($driver_y - $channel_y) > $crossing_length && ($driver_y - $channel_y) * ($far_y - $channel_y) < 0} {
+        set output [repeater crossing_repeater_${repeated}_channel $output $far_x $channel_y]
+        lappend row_nets $output
+        incr channel_repeated
+    }
+    foreach iterm $far {
+        $iterm connect $output
+    }
+    incr repeated
+}
+puts "Place: $repeated crossing nets repeated beside their drivers, $channel_repeated of them in the channel too"
+
+# The scan links from u_chain3 to u_chain2 and from u_chain0 to u_chain1 run 160 um along the spine from one
+# inner edge to the other. Driven by the partition's output buffer alone, the link reached u_chain2's
+# scan_in with a slew of 336 ps, and the partition's Liberty model takes its setup as a scalar, so the top
+# saw -4.5 ps where the flat timing of both levels found -108.1 ps (eco_1 with eco_6). Each long link gets
+# a repeater halfway, where the spine crosses the channel.
+set linked 0
+foreach net [$block getNets] {
+    set pins [lmap iterm [$net getITerms] {
+        expr {[regexp {^u_chain[0-3]$} [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $pins] != 2 || ![string match scan_* [[[lindex $pins 0] getMTerm] getName]]} continue
+    lassign [lmap iterm $pins {[$iterm getBBox] yMin}] y0 y1
+    if {abs($y1 - $y0) < $crossing_length} continue
+    set loads [lmap iterm $pins {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$net getITerms]] != 2 || [llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    $load disconnect
+    set box [$load getBBox]
+    set output [repeater scan_link_repeater_$linked $net [$box xMin] [expr {($y0 + $y1) / 2}]]
+    $load connect $output
+    incr linked
+}
+puts "Place: $linked scan links between partitions repeated in the spine"
 hold_row_nets 1
+detailed_placement -max_displacement $legalize_reach
 
 # port buffers and electrical repair
 #
