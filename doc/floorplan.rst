@@ -388,15 +388,19 @@ packet control                    the channel's middle 150 um, outside the    be
 
 The northern rows thus run from the channel south on M7 over the southern partitions to their FIFO, and no
 row net uses the spine. The southern chains' edge registers sit under their own row pins because nothing
-else pulls them. Their nets get no repeaters at any stage: repair put the repeaters of a net over a
-partition wherever rows were nearest, up to 100 um off its path (the channel's ends and the west margin),
-so the 258 nets from the northern spine registers are kept free of buffers and their drivers are sized
-instead. The regions steer the global placer and are lifted before legalization, which otherwise searched
+else pulls them. Repair put the repeaters of a net over a partition wherever rows were nearest, up to 100
+um off its path (the channel's ends and the west margin), so the placement stage places them itself. Every
+net that crosses a partition (the northern rows and the symbol bus, 500 nets) gets a BUFx6f beside its
+driver, which drives the wire over the partition, and the symbol bus a second one in the channel, where it
+crosses on its own vertical line. Each piece is then a straight M7 run of at most about 170 um, and the
+nets are kept free of repair's buffers. Unrepeated, the symbol bus's 320 um nets reached a slew of 1.83 ns
+at SS and the northern rows 1.11 ns (eco_1). The regions steer the global placer and are lifted before legalization, which otherwise searched
 for over 18 minutes to keep the port buffers of ``mat_data`` out of the matrix strip.
 
 The spine keeps its rows behind a soft placement blockage. The placer stays out of it (its rows are taken
 away during global placement and restored after), and the tree stage puts the clock trunk's buffers there at
-fixed sites. Repair may put buffers there, and the symbol bus gets its repeaters there. When the spine
+fixed sites. Repair may put buffers there, and the two 160 um scan links between partitions (``u_chain3``
+to ``u_chain2`` and ``u_chain0`` to ``u_chain1``) get a repeater where the spine crosses the channel. When the spine
 held cells freely, the placer filled it to 49% and global routing overflowed on M3 beside it
 (*desna_ce placement runs*, place_4). The AXI registers sit under their pins at the north edge. The two
 symbol stages are fixed in rows against their pins before placement, so the bus crosses the die once,
@@ -409,8 +413,13 @@ The chain samples are on M4 at the west and east edges, level with the partition
 each bit runs straight across the margin. All other pins are on M5 at the north and south edges, the
 matrix bits, AXI and test ports one on every sixth track (0.288 um), the symbol bus and the matrix handshake
 one on every fourth (0.192 um), so that the bus's M7 columns over the inner partitions (x 129.8 to 177.6 um)
-keep clear of the northern rows, which come down 21 to 34 um from the spine. Each row is ordered so that its
-middle faces the spine.
+keep clear of the northern rows, which come down 21 to 34 um from the spine. The bits nearest the spine do
+not stay on M7, though: the router takes some of them up the spine on M3, at 5.6 kOhm for 164 um where M7
+gives 2.1 kOhm, and 37 of them miss the slew limit at their channel repeaters (eco_2). Keeping the spine's M3
+and M5 for its own cells sent other nets round and left detailed routing at 55 violations (route_14), and
+moving the bus's two halves out beside the rows' columns pulled the FIFOs' inverters to the die's edges
+(605 slew violations on route_15), so neither is in the flow. Each row is ordered so that its middle faces
+the spine.
 
 =======  ======================================================================  ====================
 edge     order (west to east, or south to north)                                 position (um)
@@ -439,6 +448,12 @@ pdngen leaves out over the partitions. Above it, M7, M8 and M9 cover the whole d
 pins are the M9 straps. Over each partition a macro grid replaces the die's M7 and M8 with denser straps,
 placed from the instance's edges, so the pattern moves with the partition when the floorplan changes. Every
 crossing of these M7 straps with a partition's M6 supply pins has a via array.
+
+The rows stop at the partitions' 0.54 um halo, so the outer rail of the last row beside a partition lies on
+the halo's edge. pdngen ends the core straps at the halo and trims each strap back to its last via, and a
+strap that ends on a rail gets no via to it: in eco_1 the south band's top VSS rail had no connection from x
+160 to 240 um, and the drop there reached 2.90%. The grid is therefore built with the halo half a row
+smaller (0.405 um), so every strap reaches past the edge rails, and the placement halo is put back after it.
 
 =====  =====================  ==========  ==========  ===================  ===================================
 layer  where                  direction   width (um)  pitch (um)           joins
@@ -558,7 +573,12 @@ and one at the spine's edge halfway to the pin, so the four pins are reached ali
 buffers runs up the spine to the north band and one down to the south band, and the channel is fed at the
 crossing. Each band has a root for its flops and latches and, in the south band, one for its clock gates,
 placed amid their sinks, and the tree builder makes a tree under each that stays inside its band (leaf
-clusters of at most 20 um, repeaters at most 30 um apart). The FIFO entries' and the matrix register's gates
+clusters of at most 20 um, repeaters at most 30 um apart). Each band is also cut in x at the spine and at the
+partitions' centre lines, and each piece has roots of its own, fed along the band by BUFx12f at most 36 um
+apart and padded there. A register beside a partition (in the spine or a side margin) joins the band nearest
+to it. With one root for the channel, its tree spread 591 flops over 300 um, a leaf at its far end took 122.8
+ps at FF against 66.1 ps for its neighbour, and four reset flops sat on an upper level's wire at a clock slew
+of 343.9 ps (eco_1); a spine register at y 32.4 um given to the channel's tree was 82 ps late (eco_2). The FIFO entries' and the matrix register's gates
 are first split by location until no copy drives more than 32 flops, and each copy is an ICGx3. ``aclk`` has
 a root under its pin and a tree of its own.
 

@@ -479,3 +479,27 @@ rising at SS, and the partition's four hold buffers behind its ``scan_in`` pin t
 view takes its ``scan_in`` setup as a scalar and expects those buffers 65 ps faster than the flat timing finds
 them. The row-output holds were repaired to 10 ps on the views and read 11 ps less flat, so the ECO stage now
 repairs hold to 20 ps.
+
+Two tries at the last 37 slews (route_14, route_15, eco_3, eco_4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 37 slews of eco_2 are all on symbol bus bits within 5 um of the spine. Their lower pieces run 164 um up
+the spine on M3 (``crossing_repeater_473_net``: 164.0 um of M3, 5.6 kOhm), where a piece over a partition
+stays on M7 (``crossing_repeater_100_net``: 145.7 um of M7, 2.1 kOhm). Two fixes were tried, each in a build
+folder of its own from the floorplan on, with the clock and view fixes of eco_2's record in both.
+
+- route_14 gave the global router only 10% of the spine's M3 and M5 beside the partitions. Its wire grew by
+  37,000 um to 454,525 um, M6 and M7 took the difference (14.9% and 14.2% of their capacity, from 10.7% and
+  8.6%), 12 overflows were left, setup on global routes fell to -62.3 ps (``g_chain[0].fifo_write`` into its
+  FIFO's clock gates), and detailed routing stood at 55 violations after 10 iterations. It was stopped.
+- route_15 kept the spine as it was and moved the symbol bus's two halves out to 4.32 um beside the northern
+  rows' columns, so that no bit runs near the spine, with the matrix bits beyond them. It routed with no
+  overflow and no violation, but the matrix register moved out with its pins and pulled the FIFOs' output
+  inverters to the die's side edges, 118 um from their registers: 605 slews over the limit on the routed
+  layout, extracted, and setup -26.5 ps. Its ECO stage (eco_3, hold to 20 ps) added 3,664 cells, had 16,170
+  nets to reroute and stopped on DRT-1231 at a FIFO flop's D pin; the rerouting around it was still at 21,059
+  violations when it was stopped. eco_4, the same layout with hold to 10 ps, added 461 cells and met DRT-1231
+  twice (a FIFO flop's D pin, then a symbol stage flop's SE pin) after resizing 81 cells for slew.
+
+Neither change is in the flow. The next run (route_16) is eco_2's flow with the clock and view fixes only,
+and the 37 slews stay open with their cause.

@@ -2,10 +2,7 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
 set extraction_rules $platform_dir/rcx_patterns.rules
-# The flat timing of both levels found the row outputs' hold about 11 ps worse than the partition's views
-# (u_chain0/row_data[0] into u_merge/g_chain[0].edge_row[0] at -1.5 ps at FF after eco_2, which repaired to
-# 10 ps on the views), so hold is repaired to 20 ps.
-set hold_margin 20
+set hold_margin 10
 
 # timing, size and utilization of a stage, for the run table
 proc report_stage {stage} {

@@ -299,20 +299,6 @@ proc global_routing_layers {} {
     # for 129 rows, and the rest went down beside the spine (306 overflows in route_5).
     set_global_routing_layer_adjustment M7 0.05
     set_global_routing_layer_adjustment M8 1.0
-    # Beside the partitions the spine's M3 and M5 are kept for its own cells. The router had put the symbol
-    # bus's long verticals near the spine on M3 there, at 5.6 kOhm for 164 um, and 31 channel repeaters
-    # saw input slews up to 460 ps (eco_2), where the same length on M7 gives 2.1 kOhm.
-    set block [ord::get_db_block]
-    set west [[$block findInst u_chain0] getBBox]
-    set east [[$block findInst u_chain2] getBBox]
-    set south [[$block findInst u_chain1] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach stretch [list $south $west] {
-        set box [lmap value [list [$west xMax] [$stretch yMin] [$east xMin] [$stretch yMax]] {expr {$value / double($dbu)}}]
-        foreach layer {M3 M5} {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.9
-        }
-    }
 }
 
 proc signal_routing_layers {} {
