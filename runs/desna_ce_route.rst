@@ -498,8 +498,9 @@ folder of its own from the floorplan on, with the clock and view fixes of eco_2'
   inverters to the die's side edges, 118 um from their registers: 605 slews over the limit on the routed
   layout, extracted, and setup -26.5 ps. Its ECO stage (eco_3, hold to 20 ps) added 3,664 cells, had 16,170
   nets to reroute and stopped on DRT-1231 at a FIFO flop's D pin; the rerouting around it was still at 21,059
-  violations when it was stopped. eco_4, the same layout with hold to 10 ps, added 461 cells and met DRT-1231
-  twice (a FIFO flop's D pin, then a symbol stage flop's SE pin) after resizing 81 cells for slew.
+  violations when it was stopped. eco_4, the same layout with hold to 10 ps, added 461 cells, resized 81 for
+  slew and met DRT-1231 twice (a FIFO flop's D pin, then a symbol stage flop's SE pin); it was stopped in
+  its third routing session.
 
 Neither change is in the flow. The next run (route_16) is eco_2's flow with the clock and view fixes only,
 and the 37 slews stay open with their cause.
