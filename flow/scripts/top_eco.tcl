@@ -274,6 +274,34 @@ while 1 {
     if {$inst eq "NULL"} {
         error "ECO: no cell for pin $pin"
     }
+    # The cell itself moves a site or two, with room kept on each side, so that its pins get access points,
+    # and every cell that the legalizer moves for it loses its wires too. Freeing the wires around it alone
+    # did not give the pin an access point in the run from a clean clone, nor in eco_4.
+    set locations [dict create]
+    foreach other [$block getInsts] {
+        dict set locations [$other getName] [$other getLocation]
+    }
+    dpl::set_padding_inst $inst 2 2
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    detailed_placement -max_displacement {10 2}
+    set displaced 0
+    foreach other [$block getInsts] {
+        if {[dict get $locations [$other getName]] eq [$other getLocation]} continue
+        incr displaced
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set rerouted [$net getName] 1
+        }
+    }
+    puts "ECO: $displaced cells moved to give [$inst getName] room"
     set reach [expr {[$block micronsToDbu 2.0] * $attempts}]
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
