@@ -1,17 +1,17 @@
 Desna-CE integration notes
 ==========================
 
-Desna-CE (``desna_ce``) is the channel estimator of the 4x4 MIMO modem, a hard block of 306.61 x 321.84 um in
+Desna-CE (``desna_ce``) is the channel estimator of the 4x4 MIMO modem, a hard block of 307.464 x 324.0 um in
 ASAP7 that holds four copies of the partition ``ce_chain`` around a spine of its own. It is handed to the
 modem's integrator as a fixed block, to be placed with its pins and budgets as they are. Its ports and
 registers are described in *Desna-CE interface*.
 
 The block is not signed off. The pin order and the pin files were written by ``make handoff`` from the
-routed top of the new floorplan (route_12 after its first ECO round, eco_1, die 307.464 x 324.0 um), and the
+routed top as the flow now builds it (route_16 after its ECO stage, eco_5, die 307.464 x 324.0 um), and the
 hand-off views' own checks pass on it. Every other figure here still comes from the first pass, whose top
 level is route_4 and whose partition is eco_2, and is marked "first pass, route_4": the comparison of the
-block's timing model with flat timing (*desna_ce hand-off views*) was not run again on eco_1, and these
-figures must be refreshed from it before the block is handed over.
+block's timing model with flat timing (*desna_ce hand-off views*) was not run again on the new floorplan, and
+these figures must be refreshed from it before the block is handed over.
 
 Views
 -----
@@ -1601,7 +1601,7 @@ VSS  M9     114.480        1.600       1.071 to 322.929
 VDD  M9     117.680        1.600       1.071 to 322.929
 VSS  M9     136.080        1.600       1.071 to 322.929
 VDD  M9     139.280        1.600       1.071 to 322.929
-VDD  M9     152.596        1.600       8.880 to 322.929
+VDD  M9     152.516        1.600       8.880 to 322.929
 VSS  M9     157.680        1.600       1.071 to 322.929
 VDD  M9     160.880        1.600       1.071 to 322.929
 VSS  M9     179.280        1.600       1.071 to 322.929
@@ -1616,8 +1616,8 @@ VSS  M9     265.680        1.600       1.071 to 322.929
 VDD  M9     268.880        1.600       1.071 to 322.929
 VSS  M9     287.280        1.600       1.071 to 322.929
 VDD  M9     290.480        1.600       1.071 to 322.929
-VDD  M9     300.676        1.600       5.680 to 322.929
-VSS  M9     303.876        1.600       5.680 to 322.929
+VDD  M9     300.596        1.600       5.680 to 322.929
+VSS  M9     303.796        1.600       5.680 to 322.929
 ===  =====  =============  ==========  ================
 
 .. pin order ends

@@ -504,3 +504,25 @@ folder of its own from the floorplan on, with the clock and view fixes of eco_2'
 
 Neither change is in the flow. The next run (route_16) is eco_2's flow with the clock and view fixes only,
 and the 37 slews stay open with their cause.
+
+The flow as committed (route_16, eco_5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route_16 is eco_2's flow with the clock's nearest-band rule and the abstract's trimmed M6 obstruction
+(``make TOP_PARTITION_VIEWS=final`` to GDS, 7 threads, 44 minutes to the ECO's end). Its placement is route_13's
+(24,454 cells, setup -4.9 ps); the tree gives 13 roots whose branch means lie within 450.3 and 476.7 ps at SS
+and 279.2 and 303.7 ps at FF (AXI 462.3 and 303.7 ps). Global routing has no overflow (416,823 um) and
+detailed routing ends with no violation after 8 iterations. The ECO stage (eco_5) reads setup -17.7 ps and
+hold -12.4 ps extracted, adds 341 cells, reroutes 2,865 nets with no violation and ends at setup -3.2 ps
+(``u_combiner/mean[28]`` to ``product_carry[43]``, inside the packet control) and hold +8.7 ps, with 36 slews
+over the limit, all on the symbol bus bits beside the spine.
+
+The top's sign-off on eco_5 (``signoff run signoff/desna_ce.toml -j 8 --record``, about 30 minutes) ended
+SIGNOFF FAIL with 24 checks passed. ``routing`` and ``clocks`` failed only on pending rows that no longer
+matched a miss (both rows are removed): the routing check is clean against the trimmed M6 obstruction, port
+skew is 38.2 ps at SS, 21.8 ps at TT and 15.9 ps at FF, and clock slew 38.5 ps at TT. ``slack`` failed on
+setup -3.2 ps at one endpoint, which now has a pending row. Hold +9.2 ps, drop VDD 1.38% and VSS 1.47%, DRC,
+LVS, macros and levels pass; electrical (36 slews) and mutants (25 of 30) stay open. Flat timing: func setup
+-47.3 ps at SS on the scan links, func hold +3.2 ps at FF, shift met; 69 of 96 budget rows met.
+``make handoff`` passes on eco_5 with eco_6. ``make handoff-compare`` was started and had not finished when
+this record was written.

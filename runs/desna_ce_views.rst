@@ -158,3 +158,11 @@ floorplan): all its checks pass (18 files; 289 partition pins and 1,319 top pins
 abstracts; constraints with their clocks written out; the top layout with four placements of ``ce_chain``),
 and the pin order of the integration notes was rewritten from it. ``make handoff-compare`` was not run on
 these views, so the comparison above is still the first pass's.
+
+Views of route_16/eco_5
+-----------------------
+
+``make handoff`` ran on the final databases of eco_6 (partition, with the abstract's M6 obstruction now
+stopping 0.48 um short of the inner edge) and eco_5 (top): all its checks pass (``hand-off views: PASS``,
+the top layout with four placements of ``ce_chain``), and the pin order of the integration notes was
+rewritten from it; only the M9 supply pins moved, by 0.08 um, with the grid's edge-rail change.

@@ -95,3 +95,10 @@ desna_ce_signoff_eco_1,top sign-off (SIGNOFF FAIL: stale pending rows and the M6
 desna_ce_route_13,crossing repeaters (500 nets; 240 also in the channel; 16 scan links); 13 clock roots by band piece; edge-rail vias; detailed route 0 violations,0.2,0.0,-9.5,0,0,,
 desna_ce_eco_2,top eco (998 short nets released; 282 cells added; 3200 nets rerouted; 0 violations),3.7,0.0,8.0,0,0,,
 desna_ce_signoff_eco_2,top sign-off (SIGNOFF FAIL: 37 M6 markers at the partitions' inner strip; 37 slew pins; port skew 81.8 ps at packet_done; IR 1.47%),3.7,0.0,8.0,0,37,31749,
+desna_ce_route_14,global route with 10% of the spine's M3 and M5 (12 overflows; setup -62.3 ps on global routes); detailed route stopped at 55 violations,-62.3,-1919.1,-18.7,12,55,,
+desna_ce_route_15,symbol bus moved beside the rows' columns; detailed route 0 violations (605 slews extracted),1.0,0.0,-7.4,0,0,,
+desna_ce_eco_3,top eco on route_15 with hold to 20 ps (3664 cells added; DRT-1231; stopped at 21059 violations),,,,,21059,,
+desna_ce_eco_4,top eco on route_15 with hold to 10 ps (461 cells added; DRT-1231 twice; stopped),,,,,,,
+desna_ce_route_16,eco_2's flow with nearest-band clock roots and the trimmed M6 abstract; detailed route 0 violations,-12.3,-12.3,-10.0,0,0,,
+desna_ce_eco_5,top eco (341 cells added; 2865 nets rerouted; 0 violations),-3.2,-3.2,8.7,0,0,,
+desna_ce_signoff_eco_5,top sign-off (24 passed; setup -3.2 ps; 36 slew pins; mutants 25 of 30; port skew 38.2 ps; IR 1.47%),-3.2,-3.2,9.2,0,0,31637,

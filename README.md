@@ -10,20 +10,21 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 The design is **not signed off**. The partition `ce_chain` is: rebuilt from synthesis on an empty build
 folder (eco_6), its sign-off run ends SIGNOFF PASS with 28 checks, setup +4.6 ps, hold +6.0 ps, port skew
-17.6 ps and clock slew 40.4 ps (runs/ce_chain_route.rst, runs/signoff.csv); `make signoff` from a clean
-clone rebuilt it as eco_5 instead (setup +6.0 ps, hold +5.2 ps), which signs off too, and why the two
-builds differ is not known. The top level `desna_ce` now
-routes on its new floorplan with no violation (route_12): the cause of the earlier overflow was the global
-router's model of M7 over a block, which the flow now avoids by carrying the partitions' M6 obstruction as
-the top's own (runs/desna_ce_route.rst). Its first ECO round (eco_1) brings the extracted setup from
--149.4 ps to -30.1 ps. The top's sign-off run on that layout ended SIGNOFF FAIL on two stale pending rows and the
-partition's M6 obstruction missing from the final database, all three since fixed and passing in a
-partial run; open on the layout: setup -30.1 ps and hold
--43.2 ps, slew on the symbol bus's unrepeated 320 um crossing nets, port skew 86.6 ps at SS, clock slew
-343.9 ps at four reset flops, VSS drop 2.90% at the south band's top rows, and mutants 25 of 30; DRC (on 205 of the die's 1,023 windows)
-and LVS pass. Every open item stands in signoff/pending with its figure and cause. The picture
-shows route_12. In the clean-clone run the top's ECO stage stopped at a pin without an access point and
-left 37 routing violations, so that run does not reproduce these figures and no release is made.
+17.6 ps and clock slew 40.4 ps, and it passed again after its abstract's M6 obstruction was trimmed and the
+bench gained its rail fields (runs/ce_chain_route.rst, runs/signoff.csv). `make signoff` from a clean clone
+rebuilt it as eco_5 instead (setup +6.0 ps, hold +5.2 ps), which signs off too, and why the two builds
+differ is not known.
+
+The top level `desna_ce` (route_16 after its ECO stage, eco_5) routes with no violation, and its sign-off
+run on that layout passes everything but three checks: setup misses by 3.2 ps at one endpoint inside the
+packet control, 36 symbol bus pins beside the spine have a slew over 0.32 ns (worst 0.454 ns), and the
+benches catch 25 of 30 mutants (22 by the main bench, which is what counts at a release, against 26
+needed). Hold (+8.7 ps at FF), port skew, clock slew, the 2% drop (VDD 1.38%, VSS 1.47%), DRC, LVS
+and the routing check pass. Flat timing of both levels misses setup by 47.3 ps on the half-cycle scan links
+between partitions in the functional mode, and 69 of 96 partition port rows meet their budget. Every open
+item stands in signoff/pending with its figure and cause, and the run records are in
+runs/desna_ce_route.rst. The picture shows route_16. No release has been made: `make signoff` from a clean
+clone has not been run on this flow.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -43,12 +44,12 @@ the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top -30.1 ps; flat -108.1 ps (u_chain3's scan output into the top's chain) | partition sign-off eco_6; top sign-off eco_1 (route_12); `make flat-timing` on both |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top -43.2 ps; flat -43.2 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at FF; top 86.6 ps at SS, 48.4 ps at FF | eco_6; top sign-off eco_1 |
-| clock slew | at most 60 ps | partition 40.4 ps; top 343.9 ps at 4 reset flops | eco_6; top sign-off eco_1 |
-| partition port budgets | flat slack at least the budget | 54 of 96 port rows met, 42 missed | runs/budget_table.rst (eco_1 with eco_6) |
-| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 13.4 ps after `clk`'s mean at SS, 2.1 ps at FF | top sign-off eco_1 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top -3.2 ps (one endpoint in the packet control); flat -47.3 ps (the half-cycle scan link from `u_chain0`'s lockup latch into `u_chain1`) | partition sign-off eco_6; top sign-off eco_5 (route_16); `make flat-timing` on both |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top +8.7 ps; flat +3.2 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at FF; top 38.2 ps at SS, 21.8 ps at TT, 15.9 ps at FF | eco_6; top sign-off eco_5 |
+| clock slew | at most 60 ps | partition 40.4 ps; top 38.5 ps | eco_6; top sign-off eco_5 |
+| partition port budgets | flat slack at least the budget | 69 of 96 port rows met, 27 missed | runs/budget_table.rst (eco_5 with eco_6) |
+| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 5.5 ps after `clk`'s mean at SS, 24.6 ps at FF | top sign-off eco_5 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
@@ -57,10 +58,10 @@ the flat figures on both levels' netlists and parasitics.
 | utilization | 54% in the partitions | 51.9% routed | eco_6 |
 | channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
 | SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition 0.534% / 0.506%; top VDD 1.77%, VSS 2.90% | eco_6; top sign-off eco_1 |
-| DRC, LVS | no marker | both pass on the partition (eco_6); top: both pass (DRC on 205 of 1,023 windows) | sign-off runs |
+| static IR drop | 1% partition, 2% top | partition 0.534% / 0.506%; top VDD 1.38%, VSS 1.47% | eco_6; top sign-off eco_5 |
+| DRC, LVS | no marker | both pass on the partition (eco_6) and on the top (eco_5) | sign-off runs |
 | scan | every chain shifts | 8 chains of the final partition (6,907 flops, eco_6); through the routed top (eco_1) 8 chains of 4,270 to 4,275 flops | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
-| mutants | 26 of 30 | partition passes; top 25 of 30 (five survivors change no port) | `signoff run --only mutants` |
+| mutants | 26 of 30 | partition passes; top 25 of 30 with the parity fault bench, 22 by the main bench alone (the survivors change no port) | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | `signoff run --only coverage` |
 
 ## Using it
