@@ -524,5 +524,5 @@ skew is 38.2 ps at SS, 21.8 ps at TT and 15.9 ps at FF, and clock slew 38.5 ps a
 setup -3.2 ps at one endpoint, which now has a pending row. Hold +9.2 ps, drop VDD 1.38% and VSS 1.47%, DRC,
 LVS, macros and levels pass; electrical (36 slews) and mutants (25 of 30) stay open. Flat timing: func setup
 -47.3 ps at SS on the scan links, func hold +3.2 ps at FF, shift met; 69 of 96 budget rows met.
-``make handoff`` passes on eco_5 with eco_6. ``make handoff-compare`` was started and had not finished when
-this record was written.
+``make handoff`` passes on eco_5 with eco_6. ``make handoff-compare`` then ran to its end on these views (exit 0); its figures have not yet been
+read into the views record, which still gives the first pass's comparison.
