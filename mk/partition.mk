@@ -71,7 +71,7 @@ $(CE_BUILD)/final.gds: $(CE_BUILD)/final.inputs
 # abstract and timing views, one corner a session
 $(CE_BUILD)/views.inputs: $(CE_BUILD)/final.gds implementation-inputs
 	$(call inputs_hash,$(CE_BUILD)/final.odb $(CE_BUILD)/final.spef constraints/ce_chain_views.sdc \
-		$(CE_ROUTE_SETUP) flow/scripts/views.tcl)
+		$(CE_ROUTE_SETUP) flow/scripts/views.tcl flow/scripts/liberty_limits.tcl)
 $(CE_VIEWS)/ce_chain.lef: $(CE_BUILD)/views.inputs
 	@mkdir -p $(CE_VIEWS) $(CE_BUILD)/logs
 	@for corner in $(CE_VIEW_CORNERS); do \

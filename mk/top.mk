@@ -53,7 +53,7 @@ TOP_INSERTION_REPORT = $(PARTITION_DIR)/reports/$(if $(filter final,$(TOP_PARTIT
 # hashed but not a prerequisite, so that no top target starts the partition's own flow.
 $(TOP_WORK)/partition_views.inputs: implementation-inputs
 	$(call top_inputs_hash,$(CE_BUILD)/place.odb $(TOP_INSERTION_REPORT) constraints/ce_chain.sdc $(TOP_SETUP) \
-		flow/scripts/top_partition_views.tcl)
+		flow/scripts/top_partition_views.tcl flow/scripts/liberty_limits.tcl)
 $(TOP_WORK)/ce_chain_placed.lef: $(TOP_WORK)/partition_views.inputs
 	@mkdir -p $(TOP_BUILD)/logs
 	for corner in slow fast; do \
@@ -96,12 +96,26 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb implementation-inputs
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top_stage,top_route)
 
-# timing repair on the extracted routed layout, and rerouting of the nets that it changed
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb implementation-inputs
+# Timing repair on the extracted routed layout, and rerouting of the nets that it changed, in two rounds:
+# the first repairs everything on nets estimated from placement, the second sizes on the first one's
+# extraction with a setup margin and splits the two-pin nets whose extracted wires are too slow.
+TOP_ECO_MARGIN = 10
+top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+	PARTITION_DIR=$(PARTITION_DIR) $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
+	{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }
+
+$(TOP_BUILD)/eco_1.inputs: $(TOP_BUILD)/route.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/route.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
 		flow/scripts/top_eco.tcl)
+$(TOP_BUILD)/eco_1.odb: $(TOP_BUILD)/eco_1.inputs
+	$(call top_eco_round,route,eco_1,0,full)
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/eco_1.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/eco_1.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
+		flow/scripts/top_eco.tcl mk/top.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	$(call run_top_stage,top_eco)
+	$(call top_eco_round,eco_1,eco,$(TOP_ECO_MARGIN),sizing)
 
 # Fill, final database, DEF and parasitics, then the GDS of the assembled block. KLayout reads the DEF
 # with the platform's layer map and finds the LEFs relative to the DEF's folder. With the placed views

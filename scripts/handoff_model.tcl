@@ -67,5 +67,7 @@ report_parasitic_annotation
 
 file mkdir [file dirname $output]
 write_timing_model -library_name ${top}_$corner $output.new
+source [file join [file dirname [info script]] .. flow scripts liberty_limits.tcl]
+add_default_slew_limit $output.new 320
 file rename -force $output.new $output
 puts "wrote $output"

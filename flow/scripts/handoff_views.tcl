@@ -61,6 +61,8 @@ if {$session in {slow fast}} {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${level}_$session $view_dir/${level}_$session.lib
+    source [file join [file dirname [info script]] liberty_limits.tcl]
+    add_default_slew_limit $view_dir/${level}_$session.lib 320
     exit 0
 }
 

@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] top_setup.tcl]
 set extraction_rules $platform_dir/rcx_patterns.rules
 set hold_margin 10
 
+# A round reads one stage's database and writes another's. The second round repairs what the first left,
+# on parasitics extracted after the first one's reroute: sizes and threshold voltages with a setup margin,
+# and a repeater halfway along each two-pin net whose load sees too slow a slew on the extracted wire.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# full: every move on nets estimated from placement; sizing: as above
+set repair_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+if {$repair_mode ni {full sizing}} {
+    error "ECO: unknown mode $repair_mode"
+}
+
 # timing, size and utilization of a stage, for the run table
 proc report_stage {stage} {
     global report_dir
@@ -22,7 +34,7 @@ proc report_stage {stage} {
 }
 
 set ::clock_tree_built 1
-load_stage route
+load_stage $input_stage
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_test_exceptions
@@ -73,9 +85,9 @@ foreach net [$block getNets] {
 # parasitics of the routed layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
+write_spef $build_dir/$input_stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$input_stage.spef
 }
 # The timer keeps the SPEF, and the database drops the network, which would be stale after repair.
 $block destroyParasitics [$block getNets]
@@ -83,7 +95,51 @@ $block destroyParasitics [$block getNets]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_test_exceptions
-report_stage eco_before_repair
+report_stage ${output_stage}_before_repair
+
+if {$repair_mode eq "sizing"} {
+    # The pins over the slew limit on the extracted wires, and the long two-pin nets within 15% of the kit's
+    # 320 ps. The resizer estimates a wire from placement with the layers' mean resistance, so it took the
+    # symbol bus's 165 um pieces beside the spine for sound, while the router ran them up the spine on M3
+    # (5.6 kOhm; 36 pins up to 454 ps at SS in eco_5). With the violators alone, five pieces that had been
+    # just under the limit ended at 323 to 335 ps after this round's reroute.
+    report_check_types -max_slew -violators > $report_dir/${output_stage}_slow_pins.rpt
+    set slow_pins {}
+    set handle [open $report_dir/${output_stage}_slow_pins.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+            dict set slow_pins $pin $slew
+        }
+    }
+    close $handle
+    set slew_limit 320
+    set long_span [$block micronsToDbu 100.0]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+        lassign [$net getITerms] first second
+        set load [expr {[$first isInputSignal] ? $first : $second}]
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$first getInst] getLocation] x0 y0
+        lassign [[$second getInst] getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $long_span} continue
+        set found [get_pins [$load getName]]
+        set pin [get_full_name $found]
+        set slew [get_property $found slew_max]
+        if {$slew > 0.85 * $slew_limit && ![dict exists $slow_pins $pin]} {
+            dict set slow_pins $pin $slew
+        }
+    }
+    puts "ECO: [dict size $slow_pins] pins over the slew limit or on long nets near it, on the extracted wires"
+
+    # Setup at SS only changes threshold voltages and sizes, and swaps no pins. While the nets have wires,
+    # repair takes the design as routed and estimates nothing, so a resized cell keeps the extracted
+    # parasitics of its nets (the partition's ECO stage found this; with the wires removed, its second
+    # round believed +8.7 ps and routed to -7.2 ps). Repair on a routed design needs the global router
+    # started, or the first resize crashes.
+    global_route -start_incremental
+    repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -setup_margin $setup_margin -verbose
+    global_route -end_incremental
+}
 
 # Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
 # placement only the nets it changes, and every other net keeps its extracted parasitics. With the wires
@@ -122,12 +178,74 @@ foreach net [$block getNets] {
 }
 puts "ECO: $released short nets released for repair"
 
-# setup
-repair_timing -setup -verbose
+if {$repair_mode eq "full"} {
+    # setup
+    repair_timing -setup -setup_margin $setup_margin -verbose
 
-# Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from placement
-# here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
-repair_design -slew_margin 2 -cap_margin 2 -max_wire_length $max_wire_length -verbose
+    # Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from
+    # placement here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
+    repair_design -slew_margin 2 -cap_margin 2 -max_wire_length $max_wire_length -verbose
+} else {
+    # Each two-pin net with a slow load gets a repeater of the crossing nets' cell halfway between its
+    # pins, so that each half has a quarter of the wire's delay on whatever layer the router gives it. The
+    # new net keeps the old one's don't-touch flag.
+    set db [ord::get_db]
+    set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
+    set split 0
+    dict for {pin slew} $slow_pins {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1} {
+            error "ECO: no pin $pin"
+        }
+        set load [sta::sta_to_db_pin $found]
+        set net [$load getNet]
+        if {[$load isOutputSignal]} {
+            # A driver too weak for its net takes the same cell with the drive that brings its slew 20%
+            # under the limit, scaling the slew with the drive.
+            set master [[$load getInst] getMaster]
+            if {![regexp {^(.*x)(\d+)(p\d+)?(f?_ASAP7_75t_\w+)$} [$master getName] -> stem drive fraction suffix]} {
+                error "ECO: no drive strength in [$master getName]"
+            }
+            set needed [expr {$drive * $slew / (0.8 * $slew_limit)}]
+            set stronger ""
+            foreach candidate {2 3 4 5 6 8 10 12 16} {
+                if {$candidate >= $needed && [$db findMaster $stem$candidate$suffix] ne "NULL"} {
+                    set stronger $stem$candidate$suffix
+                    break
+                }
+            }
+            if {$stronger eq ""} {
+                error "ECO: no cell stronger than [$master getName] for $pin"
+            }
+            [$load getInst] swapMaster [$db findMaster $stronger]
+            puts "ECO: [[$load getInst] getName] from [$master getName] to $stronger"
+            continue
+        }
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            puts "ECO: $pin has a slew over the limit on a net of [llength [$net getITerms]] pins, left as it is"
+            continue
+        }
+        set driver [lindex [lmap iterm [$net getITerms] {expr {$iterm ne $load ? $iterm : [continue]}}] 0]
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [[$load getInst] getLocation] x1 y1
+        set name eco_repeater_$split
+        set buffer [odb::dbInst_create $block $repeater_master $name]
+        set half [odb::dbNet_create $block ${name}_net]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $half
+        $load connect $half
+        $net setDoNotTouch $kept
+        $half setDoNotTouch $kept
+        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts "ECO: $split nets split by a repeater halfway"
+    global_connect
+}
 
 # hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -209,7 +327,7 @@ foreach net [$block getNets] {
     }
 }
 # Nets that the detailed router left with a violation are routed again as well, from new guides.
-set drc_report $report_dir/route_drc.rpt
+set drc_report $report_dir/${input_stage}_drc.rpt
 if {![file exists $drc_report]} {
     error "ECO: no routing violation report $drc_report"
 }
@@ -249,7 +367,7 @@ puts "ECO: $added cells added, $resized resized ($swapped with the same pins), $
 # The global router skips every net that has a wire, so only the changed nets are routed and get new guides.
 # It gets M8 at no capacity, as in routing, or it takes M7 over the partitions as blocked.
 global_routing_layers
-global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
 signal_routing_layers
 
 # incremental detailed route
@@ -261,7 +379,7 @@ set attempts 0
 while 1 {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
+        detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -output_maze $build_dir/${output_stage}_maze.log \
             -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
@@ -270,7 +388,11 @@ while 1 {
     if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
         error $message
     }
+    # The router names the pin as the database does, with escaped brackets, and the timer without.
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL" && [llength [set found [get_pins -quiet $pin]]] == 1} {
+        set inst [[sta::sta_to_db_pin $found] getInst]
+    }
     if {$inst eq "NULL"} {
         error "ECO: no cell for pin $pin"
     }
@@ -324,7 +446,7 @@ while 1 {
     }
     puts "ECO: DRT-1231 at $pin, $freed more nets around it to reroute"
     global_routing_layers
-    global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+    global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
     signal_routing_layers
 }
 check_antennas
@@ -340,15 +462,15 @@ foreach net [$block getNets] {
 puts "ECO: [detailed_route_num_drvs] routing violations, $others other nets rerouted by the router"
 
 # The second extraction damages the wires as well, so the database is written before it.
-write_db $build_dir/eco.odb
+write_db $build_dir/$output_stage.odb
 
 # timing on the new wires
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/$output_stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$output_stage.spef
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_test_exceptions
-report_stage eco
+report_stage $output_stage

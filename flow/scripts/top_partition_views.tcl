@@ -85,6 +85,8 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 file delete $model.full
+source [file join [file dirname [info script]] liberty_limits.tcl]
+add_default_slew_limit $model 320
 
 if {$corner eq "slow"} {
     write_abstract_lef $work_dir/${partition}_placed.lef

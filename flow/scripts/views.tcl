@@ -44,6 +44,11 @@ set handle [open $view_lib w]
 puts -nonewline $handle $text
 close $handle
 
+# The data pins take the kit's 320 ps. Without it, 64 of the partitions' inputs reached up to 748 ps at the
+# top unseen (eco_5).
+source [file join [file dirname [info script]] liberty_limits.tcl]
+add_default_slew_limit $view_lib 320
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
