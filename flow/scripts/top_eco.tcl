@@ -258,7 +258,25 @@ foreach inst [$block getInsts] {
         dpl::set_padding_inst $inst 1 1
     }
 }
+# In the second round every cell that kept its place and its master stays where it is, and only the new
+# and resized cells are legalized around it. In route_17's second round 169 cells that had kept their
+# master ended elsewhere, among them FIFO flops whose scan-enable net then had to be rerouted, and one SE
+# pin in the FIFO region was left without an access point (DRT-1231).
+set frozen {}
+if {$repair_mode eq "sizing"} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus FIRM
+            lappend frozen $inst
+        }
+    }
+}
 detailed_placement -max_displacement $legalize_reach
+foreach inst $frozen {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -384,6 +402,18 @@ while 1 {
     } message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
+    if {$repair_mode eq "sizing" && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+        # Started again in the same session after DRT-1231, the router left 1,570 and 1,110 violations that
+        # it did not clear (route_17's second round, tried twice). The second round is then dropped, and the
+        # first round's database, parasitics and reports stand for this stage.
+        puts "ECO: DRT-1231 at $pin in the second round, which is dropped: $input_stage stands as $output_stage"
+        file copy -force $build_dir/$input_stage.odb $build_dir/$output_stage.odb
+        file copy -force $build_dir/$input_stage.spef $build_dir/$output_stage.spef
+        foreach report {setup.rpt hold.rpt electrical.rpt metrics.txt drc.rpt} {
+            file copy -force $report_dir/${input_stage}_$report $report_dir/${output_stage}_$report
+        }
+        exit 0
+    }
     incr attempts
     if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
         error $message
