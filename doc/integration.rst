@@ -6,12 +6,10 @@ ASAP7 that holds four copies of the partition ``ce_chain`` around a spine of its
 modem's integrator as a fixed block, to be placed with its pins and budgets as they are. Its ports and
 registers are described in *Desna-CE interface*.
 
-The block is not signed off. The pin order and the pin files were written by ``make handoff`` from the
-routed top as the flow now builds it (route_16 after its ECO stage, eco_5, die 307.464 x 324.0 um), and the
-hand-off views' own checks pass on it. Every other figure here still comes from the first pass, whose top
-level is route_4 and whose partition is eco_2, and is marked "first pass, route_4": the comparison of the
-block's timing model with flat timing (*desna_ce hand-off views*) was not run again on the new floorplan, and
-these figures must be refreshed from it before the block is handed over.
+The block is not signed off. Its partition is, and the top's sign-off leaves setup at two endpoints behind
+``mat_ready`` (-2.6 ps at SS), slew at 40 symbol bus pins and the mutant bar open (see the README). Every
+figure here comes from release 1.0's release run (partition eco_6, top route_17 with its ECO stage's first
+round, eco_7), and the views and pin files are those that ``make handoff`` wrote from its databases.
 
 Views
 -----
@@ -63,30 +61,30 @@ worse than that.
 
 Each clock has its own tree inside the block, and the integrator's tree ends at the pins. The insertion delay
 from the pin to the block's registers is carried in the timing model as the shortest and the longest clock
-path (first pass, route_4):
+path (release run):
 
 =========  ====================  ====================  ==============================================
 clock      SS (ps)               FF (ps)               at
 =========  ====================  ====================  ==============================================
-``clk``    489.9 to 1,197.9      311.5 to 938.5        the top's flops and the partitions' flops
-``aclk``   505.2 to 521.5        296.8 to 306.4        the AXI registers
+``clk``    400.2 to 480.2        253.6 to 307.4        the top's flops and the partitions' flops
+``aclk``   420.5 to 438.8        289.8 to 301.1        the AXI registers
 =========  ====================  ====================  ==============================================
 
-The longest ``clk`` path is far from the mean. It was not traced, but 122 clock pins of the top see a slew
-of up to 1,381.9 ps in the first pass (sign-off run of route_4), and the integrator should not balance to it. The port budgets count from the mean arrival at the
-top's own registers, which the hand-off run logs when it writes the functional constraints (first pass,
-route_4):
+These are rising edges; falling edges arrive 20 to 30 ps later at SS. The port budgets count from the mean
+arrival at the top's own registers, which the hand-off run logs when it writes the functional constraints
+(release run):
 
 =========  ========  ========
 clock      SS (ps)   FF (ps)
 =========  ========  ========
-``clk``    572.7     406.0
-``aclk``   525.9     307.0
+``clk``    443.7     277.5
+``aclk``   454.0     305.1
 =========  ========  ========
 
-The ``aclk`` tree was balanced to the ``clk`` tree at SS only, so at FF the two means are 99 ps apart, which
-the integrator's tree cannot correct from outside. Inside each partition the flops are clocked 240.7 ps (SS)
-and 149.0 ps (FF) after the partition's own clock pin on average (eco_2).
+The ``aclk`` registers are clocked 10.3 ps (SS) and 27.6 ps (FF) after the mean of the ``clk`` registers,
+which the integrator's tree cannot correct from outside and which comes out of the paths between the two
+clocks. Inside each partition the flops are clocked 206.2 ps (SS) and 128.3 ps (FF) after the partition's own
+clock pin on average (eco_6).
 
 Resets
 ------
@@ -144,9 +142,9 @@ the driver of every input, 4 fF of load on every output, 25 ps of setup and 8 ps
 
 ``scan_out`` has a short budget because each chain ends in a lockup latch that launches on the falling edge.
 
-In the first pass the block does not meet these budgets inside itself. Sign-off of route_4 reads -1,127 ps of
-setup at SS and -422.8 ps of hold at FF, and flat timing (``make flat-timing``) -191.2 ps and -399.6 ps, so
-the integrator cannot yet count on them.
+In the release run the block meets these budgets inside itself, with the views of its partitions, except
+at two FIFO endpoints behind ``mat_ready``, which miss setup by 2.6 ps at SS. Hold is met by 7.8 ps at FF.
+The flat timing of both levels is in *Partition port budgets* and the README.
 
 Timing model
 ------------
@@ -162,30 +160,32 @@ ideal clocks the timing tool takes the block's tree out of every arc, and an inp
 reads as if the block's registers were clocked at the pin.
 
 How far the model stands from the flat block it was written from is recorded, port by port, in *desna_ce
-hand-off views*. In the first pass the inputs' setup and hold requirements agree with flat timing within
-about 1 ps at both corners, and the outputs' latest delays are 2 to 4 ps earlier in the model. The outputs'
-earliest delays are not modelled. The model has one clock-to-output arc for each output and corner, taken
-from the latest path, and it shows an output changing later than the flat block does, by up to 34.4 ps at SS
-and 18.0 ps at FF. Hold at the integrator's registers behind the block's outputs must therefore be checked
-with that much extra margin, or with the block's netlist and parasitics.
+hand-off views*. In the release run the inputs' setup and hold requirements agree with flat timing within
+1.0 ps at the data interfaces and within 3.0 ps at the AXI and test inputs, and the outputs' latest delays are
+3 to 4 ps earlier in the model. The outputs' earliest delays are not modelled. The model has one
+clock-to-output arc for each output and corner, taken from the latest path, and it shows an output changing
+later than the flat block does, by up to 37.0 ps at SS and 17.8 ps at FF (the matrix outputs). Hold at the
+integrator's registers behind the block's outputs must therefore be checked with that much extra margin, or
+with the block's netlist and parasitics. Every model sets a default slew limit of 320 ps on its pins.
 
 Power
 -----
 
-The supply pins are straps on M9 that run the whole height of the die, 14 for ``VDD`` and 14 for ``VSS``,
-1.6 um wide and 21.6 um apart for each net (their positions are in the pin order below). Below them the block
+The supply pins are straps on M9 that run the whole height of the die, 16 for ``VDD`` and 15 for ``VSS``,
+1.6 um wide and mostly 21.6 um apart for each net (their positions are in the pin order below). Below them the block
 has M8 straps across the die, M7 straps joining the partitions' M6 supply pins, and the lower grid of each
 level.
 
-Sign-off's power analysis of route_4 gives the block 359.9 mW at its typical corner, with each partition
-counted at the 87.1 mW of its own sign-off run (eco_2). For the slow corner we have only our own estimate from
-the flat block, with the timing tool's default switching activity (first pass, route_4, model comparison run):
+Sign-off's power analysis of the release run gives the block 344.0 mW at its typical corner, with each
+partition counted at the 83.1 mW of its own sign-off run (eco_6). For the slow and fast corners we have only
+our own estimate from the flat block, with the timing tool's default switching activity (release run, model
+comparison):
 
 ======  ============  ==========  ======================
 corner  supply (V)    power (mW)  current in VDD and VSS
 ======  ============  ==========  ======================
-SS      0.63          645         1.02 A
-FF      0.77          970         1.26 A
+SS      0.63          632         1.00 A
+FF      0.77          946         1.23 A
 ======  ============  ==========  ======================
 
 The static drop inside the block is shared between its levels. Each partition's own grid may lose at most 1%
@@ -193,9 +193,8 @@ of the supply, and the top's grid 2% from the M9 straps down to the partitions' 
 3% in all, counted from the M9 straps. Sign-off feeds every M9 strap along its whole length, since no supply sources
 are named for it, so these shares hold only when the integrator's grid (or its bumps) reaches each of the 28
 straps along its length and holds it at the nominal supply while the block draws the current above. Feeding
-the straps only at their ends has not been analysed. In the first pass the partition meets its 1% (eco_2),
-while the top reads 7.25% on VDD and 7.04% on VSS at ``u_chain0``'s middle against its 2% (sign-off run of
-route_4), so the block's grid above the partitions will still change.
+the straps only at their ends has not been analysed. In the release run the partition reads 0.534% against its 1%, and the top VDD 1.37% and VSS 1.47% against its
+2%.
 
 Layers and keep-outs
 --------------------
@@ -225,9 +224,9 @@ Scan
 In the shift mode both clocks run at 100 MHz with aligned edges, ``scan_en`` and ``test_mode`` are high, and
 ``scan_in[i]`` shifts into chain i, which appears at ``scan_out[i]``. Each of the 8 chains passes one chain of
 each partition (``u_chain0``, ``u_chain1``, ``u_chain3``, ``u_chain2`` in that order) and then a segment of
-the top's flops, and ends in a DLLx1 lockup latch next to its ``scan_out`` pin. The chains hold 4,247 or
-4,248 flops each (``make scan-sim-desna_ce`` on the first pass). They invert, because the scan flops have only
-an inverted output.
+the top's flops, and ends in a DLLx1 lockup latch next to its ``scan_out`` pin. The chains hold 4,270 to
+4,275 flops each (``make scan-sim-desna_ce`` in the release run). Chains 3 and 7 come out inverted and the
+others true, because the scan flops have only an inverted output.
 
 In test mode the reset synchronizers are bypassed. ``aresetn`` then reaches the AXI logic directly, and
 ``rst_n`` reaches the ``clk`` flops through one register. The shift constraints bound both resets to one shift cycle.
@@ -238,7 +237,7 @@ What is an estimate
 
 The memories' timing and power views are the kit's fake macros, with a typical view only. The partition's own
 constraints give them twice the cells' derate, but every figure that rests on a memory path is an estimate.
-In the first pass no path from or to a port of the block passes a memory (model comparison run), so the
+In the release run no path from or to a port of the block passes a memory (model comparison), so the
 block's model and the figures under Clocks and Port budgets do not rest on them. The partition's models were
 not examined for it. The power figures rest on the memories' typical power views and on default switching
 activity, and are estimates.
@@ -246,7 +245,7 @@ activity, and are estimates.
 Pin order
 ---------
 
-The pin order below is that of the first pass (route_4). The signal pins must stay exactly where they are,
+The pin order below is that of the release run (route_17). The signal pins must stay exactly where they are,
 since the block's routing ends on them.
 
 .. pin order begins

@@ -15,100 +15,100 @@ build/desna_ce/final.spef and build/ce_chain/final.spef ({corner} is SS or FF).
 ========  ==================  ======  ==================  ==========  ============  =========  ===========  ======
 instance  port                dir     bit                 setup flat  setup budget  hold flat  hold budget  result
 ========  ==================  ======  ==================  ==========  ============  =========  ===========  ======
-u_chain0  cfg_noise_first     input   cfg_noise_first[5]  418.3       171.0         153.1      11.2         met
-u_chain0  cfg_noise_last      input   cfg_noise_last[6]   416.4       146.2         128.8      17.6         met
-u_chain0  cfg_row_shift       input   cfg_row_shift[4]    391.1       153.6         153.2      15.8         met
-u_chain0  nf_abort            input   nf_abort            375.1       175.4         117.2      11.4         met
-u_chain0  nf_begin            output  nf_begin            458.1       139.7         105.7      76.8         met
-u_chain0  nf_error            output  nf_error            361.4       100.7         153.8      94.5         met
-u_chain0  nf_idle             output  nf_idle             471.9       177.6         103.3      57.2         met
-u_chain0  nf_level            output  nf_level[17]        514.4       152.1         70.7       67.3         met
-u_chain0  nf_level_valid      output  nf_level_valid      413.2       148.2         124.4      67.0         met
-u_chain0  nf_ready            output  nf_ready            361.6       82.1          153.8      101.8        met
-u_chain0  nf_start            input   nf_start            187.2       28.5          137.3      16.1         met
-u_chain0  nf_threshold        input   nf_threshold[14]    385.0       148.1         149.5      21.6         met
-u_chain0  nf_threshold_valid  input   nf_threshold_valid  178.9       9.5           126.6      17.5         met
-u_chain0  row_data            output  row_data[96]        612.2       179.6         20.5       54.4         missed
-u_chain0  row_parity          output  row_parity          635.1       205.6         17.1       44.7         missed
-u_chain0  row_ready           input   row_ready           172.5       20.5          180.7      12.5         met
-u_chain0  row_valid           output  row_valid           514.4       151.5         55.1       64.1         missed
-u_chain0  rst_n               input   rst_n               367.7       123.4         100.6      13.5         met
+u_chain0  cfg_noise_first     input   cfg_noise_first[3]  447.0       155.2         129.2      16.7         met
+u_chain0  cfg_noise_last      input   cfg_noise_last[6]   453.3       146.2         103.0      17.6         met
+u_chain0  cfg_row_shift       input   cfg_row_shift[2]    449.3       151.9         125.3      16.8         met
+u_chain0  nf_abort            input   nf_abort            405.6       175.4         105.6      11.4         met
+u_chain0  nf_begin            output  nf_begin            420.2       139.7         123.9      76.8         met
+u_chain0  nf_error            output  nf_error            385.8       100.7         138.1      94.5         met
+u_chain0  nf_idle             output  nf_idle             463.5       177.6         98.0       57.2         met
+u_chain0  nf_level            output  nf_level[29]        532.7       145.9         63.7       71.3         missed
+u_chain0  nf_level_valid      output  nf_level_valid      414.8       148.2         124.0      67.0         met
+u_chain0  nf_ready            output  nf_ready            355.3       82.1          159.5      101.8        met
+u_chain0  nf_start            input   nf_start            263.5       28.5          109.2      16.1         met
+u_chain0  nf_threshold        input   nf_threshold[13]    430.2       170.7         135.5      12.5         met
+u_chain0  nf_threshold_valid  input   nf_threshold_valid  251.1       9.5           113.1      17.5         met
+u_chain0  row_data            output  row_data[96]        617.5       179.6         20.4       54.4         missed
+u_chain0  row_parity          output  row_parity          643.2       205.6         13.5       44.7         missed
+u_chain0  row_ready           input   row_ready           198.1       20.5          164.0      12.5         met
+u_chain0  row_valid           output  row_valid           493.9       151.5         64.4       64.1         met
+u_chain0  rst_n               input   rst_n               359.6       123.4         100.8      13.5         met
 u_chain0  scan_en             input   scan_en             none        none          none       none         met
-u_chain0  scan_in             input   scan_in[6]          127.7       55.7          44.3       17.6         met
-u_chain0  scan_out            output  scan_out[7]         -47.3       4.8           585.2      464.5        missed
-u_chain0  smp_data            input   smp_data[22]        128.2       170.8         27.6       15.8         missed
-u_chain0  smp_valid           input   smp_valid           136.6       171.2         20.9       12.0         missed
-u_chain0  sts_saturated       output  sts_saturated       434.7       104.1         132.4      89.1         met
-u_chain1  cfg_noise_first     input   cfg_noise_first[4]  231.0       151.9         287.2      18.3         met
-u_chain1  cfg_noise_last      input   cfg_noise_last[4]   151.5       142.7         335.5      22.1         met
-u_chain1  cfg_row_shift       input   cfg_row_shift[3]    206.1       154.5         298.3      15.6         met
-u_chain1  nf_abort            input   nf_abort            354.3       175.4         134.1      11.4         met
-u_chain1  nf_begin            output  nf_begin            429.0       139.7         135.0      76.8         met
-u_chain1  nf_error            output  nf_error            381.6       100.7         156.8      94.5         met
-u_chain1  nf_idle             output  nf_idle             451.0       177.6         120.9      57.2         met
-u_chain1  nf_level            output  nf_level[0]         517.0       153.4         72.1       69.6         met
-u_chain1  nf_level_valid      output  nf_level_valid      466.9       148.2         92.4       67.0         met
-u_chain1  nf_ready            output  nf_ready            376.7       82.1          154.0      101.8        met
-u_chain1  nf_start            input   nf_start            197.6       28.5          126.4      16.1         met
-u_chain1  nf_threshold        input   nf_threshold[1]     469.8       163.9         113.7      17.0         met
-u_chain1  nf_threshold_valid  input   nf_threshold_valid  197.7       9.5           107.3      17.5         met
-u_chain1  row_data            output  row_data[12]        630.7       202.9         6.9        46.1         missed
-u_chain1  row_parity          output  row_parity          620.1       205.6         26.0       44.7         missed
-u_chain1  row_ready           input   row_ready           348.6       20.5          54.3       12.5         met
-u_chain1  row_valid           output  row_valid           560.1       151.5         56.9       64.1         missed
-u_chain1  rst_n               input   rst_n               155.7       123.4         224.4      13.5         met
+u_chain0  scan_in             input   scan_in[1]          73.1        52.8          76.0       15.1         met
+u_chain0  scan_out            output  scan_out[2]         -12.0       7.3           560.6      463.1        missed
+u_chain0  smp_data            input   smp_data[22]        153.3       170.8         21.4       15.8         missed
+u_chain0  smp_valid           input   smp_valid           159.4       171.2         14.7       12.0         missed
+u_chain0  sts_saturated       output  sts_saturated       441.7       104.1         128.5      89.1         met
+u_chain1  cfg_noise_first     input   cfg_noise_first[1]  265.4       146.2         247.1      19.2         met
+u_chain1  cfg_noise_last      input   cfg_noise_last[1]   304.9       169.3         229.8      11.8         met
+u_chain1  cfg_row_shift       input   cfg_row_shift[0]    282.1       154.9         241.1      18.3         met
+u_chain1  nf_abort            input   nf_abort            391.4       175.4         115.7      11.4         met
+u_chain1  nf_begin            output  nf_begin            397.9       139.7         152.3      76.8         met
+u_chain1  nf_error            output  nf_error            394.2       100.7         144.4      94.5         met
+u_chain1  nf_idle             output  nf_idle             440.2       177.6         127.2      57.2         met
+u_chain1  nf_level            output  nf_level[19]        515.3       142.3         72.4       70.7         met
+u_chain1  nf_level_valid      output  nf_level_valid      476.3       148.2         89.0       67.0         met
+u_chain1  nf_ready            output  nf_ready            362.3       82.1          165.4      101.8        met
+u_chain1  nf_start            input   nf_start            262.5       28.5          111.6      16.1         met
+u_chain1  nf_threshold        input   nf_threshold[14]    422.5       148.1         130.3      21.6         met
+u_chain1  nf_threshold_valid  input   nf_threshold_valid  253.1       9.5           111.2      17.5         met
+u_chain1  row_data            output  row_data[4]         624.6       203.8         15.8       45.5         missed
+u_chain1  row_parity          output  row_parity          627.3       205.6         14.3       44.7         missed
+u_chain1  row_ready           input   row_ready           374.1       20.5          45.0       12.5         met
+u_chain1  row_valid           output  row_valid           566.4       151.5         65.7       64.1         met
+u_chain1  rst_n               input   rst_n               193.3       123.4         201.8      13.5         met
 u_chain1  scan_en             input   scan_en             none        none          none       none         met
-u_chain1  scan_in             input   scan_in[7]          -47.3       30.3          585.2      17.1         missed
-u_chain1  scan_out            output  scan_out[3]         108.8       11.6          495.5      460.9        met
-u_chain1  smp_data            input   smp_data[8]         142.0       186.2         26.6       10.4         missed
-u_chain1  smp_valid           input   smp_valid           158.6       171.2         15.1       12.0         missed
-u_chain1  sts_saturated       output  sts_saturated       288.9       104.1         227.2      89.1         met
-u_chain2  cfg_noise_first     input   cfg_noise_first[5]  410.0       171.0         159.4      11.2         met
-u_chain2  cfg_noise_last      input   cfg_noise_last[6]   412.1       146.2         131.8      17.6         met
-u_chain2  cfg_row_shift       input   cfg_row_shift[4]    386.6       153.6         156.5      15.8         met
-u_chain2  nf_abort            input   nf_abort            372.0       175.4         119.3      11.4         met
-u_chain2  nf_begin            output  nf_begin            440.6       139.7         120.3      76.8         met
-u_chain2  nf_error            output  nf_error            383.7       100.7         146.0      94.5         met
-u_chain2  nf_idle             output  nf_idle             460.5       177.6         99.9       57.2         met
-u_chain2  nf_level            output  nf_level[20]        530.0       145.9         67.2       71.8         missed
-u_chain2  nf_level_valid      output  nf_level_valid      426.4       148.2         112.8      67.0         met
-u_chain2  nf_ready            output  nf_ready            365.5       82.1          164.9      101.8        met
-u_chain2  nf_start            input   nf_start            183.8       28.5          139.8      16.1         met
-u_chain2  nf_threshold        input   nf_threshold[14]    382.5       148.1         151.1      21.6         met
-u_chain2  nf_threshold_valid  input   nf_threshold_valid  175.4       9.5           129.1      17.5         met
-u_chain2  row_data            output  row_data[38]        625.5       195.1         18.2       48.9         missed
-u_chain2  row_parity          output  row_parity          632.5       205.6         18.7       44.7         missed
-u_chain2  row_ready           input   row_ready           340.7       20.5          61.6       12.5         met
-u_chain2  row_valid           output  row_valid           502.9       151.5         58.7       64.1         missed
-u_chain2  rst_n               input   rst_n               365.2       123.4         102.4      13.5         met
+u_chain1  scan_in             input   scan_in[1]          1.6         52.8          564.0      15.1         missed
+u_chain1  scan_out            output  scan_out[3]         113.5       11.6          491.3      460.9        met
+u_chain1  smp_data            input   smp_data[35]        156.0       171.2         19.5       15.5         missed
+u_chain1  smp_valid           input   smp_valid           164.1       171.2         12.0       12.0         missed
+u_chain1  sts_saturated       output  sts_saturated       298.0       104.1         223.6      89.1         met
+u_chain2  cfg_noise_first     input   cfg_noise_first[3]  441.3       155.2         133.4      16.7         met
+u_chain2  cfg_noise_last      input   cfg_noise_last[6]   448.7       146.2         106.5      17.6         met
+u_chain2  cfg_row_shift       input   cfg_row_shift[2]    444.0       151.9         129.2      16.8         met
+u_chain2  nf_abort            input   nf_abort            401.6       175.4         108.9      11.4         met
+u_chain2  nf_begin            output  nf_begin            447.4       139.7         114.2      76.8         met
+u_chain2  nf_error            output  nf_error            416.0       100.7         121.7      94.5         met
+u_chain2  nf_idle             output  nf_idle             492.9       177.6         76.0       57.2         met
+u_chain2  nf_level            output  nf_level[18]        519.0       147.2         64.6       69.2         missed
+u_chain2  nf_level_valid      output  nf_level_valid      451.7       148.2         101.3      67.0         met
+u_chain2  nf_ready            output  nf_ready            365.3       82.1          153.0      101.8        met
+u_chain2  nf_start            input   nf_start            259.7       28.5          112.3      16.1         met
+u_chain2  nf_threshold        input   nf_threshold[13]    425.8       170.7         138.7      12.5         met
+u_chain2  nf_threshold_valid  input   nf_threshold_valid  247.0       9.5           116.4      17.5         met
+u_chain2  row_data            output  row_data[47]        633.2       189.7         11.8       51.9         missed
+u_chain2  row_parity          output  row_parity          642.3       205.6         12.1       44.7         missed
+u_chain2  row_ready           input   row_ready           310.1       20.5          102.2      12.5         met
+u_chain2  row_valid           output  row_valid           467.3       151.5         71.1       64.1         met
+u_chain2  rst_n               input   rst_n               356.6       123.4         103.1      13.5         met
 u_chain2  scan_en             input   scan_en             none        none          none       none         met
-u_chain2  scan_in             input   scan_in[5]          -27.9       36.9          576.9      20.4         missed
-u_chain2  scan_out            output  scan_out[3]         204.2       11.6          452.9      460.9        missed
-u_chain2  smp_data            input   smp_data[35]        126.2       171.2         29.2       15.5         missed
-u_chain2  smp_valid           input   smp_valid           132.3       171.2         23.9       12.0         missed
-u_chain2  sts_saturated       output  sts_saturated       456.5       104.1         95.9       89.1         met
-u_chain3  cfg_noise_first     input   cfg_noise_first[4]  225.0       151.9         291.6      18.3         met
-u_chain3  cfg_noise_last      input   cfg_noise_last[4]   145.0       142.7         340.2      22.1         met
-u_chain3  cfg_row_shift       input   cfg_row_shift[3]    199.3       154.5         303.3      15.6         met
-u_chain3  nf_abort            input   nf_abort            349.1       175.4         138.3      11.4         met
-u_chain3  nf_begin            output  nf_begin            434.4       139.7         128.8      76.8         met
-u_chain3  nf_error            output  nf_error            432.9       100.7         122.9      94.5         met
-u_chain3  nf_idle             output  nf_idle             461.2       177.6         113.9      57.2         met
-u_chain3  nf_level            output  nf_level[20]        524.1       145.9         70.2       71.8         missed
-u_chain3  nf_level_valid      output  nf_level_valid      443.5       148.2         115.1      67.0         met
-u_chain3  nf_ready            output  nf_ready            363.4       82.1          161.2      101.8        met
-u_chain3  nf_start            input   nf_start            192.1       28.5          130.8      16.1         met
-u_chain3  nf_threshold        input   nf_threshold[1]     464.7       163.9         117.3      17.0         met
-u_chain3  nf_threshold_valid  input   nf_threshold_valid  192.6       9.5           111.3      17.5         met
-u_chain3  row_data            output  row_data[69]        633.8       194.3         7.6        49.6         missed
-u_chain3  row_parity          output  row_parity          644.2       205.6         6.7        44.7         missed
-u_chain3  row_ready           input   row_ready           288.9       20.5          120.3      12.5         met
-u_chain3  row_valid           output  row_valid           551.0       151.5         43.3       64.1         missed
-u_chain3  rst_n               input   rst_n               153.3       123.4         226.7      13.5         met
+u_chain2  scan_in             input   scan_in[4]          -40.9       43.9          585.1      13.6         missed
+u_chain2  scan_out            output  scan_out[2]         207.5       7.3           448.7      463.1        missed
+u_chain2  smp_data            input   smp_data[15]        151.4       172.7         23.9       15.0         missed
+u_chain2  smp_valid           input   smp_valid           155.2       171.2         18.3       12.0         missed
+u_chain2  sts_saturated       output  sts_saturated       444.6       104.1         128.3      89.1         met
+u_chain3  cfg_noise_first     input   cfg_noise_first[1]  262.3       146.2         249.1      19.2         met
+u_chain3  cfg_noise_last      input   cfg_noise_last[1]   301.8       169.3         231.9      11.8         met
+u_chain3  cfg_row_shift       input   cfg_row_shift[0]    279.0       154.9         243.2      18.3         met
+u_chain3  nf_abort            input   nf_abort            389.7       175.4         116.8      11.4         met
+u_chain3  nf_begin            output  nf_begin            414.5       139.7         128.1      76.8         met
+u_chain3  nf_error            output  nf_error            389.1       100.7         146.1      94.5         met
+u_chain3  nf_idle             output  nf_idle             448.5       177.6         112.7      57.2         met
+u_chain3  nf_level            output  nf_level[25]        522.7       142.5         72.1       73.2         missed
+u_chain3  nf_level_valid      output  nf_level_valid      436.7       148.2         120.4      67.0         met
+u_chain3  nf_ready            output  nf_ready            365.2       82.1          157.4      101.8        met
+u_chain3  nf_start            input   nf_start            261.0       28.5          112.5      16.1         met
+u_chain3  nf_threshold        input   nf_threshold[14]    419.8       148.1         132.1      21.6         met
+u_chain3  nf_threshold_valid  input   nf_threshold_valid  251.5       9.5           112.3      17.5         met
+u_chain3  row_data            output  row_data[117]       635.0       201.5         8.4        45.4         missed
+u_chain3  row_parity          output  row_parity          633.8       205.6         16.0       44.7         missed
+u_chain3  row_ready           input   row_ready           162.1       20.5          165.2      12.5         met
+u_chain3  row_valid           output  row_valid           544.6       151.5         41.2       64.1         missed
+u_chain3  rst_n               input   rst_n               194.3       123.4         201.1      13.5         met
 u_chain3  scan_en             input   scan_en             none        none          none       none         met
-u_chain3  scan_in             input   scan_in[7]          77.9        30.3          504.2      17.1         met
-u_chain3  scan_out            output  scan_out[2]         -32.8       7.3           574.6      463.1        missed
-u_chain3  smp_data            input   smp_data[35]        143.1       171.2         27.9       15.5         missed
-u_chain3  smp_valid           input   smp_valid           153.3       171.2         19.4       12.0         missed
-u_chain3  sts_saturated       output  sts_saturated       291.0       104.1         227.6      89.1         met
+u_chain3  scan_in             input   scan_in[7]          83.1        30.3          499.7      17.1         met
+u_chain3  scan_out            output  scan_out[2]         -55.0       7.3           590.2      463.1        missed
+u_chain3  smp_data            input   smp_data[35]        154.4       171.2         20.6       15.5         missed
+u_chain3  smp_valid           input   smp_valid           162.1       171.2         13.4       12.0         missed
+u_chain3  sts_saturated       output  sts_saturated       308.5       104.1         216.2      89.1         met
 ========  ==================  ======  ==================  ==========  ============  =========  ===========  ======

@@ -526,3 +526,105 @@ LVS, macros and levels pass; electrical (36 slews) and mutants (25 of 30) stay o
 -47.3 ps at SS on the scan links, func hold +3.2 ps at FF, shift met; 69 of 96 budget rows met.
 ``make handoff`` passes on eco_5 with eco_6. ``make handoff-compare`` then ran to its end on these views (exit 0); its figures have not yet been
 read into the views record, which still gives the first pass's comparison.
+
+The ECO's second round, tried on eco_5 (eco_6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco_5's two leftovers have one cause. The ECO round estimates every net it changes from placement, with the
+layers' mean resistance, so it saw neither the packet control's -3.2 ps nor the symbol bus pieces that the
+router ran up the spine on M3. The stage now runs a second round on the first one's extraction, as the
+partition's does. It changes threshold voltages and sizes with a 10 ps setup margin while the wires stay in
+place, puts a BUFx6f halfway along each two-pin net longer than 100 um whose load sees more than 85% of the
+kit's 320 ps, and gives a stronger drive to a cell whose own output is over the limit. It was tried on eco_5's
+database in a folder of its own (7 threads, about 12 minutes), as eco_6:
+
+==============================  ========  ========
+figure (extracted, SS and FF)   eco_5     eco_6
+==============================  ========  ========
+setup WNS                       -3.2 ps   +0.9 ps
+hold WNS                        +8.7 ps   +5.5 ps
+pins over the slew limit        36        0
+cells added                               81 (72 repeaters, 9 hold buffers)
+cells resized                             8 (6 threshold voltage, 2 INVx2 to INVx3)
+nets rerouted, violations                 377, 0
+==============================  ========  ========
+
+Two earlier tries of the round failed. Splitting only the 34 violating nets left five other pieces, which had
+been just under the limit, at 323 to 335 ps after the reroute. Taking every pin within 15% of the limit found
+284 pins, most on short scan and FIFO nets, and that try was stopped with 2,258 nets to reroute. So only long
+two-pin nets are split on the margin.
+
+The same trial showed 64 of the partitions' input pins at slews up to 748 ps (``u_chain1/cfg_noise_last[4]``
+and ``u_chain3/cfg_noise_last[4]``), which neither the top's sign-off nor the ECO stage reported, because
+``write_timing_model`` gives the view's pins no limit. The partition's views, the placed views and the hand-off
+models now carry the kit's 320 ps as ``default_max_transition``, so that placement repair and sign-off at the
+top see those pins. route_17 is the top flow run from its floorplan on those views.
+
+The top on views with slew limits (route_17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route_17 is the top flow from its floorplan on the partition's views with the 320 ps limit (eco_6's layout,
+7 threads, in a folder of its own). Placement repair now sees the partitions' inputs and buffers the long
+configuration nets that fan out to all four (87 slew violations found in the second repair pass, 68 before).
+Placement ends at setup +0.5 ps on estimates with 24,501 cells; global routing has no overflow (430,028 um),
+and detailed routing ends with no violation after 8 iterations. The ECO's first round (eco_7) reads setup
+-22.5 ps and hold -8.3 ps extracted, adds 326 cells, reroutes 3,825 nets with no violation and ends at setup
++0.1 ps and hold +8.6 ps, with 40 symbol bus pins over the slew limit and none on a partition's input.
+
+The second round (eco_8) changed 9 cells' threshold voltage, split 68 nets and added 9 hold buffers, but its
+reroute met DRT-1231 at ``u_merge/g_chain[1].edge_row[92]/SE`` in the FIFO region. The stage's handler moved
+the flop two sites, freed 274 nets around it and routed again, and the router then stayed at 1,570 violations
+(1,049 shorts) for 60 iterations, many of them far from that flop. Between the two rounds' databases 169 cells
+that kept their master had moved, because the legalizer pushed existing cells aside for the new padded ones,
+and every moved cell's nets were rerouted. The second round now keeps every unchanged cell fixed while it
+legalizes the new and resized ones, so that only their nets are rerouted.
+
+Keeping the unchanged cells fixed cut the reroute from 464 to 154 nets, but the router stopped at the same
+SE pin, which no new cell stands next to and whose net gained no pin, and after the handler's second start it
+stayed at 1,110 violations, again mostly shorts, now against the split symbol bus nets. The pin therefore had
+no access point in the first round's layout already, which only that round's own reroute had not needed.
+A router started a second time in one session after DRT-1231 has now failed in every run that needed it
+(the earlier clean clone's ECO with 37 violations left, and both tries here), so the second round now gives
+up on DRT-1231 and the first round's database stands as the stage's result. The first round keeps its handler.
+
+The release run
+~~~~~~~~~~~~~~~
+
+A clean clone of 5ec8187, with an empty build folder and an empty HOME, ran ``make signoff``. It rebuilt the
+partition to the working folder's eco_6, identical down to its final DEF, which signed off again (SIGNOFF PASS,
+29 checks), and the top through route_17 and its first ECO round with the same figures as the working folder's
+run of that commit (326 cells added, 3,825 nets rerouted, setup +0.1 ps and hold +8.6 ps extracted). When the
+second round had met DRT-1231 in the working folder, the clone's make was stopped in its own second round,
+which had met it at the same pin, the clone was brought to 7f3829a (the second round's fallback, in
+``top_eco.tcl`` alone) and ``make signoff`` ran again in it. Stages whose inputs had not changed were kept, the
+partition was signed off again (PASS, 29 checks), the top was rebuilt from its first ECO round on (the same
+figures again), the second round gave way at the same pin, and sign-off and the own checks ran on the result.
+The release run is therefore a clean build up to the top's ECO stage and an incremental rebuild from there.
+``make handoff`` and ``make handoff-compare`` then ran in the same clone.
+
+The top's sign-off ended SIGNOFF FAIL with 26 checks passed, mutants, slack and electrical open on their
+pending rows, and ``record`` failed, because runs/signoff.csv still held eco_5's wire length (363,440 um
+against 377,170 um). A second sign-off run on the same databases with ``--record`` wrote the record again
+(RECORDVERDICT).
+
+==============================  ================================  =========================================
+figure                          partition (eco_6)                 top (route_17, eco_7)
+==============================  ================================  =========================================
+setup WNS at SS                 +4.6 ps                           -2.6 ps (2 endpoints, ``mat_ready`` into
+                                                                  ``g_chain[2].u_fifo/count[1]``)
+hold WNS at FF                  +6.0 ps                           +7.8 ps
+port skew                       17.6 ps                           32.0 ps SS, 18.4 ps TT, 17.1 ps FF
+clock slew at TT                40.4 ps                           31.0 ps
+slew over 0.32 ns               none                              40 pins at SS (worst 0.467 ns)
+static drop                     0.534%                            VDD 1.37%, VSS 1.47%
+power (typical, estimate)       83.1 mW                           344.0 mW
+DRC, LVS, routing               pass                              pass (DRC on 205 of 1,023 windows)
+mutants                         pass                              25 of 30
+==============================  ================================  =========================================
+
+The project's own checks in the same run: scan shift through all 8 chains of the partition (6,907 flops) and
+of the routed top (4,270 to 4,275 flops a chain, 34,174 scan flops), and the four-state run, pass. Flat timing
+of both levels (``make flat-timing``) misses func setup by 55.0 ps at SS on the half-cycle scan links between
+partitions, meets func hold by 5.0 ps at FF and the shift mode at both corners, and 71 of the 96 port rows
+meet their budget (runs/budget_table.rst). ``make handoff`` passes on these databases, and the views record
+gives the model's comparison with flat timing.

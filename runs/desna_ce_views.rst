@@ -166,3 +166,79 @@ Views of route_16/eco_5
 stopping 0.48 um short of the inner edge) and eco_5 (top): all its checks pass (``hand-off views: PASS``,
 the top layout with four placements of ``ce_chain``), and the pin order of the integration notes was
 rewritten from it; only the M9 supply pins moved, by 0.08 um, with the grid's edge-rail change.
+
+Views of the release run
+------------------------
+
+``make handoff`` and ``make handoff-compare`` ran in the release run's clone on its final databases (eco_6
+for the partition, route_17 with eco_7 for the top). All the views' own checks pass (18 files; 289 partition
+pins and 1,319 top pins in both models and in the abstracts; constraints with their clocks written out), and
+the pin order of the integration notes came out unchanged. Every model now carries the kit's 320 ps as its
+default slew limit. No port's path, flat or in the model, passes a memory, so none of the figures below rests
+on the memories' typical views. The worst port of each interface:
+
+===============  ======  =========  =====================  =========  ==========  ==========
+interface        corner  figure     port                   flat (ps)  model (ps)  difference
+===============  ======  =========  =====================  =========  ==========  ==========
+chain samples    SS      setup req  ``chain1_data[19]``    -238.0     -238.4      -0.4
+chain samples    SS      hold req   ``chain2_data[29]``    325.7      325.6       -0.1
+chain samples    FF      setup req  ``chain2_data[15]``    -178.0     -178.6      -0.6
+chain samples    FF      hold req   ``chain1_data[31]``    225.9      226.1       +0.2
+symbol bus in    SS      setup req  ``sym_in_data[207]``   -120.6     -121.5      -0.9
+symbol bus in    SS      hold req   ``sym_in_data[2]``     298.8      299.7       +0.9
+symbol bus in    FF      setup req  ``sym_in_data[207]``   -121.4     -122.0      -0.6
+symbol bus in    FF      hold req   ``sym_in_data[121]``   207.9      208.8       +0.9
+symbol bus out   SS      max delay  ``sym_out_data[112]``  604.0      601.0       -3.0
+symbol bus out   SS      min delay  ``sym_out_data[205]``  529.3      551.7       +22.4
+symbol bus out   FF      max delay  ``sym_out_data[112]``  359.2      356.5       -2.7
+symbol bus out   FF      min delay  ``sym_out_data[205]``  321.9      331.6       +9.7
+matrix out       SS      max delay  ``mat_data[90]``       843.5      840.4       -3.1
+matrix out       SS      min delay  ``mat_data[308]``      518.2      545.6       +27.4
+matrix out       FF      max delay  ``mat_data[90]``       484.5      481.9       -2.6
+matrix out       FF      min delay  ``mat_data[308]``      312.0      323.9       +11.9
+mat_ready        SS      setup req  ``mat_ready``          9.4        9.5         +0.1
+mat_ready        SS      hold req   ``mat_ready``          332.4      332.4       +0.0
+mat_ready        FF      setup req  ``mat_ready``          10.3       10.0        -0.3
+mat_ready        FF      hold req   ``mat_ready``          218.7      218.7       +0.0
+AXI requests     SS      setup req  ``s_axi_arvalid``      -81.2      -83.6       -2.4
+AXI requests     SS      hold req   ``s_axi_araddr[7]``    315.1      317.9       +2.8
+AXI requests     FF      setup req  ``s_axi_arvalid``      -123.2     -126.1      -2.9
+AXI requests     FF      hold req   ``s_axi_wdata[15]``    238.3      241.2       +2.9
+AXI responses    SS      max delay  ``s_axi_rdata[23]``    695.9      694.8       -1.1
+AXI responses    SS      min delay  ``s_axi_arready``      111.5      114.3       +2.8
+AXI responses    FF      max delay  ``s_axi_rdata[23]``    413.5      412.9       -0.6
+AXI responses    FF      min delay  ``s_axi_arready``      60.6       60.9        +0.3
+resets and test  SS      setup req  ``test_mode``          269.0      265.0       -4.0
+resets and test  SS      hold req   ``rst_n``              416.3      416.2       -0.1
+resets and test  FF      setup req  ``test_mode``          140.8      137.5       -3.3
+resets and test  FF      hold req   ``aresetn``            285.9      288.2       +2.3
+scan out         SS      max delay  ``scan_out[5]``        987.3      984.2       -3.1
+scan out         SS      min delay  ``scan_out[7]``        946.5      966.0       +19.5
+scan out         FF      max delay  ``scan_out[5]``        759.6      756.6       -3.0
+scan out         FF      min delay  ``scan_out[7]``        738.0      748.3       +10.3
+===============  ======  =========  =====================  =========  ==========  ==========
+
+Over every port of each interface, the largest difference (ps), late being the setup requirement or the
+latest delay and early the hold requirement or the earliest delay:
+
+===============  ========  =========  ========  =========
+interface        SS late   SS early   FF late   FF early
+===============  ========  =========  ========  =========
+chain samples    -1.0      +0.5       -0.7      +0.9
+symbol bus in    -0.9      +1.0       -0.9      +0.9
+symbol bus out   -3.6      +23.9      -3.0      +10.7
+matrix out       -3.7      +37.0      -3.1      +17.8
+mat_ready        +0.1      +0.0       -0.3      +0.0
+AXI requests     -2.9      +2.9       -3.0      +3.0
+AXI responses    -4.0      +21.3      -3.3      +10.9
+resets and test  -4.0      +2.4       -3.3      +2.8
+scan out         -3.1      +19.6      -3.1      +10.3
+===============  ========  =========  ========  =========
+
+The pattern is that of the first pass. The inputs' requirements agree within 1.0 ps at the data interfaces and
+within 3.0 ps at the AXI and test inputs, and the outputs' latest delays are 3.0 to 4.0 ps earlier in the model
+than in the flat block. The earliest output delays differ most, because ``write_timing_model`` gives each
+output one clock-to-output arc from its latest path: the model shows the matrix outputs changing up to 37.0 ps
+(SS) and 17.8 ps (FF) later than they do, the symbol bus 23.9 and 10.7 ps and the AXI responses 21.3 and
+10.9 ps. ``report_power`` in the flat sessions, with the timing tool's default switching activity, gave
+632 mW at SS and 946 mW at FF; these are estimates.

@@ -102,3 +102,9 @@ desna_ce_eco_4,top eco on route_15 with hold to 10 ps (461 cells added; DRT-1231
 desna_ce_route_16,eco_2's flow with nearest-band clock roots and the trimmed M6 abstract; detailed route 0 violations,-12.3,-12.3,-10.0,0,0,,
 desna_ce_eco_5,top eco (341 cells added; 2865 nets rerouted; 0 violations),-3.2,-3.2,8.7,0,0,,
 desna_ce_signoff_eco_5,top sign-off (24 passed; setup -3.2 ps; 36 slew pins; mutants 25 of 30; port skew 38.2 ps; IR 1.47%),-3.2,-3.2,9.2,0,0,31637,
+desna_ce_eco_6,second top ECO round tried on eco_5 (6 VT swaps; 72 long nets split; 2 drivers resized; 377 nets rerouted; 0 violations),0.9,0.0,5.5,0,0,,
+desna_ce_route_17,top flow on partition views with the 320 ps default slew limit; detailed route 0 violations,0.7,0.0,-9.0,0,0,,
+desna_ce_eco_7,first top ECO round of route_17 (326 cells added; 3825 nets rerouted; 0 violations; 40 slew pins),0.1,0.0,8.6,0,0,,
+desna_ce_eco_8,second top ECO round of route_17 (DRT-1231 at a FIFO flop SE pin; 1570 violations after the restart; stopped),,,,,1570,,
+ce_chain_signoff_release,partition sign-off in the release run (SIGNOFF PASS; 29 checks; same final DEF as eco_6),4.6,0.0,6.0,0,0,48171,51.9
+desna_ce_signoff_release,top sign-off in the release run on route_17/eco_7 (26 passed; open slack -2.6 ps; 40 slew pins; mutants 25 of 30; record stale),-2.6,,7.8,0,0,31658,

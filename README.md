@@ -8,23 +8,23 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-The design is **not signed off**. The partition `ce_chain` is: rebuilt from synthesis on an empty build
-folder (eco_6), its sign-off run ends SIGNOFF PASS with 28 checks, setup +4.6 ps, hold +6.0 ps, port skew
-17.6 ps and clock slew 40.4 ps, and it passed again after its abstract's M6 obstruction was trimmed and the
-bench gained its rail fields (runs/ce_chain_route.rst, runs/signoff.csv). `make signoff` from a clean clone
-rebuilt it as eco_5 instead (setup +6.0 ps, hold +5.2 ps), which signs off too, and why the two builds
-differ is not known.
+The design is **not signed off**. Release 1.0 (tag `v1.0`) is the state that `make signoff` rebuilt in a clean
+clone, and every figure below comes from that release run. The clone was built from empty up to the top's
+ECO stage, and from there again after the ECO stage's last change (runs/desna_ce_route.rst, "The release
+run").
 
-The top level `desna_ce` (route_16 after its ECO stage, eco_5) routes with no violation, and its sign-off
-run on that layout passes everything but three checks: setup misses by 3.2 ps at one endpoint inside the
-packet control, 36 symbol bus pins beside the spine have a slew over 0.32 ns (worst 0.454 ns), and the
-benches catch 25 of 30 mutants (22 by the main bench, which is what counts at a release, against 26
-needed). Hold (+8.7 ps at FF), port skew, clock slew, the 2% drop (VDD 1.38%, VSS 1.47%), DRC, LVS
-and the routing check pass. Flat timing of both levels misses setup by 47.3 ps on the half-cycle scan links
-between partitions in the functional mode, and 69 of 96 partition port rows meet their budget. Every open
-item stands in signoff/pending with its figure and cause, and the run records are in
-runs/desna_ce_route.rst. The picture shows route_16. No release has been made: `make signoff` from a clean
-clone has not been run on this flow.
+The partition `ce_chain` is signed off: SIGNOFF PASS with 29 checks, setup +4.6 ps, hold +6.0 ps, port skew
+17.6 ps and clock slew 40.4 ps (eco_6). Two separate builds of it gave the same final DEF.
+
+The top level `desna_ce` (route_17 with the first round of its ECO stage, eco_7) routes with no violation, and
+its sign-off run passes everything but three checks, which stand in signoff/pending with their cause: setup
+misses by 2.6 ps at two endpoints behind `mat_ready`, 40 symbol bus pins beside the spine have a slew over
+0.32 ns (worst 0.467 ns), and the benches catch 25 of 30 mutants (22 by the main bench, which is what counts
+at a release, against 26 needed). The ECO's second round, which repairs the first two on the extracted wires,
+met a pin without an access point (DRT-1231) in route_17 and was dropped. Hold (+7.8 ps at FF), port skew,
+clock slew, the 2% drop (VDD 1.37%, VSS 1.47%), DRC, LVS and the routing check pass. Flat timing of both
+levels misses setup on the half-cycle scan links between partitions in the functional mode, and not every
+partition port row meets its budget (runs/budget_table.rst). Every open item stands in signoff/pending. The picture shows route_17.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -44,25 +44,42 @@ the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top -3.2 ps (one endpoint in the packet control); flat -47.3 ps (the half-cycle scan link from `u_chain0`'s lockup latch into `u_chain1`) | partition sign-off eco_6; top sign-off eco_5 (route_16); `make flat-timing` on both |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top +8.7 ps; flat +3.2 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at FF; top 38.2 ps at SS, 21.8 ps at TT, 15.9 ps at FF | eco_6; top sign-off eco_5 |
-| clock slew | at most 60 ps | partition 40.4 ps; top 38.5 ps | eco_6; top sign-off eco_5 |
-| partition port budgets | flat slack at least the budget | 69 of 96 port rows met, 27 missed | runs/budget_table.rst (eco_5 with eco_6) |
-| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 5.5 ps after `clk`'s mean at SS, 24.6 ps at FF | top sign-off eco_5 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top -2.6 ps (two endpoints behind `mat_ready`); flat -55.0 ps (the half-cycle scan links from a partition's lockup latch into the next partition) | release run: partition and top sign-off (eco_6, route_17/eco_7); `make flat-timing` on both |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top +7.8 ps; flat +5.0 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS; top 32.0 ps at SS, 18.4 ps at TT, 17.1 ps at FF | release run |
+| clock slew | at most 60 ps | partition 40.4 ps; top 31.0 ps | release run |
+| partition port budgets | flat slack at least the budget | 71 of 96 port rows met, 25 missed | runs/budget_table.rst (release run) |
+| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 10.3 ps after `clk`'s mean at SS, 27.6 ps at FF | release run, top sign-off |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | eco_6 |
-| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | eco_6; top floorplan |
-| utilization | 54% in the partitions | 51.9% routed | eco_6 |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | release run |
+| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | release run |
+| utilization | 54% in the partitions | 51.9% routed | release run |
 | channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
 | SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition 0.534% / 0.506%; top VDD 1.38%, VSS 1.47% | eco_6; top sign-off eco_5 |
-| DRC, LVS | no marker | both pass on the partition (eco_6) and on the top (eco_5) | sign-off runs |
-| scan | every chain shifts | 8 chains of the final partition (6,907 flops, eco_6); through the routed top (eco_1) 8 chains of 4,270 to 4,275 flops | `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
-| mutants | 26 of 30 | partition passes; top 25 of 30 with the parity fault bench, 22 by the main bench alone (the survivors change no port) | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | `signoff run --only coverage` |
+| static IR drop | 1% partition, 2% top | partition 0.534%; top VDD 1.37%, VSS 1.47% | release run |
+| DRC, LVS | no marker | both pass on the partition and on the top | release run |
+| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | release run, `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
+| mutants | 26 of 30 | partition passes; top 25 of 30 with the parity fault bench, 22 by the main bench alone (the survivors change no port) | release run |
+| coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | release run |
+
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`. It holds the RTL, testbenches, constraints, flow, sign-off
+configuration and records of both levels as they stand here, and the figures above are those of its release
+run. Its sign-off state: `ce_chain` SIGNOFF PASS; `desna_ce` not signed off, with these items open in
+signoff/pending:
+
+| item | state in the release run |
+|---|---|
+| `desna_ce:slack` | setup -2.6 ps at SS at two endpoints behind `mat_ready` |
+| `desna_ce:electrical` | slew over 0.32 ns at 40 symbol bus pins beside the spine (worst 0.467 ns) |
+| `desna_ce:mutants` | 25 of 30 caught, 22 by the main bench alone (26 needed) |
+| `flat_timing` | func setup -55.0 ps at SS on the scan links between partitions; 71 of 96 budget rows met |
+
+The views for the integrator are not part of the repository; `make handoff` writes them from the release
+run's databases, and *Desna-CE integration notes* describe them.
 
 ## Using it
 
@@ -78,8 +95,9 @@ It runs the reference model's self-checks, `signoff run --only` with lock, desig
 both levels (and coverage at the top), the partition's flow through placement with its floorplan and
 placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
 on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
-checks. A run of it from a clean clone is recorded in runs/desna_ce_route.rst. The partition's ECO stage runs in two rounds (`make eco-ce_chain`), and the
-top has an ECO stage of its own (`make eco-desna_ce`).
+checks. The release run of it from a clean clone is recorded in runs/desna_ce_route.rst. Both levels' ECO stages
+run in two rounds (`make eco-ce_chain`, `make eco-desna_ce`); the top's second round is dropped, and the first
+round's database kept, when its router meets a pin without an access point.
 
 Other targets:
 
