@@ -605,7 +605,11 @@ The release run is therefore a clean build up to the top's ECO stage and an incr
 The top's sign-off ended SIGNOFF FAIL with 26 checks passed, mutants, slack and electrical open on their
 pending rows, and ``record`` failed, because runs/signoff.csv still held eco_5's wire length (363,440 um
 against 377,170 um). A second sign-off run on the same databases with ``--record`` wrote the record again
-(RECORDVERDICT).
+and ended SIGNOFF OPEN: 26 checks passed, mutants, slack and electrical open on their pending rows.
+
+``make signoff`` itself ended with exit status 2, as it must while a check fails: the project's flat timing
+fails on the scan links and budget rows listed above. The rest of the own checks (SLVT share 0.3%, matrix
+latency 3 and 4 cycles, channels 10.80 and 11.868 um) pass. The second invocation took 1 hour 41 minutes.
 
 ==============================  ================================  =========================================
 figure                          partition (eco_6)                 top (route_17, eco_7)

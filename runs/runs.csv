@@ -108,3 +108,4 @@ desna_ce_eco_7,first top ECO round of route_17 (326 cells added; 3825 nets rerou
 desna_ce_eco_8,second top ECO round of route_17 (DRT-1231 at a FIFO flop SE pin; 1570 violations after the restart; stopped),,,,,1570,,
 ce_chain_signoff_release,partition sign-off in the release run (SIGNOFF PASS; 29 checks; same final DEF as eco_6),4.6,0.0,6.0,0,0,48171,51.9
 desna_ce_signoff_release,top sign-off in the release run on route_17/eco_7 (26 passed; open slack -2.6 ps; 40 slew pins; mutants 25 of 30; record stale),-2.6,,7.8,0,0,31658,
+desna_ce_signoff_release_record,the same with --record (SIGNOFF OPEN; 26 passed; open slack; electrical; mutants),-2.6,,7.8,0,0,31658,
