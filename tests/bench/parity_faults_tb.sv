@@ -60,6 +60,26 @@ module row_gate_probe (
       parity_faults_tb.probes_found++;
   end
 
+  // Gates on clk must be open while their flops are in reset. Those on aclk never rise without it, and the
+  // merge's FIFO entries and matrix register have no reset, so their gates are left out.
+  bit core_gate = 1'b0;
+  bit without_reset = 1'b0;
+  initial begin
+    #0;
+    without_reset = has_text($sformatf("%m"), "u_fifo.g_entry[") || has_text($sformatf("%m"), "u_matrix_clock_gate.");
+  end
+
+  always @(posedge CLK)
+    if (!parity_faults_tb.aclk && !without_reset)
+      core_gate = 1'b1;
+
+  always @(negedge CLK)
+    if (core_gate && parity_faults_tb.core_reset_held && ENA !== 1'b1) begin
+      if (parity_faults_tb.closed_in_reset == 0)
+        $display("ERROR cycle %0d: clock gate %m closed during the core reset", parity_faults_tb.cycle);
+      parity_faults_tb.closed_in_reset++;
+    end
+
   // Out of reset, every cycle with the enable high is one row load at the next rising edge.
   always @(negedge CLK)
     if (chain > 0 && parity_faults_tb.counting) begin
@@ -194,6 +214,18 @@ module parity_faults_tb;
   int probes_found = 0;
   int rows_held = 0;
   bit counting = 1'b0;
+  int closed_in_reset = 0;
+  int reset_checks = 0;
+
+  // Every clk flip-flop is in reset from the third edge after rst_n falls, so four edges with rst_n low
+  // leave a margin of one.
+  logic [3:0] reset_history = '1;
+  bit core_reset_held;
+  always @(posedge clk)
+    reset_history <= {reset_history[2:0], rst_n};
+  assign core_reset_held = reset_history == 4'b0000;
+  always @(negedge clk)
+    reset_checks += int'(core_reset_held);
 
   function automatic void report_error(input string message);
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -526,6 +558,10 @@ module parity_faults_tb;
     wait_until(100);
     if (probes_found != 3)
       end_run($sformatf("found %0d of the 3 row register gates of chains 1 to 3", probes_found));
+    if (reset_checks == 0)
+      end_run("no cycle of the core reset in which to check the clock gates");
+    if (closed_in_reset != 0)
+      report_error($sformatf("%0d clock gate cycles closed during the core reset", closed_in_reset));
     counting = 1'b1;
 
     // Configuration of the case
