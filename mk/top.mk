@@ -96,26 +96,42 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb implementation-inputs
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top_stage,top_route)
 
-# Timing repair on the extracted routed layout, and rerouting of the nets that it changed, in two rounds:
-# the first repairs everything on nets estimated from placement, the second sizes on the first one's
-# extraction with a setup margin and splits the two-pin nets whose extracted wires are too slow.
+# Timing repair on the extracted routed layout, and rerouting of the nets that it changed, in three rounds:
+# the first repairs everything on nets estimated from placement, the others size on the round before's
+# extraction with a setup margin and split the two-pin nets whose extracted wires are too slow. The third
+# splits the few long nets that the second one's router moved around its new repeaters (four pins up to
+# 367 ps at SS after the second round of route_17, from 131 split).
 TOP_ECO_MARGIN = 10
+# The routing session exits with 3 after DRT-1231 and is started again, at most three times.
 top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
-	PARTITION_DIR=$(PARTITION_DIR) $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
-	{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }
+	export ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+	PARTITION_DIR=$(PARTITION_DIR) && \
+	{ $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
+		{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }; } && \
+	rm -f $(TOP_BUILD)/logs/top_$(2)_route.log && \
+	for try in 1 2 3; do \
+		$(RUN_TOP_OPENROAD) flow/scripts/top_eco_route.tcl >> $(TOP_BUILD)/logs/top_$(2)_route.log 2>&1; \
+		status=$$?; [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -n 30 $(TOP_BUILD)/logs/top_$(2)_route.log; exit 1; }
 
 $(TOP_BUILD)/eco_1.inputs: $(TOP_BUILD)/route.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/route.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_eco.tcl)
+		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl)
 $(TOP_BUILD)/eco_1.odb: $(TOP_BUILD)/eco_1.inputs
 	$(call top_eco_round,route,eco_1,0,full)
 
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/eco_1.odb implementation-inputs
+$(TOP_BUILD)/eco_2.inputs: $(TOP_BUILD)/eco_1.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/eco_1.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_eco.tcl mk/top.mk)
+		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl mk/top.mk)
+$(TOP_BUILD)/eco_2.odb: $(TOP_BUILD)/eco_2.inputs
+	$(call top_eco_round,eco_1,eco_2,$(TOP_ECO_MARGIN),sizing)
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/eco_2.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/eco_2.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
+		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl mk/top.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	$(call top_eco_round,eco_1,eco,$(TOP_ECO_MARGIN),sizing)
+	$(call top_eco_round,eco_2,eco,$(TOP_ECO_MARGIN),sizing)
 
 # Fill, final database, DEF and parasitics, then the GDS of the assembled block. KLayout reads the DEF
 # with the platform's layer map and finds the LEFs relative to the DEF's folder. With the placed views

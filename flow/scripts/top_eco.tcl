@@ -1,4 +1,4 @@
-# desna_ce timing repair on the extracted routed layout, and rerouting of the nets it changed
+# desna_ce timing repair on the extracted routed layout, up to the database whose changed nets top_eco_route.tcl routes
 source [file join [file dirname [info script]] top_setup.tcl]
 
 set extraction_rules $platform_dir/rcx_patterns.rules
@@ -16,22 +16,7 @@ if {$repair_mode ni {full sizing}} {
     error "ECO: unknown mode $repair_mode"
 }
 
-# timing, size and utilization of a stage, for the run table
-proc report_stage {stage} {
-    global report_dir
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
-        > $report_dir/${stage}_setup.rpt
-    report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
-        > $report_dir/${stage}_hold.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
-    set metrics [open $report_dir/${stage}_metrics.txt w]
-    puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-    puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-    puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-    puts $metrics "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
-    close $metrics
-    puts "$stage: [string map {\n ", "} [string trim [exec cat $report_dir/${stage}_metrics.txt]]]"
-}
+source [file join [file dirname [info script]] top_eco_procs.tcl]
 
 set ::clock_tree_built 1
 load_stage $input_stage
@@ -39,26 +24,27 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_test_exceptions
 
-# cells, connections and wires as routed
-set decoder [odb::dbWireDecoder]
-proc wire_signature {net} {
-    global decoder
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
+# Threshold-voltage variants share their pins and routing obstructions, so a cell swapped to one keeps
+# its wires.
+proc footprint {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
     }
-    $decoder begin $wire
-    set shapes {}
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_POINT} {
-            lappend shapes [$decoder getPoint]
-        } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
-            lappend shapes via
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     return $shapes
 }
 
+# cells, connections and wires as routed
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -98,11 +84,12 @@ set_test_exceptions
 report_stage ${output_stage}_before_repair
 
 if {$repair_mode eq "sizing"} {
-    # The pins over the slew limit on the extracted wires, and the long two-pin nets within 15% of the kit's
+    # The pins over the slew limit on the extracted wires, and the long two-pin nets within 25% of the kit's
     # 320 ps. The resizer estimates a wire from placement with the layers' mean resistance, so it took the
     # symbol bus's 165 um pieces beside the spine for sound, while the router ran them up the spine on M3
     # (5.6 kOhm; 36 pins up to 454 ps at SS in eco_5). With the violators alone, five pieces that had been
-    # just under the limit ended at 323 to 335 ps after this round's reroute.
+    # just under the limit ended at 323 to 335 ps after this round's reroute. Within 15%, the router moved
+    # two pieces at 261 and 271 ps around the new repeaters, to 326 and 361 ps (eco_9).
     report_check_types -max_slew -violators > $report_dir/${output_stage}_slow_pins.rpt
     set slow_pins {}
     set handle [open $report_dir/${output_stage}_slow_pins.rpt]
@@ -125,7 +112,7 @@ if {$repair_mode eq "sizing"} {
         set found [get_pins [$load getName]]
         set pin [get_full_name $found]
         set slew [get_property $found slew_max]
-        if {$slew > 0.85 * $slew_limit && ![dict exists $slow_pins $pin]} {
+        if {$slew > 0.75 * $slew_limit && ![dict exists $slow_pins $pin]} {
             dict set slow_pins $pin $slew
         }
     }
@@ -139,6 +126,39 @@ if {$repair_mode eq "sizing"} {
     global_route -start_incremental
     repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -setup_margin $setup_margin -verbose
     global_route -end_incremental
+
+    # threshold voltages only, kept aside
+    # A swap between threshold voltages needs no new wire, so the database with only those changes and the
+    # input's wires is written here. It stands for the round if the router later gives way.
+    set swaps_only 1
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            set swaps_only 0
+            continue
+        }
+        set master [lindex [dict get $cells $name] 0]
+        if {$master ne [[$inst getMaster] getName] &&
+            [footprint [[ord::get_db] findMaster $master]] ne [footprint [$inst getMaster]]} {
+            set swaps_only 0
+        }
+    }
+    if {$swaps_only} {
+        foreach {name copy} $saved_wires {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set restored [odb::dbWire_create $block]
+            $restored append $copy
+            $restored attach $net
+        }
+        write_db $build_dir/${output_stage}_swaps.odb
+        report_stage ${output_stage}_swaps
+    } else {
+        file delete $build_dir/${output_stage}_swaps.odb
+        puts "ECO: sizing changed a cell's pins, so no database of swaps alone is kept"
+    }
 }
 
 # Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
@@ -280,26 +300,6 @@ foreach inst $frozen {
 check_placement -verbose
 global_connect
 
-# Threshold-voltage variants share their pins and routing obstructions, so a cell swapped to one keeps
-# its wires.
-proc footprint {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $shapes
-}
-
 set db [ord::get_db]
 set added 0
 set resized 0
@@ -382,125 +382,14 @@ unsuppress_message ODB 62
 unset saved_wires
 puts "ECO: $added cells added, $resized resized ($swapped with the same pins), $removed removed, [dict size $rerouted] nets to reroute"
 
-# The global router skips every net that has a wire, so only the changed nets are routed and get new guides.
-# It gets M8 at no capacity, as in routing, or it takes M7 over the partitions as blocked.
-global_routing_layers
-global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
-signal_routing_layers
-
-# incremental detailed route
-# The router can stop with DRT-1231 at a pin without an access point, on a net that kept its old wire. The
-# nets of every cell within 2 um of that pin (4 and 6 um on later tries) then lose their wires too, and
-# both routers run again in this session. In eco_8 that finished, but with 25 shorts that the router did
-# not clear, so the count printed below must be read.
-set attempts 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -output_maze $build_dir/${output_stage}_maze.log \
-            -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$repair_mode eq "sizing" && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-        # Started again in the same session after DRT-1231, the router left 1,570 and 1,110 violations that
-        # it did not clear (route_17's second round, tried twice). The second round is then dropped, and the
-        # first round's database, parasitics and reports stand for this stage.
-        puts "ECO: DRT-1231 at $pin in the second round, which is dropped: $input_stage stands as $output_stage"
-        file copy -force $build_dir/$input_stage.odb $build_dir/$output_stage.odb
-        file copy -force $build_dir/$input_stage.spef $build_dir/$output_stage.spef
-        foreach report {setup.rpt hold.rpt electrical.rpt metrics.txt drc.rpt} {
-            file copy -force $report_dir/${input_stage}_$report $report_dir/${output_stage}_$report
-        }
-        exit 0
-    }
-    incr attempts
-    if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-        error $message
-    }
-    # The router names the pin as the database does, with escaped brackets, and the timer without.
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL" && [llength [set found [get_pins -quiet $pin]]] == 1} {
-        set inst [[sta::sta_to_db_pin $found] getInst]
-    }
-    if {$inst eq "NULL"} {
-        error "ECO: no cell for pin $pin"
-    }
-    # The cell itself moves a site or two, with room kept on each side, so that its pins get access points,
-    # and every cell that the legalizer moves for it loses its wires too. Freeing the wires around it alone
-    # did not give the pin an access point in the run from a clean clone, nor in eco_4.
-    set locations [dict create]
-    foreach other [$block getInsts] {
-        dict set locations [$other getName] [$other getLocation]
-    }
-    dpl::set_padding_inst $inst 2 2
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
-    detailed_placement -max_displacement {10 2}
-    set displaced 0
-    foreach other [$block getInsts] {
-        if {[dict get $locations [$other getName]] eq [$other getLocation]} continue
-        incr displaced
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            dict set rerouted [$net getName] 1
-        }
-    }
-    puts "ECO: $displaced cells moved to give [$inst getName] room"
-    set reach [expr {[$block micronsToDbu 2.0] * $attempts}]
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    set freed 0
-    foreach other [$block getInsts] {
-        set bounds [$other getBBox]
-        if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-            dict set rerouted [$net getName] 1
-        }
-    }
-    puts "ECO: DRT-1231 at $pin, $freed more nets around it to reroute"
-    global_routing_layers
-    global_route -congestion_report_file $report_dir/${output_stage}_congestion.rpt -verbose
-    signal_routing_layers
-}
-check_antennas
-
-set others 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $rerouted $name]} continue
-    if {[dict get $signatures $name] ne [wire_signature $net]} {
-        incr others
+# The routing runs in a session of its own (top_eco_route.tcl), which top.mk starts again after DRT-1231.
+set handle [open $build_dir/${output_stage}_signatures.txt w]
+dict for {name signature} $signatures {
+    if {![dict exists $rerouted $name]} {
+        puts $handle "$name $signature"
     }
 }
-puts "ECO: [detailed_route_num_drvs] routing violations, $others other nets rerouted by the router"
+close $handle
+file delete $build_dir/${output_stage}_retry.txt
+write_db $build_dir/${output_stage}_unrouted.odb
 
-# The second extraction damages the wires as well, so the database is written before it.
-write_db $build_dir/$output_stage.odb
-
-# timing on the new wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/$output_stage.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$output_stage.spef
-}
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-set_test_exceptions
-report_stage $output_stage
