@@ -248,9 +248,12 @@ if {$repair_mode eq "full"} {
         set driver [lindex [lmap iterm [$net getITerms] {expr {$iterm ne $load ? $iterm : [continue]}}] 0]
         lassign [[$driver getInst] getLocation] x0 y0
         lassign [[$load getInst] getLocation] x1 y1
-        set name eco_repeater_$split
+        set name ${output_stage}_split_$split
         set buffer [odb::dbInst_create $block $repeater_master $name]
         set half [odb::dbNet_create $block ${name}_net]
+        if {$buffer eq "NULL" || $half eq "NULL"} {
+            error "ECO: $name is taken"
+        }
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
         $load disconnect
