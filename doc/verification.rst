@@ -334,7 +334,11 @@ have the right parity. The run checks:
   the run), the clear with random data and strobes. The values read, with a last read after the packet, must add
   up to 589, so an increment lost at a clear or counted twice fails the run;
 * PARITY_ERRORS read as 0 after that, PACKETS 6, DROPS 0 and STATUS 0;
-* exactly 809 row loads held, and exactly three gates found.
+* exactly 809 row loads held, and exactly three gates found;
+* every clock gate on ``clk`` open in each cycle of the opening core reset in which all flip-flops are in
+  reset, that is from the fourth edge with ``rst_n`` low (the specification's reset entry takes three). The
+  gates of the merge's FIFO entries and matrix register are left out, since the registers behind them have
+  no reset and their gates take none.
 
 A plan that breaks the rule above, fewer than 512 faults before the last packet or a gate that is not found stops
 the run before it starts. A watchdog stops it 8,000 cycles after the stimulus.
@@ -353,18 +357,21 @@ its output in build/bench_work/signoff_top/, of ``signoff run signoff/ce_chain.t
 The bench and mutant rows of both levels' benches were measured again after ``low_shift`` gained its rail fields,
 by ``signoff run signoff/desna_ce.toml --only design,bench -j 4``, ``--only mutants -j 4`` and ``signoff run
 signoff/ce_chain.toml --only design,bench -j 4``, each with its own output folder under build/signoff/. The
-coverage rows and the partition's mutant row are from the earlier runs and were not repeated.
+coverage rows and the partition's mutant row are from the earlier runs and were not repeated. After the parity
+fault bench gained its clock gate check, ``signoff run signoff/desna_ce.toml --only design,bench,coverage,mutants
+-j 4`` ran again (output in build/signoff_mut2/): the bench, coverage and control rows came out the same, and
+the mutant row is from that run.
 
 =========================  ==================================================================================
 check                      result
 =========================  ==================================================================================
 bench                      10 of 10 runs pass, 4.83 s of simulation in all (``low_shift`` 0.85 s);
                            ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
-parity fault bench         pass, 0.54 s processor time (``tb/run_bench.sh``)
+parity fault bench         pass, 0.80 s processor time (``tb/run_bench.sh``)
 line coverage              99.6% (1,086 of 1,090), the same with the main bench alone
 branch coverage            99.2% (500 of 504), the same with the main bench alone
-mutants                    25 of 30 caught (26 needed), 22 of them by the main bench alone, 2 more proved
-                           equivalent and replaced; the five survivors are listed below
+mutants                    27 of 30 caught (26 needed), 22 of them by the main bench alone, 2 more proved
+                           equivalent and replaced; the three survivors are listed below
 mutants in control logic   20 of 20 caught
 partition, bench           10 of 10 runs pass, 4.05 s of simulation in all
 partition, mutants         28 of 30 caught, control logic 19 of 20 (2 more set aside), which passes
@@ -373,7 +380,11 @@ partition, mutants         28 of 30 caught, control logic 19 of 20 (2 more set a
 The lines and branches not reached are the saturation of the event counters at 0xFFFF, the drop of a waiting
 packet in the combiner's per-chain report (ce_noise_combiner line 181), the saturation of THRESHOLD (line 379) and
 the test mode bypass of the reset synchronizer. The parity fault bench catches three mutants that the main bench
-cannot: the read decode of PARITY_ERRORS, the parity compare of chain 2, and bit 9 of the count stuck at 0.
+cannot: the read decode of PARITY_ERRORS, the parity compare of chain 2, and bit 9 of the count stuck at 0. Its
+clock gate check catches two more: the reset term of chain 0's row register gate stuck at 0, and chain 3's
+copy of the reset for the threshold unit stuck high, which also holds the unit's gates closed in reset. Neither
+changes a port (see below), but each breaks the specification's rule that a gate is open while its reset is
+asserted.
 
 The partition's survivors are ``reach[14]`` of the row output stuck at 0 in stream 1 Q and inverted in the carry
 test of stream 3 Q, which can only matter for a component of 2**29 or more, and the reset term of the transform's
@@ -402,13 +413,16 @@ chain 2 left out of the parity compare                      parity fault bench: 
 PARITY_ERRORS read at word 12                               parity fault bench: reads 0
 one count per row of chain 1 instead of per matrix          parity fault bench: 288 after packet 4
 a clear that drops the increment of its own cycle           parity fault bench: 576 of 589 counted
+row register gates with their reset tied off                parity fault bench: 20 gate cycles closed in
+                                                            the reset, at ``u_chain0`` first
+every gate's reset term removed in ``clock_gate``           parity fault bench: 700 gate cycles closed
 ==========================================================  ==============================================
 
 Mutants that no test can catch
 ------------------------------
 
-The sign-off mutant check leaves the five mutants below alive, with the parity fault bench and without it. None
-of them can change a port in a run that the main bench can make, for the reasons given.
+The main bench leaves the five mutants below alive, and the parity fault bench catches the last two with its
+clock gate check. None of them can change a port in a run that the main bench can make, for the reasons given.
 
 Each was also compared once, output port by output port in every cycle, valid or not, against the unmutated
 design, under stimuli built to reach its logic (rail fields at ROW_SHIFT 8 to 10, fields back to back at every
@@ -489,7 +503,10 @@ target                  reads (make variable, default)                     passe
 ``xcheck``              the RTL of designs/desna_ce.json                   no control output is unknown after
                                                                            reset
 ``flat-timing``         final.v and final.spef of both levels              flat setup and hold slack is not
-                        (``FLAT_*``)                                       negative, and every partition port
+                        (``FLAT_*``)                                       negative, every scan flop's SE is 0
+                                                                           in the functional mode, every SI
+                                                                           pin has a timed path in the shift
+                                                                           mode, and every partition port
                                                                            meets its budgeted slack
 ``check-targets``       ``CE_CHECK_NETLIST``, ``TOP_CHECK_NETLIST``,       SLVT at most 25% of the cells,
                         ``LATENCY_NETLIST`` (build/desna_ce/1_synth.v),    matrix latency at most 4 cycles,
@@ -559,13 +576,45 @@ The clocks are propagated (``FLAT_CLOCKS=ideal`` before the trees are built). Ev
 and hold WNS and TNS, and a negative WNS fails. The five worst paths of each kind go to the session's .paths
 file under build/checks/flat_timing/.
 
-Two more sessions time the partition alone with constraints/ce_chain_func.sdc, at SS and FF. The slack of a
-partition port is taken at the pins that the port's net reaches inside the partition: the loads of an input
-(the port buffer) or the driver of an output. The flat sessions take the slack at the same pins under each
-instance. The budgeted slack is the partition's own, setup at SS and hold at FF, and a bit whose flat slack is
-below it fails. So does a bit that has a timed path alone but none in the flat block. The table is written to
-runs/budget_table.csv, one row per bit and instance, and runs/budget_table.rst, one row per port and instance
-with its worst bit.
+In the functional mode ``scan_en`` is held at 0, so every scan flop takes D. The Liberty of the ASAP7 scan
+flops still has a setup and hold check at SI that applies whatever SE is, and left in, it times the scan
+links from one partition's last lockup latch, which opens on the falling edge, into the next partition's
+first flop, paths that carry data only while shifting. The functional sessions therefore take every scan
+flop's SI pin out of timing with ``set_false_path -to``, after checking in the same session that the SE pin of
+every cell with an SI pin is at the constant 0 once the mode's case analysis has propagated
+(``sta::pin_sim_logic_value``). An SE pin at any other value, an SI pin on a cell without SE, or no SI pin at
+all stops the session, and the check fails with the pins named; the session's .scan_enable file lists them
+all. For a trial on a bad input, ``FLAT_UNSET_CASE=scan_en`` drops the case analysis of ``scan_en`` after the
+SDC is read.
+
+The scan links are left to the shift mode. The shift constraints hold ``scan_en`` at 1 on the port, and the
+constant then also reaches the SE pins of the clock gates, where OpenSTA disables the CLK to GCLK edges
+(``report_disabled_edges`` gives the constant on SE as the reason), so the flops behind the gates have no
+clock. Timed that way, 31,267 of the flat block's 34,174 SI pins have no timed path in the final netlists, and
+6,596 of the partition's 6,907 when it is timed alone (run flat_budget_bad). The shift sessions therefore drop the case analysis of
+``scan_en`` after the SDC is read and put the constant 1 on the SE pin of every cell with an SI pin instead;
+``test_mode`` keeps the SDC's. In both netlists ``scan_en`` reaches only SE pins, of scan flops and of clock
+gates, so the change leaves the gates' SE free and nothing else, and the gates pass the clock. The SDC's mean
+clock arrival is taken while it is read, before the move, so in the shift sessions the port budgets count
+from the mean of the registers outside the clock gates (521 of the partition's 6,923, 1.2 ps later at FF than
+the mean of all), as in any session that reads the shift constraints unchanged. Each shift session
+then checks that every SI pin has a timed setup path and a timed hold path. A pin without one stops the
+session and the check fails with the pins named; the session's .scan_paths file lists them all. In the final
+netlists all 34,174 SI pins of the flat block and all 6,907 of the partition are timed (run
+flat_budget_final, a trial with the derived budgets that were not committed; runs are under build/). For a trial on a bad input, ``FLAT_SCAN_ENABLE_AT=port`` leaves the case analysis on the
+port.
+
+Four more sessions time the partition alone with constraints/ce_chain_func.sdc and ce_chain_shift.sdc, at SS
+and FF. The slack of a partition port is taken at the pins that the port's net reaches inside the partition:
+the loads of an input (the port buffer) or the driver of an output. The flat sessions take the slack at the
+same pins under each instance. The budgeted slack is the partition's own in the same mode, setup at SS and
+hold at FF, and a bit whose flat slack is below it fails. So does a bit that has a timed path alone but none in
+the flat block. The ``scan_in`` and ``scan_out`` rows compare the shift sessions, because the functional mode
+no longer times the scan links, and every other row compares the functional ones; the table's mode column
+says which. The partition's constraints count ``scan_in`` from the falling edge, on which the lockup latch of
+the chain ahead opens, and their budgets are derived from the flat block (*Desna-CE physical plan*, "Budgets
+derived from the flat block"). The table is written to runs/budget_table.csv, one row per bit and instance,
+and runs/budget_table.rst, one row per port and instance with its worst bit.
 
 Other targets
 ~~~~~~~~~~~~~
@@ -640,4 +689,11 @@ RTL copy with one more spine register for the northern    FAIL matrix latency fo
 chains, synthesized like the top                          stages
 floorplan with 13 um channels                             FAIL on all four channels
 missing netlist, database or parasitics                   FAIL with the missing path
+functional flat timing with the case analysis of          FAIL in all four functional sessions: SE at X on
+``scan_en`` dropped (``FLAT_UNSET_CASE=scan_en``)         all 6,907 scan flops of the partition and all
+                                                          34,174 of the flat block, the first five named
+shift flat timing with the case analysis left on          FAIL in all four shift sessions: 6,596 of the
+``scan_en``'s port (``FLAT_SCAN_ENABLE_AT=port``)         partition's 6,907 SI pins and 31,267 of the flat
+                                                          block's 34,174 without a timed path, the first
+                                                          five named, and no budget table (flat_budget_bad)
 ========================================================  =================================================

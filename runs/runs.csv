@@ -109,3 +109,9 @@ desna_ce_eco_8,second top ECO round of route_17 (DRT-1231 at a FIFO flop SE pin;
 ce_chain_signoff_release,partition sign-off in the release run (SIGNOFF PASS; 29 checks; same final DEF as eco_6),4.6,0.0,6.0,0,0,48171,51.9
 desna_ce_signoff_release,top sign-off in the release run on route_17/eco_7 (26 passed; open slack -2.6 ps; 40 slew pins; mutants 25 of 30; record stale),-2.6,,7.8,0,0,31658,
 desna_ce_signoff_release_record,the same with --record (SIGNOFF OPEN; 26 passed; open slack; electrical; mutants),-2.6,,7.8,0,0,31658,
+desna_ce_eco_9,second top ECO round of route_17 routed in a new session after DRT-1231 (68 split; 0 violations; 2 slew pins),9.0,0.0,8.9,0,0,,
+desna_ce_eco_10,second top ECO round with long nets split from 75% of the slew limit (131 split; 0 violations; 4 slew pins),8.0,0.0,9.2,0,0,,
+desna_ce_eco_11,third top ECO round on eco_10 (18 split; 0 violations; no slew pin),10.6,0.0,7.7,0,0,,
+desna_ce_signoff_eco_9,top sign-off on eco_9 (27 passed; slack and mutants pass with their pending rows stale; 2 slew pins),,,,0,0,,
+desna_ce_signoff_clean_clone,top sign-off in the clean-clone make signoff at 97b0846 (29 passed; electrical failed only on its stale pending row),10.6,,8.3,0,0,,
+ce_chain_signoff_clean_clone,partition sign-off in the same run (SIGNOFF PASS; 29 checks),4.6,0.0,6.0,0,0,,

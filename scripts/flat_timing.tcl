@@ -54,7 +54,7 @@ proc worst {values} {
 }
 
 # ---------------------------------------------------------------------------------------------------
-# One session, one corner: FLAT_SESSION is "flat MODE CORNER" or "partition func CORNER"
+# One session, one corner: FLAT_SESSION is "flat MODE CORNER" or "partition MODE CORNER"
 # ---------------------------------------------------------------------------------------------------
 
 if {[info exists ::env(FLAT_SESSION)]} {
@@ -178,6 +178,80 @@ if {[info exists ::env(FLAT_SESSION)]} {
         set_timing_derate -early -cell_delay 0.90 $memories
         set_timing_derate -late -cell_delay 1.10 $memories
     }
+
+    # For a trial of the proof below, FLAT_UNSET_CASE names ports whose case analysis is dropped after
+    # the SDC. Leaving scan_en free must fail every functional session.
+    foreach port [setting FLAT_UNSET_CASE ""] {
+        unset_case_analysis [get_ports $port]
+    }
+
+    # scan flops: every SI pin and the SE pin of its cell
+    set scan_inputs [get_pins -hierarchical -filter "lib_pin_name == SI" *]
+    set enables {}
+    foreach pin [get_pins -hierarchical -filter "lib_pin_name == SE" *] {
+        dict set enables [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set scan_enables {}
+    set faults {}
+    foreach pin $scan_inputs {
+        set flop [get_cells -quiet -of_objects $pin]
+        if {![llength $flop] || ![dict exists $enables [get_full_name $flop]]} {
+            lappend faults "[get_full_name $pin] (no SE pin on its cell)"
+            continue
+        }
+        lappend scan_enables [dict get $enables [get_full_name $flop]]
+    }
+    if {![llength $scan_inputs]} {
+        error "scan flops: no SI pins found"
+    }
+
+    # scan enable proof
+    if {$mode eq "func"} {
+        set values {}
+        foreach pin $scan_enables {
+            set value [sta::pin_sim_logic_value $pin]
+            dict incr values $value
+            if {$value ne "0"} {
+                lappend faults "[get_full_name $pin] ($value)"
+            }
+        }
+        set proof [file rootname $output].scan_enable
+        set handle [open $proof w]
+        puts $handle "SI pins: [llength $scan_inputs]"
+        puts $handle "SE values: $values"
+        puts $handle "SE pins not at 0: [llength $faults]"
+        puts $handle [join $faults "\n"]
+        close $handle
+        if {[llength $faults]} {
+            error "scan enable proof: [llength $faults] of [llength $scan_inputs] scan flops have SE not at 0\
+                   ([join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}]), all in $proof"
+        }
+
+        # SI is not timed in the functional mode. scan_en is held at 0 there, so every scan flop takes D and
+        # SI changes no register, but the Liberty's unconditional SI checks would still time the scan links
+        # as functional paths. The proof above shows SE at 0 on every scan flop in this session.
+        set_false_path -to $scan_inputs
+    }
+
+    # Held at 1 on the port, scan_en reaches the clock gates' SE pins too, and OpenSTA then disables their
+    # CLK to GCLK arcs, so the flops behind the gates have no clock. The shift sessions move the constant to
+    # the scan flops' SE pins and leave scan_en free, so the gates pass the clock. FLAT_SCAN_ENABLE_AT=port
+    # keeps the SDC's case analysis on the port, for a trial of the scan path proof below.
+    set enable_at [setting FLAT_SCAN_ENABLE_AT leaves]
+    if {$enable_at ni {leaves port}} {
+        error "FLAT_SCAN_ENABLE_AT is $enable_at, not leaves or port"
+    }
+    if {$mode eq "shift"} {
+        if {[llength $faults]} {
+            error "scan enable: [llength $faults] SI pins without an SE pin on their cell\
+                   ([join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}])"
+        }
+        if {$enable_at eq "leaves"} {
+            unset_case_analysis [get_ports scan_en]
+            set_case_analysis 1 $scan_enables
+        }
+    }
+
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
     }
@@ -238,9 +312,38 @@ if {[info exists ::env(FLAT_SESSION)]} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
     report_parasitic_annotation >> $paths
 
+    # scan path proof: in the shift mode every SI pin has a timed setup and hold path
+    if {$mode eq "shift"} {
+        set untimed {}
+        foreach pin $scan_inputs {
+            set sides {}
+            foreach side {max min} {
+                if {[slack_value [get_property $pin slack_$side]] eq "none"} {
+                    lappend sides [dict get {max setup min hold} $side]
+                }
+            }
+            if {[llength $sides]} {
+                lappend untimed "[get_full_name $pin] (no [join $sides { or }] path)"
+            }
+        }
+        set timed [expr {[llength $scan_inputs] - [llength $untimed]}]
+        set proof [file rootname $output].scan_paths
+        set handle [open $proof w]
+        puts $handle "SI pins: [llength $scan_inputs]"
+        puts $handle "SI pins with a timed setup and hold path: $timed"
+        puts $handle "SI pins without: [llength $untimed]"
+        puts $handle [join $untimed "\n"]
+        close $handle
+        if {[llength $untimed]} {
+            error "scan path proof: [llength $untimed] of [llength $scan_inputs] SI pins have no timed path\
+                   ([join [lrange $untimed 0 4] {, }][expr {[llength $untimed] > 5 ? ", ..." : ""}]), all in $proof"
+        }
+    }
+
     set result [open $output.new w]
     puts $result [list summary unannotated [llength $bare]]
     puts $result [list summary partial [llength $partial]]
+    puts $result [list summary scan_flops [llength $scan_inputs]]
     foreach {kind side} {setup max hold min} {
         puts $result [list summary ${kind}_wns [slack_value [sta::time_sta_ui [sta::worst_slack_cmd $side]]]]
         puts $result [list summary ${kind}_tns [slack_value [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]]
@@ -251,7 +354,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     # flat session finds the partition session's pins under each instance. Setup is judged at the slow
     # corner and hold at the fast one.
     set property [expr {$corner eq "slow" ? "slack_max" : "slack_min"}]
-    if {$mode eq "func" && $role eq "partition"} {
+    if {$role eq "partition"} {
         foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
             if {[llength [get_clocks -quiet $port]]} continue
             set direction [get_property [get_ports $port] direction]
@@ -270,8 +373,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
             }
             puts $result [list port - $port $direction [worst $slacks] $leaves]
         }
-    } elseif {$mode eq "func"} {
-        set budget [open [file join [file dirname $output] partition_func_$corner.txt]]
+    } else {
+        set budget [open [file join [file dirname $output] partition_${mode}_$corner.txt]]
         set lines [split [read $budget] "\n"]
         close $budget
         foreach line $lines {
@@ -334,12 +437,11 @@ if {$clocks ne "propagated"} {
 
 file mkdir $work
 set sessions {}
-foreach corner $corners {
-    lappend sessions [list partition func $corner]
-}
-foreach mode $modes {
-    foreach corner $corners {
-        lappend sessions [list flat $mode $corner]
+foreach role {partition flat} {
+    foreach mode $modes {
+        foreach corner $corners {
+            lappend sessions [list $role $mode $corner]
+        }
     }
 }
 
@@ -354,7 +456,16 @@ foreach session $sessions {
     set status [catch {exec timeout $timeout sta -no_init -no_splash -exit $script > [file join $work $name.log] 2>@1}]
     unset ::env(FLAT_SESSION)
     if {$status || ![file exists $output]} {
-        verdict "session $name" 0 "no result, see [file join $work $name.log]"
+        set reason ""
+        if {![catch {open [file join $work $name.log]} handle]} {
+            foreach line [split [read $handle] "\n"] {
+                if {[string match Error* $line]} {
+                    set reason "$line; "
+                }
+            }
+            close $handle
+        }
+        verdict "session $name" 0 "no result, ${reason}see [file join $work $name.log]"
         continue
     }
     set handle [open $output]
@@ -382,6 +493,13 @@ foreach session $sessions {
     set partial [dict get $summary partial]
     verdict "$label parasitics" [expr {$unannotated == 0 && $partial == 0}] \
         "$unannotated loaded drivers without parasitics, $partial partially annotated, see [file join $work $name.annotation]"
+    if {$mode eq "func"} {
+        verdict "$label scan enable" [expr {[dict get $summary scan_flops] > 0}] \
+            "SE at 0 on all [dict get $summary scan_flops] scan flops, their SI pins not timed, see [file join $work $name.scan_enable]"
+    } else {
+        verdict "$label scan paths" [expr {[dict get $summary scan_flops] > 0}] \
+            "all [dict get $summary scan_flops] SI pins have a timed setup and hold path, see [file join $work $name.scan_paths]"
+    }
     foreach kind {setup hold} {
         set wns [dict get $summary ${kind}_wns]
         set tns [dict get $summary ${kind}_tns]
@@ -394,32 +512,36 @@ foreach session $sessions {
     }
 }
 
-# Budget table: flat slack at every partition port of every instance beside the partition's own
+# Budget table: flat slack at every partition port of every instance beside the partition's own. The
+# functional mode does not time SI, so the scan ports' rows come from the shift mode.
+set scan_ports {scan_in scan_out}
 set budget {}
 set flat {}
-foreach corner $corners {
-    set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
-    if {[dict exists $results partition_func_$corner]} {
-        foreach line [dict get $results partition_func_$corner] {
-            if {[lindex $line 0] eq "port"} {
-                lassign $line - - port direction slack
-                dict set budget $port direction $direction
-                dict set budget $port $kind $slack
+foreach mode $modes {
+    foreach corner $corners {
+        set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+        if {[dict exists $results partition_${mode}_$corner]} {
+            foreach line [dict get $results partition_${mode}_$corner] {
+                if {[lindex $line 0] eq "port"} {
+                    lassign $line - - port direction slack
+                    dict set budget $mode $port direction $direction
+                    dict set budget $mode $port $kind $slack
+                }
+            }
+        }
+        if {[dict exists $results flat_${mode}_$corner]} {
+            foreach line [dict get $results flat_${mode}_$corner] {
+                if {[lindex $line 0] eq "port"} {
+                    lassign $line - inst port direction slack
+                    dict set flat $mode $inst $port $kind $slack
+                }
             }
         }
     }
-    if {[dict exists $results flat_func_$corner]} {
-        foreach line [dict get $results flat_func_$corner] {
-            if {[lindex $line 0] eq "port"} {
-                lassign $line - inst port direction slack
-                dict set flat $inst $port $kind $slack
-            }
-        }
+    if {![dict exists $budget $mode] || ![dict exists $flat $mode]} {
+        verdict "budget table" 0 "no port slacks from the $mode sessions"
+        exit 1
     }
-}
-if {![dict size $budget] || ![dict size $flat]} {
-    verdict "budget table" 0 "no port slacks from the functional sessions"
-    exit 1
 }
 
 # Each bit is judged on its own, and the .rst table gives each port's bit with the least margin. A port
@@ -436,38 +558,39 @@ proc margin {flat_slack budget_slack} {
 
 file mkdir [file dirname $table]
 set csv [open $table.csv w]
-puts $csv "instance,port,direction,flat_setup_ps,budget_setup_ps,flat_hold_ps,budget_hold_ps"
+puts $csv "instance,port,direction,mode,flat_setup_ps,budget_setup_ps,flat_hold_ps,budget_hold_ps"
 set rows {}
-foreach inst [lsort [dict keys $flat]] {
+foreach inst [lsort [dict keys [dict get $flat func]]] {
     set groups {}
-    foreach port [lsort -dictionary [dict keys $budget]] {
-        set direction [dict get $budget $port direction]
+    foreach port [lsort -dictionary [dict keys [dict get $budget func]]] {
+        set direction [dict get $budget func $port direction]
+        set group [regsub {\[\d+\]$} $port ""]
+        set mode [expr {$group in $scan_ports ? "shift" : "func"}]
         set values {}
         set bit_margin 1e9
         foreach kind {setup hold} {
             set budget_slack none
-            if {[dict exists $budget $port $kind]} {
-                set budget_slack [dict get $budget $port $kind]
+            if {[dict exists $budget $mode $port $kind]} {
+                set budget_slack [dict get $budget $mode $port $kind]
             }
             set flat_slack none
-            if {[dict exists $flat $inst $port $kind]} {
-                set flat_slack [dict get $flat $inst $port $kind]
+            if {[dict exists $flat $mode $inst $port $kind]} {
+                set flat_slack [dict get $flat $mode $inst $port $kind]
             }
             lappend values $flat_slack $budget_slack
             set bit_margin [expr {min($bit_margin, [margin $flat_slack $budget_slack])}]
         }
-        puts $csv [join [list $inst $port $direction {*}$values] ,]
-        set group [regsub {\[\d+\]$} $port ""]
+        puts $csv [join [list $inst $port $direction $mode {*}$values] ,]
         if {![dict exists $groups $group] || $bit_margin < [lindex [dict get $groups $group] 0]} {
-            dict set groups $group [list $bit_margin $port $direction {*}$values]
+            dict set groups $group [list $bit_margin $port $direction $mode {*}$values]
         }
     }
     dict for {group entry} $groups {
-        lassign $entry bit_margin port direction flat_setup budget_setup flat_hold budget_hold
+        lassign $entry bit_margin port direction mode flat_setup budget_setup flat_hold budget_hold
         set passed [expr {$bit_margin >= 0}]
         verdict "budget $inst/$group" $passed \
-            "worst bit $port: setup $flat_setup flat, $budget_setup budget; hold $flat_hold flat, $budget_hold budget (ps)"
-        lappend rows [list $inst $group $direction $port $flat_setup $budget_setup $flat_hold $budget_hold \
+            "worst bit $port ($mode): setup $flat_setup flat, $budget_setup budget; hold $flat_hold flat, $budget_hold budget (ps)"
+        lappend rows [list $inst $group $direction $mode $port $flat_setup $budget_setup $flat_hold $budget_hold \
                           [expr {$passed ? "met" : "missed"}]]
     }
 }
@@ -478,10 +601,17 @@ puts $rst "Partition port budgets"
 puts $rst "======================"
 puts $rst ""
 puts $rst "For every port of each ``$partition`` instance, the table gives the slack in the flat block next to the slack"
-puts $rst "of the partition timed alone against its own functional constraints, which is the budgeted slack. Setup"
-puts $rst "is taken at the slow corner and hold at the fast one, in ps. Each row gives the bit of the port with the"
-puts $rst "least margin, and [file tail $table].csv lists every bit. A port meets its budget when the flat slack is at"
-puts $rst "least the budgeted slack. \"none\" marks a port without a timed path."
+puts $rst "of the partition timed alone against its own constraints of the same mode, which is the budgeted slack."
+puts $rst "Setup is taken at the slow corner and hold at the fast one, in ps. Each row gives the bit of the port with"
+puts $rst "the least margin, and [file tail $table].csv lists every bit. A port meets its budget when the flat slack is"
+puts $rst "at least the budgeted slack. \"none\" marks a port without a timed path."
+puts $rst ""
+puts $rst "The mode column gives the mode that each row comes from. The [join [lmap port $scan_ports {string cat ``$port``}] { and }] rows"
+puts $rst "come from the shift mode, the flat block with the top's shift constraints against the partition alone with"
+puts $rst "its own. Every other row comes from the functional mode, which does not time the scan flops' SI pins:"
+puts $rst "``scan_en`` is held at 0 there, and each functional session checks that every scan flop's SE pin is at 0"
+puts $rst "before it leaves SI out. The shift sessions hold the scan flops' SE pins at 1 in place of ``scan_en``, so"
+puts $rst "that the clock gates pass the clock, and each checks that every SI pin has a timed setup and hold path."
 puts $rst ""
 puts $rst "This page and [file tail $table].csv are written by scripts/flat_timing.tcl (make flat-timing)."
 puts $rst ""
@@ -491,7 +621,7 @@ if {$top_spef eq "none" || $clocks ne "propagated"} {
     puts $rst "[expr {$top_spef eq "none" ? "The top's own nets had no parasitics. " : ""}][expr {$clocks ne "propagated" ? "The clocks were ideal." : ""}]"
 }
 puts $rst ""
-set header {instance port dir bit {setup flat} {setup budget} {hold flat} {hold budget} result}
+set header {instance port dir mode bit {setup flat} {setup budget} {hold flat} {hold budget} result}
 set widths {}
 foreach column $header {
     lappend widths [string length $column]
