@@ -21,9 +21,8 @@ The top level `desna_ce` (route_17 with three ECO rounds, eco_11) routes with no
 FF, no slew over 0.32 ns, and failed only on the pending row of electrical, under which nothing failed any
 more; the row was removed after it, and no further sign-off run of the top was made on the committed pending
 list. The benches catch 27 of 30 mutants (22 by the main bench, which is what counts at a
-release). Flat timing of both levels misses setup on the half-cycle scan links between partitions in the
-functional mode, and 27 of the 96 partition port rows miss their budget (runs/budget_table.rst); both stand in
-signoff/pending. The picture shows route_17 after eco_11.
+release). Flat timing of both levels meets setup and hold in both modes, and 28 of the 96 partition port rows
+miss their budget (runs/budget_table.rst), which stands in signoff/pending. The picture shows route_17 after eco_11.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -43,11 +42,11 @@ the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top +10.6 ps; flat -45.0 ps (the half-cycle scan links from a partition's lockup latch into the next partition) | clean-clone `make signoff` at 97b0846 (eco_6, route_17/eco_11) |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top +10.6 ps; flat +6.2 ps | clean-clone `make signoff` at 97b0846 (eco_6, route_17/eco_11); flat timing with the committed script on its databases |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.0 ps; top +8.3 ps; flat +4.3 ps | as above |
 | skew at port registers | at most 42.6 ps | partition 17.6 ps at SS; top 32.0 ps at SS, 18.4 ps at TT, 17.1 ps at FF | release run |
 | clock slew | at most 60 ps | partition 40.4 ps; top 31.0 ps | release run |
-| partition port budgets | flat slack at least the budget | 69 of 96 port rows met, 27 missed | runs/budget_table.rst (clean-clone run at 97b0846) |
+| partition port budgets | flat slack at least the budget | 68 of 96 port rows met, 28 missed | runs/budget_table.rst (committed flat script, clean-clone databases) |
 | AXI clock | 586.67 MHz, synchronous | `aclk` arrives 10.3 ps after `clk`'s mean at SS, 27.6 ps at FF | release run, top sign-off |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
