@@ -322,6 +322,54 @@ partition's.
 In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
 flow's own constraints, which leave it free so that shift paths get hold repair.
 
+Per-pin budgets
+~~~~~~~~~~~~~~~
+
+The budgets above were set before the top was laid out, and they are the ones the partition was built
+against (constraints/ce_chain.sdc, the flow's). Timed flat on the laid-out top (route_17 after eco_11, with
+the partition's eco_6), 28 of the 96 port rows of the budget table fell below them:
+
+- the row outputs' and ``nf_level``'s hold. A minimum output delay of 0 ps leaves out what the top adds to the
+  capture side: the OCV on the top's clock path beyond the common point (about 29 ps at FF), the capturing
+  register's hold time (6 to 7 ps) and the real load of the row net;
+- the samples' setup and hold, from the spread of the top's clock and its input buffers between the die edge
+  and the partition's outer edge;
+- the scan links in the shift mode. The lockup latch that ends each chain launches on the falling edge, 5,000
+  ps into the 10 ns shift cycle, where the first ``scan_in`` budget counted 600 ps from the rising edge, and
+  ``scan_out`` had a little less room on both sides than the top gives it.
+
+The partition now has per-pin budgets, derived from the top as laid out by scripts/derive_budgets.py and
+written to constraints/ce_chain_budgets.sdc (from the functional rows, read by both modes) and
+constraints/ce_chain_shift_budgets.sdc (from the shift rows, read by the shift mode only). Moving a port's
+delay by d moves the slack of the partition timed alone by exactly d, so the script takes, for each bit, the
+worst difference of budgeted and flat slack over the four positions and moves that bit's delay until the
+budgeted slack lies 1 ps below the worst flat slack. It only tightens: a -max delay only grows and a -min delay
+only falls from the first budget, and a bit with room keeps the first budget. The functional mode keeps the
+first scan budgets, since it times the scan links within one 852 ps cycle.
+
+==============  =====  ===========  =====  ===================
+ports           dir    delay        bits   derived (ps)
+==============  =====  ===========  =====  ===================
+``row_data``    out    -min         128    -41.7 to -33.6
+``row_parity``  out    -min         1      -36.9
+``row_valid``   out    -min         1      -27.6
+``nf_level``    out    -min         10     -5.6 to -0.4
+``smp_data``    in     -max         39     494.0 to 503.5
+``smp_data``    in     -min         44     -13.0 to -0.1
+``smp_valid``   in     -max / -min  1      496.4 / -0.4
+``scan_in``     in     -max         8      5,219.3 to 5,263.3 (shift)
+``scan_out``    out    -max         8      311.8 to 359.8 (shift)
+``scan_out``    out    -min         4      -14.4 to -3.2 (shift)
+==============  =====  ===========  =====  ===================
+
+The partition's database does not change. Its sign-off configuration and the hand-off constraints carry the
+per-pin budgets, and its flow keeps the first ones, which it was built and repaired against; the flow's
+constraints are inputs of every stage, so changing them would rebuild the partition. The per-pin budgets
+hold only while the top's timing stays where it was measured: ``make budgets-check`` (part of
+``make own-checks``) fails when the budget table, measured with the budgets in place, would give other
+budgets, or when it was measured with other budgets files. After a change of the top, the order is
+``make flat-timing``, ``make budgets``, ``make flat-timing`` again and the partition's sign-off.
+
 Top level
 ---------
 

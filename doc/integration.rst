@@ -28,8 +28,8 @@ timing model, SS and FF      ``desna_ce_slow.lib``,                 ``ce_chain_s
 netlist                      ``desna_ce.v`` (partitions as cells)   ``ce_chain.v``
 parasitics                   ``desna_ce.spef`` (the top's own       ``ce_chain.spef``, read once for each
                              nets)                                  instance
-constraints                  ``desna_ce_func.sdc``,                 ``ce_chain_func.sdc``, ``ce_chain_shift.sdc``
-                             ``desna_ce_shift.sdc``
+constraints                  ``desna_ce_func.sdc``,                 ``ce_chain_func.sdc``, ``ce_chain_shift.sdc``,
+                             ``desna_ce_shift.sdc``                 each with the per-pin budgets
 pins                         ``desna_ce_pins.csv``,
                              ``desna_ce_pins.tcl``
 ===========================  =====================================  ===========================================

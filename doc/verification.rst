@@ -604,17 +604,25 @@ netlists all 34,174 SI pins of the flat block and all 6,907 of the partition are
 flat_budget_final, a trial with the derived budgets that were not committed; runs are under build/). For a trial on a bad input, ``FLAT_SCAN_ENABLE_AT=port`` leaves the case analysis on the
 port.
 
-Four more sessions time the partition alone with constraints/ce_chain_func.sdc and ce_chain_shift.sdc, at SS
-and FF. The slack of a partition port is taken at the pins that the port's net reaches inside the partition:
+Four more sessions time the partition alone with constraints/ce_chain_func.sdc and ce_chain_shift.sdc, each
+followed by the per-pin budgets (constraints/ce_chain_budgets.sdc, and in the shift mode
+ce_chain_shift_budgets.sdc), at SS and FF. The slack of a partition port is taken at the pins that the port's net reaches inside the partition:
 the loads of an input (the port buffer) or the driver of an output. The flat sessions take the slack at the
 same pins under each instance. The budgeted slack is the partition's own in the same mode, setup at SS and
 hold at FF, and a bit whose flat slack is below it fails. So does a bit that has a timed path alone but none in
 the flat block. The ``scan_in`` and ``scan_out`` rows compare the shift sessions, because the functional mode
 no longer times the scan links, and every other row compares the functional ones; the table's mode column
-says which. The partition's constraints count ``scan_in`` from the falling edge, on which the lockup latch of
-the chain ahead opens, and their budgets are derived from the flat block (*Desna-CE physical plan*, "Budgets
-derived from the flat block"). The table is written to runs/budget_table.csv, one row per bit and instance,
-and runs/budget_table.rst, one row per port and instance with its worst bit.
+says which. The per-pin budgets are derived from this table by scripts/derive_budgets.py (*Desna-CE physical
+plan*, "Per-pin budgets"). The table is written to runs/budget_table.csv, one row per bit and instance,
+runs/budget_table.rst, one row per port and instance with its worst bit, and runs/budget_table.inputs, the
+sha256 of the budgets files that the partition sessions read.
+
+``make budgets-check`` runs scripts/derive_budgets.py --check on the table: it fails when the table was
+measured with budgets files other than the committed ones, or when the table would give budgets more than
+0.15 ps away from them (the table rounds slacks to 0.1 ps). It was seen to fail on two bad inputs: the
+table of the first budgets, which has no record of its budgets files, and the final table with one flat hold
+slack lowered from 4.7 to 1.0 ps (u_chain3 ``row_data[117]``), which moves that bit's -min delay from -41.7
+to -45.4 ps.
 
 Other targets
 ~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ FLAT_PARTITION_SPEF ?= build/ce_chain/final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_TABLE ?= runs/budget_table
 
-.PHONY: scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing check-targets own-checks
+.PHONY: scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing budgets budgets-check check-targets own-checks
 
 scan-sim-ce_chain:
 	python3 scripts/scan_shift.py --top ce_chain --netlist $(CE_CHECK_NETLIST) \
@@ -41,6 +41,15 @@ flat-timing:
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TABLE=$(FLAT_TABLE) FLAT_WORK=$(CHECK_WORK)/flat_timing \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The partition's per-pin budgets (constraints/ce_chain_budgets.sdc) from the flat timing's table. The
+# check fails when the table, measured with those budgets in place, would give other budgets; after
+# make budgets, the partition's sign-off must be run again.
+budgets:
+	python3 scripts/derive_budgets.py --table $(FLAT_TABLE).csv
+
+budgets-check:
+	python3 scripts/derive_budgets.py --table $(FLAT_TABLE).csv --check
+
 # Every target is checked even when an earlier one fails.
 check-targets:
 	@status=0; \
@@ -56,7 +65,7 @@ check-targets:
 
 own-checks:
 	@status=0; \
-	for target in scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing check-targets; do \
+	for target in scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing budgets-check check-targets; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

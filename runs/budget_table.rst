@@ -29,22 +29,22 @@ u_chain0  nf_abort            input   func   nf_abort            407.1       175
 u_chain0  nf_begin            output  func   nf_begin            418.4       139.7         125.0      76.8         met
 u_chain0  nf_error            output  func   nf_error            383.9       100.7         139.3      94.5         met
 u_chain0  nf_idle             output  func   nf_idle             461.7       177.6         99.2       57.2         met
-u_chain0  nf_level            output  func   nf_level[29]        527.5       145.9         67.3       71.3         missed
+u_chain0  nf_level            output  func   nf_level[10]        509.8       140.4         70.5       69.5         met
 u_chain0  nf_level_valid      output  func   nf_level_valid      415.1       148.2         124.0      67.0         met
 u_chain0  nf_ready            output  func   nf_ready            353.7       82.1          160.6      101.8        met
 u_chain0  nf_start            input   func   nf_start            263.7       28.5          108.4      16.1         met
 u_chain0  nf_threshold        input   func   nf_threshold[13]    445.7       170.7         126.3      12.5         met
 u_chain0  nf_threshold_valid  input   func   nf_threshold_valid  251.6       9.5           112.3      17.5         met
-u_chain0  row_data            output  func   row_data[96]        615.9       179.6         21.5       54.4         missed
-u_chain0  row_parity          output  func   row_parity          641.5       205.6         14.5       44.7         missed
+u_chain0  row_data            output  func   row_data[34]        627.2       193.2         19.1       16.2         met
+u_chain0  row_parity          output  func   row_parity          641.5       205.6         14.5       7.8          met
 u_chain0  row_ready           input   func   row_ready           164.8       20.5          186.1      12.5         met
-u_chain0  row_valid           output  func   row_valid           492.2       151.5         65.4       64.1         met
+u_chain0  row_valid           output  func   row_valid           492.2       151.5         65.4       36.5         met
 u_chain0  rst_n               input   func   rst_n               361.1       123.4         99.6       13.5         met
 u_chain0  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain0  scan_in             input   shift  scan_in[3]          9233.4      9203.8        67.1       13.0         met
-u_chain0  scan_out            output  shift  scan_out[7]         4541.6      4579.1        5147.5     5037.3       missed
-u_chain0  smp_data            input   func   smp_data[17]        151.7       167.3         20.6       17.5         missed
-u_chain0  smp_valid           input   func   smp_valid           160.6       171.2         12.6       12.0         missed
+u_chain0  scan_in             input   shift  scan_in[6]          9261.1      4557.1        54.3       18.6         met
+u_chain0  scan_out            output  shift  scan_out[1]         4561.5      4560.5        5147.7     5031.3       met
+u_chain0  smp_data            input   func   smp_data[42]        181.5       162.6         8.2        7.2          met
+u_chain0  smp_valid           input   func   smp_valid           160.6       154.8         12.6       11.6         met
 u_chain0  sts_saturated       output  func   sts_saturated       430.8       104.1         135.0      89.1         met
 u_chain1  cfg_noise_first     input   func   cfg_noise_first[1]  251.6       146.2         256.5      19.2         met
 u_chain1  cfg_noise_last      input   func   cfg_noise_last[1]   288.5       169.3         241.1      11.8         met
@@ -53,22 +53,22 @@ u_chain1  nf_abort            input   func   nf_abort            380.5       175
 u_chain1  nf_begin            output  func   nf_begin            458.5       139.7         115.0      76.8         met
 u_chain1  nf_error            output  func   nf_error            409.2       100.7         134.1      94.5         met
 u_chain1  nf_idle             output  func   nf_idle             463.6       177.6         112.3      57.2         met
-u_chain1  nf_level            output  func   nf_level[19]        523.6       142.3         67.0       70.7         missed
+u_chain1  nf_level            output  func   nf_level[19]        523.6       142.3         67.0       66.0         met
 u_chain1  nf_level_valid      output  func   nf_level_valid      484.8       148.2         83.5       67.0         met
 u_chain1  nf_ready            output  func   nf_ready            369.2       82.1          161.0      101.8        met
 u_chain1  nf_start            input   func   nf_start            246.0       28.5          123.6      16.1         met
 u_chain1  nf_threshold        input   func   nf_threshold[1]     433.2       163.9         129.7      17.0         met
 u_chain1  nf_threshold_valid  input   func   nf_threshold_valid  244.8       9.5           117.2      17.5         met
-u_chain1  row_data            output  func   row_data[4]         633.1       203.8         10.3       45.5         missed
-u_chain1  row_parity          output  func   row_parity          635.8       205.6         8.8        44.7         missed
+u_chain1  row_data            output  func   row_data[3]         638.6       209.6         8.0        7.0          met
+u_chain1  row_parity          output  func   row_parity          635.8       205.6         8.8        7.8          met
 u_chain1  row_ready           input   func   row_ready           365.5       20.5          51.3       12.5         met
-u_chain1  row_valid           output  func   row_valid           574.9       151.5         40.6       64.1         missed
+u_chain1  row_valid           output  func   row_valid           574.9       151.5         40.6       36.5         met
 u_chain1  rst_n               input   func   rst_n               185.9       123.4         207.4      13.5         met
 u_chain1  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain1  scan_in             input   shift  scan_in[1]          4561.5      9200.1        5147.7     16.1         missed
-u_chain1  scan_out            output  shift  scan_out[3]         4691.7      4585.9        5062.3     5033.7       met
-u_chain1  smp_data            input   func   smp_data[35]        148.7       171.2         24.0       15.5         missed
-u_chain1  smp_valid           input   func   smp_valid           156.8       171.2         16.6       12.0         missed
+u_chain1  scan_in             input   shift  scan_in[1]          4561.5      4560.5        5147.7     16.1         met
+u_chain1  scan_out            output  shift  scan_out[3]         4691.7      4555.4        5062.3     5033.7       met
+u_chain1  smp_data            input   func   smp_data[3]         154.9       153.9         21.1       14.6         met
+u_chain1  smp_valid           input   func   smp_valid           156.8       154.8         16.6       11.6         met
 u_chain1  sts_saturated       output  func   sts_saturated       280.9       104.1         235.0      89.1         met
 u_chain2  cfg_noise_first     input   func   cfg_noise_first[3]  437.7       155.2         135.6      16.7         met
 u_chain2  cfg_noise_last      input   func   cfg_noise_last[6]   441.2       146.2         110.5      17.6         met
@@ -77,22 +77,22 @@ u_chain2  nf_abort            input   func   nf_abort            401.4       175
 u_chain2  nf_begin            output  func   nf_begin            447.5       139.7         114.2      76.8         met
 u_chain2  nf_error            output  func   nf_error            415.8       100.7         121.7      94.5         met
 u_chain2  nf_idle             output  func   nf_idle             491.4       177.6         76.6       57.2         met
-u_chain2  nf_level            output  func   nf_level[18]        519.0       147.2         64.6       69.2         missed
+u_chain2  nf_level            output  func   nf_level[18]        519.0       147.2         64.6       63.6         met
 u_chain2  nf_level_valid      output  func   nf_level_valid      447.4       148.2         103.9      67.0         met
 u_chain2  nf_ready            output  func   nf_ready            366.8       82.1          152.3      101.8        met
 u_chain2  nf_start            input   func   nf_start            258.3       28.5          112.8      16.1         met
 u_chain2  nf_threshold        input   func   nf_threshold[13]    439.7       170.7         130.6      12.5         met
 u_chain2  nf_threshold_valid  input   func   nf_threshold_valid  245.9       9.5           116.8      17.5         met
-u_chain2  row_data            output  func   row_data[47]        633.2       189.7         11.8       51.9         missed
-u_chain2  row_parity          output  func   row_parity          642.3       205.6         12.1       44.7         missed
+u_chain2  row_data            output  func   row_data[4]         644.5       203.8         10.1       9.1          met
+u_chain2  row_parity          output  func   row_parity          642.3       205.6         12.1       7.8          met
 u_chain2  row_ready           input   func   row_ready           310.4       20.5          102.1      12.5         met
-u_chain2  row_valid           output  func   row_valid           466.6       151.5         71.4       64.1         met
+u_chain2  row_valid           output  func   row_valid           466.6       151.5         71.4       36.5         met
 u_chain2  rst_n               input   func   rst_n               356.5       123.4         103.2      13.5         met
 u_chain2  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain2  scan_in             input   shift  scan_in[4]          4528.9      9191.2        5161.2     14.7         missed
-u_chain2  scan_out            output  shift  scan_out[2]         4781.4      4581.6        5022.5     5035.9       missed
-u_chain2  smp_data            input   func   smp_data[15]        152.0       172.7         22.5       15.0         missed
-u_chain2  smp_valid           input   func   smp_valid           155.8       171.2         16.8       12.0         missed
+u_chain2  scan_in             input   shift  scan_in[0]          4577.9      4576.9        5140.3     20.7         met
+u_chain2  scan_out            output  shift  scan_out[0]         4775.5      4576.9        5024.9     5023.9       met
+u_chain2  smp_data            input   func   smp_data[1]         163.2       162.2         16.8       9.6          met
+u_chain2  smp_valid           input   func   smp_valid           155.8       154.8         16.8       11.6         met
 u_chain2  sts_saturated       output  func   sts_saturated       445.3       104.1         127.8      89.1         met
 u_chain3  cfg_noise_first     input   func   cfg_noise_first[1]  251.9       146.2         256.2      19.2         met
 u_chain3  cfg_noise_last      input   func   cfg_noise_last[1]   288.7       169.3         240.9      11.8         met
@@ -101,21 +101,21 @@ u_chain3  nf_abort            input   func   nf_abort            382.1       175
 u_chain3  nf_begin            output  func   nf_begin            415.6       139.7         127.3      76.8         met
 u_chain3  nf_error            output  func   nf_error            384.3       100.7         149.4      94.5         met
 u_chain3  nf_idle             output  func   nf_idle             459.4       177.6         105.9      57.2         met
-u_chain3  nf_level            output  func   nf_level[28]        536.3       160.2         64.4       66.4         missed
+u_chain3  nf_level            output  func   nf_level[28]        536.3       160.2         64.4       63.4         met
 u_chain3  nf_level_valid      output  func   nf_level_valid      441.4       148.2         117.4      67.0         met
 u_chain3  nf_ready            output  func   nf_ready            372.5       82.1          152.7      101.8        met
 u_chain3  nf_start            input   func   nf_start            247.8       28.5          122.0      16.1         met
 u_chain3  nf_threshold        input   func   nf_threshold[1]     433.8       163.9         129.2      17.0         met
 u_chain3  nf_threshold_valid  input   func   nf_threshold_valid  246.5       9.5           115.8      17.5         met
-u_chain3  row_data            output  func   row_data[117]       640.6       201.5         4.7        45.4         missed
-u_chain3  row_parity          output  func   row_parity          639.5       205.6         12.3       44.7         missed
+u_chain3  row_data            output  func   row_data[0]         647.3       208.4         4.3        3.3          met
+u_chain3  row_parity          output  func   row_parity          639.5       205.6         12.3       7.8          met
 u_chain3  row_ready           input   func   row_ready           157.7       20.5          168.3      12.5         met
-u_chain3  row_valid           output  func   row_valid           550.2       151.5         37.5       64.1         missed
+u_chain3  row_valid           output  func   row_valid           550.2       151.5         37.5       36.5         met
 u_chain3  rst_n               input   func   rst_n               190.2       123.4         204.4      13.5         met
 u_chain3  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain3  scan_in             input   shift  scan_in[7]          4661.4      9177.6        5070.7     18.1         missed
-u_chain3  scan_out            output  shift  scan_out[4]         4528.9      4587.7        5161.2     5032.9       missed
-u_chain3  smp_data            input   func   smp_data[35]        150.4       171.2         22.8       15.5         missed
-u_chain3  smp_valid           input   func   smp_valid           158.2       171.2         15.5       12.0         missed
+u_chain3  scan_in             input   shift  scan_in[0]          4693.8      4576.9        5067.4     20.7         met
+u_chain3  scan_out            output  shift  scan_out[0]         4577.9      4576.9        5140.3     5023.9       met
+u_chain3  smp_data            input   func   smp_data[0]         157.7       156.7         19.3       13.2         met
+u_chain3  smp_valid           input   func   smp_valid           158.2       154.8         15.5       11.6         met
 u_chain3  sts_saturated       output  func   sts_saturated       302.4       104.1         219.5      89.1         met
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======

@@ -27,6 +27,9 @@ set timeout [setting FLAT_TIMEOUT 3600]
 set clocks [setting FLAT_CLOCKS propagated]
 
 set modes {func shift}
+# The partition's per-pin budgets (scripts/derive_budgets.py), read after each mode's constraints
+set budget_files [dict create func constraints/${partition}_budgets.sdc \
+                      shift [list constraints/${partition}_budgets.sdc constraints/${partition}_shift_budgets.sdc]]
 set corners {slow fast}
 set vts {L R SL}
 set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
@@ -92,7 +95,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
         set instances [lsort $instances]
     } else {
         link_design $partition
-        set sdc constraints/${partition}_$mode.sdc
+        # The per-pin budgets follow the mode's constraints, as in the partition's sign-off configuration.
+        set sdc [list constraints/${partition}_$mode.sdc {*}[dict get $budget_files $mode]]
     }
 
     # Parasitics come first, then the SDC, whose port budgets follow the clock arrival at the registers.
@@ -170,7 +174,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
     read_parasitics 0
     set ::clock_tree_built [expr {$clocks eq "propagated"}]
-    read_sdc $sdc
+    foreach file $sdc {
+        read_sdc $file
+    }
     # The top's SDC does not know the partition's memories, which have a typical view only. They get
     # the same doubled derate as in the partition's own SDC.
     if {$role eq "flat"} {
@@ -613,7 +619,11 @@ puts $rst "``scan_en`` is held at 0 there, and each functional session checks th
 puts $rst "before it leaves SI out. The shift sessions hold the scan flops' SE pins at 1 in place of ``scan_en``, so"
 puts $rst "that the clock gates pass the clock, and each checks that every SI pin has a timed setup and hold path."
 puts $rst ""
-puts $rst "This page and [file tail $table].csv are written by scripts/flat_timing.tcl (make flat-timing)."
+puts $rst "The partition alone reads its per-pin budgets after each mode's constraints: [join [dict get $budget_files shift] { and }]"
+puts $rst "in the shift mode, the first of them in the functional one (scripts/derive_budgets.py; their hashes are in"
+puts $rst "[file tail $table].inputs)."
+puts $rst ""
+puts $rst "This page, [file tail $table].csv and [file tail $table].inputs are written by scripts/flat_timing.tcl (make flat-timing)."
 puts $rst ""
 puts $rst "The flat block was read from $top_netlist and $partition_netlist, with the parasitics"
 puts $rst "$top_spef and $partition_spef ({corner} is SS or FF)."
@@ -649,6 +659,14 @@ foreach row $rows {
 }
 puts $rst $rule
 close $rst
+# The budgets that the partition was timed against, so that scripts/derive_budgets.py can tell that the
+# table was measured with the budgets files as they stand.
+set inputs [open $table.inputs w]
+puts $inputs "# The partition's budgets files that $table.csv was measured with (sha256), from scripts/flat_timing.tcl"
+foreach file [lsort -unique [concat {*}[dict values $budget_files]]] {
+    puts $inputs [exec sha256sum $file]
+}
+close $inputs
 puts "note: budget table in $table.csv and $table.rst"
 
 puts "flat timing $top: [expr {$failures ? "FAIL" : "PASS"}]"

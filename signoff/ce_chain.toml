@@ -8,11 +8,11 @@ gds = "build/ce_chain/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ce_chain_func.sdc"]
+sdc = ["constraints/ce_chain_func.sdc", "constraints/ce_chain_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ce_chain_shift.sdc"]
+sdc = ["constraints/ce_chain_shift.sdc", "constraints/ce_chain_budgets.sdc", "constraints/ce_chain_shift_budgets.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -75,6 +75,13 @@ foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/final.spef
 }
 read_sdc $project_dir/constraints/${level}_$session.sdc
+# The partition's per-pin budgets follow its mode constraints, as in its sign-off configuration.
+if {$level eq "ce_chain"} {
+    read_sdc $project_dir/constraints/ce_chain_budgets.sdc
+    if {$session eq "shift"} {
+        read_sdc $project_dir/constraints/ce_chain_shift_budgets.sdc
+    }
+}
 set_propagated_clock [all_clocks]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     foreach corner {slow fast} {
