@@ -6,10 +6,11 @@ ASAP7 that holds four copies of the partition ``ce_chain`` around a spine of its
 modem's integrator as a fixed block, to be placed with its pins and budgets as they are. Its ports and
 registers are described in *Desna-CE interface*.
 
-The block is not signed off. Its partition is, and the top's sign-off leaves setup at two endpoints behind
-``mat_ready`` (-2.6 ps at SS), slew at 40 symbol bus pins and the mutant bar open (see the README). Every
-figure here comes from release 1.0's release run (partition eco_6, top route_17 with its ECO stage's first
-round, eco_7), and the views and pin files are those that ``make handoff`` wrote from its databases.
+Both levels are signed off on the databases of a clean-clone ``make signoff``: the partition at eco_6, with
+its per-pin budgets, and the top at route_17 with three ECO rounds, eco_11 (see the README and the run record
+*desna_ce routing runs*). Figures here come from those databases unless a section names release 1.0's
+release run (partition eco_6, top route_17 with eco_7), and the views and pin files are those that ``make
+handoff`` wrote from the eco_11 databases.
 
 Views
 -----
@@ -61,27 +62,27 @@ worse than that.
 
 Each clock has its own tree inside the block, and the integrator's tree ends at the pins. The insertion delay
 from the pin to the block's registers is carried in the timing model as the shortest and the longest clock
-path (release run):
+path (views of eco_11, run record *desna_ce hand-off views*):
 
 =========  ====================  ====================  ==============================================
 clock      SS (ps)               FF (ps)               at
 =========  ====================  ====================  ==============================================
-``clk``    400.2 to 480.2        253.6 to 307.4        the top's flops and the partitions' flops
-``aclk``   420.5 to 438.8        289.8 to 301.1        the AXI registers
+``clk``    399.8 to 479.2        253.6 to 306.8        the top's flops and the partitions' flops
+``aclk``   421.3 to 439.6        290.5 to 301.8        the AXI registers
 =========  ====================  ====================  ==============================================
 
-These are rising edges; falling edges arrive 20 to 30 ps later at SS. The port budgets count from the mean
+These are rising edges; falling edges arrive 20 to 42 ps later at SS. The port budgets count from the mean
 arrival at the top's own registers, which the hand-off run logs when it writes the functional constraints
-(release run):
+(views of eco_11):
 
 =========  ========  ========
 clock      SS (ps)   FF (ps)
 =========  ========  ========
-``clk``    443.7     277.5
-``aclk``   454.0     305.1
+``clk``    443.8     277.6
+``aclk``   455.0     305.9
 =========  ========  ========
 
-The ``aclk`` registers are clocked 10.3 ps (SS) and 27.6 ps (FF) after the mean of the ``clk`` registers,
+The ``aclk`` registers are clocked 11.2 ps (SS) and 28.3 ps (FF) after the mean of the ``clk`` registers,
 which the integrator's tree cannot correct from outside and which comes out of the paths between the two
 clocks. Inside each partition the flops are clocked 206.2 ps (SS) and 128.3 ps (FF) after the partition's own
 clock pin on average (eco_6).
@@ -142,9 +143,9 @@ the driver of every input, 4 fF of load on every output, 25 ps of setup and 8 ps
 
 ``scan_out`` has a short budget because each chain ends in a lockup latch that launches on the falling edge.
 
-In the release run the block meets these budgets inside itself, with the views of its partitions, except
-at two FIFO endpoints behind ``mat_ready``, which miss setup by 2.6 ps at SS. Hold is met by 7.8 ps at FF.
-The flat timing of both levels is in *Partition port budgets* and the README.
+On eco_11 the block meets these budgets inside itself, with the views of its partitions: the top's sign-off
+gives setup +10.6 ps at SS and hold +8.3 ps at FF. The flat timing of both levels (setup +6.2 ps at SS, hold
++4.3 ps at FF) is in *Partition port budgets* and the README.
 
 Timing model
 ------------
@@ -193,8 +194,8 @@ of the supply, and the top's grid 2% from the M9 straps down to the partitions' 
 3% in all, counted from the M9 straps. Sign-off feeds every M9 strap along its whole length, since no supply sources
 are named for it, so these shares hold only when the integrator's grid (or its bumps) reaches each of the 28
 straps along its length and holds it at the nominal supply while the block draws the current above. Feeding
-the straps only at their ends has not been analysed. In the release run the partition reads 0.534% against its 1%, and the top VDD 1.37% and VSS 1.47% against its
-2%.
+the straps only at their ends has not been analysed. The partition reads 0.534% against its 1% (eco_6), and the top on eco_11 VDD 1.28%
+and VSS 1.47% against its 2%.
 
 Layers and keep-outs
 --------------------

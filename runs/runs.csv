@@ -115,3 +115,6 @@ desna_ce_eco_11,third top ECO round on eco_10 (18 split; 0 violations; no slew p
 desna_ce_signoff_eco_9,top sign-off on eco_9 (27 passed; slack and mutants pass with their pending rows stale; 2 slew pins),,,,0,0,,
 desna_ce_signoff_clean_clone,top sign-off in the clean-clone make signoff at 97b0846 (29 passed; electrical failed only on its stale pending row),10.6,,8.3,0,0,,
 ce_chain_signoff_clean_clone,partition sign-off in the same run (SIGNOFF PASS; 29 checks),4.6,0.0,6.0,0,0,,
+ce_chain_signoff_budgets,partition sign-off with the per-pin budgets on the clean clone's eco_6 (SIGNOFF PASS; 29 checks),4.6,0.0,3.9,0,0,,
+desna_ce_signoff_head,top sign-off on the clean clone's eco_11 with the committed pending list (SIGNOFF PASS; 29 checks),10.6,0.0,8.3,0,0,,
+flat_timing_budgets,flat timing with the per-pin budgets on the clean clone's databases (PASS; 96 of 96 port rows),6.2,0.0,4.3,,,,

@@ -6,7 +6,7 @@ ce_chain,core_area_um2,18054.8
 ce_chain,die_area_um2,19234.5
 ce_chain,excepted_endpoints,0
 ce_chain,exceptions,2
-ce_chain,hold_slack_ns,0.006007
+ce_chain,hold_slack_ns,0.003861
 ce_chain,period_ns,0.85227
 ce_chain,power_mw,83.1401
 ce_chain,setup_slack_ns,0.00461
@@ -15,16 +15,16 @@ ce_chain,timed_endpoints,30110
 ce_chain,wire_length_um,247130
 desna_ce,bench_matrix_cycles,2109
 desna_ce,bench_symbol_latency_cycles,2
-desna_ce,cell_area_um2,4836.51
+desna_ce,cell_area_um2,4859.91
 desna_ce,core_area_um2,98245.5
 desna_ce,die_area_um2,99618.3
 desna_ce,excepted_endpoints,132
 desna_ce,exceptions,9
-desna_ce,hold_slack_ns,0.007762
+desna_ce,hold_slack_ns,0.008334
 desna_ce,max_delays_ns,12.5568
 desna_ce,period_ns,0.85227
-desna_ce,power_mw,343.968
-desna_ce,setup_slack_ns,-0.002606
+desna_ce,power_mw,343.963
+desna_ce,setup_slack_ns,0.010553
 desna_ce,synth_cells,21621
 desna_ce,timed_endpoints,29074
-desna_ce,wire_length_um,377170
+desna_ce,wire_length_um,378167

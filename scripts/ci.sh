@@ -28,6 +28,8 @@ step() {
 top_job=$!
 
 step model make model-test
+# the partition's per-pin budgets against the committed budget table
+step budgets make budgets-check
 
 # partition flow through placement. Every make call keeps 8 threads, because the thread count is one of
 # the inputs of each stage and another count would redo the flow.
