@@ -161,11 +161,11 @@ ideal clocks the timing tool takes the block's tree out of every arc, and an inp
 reads as if the block's registers were clocked at the pin.
 
 How far the model stands from the flat block it was written from is recorded, port by port, in *desna_ce
-hand-off views*. In the release run the inputs' setup and hold requirements agree with flat timing within
+hand-off views*. In the views of eco_11 the inputs' setup and hold requirements agree with flat timing within
 1.0 ps at the data interfaces and within 3.0 ps at the AXI and test inputs, and the outputs' latest delays are
-3 to 4 ps earlier in the model. The outputs' earliest delays are not modelled. The model has one
+2.6 to 4.0 ps earlier in the model. The outputs' earliest delays are not modelled. The model has one
 clock-to-output arc for each output and corner, taken from the latest path, and it shows an output changing
-later than the flat block does, by up to 37.0 ps at SS and 17.8 ps at FF (the matrix outputs). Hold at the
+later than the flat block does, by up to 36.9 ps at SS and 17.9 ps at FF (the matrix outputs). Hold at the
 integrator's registers behind the block's outputs must therefore be checked with that much extra margin, or
 with the block's netlist and parasitics. Every model sets a default slew limit of 320 ps on its pins.
 
@@ -177,10 +177,10 @@ The supply pins are straps on M9 that run the whole height of the die, 16 for ``
 has M8 straps across the die, M7 straps joining the partitions' M6 supply pins, and the lower grid of each
 level.
 
-Sign-off's power analysis of the release run gives the block 344.0 mW at its typical corner, with each
+Sign-off's power analysis of eco_11 (top sign-off desna_ce_head) gives the block 344.0 mW at its typical corner, with each
 partition counted at the 83.1 mW of its own sign-off run (eco_6). For the slow and fast corners we have only
-our own estimate from the flat block, with the timing tool's default switching activity (release run, model
-comparison):
+our own estimate from the flat block, with the timing tool's default switching activity (views of eco_11,
+model comparison):
 
 ======  ============  ==========  ======================
 corner  supply (V)    power (mW)  current in VDD and VSS
@@ -238,7 +238,7 @@ What is an estimate
 
 The memories' timing and power views are the kit's fake macros, with a typical view only. The partition's own
 constraints give them twice the cells' derate, but every figure that rests on a memory path is an estimate.
-In the release run no path from or to a port of the block passes a memory (model comparison), so the
+In the views of eco_11, as in the release run, no path from or to a port of the block passes a memory (model comparison), so the
 block's model and the figures under Clocks and Port budgets do not rest on them. The partition's models were
 not examined for it. The power figures rest on the memories' typical power views and on default switching
 activity, and are estimates.
@@ -246,7 +246,7 @@ activity, and are estimates.
 Pin order
 ---------
 
-The pin order below is that of the release run (route_17). The signal pins must stay exactly where they are,
+The pin order below is that of the release run (route_17), which the views of eco_11 wrote again unchanged. The signal pins must stay exactly where they are,
 since the block's routing ends on them.
 
 .. pin order begins
