@@ -704,4 +704,8 @@ shift flat timing with the case analysis left on          FAIL in all four shift
 ``scan_en``'s port (``FLAT_SCAN_ENABLE_AT=port``)         partition's 6,907 SI pins and 31,267 of the flat
                                                           block's 34,174 without a timed path, the first
                                                           five named, and no budget table (flat_budget_bad)
+budget table of the first budgets, with no record of the  FAIL derive_budgets: runs/budget_table.inputs
+budgets files it was measured with                        missing
+final budget table with u_chain3 ``row_data[117]``'s      FAIL derive_budgets: 1 delay, ``row_data[117]``
+flat hold slack lowered from 4.7 to 1.0 ps                -min -41.7 -> -45.4
 ========================================================  =================================================
