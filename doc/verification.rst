@@ -646,41 +646,43 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-The partition's checks ran on its signed-off layout (eco_5, the second ECO round on the RTL with the reset
-entry). The top's ran on the first pass's routed top (route_4) with the partition of that pass, because no
-top of the new floorplan has been routed yet; flat timing of route_4 is given from the corrected script
-(runs/desna_ce_timing_views.rst).
+These are the own checks of one ``make signoff`` from a clean clone of 3b13e0a, on the databases it built
+(partition eco_6, top route_17 with eco_11), both signed off in the same command (runs/desna_ce_route.rst,
+"make signoff from a clean clone, end to end").
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
 ==================  ==============================================================  ================================
-scan, partition     final ce_chain netlist (eco_5), Icarus                          pass: 8 chains of 863 or 864
+scan, partition     final ce_chain netlist (eco_6), Icarus                          pass: 8 chains of 863 or 864
                                                                                     flip-flops (6,907 in all)
-scan, top           routed desna_ce netlist with the final partition netlist,       pass: 8 chains of 4,247 and
-                    Verilator                                                       4,248 flip-flops, through all
+scan, top           final desna_ce netlist (eco_11) with the final partition        pass: 8 chains of 4,270 to
+                    netlist, Icarus                                                 4,275 flip-flops, through all
                                                                                     four partitions and the top's
-                                                                                    segment of 819 or 820
+                                                                                    segment of 818 or 819; 34,174
+                                                                                    scan flops
 xcheck              RTL                                                             pass: every control output is
-                                                                                    known from cycle 12 on
-flat timing         both levels' final netlists and extracted parasitics,           fail: func setup -1,258.8 ps at
-                    propagated clocks, SS and FF, both modes (route_4)              SS, hold -412.0 ps at FF; the
-                                                                                    first script read -191.2 ps
-                                                                                    because it dropped the wires
-                                                                                    into the partitions
-SLVT                final netlists                                                  pass: 0.3% in the partition
-                                                                                    (eco_5), 0.8% in the first
-                                                                                    pass's assembled block
+                                                                                    known from cycle 12 to 3,016
+flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +6.2 ps at SS,
+                    propagated clocks, SS and FF, both modes                        hold +4.3 ps at FF; shift setup
+                                                                                    +4,528.9 ps, hold +4.3 ps, every
+                                                                                    SI pin timed; 96 of 96 port
+                                                                                    rows at their budget
+budgets             runs/budget_table.csv against the two budgets files             pass: both are what the table
+                                                                                    gives, within 0.15 ps
+SLVT                final netlists                                                  pass: 0.3% in the partition,
+                                                                                    the top's own cells and the
+                                                                                    assembled block
 matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
                                                                                     u_chain0 to u_chain3
-channels            routed top database                                             pass: 11.88 um east-west,
+channels            routed top database                                             pass: 11.868 um east-west,
                                                                                     10.80 um north-south
 ==================  ==============================================================  ================================
 
-Flat timing and the top's own sign-off timing disagree by far on the northern partitions' row nets (flat
-setup -191.2 ps against -1,127 ps through the partition's timing model). Those nets detour by some 500 um
-in the routed top (runs/desna_ce_route.rst), and the model's arcs and the partition's own output cells
-take that load differently; which of the two comes closer has not been looked into. Neither figure is
-close to passing.
+On the first pass's routed top (route_4), flat timing and the top's own sign-off timing disagreed by far on the
+northern partitions' row nets (flat setup -191.2 ps from a first script that dropped the wires into the
+partitions, against -1,127 ps through the partition's timing model); runs/desna_ce_timing_views.rst gives the
+worst paths of each and the explanation. On the signed-off databases both pass: the top's sign-off through the views reads setup +10.6 ps and hold
++8.3 ps, flat timing +6.2 and +4.3 ps.
 
 Each check was also seen to fail on a bad input:
 

@@ -14,7 +14,11 @@ its own. Every other row comes from the functional mode, which does not time the
 before it leaves SI out. The shift sessions hold the scan flops' SE pins at 1 in place of ``scan_en``, so
 that the clock gates pass the clock, and each checks that every SI pin has a timed setup and hold path.
 
-This page and budget_table.csv are written by scripts/flat_timing.tcl (make flat-timing).
+The partition alone reads its per-pin budgets after each mode's constraints: constraints/ce_chain_budgets.sdc and constraints/ce_chain_shift_budgets.sdc
+in the shift mode, the first of them in the functional one (scripts/derive_budgets.py; their hashes are in
+budget_table.inputs).
+
+This page, budget_table.csv and budget_table.inputs are written by scripts/flat_timing.tcl (make flat-timing).
 
 The flat block was read from build/desna_ce/final.v and build/ce_chain/final.v, with the parasitics
 build/desna_ce/final.spef and build/ce_chain/final.spef ({corner} is SS or FF).

@@ -118,3 +118,4 @@ ce_chain_signoff_clean_clone,partition sign-off in the same run (SIGNOFF PASS; 2
 ce_chain_signoff_budgets,partition sign-off with the per-pin budgets on the clean clone's eco_6 (SIGNOFF PASS; 29 checks),4.6,0.0,3.9,0,0,,
 desna_ce_signoff_head,top sign-off on the clean clone's eco_11 with the committed pending list (SIGNOFF PASS; 29 checks),10.6,0.0,8.3,0,0,,
 flat_timing_budgets,flat timing with the per-pin budgets on the clean clone's databases (PASS; 96 of 96 port rows),6.2,0.0,4.3,,,,
+make_signoff_3b13e0a,make signoff from a clean clone of 3b13e0a (exit 0; partition 29 and top 30 checks SIGNOFF PASS; own checks PASS),10.6,0.0,8.3,0,0,,

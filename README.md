@@ -8,16 +8,19 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-Both levels are signed off. On the databases of a clean-clone `make signoff` (partition eco_6, top route_17
-with three ECO rounds, eco_11; runs/desna_ce_route.rst):
+Both levels are signed off. One `make signoff` from a clean clone of 3b13e0a, with an empty build folder,
+rebuilt both levels to GDS (partition eco_6, top route_17 with three ECO rounds, eco_11), signed them off, ran
+the own checks and ended with exit status 0 in 4 hours 1 minute (runs/desna_ce_route.rst, "make signoff from
+a clean clone, end to end"):
 
 - `ce_chain`: SIGNOFF PASS, 29 checks, setup +4.6 ps at SS, hold +3.9 ps at FF, against its per-pin port
   budgets (doc/floorplan.rst, "Per-pin budgets"). Two separate builds of it gave the same final DEF.
-- `desna_ce`: SIGNOFF PASS, 29 checks, setup +10.6 ps at SS, hold +8.3 ps at FF, no slew over 0.32 ns, with
+- `desna_ce`: SIGNOFF PASS, 30 checks (`levels` included), setup +10.6 ps at SS, hold +8.3 ps at FF, no slew over 0.32 ns, with
   nothing on the pending list (signoff/pending is gone).
 - Flat timing of both levels (`make flat-timing`): PASS in both modes, setup +6.2 ps at SS and hold +4.3 ps
   at FF in the functional mode, every scan input timed in the shift mode, and all 96 partition port rows at
-  or above their budget (runs/budget_table.rst).
+  or above their budget (runs/budget_table.rst). The scan shift simulations of both levels, the four-state
+  run, the budgets check and the targets check pass in the same command.
 
 The benches catch 27 of 30 mutants at the top (22 by the main bench, which is what counts at a release).
 The picture shows route_17 after eco_11.
@@ -40,31 +43,31 @@ the flat figures on both levels' netlists and parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top +10.6 ps; flat +6.2 ps | sign-off runs ce_budgets_full and desna_ce_head, flat timing, on the clean clone's eco_6 and eco_11 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top +10.6 ps; flat +6.2 ps | make signoff from a clean clone of 3b13e0a (both sign-off runs and flat timing) |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.9 ps; top +8.3 ps; flat +4.3 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS; top 31.8 ps at SS, 18.2 ps at TT, 16.9 ps at FF | partition: release run; top: desna_ce_head |
+| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at TT and FF; top 31.8 ps at SS, 18.2 ps at TT, 16.9 ps at FF | make signoff from a clean clone of 3b13e0a |
 | clock slew | at most 60 ps | partition 40.4 ps; top 31.0 ps | as above |
 | partition port budgets | flat slack at least the budget | 96 of 96 port rows met | runs/budget_table.rst (flat timing with the per-pin budgets, clean clone's databases) |
 | AXI clock | 586.67 MHz, synchronous | `aclk` arrives 11.2 ps after `clk`'s mean at SS, 28.3 ps at FF | hand-off views of eco_11 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | release run |
-| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | release run |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | make signoff from a clean clone of 3b13e0a |
+| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | make signoff from a clean clone of 3b13e0a |
 | utilization | 54% in the partitions | 51.9% routed | release run |
 | channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
 | SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition 0.534%; top VDD 1.28%, VSS 1.47% | partition: release run; top: desna_ce_head |
-| DRC, LVS | no marker | both pass on the partition and on the top | release run |
-| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | release run, `make scan-sim-ce_chain`, `make scan-sim-desna_ce` |
+| static IR drop | 1% partition, 2% top | partition 0.534%; top VDD 1.28%, VSS 1.47% | make signoff from a clean clone of 3b13e0a |
+| DRC, LVS | no marker | both pass on the partition and on the top | make signoff from a clean clone of 3b13e0a |
+| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | make signoff from a clean clone of 3b13e0a (`make scan-sim-ce_chain`, `make scan-sim-desna_ce`) |
 | mutants | 26 of 30 | partition passes; top 27 of 30 with the parity fault bench, 22 by the main bench alone (the three survivors change no port) | `signoff run --only design,bench,coverage,mutants` after the gate check |
-| coverage | 90% of lines and branches | 99.6% of lines and 99.2% of branches at the top | release run |
+| coverage | 90% of lines and branches | 99.6% of lines (1,092 of 1,096) and 99.2% of branches (504 of 508) at the top; 100% of both in the partition | make signoff from a clean clone of 3b13e0a |
 
 ## Release 1.0
 
 Release 1.0 is the annotated tag `v1.0`. It holds the RTL, testbenches, constraints, flow, sign-off
-configuration and records of both levels as they stand here, and the figures above are those of its release
-run. Its sign-off state: `ce_chain` SIGNOFF PASS; `desna_ce` not signed off, with these items open in
+configuration and records of both levels as they stood then; the figures above that name the release run are
+that run's, and the others name the later run that measured them. Its sign-off state: `ce_chain` SIGNOFF PASS; `desna_ce` not signed off, with these items open in
 signoff/pending:
 
 | item | state in the release run |
