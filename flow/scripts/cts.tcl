@@ -1,6 +1,7 @@
 # ce_chain clock tree, port budgets on the tree, setup and hold repair
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 load_stage place
@@ -162,7 +163,7 @@ detailed_placement
 
 # The port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
 estimate_parasitics -placement
@@ -184,7 +185,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 # (groute_5: -112.0 ps); what it leaves is repaired after routing.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
+mirror_cells $build_dir/cts_mirror
 check_placement -verbose
 
 global_connect

@@ -1,5 +1,6 @@
 # ce_chain placement, scan stitching and repair
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 
 load_stage scan
 set block [ord::get_db_block]
@@ -20,7 +21,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
-optimize_mirroring
+mirror_cells $build_dir/place_mirror
 check_placement -verbose
 
 # Buffers from port buffering and repair come without supply connections.

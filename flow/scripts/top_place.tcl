@@ -1,5 +1,6 @@
 # desna_ce scan flops, symbol stages, placement, scan segments and repair
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 
 load_stage pdn
 set db [ord::get_db]
@@ -291,7 +292,7 @@ detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement -max_displacement $legalize_reach
-optimize_mirroring
+mirror_cells $build_dir/place_mirror
 check_placement -verbose
 
 # Buffers from port buffering and repair come without supply connections.

@@ -1,0 +1,52 @@
+Repeatability of the flow
+=========================
+
+A clean clone of e0ef0ea was built on another machine of the same kind with an empty build folder and an
+empty HOME, as one ``make signoff`` at 8 threads (7 at the top). It ended with exit status 2 after 3 h 51 min,
+against exit status 0 for the clean clone of 3b13e0a on this machine (make_signoff_3b13e0a), whose flow
+inputs are the same. The partition still signed off, but the top failed ``electrical`` on 9 pins over 0.32 ns
+at SS (worst ``scan_enable_buffer_400/A`` at 0.3255 ns), and 10 of the 96 budget rows failed, as listed in
+*Desna-CE design review of the plan*, third round.
+
+=======================================  ============================  ============================
+figure                                   make_signoff_3b13e0a          rebuild of e0ef0ea
+=======================================  ============================  ============================
+sha256 of build/ce_chain/1_synth.v       321d9f70e83e7197...           321d9f70e83e7197...
+partition HPWL after detailed placement  200,863.3 um                  200,863.3 um
+partition global route at placement      304,322 um                    304,322 um
+partition routed vias (route stage)      466,718                       467,595
+partition first ECO round                setup -11.9 ps, hold +6.0 ps  setup -23.3 ps, hold +5.2 ps
+partition cells at the end               48,171                        48,145
+top ECO rounds                           DRT-1231 in round 2           DRT-1231 in round 1
+top sign-off                             PASS                          FAIL (electrical)
+=======================================  ============================  ============================
+
+Where the builds part
+---------------------
+
+Synthesis and placement agree, and the partition's routed via count does not, so we repeated the stages in
+between on this machine from make_signoff_3b13e0a's databases, at 8 threads as in the flow.
+
+- Detailed routing of the same groute.odb again gave 466,718 vias, exactly the first run's count.
+- The clock-tree stage (cts.tcl) run again on the same place.odb did not repeat. Every cell had the same
+  place, master and connections, but two cells were mirrored differently (``u_golay/u_delay_stage5/_283_``
+  and ``u_golay/u_delay_stage5/g_history.history[51]$_DFF_P_``), and the HPWL after mirroring was 212,518.5
+  against 212,519.0 um. Every later stage starts from that difference.
+- Two runs of the stage up to just before ``optimize_mirroring`` gave identical databases. Mirroring either
+  of them in a new OpenROAD process, in one thread, gave the same orientations four times out of four, and
+  those of place.odb six times out of six with 1 and with 8 threads. Inside the stage, after its
+  multi-threaded repair and legalization, it chose differently from run to run.
+
+So the tool's mirroring breaks ties between equal gains by an order that depends on the process's history,
+as far as these runs show, and the two machines took different choices at the clock-tree stage. Detailed
+routing repeats on one machine. Whether it does across two hosts was not shown.
+
+The fix is the project's: the partition's placement and clock-tree stages and the top's placement stage
+write their database, mirror it in a new single-threaded OpenROAD process (flow/scripts/mirror.tcl) and take
+over the orientations. With that, the clock-tree stage run twice on the new outline's place.odb gave the same
+database: no cell differed in place, orientation, master or connection, and both logs read 15,604 cells
+mirrored, setup -2.3 ps and hold +2.0 ps.
+
+What this does not show: the stages were repeated on one machine only, so a host-dependent difference after
+the clock tree (in detailed routing or extraction) cannot be ruled out. The budgets and ECO margins of
+*Desna-CE physical plan* are sized to absorb the spread that the rebuild showed.
