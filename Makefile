@@ -19,6 +19,7 @@ RUN_OPENROAD = NUM_CORES=$(NUM_CORES) $(OPENROAD) -no_splash -no_init -threads $
 CE_BUILD = build/ce_chain
 TOP_BUILD = build/desna_ce
 CE_SETUP = flow/scripts/setup.tcl
+CE_SDC = constraints/ce_chain.sdc constraints/ce_chain_budgets.sdc
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -53,7 +54,7 @@ $(CE_BUILD)/1_synth.v: $(CE_BUILD)/synth.inputs
 
 # ce_chain floorplan, taps and power grid
 $(CE_BUILD)/floorplan.inputs: $(CE_BUILD)/1_synth.v implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/1_synth.v constraints/ce_chain.sdc $(CE_SETUP) flow/scripts/floorplan.tcl)
+	$(call inputs_hash,$(CE_BUILD)/1_synth.v $(CE_SDC) $(CE_SETUP) flow/scripts/floorplan.tcl)
 $(CE_BUILD)/floorplan.odb: $(CE_BUILD)/floorplan.inputs
 	$(call run_stage,floorplan)
 
@@ -74,7 +75,7 @@ $(CE_BUILD)/scan.odb: $(CE_BUILD)/scan.inputs
 	$(call run_stage,scan_swap)
 
 $(CE_BUILD)/place.inputs: $(CE_BUILD)/scan.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/scan.odb constraints/ce_chain.sdc $(CE_SETUP) flow/scripts/place.tcl \
+	$(call inputs_hash,$(CE_BUILD)/scan.odb $(CE_SDC) $(CE_SETUP) flow/scripts/place.tcl flow/scripts/mirror.tcl flow/scripts/mirror_session.tcl \
 		flow/scripts/scan_stitch.tcl)
 $(CE_BUILD)/place.odb: $(CE_BUILD)/place.inputs
 	$(call run_stage,place)

@@ -15,31 +15,35 @@ the script's log is the reference when the RTL changes.
 Partition outline
 -----------------
 
-The partition is sized from its synthesized netlist for 54% utilization as placed, counting standard cells,
+The partition is sized from its synthesized netlist for 54% utilization as routed, counting standard cells,
 well taps and memories over the core. The floorplan script does the arithmetic below on every run.
 
 =============================================  ===============  ==================================================
 item                                           area (um²)       source
 =============================================  ===============  ==================================================
-standard cells from synthesis (6,903 flops)    5,879.3          ORFS synthesis at SS, LVT and RVT
-scan flops and lockup latches                  505.0            6,903 x (SDFHx1 - DFFHQNx1) + 8 DLLx1
-growth in repair, clock tree and hold repair   766.0            12% of the two lines above
+standard cells from synthesis (6,907 flops)    5,881.1          ORFS synthesis at SS, LVT and RVT
+scan flops and lockup latches                  505.3            6,907 x (SDFHx1 - DFFHQNx1) + 8 DLLx1
+growth in repair, clock tree and hold repair   408.7            6.4% of the two lines above
 well taps and end caps                         73.5             one end cap per row end, a tap every 50 um a row
 memories                                       2,521.4          four register files and four single-port RAMs
-total as placed                                9,745.2
-core at 54%                                    18,048
+total as routed                                9,390.0
+core at 54%                                    17,394
 =============================================  ===============  ==================================================
 
-The 12% allowance is what we expect the netlist to grow by through timing repair at placement, the clock
-tree and hold repair. At placement the partition stands at 49.7%, and after the tree at 51.8%.
+The growth allowance is what the scan netlist grows by through repair at placement, the clock tree, hold
+repair and the ECO rounds. We measured it on two routed builds of the same netlist and outline: the final
+databases of the clean-clone run make_signoff_3b13e0a and of a rebuild of the next commit on another machine
+held 6,796.8 and 6,795.0 um² of standard cells against 6,386.4 um² of scan netlist, 6.4% more in both. An
+earlier outline carried 12%, and the routed partition then filled only 51.9% of its core (eco_6). The
+taps come to 59.0 um² in the routed database, a little under the script's estimate, which is on the safe
+side of the 54%.
 
 The height is set by the outer memory column: 128.8 um of register files plus a gap for the 49 sample pins
 (4.7 um at the pin pitch, and a halo above and below it), rounded up to a multiple of 2.16 um. We keep every
 outline edge and memory on that grid because it is common to the 0.27 um rows and the 0.048 um M4 tracks,
 so the memories' pins land on tracks. The core is therefore 136.08 um high, and the width follows from the
-area, in steps of one site (0.054 um). The RTL with the reset entry synthesizes to 5,879.3 um² of cells,
-which gives a core 132.624 um wide and, with a 2.16 um margin on every side, a partition of
-136.944 x 140.40 um (19,227 um², against the goal of 19,500).
+area, in steps of one site (0.054 um): 127.818 um, which with a 2.16 um margin on every side gives a
+partition of 132.138 x 140.40 um (18,552 um², against the goal of at most 18,850).
 
 The placer packs to a target density of 60%, above the 49.7% the cells fill. It leaves the north-west of
 the core and the middle of its south half thin, while the transform's half is dense. We keep 60% because
@@ -274,101 +278,102 @@ Port budgets
 
 Every partition port is timed against ``clk``, from the mean clock arrival at the partition's registers. The
 period is 852.27 ps and the setup uncertainty 25 ps, which leaves 827 ps to share between the top and the
-partition on each path. An input delay is the top's share and the rest is the partition's, and an output
-delay is the top's share of the path after the pin. Every minimum delay is 0 ps, and every input is driven
-by a BUFx4 and every output loaded with 4 fF in the constraints.
+partition on each path. An input's -max delay is the top's share of the path ahead of the pin and an
+output's -max delay the top's share after it. The -min delays bound the top's shortest share in the same
+way, so that the partition's hold repair covers what the top's side cannot give. Every input is driven by
+a BUFx4 and every output loaded with 4 fF in the constraints.
 
-To size the top's share, we measured a repeated wire in this flow's parasitic model at SS. A BUFx12f every
-60 um gives 0.65 ps/um (0.68 ps/um with the 5% derate), and a BUFx4 every 60 um gives 1.0 ps/um. A flop's
-clock-to-output is 60 to 100 ps there.
+A budget is the top's measured share widened by two amounts:
 
-=================================================  =====  =====  =================================================
-ports                                              dir    max    derivation
-                                                          (ps)
-=================================================  =====  =====  =================================================
-``smp_data``, ``smp_valid``                        in     480    400 at the die port, a port buffer and 10 um to
-                                                                 the outer edge (about 30), and 50 of margin
-``rst_n``                                          in     450    the top's reset synchronizer fans out to the
-                                                                 top's four copies and four partitions:
-                                                                 clock-to-output 70, four tree levels 140, 82 um
-                                                                 56. The partition keeps 377 for its pin's wire
-                                                                 to the seven copy registers, at most 140 um
-                                                                 (about 150 with setup), so the budget holds
-                                                                 with 200 to spare
-``nf_start``, ``nf_abort``, ``nf_threshold*``,     in     480    a top register 82 um away at the die centre
-``cfg_*``, ``scan_en``, ``row_ready``                            (about 150), and ``row_ready`` from the merge,
-                                                                 170 um away for the northern partitions
-                                                                 (about 230)
-``scan_in``                                        in     600    the chain ahead ends in a lockup latch that
-                                                                 launches on the falling edge (426), plus the
-                                                                 latch and the wire
-``row_data``, ``row_parity``, ``row_valid``        out    500    170 um from the northern partitions' row pins to
-                                                                 the merge FIFOs (about 180 with setup)
-``nf_begin``, ``nf_ready``, ``nf_error``,          out    500    82 um to the packet control (about 100), and
-``nf_idle``, ``nf_level*``, ``sts_saturated``                    ``sts_saturated`` 226 um to the SATURATIONS
-                                                                 counter in the north band (about 350)
-``scan_out``                                       out    300    the lockup latch launches at 426, so the top
-                                                                 has what is left of the cycle
-=================================================  =====  =====  =================================================
+- the top's share of a bit at a position is the port delay at which the partition timed alone would have
+  exactly the flat slack of that position (moving a delay by d moves the budgeted slack by exactly d). We
+  took it from the budget table of flat timing on the signed-off layouts of the clean-clone run
+  make_signoff_3b13e0a, at all four positions, and keep it in runs/budget_basis.csv
+  (``derive_budgets.py --basis-from``);
+- 10 ps for the spread between builds. Two builds of one commit on two machines gave the same port paths a
+  different share by up to 9.8 ps (``smp_data[30]`` hold at ``u_chain1``: flat 12.6 ps against a budgeted
+  21.4 ps on the rebuild, where the basis had 1 ps to spare);
+- 10 ps of margin, which the budget table must still show on every row of a finished build.
 
-The spare time is left with the top on purpose, because its routes through the spine are the least known part
-of the plan. The partition closes on its share at placement with every port path positive, the reset the
-closest at 10.7 ps of slack in the first pass. The reset entry moved the partition's reset tree behind
-registers, so ``rst_n`` now ends at seven flops and its path has the largest margin of the inputs. The top's
-own ports keep the specification's budgets (chain samples 400 ps, symbol bus 340 ps in and 380 ps out,
-matrices 300 ps, AXI 850 ps against ``aclk``), and its ``scan_out`` gets 250 ps for the same reason as the
-partition's.
+Each group takes the worst share of its bits and positions, rounded outward to 1 ps, and a budget never
+loosens the first one of the constraints (480 ps for inputs, 500 ps for outputs, 0 ps for -min). Setup is
+measured at SS and hold at FF, the corners at which the top's share is longest and shortest, so a budget that
+holds there holds at the other corner too. The script writes constraints/ce_chain_budgets.sdc, which the flow
+(``read_constraints`` in flow/scripts/setup.tcl) and both sign-off modes read after their own constraints,
+and constraints/ce_chain_shift_budgets.sdc with the scan links' -max delays of the 10 ns shift cycle, which
+only the shift mode reads. Hold does not depend on the period, so the shift mode's -min budgets of the scan
+links join the first file, and the flow repairs them too.
+
+==============================  =====  ========  ============  ===========  =============  ============
+ports                           dir    delay     top's share   first        budget         kept on the
+                                                 (ps)          budget (ps)  (ps)           basis (ps)
+==============================  =====  ========  ============  ===========  =============  ============
+``smp_data``                    in     -max      502.5         480          523            20.5
+``smp_data``                    in     -min      -12.0         0            -32            20.0
+``smp_valid``                   in     -max      495.4         480          516            20.6
+``smp_valid``                   in     -min      0.6           0            -20            20.6
+``row_data``                    out    -min      -40.7         0            -61            20.3
+``row_parity``                  out    -min      -35.9         0            -56            20.1
+``row_valid``                   out    -min      -26.6         0            -47            20.4
+``nf_level``                    out    -min      -4.6          0            -25            20.4
+``nf_level_valid``              out    -min      16.5          0            -4             20.5
+``nf_idle``                     out    -min      19.4          0            -1             20.4
+``scan_out``                    out    -min      -13.4         0            -34            20.6
+``scan_in`` (shift)             in     -max      5,262.3       600          5,283          20.7
+``scan_out`` (shift)            out    -max      358.8         300          379            20.2
+all others                                                     first                       above 20
+==============================  =====  ========  ============  ===========  =============  ============
+
+The other groups keep their first budgets, which lie more than 20 ps beyond the top's share. The closest are
+``nf_begin`` hold (37.4 ps), ``row_ready`` hold (38.8 ps), ``sts_saturated`` hold (38.7 ps) and ``rst_n``
+setup (62.5 ps). The shares come from one layout of the top, and the top's own flow keeps its side of every
+budget (below, ECO margins), so a rebuilt or changed top does not silently eat into the partition's share.
+
+``make budgets`` writes the budgets files and constraints/ce_chain_budgets.csv, the table of every bit's
+budget as the flow reads it. ``make budgets-check`` (part of ``make test`` and ``make own-checks``) fails
+when a committed file is not what the basis gives, when the budget table was measured with other budgets
+files, and when a row of the table keeps less than 10 ps. The table and the check list the least that each
+port group keeps.
 
 In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
 flow's own constraints, which leave it free so that shift paths get hold repair.
 
-Per-pin budgets
-~~~~~~~~~~~~~~~
+ECO margins
+-----------
 
-The budgets above were set before the top was laid out, and they are the ones the partition was built
-against (constraints/ce_chain.sdc, the flow's). Timed flat on the laid-out top (route_17 after eco_11, with
-the partition's eco_6), 28 of the 96 port rows of the budget table fell below them:
+Both levels repair on the extracted routed layout in ECO rounds (flow/scripts/eco.tcl for the partition,
+flow/scripts/top_eco.tcl for the top), the first on nets estimated from placement and the others by sizing
+and repeaters on the extracted wires, and the last round must leave no violation of timing, slew or
+capacitance. The margins that repair keeps are derived from what changed between estimate and extraction
+and between builds:
 
-- the row outputs' and ``nf_level``'s hold. A minimum output delay of 0 ps leaves out what the top adds to the
-  capture side: the OCV on the top's clock path beyond the common point (about 29 ps at FF), the capturing
-  register's hold time (6 to 7 ps) and the real load of the row net;
-- the samples' setup and hold, from the spread of the top's clock and its input buffers between the die edge
-  and the partition's outer edge;
-- the scan links in the shift mode. The lockup latch that ends each chain launches on the falling edge, 5,000
-  ps into the 10 ns shift cycle, where the first ``scan_in`` budget counted 600 ps from the rising edge, and
-  ``scan_out`` had a little less room on both sides than the top gives it.
+=====================  ===========  ====================================================================
+item                   margin       derivation
+=====================  ===========  ====================================================================
+slew                   10% (32 ps)  A net at the limit on the extracted wires came back up to 5% slower
+                                    after the round's reroute (323 to 335 ps from just under 320, eco_9
+                                    of the top). The worst pins of two builds of one commit differed by
+                                    3% (0.3153 ns against 0.3255 ns). 5% + 3%, rounded up.
+capacitance            10%          As slew. The worst pin uses less than half of its limit at both
+                                    levels, so the margin costs nothing.
+setup                  10 ps        The rounds that sized with a 10 ps margin ended 4.6 to 11.0 ps above
+                                    zero at sign-off, and two builds differed by up to 1.4 ps.
+hold                   10 ps        As setup. Flat hold inside the partition reads 4 to 6 ps worse than
+                                    the partition alone.
+partition budgets      10 ps        The budget table's margin, which the top keeps at every pin.
+=====================  ===========  ====================================================================
 
-The partition now has per-pin budgets, derived from the top as laid out by scripts/derive_budgets.py and
-written to constraints/ce_chain_budgets.sdc (from the functional rows, read by both modes) and
-constraints/ce_chain_shift_budgets.sdc (from the shift rows, read by the shift mode only). Moving a port's
-delay by d moves the slack of the partition timed alone by exactly d, so the script takes, for each bit, the
-worst difference of budgeted and flat slack over the four positions and moves that bit's delay until the
-budgeted slack lies 1 ps below the worst flat slack. It only tightens: a -max delay only grows and a -min delay
-only falls from the first budget, and a bit with room keeps the first budget. The functional mode keeps the
-first scan budgets, since it times the scan links within one 852 ps cycle.
+Slew repair covers nets of any pin count. A slow driver takes a stronger drive. Slow loads take a stronger
+driver when every load of the net is slow, and otherwise a repeater at their centre, which also serves
+where the driver is a port or a macro (flow/scripts/eco_electrical.tcl). The top also splits every long
+two-pin net whose slew is within 25% of the limit, because the router moves such nets around new repeaters.
 
-==============  =====  ===========  =====  ===================
-ports           dir    delay        bits   derived (ps)
-==============  =====  ===========  =====  ===================
-``row_data``    out    -min         128    -41.7 to -33.6
-``row_parity``  out    -min         1      -36.9
-``row_valid``   out    -min         1      -27.6
-``nf_level``    out    -min         10     -5.6 to -0.4
-``smp_data``    in     -max         39     494.0 to 503.5
-``smp_data``    in     -min         44     -13.0 to -0.1
-``smp_valid``   in     -max / -min  1      496.4 / -0.4
-``scan_in``     in     -max         8      5,219.3 to 5,263.3 (shift)
-``scan_out``    out    -max         8      311.8 to 359.8 (shift)
-``scan_out``    out    -min         4      -14.4 to -3.2 (shift)
-==============  =====  ===========  =====  ===================
-
-The partition's database does not change. Its sign-off configuration and the hand-off constraints carry the
-per-pin budgets, and its flow keeps the first ones, which it was built and repaired against; the flow's
-constraints are inputs of every stage, so changing them would rebuild the partition. The per-pin budgets
-hold only while the top's timing stays where it was measured: ``make budgets-check`` (part of
-``make own-checks``) fails when the budget table, measured with the budgets in place, would give other
-budgets, or when it was measured with other budgets files. After a change of the top, the order is
-``make flat-timing``, ``make budgets``, ``make flat-timing`` again and the partition's sign-off.
+The top's flow keeps its side of each partition budget. After global routing, top_route.tcl writes the
+netlist and the estimated parasitics and times the block flat (scripts/flat_timing.tcl) beside detailed
+routing, and each ECO round times its input flat in the same way. A budgeted check that keeps less than
+10 ps is listed in the round's report (reports/STAGE_budgets.rpt). Hold short of its budget is repaired
+on the top's side by a BUFx2 next to the pin for each 12 ps short, and the last round stops with an error
+if any check is still short.
 
 Top level
 ---------

@@ -17,13 +17,13 @@ signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
 
 # clock tree and repair
 $(CE_BUILD)/cts.inputs: $(CE_BUILD)/place.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/place.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/clock_gates.tcl flow/scripts/cts.tcl)
+	$(call inputs_hash,$(CE_BUILD)/place.odb $(CE_SDC) $(CE_ROUTE_SETUP) flow/scripts/clock_gates.tcl flow/scripts/cts.tcl flow/scripts/mirror.tcl flow/scripts/mirror_session.tcl)
 $(CE_BUILD)/cts.odb: $(CE_BUILD)/cts.inputs
 	$(call run_stage,cts)
 
 # global routing and repair, then detailed routing
 $(CE_BUILD)/groute.inputs: $(CE_BUILD)/cts.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/cts.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/groute.tcl)
+	$(call inputs_hash,$(CE_BUILD)/cts.odb $(CE_SDC) $(CE_ROUTE_SETUP) flow/scripts/groute.tcl)
 $(CE_BUILD)/groute.odb: $(CE_BUILD)/groute.inputs
 	$(call run_stage,groute)
 
@@ -40,25 +40,32 @@ CE_STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASA
 	$(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lef/$(macro).lef)
 CE_STREAM_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# timing repair on the extracted routed layout, and rerouting of the nets that it changed, in two rounds:
-# the second sizes on the first one's extraction with a setup margin
+# timing repair on the extracted routed layout, and rerouting of the nets that it changed, in three rounds:
+# the others size on the round before's extraction with a setup margin and repair slews near the limit,
+# and the last must leave no violation
 CE_ECO_MARGIN = 10
 eco_round = @mkdir -p $(CE_BUILD)/logs && echo "openroad eco $(2)" && \
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) $(RUN_OPENROAD) flow/scripts/eco.tcl \
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) ECO_LAST=$(5) $(RUN_OPENROAD) flow/scripts/eco.tcl \
 		> $(CE_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(CE_BUILD)/logs/$(2).log; exit 1; }
+CE_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl
 
 $(CE_BUILD)/eco_1.inputs: $(CE_BUILD)/route.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/route.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/eco.tcl)
+	$(call inputs_hash,$(CE_BUILD)/route.odb $(CE_SDC) $(CE_ROUTE_SETUP) $(CE_ECO_SCRIPTS))
 $(CE_BUILD)/eco_1.odb: $(CE_BUILD)/eco_1.inputs
-	$(call eco_round,route,eco_1,0,full)
+	$(call eco_round,route,eco_1,0,full,0)
 
-$(CE_BUILD)/eco.inputs: $(CE_BUILD)/eco_1.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/eco_1.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/eco.tcl mk/partition.mk)
+$(CE_BUILD)/eco_2.inputs: $(CE_BUILD)/eco_1.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/eco_1.odb $(CE_SDC) $(CE_ROUTE_SETUP) $(CE_ECO_SCRIPTS) mk/partition.mk)
+$(CE_BUILD)/eco_2.odb: $(CE_BUILD)/eco_2.inputs
+	$(call eco_round,eco_1,eco_2,$(CE_ECO_MARGIN),sizing,0)
+
+$(CE_BUILD)/eco.inputs: $(CE_BUILD)/eco_2.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/eco_2.odb $(CE_SDC) $(CE_ROUTE_SETUP) $(CE_ECO_SCRIPTS) mk/partition.mk)
 $(CE_BUILD)/eco.odb: $(CE_BUILD)/eco.inputs
-	$(call eco_round,eco_1,eco,$(CE_ECO_MARGIN),sizing)
+	$(call eco_round,eco_2,eco,$(CE_ECO_MARGIN),sizing,1)
 
 $(CE_BUILD)/final.inputs: $(CE_BUILD)/eco.odb implementation-inputs
-	$(call inputs_hash,$(CE_BUILD)/eco.odb constraints/ce_chain.sdc $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
+	$(call inputs_hash,$(CE_BUILD)/eco.odb $(CE_SDC) $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
 $(CE_BUILD)/final.gds: $(CE_BUILD)/final.inputs
 	$(call run_stage,finish)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \

@@ -8,6 +8,10 @@ RUN_TOP_OPENROAD = NUM_CORES=$(TOP_NUM_CORES) $(OPENROAD) -no_splash -no_init -t
 # Partition views: placed (an abstract and timing model written here from build/ce_chain/place.odb) or
 # final (the routed partition's views).
 TOP_PARTITION_VIEWS ?= placed
+# The route and ECO stages time the block flat to check the top's side of the partition's budgets.
+TOP_FLAT_INPUTS = scripts/flat_timing.tcl constraints/ce_chain_func.sdc constraints/ce_chain_shift.sdc \
+	constraints/ce_chain_budgets.sdc constraints/ce_chain_shift_budgets.sdc constraints/desna_ce_func.sdc \
+	constraints/desna_ce_shift.sdc
 TOP_WORK = $(TOP_BUILD)/work
 # The partition's results that the top reads; another folder with the same layout can stand in.
 PARTITION_DIR ?= $(CE_BUILD)
@@ -52,7 +56,7 @@ TOP_INSERTION_REPORT = $(PARTITION_DIR)/reports/$(if $(filter final,$(TOP_PARTIT
 # Abstract and timing models of the placed partition, one corner a session. The partition's database is
 # hashed but not a prerequisite, so that no top target starts the partition's own flow.
 $(TOP_WORK)/partition_views.inputs: implementation-inputs
-	$(call top_inputs_hash,$(CE_BUILD)/place.odb $(TOP_INSERTION_REPORT) constraints/ce_chain.sdc $(TOP_SETUP) \
+	$(call top_inputs_hash,$(CE_BUILD)/place.odb $(TOP_INSERTION_REPORT) $(CE_SDC) $(TOP_SETUP) \
 		flow/scripts/top_partition_views.tcl flow/scripts/liberty_limits.tcl)
 $(TOP_WORK)/ce_chain_placed.lef: $(TOP_WORK)/partition_views.inputs
 	@mkdir -p $(TOP_BUILD)/logs
@@ -78,7 +82,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
 # scan flops, placement, scan segments and repair
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/pdn.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/pdn.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_place.tcl flow/scripts/top_scan.tcl)
+		flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/mirror.tcl flow/scripts/mirror_session.tcl)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	$(call run_top_stage,top_place)
 
@@ -92,7 +96,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 # routing to M7
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/cts.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_route.tcl)
+		flow/scripts/top_route.tcl flow/scripts/top_eco_procs.tcl $(TOP_FLAT_INPUTS))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top_stage,top_route)
 
@@ -102,9 +106,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # splits the few long nets that the second one's router moved around its new repeaters (four pins up to
 # 367 ps at SS after the second round of route_17, from 131 split).
 TOP_ECO_MARGIN = 10
+TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl \
+	flow/scripts/eco_electrical.tcl $(TOP_FLAT_INPUTS)
 # The routing session exits with 3 after DRT-1231 and is started again, at most three times.
 top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
-	export ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+	export ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) ECO_LAST=$(5) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
 	PARTITION_DIR=$(PARTITION_DIR) && \
 	{ $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
 		{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }; } && \
@@ -117,21 +123,21 @@ top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
 
 $(TOP_BUILD)/eco_1.inputs: $(TOP_BUILD)/route.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/route.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl)
+		$(TOP_ECO_SCRIPTS))
 $(TOP_BUILD)/eco_1.odb: $(TOP_BUILD)/eco_1.inputs
-	$(call top_eco_round,route,eco_1,0,full)
+	$(call top_eco_round,route,eco_1,0,full,0)
 
 $(TOP_BUILD)/eco_2.inputs: $(TOP_BUILD)/eco_1.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/eco_1.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl mk/top.mk)
+		$(TOP_ECO_SCRIPTS) mk/top.mk)
 $(TOP_BUILD)/eco_2.odb: $(TOP_BUILD)/eco_2.inputs
-	$(call top_eco_round,eco_1,eco_2,$(TOP_ECO_MARGIN),sizing)
+	$(call top_eco_round,eco_1,eco_2,$(TOP_ECO_MARGIN),sizing,0)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/eco_2.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/eco_2.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
-		flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl mk/top.mk)
+		$(TOP_ECO_SCRIPTS) mk/top.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	$(call top_eco_round,eco_2,eco,$(TOP_ECO_MARGIN),sizing)
+	$(call top_eco_round,eco_2,eco,$(TOP_ECO_MARGIN),sizing,1)
 
 # Fill, final database, DEF and parasitics, then the GDS of the assembled block. KLayout reads the DEF
 # with the platform's layer map and finds the LEFs relative to the DEF's folder. With the placed views

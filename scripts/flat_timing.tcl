@@ -451,36 +451,50 @@ foreach role {partition flat} {
     }
 }
 
+# The partition's sessions run first, since each flat session reads the ports of its mode and corner from
+# them. Sessions of one role run side by side, FLAT_JOBS at a time, each in a process of its own.
+set jobs [setting FLAT_JOBS 4]
 set results {}
-foreach session $sessions {
-    lassign $session role mode corner
-    set name [join $session _]
-    set output [file join $work $name.txt]
-    file delete -force $output
-    set ::env(FLAT_SESSION) $session
-    set ::env(FLAT_RESULT) $output
-    set status [catch {exec timeout $timeout sta -no_init -no_splash -exit $script > [file join $work $name.log] 2>@1}]
-    unset ::env(FLAT_SESSION)
-    if {$status || ![file exists $output]} {
-        set reason ""
-        if {![catch {open [file join $work $name.log]} handle]} {
+foreach role {partition flat} {
+    set pending [lmap session $sessions {expr {[lindex $session 0] eq $role ? $session : [continue]}}]
+    while {[llength $pending]} {
+        set running {}
+        foreach session [lrange $pending 0 [expr {$jobs - 1}]] {
+            set name [join $session _]
+            set output [file join $work $name.txt]
+            file delete -force $output
+            set ::env(FLAT_SESSION) $session
+            set ::env(FLAT_RESULT) $output
+            lappend running $session [open "|timeout $timeout sta -no_init -no_splash -exit $script > [file join $work $name.log] 2>@1" w]
+            unset ::env(FLAT_SESSION)
+        }
+        set pending [lrange $pending $jobs end]
+        foreach {session pipe} $running {
+            set name [join $session _]
+            set output [file join $work $name.txt]
+            set status [catch {close $pipe}]
+            if {$status || ![file exists $output]} {
+                set reason ""
+                if {![catch {open [file join $work $name.log]} handle]} {
+                    foreach line [split [read $handle] "\n"] {
+                        if {[string match Error* $line]} {
+                            set reason "$line; "
+                        }
+                    }
+                    close $handle
+                }
+                verdict "session $name" 0 "no result, ${reason}see [file join $work $name.log]"
+                continue
+            }
+            set handle [open $output]
             foreach line [split [read $handle] "\n"] {
-                if {[string match Error* $line]} {
-                    set reason "$line; "
+                if {[llength $line]} {
+                    dict lappend results $name $line
                 }
             }
             close $handle
         }
-        verdict "session $name" 0 "no result, ${reason}see [file join $work $name.log]"
-        continue
     }
-    set handle [open $output]
-    foreach line [split [read $handle] "\n"] {
-        if {[llength $line]} {
-            dict lappend results $name $line
-        }
-    }
-    close $handle
 }
 
 # worst slack per mode and corner

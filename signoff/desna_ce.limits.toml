@@ -63,10 +63,11 @@ modes = ["func"]
 input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
 
-# die outline: four partitions at 54%, channels of at most 12 um, the bands (306.61 x 321.84 um at RTL freeze)
+# die outline: four partitions at 54% (at most 18,850 um2 each), channels of at most 12 um, the bands
+# (307.464 x 324.0 um with partitions of 19,235 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 100000
+max = 97900
 
 # throughput: cycles from a packet's last field sample to its last bin matrix
 [[goal]]

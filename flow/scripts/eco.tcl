@@ -1,14 +1,18 @@
 # ce_chain timing repair on the extracted routed layout, and rerouting of the nets it changed
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] eco_electrical.tcl]
 
 # A round reads one stage's database and writes another's. The second round repairs what the first left,
 # on parasitics extracted after the first one's reroute, by sizing alone with a setup margin.
 set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-# full: every move on nets estimated from placement; sizing: sizes and threshold voltages on the routed nets
+# full: every move on nets estimated from placement; sizing: sizes and threshold voltages on the routed nets,
+# and repeaters or stronger drivers where a slew on the extracted wires comes within the margin
 set repair_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+# The last round must leave no violation of timing or of the electrical limits.
+set last_round [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
 
 set ::clock_tree_built 1
 load_stage $input_stage
@@ -69,7 +73,7 @@ foreach corner {slow fast} {
 # The timer keeps the SPEF, and the database drops the network, which would be stale after repair.
 $block destroyParasitics [$block getNets]
 
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
 report_stage ${output_stage}_before_repair
@@ -83,6 +87,10 @@ if {$repair_mode eq "sizing"} {
     global_route -start_incremental
     repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -setup_margin $setup_margin -verbose
     global_route -end_incremental
+
+    # slew and capacitance on the extracted wires, before they are removed
+    set slow [slow_pins $report_dir/${output_stage}_slow_pins.rpt]
+    repair_capacitance $report_dir/${output_stage}_capacitance.rpt
 }
 
 # Repair runs with every wire removed (the copies stay aside), so that the resizer estimates from
@@ -101,9 +109,11 @@ if {$repair_mode eq "full"} {
     # setup
     repair_timing -setup -setup_margin $setup_margin -verbose
 
-    # Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from
-    # placement here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
-    repair_design -slew_margin 2 -cap_margin 2 -verbose
+    # slew and capacitance, on nets estimated from placement
+    set margin_pct [expr {round(100 * $electrical_margin)}]
+    repair_design -slew_margin $margin_pct -cap_margin $margin_pct -verbose
+} else {
+    repair_slow_pins $slow BUFx6f_ASAP7_75t_L ${output_stage}_repeater
 }
 
 # hold, without spending setup
@@ -264,7 +274,17 @@ write_spef $build_dir/$output_stage.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$output_stage.spef
 }
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
 report_stage $output_stage
+
+if {$last_round} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set electrical [electrical_violations]
+    if {$setup < 0 || $hold < 0 || $electrical > 0} {
+        file delete $build_dir/$output_stage.odb
+        error "ECO: the last round leaves setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps and $electrical electrical violations"
+    }
+}

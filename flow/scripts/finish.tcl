@@ -27,9 +27,10 @@ foreach corner {slow fast} {
 }
 
 # ports and tree against the extracted wires
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 set_scan_enable_exception
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
 report_memory_clocks $report_dir/final_memory_clocks.rpt
 report_stage final
+

@@ -5,7 +5,7 @@ read_cell_lefs
 read_libraries
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc $sdc_file
+read_constraints
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]

@@ -10,6 +10,7 @@ if {[info exists ::env(CE_BUILD_DIR)]} {
 }
 set report_dir $build_dir/reports
 set sdc_file $project_dir/constraints/ce_chain.sdc
+set budgets_file $project_dir/constraints/ce_chain_budgets.sdc
 file mkdir $report_dir
 
 set threads 8
@@ -40,8 +41,8 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # Repair at placement, the clock tree and hold repair grow the cell area of the scan netlist by this
-# share, which the outline allows for.
-set growth_allowance 0.12
+# share, which the outline allows for. Two routed builds of the same netlist grew by 6.4%.
+set growth_allowance 0.064
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -84,12 +85,19 @@ proc read_cell_lefs {} {
     }
 }
 
+# the flow's constraints, then the port budgets
+proc read_constraints {} {
+    global sdc_file budgets_file
+    read_sdc $sdc_file
+    read_sdc $budgets_file
+}
+
 # Every stage after the floorplan starts here.
 proc load_stage {input} {
-    global build_dir sdc_file platform_dir dont_use min_routing_layer max_routing_layer min_clock_layer
+    global build_dir platform_dir dont_use min_routing_layer max_routing_layer min_clock_layer
     read_libraries
     read_db $build_dir/$input.odb
-    read_sdc $sdc_file
+    read_constraints
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

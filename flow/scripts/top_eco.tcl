@@ -17,6 +17,7 @@ if {$repair_mode ni {full sizing}} {
 }
 
 source [file join [file dirname [info script]] top_eco_procs.tcl]
+source [file join [file dirname [info script]] eco_electrical.tcl]
 
 set ::clock_tree_built 1
 load_stage $input_stage
@@ -82,24 +83,17 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_test_exceptions
 report_stage ${output_stage}_before_repair
+write_verilog $work_dir/$input_stage.v
+set budget_short [flat_budgets $input_stage $work_dir/$input_stage.v $build_dir/$input_stage.spef]
 
 if {$repair_mode eq "sizing"} {
-    # The pins over the slew limit on the extracted wires, and the long two-pin nets within 25% of the kit's
-    # 320 ps. The resizer estimates a wire from placement with the layers' mean resistance, so it took the
+    # The pins within the margin of the slew limit on the extracted wires, and the long two-pin nets within
+    # 25% of it. The resizer estimates a wire from placement with the layers' mean resistance, so it took the
     # symbol bus's 165 um pieces beside the spine for sound, while the router ran them up the spine on M3
     # (5.6 kOhm; 36 pins up to 454 ps at SS in eco_5). With the violators alone, five pieces that had been
     # just under the limit ended at 323 to 335 ps after this round's reroute. Within 15%, the router moved
     # two pieces at 261 and 271 ps around the new repeaters, to 326 and 361 ps (eco_9).
-    report_check_types -max_slew -violators > $report_dir/${output_stage}_slow_pins.rpt
-    set slow_pins {}
-    set handle [open $report_dir/${output_stage}_slow_pins.rpt]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
-            dict set slow_pins $pin $slew
-        }
-    }
-    close $handle
-    set slew_limit 320
+    set slow_pins [slow_pins $report_dir/${output_stage}_slow_pins.rpt]
     set long_span [$block micronsToDbu 100.0]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
@@ -116,7 +110,7 @@ if {$repair_mode eq "sizing"} {
             dict set slow_pins $pin $slew
         }
     }
-    puts "ECO: [dict size $slow_pins] pins over the slew limit or on long nets near it, on the extracted wires"
+    puts "ECO: [dict size $slow_pins] pins within the slew margin or on long nets near it, on the extracted wires"
 
     # Setup at SS only changes threshold voltages and sizes, and swaps no pins. While the nets have wires,
     # repair takes the design as routed and estimates nothing, so a resized cell keeps the extracted
@@ -126,6 +120,7 @@ if {$repair_mode eq "sizing"} {
     global_route -start_incremental
     repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -setup_margin $setup_margin -verbose
     global_route -end_incremental
+    repair_capacitance $report_dir/${output_stage}_capacitance.rpt
 
     # threshold voltages only, kept aside
     # A swap between threshold voltages needs no new wire, so the database with only those changes and the
@@ -202,76 +197,16 @@ if {$repair_mode eq "full"} {
     # setup
     repair_timing -setup -setup_margin $setup_margin -verbose
 
-    # Slew and capacitance are repaired 2% inside their limits, because the nets are estimated from
-    # placement here and routed afterwards (eco_2 left eight pins at 321.3 ps against 320 at FF).
-    repair_design -slew_margin 2 -cap_margin 2 -max_wire_length $max_wire_length -verbose
+    # slew and capacitance, on nets estimated from placement
+    set margin_pct [expr {round(100 * $electrical_margin)}]
+    repair_design -slew_margin $margin_pct -cap_margin $margin_pct -max_wire_length $max_wire_length -verbose
 } else {
-    # Each two-pin net with a slow load gets a repeater of the crossing nets' cell halfway between its
-    # pins, so that each half has a quarter of the wire's delay on whatever layer the router gives it. The
-    # new net keeps the old one's don't-touch flag.
-    set db [ord::get_db]
-    set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
-    set split 0
-    dict for {pin slew} $slow_pins {
-        set found [get_pins -quiet $pin]
-        if {[llength $found] != 1} {
-            error "ECO: no pin $pin"
-        }
-        set load [sta::sta_to_db_pin $found]
-        set net [$load getNet]
-        if {[$load isOutputSignal]} {
-            # A driver too weak for its net takes the same cell with the drive that brings its slew 20%
-            # under the limit, scaling the slew with the drive.
-            set master [[$load getInst] getMaster]
-            if {![regexp {^(.*x)(\d+)(p\d+)?(f?_ASAP7_75t_\w+)$} [$master getName] -> stem drive fraction suffix]} {
-                error "ECO: no drive strength in [$master getName]"
-            }
-            set needed [expr {$drive * $slew / (0.8 * $slew_limit)}]
-            set stronger ""
-            foreach candidate {2 3 4 5 6 8 10 12 16} {
-                if {$candidate >= $needed && [$db findMaster $stem$candidate$suffix] ne "NULL"} {
-                    set stronger $stem$candidate$suffix
-                    break
-                }
-            }
-            if {$stronger eq ""} {
-                error "ECO: no cell stronger than [$master getName] for $pin"
-            }
-            [$load getInst] swapMaster [$db findMaster $stronger]
-            puts "ECO: [[$load getInst] getName] from [$master getName] to $stronger"
-            continue
-        }
-        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-            puts "ECO: $pin has a slew over the limit on a net of [llength [$net getITerms]] pins, left as it is"
-            continue
-        }
-        set driver [lindex [lmap iterm [$net getITerms] {expr {$iterm ne $load ? $iterm : [continue]}}] 0]
-        lassign [[$driver getInst] getLocation] x0 y0
-        lassign [[$load getInst] getLocation] x1 y1
-        set name ${output_stage}_split_$split
-        set buffer [odb::dbInst_create $block $repeater_master $name]
-        set half [odb::dbNet_create $block ${name}_net]
-        if {$buffer eq "NULL" || $half eq "NULL"} {
-            error "ECO: $name is taken"
-        }
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        $load disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $half
-        $load connect $half
-        $net setDoNotTouch $kept
-        $half setDoNotTouch $kept
-        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-        $buffer setPlacementStatus PLACED
-        incr split
-    }
-    puts "ECO: $split nets split by a repeater halfway"
-    global_connect
+    repair_slow_pins $slow_pins BUFx6f_ASAP7_75t_L ${output_stage}_split
 }
 
 # hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_budget_holds $budget_short ${output_stage}_budget
 
 # The cells that repair added keep a site clear on each side. In the run of the committed flow from a clean
 # clone, a hold buffer legalized against a FIFO scan flop left the flop's SE pin without an access point

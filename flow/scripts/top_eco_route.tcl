@@ -1,11 +1,14 @@
 # desna_ce ECO routing of the nets that a round changed, then its parasitics and reports
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] top_eco_procs.tcl]
+source [file join [file dirname [info script]] eco_electrical.tcl]
 
 set extraction_rules $platform_dir/rcx_patterns.rules
 set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 set repair_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+# The last round must leave no violation of timing, of the electrical limits or of a partition budget.
+set last_round [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)}]
 
 set ::clock_tree_built 1
 load_stage ${output_stage}_unrouted
@@ -115,3 +118,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_test_exceptions
 report_stage $output_stage
+if {$last_round} {
+    write_verilog $work_dir/$output_stage.v
+    set budget_short [flat_budgets $output_stage $work_dir/$output_stage.v $build_dir/$output_stage.spef]
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set electrical [electrical_violations]
+    if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $budget_short] > 0} {
+        file delete $build_dir/$output_stage.odb
+        error "ECO: the last round leaves setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps, $electrical electrical violations and [llength $budget_short] pin checks short of their budget"
+    }
+}

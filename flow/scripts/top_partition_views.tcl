@@ -38,6 +38,7 @@ $root setLocation [expr {[$pin_box xMin] - [[$root getMaster] getWidth] - 2000}]
 $root setPlacementStatus PLACED
 
 read_sdc $project_dir/constraints/ce_chain.sdc
+read_sdc $project_dir/constraints/ce_chain_budgets.sdc
 
 # The arcs count from the clock pin, and an ideal latency stands in for the tree that the partition
 # does not have yet, so the top sees its registers clocked that much after the pin.

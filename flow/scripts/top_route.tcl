@@ -1,5 +1,6 @@
 # desna_ce global routing, repair and detailed routing on M1 to M7
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] top_eco_procs.tcl]
 
 set ::clock_tree_built 1
 load_stage cts
@@ -79,6 +80,15 @@ puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_
 puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $metrics
 
+# the top's side of the partition budgets on the global routes, timed flat beside detailed routing
+write_verilog $work_dir/groute.v
+estimate_parasitics -global_routing -spef_file $work_dir/groute.spef
+foreach {corner tag} {slow SS fast FF} {
+    file rename -force $work_dir/groute_$corner.spef $work_dir/groute_$tag.spef
+}
+set flat_check [start_flat_budgets groute $work_dir/groute.v "$work_dir/groute_{corner}.spef"]
+
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 write_db $build_dir/route.odb
+read_flat_budgets groute $flat_check
