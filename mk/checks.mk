@@ -69,3 +69,14 @@ own-checks:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
+
+# The offsets of aclk against clk at the pins that the flat block allows, from the flat timing's inputs
+ACLK_WORK ?= $(CHECK_WORK)/aclk_window
+ACLK_RECORD ?= runs/aclk_window.rst
+
+.PHONY: aclk-window
+aclk-window:
+	FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' FLAT_PARTITION_SPEF='$(FLAT_PARTITION_SPEF)' \
+	ACLK_WORK=$(ACLK_WORK) ACLK_RECORD=$(ACLK_RECORD) \
+		sta -no_init -no_splash -exit scripts/aclk_window.tcl
