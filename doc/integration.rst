@@ -51,14 +51,42 @@ clock      period        frequency     what the block expects
 =========  ============  ============  ===================================================================
 ``clk``    852.27 ps     1,173.33 MHz  the modem's core clock
 ``aclk``   1,704.54 ps   586.67 MHz    ``clk`` divided by two, its rising edges aligned with those of ``clk``
+                                       within the window below
 =========  ============  ============  ===================================================================
 
 The two clocks are one synchronous pair, and every path from one to the other is timed over one ``clk``
-cycle. ``aclk`` must therefore come from the same source as ``clk``, and its rising edges must reach the
-block's pins together with those of ``clk``. The constraints allow 25 ps of setup and 8 ps of hold
-uncertainty on every path, and any misalignment of the two edges at the pins comes out of that. They drive
-both clock pins from a BUFx4 (``BUFx4_ASAP7_75t_L``), and the integrator's tree should give them a slew no
-worse than that.
+cycle. ``aclk`` must therefore come from the same source as ``clk``, and at each corner its rising edges must
+reach the block's pin within the window below, counted from those of ``clk``. The window is what the paths
+between the two clocks leave beyond the constraints' 25 ps of setup and 8 ps of hold uncertainty, so a
+misalignment does not come out of the uncertainty but out of the window. The constraints drive both clock
+pins from a BUFx4 (``BUFx4_ASAP7_75t_L``), and the integrator's tree should give them a slew no worse than
+that.
+
+======  ===========================  ============================
+corner  ``aclk`` late by at most     ``aclk`` early by at most
+======  ===========================  ============================
+SS      91.4 ps                      27.9 ps
+FF      10.0 ps                      20.3 ps
+======  ===========================  ============================
+
+Both limits are set by hold. A late ``aclk`` is bound by the paths from ``clk`` to ``aclk`` that carry the
+read snapshot into the AXI read data register (``u_regs/read_snapshot`` to ``u_regs/s_axi_rdata``), and an
+early one by the paths from ``aclk`` to ``clk`` that carry the AXI write data into the configuration registers
+(``u_regs/write_data`` to, for example, ``u_regs/noise_factor``). Setup alone would allow ``aclk`` 208.4 ps
+late and 410.3 ps early at SS. The window was measured on the flat block, with ``aclk`` moved by a source
+latency and the block timed again at each limit and 1 ps beyond it (``make aclk-window``, run record *aclk
+offset window*).
+
+A divide-by-two flop that is clocked by ``clk`` beside the block does not fit this window at FF. From the
+kit's Liberty, a ``DFFHQNx1_ASAP7_75t_L`` whose ``QN`` drives its own ``D``, a BUFx4 at the root of the
+``aclk`` tree and 2 fF of wire rises 70.0 ps after its clock at SS and 36.5 ps at FF. That is 21.4 ps inside
+the window at SS, but 26.5 ps beyond it at FF, where hold then fails at 34 of the 35 endpoints from ``clk`` to
+``aclk``: the 32 bits of ``u_regs/s_axi_rdata`` by 2.4 to 26.5 ps, and ``u_regs/ar_able`` and
+``u_regs/aw_able`` (from the registered core reset ``rst_regs_n``) by 10.7 and 4.5 ps. The kit's other flops
+do not fit either. At FF the RVT flop rises after 43.9 ps, the SLVT flop after 32.0 ps and the scan flop
+``SDFHx1_ASAP7_75t_L`` after 37.2 ps. On these databases the divider must therefore be clocked early enough
+that ``aclk`` reaches the pin no more than 10.0 ps after ``clk`` at FF, or the block needs 26.5 ps more hold
+margin on those paths.
 
 Each clock has its own tree inside the block, and the integrator's tree ends at the pins. The insertion delay
 from the pin to the block's registers is carried in the timing model as the shortest and the longest clock
