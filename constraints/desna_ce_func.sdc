@@ -11,7 +11,8 @@ create_clock -name aclk -period 1704.54 [get_ports aclk]
 # aclk comes from a divide-by-two flop outside the block, so it reaches its pin later than clk by the
 # flop's clock-to-output: 103 ps at SS and 52 ps at FF for a DFFHQNx1 with 8 fF of load. The block is
 # closed for any offset from 0 to 105 ps, which sets the hold of the paths from clk to aclk.
-set_clock_latency -source -early 0 -late 105 [get_clocks aclk]
+set_clock_latency -source -early 0 [get_clocks aclk]
+set_clock_latency -source -late 105 [get_clocks aclk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

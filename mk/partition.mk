@@ -13,7 +13,7 @@ eco-ce_chain: $(CE_BUILD)/eco.odb
 final-ce_chain: $(CE_BUILD)/final.gds runs/ce_chain_routed.png
 views-ce_chain: $(CE_VIEWS)/ce_chain.lef
 signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
-	signoff run signoff/ce_chain.toml -j $(NUM_CORES) --out build/signoff/ce_chain
+	signoff run signoff/ce_chain.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/ce_chain
 
 # clock tree and repair
 $(CE_BUILD)/cts.inputs: $(CE_BUILD)/place.odb implementation-inputs

@@ -31,12 +31,15 @@ early-desna_ce: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/desna_ce.toml --early $(TOP_BUILD)/1_synth.v -j $(NUM_CORES) --out build/signoff/desna_ce.early
 
 # Every level to GDS, then the sign-off command and the own checks. It takes hours, so CI does not run it.
+# RELEASE=1 holds both levels to the release bars.
+RELEASE ?= 0
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
 # A level that is not signed off does not stop the next one: the target fails at the end instead.
 signoff:
 	@status=0; \
-	$(MAKE) NUM_CORES=$(NUM_CORES) signoff-ce_chain || status=1; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) signoff-ce_chain || status=1; \
 	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || exit 1; \
-	signoff run signoff/desna_ce.toml -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
+	signoff run signoff/desna_ce.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

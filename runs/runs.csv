@@ -119,3 +119,8 @@ ce_chain_signoff_budgets,partition sign-off with the per-pin budgets on the clea
 desna_ce_signoff_head,top sign-off on the clean clone's eco_11 with the committed pending list (SIGNOFF PASS; 29 checks),10.6,0.0,8.3,0,0,,
 flat_timing_budgets,flat timing with the per-pin budgets on the clean clone's databases (PASS; 96 of 96 port rows),6.2,0.0,4.3,,,,
 make_signoff_3b13e0a,make signoff from a clean clone of 3b13e0a (exit 0; partition 29 and top 30 checks SIGNOFF PASS; own checks PASS),10.6,0.0,8.3,0,0,,
+rebuild_e0ef0ea,make signoff from a clean clone of e0ef0ea on another machine (exit 2; partition SIGNOFF PASS; top FAIL on 9 slew pins; 10 of 96 budget rows missed),11.0,,10.0,0,0,,
+ce_chain_route_repeat,detailed route of make_signoff_3b13e0a's groute.odb again at 8 threads (466718 vias as the first run),,,,,,,
+ce_chain_cts_repeat,clock-tree stage of make_signoff_3b13e0a's place.odb again at 8 threads (2 cells mirrored differently; HPWL 212518.5 against 212519.0),-4.5,-6.0,7.4,,,47679,51.7
+ce_chain_mirror_fresh,optimize_mirroring in new single-threaded sessions on two identical pre-mirroring databases (same result 4 of 4),,,,,,,
+ce_chain_cts_fix_repeat,clock-tree stage with mirroring in a fresh session run twice on the 54% outline's place.odb (identical databases),-2.3,-7.1,2.0,,,48157,53.9

@@ -198,6 +198,8 @@ if {[info exists ::env(ACLK_SESSION)]} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/${top}_func.sdc
+    # The window counts from aligned pins, so the constraints' range for a divider's offset is taken off.
+    set_clock_latency -source 0 [get_clocks aclk]
     set memories [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64 */fakeregfile_64x64}]
     set_timing_derate -early -cell_delay 0.90 $memories
     set_timing_derate -late -cell_delay 1.10 $memories

@@ -119,6 +119,13 @@ if {$repair_mode eq "full"} {
 # hold, without spending setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# The cells that repair added keep a site clear on each side, as at the top, where a hold buffer
+# legalized against a scan flop left the flop's SE pin without an access point.
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+        dpl::set_padding_inst $inst 1 1
+    }
+}
 detailed_placement -incremental
 check_placement -verbose
 global_connect
@@ -187,6 +194,22 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
+set near 0
+foreach name [scan_enable_nets_near [dict keys $moved]] {
+    if {![dict exists $rerouted $name]} {
+        dict set rerouted $name 1
+        incr near
+    }
+}
+# Nets that the detailed router left with a violation are routed again as well, from new guides.
+set violating 0
+foreach name [violating_nets $report_dir/${input_stage}_drc.rpt] {
+    if {![dict exists $rerouted $name]} {
+        dict set rerouted $name 1
+        incr violating
+    }
+}
+puts "ECO: $near scan-enable nets next to changed cells and $violating nets with violations in ${input_stage}_drc.rpt to reroute"
 # The copies of nets that repair removed belong to no net, and each warns (ODB-0062) as it is destroyed.
 suppress_message ODB 62
 foreach {name copy} $saved_wires {
@@ -263,7 +286,8 @@ foreach net [$block getNets] {
         incr others
     }
 }
-puts "ECO: [detailed_route_num_drvs] routing violations, $others other nets rerouted by the router"
+set routing_violations [detailed_route_num_drvs]
+puts "ECO: $routing_violations routing violations, $others other nets rerouted by the router"
 
 # The second extraction damages the wires as well, so the database is written before it.
 write_db $build_dir/$output_stage.odb
@@ -283,8 +307,8 @@ if {$last_round} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     set electrical [electrical_violations]
-    if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    if {$setup < 0 || $hold < 0 || $electrical > 0 || $routing_violations > 0} {
         file delete $build_dir/$output_stage.odb
-        error "ECO: the last round leaves setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps and $electrical electrical violations"
+        error "ECO: the last round leaves setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps, $electrical electrical violations and $routing_violations routing violations"
     }
 }

@@ -179,3 +179,60 @@ proc repair_capacitance {report} {
 proc electrical_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+
+# Scan-enable nets next to the cells that a round adds or moves
+#
+# SDFHx1's SE pin is an M2 bar along its bottom edge, at the row boundary. With a new cell in the row
+# across that edge, an SE net that kept its wire lost its access point in the router's first pass
+# (DRT-1231 at u_golay/u_stages_1_2/u_delay/g_history.history[336]$_DFF_P_/SE, next to a hold buffer
+# added above it). Those nets lose their wires before routing, so the router gives them new access.
+proc scan_enable_nets_near {changed} {
+    set block [ord::get_db_block]
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+    }
+    set nets {}
+    foreach name $changed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+            if {![dict exists $rows $y]} continue
+            foreach flop [dict get $rows $y] {
+                set flop_box [$flop getBBox]
+                if {[$flop_box xMax] < [$box xMin] || [$flop_box xMin] > [$box xMax]} continue
+                set net [[$flop findITerm SE] getNet]
+                if {$net ne "NULL"} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Nets that the router left with a violation in the round before, from its report
+proc violating_nets {report} {
+    if {![file exists $report]} {
+        error "ECO: no routing violation report $report"
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    close $handle
+    return [dict keys $nets]
+}

@@ -282,6 +282,14 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
+set near 0
+foreach name [scan_enable_nets_near [dict keys $moved]] {
+    if {![dict exists $rerouted $name]} {
+        dict set rerouted $name 1
+        incr near
+    }
+}
+puts "ECO: $near scan-enable nets next to changed cells to reroute"
 # Nets that the detailed router left with a violation are routed again as well, from new guides.
 set drc_report $report_dir/${input_stage}_drc.rpt
 if {![file exists $drc_report]} {

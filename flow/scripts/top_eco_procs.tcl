@@ -67,8 +67,7 @@ proc read_flat_budgets {stage process} {
         return {}
     }
     # A finished child stays a zombie until Tcl reaps it at its next exec.
-    while {[file exists /proc/$process/status] &&
-           ![regexp {State:\s+Z} [exec cat /proc/$process/status]]} {
+    while {![catch {exec cat /proc/$process/status} status] && ![regexp {State:\s+Z} $status]} {
         after 5000
     }
     set table $report_dir/${stage}_budget_table
