@@ -18,8 +18,13 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The tester holds scan_en high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high for the whole shift. The constant goes on the SE pin of every scan flop
+# (a cell with an SI pin) and not on scan_en, which also reaches the clock gates' SE pins: OpenSTA
+# disables an ICG's CLK to GCLK arc when SE is a constant, and the flops behind it would have no clock.
+# The gates' SE stays free, so they pass the clock and scan_en is timed into them. Read on the flat
+# block, the search reaches the partitions' scan flops under u_chain0 to u_chain3 as well.
+set scan_flops [get_cells -of_objects [get_pins -hierarchical -filter "lib_pin_name == SI" *]]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 # The test mode stays on while shifting, so the reset ports drive the resets directly.
 set_case_analysis 1 [get_ports test_mode]
 
