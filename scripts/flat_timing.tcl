@@ -21,6 +21,8 @@ set top_spef [setting FLAT_TOP_SPEF build/desna_ce/final.spef]
 set partition_netlist [setting FLAT_PARTITION_NETLIST build/ce_chain/final.v]
 set partition_spef [setting FLAT_PARTITION_SPEF build/ce_chain/final.spef]
 set work [setting FLAT_WORK build/checks/flat_timing]
+# The mode and budgets SDCs are read from here as they stand; a copy of older ones serves for a trial.
+set constraints [setting FLAT_CONSTRAINTS constraints]
 set table [setting FLAT_TABLE runs/budget_table]
 set timeout [setting FLAT_TIMEOUT 3600]
 # Before the clock trees are built, the clocks must be ideal.
@@ -28,8 +30,8 @@ set clocks [setting FLAT_CLOCKS propagated]
 
 set modes {func shift}
 # The partition's per-pin budgets (scripts/derive_budgets.py), read after each mode's constraints
-set budget_files [dict create func constraints/${partition}_budgets.sdc \
-                      shift [list constraints/${partition}_budgets.sdc constraints/${partition}_shift_budgets.sdc]]
+set budget_files [dict create func $constraints/${partition}_budgets.sdc \
+                      shift [list $constraints/${partition}_budgets.sdc $constraints/${partition}_shift_budgets.sdc]]
 set corners {slow fast}
 set vts {L R SL}
 set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
@@ -85,7 +87,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     if {$role eq "flat"} {
         read_verilog $top_netlist
         link_design $top
-        set sdc constraints/${top}_$mode.sdc
+        set sdc $constraints/${top}_$mode.sdc
         set instances {}
         foreach inst [get_cells *] {
             if {[get_property $inst ref_name] eq $partition} {
@@ -96,7 +98,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     } else {
         link_design $partition
         # The per-pin budgets follow the mode's constraints, as in the partition's sign-off configuration.
-        set sdc [list constraints/${partition}_$mode.sdc {*}[dict get $budget_files $mode]]
+        set sdc [list $constraints/${partition}_$mode.sdc {*}[dict get $budget_files $mode]]
     }
 
     # Parasitics come first, then the SDC, whose port budgets follow the clock arrival at the registers.
@@ -211,51 +213,33 @@ if {[info exists ::env(FLAT_SESSION)]} {
         error "scan flops: no SI pins found"
     }
 
-    # scan enable proof
-    if {$mode eq "func"} {
-        set values {}
-        foreach pin $scan_enables {
-            set value [sta::pin_sim_logic_value $pin]
-            dict incr values $value
-            if {$value ne "0"} {
-                lappend faults "[get_full_name $pin] ($value)"
-            }
+    # scan enable proof: the mode's constraints put SE at 0 (func) or 1 (shift) on every scan flop
+    set held [dict get {func 0 shift 1} $mode]
+    set values {}
+    foreach pin $scan_enables {
+        set value [sta::pin_sim_logic_value $pin]
+        dict incr values $value
+        if {$value ne $held} {
+            lappend faults "[get_full_name $pin] ($value)"
         }
-        set proof [file rootname $output].scan_enable
-        set handle [open $proof w]
-        puts $handle "SI pins: [llength $scan_inputs]"
-        puts $handle "SE values: $values"
-        puts $handle "SE pins not at 0: [llength $faults]"
-        puts $handle [join $faults "\n"]
-        close $handle
-        if {[llength $faults]} {
-            error "scan enable proof: [llength $faults] of [llength $scan_inputs] scan flops have SE not at 0\
-                   ([join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}]), all in $proof"
-        }
+    }
+    set proof [file rootname $output].scan_enable
+    set handle [open $proof w]
+    puts $handle "SI pins: [llength $scan_inputs]"
+    puts $handle "SE values: $values"
+    puts $handle "SE pins not at $held: [llength $faults]"
+    puts $handle [join $faults "\n"]
+    close $handle
+    if {[llength $faults]} {
+        error "scan enable proof: [llength $faults] of [llength $scan_inputs] scan flops have SE not at $held\
+               ([join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}]), all in $proof"
+    }
 
+    if {$mode eq "func"} {
         # SI is not timed in the functional mode. scan_en is held at 0 there, so every scan flop takes D and
         # SI changes no register, but the Liberty's unconditional SI checks would still time the scan links
         # as functional paths. The proof above shows SE at 0 on every scan flop in this session.
         set_false_path -to $scan_inputs
-    }
-
-    # Held at 1 on the port, scan_en reaches the clock gates' SE pins too, and OpenSTA then disables their
-    # CLK to GCLK arcs, so the flops behind the gates have no clock. The shift sessions move the constant to
-    # the scan flops' SE pins and leave scan_en free, so the gates pass the clock. FLAT_SCAN_ENABLE_AT=port
-    # keeps the SDC's case analysis on the port, for a trial of the scan path proof below.
-    set enable_at [setting FLAT_SCAN_ENABLE_AT leaves]
-    if {$enable_at ni {leaves port}} {
-        error "FLAT_SCAN_ENABLE_AT is $enable_at, not leaves or port"
-    }
-    if {$mode eq "shift"} {
-        if {[llength $faults]} {
-            error "scan enable: [llength $faults] SI pins without an SE pin on their cell\
-                   ([join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}])"
-        }
-        if {$enable_at eq "leaves"} {
-            unset_case_analysis [get_ports scan_en]
-            set_case_analysis 1 $scan_enables
-        }
     }
 
     if {$clocks eq "propagated"} {
@@ -503,6 +487,8 @@ foreach session $sessions {
         verdict "$label scan enable" [expr {[dict get $summary scan_flops] > 0}] \
             "SE at 0 on all [dict get $summary scan_flops] scan flops, their SI pins not timed, see [file join $work $name.scan_enable]"
     } else {
+        verdict "$label scan enable" [expr {[dict get $summary scan_flops] > 0}] \
+            "SE at 1 on all [dict get $summary scan_flops] scan flops, see [file join $work $name.scan_enable]"
         verdict "$label scan paths" [expr {[dict get $summary scan_flops] > 0}] \
             "all [dict get $summary scan_flops] SI pins have a timed setup and hold path, see [file join $work $name.scan_paths]"
     }
@@ -616,8 +602,9 @@ puts $rst "The mode column gives the mode that each row comes from. The [join [l
 puts $rst "come from the shift mode, the flat block with the top's shift constraints against the partition alone with"
 puts $rst "its own. Every other row comes from the functional mode, which does not time the scan flops' SI pins:"
 puts $rst "``scan_en`` is held at 0 there, and each functional session checks that every scan flop's SE pin is at 0"
-puts $rst "before it leaves SI out. The shift sessions hold the scan flops' SE pins at 1 in place of ``scan_en``, so"
-puts $rst "that the clock gates pass the clock, and each checks that every SI pin has a timed setup and hold path."
+puts $rst "before it leaves SI out. The shift constraints hold the scan flops' SE pins at 1 and leave ``scan_en`` free,"
+puts $rst "so that the clock gates pass the clock, and each shift session checks that every SI pin has a timed setup"
+puts $rst "and hold path."
 puts $rst ""
 puts $rst "The partition alone reads its per-pin budgets after each mode's constraints: [join [dict get $budget_files shift] { and }]"
 puts $rst "in the shift mode, the first of them in the functional one (scripts/derive_budgets.py; their hashes are in"
