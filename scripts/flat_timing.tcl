@@ -23,6 +23,9 @@ set partition_spef [setting FLAT_PARTITION_SPEF build/ce_chain/final.spef]
 set work [setting FLAT_WORK build/checks/flat_timing]
 # The mode and budgets SDCs are read from here as they stand; a copy of older ones serves for a trial.
 set constraints [setting FLAT_CONSTRAINTS constraints]
+# With FLAT_SIGNOFF set to the --out folders of the partition's and the top's signoff runs, the scan path
+# proof is made on those runs' own shift timing instead, and nothing else is run.
+set signoff_runs [setting FLAT_SIGNOFF ""]
 set table [setting FLAT_TABLE runs/budget_table]
 set timeout [setting FLAT_TIMEOUT 3600]
 # Before the clock trees are built, the clocks must be ideal.
@@ -80,6 +83,92 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
     foreach macro $macros {
         read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+
+    # Scan path proof on signoff's own shift timing. The SI pins are those of the netlists that signoff wrote
+    # from the layouts it timed, and each is looked up among the endpoints with a setup and a hold slack in
+    # its level's sta.tsv, at every corner of the shift mode. The top's run times the partitions by their
+    # Liberty, so a pin under a partition instance is looked up, without the instance, in the partition's run.
+    if {$role eq "signoff"} {
+        lassign $signoff_runs partition_run top_run
+        read_verilog $partition_run/layout/final.v
+        read_verilog $top_run/layout/final.v
+        link_design $top
+        set prefixes {}
+        foreach inst [get_cells *] {
+            if {[get_property $inst ref_name] eq $partition} {
+                lappend prefixes [get_full_name $inst]/
+            }
+        }
+        set pins [dict create $partition {} $top {}]
+        foreach pin [get_pins -hierarchical -filter "lib_pin_name == SI" *] {
+            set name [get_full_name $pin]
+            set level $top
+            foreach prefix $prefixes {
+                if {[string first $prefix $name] == 0} {
+                    set level $partition
+                    set name [string range $name [string length $prefix] end]
+                    break
+                }
+            }
+            dict lappend pins $level [list $name [get_full_name $pin]]
+        }
+        if {![llength [dict get $pins $partition]] || ![llength [dict get $pins $top]]} {
+            error "scan flops: no SI pins found in one of the levels"
+        }
+
+        set result [open $output.new w]
+        foreach {level run} [list $partition $partition_run $top $top_run] {
+            set files [lsort [glob -nocomplain $run/timing/shift/*/sta.tsv]]
+            set found [lmap file $files {file tail [file dirname $file]}]
+            foreach corner {SS FF} {
+                if {$corner ni $found} {
+                    error "no shift timing at $corner in $run ($run/timing/shift/$corner/sta.tsv)"
+                }
+            }
+            foreach file $files {
+                set corner [file tail [file dirname $file]]
+                set timed [dict create max {} min {}]
+                set input [open $file]
+                while {[gets $input line] >= 0} {
+                    set fields [split $line \t]
+                    if {[lindex $fields 0] ne "slack"} continue
+                    lassign $fields - side - - value endpoint
+                    if {$side ni {max min} || ![string is double -strict $value] || $endpoint eq ""} {
+                        error "$file: slack line not understood: $line"
+                    }
+                    if {abs($value) < 1e20} {
+                        dict set timed $side $endpoint 1
+                    }
+                }
+                close $input
+                set untimed {}
+                foreach entry [dict get $pins $level] {
+                    lassign $entry name full_name
+                    set sides {}
+                    foreach side {max min} {
+                        if {![dict exists $timed $side $name]} {
+                            lappend sides [dict get {max setup min hold} $side]
+                        }
+                    }
+                    if {[llength $sides]} {
+                        lappend untimed "$full_name (no [join $sides { or }] slack)"
+                    }
+                }
+                set total [llength [dict get $pins $level]]
+                set proof [file join [file dirname $output] signoff_${level}_$corner.scan_paths]
+                set handle [open $proof w]
+                puts $handle "SI pins of the block timed in $level's run: $total"
+                puts $handle "with a setup and a hold slack in $file: [expr {$total - [llength $untimed]}]"
+                puts $handle "without: [llength $untimed]"
+                puts $handle [join $untimed "\n"]
+                close $handle
+                puts $result [list signoff $level $corner $total [expr {$total - [llength $untimed]}] $proof]
+            }
+        }
+        close $result
+        file rename -force $output.new $output
+        exit 0
     }
 
     # netlists
@@ -399,6 +488,48 @@ proc verdict {name passed detail} {
     if {!$passed} {
         incr failures
     }
+}
+
+# scan path proof on two signoff runs, alone
+if {$signoff_runs ne ""} {
+    if {[llength $signoff_runs] != 2} {
+        verdict inputs 0 "FLAT_SIGNOFF is \"$signoff_runs\", not the partition's and the top's run folders"
+        exit 1
+    }
+    set missing {}
+    foreach run $signoff_runs {
+        if {![file exists $run/layout/final.v]} {
+            lappend missing $run/layout/final.v
+        }
+    }
+    if {[llength $missing]} {
+        verdict inputs 0 "missing [join $missing {, }]"
+        exit 1
+    }
+    file mkdir $work
+    set output [file join $work signoff_shift.txt]
+    set log [file join $work signoff_shift.log]
+    file delete -force $output
+    set ::env(FLAT_SESSION) {signoff shift slow}
+    set ::env(FLAT_RESULT) $output
+    if {[catch {exec timeout $timeout sta -no_init -no_splash -exit $script > $log 2>@1}] || ![file exists $output]} {
+        set reason ""
+        foreach line [split [exec cat $log] "\n"] {
+            if {[string match Error* $line]} {
+                set reason "$line; "
+            }
+        }
+        verdict "signoff scan paths" 0 "no result, ${reason}see $log"
+        exit 1
+    }
+    foreach line [split [exec cat $output] "\n"] {
+        if {![llength $line]} continue
+        lassign $line - level corner total timed proof
+        verdict "signoff $level shift $corner scan paths" [expr {$total > 0 && $timed == $total}] \
+            "$timed of $total SI pins with a setup and a hold slack, see $proof"
+    }
+    puts "scan paths in signoff's shift timing: [expr {$failures ? "FAIL" : "PASS"}]"
+    exit [expr {$failures > 0}]
 }
 
 set missing {}
