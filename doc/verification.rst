@@ -587,22 +587,63 @@ all stops the session, and the check fails with the pins named; the session's .s
 all. For a trial on a bad input, ``FLAT_UNSET_CASE=scan_en`` drops the case analysis of ``scan_en`` after the
 SDC is read.
 
-The scan links are left to the shift mode. The shift constraints hold ``scan_en`` at 1 on the port, and the
-constant then also reaches the SE pins of the clock gates, where OpenSTA disables the CLK to GCLK edges
-(``report_disabled_edges`` gives the constant on SE as the reason), so the flops behind the gates have no
-clock. Timed that way, 31,267 of the flat block's 34,174 SI pins have no timed path in the final netlists, and
-6,596 of the partition's 6,907 when it is timed alone (run flat_budget_bad). The shift sessions therefore drop the case analysis of
-``scan_en`` after the SDC is read and put the constant 1 on the SE pin of every cell with an SI pin instead;
-``test_mode`` keeps the SDC's. In both netlists ``scan_en`` reaches only SE pins, of scan flops and of clock
-gates, so the change leaves the gates' SE free and nothing else, and the gates pass the clock. The SDC's mean
-clock arrival is taken while it is read, before the move, so in the shift sessions the port budgets count
-from the mean of the registers outside the clock gates (521 of the partition's 6,923, 1.2 ps later at FF than
-the mean of all), as in any session that reads the shift constraints unchanged. Each shift session
-then checks that every SI pin has a timed setup path and a timed hold path. A pin without one stops the
-session and the check fails with the pins named; the session's .scan_paths file lists them all. In the final
-netlists all 34,174 SI pins of the flat block and all 6,907 of the partition are timed (run
-flat_budget_final, a trial with the derived budgets that were not committed; runs are under build/). For a trial on a bad input, ``FLAT_SCAN_ENABLE_AT=port`` leaves the case analysis on the
-port.
+The scan links are left to the shift mode. The shift constraints of both levels put the constant 1 on the SE
+pin of every scan flop, found as the cell of an SI pin, and leave ``scan_en`` itself free. Held on the port, as
+up to e0ef0ea, the constant also reaches the SE pins of the clock gates, where OpenSTA disables the CLK to
+GCLK edges (``report_disabled_edges`` gives the constant on SE as the reason), so the flops behind the gates
+have no clock. In both netlists ``scan_en`` reaches only SE pins, of scan flops and of clock gates, so with
+the gates' SE free the gates pass the clock, and ``scan_en`` is timed into them instead. Read on the flat
+block, the top's shift SDC finds the partitions' scan flops under ``u_chain0`` to ``u_chain3`` as well. Read
+by sign-off, which times the partitions by their Liberty, it finds the top's own 6,546. The flat sessions
+read the shift constraints as they stand, like sign-off and the hand-off views, and their mean clock arrival
+counts every register. Each shift session checks that the SE pin of every scan flop is at 1 and that every
+SI pin has a timed setup path and a timed hold path. A pin that fails either stops the session, and the
+check fails with the pins named. The session's .scan_enable and .scan_paths files list them all.
+
+With the committed constraints, every SI pin has a timed setup and hold path in the final netlists of the
+clean clone of 3b13e0a, both in this script's shift sessions (run flat_shift_final) and in the shift mode of
+``signoff run --only timing`` at both levels (runs so_ce and so_top). The slacks are the worst of the mode
+over all endpoints, in ps. Hold is set by the same register-to-register paths as in the functional mode.
+
+=====================================  =================  ========  ========  =======  =======
+run                                    SI pins timed      setup SS  setup FF  hold SS  hold FF
+=====================================  =================  ========  ========  =======  =======
+so_ce, sign-off of ``ce_chain``        6,907 of 6,907     4,527.3   4,559.2   26.0     3.9
+so_top, sign-off of ``desna_ce``       6,546 of 6,546     4,584.4   4,671.2   16.2     8.3
+flat_shift_final, ``ce_chain`` alone   6,907 of 6,907     4,527.4   4,558.6   26.0     3.3
+flat_shift_final, flat block           34,174 of 34,174   4,528.9   4,677.1   16.2     4.3
+=====================================  =================  ========  ========  =======  =======
+
+The top's sign-off counts its own scan flops only, and the partitions' 27,628 are timed in the partition's
+run. With ``scan_en`` free, the clock gates' SE pins are timed from it too: 480 gates in the partition with
+at least 127 ps of hold at FF, and 176 at the top with at least 284 ps.
+
+Because the mean clock arrival now counts every register, the slacks in the shift rows of the budget table
+moved by up to 3.4 ps (flat) and 1.1 ps (budgeted) against the table of the clean clone, whose shift sessions
+counted from the mean of the registers outside the clock gates only. Sign-off counts from the mean of all
+registers, with the old constraints too. With the committed shift budgets, run flat_shift_final meets 95 of
+the 96 rows, and ``u_chain2`` ``scan_out[0]`` misses its hold budget by 0.1 ps (5,024.9 ps flat against
+5,025.0 ps). ``make budgets-check`` on that table finds 20 delays of constraints/ce_chain_shift_budgets.sdc
+to derive afresh, and none of constraints/ce_chain_budgets.sdc. With the shift budgets derived afresh from
+that table, in a trial that was not committed, flat timing meets all 96 rows (run flat_rederive), and the
+partition's sign-off timing passes with the same shift slacks as so_ce but for setup at SS, +4,527.8 ps (run
+so_ce_rederive).
+
+For a trial on a bad input, ``FLAT_CONSTRAINTS`` names another folder of constraints. With those of e0ef0ea,
+written out by ``git show``, 6,596 of the partition's 6,907 SI pins and 31,267 of the flat block's 34,174
+have no timed path, and the check fails (run flat_shift_old). Runs are under build/.
+
+The same check can be made on sign-off's own shift timing. ``FLAT_SIGNOFF`` names the ``--out`` folders of a
+``signoff run`` of the partition and one of the top, and the script then runs nothing else. It links the
+netlists that sign-off wrote from the layouts it timed (layout/final.v in each folder) and looks up every
+SI pin of the block among the endpoints that have both a setup and a hold slack in its level's sta.tsv of
+the shift mode, at every corner of the run. A pin inside a partition is looked up, without its instance
+name, in the partition's run. A missing corner or a slack line that does not parse fails the check.
+Sign-off times the flops behind a clock gate whose SE is held, which OpenSTA does not, so the check passes
+on the sign-off runs of the clean clone of 3b13e0a too, whose constraints still held the port, as well as on
+runs so_ce and so_top at SS, FF and TT (run signoff_scan). It failed on a copy of the clean clone's runs from
+which the FF hold slacks of the partition's ``u_threshold`` SI pins were removed: 1,392 of the 27,628 SI pins
+of the four partitions then had no hold slack (run signoff_scan_bad).
 
 Four more sessions time the partition alone with constraints/ce_chain_func.sdc and ce_chain_shift.sdc, each
 followed by the per-pin budgets (constraints/ce_chain_budgets.sdc, and in the shift mode
@@ -702,10 +743,13 @@ missing netlist, database or parasitics                   FAIL with the missing 
 functional flat timing with the case analysis of          FAIL in all four functional sessions: SE at X on
 ``scan_en`` dropped (``FLAT_UNSET_CASE=scan_en``)         all 6,907 scan flops of the partition and all
                                                           34,174 of the flat block, the first five named
-shift flat timing with the case analysis left on          FAIL in all four shift sessions: 6,596 of the
-``scan_en``'s port (``FLAT_SCAN_ENABLE_AT=port``)         partition's 6,907 SI pins and 31,267 of the flat
+flat timing with the shift constraints of e0ef0ea, which  FAIL in all four shift sessions: 6,596 of the
+hold ``scan_en``'s port (``FLAT_CONSTRAINTS``)            partition's 6,907 SI pins and 31,267 of the flat
                                                           block's 34,174 without a timed path, the first
-                                                          five named, and no budget table (flat_budget_bad)
+                                                          five named, and no budget table (flat_shift_old)
+scan path check on copies of the sign-off runs without    FAIL ce_chain shift FF, 26,236 of 27,628 SI pins
+the FF hold slacks of ``u_threshold``'s SI pins           with a setup and a hold slack (signoff_scan_bad)
+(``FLAT_SIGNOFF``)
 budget table of the first budgets, with no record of the  FAIL derive_budgets: runs/budget_table.inputs
 budgets files it was measured with                        missing
 final budget table with u_chain3 ``row_data[117]``'s      FAIL derive_budgets: 1 delay, ``row_data[117]``
