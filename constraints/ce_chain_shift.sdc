@@ -25,8 +25,11 @@ set_load 4 [all_outputs]
 # (a cell with an SI pin) and not on scan_en, which also reaches the clock gates' SE pins: OpenSTA
 # disables an ICG's CLK to GCLK arc when SE is a constant, and the flops behind it would have no clock.
 # The gates' SE stays free, so they pass the clock and scan_en is timed into them.
-set scan_flops [get_cells -of_objects [get_pins -hierarchical -filter "lib_pin_name == SI" *]]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set scan_flops [get_cells -quiet -of_objects [get_pins -quiet -hierarchical -filter "lib_pin_name == SI" *]]
+# A netlist from before scan insertion (the synthesized one of an early run) has no scan flop to hold.
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 set outside [at_mean_arrival clk]
 

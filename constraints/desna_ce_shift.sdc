@@ -23,8 +23,11 @@ set_load 4 [all_outputs]
 # disables an ICG's CLK to GCLK arc when SE is a constant, and the flops behind it would have no clock.
 # The gates' SE stays free, so they pass the clock and scan_en is timed into them. Read on the flat
 # block, the search reaches the partitions' scan flops under u_chain0 to u_chain3 as well.
-set scan_flops [get_cells -of_objects [get_pins -hierarchical -filter "lib_pin_name == SI" *]]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set scan_flops [get_cells -quiet -of_objects [get_pins -quiet -hierarchical -filter "lib_pin_name == SI" *]]
+# A netlist from before scan insertion (the synthesized one of an early run) has no scan flop to hold.
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 # The test mode stays on while shifting, so the reset ports drive the resets directly.
 set_case_analysis 1 [get_ports test_mode]
 
