@@ -22,6 +22,11 @@ set work [setting COMPARE_WORK build/handoff/compare]
 set timeout [setting COMPARE_TIMEOUT 3600]
 # With COMPARE_REUSE=1 the sessions' results in the work folder are kept and only the tables are written.
 set reuse [setting COMPARE_REUSE 0]
+# Slew at every input: "limit" for the max_transition that the model gives each pin, or a number in ps
+# for all of them, which must lie within every pin's limit.
+set slew [setting COMPARE_SLEW limit]
+# A figure on which the model is more than this optimistic fails the comparison.
+set tolerance [setting COMPARE_TOLERANCE 1.0]
 set sdc constraints/desna_ce_views.sdc
 set periods {clk 852.27 aclk 1704.54}
 set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
@@ -52,6 +57,28 @@ proc group_of {port} {
         }
     }
     return other
+}
+
+# max_transition of each input pin in a model, and the library's default
+proc pin_limits {lib_file} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {default_max_transition : ([0-9.]+);} $text -> default]} {
+        error "$lib_file has no default_max_transition"
+    }
+    set limits [dict create * $default]
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*max_transition : ([0-9.]+);} $line -> limit] && $pin ne ""} {
+            dict set limits $pin $limit
+        }
+    }
+    return $limits
 }
 
 proc value {number} {
@@ -88,6 +115,9 @@ if {[info exists ::env(COMPARE_SESSION)]} {
         read_verilog $partition_dir/final.v
         read_verilog $top_dir/final.v
         link_design $top
+        # The load goes ahead of the parasitics, because a port load set after read_spef is timed
+        # wrongly until the SPEF is read again (6.5 ps early at mat_data[254], SS).
+        set_load 4 [all_outputs]
         read_spef $top_dir/final.spef
         foreach inst [get_cells *] {
             if {[get_property $inst ref_name] eq $partition} {
@@ -95,8 +125,10 @@ if {[info exists ::env(COMPARE_SESSION)]} {
             }
         }
     } else {
-        # The model stands in a harness with the top's own ports, taken from the top's netlist.
-        read_liberty $model_dir/${top}_$corner.lib
+        # The model stands in a harness with the top's own ports, taken from the top's netlist. The
+        # early library serves the earliest paths and the hold checks.
+        read_liberty -max $model_dir/${top}_$corner.lib
+        read_liberty -min $model_dir/${top}_${corner}_early.lib
         set handle [open $top_dir/final.v]
         set ports {}
         set declarations {}
@@ -117,15 +149,29 @@ if {[info exists ::env(COMPARE_SESSION)]} {
         close $file
         read_verilog $harness
         link_design harness
+        set_load 4 [all_outputs]
     }
 
     # Both sessions are timed alike: clocks propagated from their ports, every input delay 0 against
-    # the clock of its interface, outputs at 0 and 4 fF, 10 ps at every input.
+    # the clock of its interface, outputs at 0 and 4 fF, and the same slew at every input.
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    set_input_transition 10 [all_inputs]
-    set_load 4 [all_outputs]
+    set limits [pin_limits $model_dir/${top}_$corner.lib]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : [dict get $limits *]}]
+        if {$slew eq "limit"} {
+            if {![dict exists $limits $name]} {
+                error "the model gives $name no max_transition of its own, so COMPARE_SLEW must be a number"
+            }
+            set_input_transition $limit $port
+        } elseif {$slew > $limit} {
+            error "COMPARE_SLEW $slew ps is over the model's limit of $limit ps at $name"
+        } else {
+            set_input_transition $slew $port
+        }
+    }
     set clock_ports [get_ports {clk aclk}]
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -205,7 +251,8 @@ if {[info exists ::env(COMPARE_SESSION)]} {
 
 set missing {}
 foreach path [list $top_dir/final.v $top_dir/final.spef $partition_dir/final.v $partition_dir/final.spef \
-                  $model_dir/${top}_slow.lib $model_dir/${top}_fast.lib $sdc] {
+                  $model_dir/${top}_slow.lib $model_dir/${top}_fast.lib \
+                  $model_dir/${top}_slow_early.lib $model_dir/${top}_fast_early.lib $sdc] {
     if {![file exists $path]} {
         lappend missing $path
     }
@@ -253,6 +300,7 @@ set csv [open [file join $work model_compare.csv] w]
 puts $csv "port,interface,direction,corner,flat_setup_ps,model_setup_ps,flat_hold_ps,model_hold_ps,memory_on_flat_path"
 set worst {}
 set spread {}
+set optimistic {}
 foreach port [lsort -dictionary [dict keys $results]] {
     set direction [dict get $results $port direction]
     set group [group_of $port]
@@ -264,11 +312,28 @@ foreach port [lsort -dictionary [dict keys $results]] {
         foreach {kind flat model} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
             if {$flat eq "none"} continue
             set key [list $group $corner $kind]
-            if {$model ne "none"} {
+            # The model is optimistic where it asks less of the integrator than the flat block does: a
+            # smaller setup or hold requirement, an earlier latest or a later earliest delay.
+            set early [expr {$direction eq "output" && $kind eq "hold"}]
+            if {$model eq "none"} {
+                lappend optimistic [list inf $port $corner $kind $flat none]
+            } else {
                 set difference [expr {$model - $flat}]
-                if {![dict exists $spread $key] || abs($difference) > abs([lindex [dict get $spread $key] 0])} {
-                    dict set spread $key [list $difference $port]
+                set optimism [expr {$early ? $difference : -$difference}]
+                if {$optimism > $tolerance} {
+                    lappend optimistic [list $optimism $port $corner $kind $flat $model]
                 }
+                if {![dict exists $spread $key]} {
+                    dict set spread $key [list $difference $port $difference $port]
+                }
+                lassign [dict get $spread $key] low low_port high high_port
+                if {$difference < $low} {
+                    lassign [list $difference $port] low low_port
+                }
+                if {$difference > $high} {
+                    lassign [list $difference $port] high high_port
+                }
+                dict set spread $key [list $low $low_port $high $high_port]
             }
             set larger [expr {$direction eq "input" || $kind eq "setup"}]
             if {![dict exists $worst $key]} {
@@ -302,20 +367,40 @@ foreach {group patterns} $groups {
     }
 }
 puts $table ""
-puts $table [format "%-16s %-6s %-12s %9s %s" interface corner figure "most diff" port]
+puts $table "model less flat over every port of the interface, from the lowest to the highest (ps)"
+puts $table [format "%-16s %-6s %-12s %9s %-22s %9s %s" interface corner figure lowest port highest port]
 foreach {group patterns} $groups {
     foreach corner {slow fast} {
         foreach kind {setup hold} {
             set key [list $group $corner $kind]
             if {![dict exists $spread $key]} continue
-            lassign [dict get $spread $key] difference port
-            set direction [dict get $results $port direction]
+            lassign [dict get $spread $key] low low_port high high_port
+            set direction [dict get $results $low_port direction]
             set figure [expr {$direction eq "input" ? "$kind req" : ($kind eq "setup" ? "max delay" : "min delay")}]
-            puts $table [format "%-16s %-6s %-12s %+9.1f %s" $group [dict get {slow SS fast FF} $corner] $figure \
-                             $difference $port]
+            puts $table [format "%-16s %-6s %-12s %+9.1f %-22s %+9.1f %s" $group [dict get {slow SS fast FF} $corner] \
+                             $figure $low $low_port $high $high_port]
         }
     }
+}
+puts $table ""
+puts $table "input slew: $slew"
+set optimistic [lsort -decreasing -real -index 0 $optimistic]
+if {[llength $optimistic]} {
+    puts $table "FAIL model against flat timing: [llength $optimistic] figures optimistic by more than $tolerance ps"
+    foreach item [lrange $optimistic 0 19] {
+        lassign $item optimism port corner kind flat model
+        set direction [dict get $results $port direction]
+        set figure [expr {$direction eq "input" ? "$kind req" : ($kind eq "setup" ? "max delay" : "min delay")}]
+        puts $table [format "  %-22s %-3s %-10s flat %9s model %9s optimistic by %s ps" $port \
+                         [dict get {slow SS fast FF} $corner] $figure $flat $model \
+                         [expr {$optimism eq "inf" ? "an arc missing" : [format %.1f $optimism]}]]
+    }
+} else {
+    puts $table "PASS model against flat timing: no figure optimistic by more than $tolerance ps"
 }
 close $table
 puts [exec cat [file join $work model_compare.txt]]
 puts "note: every port in [file join $work model_compare.csv]"
+if {[llength $optimistic]} {
+    exit 1
+}
