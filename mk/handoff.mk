@@ -7,6 +7,9 @@ HANDOFF_TOP_DIR ?= $(TOP_BUILD)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_NUM_CORES ?= 2
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+# input slew of the comparison: each pin's limit in the model, or a number of ps for every input
+HANDOFF_COMPARE_SLEW ?= limit
 HANDOFF_ENV = HANDOFF_CE_DIR=$(HANDOFF_CE_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
 	NUM_CORES=$(HANDOFF_NUM_CORES)
 HANDOFF_OPENROAD = $(OPENROAD) -no_splash -no_init -threads $(HANDOFF_NUM_CORES) -exit
@@ -27,20 +30,20 @@ handoff:
 
 # partition first, since the top's constraints are read against the partition's new models
 handoff-views:
-	@rm -rf $(HANDOFF_DIR)/ce_chain $(HANDOFF_DIR)/desna_ce
-	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/ce_chain $(HANDOFF_DIR)/desna_ce
+	@rm -rf $(HANDOFF_DIR)/ce_chain $(HANDOFF_DIR)/desna_ce $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK) $(HANDOFF_DIR)/ce_chain $(HANDOFF_DIR)/desna_ce
 	@for session in slow fast func shift; do $(call handoff_session,ce_chain,$$session); done
 	cp $(HANDOFF_CE_DIR)/final.gds $(HANDOFF_DIR)/ce_chain/ce_chain.gds
 	cp $(HANDOFF_CE_DIR)/final.spef $(HANDOFF_DIR)/ce_chain/ce_chain.spef
 	@for session in func shift; do $(call handoff_session,desna_ce,$$session); done
-	@for corner in slow fast; do \
-		echo "sta handoff desna_ce model $$corner"; \
-		MODEL_CORNER=$$corner MODEL_TOP_DIR=$(HANDOFF_TOP_DIR) MODEL_PARTITION_DIR=$(HANDOFF_CE_DIR) \
-		MODEL_OUTPUT=$(HANDOFF_DIR)/desna_ce/desna_ce_$$corner.lib \
+	@for corner in slow fast; do for step in slews model; do \
+		echo "sta handoff desna_ce $$step $$corner"; \
+		MODEL_STEP=$$step MODEL_CORNER=$$corner MODEL_TOP_DIR=$(HANDOFF_TOP_DIR) MODEL_PARTITION_DIR=$(HANDOFF_CE_DIR) \
+		MODEL_OUTPUT=$(HANDOFF_DIR)/desna_ce/desna_ce_$$corner.lib MODEL_SLEWS=$(HANDOFF_WORK)/desna_ce_$${corner}_slews.tcl \
 			sta -no_init -no_splash -threads $(HANDOFF_NUM_CORES) -exit scripts/handoff_model.tcl \
-			> $(HANDOFF_LOGS)/desna_ce_model_$$corner.log 2>&1 || \
-			{ tail -n 30 $(HANDOFF_LOGS)/desna_ce_model_$$corner.log; exit 1; }; \
-	done
+			> $(HANDOFF_LOGS)/desna_ce_$${step}_$$corner.log 2>&1 || \
+			{ tail -n 30 $(HANDOFF_LOGS)/desna_ce_$${step}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_DIR)/desna_ce/desna_ce.gds
 	cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF_DIR)/desna_ce/desna_ce.spef
 
@@ -52,8 +55,8 @@ pin-order:
 		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_LOGS)/pin_order.log 2>&1; \
 		status=$$?; tail -n 5 $(HANDOFF_LOGS)/pin_order.log; exit $$status
 
-# the top's timing model against the flat block, port by port, for the run record
+# the top's timing model against the flat block, port by port; fails where the model is optimistic
 handoff-compare:
 	COMPARE_TOP_DIR=$(HANDOFF_TOP_DIR) COMPARE_PARTITION_DIR=$(HANDOFF_CE_DIR) \
-	COMPARE_MODEL_DIR=$(HANDOFF_DIR)/desna_ce COMPARE_WORK=$(HANDOFF_DIR)/compare \
+	COMPARE_MODEL_DIR=$(HANDOFF_DIR)/desna_ce COMPARE_WORK=$(HANDOFF_DIR)/compare COMPARE_SLEW=$(HANDOFF_COMPARE_SLEW) \
 		sta -no_init -no_splash -exit scripts/model_compare.tcl
