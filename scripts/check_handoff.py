@@ -25,6 +25,23 @@ def lef_pins(path, macro):
     return set(re.findall(r"^\s*PIN (\S+)", body.group(1), re.M))
 
 
+def lef_inputs(path, macro):
+    text = path.read_text()
+    body = re.search(rf"^MACRO {macro}\b(.*?)^END {macro}\b", text, re.S | re.M)
+    if not body:
+        raise ValueError(f"{path} has no MACRO {macro}")
+    inputs = set()
+    pin = None
+    for line in body.group(1).splitlines():
+        if match := re.match(r"\s*PIN (\S+)", line):
+            pin = match.group(1)
+        elif re.match(r"\s*DIRECTION INPUT\b", line) and pin:
+            inputs.add(pin)
+        elif re.match(r"\s*END ", line) and line.split()[1:2] == [pin]:
+            pin = None
+    return inputs
+
+
 def liberty_pins(path, cell):
     text = path.read_text()
     if not re.search(rf'cell\s*\(\s*"?{cell}"?\s*\)', text):
@@ -33,6 +50,33 @@ def liberty_pins(path, cell):
     if not re.search(r"timing_type\s*:\s*setup_rising", text):
         raise ValueError(f"{path} has no setup arc")
     return pins
+
+
+def liberty_arcs(path):
+    """Delay tables of the arcs into each output, and the max_transition of each input pin."""
+    arcs = {}
+    limits = {}
+    pin = related = kind = group = None
+    for line in path.read_text().splitlines():
+        if re.match(r"\s*bus\(", line):
+            pin = None
+        elif match := re.match(r'\s*pin\("([^"]+)"\)', line):
+            pin, related = match.group(1), None
+        elif match := re.match(r'\s*related_pin : "([^"]+)"', line):
+            related = match.group(1)
+        elif match := re.match(r"\s*timing_type : (\w+);", line):
+            kind = match.group(1)
+        elif match := re.match(r"\s*max_transition : ([0-9.]+);", line):
+            if pin:
+                limits[pin] = float(match.group(1))
+        elif match := re.match(r"\s*(cell_rise|cell_fall)\(", line):
+            group = match.group(1)
+        elif (match := re.match(r'\s*values\("(.*)"\);', line)) and group:
+            if kind in ("rising_edge", "falling_edge", "combinational"):
+                values = [float(value) for value in re.split(r'[",\s]+', match.group(1)) if value]
+                arcs[(pin, related, kind, group)] = values
+            group = None
+    return arcs, limits
 
 
 def gds_cells(path):
@@ -58,6 +102,8 @@ def main():
     for level, folder in ((PARTITION, partition_dir), (TOP, top_dir)):
         expected += [folder / f"{level}.{kind}" for kind in ("lef", "gds", "v", "spef")]
         expected += [folder / f"{level}_{corner}.lib" for corner in CORNERS]
+        if level == TOP:
+            expected += [folder / f"{level}_{corner}_early.lib" for corner in CORNERS]
         expected += [folder / f"{level}_{mode}.sdc" for mode in MODES]
     expected += [top_dir / f"{TOP}_pins.csv", top_dir / f"{TOP}_pins.tcl"]
     missing = [str(path) for path in expected if not path.is_file() or path.stat().st_size == 0]
@@ -69,17 +115,37 @@ def main():
     for level, folder in ((PARTITION, partition_dir), (TOP, top_dir)):
         try:
             pins = lef_pins(folder / f"{level}.lef", level) - SUPPLIES
-            for corner in CORNERS:
-                lib = liberty_pins(folder / f"{level}_{corner}.lib", level)
+            models = [f"{level}_{corner}" for corner in CORNERS]
+            if level == TOP:
+                models += [f"{level}_{corner}_early" for corner in CORNERS]
+            for model in models:
+                lib = liberty_pins(folder / f"{model}.lib", level)
                 # A model written from a database lists the supply ports as plain inputs.
                 if lib & SUPPLIES:
-                    print(f"note: {level} {corner} model lists {', '.join(sorted(lib & SUPPLIES))} as signal pins")
+                    print(f"note: {model} lists {', '.join(sorted(lib & SUPPLIES))} as signal pins")
                 lib -= SUPPLIES
-                check(f"{level} {corner} model", lib == pins,
+                check(f"{model} model", lib == pins,
                       f"{len(lib)} pins, {len(pins)} in the abstract"
                       + (f", differing: {sorted(lib ^ pins)[:6]}" if lib != pins else ""))
         except ValueError as error:
             check(f"{level} views", False, str(error))
+        # The early model has the late one's arcs, none of them later, and both give every input the
+        # slew limit that the arcs were written at.
+        if level == TOP:
+            for corner in CORNERS:
+                late, late_limits = liberty_arcs(folder / f"{level}_{corner}.lib")
+                early, early_limits = liberty_arcs(folder / f"{level}_{corner}_early.lib")
+                later = [key for key in late if key in early and any(
+                    value > bound + 1e-6 for value, bound in zip(early[key], late[key]))]
+                passed = bool(late) and set(early) == set(late) and not later
+                check(f"{level} {corner} early model", passed,
+                      f"{len(early)} of {len(late)} delay tables, {len(later)} later than the late model"
+                      + (f", first {later[0][:2]}" if later else ""))
+                unlimited = sorted(name for name in lef_inputs(folder / f"{level}.lef", level) - SUPPLIES
+                                   if name not in late_limits or early_limits.get(name) != late_limits[name])
+                check(f"{level} {corner} slew limits", not unlimited,
+                      f"{len(late_limits)} input pins with their own max_transition"
+                      + (f", missing or differing at {unlimited[:6]}" if unlimited else ""))
         for mode in MODES:
             text = (folder / f"{level}_{mode}.sdc").read_text()
             check(f"{level} {mode} constraints", "create_clock" in text and "at_mean_arrival" not in text,
