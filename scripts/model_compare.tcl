@@ -115,8 +115,8 @@ if {[info exists ::env(COMPARE_SESSION)]} {
         read_verilog $partition_dir/final.v
         read_verilog $top_dir/final.v
         link_design $top
-        # The load goes ahead of the parasitics, because a port load set after read_spef is timed
-        # wrongly until the SPEF is read again (6.5 ps early at mat_data[254], SS).
+        # The load goes ahead of the parasitics. Once the block has been timed, a later set_load is
+        # timed wrongly until the SPEF is read again (6.5 ps early at mat_data[254], SS).
         set_load 4 [all_outputs]
         read_spef $top_dir/final.spef
         foreach inst [get_cells *] {
