@@ -207,11 +207,14 @@ foreach port [all_inputs] {
 # late and early models
 # Both keep every arc of the written model. The late one takes the latest tables, and the early one
 # the earliest tables and input capacitances. The largest change to a written latest delay is
-# logged, as a check on the tables' reading.
+# logged, as a check on the tables' reading. The tables count from the load outside the block and
+# already hold the output nets inside it, while the timer adds an output pin's own capacitance to
+# the load it looks up (2.1 fF at mat_data[252], 5.8 ps later at SS), so output pins get none.
 proc model_lines {lines side} {
     global tables capacitances loads top corner
     set result {}
     set pin ""
+    set direction ""
     set group ""
     set change 0
     foreach line $lines {
@@ -221,6 +224,11 @@ proc model_lines {lines side} {
             set pin ""
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set related ""
+            set direction ""
+        } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        } elseif {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent written] \
+                      && $pin ne "" && $direction eq "output"} {
+            set line "${indent}capacitance : 0.0000;"
         } elseif {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent written] \
                       && [dict exists $capacitances $pin] && $side eq "min"} {
             lassign [dict get $capacitances $pin] earliest latest
