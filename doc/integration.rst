@@ -25,7 +25,9 @@ abstract                     ``desna_ce.lef``                       ``ce_chain.l
 layout                       ``desna_ce.gds``, the four partitions  ``ce_chain.gds``, memories as empty cells
                              included
 timing model, SS and FF      ``desna_ce_slow.lib``,                 ``ce_chain_slow.lib``, ``ce_chain_fast.lib``
-                             ``desna_ce_fast.lib``
+                             ``desna_ce_fast.lib``, and for hold
+                             ``desna_ce_slow_early.lib``,
+                             ``desna_ce_fast_early.lib``
 netlist                      ``desna_ce.v`` (partitions as cells)   ``ce_chain.v``
 parasitics                   ``desna_ce.spef`` (the top's own       ``ce_chain.spef``, read once for each
                              nets)                                  instance
@@ -178,24 +180,54 @@ gives setup +10.6 ps at SS and hold +8.3 ps at FF. The flat timing of both level
 Timing model
 ------------
 
-``desna_ce_slow.lib`` and ``desna_ce_fast.lib`` are written from the flat block, with the top's netlist and
-parasitics and those of the partition read for each of the four instances, one corner a session. SS is the
-kit's slow corner (0.63 V, 100 C) and FF the fast corner (0.77 V, 0 C). The model is written from constraints
-that hold only the two clocks, so it carries no driving cell, load, uncertainty or derate. The integrator's
-own constraints add those, as for any cell.
+The block's timing model is written from the flat block, with the top's netlist and parasitics and those
+of the partition read for each of the four instances, one corner a session. SS is the kit's slow corner
+(0.63 V, 100 C) and FF the fast corner (0.77 V, 0 C). Each corner has two libraries, which must be read
+together, the first for the latest paths and the second for the earliest:
+
+======  ======================  ============================
+corner  latest (setup)          earliest (hold)
+======  ======================  ============================
+SS      ``desna_ce_slow.lib``   ``desna_ce_slow_early.lib``
+FF      ``desna_ce_fast.lib``   ``desna_ce_fast_early.lib``
+======  ======================  ============================
+
+In OpenSTA, for example, that is ``read_liberty -corner slow -max desna_ce_slow.lib`` and ``read_liberty
+-corner slow -min desna_ce_slow_early.lib``. Two libraries are needed because a Liberty arc has one delay,
+while every path of the block is faster in hold analysis than in setup analysis. The kit gives each cell
+input a smaller capacitance for the earliest paths than for the latest. At SS, with no slew at ``clk``, the
+path from ``clk`` through the clock tree and the register of ``mat_data[308]`` to that pin takes 505.2 ps in
+hold analysis and 536.0 ps in setup analysis. Both libraries have the same arcs. Their clock-to-output and input-to-output tables
+are timed on the flat block at each load of the tables, the latest paths for one and the earliest for the
+other, and the early library also gives every input pin its earliest capacitance. The setup and hold
+requirements of the inputs are the same in both, taken from the latest and the earliest paths.
+
+The model is written from constraints that hold only the two clocks, so it carries no driving cell, load,
+uncertainty or derate. The integrator's own constraints add those, as for any cell. The arcs do not follow
+the slew at the block's inputs, so they are written for a range of slews. The latest arcs are taken at the
+slew that a BUFx4 (``BUFx4_ASAP7_75t_L``), the driver of the block's own constraints, gives at each pin, and
+the earliest at 0 ps. Each input pin carries that slew as its ``max_transition``, and the model holds for any
+slew up to it. A worse slew is reported as a slew violation, and needs a model written for it.
+
+==============================  ========  ========
+input                           SS (ps)   FF (ps)
+==============================  ========  ========
+``clk``                         17        10
+``aclk``                        63        17
+``scan_en``                     55        18
+every other input               12 to 19  6 to 10
+==============================  ========  ========
 
 The model carries the block's insertion delay in its arcs, and it must be timed with propagated clocks. With
 ideal clocks the timing tool takes the block's tree out of every arc, and an input's setup requirement then
 reads as if the block's registers were clocked at the pin.
 
-How far the model stands from the flat block it was written from is recorded, port by port, in *desna_ce
-hand-off views*. In the views of eco_11 the inputs' setup and hold requirements agree with flat timing within
-1.0 ps at the data interfaces and within 3.0 ps at the AXI and test inputs, and the outputs' latest delays are
-2.6 to 4.0 ps earlier in the model. The outputs' earliest delays are not modelled. The model has one
-clock-to-output arc for each output and corner, taken from the latest path, and it shows an output changing
-later than the flat block does, by up to 36.9 ps at SS and 17.9 ps at FF (the matrix outputs). Hold at the
-integrator's registers behind the block's outputs must therefore be checked with that much extra margin, or
-with the block's netlist and parasitics. Every model sets a default slew limit of 320 ps on its pins.
+``make handoff-compare`` times the model, in a harness with the block's ports, against the flat block it was
+written from, port by port, and fails where the model is optimistic by more than 1 ps: a smaller setup or
+hold requirement, an earlier latest or a later earliest output delay. On the views of eco_11 it passes at
+both corners, with every input at its slew limit and with every input at 0 ps (run record *desna_ce hand-off
+views*). No margin needs to be added to the model for hold or setup at the integrator's registers. Every
+model sets a default slew limit of 320 ps on its output pins.
 
 Power
 -----

@@ -588,16 +588,18 @@ all. For a trial on a bad input, ``FLAT_UNSET_CASE=scan_en`` drops the case anal
 SDC is read.
 
 The scan links are left to the shift mode. The shift constraints of both levels put the constant 1 on the SE
-pin of every scan flop, found as the cell of an SI pin, and leave ``scan_en`` itself free. Held on the port, as
-up to e0ef0ea, the constant also reaches the SE pins of the clock gates, where OpenSTA disables the CLK to
+pin of every scan flop, found as the cell of an SI pin, and leave ``scan_en`` itself free. Held on the port,
+as up to e0ef0ea, the constant also reaches the SE pins of the clock gates, where OpenSTA disables the CLK to
 GCLK edges (``report_disabled_edges`` gives the constant on SE as the reason), so the flops behind the gates
 have no clock. In both netlists ``scan_en`` reaches only SE pins, of scan flops and of clock gates, so with
 the gates' SE free the gates pass the clock, and ``scan_en`` is timed into them instead. Read on the flat
 block, the top's shift SDC finds the partitions' scan flops under ``u_chain0`` to ``u_chain3`` as well. Read
-by sign-off, which times the partitions by their Liberty, it finds the top's own 6,546. The flat sessions
-read the shift constraints as they stand, like sign-off and the hand-off views, and their mean clock arrival
-counts every register. Each shift session checks that the SE pin of every scan flop is at 1 and that every
-SI pin has a timed setup path and a timed hold path. A pin that fails either stops the session, and the
+by sign-off, which times the partitions by their Liberty, it finds the top's own 6,546. In a netlist from
+before scan insertion, such as the top's synthesized one that ``signoff run --early`` reads, it finds none and
+sets no case analysis, because one that matches no path fails the early run's exceptions check. The flat
+sessions read the shift constraints as they stand, like sign-off and the hand-off views, and their mean clock
+arrival counts every register. Each shift session checks that the SE pin of every scan flop is at 1 and that
+every SI pin has a timed setup path and a timed hold path. A pin that fails either stops the session, and the
 check fails with the pins named. The session's .scan_enable and .scan_paths files list them all.
 
 With the committed constraints, every SI pin has a timed setup and hold path in the final netlists of the
@@ -617,6 +619,9 @@ flat_shift_final, flat block           34,174 of 34,174   4,528.9   4,677.1   16
 The top's sign-off counts its own scan flops only, and the partitions' 27,628 are timed in the partition's
 run. With ``scan_en`` free, the clock gates' SE pins are timed from it too: 480 gates in the partition with
 at least 127 ps of hold at FF, and 176 at the top with at least 284 ps.
+The shift SDCs of the hand-off views, written from these constraints by flow/scripts/handoff_views.tcl (run
+handoff_shift), hold the 6,907 and 6,546 SE pins and leave ``scan_en`` free, and their mean clock arrivals
+equal sign-off's (``clk`` at SS 206.2 ps in the partition and 443.8 ps at the top).
 
 Because the mean clock arrival now counts every register, the slacks in the shift rows of the budget table
 moved by up to 3.4 ps (flat) and 1.1 ps (budgeted) against the table of the clean clone, whose shift sessions
