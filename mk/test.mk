@@ -35,11 +35,18 @@ early-desna_ce: $(TOP_BUILD)/1_synth.v
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
-# A level that is not signed off does not stop the next one: the target fails at the end instead.
+# A level that is not signed off does not stop the next one: the target fails at the end instead. The
+# partition's sign-off runs beside the top's build, which needs only its views.
 signoff:
 	@status=0; \
-	$(MAKE) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) signoff-ce_chain || status=1; \
-	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || exit 1; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) final-ce_chain views-ce_chain || exit 1; \
+	mkdir -p build/signoff; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) signoff-ce_chain > build/signoff/ce_chain.log 2>&1 & \
+	partition=$$!; \
+	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || status=2; \
+	wait $$partition || status=1; \
+	cat build/signoff/ce_chain.log; \
+	if [ $$status -eq 2 ]; then exit 1; fi; \
 	signoff run signoff/desna_ce.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
