@@ -79,8 +79,8 @@ First review
      - Top chains ran from the top's flops into a partition without a lockup latch.
      - minor
      - Each top chain passes the partitions first and ends in the top's segment, which ends in a latch.
-     - scan shift simulation (``make scan-sim-desna_ce``), run so far on a stand-in top built from the placed
-       partition, not on the routed top
+     - scan shift simulation (``make scan-sim-desna_ce``) through the routed top: 8 chains of 4,270 to 4,275
+       flops
    * - 12
      - The row output rounded without saturating, so strong bins wrapped.
      - minor
@@ -90,7 +90,8 @@ First review
      - Nothing tied the four rows of a matrix to one packet.
      - minor
      - Packet parity on ``row_``, checked by the merge and counted.
-     - bench runs (PARITY_ERRORS read back as 0); no run forces a mismatch yet
+     - bench runs (PARITY_ERRORS read back as 0); the parity fault bench forces mismatches (PARITY_ERRORS 512
+       after packet 4)
 
 Second review
 -------------
@@ -126,7 +127,7 @@ Second review
      - moderate
      - Each reset is synchronized on assertion as well as release (two plain flops), and the minimum pulse is
        3 cycles of its clock.
-     - bench runs ``core_reset`` and ``axi_reset``; crossings check at sign-off (not yet run)
+     - bench runs ``core_reset`` and ``axi_reset``; crossings check of every top sign-off since route_4
    * - 17
      - AXI writes were accepted and lost while only the core was in reset, and it was unclear whether ``aresetn``
        alone cleared the configuration.

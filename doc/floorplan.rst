@@ -8,9 +8,9 @@ its chains' die edge and its inner edge on the spine. The mirror is about the sp
 order along the partition's edges serves all four positions. The flow that builds the partition is in
 ``flow/scripts`` and its run records are in ``runs/``.
 
-All figures below come from the synthesis of the complete RTL and its placement (place_2 in the
-record *ce_chain placement runs*). They are rederived by the floorplan script on every run, so
-the script's log is the reference when the RTL changes.
+The floorplan script derives the outline, the memory positions and the pin positions on every run, so its
+log is the reference when the RTL changes. The figures below are those of the current RTL, from the
+floorplan log of the clean-clone run make_signoff_80e7eca unless a section names another run.
 
 Partition outline
 -----------------
@@ -54,7 +54,7 @@ with M2 at 30% and M3 at 36% of its capacity, and after the tree the worst setup
 54% already includes.
 
 Note that the first estimate of the plan (85 x 135 um, about 26,000 cells) did not hold. The partition
-synthesizes to 44,618 cells, so it is 52 um wider than planned. The placement record lists the cells by
+synthesizes to 44,498 cells, so it is 47 um wider than planned. The placement record lists the cells by
 unit.
 
 Memory columns
@@ -74,10 +74,10 @@ u_accumulator/u_bank0/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.
 u_accumulator/u_bank1/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 35.760)
 u_golay/u_delay/u_macro         fakeregfile_64x64     8.36 x 28.0    MY      (2.160, 76.608)
 u_accumulator/u_bank2/u_macro   fakeregfile_128x64    8.36 x 33.6    MY      (2.160, 104.640)
-u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 2.160)
-u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 23.856)
-u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 94.944)
-u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (118.064, 116.640)
+u_transform/u_bank0/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (113.258, 2.160)
+u_transform/u_bank1/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (113.258, 23.856)
+u_transform/u_bank2/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (113.258, 94.944)
+u_transform/u_bank3/u_macro     fakeram7_128x64       16.72 x 21.6   R0      (113.258, 116.640)
 ==============================  ====================  =============  ======  ===================
 
 The west column has one gap, between bank 1 and the delay memory (69.36 to 76.61 um), where the sample pins
@@ -103,7 +103,7 @@ group                          edge    layer   position (um)                   o
 =============================  ======  ======  ==============================  ==================================
 ``smp_data``, ``smp_valid``    west    M4      y 70.67 to 75.28, in the        from south: bit 0 first, then
                                                column gap                      ``smp_valid``
-``row_*`` (131 pins)           south   M5      x 115.88 down to 103.40, west   from the inner corner: valid,
+``row_*`` (131 pins)           south   M5      x 111.10 down to 98.60, west    from the inner corner: valid,
                                                of the inner column's halo      ready, parity, data bit 0 to 127
 other outputs (44 pins)        east    M4      y 65.53 to 69.66, below         from south: by name, bit 0 first
                                                ``clk``
@@ -205,8 +205,8 @@ Once the tree exists, the constraints are read again with ``::clock_tree_built``
 delay counts from the register nearest the mean arrival (``at_mean_arrival``). Setup is then repaired at SS
 and hold at FF with 10 ps of margin, with both corners loaded.
 
-The figures below are from the clock-tree stage on the current placement (``place.odb`` of 02:24 UTC on
-22 December), with estimated parasitics, in the folder ``cts_dev``. *base* is the previous script (gates
+The figures below are from two trials of the clock-tree stage on one placement of the earlier 136.944 um
+outline (run cts_dev), with estimated parasitics. *base* is the previous script (gates
 split to 32, the builder's tree under them, memories joined to a leaf net) and *run4* is the tree described
 here. Arrivals are given against the mean of all register clock pins. Port registers are those on paths
 from the inputs other than ``clk`` and ``scan_en``, or to the outputs (290 of them). Slew at TT was measured
@@ -248,30 +248,8 @@ memory clocks from the mean, FF              -42.4 to +30.4 ps      -18.0 to -5.
 setup / hold slack after repair              -30.6 / +9.8 ps        -29.1 / +8.8 ps
 ===========================================  =====================  =====================
 
-The routed partition has not been built from this tree yet, so the port skew and the clock slew after
-detailed routing and extraction are still to be confirmed by sign-off.
-
-Die
----
-
-With the partition at 136.57 x 140.40 um, the die follows from the spine, the channel between the northern
-and southern partitions and the top's own logic. The top synthesizes to 3,265 um² (21,737 cells, most of them
-the merge FIFOs), which we take to 4,200 um² with scan and growth and to 7,800 um² at 54%.
-
-=====================================  =============  ===================================================
-band                                   size (um)      contents
-=====================================  =============  ===================================================
-west and east margins                  10 each        port buffers of the chain inputs
-partitions                             2 x 136.57     four copies, two a side
-spine                                  12             wires only: symbol bus, rows, control, clock
-south band                             14             merge FIFOs, first symbol stage, matrix outputs
-channel between north and south        12             packet control, reset synchronizers
-north band                             8              AXI registers, second symbol stage
-=====================================  =============  ===================================================
-
-The die is therefore about 306 x 316 um, and its centre, where the spine crosses the channel, is about 82 um
-from each partition's control pins. The top's floorplan fixes these figures, and the budgets below have to be
-checked against it then.
+Sign-off measures the port skew and the clock slew on the routed and extracted partition. The README's
+targets table gives them with the run that measured them.
 
 Port budgets
 ------------
@@ -335,8 +313,9 @@ when a committed file is not what the basis gives, when the budget table was mea
 files, and when a row of the table keeps less than 10 ps. The table and the check list the least that each
 port group keeps.
 
-In the functional and shift modes ``scan_en`` is held by case analysis, so its budget only matters in the
-flow's own constraints, which leave it free so that shift paths get hold repair.
+The functional mode holds ``scan_en`` at 0. The shift mode holds the scan flops' SE pins at 1 and leaves
+``scan_en`` free, so that the clock gates pass the clock, and times ``scan_en`` into the gates' SE pins. The
+flow's own constraints leave it free too, so that shift paths get hold repair.
 
 ECO margins
 -----------
@@ -351,9 +330,10 @@ and between builds:
 item                   margin       derivation
 =====================  ===========  ====================================================================
 slew                   10% (32 ps)  A net at the limit on the extracted wires came back up to 5% slower
-                                    after the round's reroute (323 to 335 ps from just under 320, eco_9
-                                    of the top). The worst pins of two builds of one commit differed by
-                                    3% (0.3153 ns against 0.3255 ns). 5% + 3%, rounded up.
+                                    after the round's reroute (323 to 335 ps from just under 320, in a
+                                    try of the top's second round on eco_5). A rebuild of one commit
+                                    on another machine left a pin 1.7% over the limit (0.3255 ns)
+                                    where the first build had none. 5% + 3%, rounded up.
 capacitance            10%          As slew. The worst pin uses less than half of its limit at both
                                     levels, so the margin costs nothing.
 setup                  10 ps        The rounds that sized with a 10 ps margin ended 4.6 to 11.0 ps above
@@ -527,10 +507,11 @@ the flow sets the extraction rules' values (8.4e-3 and 8.9e-3).
 Sizing over the partitions
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each partition draws 87.1 mW, which is 124 mA on each rail at 0.7 V, and the top's share of the static drop
-is 2% (14 mV). Each net's pin is 27 M6 straps of 0.288 um across the partition, so 4.6 mA a strap. The
+The grid was sized on the route_4 floorplan, whose partitions were 136.57 um wide, for 87.1 mW a
+partition (the partition's power report of that time; its sign-off on eco_6 gave 83.1 mW). That is 124 mA
+on each rail at 0.7 V, and the top's share of the static drop is 2% (14 mV). Each net's pin is 27 M6 straps of 0.288 um across the partition, so 4.6 mA a strap. The
 sign-off's drop analysis draws each strap's current at the strap's midpoint. The straps leave the same margin
-at both ends, so every midpoint lies on the partition's vertical axis, 68.28 um from either edge, and the
+at both ends, so every midpoint lies on the partition's vertical axis, 68.28 um from either edge on that floorplan, and the
 drop is decided by how close the M7 straps of each net come to that axis. On the route_4 grid the nearest VDD strap was 9.4 um
 from the axis of ``u_chain0``, and that length of pin strap (1.32 ohm/um) alone accounts for 38 mV of the 50.7 mV
 that sign-off measured.
@@ -595,7 +576,7 @@ span over a southern partition                         tracks  free    taken  ne
 row pin stretch (21 to 34 um from the inner edge)      203     163     20%    131 (at most 33% taken)
 inner 40 um                                            625     485     22%    row pins and most of
                                                                               the symbol bus
-whole partition width (136.57 um)                      2,134   1,514   29%
+whole partition width (136.57 um, route_4)             2,134   1,514   29%
 spine (11.88 um)                                       185     165     11%
 =====================================================  ======  ======  =====  ======================
 
@@ -609,7 +590,8 @@ the table's figures, and the rows overflowed and went round through the spine (r
 top therefore reads the abstract without its M6 obstruction and puts that obstruction back over each
 instance as a routing obstruction of its own, after the grid has connected the M6 supply pins. Both
 routers keep M6 closed over the partitions either way, and the global router then counts 8 of 9 M7 tracks
-where the straps leave them free (runs/desna_ce_route.rst, route_10).
+where the straps leave them free (*desna_ce routing runs*, "The cause: the global router's model of M7 over a
+block").
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -642,7 +624,7 @@ count comes from the delay of one pad measured at each corner, and is the one th
 two corners' errors smallest. We use the trunk's own cell and short wires because the partition's insertion
 delay is cell delay too: a pad scales between SS and FF as the partition's tree does (9.7 against 15.9 ps a
 pad, a ratio of 0.61, against 130.4 and 208.0 ps of insertion, 0.63). The first pass padded with BUFx4 behind
-long wires, whose delay does not shrink at FF, and its port skew was 47.3 ps at SS and 87.2 ps at FF. The AXI
+long wires, whose delay does not shrink at FF, and its port skew was 47.3 ps at SS and 87.2 ps at FF (route_4 sign-off). The AXI
 tree is padded the same way to the core tree's mean, since the two clocks trade data over one core cycle.
 The tree's cells are fixed before timing repair, and the tree stage writes ``cts_tree.rpt``, which lists
 each trunk, branch and pad buffer with its place and its arrival at SS and FF, and the mean latency of each
@@ -652,8 +634,8 @@ Scan
 ~~~~
 
 Each of the eight chains runs through ``u_chain0``, ``u_chain1``, ``u_chain3`` and ``u_chain2`` (the RTL
-links the partitions' scan ports in that order), and then through a segment of about 820 of the top's
-6,556 flops, which ends in a DLLx1 lockup latch at the chain's ``scan_out`` pin. The segments are stitched
+links the partitions' scan ports in that order), and then through a segment of 818 or 819 of the top's
+6,546 flops, which ends in a DLLx1 lockup latch at the chain's ``scan_out`` pin. The segments are stitched
 after global placement. A segment starts at the free flop nearest its entry pin on ``u_chain2`` and ends at
 the one nearest its port, because the paths from the partition's lockup latch and into the top's latch have
 half a cycle. Between the two it takes one vertical slice of the remaining flops, west to east by chain, in

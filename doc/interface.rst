@@ -2,7 +2,7 @@ Desna-CE interface
 ==================
 
 This is what a user of Desna-CE sees at its ports and registers. The arithmetic behind the matrices is in the
-specification (doc/specification.rst). Every port of the top is synchronous to ``clk``, except the AXI4-Lite
+specification (*Desna-CE specification*). Every port of the top is synchronous to ``clk``, except the AXI4-Lite
 port, ``aresetn`` and ``aclk`` itself, which belong to ``aclk``. All resets are active low.
 
 Top ports

@@ -8,8 +8,8 @@ partition, ``ce_chain``, one per receive chain, around a vertical spine that bel
 ``desna_ce``. The spine also carries the equalizer's symbol bus from the south edge to the north edge.
 
 Every arithmetic rule below is exact, and the reference model in ``model/`` follows it bit for bit. Ports and
-registers are listed in the interface description (doc/interface.rst), and the floorplan and the sizes derived
-from it in the physical plan (doc/floorplan.rst).
+registers are listed in the interface description (*Desna-CE interface*), and the floorplan and the sizes derived
+from it in the physical plan (*Desna-CE physical plan*).
 
 Channel-estimation field
 ------------------------

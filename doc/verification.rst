@@ -3,7 +3,7 @@ Desna-CE verification
 
 The top-level testbench, ``desna_ce_tb`` in tb/desna_ce_tb.sv, drives ``desna_ce`` at its ports and checks every
 output against the cases of the reference model and against the rules of the interface description
-(doc/interface.rst). It was written from the specification (doc/specification.rst) and the interface description,
+(*Desna-CE interface*). It was written from the specification (*Desna-CE specification*) and the interface description,
 not from the RTL, and it never looks inside ``dut``. The one exception is how the generator picks the noise ranges
 of the threshold case's carry packets, which follows the combiner's adder (tests/cases/README.rst). Protocol rules
 of the AXI4-Lite port are checked by a second module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the
@@ -109,7 +109,7 @@ Runs
      - registers, requests that meet
      - 5, 17
 
-The design review numbers refer to the tables of the design review (doc/design_review.rst). Findings 6, 9, 11 and
+The design review numbers refer to the tables of *Design review*. Findings 6, 9, 11 and
 13 are left to other tests, see below.
 
 The ``axi`` run checks:
@@ -658,17 +658,16 @@ same pins under each instance. The budgeted slack is the partition's own in the 
 hold at FF, and a bit whose flat slack is below it fails. So does a bit that has a timed path alone but none in
 the flat block. The ``scan_in`` and ``scan_out`` rows compare the shift sessions, because the functional mode
 no longer times the scan links, and every other row compares the functional ones; the table's mode column
-says which. The per-pin budgets are derived from this table by scripts/derive_budgets.py (*Desna-CE physical
-plan*, "Per-pin budgets"). The table is written to runs/budget_table.csv, one row per bit and instance,
+says which. The port budgets are derived by scripts/derive_budgets.py from the shares kept in
+runs/budget_basis.csv (*Desna-CE physical plan*, "Port budgets"), and this table checks them. The table is written to runs/budget_table.csv, one row per bit and instance,
 runs/budget_table.rst, one row per port and instance with its worst bit, and runs/budget_table.inputs, the
 sha256 of the budgets files that the partition sessions read.
 
-``make budgets-check`` runs scripts/derive_budgets.py --check on the table: it fails when the table was
-measured with budgets files other than the committed ones, or when the table would give budgets more than
-0.15 ps away from them (the table rounds slacks to 0.1 ps). It was seen to fail on two bad inputs: the
-table of the first budgets, which has no record of its budgets files, and the final table with one flat hold
-slack lowered from 4.7 to 1.0 ps (u_chain3 ``row_data[117]``), which moves that bit's -min delay from -41.7
-to -45.4 ps.
+``make budgets-check`` runs scripts/derive_budgets.py --check: it fails when a committed budgets file is
+not what the basis gives, when the table was measured with budgets files other than the committed ones, and
+when a budgeted row of the table keeps less than 10 ps. It was seen to fail on three bad inputs: the table of
+the clean clone of 3b13e0a, measured with the earlier per-pin budgets files, a budget SDC with one delay
+edited, and a table with one row moved to +5.0 ps of margin.
 
 Other targets
 ~~~~~~~~~~~~~

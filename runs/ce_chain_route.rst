@@ -1,7 +1,7 @@
 ce_chain clock tree and routing runs
 ====================================
 
-These runs took the placed ``ce_chain`` (place_2, rerun with the current ``place.tcl`` and the same figures)
+These runs took the placed ``ce_chain`` (place_2, rerun with the ``place.tcl`` of that time and the same figures)
 through the clock tree, global and detailed routing, fill and the views for the top, with the scripts
 ``cts.tcl``, ``groute.tcl``, ``route.tcl``, ``finish.tcl`` and ``views.tcl``. Every run used 8 threads and
 both corners (SS and FF) in the same session, except the views, which load one corner each. The RTL is the
@@ -91,7 +91,7 @@ through the product adder and the write-data select into the bank write register
     setup/func/SS: -0.064503 ns, u_transform/lower_select[2]$_SDFF_PN0_/QN to
     u_transform/g_bank[2].data[61]$_DFF_P_/D; 548 of 14210 endpoints miss, by 12.83 ns in all
 
-The RTL change in progress adds a pipeline stage there. Hold misses by 1.2 ps at FF on four inputs from
+The RTL change that followed added a pipeline stage there. Hold misses by 1.2 ps at FF on four inputs from
 the spine (``nf_threshold[29]`` and others), whose registers are clocked later than the mean arrival that
 the port budget counts from.
 
@@ -192,7 +192,7 @@ added 165 cells, resized 30, and rerouted 343 nets with 0 violations::
 Sign-off of eco_1 (``signoff run signoff/ce_chain.toml --record``) passed rtl (with the sequencer's
 re-encoded state listed under ``[[retimed]]``, on which final_4's run had failed), IR drop, routing, hold,
 DRC, LVS, equivalence, bench, gate-level simulation, coverage and mutants, 21 checks in all, and failed
-as below. The run that is recorded in runs/signoff.csv now is eco_2's, further down.
+as below. The run that runs/signoff.csv recorded next was eco_2's, further down.
 
 ==========  ===========================================================  =============================================
 check       item and figure                                              cause
@@ -218,8 +218,7 @@ Sign-off of eco_2 (``--record``) ends SIGNOFF OPEN with 24 checks passed and the
 ``u_golay/u_gate_first/u_icg_61/ENA``).
 
 Sizing does not reach the ``rst_n`` paths into the gate enables, which need the buffering and cloning
-that eco_1 did. eco_2 is the partition that the top's sign-off reads, since make rebuilds it from the
-committed stage. The ECO stage that replaced both is described in the next section.
+that eco_1 did. eco_2 was the partition that the top's sign-off read at that time. The ECO stage that replaced both is described in the next section.
 
 The scan shift simulation passes on eco_1's netlist (8 chains of 857 flops), and so does the four-state
 run. The tree's balance between gated and ungated flops and the memories' own clock buffers are the next
@@ -296,7 +295,7 @@ the padding itself, DPL-0033.)
 The recovery after DRT-1231 stays in the stage so that it does not stop, but the shorts it left in eco_8
 are counted in the log and in ``eco_drc.rpt``, and sign-off's routing check must pass on the result.
 
-Open for this stage:
+Open for this stage at that time (the later runs below settled each):
 
 * ``lower_zero`` needs either a second repair on extracted parasitics that routes clean, or the
   pipeline stage in the transform's compare.

@@ -66,8 +66,9 @@ which needs 400 ps in and 850 ps out within one core cycle and exists in no mode
 
 Timing repair spent its effort on these, and 5,336 endpoints still failed, most of them ``scan_en`` to an SE
 pin (-90 ps). Like the partition's flow, the top's stages now cut the setup checks from both ports
-(``set_test_exceptions`` in ``top_setup.tcl``). Both sign-off modes hold the two ports by case analysis, so
-this only changes what the flow repairs.
+(``set_test_exceptions`` in ``top_setup.tcl``). Both sign-off modes then held the two ports by case
+analysis, so this only changed what the flow repairs. The shift mode now holds the scan flops' SE pins
+instead of ``scan_en``.
 
 With the functional constraints (``constraints/desna_ce_func.sdc``) place_0 had two failing paths, both at the
 ends of scan segments. The segments were then plain vertical slices, and the westernmost slice lay entirely
@@ -117,7 +118,7 @@ the first flop of a top segment (+53.9 ps), since the top's flops are still cloc
 The floorplan as placed
 -----------------------
 
-The die is 307.80 x 321.84 um (``doc/floorplan.rst``, section *Top level*). The top's own cells in place_3
+The die of place_3 was 307.80 x 321.84 um (*Desna-CE physical plan*, "Top level"). The top's own cells in place_3
 cover 21.2% of the rows outside the partitions. The spine is the fullest region, because the placer puts
 the FIFOs there, next to the row pins.
 
@@ -291,8 +292,10 @@ place_7  M8 at no capacity          906          173          +3.6     23,959
 
 The overflow of place_7 is after 10 congestion iterations of the estimate, and the routing stage allows 50.
 
-What is open
-------------
+What was open
+-------------
+
+These were open after place_7. Each was taken up in *desna_ce routing runs*, which records how.
 
 - The clock stage: the delay chains need a second correction and finer steps, and the scan segments
   should keep the FIFO entries' gated flops apart from the ungated ones, so that the scan paths between

@@ -4,8 +4,8 @@ desna_ce hand-off views
 These runs wrote the hand-off views of both levels with ``make handoff`` and compared the timing model of the
 assembled block with the flat timing it was written from (``make handoff-compare``). Both ran on kept copies
 of the first pass's final databases, route_4 for the top and eco_2 for the partition, with
-``HANDOFF_NUM_CORES=1`` and one thread for the comparison. Every figure below is first pass, route_4, and has
-to be made again on the final databases.
+``HANDOFF_NUM_CORES=1`` and one thread for the comparison. The figures of this first section are first pass,
+route_4. The later sections give those of the release run and of eco_11.
 
 Views
 -----
@@ -113,7 +113,7 @@ real difference. ``write_timing_model`` gives each output one clock-to-output ar
 latest path, and the timing tool takes it for the earliest change too. In the model the matrix outputs
 change up to 34.4 ps (SS) and 18.0 ps (FF) later than in the flat block, the AXI responses 26.0 and 12.5 ps
 and the symbol bus 18.5 and 7.4 ps, which hides that much hold at the integrator's registers. *Desna-CE
-integration notes* ask for that margin at the block's outputs. The few picoseconds on the latest delays were
+integration notes* then asked for that margin at the block's outputs. The few picoseconds on the latest delays were
 not traced.
 
 The earliest AXI response at SS (``s_axi_arready``, 135.9 ps) is the combinational path from ``test_mode``

@@ -5,8 +5,9 @@ A clean clone of e0ef0ea was built on another machine of the same kind with an e
 empty HOME, as one ``make signoff`` at 8 threads (7 at the top). It ended with exit status 2 after 3 h 51 min,
 against exit status 0 for the clean clone of 3b13e0a on this machine (make_signoff_3b13e0a), whose flow
 inputs are the same. The partition still signed off, but the top failed ``electrical`` on 9 pins over 0.32 ns
-at SS (worst ``scan_enable_buffer_400/A`` at 0.3255 ns), and 10 of the 96 budget rows failed, as listed in
-*Desna-CE design review of the plan*, third round.
+at SS (worst ``scan_enable_buffer_400/A`` at 0.3255 ns), and 10 of the 96 budget rows failed: ``smp_data[30]`` hold at all four positions, ``nf_level`` hold at
+``u_chain0`` to ``u_chain2``, ``row_data`` hold at ``u_chain2`` and ``u_chain3``, and ``scan_in[2]`` setup at
+``u_chain2``.
 
 =======================================  ============================  ============================
 figure                                   make_signoff_3b13e0a          rebuild of e0ef0ea
