@@ -367,35 +367,36 @@ Die size
 ~~~~~~~~
 
 The channel between the northern and southern partitions is the widest multiple of 2.16 um under the 12 um
-limit. The partition's width follows its synthesized area on every run (136.944 um with the reset entry), so
+limit. The partition's width follows its synthesized area on every run (132.138 um with the 54% outline), so
 the die and the eastern partitions' x move with it. The spine starts at 11.88 um and gives up what puts the
 mirrored partitions' south-edge pins on the top's M5 tracks. A pin at x p of the partition lands at
 x_east + width - p, which lies on a track (offset 0.012 um, pitch 0.048 um) when x_east + width is 0.024 um
-modulo 0.048 um. With this width the spine needs no change: x_east = 159.624 um and x_east + width =
-296.568 um = 6,178.5 pitches. The figures below are those of the current floorplan log.
+modulo 0.048 um. With this width the spine gives up 0.036 um: x_east = 154.782 um and x_east + width =
+286.920 um = 5,977.5 pitches. The figures below are those of the floorplan log of make_signoff_80e7eca.
 
 ==================================  ==========  ==========  ==============================================
 item                                axis        size (um)   reason
 ==================================  ==========  ==========  ==============================================
 west and east margins               x           10.80 each  port buffers of the chain inputs
-partitions                          x           2 x 136.94
-spine                               x           11.88       clock trunk, partitions' control nets
-die width                           x           307.368
-south band                          y           21.60       merge FIFOs, matrix register, first symbol stage
+partitions                          x           2 x 132.14
+spine                               x           11.844      clock trunk, partitions' control nets
+die width                           x           297.720
+south band                          y           25.92       merge FIFOs, matrix register, first symbol stage
 partitions                          y           2 x 140.40
 channel                             y           10.80       packet control, northern edge registers
 north band                          y           8.64        registers, second symbol stage, 361 north pins
-die height                          y           321.84
-die area                                        98,923 um²  goal at most 100,000
+die height                          y           326.16
+die area                                        97,105 um²  goal at most 97,900
 ==================================  ==========  ==========  ==============================================
 
-The bands are sized for their own cells across the full width of the die, the south band at 48% and the
+The bands are sized for their own cells across the full width of the die, the south band at 44% and the
 others at the partitions' 54%. The south band's cells (``u_merge`` without the northern edge registers, and
-the first symbol stage) come to 2,339.8 um² with 5,196 flops, which with scan and 12% growth is 3,044.8 um²
-as placed and 20.6 um of band at 48%, rounded up to 21.60 um. We size it lower because its FIFOs sit in
-regions next to their pins (below), not spread over the band. The north band's cells need only 2.0 um, so
-its height is a minimum of 8.64 um, which holds the second symbol stage in six rows under its pins and
-leaves room for the port buffers.
+the first symbol stage) come to 2,415.6 um² with 5,456 flops, which with scan and 12% growth is 3,150.9 um²
+as placed and 24.1 um of band at 44%, rounded up to 25.92 um. We size it lower than the partitions because
+its FIFOs sit in regions next to their pins (below), not spread over the band. The north band's cells need
+only 2.0 um, so its height is a minimum of 8.64 um, which holds the second symbol stage in six rows under its
+pins and leaves room for the port buffers. The narrower partitions make the die narrower and the south band
+taller than in the signed-off build of 3b13e0a (307.464 x 324.0 um).
 
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
@@ -597,10 +598,10 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk`` enters at the middle of the north edge. A BUFx16f under its pin drives a trunk down the spine, a
-BUFx12f at most 36 um from the next, to the point where the spine crosses the channel's centre line (y 167.4
+BUFx12f at most 36 um from the next, to the point where the spine crosses the channel's centre line (y 171.72
 um). That point is equally far from the four partitions' clock pins, which sit at the middle of their inner
-edges, 75.6 um above or below it. The die's centre is not: the south band is 12.96 um taller than the north
-band, so a trunk ending there would reach the northern pins 13 um later. The trunk's buffers are fixed at
+edges, 75.6 um above or below it. The die's centre is not: the south band is 17.28 um taller than the north
+band, so a trunk ending there would reach the northern pins 17 um later. The trunk's buffers are fixed at
 sites in the spine's rows, which the placer keeps out of.
 
 From the crossing, a root for the partitions feeds two BUFx12f for each partition, one beside the crossing
