@@ -142,15 +142,15 @@ Scan
 Every flop is replaced by its scan twin after the power grid (DFFHQNx1 by SDFHx1, and so on). After global
 placement the flops are stitched into eight chains by location: each chain takes one horizontal band of the
 partition, runs west along its lower half and back east along its upper half, and ends in a DLLx1 lockup
-latch next to its ``scan_out`` pin. The chains are 833 flops long. ``scan_en`` reaches the 6,699 SE pins
-through a tree that the stitching script builds by location, because timing repair would buffer a net of
-that fanout as one long chain. The placement record gives the figures.
+latch next to its ``scan_out`` pin. The chains are 863 or 864 flops long. ``scan_en`` reaches the 6,942
+SE pins of the flops and clock gates through a tree that the stitching script builds by location, because
+timing repair would buffer a net of that fanout as one long chain. The placement record gives the figures.
 
 Clock tree
 ----------
 
-The clock enters at ``clk`` on the inner edge and reaches 6,911 register clock pins (scan flops and the 8
-lockup latches), 35 clock gates from synthesis and the 12 clock pins of the memories. Of the registers, 6,402
+The clock enters at ``clk`` on the inner edge and reaches 6,915 register clock pins (scan flops and the 8
+lockup latches), 35 clock gates from synthesis and the 12 clock pins of the memories. Of the registers, 6,409
 sit behind a gate, and the largest gate (``u_golay/u_gate_first``) drives 1,364 of them.
 
 The tree has two parts. At the first level, every group of registers hangs from exactly one cell, which drives
@@ -165,7 +165,7 @@ estimate counts 0.46 fF for each clock pin (SDFHx1 at SS) and 0.3 fF for each um
 perimeter, which is what the leaf nets of a trial run took. Cut by count alone, some ungated groups of 16
 spanned 67 um and reached 99 ps of slew at SS (cts_dev run1). Every copy of a gate keeps the original's
 enable and test-enable nets and is placed at the centre of its group, so the logic is unchanged. The 35 gates
-become 474 first-level gates, and the 509 ungated registers get 58 buffers.
+become 486 first-level gates, and the 506 ungated registers get 56 buffers (make_signoff_80e7eca).
 
 The first-level gate is ICGx3 rather than the ICGx1 that synthesis gives, and the buffer is BUFx3. The two
 cells have the same output stage, so they track each other at every corner and load, while no buffer follows
