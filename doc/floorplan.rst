@@ -45,13 +45,12 @@ so the memories' pins land on tracks. The core is therefore 136.08 um high, and 
 area, in steps of one site (0.054 um): 127.818 um, which with a 2.16 um margin on every side gives a
 partition of 132.138 x 140.40 um (18,552 um², against the goal of at most 18,850).
 
-The placer packs to a target density of 60%, above the 49.7% the cells fill. It leaves the north-west of
-the core and the middle of its south half thin, while the transform's half is dense. We keep 60% because
-the critical paths are the transform's multipliers and the correlator's adder stages, which a lower target
-would spread, and the dense half does not crowd the router: at placement the global router has no overflow,
-with M2 at 30% and M3 at 36% of its capacity, and after the tree the worst setup path is a scan output
-(-2.4 ps), with the datapath within 1 ps of it. The empty areas cost nothing but area that the outline's
-54% already includes.
+The placer packs to a target density of 60%, above the 51.5% that the placed cells fill (make_signoff_80e7eca).
+It leaves the north-west of the core and the middle of its south half thin, while the transform's half is
+dense. We keep 60% because the critical paths are the transform's multipliers and the correlator's adder
+stages, which a lower target would spread, and the dense half does not crowd the router: at placement the
+global router has no overflow, with M2 at 31% and M3 at 38% of its capacity. The empty areas cost nothing but
+area that the outline's 54% already includes.
 
 Note that the first estimate of the plan (85 x 135 um, about 26,000 cells) did not hold. The partition
 synthesizes to 44,498 cells, so it is 47 um wider than planned. The placement record lists the cells by

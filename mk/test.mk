@@ -43,10 +43,10 @@ signoff:
 	mkdir -p build/signoff; \
 	$(MAKE) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) signoff-ce_chain > build/signoff/ce_chain.log 2>&1 & \
 	partition=$$!; \
-	$(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || status=2; \
+	top=0; $(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || top=1; \
 	wait $$partition || status=1; \
 	cat build/signoff/ce_chain.log; \
-	if [ $$status -eq 2 ]; then exit 1; fi; \
+	if [ $$top -ne 0 ]; then exit 1; fi; \
 	signoff run signoff/desna_ce.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -67,7 +67,26 @@ proc output_net {buffer} {
 }
 
 # Fixes inst at the free site nearest (x, y) in the rows that cover x, searching outward row by row.
+# Taps and every cell fixed before the tree hold their sites from the start: where a spine row's tap fell
+# under a pad, the legalizer could move neither (DPL-0033 on the 297.72 um die).
 set site_use [dict create]
+set rows_at [dict create]
+foreach row [$block getRows] {
+    dict lappend rows_at [[$row getBBox] yMin] $row
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows_at [$box yMin]]} continue
+    foreach row [dict get $rows_at [$box yMin]] {
+        set row_box [$row getBBox]
+        if {[$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+            dict lappend site_use [$row getName] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
 proc fix_at {inst x y} {
     global block site_use
     set width [[$inst getMaster] getWidth]
