@@ -394,3 +394,62 @@ cell area                     6,797 um²
 
 The worst setup path is the scan output ``scan_lockup_7/Q`` to ``scan_out[7]``; the worst functional one
 is +6.2 ps in ``u_cover``. Power and IR drop rest on the memories' typical-only models and are estimates.
+
+The 54% outline from a clean clone: make_signoff_80e7eca
+--------------------------------------------------------
+
+The outline sized from the measured growth (132.138 x 140.40 um, *Desna-CE physical plan*, "Partition
+outline"), the group port budgets with their margins and the three ECO rounds were built from a clean clone
+of 80e7eca with an empty build folder and HOME, as one ``make signoff`` at 8 threads. Synthesis gave the
+same netlist as the rebuild on the other machine (sha256 beginning 321d9f70e83e7197, 44,498 cells). Every
+stage up to the first ECO round gave exactly the figures of the same stages built in the session before
+from the same inputs, which also confirms the fix of *Repeatability of the flow* across two sessions:
+
+==========================  =================================  =====================================
+stage                       figures                            same as the earlier session's build
+==========================  =================================  =====================================
+place                       setup -23.8 ps, 44,336 cells,      yes
+                            51.5%, HPWL 205,811.2 um
+cts                         setup -2.3 ps, hold +2.0 ps,       yes
+                            48,157 cells, 53.9%
+groute                      setup -32.6 ps, hold +10.0 ps,     yes
+                            no overflow
+route                       471,878 vias, 0 violations         yes
+eco_1 (full repair)         setup -12.9 ps, hold +6.2 ps,      yes
+                            48,679 cells, 166 SE nets rerouted
+eco_2 (sizing)              setup +9.3 ps, hold +6.3 ps,       not built before
+                            108 cells resized, 0 slow pins
+eco (last round)            setup +9.3 ps, hold +6.3 ps,       not built before
+                            48,692 cells, 473,285 vias
+==========================  =================================  =====================================
+
+No round met DRT-1231. The slew and capacitance repair of eco_2 and the last round found nothing to do:
+the worst driver used 41.9% of its capacitance limit and no pin was within 10% of the slew limit.
+
+The sign-off ran beside the top's build and failed only its ``record`` check, because runs/signoff.csv
+still held the 19,235 um² outline. It was run again with ``--record`` on the same databases
+(``signoff run signoff/ce_chain.toml --record -j 8``): **SIGNOFF PASS**, 27 checks passed (``lock`` is
+judged in the project's checkout, where the specification's limits are compared).
+
+============================  =============================================  =====================
+figure                        make_signoff_80e7eca                           limit
+============================  =============================================  =====================
+setup slack (SS)              +8.6 ps (``scan_lockup_2`` to ``scan_out[2]``), 0
+                              +10.2 ps on a functional path
+hold slack (FF)               +6.3 ps (``u_accumulator`` into a memory's     0
+                              write data)
+slew (SS)                     0.2868 ns, 10.4% inside the limit              0.32 ns
+capacitance                   13.39 fF, 42% of the limit                     23.04 fF
+port skew (SS / TT / FF)      18.2 / 17.6 / 17.2 ps                          42.6 ps
+clock slew (TT)               41.5 ps                                        60 ps
+static IR drop (VDD / VSS)    0.534% / 0.506%                                1%
+power (TT, workload)          83.3 mW
+die area                      18,552 um²                                     18,850 um²
+utilization                   54.1%                                          54%
+cell area                     6,838 um², 48,692 cells
+shift mode                    setup +4,489.7 ps (SS), hold +6.3 ps (FF)
+============================  =============================================  =====================
+
+Power and IR drop rest on the memories' typical-only models and are estimates, as are the slacks of paths
+through the memories (the hold slack above is one). The ECO rounds repaired setup and hold with a 10 ps
+margin, and the sign-off kept 8.6 and 6.3 ps of it. The mutant check's survivors are those of eco_6.
