@@ -439,7 +439,7 @@ setup slack (SS)              +8.6 ps (``scan_lockup_2`` to ``scan_out[2]``), 0
 hold slack (FF)               +6.3 ps (``u_accumulator`` into a memory's     0
                               write data)
 slew (SS)                     0.2868 ns, 10.4% inside the limit              0.32 ns
-capacitance                   13.39 fF, 42% of the limit                     23.04 fF
+capacitance                   13.39 fF, 58% of the limit                     23.04 fF
 port skew (SS / TT / FF)      18.2 / 17.6 / 17.2 ps                          42.6 ps
 clock slew (TT)               41.5 ps                                        60 ps
 static IR drop (VDD / VSS)    0.534% / 0.506%                                1%
@@ -452,4 +452,5 @@ shift mode                    setup +4,489.7 ps (SS), hold +6.3 ps (FF)
 
 Power and IR drop rest on the memories' typical-only models and are estimates, as are the slacks of paths
 through the memories (the hold slack above is one). The ECO rounds repaired setup and hold with a 10 ps
-margin, and the sign-off kept 8.6 and 6.3 ps of it. The mutant check's survivors are those of eco_6.
+margin, and the sign-off kept 8.6 and 6.3 ps of it. The mutant check left the same three survivors as on
+eco_6 (two in the row output's reach logic, one in the pipeline clock gate's reset term).
