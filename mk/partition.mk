@@ -10,7 +10,7 @@ cts-ce_chain: $(CE_BUILD)/cts.odb
 groute-ce_chain: $(CE_BUILD)/groute.odb
 route-ce_chain: $(CE_BUILD)/route.odb
 eco-ce_chain: $(CE_BUILD)/eco.odb
-final-ce_chain: $(CE_BUILD)/final.gds runs/ce_chain_routed.png
+final-ce_chain: $(CE_BUILD)/final.gds runs/ce_chain_routed.png runs/ce_chain_placed.png
 views-ce_chain: $(CE_VIEWS)/ce_chain.lef
 signoff-ce_chain: $(CE_BUILD)/final.gds $(CE_VIEWS)/ce_chain.lef
 	signoff run signoff/ce_chain.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/ce_chain
@@ -93,3 +93,11 @@ $(CE_BUILD)/routed_picture.inputs: $(CE_BUILD)/final.gds implementation-inputs
 runs/ce_chain_routed.png: $(CE_BUILD)/routed_picture.inputs
 	klayout -b -r flow/scripts/routed_picture.py -rd gds=$(CE_BUILD)/final.gds -rd image=$@ \
 		> $(CE_BUILD)/logs/routed_picture.log 2>&1
+
+# picture of the final partition's cells by unit, filler left out, for the run record
+$(CE_BUILD)/placed_picture.inputs: $(CE_BUILD)/final.gds implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/final.odb flow/scripts/picture.tcl flow/scripts/picture.py)
+runs/ce_chain_placed.png: $(CE_BUILD)/placed_picture.inputs
+	STAGE=final $(RUN_OPENROAD) flow/scripts/picture.tcl > $(CE_BUILD)/logs/placed_picture.log 2>&1
+	klayout -b -r flow/scripts/picture.py -rd boxes=$(CE_BUILD)/final.boxes -rd image=$@ \
+		>> $(CE_BUILD)/logs/placed_picture.log 2>&1

@@ -454,3 +454,7 @@ Power and IR drop rest on the memories' typical-only models and are estimates, a
 through the memories (the hold slack above is one). The ECO rounds repaired setup and hold with a 10 ps
 margin, and the sign-off kept 8.6 and 6.3 ps of it. The mutant check left the same three survivors as on
 eco_6 (two in the row output's reach logic, one in the pipeline clock gate's reset term).
+
+runs/ce_chain_placed.png shows the cells of this run's final database by unit, with the filler left out and
+the row pins on the south edge beside the inner memory column (``make runs/ce_chain_placed.png``), and
+runs/ce_chain_routed.png its M2 to M6.

@@ -12,6 +12,8 @@ set out [open $build_dir/$::env(STAGE).boxes w]
 puts $out "die [microns [$block getDieArea]]"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # filler would hide the cells
+    if {[string match FILLER* [$master getName]]} continue
     if {[$master isBlock]} {
         set group memory
     } elseif {[string match TAPCELL* [$master getName]]} {
@@ -26,7 +28,8 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq $pin_layer} {
+            # the row pins on the south edge are on M5
+            if {[[$box getTechLayer] getName] in [list $pin_layer M5]} {
                 puts $out "pin [microns $box]"
             }
         }
