@@ -91,19 +91,30 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's self-checks, `signoff run --only` with lock, design, bench and mutants at
-both levels (and coverage at the top), the partition's flow through placement with its floorplan and
-placement checks, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes
-on 15 cores. `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own
-checks. Its clean-clone runs are recorded in runs/desna_ce_route.rst. The partition's ECO stage runs in two
-rounds (`make eco-ce_chain`) and the top's in three (`make eco-desna_ce`): a full repair, then two sizing rounds
-that also split long two-pin nets. Each top round routes in an OpenROAD session of its own, which is started
-again, at most three times, with the named pins' nets unrouted, when the router meets a pin without an access
-point (DRT-1231); a sizing round that still meets it keeps its threshold-voltage swaps only.
+both levels (and coverage at the top), the budgets check, the partition's flow through placement with its
+floorplan and placement checks, the top's synthesis and floorplan check, and `signoff run --early` on both
+levels, with 8 threads for the flow.
 
-The partition's sign-off reads per-pin port budgets that are derived from the assembled block's flat timing
-(`make budgets`, doc/floorplan.rst "Per-pin budgets"). `make budgets-check`, part of `make test` and `make
-own-checks`, fails when the budget table no longer gives the committed budgets. After a change of the top the
-order is `make flat-timing`, `make budgets`, `make flat-timing` again, and the partition's sign-off.
+`make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks. The
+partition's sign-off runs beside the top's build. `make signoff RELEASE=1` applies the release bars to both
+levels (`signoff run --release`). The clean-clone runs are recorded in *desna_ce routing runs* and *ce_chain
+clock tree and routing runs*.
+
+Both levels' ECO stages run in three rounds on the routed database (`make eco-ce_chain`, `make
+eco-desna_ce`): a full repair, then two sizing rounds. They repair slew and capacitance to 10% inside the
+limits on nets of any pin count, and setup and hold to 10 ps (*Desna-CE physical plan*, "ECO margins"). Each
+top round routes in an OpenROAD session of its own. When the router meets a pin without an access point
+(DRT-1231), the session is started again, at most three times, with the named pins' nets unrouted, and the
+log reports each restart. The rounds reroute the scan-enable nets next to every changed cell first, which
+removed the cause seen in the partition (a new cell in the row above a scan flop's SE pin at the row edge).
+
+The partition's port budgets are set per port group from the top's measured share of each path plus 10 ps
+for the spread between builds and 10 ps of margin (*Desna-CE physical plan*, "Port budgets"). The
+partition's flow and its sign-off read them, and the top's flow times its side flat at global route and in
+each ECO round and repairs hold at the pin. `make budgets` writes the budgets files from runs/budget_basis.csv,
+and `make budgets-check`, part of `make test` and `make own-checks`, fails when a committed file is not what
+the basis gives, when the budget table was measured with other budgets files, or when a row keeps less than
+10 ps.
 
 Other targets:
 
@@ -117,9 +128,10 @@ Other targets:
 | `make cts-ce_chain` ... `make eco-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, ECO repair, GDS, views and sign-off |
 | `make place-desna_ce`, `make cts-desna_ce`, `make final-desna_ce` | the top level's floorplan, power grid, placement, scan, clock tree, routing and GDS (`TOP_PARTITION_VIEWS=final` for the routed partition's views) |
 | `make own-checks` | scan shift simulation, four-state run, flat timing, budgets check, SLVT share, matrix latency, channels |
-| `make budgets`, `make budgets-check` | derive the partition's per-pin budgets from the budget table, or check them against it |
+| `make budgets`, `make budgets-check` | write the partition's port budgets from the basis, or check the budgets files and the budget table against it |
 | `make check-top-floorplan-early` | the top's floorplan targets on its power grid: partition pins on top tracks in R0 and MY, row pin order, channels, pin sides |
-| `make handoff`, `make pin-order` | the integrator's views and pin files, from the final databases |
+| `make handoff`, `make pin-order`, `make handoff-compare` | the integrator's views and pin files from the final databases, and the timing model against flat timing |
+| `make aclk-window` | how late and how early `aclk` may arrive against `clk` at the pins, on the final databases |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
