@@ -124,3 +124,10 @@ ce_chain_route_repeat,detailed route of make_signoff_3b13e0a's groute.odb again 
 ce_chain_cts_repeat,clock-tree stage of make_signoff_3b13e0a's place.odb again at 8 threads (2 cells mirrored differently; HPWL 212518.5 against 212519.0),-4.5,-6.0,7.4,,,47679,51.7
 ce_chain_mirror_fresh,optimize_mirroring in new single-threaded sessions on two identical pre-mirroring databases (same result 4 of 4),,,,,,,
 ce_chain_cts_fix_repeat,clock-tree stage with mirroring in a fresh session run twice on the 54% outline's place.odb (identical databases),-2.3,-7.1,2.0,,,48157,53.9
+make_signoff_80e7eca,make signoff from a clean clone of 80e7eca (exit 2: top clock tree stopped with DPL-0033 at 4 pads over spine taps; partition sign-off failed only its record check),,,,,,,
+ce_chain_place_80e7eca,place (54% outline; same figures as the earlier session's build),-23.8,-9738.2,-29.7,0,,44336,51.5
+ce_chain_cts_80e7eca,cts,-2.3,-7.1,2.0,,,48157,53.9
+ce_chain_groute_80e7eca,groute,-32.6,-1438.5,10.0,0,,48389,54.0
+ce_chain_eco_1_80e7eca,eco_1 (full repair; 471878 vias at route),-12.9,-137.7,6.2,,0,48679,54.1
+ce_chain_eco_80e7eca,eco_2 and last round (sizing; 0 slow pins),9.3,0.0,6.3,,0,48692,54.1
+ce_chain_signoff_80e7eca,signoff --record on the clean clone's partition (SIGNOFF PASS 27 checks; 18552 um2),8.6,,6.3,,0,48692,54.1
