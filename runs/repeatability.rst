@@ -51,3 +51,14 @@ mirrored, setup -2.3 ps and hold +2.0 ps.
 What this does not show: the stages were repeated on one machine only, so a host-dependent difference after
 the clock tree (in detailed routing or extraction) cannot be ruled out. The budgets and ECO margins of
 *Desna-CE physical plan* are sized to absorb the spread that the rebuild showed.
+
+Two sessions after the fix
+--------------------------
+
+The clean clone of 80e7eca (make_signoff_80e7eca, empty build folder and HOME, 8 threads) built the
+partition again in a new session on this machine. Every stage that the earlier session had built from the
+same inputs came out with the same figures: placement (setup -23.8 ps, 44,336 cells, 51.5%), the clock tree
+(setup -2.3 ps, hold +2.0 ps, 48,157 cells), global routing (setup -32.6 ps, hold +10.0 ps), detailed
+routing (471,878 vias) and the first ECO round (setup -12.9 ps, hold +6.2 ps, 48,679 cells). Synthesis gave
+the netlist of the rebuild on the other machine (sha256 beginning 321d9f70e83e7197). A whole build on
+another machine has not been made since the fix.
