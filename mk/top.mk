@@ -114,7 +114,7 @@ top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
 	PARTITION_DIR=$(PARTITION_DIR) && \
 	{ $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
 		{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }; } && \
-	rm -f $(TOP_BUILD)/logs/top_$(2)_route.log && \
+	rm -f $(TOP_BUILD)/logs/top_$(2)_route.log $(TOP_BUILD)/$(2)_retry.txt && \
 	for try in 1 2 3; do \
 		$(RUN_TOP_OPENROAD) flow/scripts/top_eco_route.tcl >> $(TOP_BUILD)/logs/top_$(2)_route.log 2>&1; \
 		status=$$?; [ $$status -eq 3 ] || break; \

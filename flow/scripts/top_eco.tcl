@@ -216,19 +216,18 @@ foreach inst [$block getInsts] {
         dpl::set_padding_inst $inst 1 1
     }
 }
-# In the second round every cell that kept its place and its master stays where it is, and only the new
-# and resized cells are legalized around it. In route_17's second round 169 cells that had kept their
-# master ended elsewhere, among them FIFO flops whose scan-enable net then had to be rerouted, and one SE
-# pin in the FIFO region was left without an access point (DRT-1231).
+# Every cell that kept its place and its master stays where it is, and only the new and resized cells are
+# legalized around it. In route_17's second round 169 cells that had kept their master ended elsewhere,
+# among them FIFO flops whose scan-enable net then had to be rerouted, and one SE pin in the FIFO region was
+# left without an access point (DRT-1231). The first round of make_signoff_80e7eca moved unchanged cells by
+# 3,528 um in all, and three FIFO flops' D and SI pins in turn lost their access points.
 set frozen {}
-if {$repair_mode eq "sizing"} {
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus FIRM
-            lappend frozen $inst
-        }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus FIRM
+        lappend frozen $inst
     }
 }
 detailed_placement -max_displacement $legalize_reach
