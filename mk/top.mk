@@ -47,7 +47,7 @@ place-desna_ce: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 cts-desna_ce: $(TOP_BUILD)/cts.odb
 route-desna_ce: $(TOP_BUILD)/route.odb
 eco-desna_ce: $(TOP_BUILD)/eco.odb
-final-desna_ce: $(TOP_BUILD)/final.gds runs/desna_ce_routed.png
+final-desna_ce: $(TOP_BUILD)/final.gds runs/desna_ce_routed.png runs/desna_ce_placed.png
 check-top-floorplan: $(TOP_BUILD)/check_floorplan.log
 
 # The placed views and the tree take the partition's insertion delay from its own tree report.
@@ -184,3 +184,10 @@ $(TOP_BUILD)/check_floorplan.log: $(TOP_BUILD)/check_floorplan.inputs
 # The same floorplan targets on the power grid's database, ahead of placement (CI runs this one).
 check-top-floorplan-early: $(TOP_BUILD)/pdn.odb
 	DATABASE=$(TOP_BUILD)/pdn.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl
+
+# picture of the final top's cells by unit, filler left out, for the run record
+$(TOP_BUILD)/final_picture.inputs: $(TOP_BUILD)/final.gds implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/final.odb $(TOP_SETUP) flow/scripts/top_picture.tcl)
+runs/desna_ce_placed.png: $(TOP_BUILD)/final_picture.inputs
+	STAGE=final $(RUN_TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1
+	convert $(TOP_BUILD)/final.svg $@

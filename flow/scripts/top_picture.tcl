@@ -26,6 +26,10 @@ proc group_of {inst} {
     if {[string match TAPCELL* [$master getName]]} {
         return tap
     }
+    # filler would hide the cells
+    if {[string match FILLER* [$master getName]]} {
+        return filler
+    }
     if {[regexp {^(u_[a-z_]+)/} [$inst getName] -> unit] && $unit in {u_merge u_symbol_pipe u_regs u_combiner}} {
         return $unit
     }
