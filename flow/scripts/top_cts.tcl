@@ -39,9 +39,10 @@ dict for {corner delay} $partition_insertion {
 # The clock port feeds a trunk down the spine to the point where the spine crosses the channel's centre
 # line, which is equally far from the four partitions' clock pins (the die's centre is not, since the
 # bands differ in height). There each partition gets a branch of two buffers to its pin, and each band
-# (north, channel, south) a branch to two roots of its own, one for its flops and latches and one for its
-# clock gates, since the tree builder takes gates for macros and clusters them apart (cts_8: gated flops
-# 54 ps behind ungated ones on one root). The trunk and branch buffers are fixed at spine sites, which the
+# (north, channel, south) a branch to roots of its own, one for its flops and one for its clock gates,
+# since the tree builder takes gates for macros and clusters them apart (cts_8: gated flops 54 ps behind
+# ungated ones on one root), and one for the scan lockup latches at the scan_out ports where the band has
+# them. The trunk and branch buffers are fixed at spine sites, which the
 # placer is kept out of. Each band root is then delayed until its registers meet the partitions'
 # registers, which see the clock at their pin plus the insertion delay. The AXI clock gets a root under
 # its pin and is aligned with the core clock's mean.
@@ -255,10 +256,20 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     lassign [center $inst] x y
-    set kind [expr {$inst in $gates ? "gates" : "flops"}]
+    # The scan lockup latches drive scan_out directly, so they are port registers, and they get a root of
+    # their own that is balanced like a band's. Among the north band's flops they shared one leaf of the
+    # band's tree that reached them 37 ps after the band's mean, and 47.3 ps after the mean of the top's
+    # port registers at SS, over the 42.6 ps limit (top sign-off of make_signoff_80e7eca, port_skew).
+    if {$inst in $gates} {
+        set kind gates
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+        set kind lockups
+    } else {
+        set kind flops
+    }
     set region "[band_of $y][segment_of $x] $kind"
     dict lappend region_sinks $region $iterm
-    if {$kind eq "flops"} {
+    if {$kind ne "gates"} {
         dict set flop_group [string map {\\ ""} [$inst getName]] $region
     }
 }
