@@ -11,8 +11,9 @@ The mode column gives the mode that each row comes from. The ``scan_in`` and ``s
 come from the shift mode, the flat block with the top's shift constraints against the partition alone with
 its own. Every other row comes from the functional mode, which does not time the scan flops' SI pins:
 ``scan_en`` is held at 0 there, and each functional session checks that every scan flop's SE pin is at 0
-before it leaves SI out. The shift sessions hold the scan flops' SE pins at 1 in place of ``scan_en``, so
-that the clock gates pass the clock, and each checks that every SI pin has a timed setup and hold path.
+before it leaves SI out. The shift constraints hold the scan flops' SE pins at 1 and leave ``scan_en`` free,
+so that the clock gates pass the clock, and each shift session checks that every SI pin has a timed setup
+and hold path.
 
 The partition alone reads its per-pin budgets after each mode's constraints: constraints/ce_chain_budgets.sdc and constraints/ce_chain_shift_budgets.sdc
 in the shift mode, the first of them in the functional one (scripts/derive_budgets.py; their hashes are in
@@ -26,100 +27,100 @@ build/desna_ce/final.spef and build/ce_chain/final.spef ({corner} is SS or FF).
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======
 instance  port                dir     mode   bit                 setup flat  setup budget  hold flat  hold budget  result
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======
-u_chain0  cfg_noise_first     input   func   cfg_noise_first[3]  445.0       155.2         130.2      16.7         met
-u_chain0  cfg_noise_last      input   func   cfg_noise_last[6]   463.1       146.2         105.9      17.6         met
-u_chain0  cfg_row_shift       input   func   cfg_row_shift[2]    450.3       151.9         124.6      16.8         met
-u_chain0  nf_abort            input   func   nf_abort            407.1       175.4         104.4      11.4         met
-u_chain0  nf_begin            output  func   nf_begin            418.4       139.7         125.0      76.8         met
-u_chain0  nf_error            output  func   nf_error            383.9       100.7         139.3      94.5         met
-u_chain0  nf_idle             output  func   nf_idle             461.7       177.6         99.2       57.2         met
-u_chain0  nf_level            output  func   nf_level[10]        509.8       140.4         70.5       69.5         met
-u_chain0  nf_level_valid      output  func   nf_level_valid      415.1       148.2         124.0      67.0         met
-u_chain0  nf_ready            output  func   nf_ready            353.7       82.1          160.6      101.8        met
-u_chain0  nf_start            input   func   nf_start            263.7       28.5          108.4      16.1         met
-u_chain0  nf_threshold        input   func   nf_threshold[13]    445.7       170.7         126.3      12.5         met
-u_chain0  nf_threshold_valid  input   func   nf_threshold_valid  251.6       9.5           112.3      17.5         met
-u_chain0  row_data            output  func   row_data[34]        627.2       193.2         19.1       16.2         met
-u_chain0  row_parity          output  func   row_parity          641.5       205.6         14.5       7.8          met
-u_chain0  row_ready           input   func   row_ready           164.8       20.5          186.1      12.5         met
-u_chain0  row_valid           output  func   row_valid           492.2       151.5         65.4       36.5         met
-u_chain0  rst_n               input   func   rst_n               361.1       123.4         99.6       13.5         met
+u_chain0  cfg_noise_first     input   func   cfg_noise_first[4]  413.7       157.9         148.2      13.3         met
+u_chain0  cfg_noise_last      input   func   cfg_noise_last[6]   401.0       139.2         132.4      19.9         met
+u_chain0  cfg_row_shift       input   func   cfg_row_shift[1]    437.2       171.1         141.8      11.5         met
+u_chain0  nf_abort            input   func   nf_abort            358.7       145.2         132.3      21.8         met
+u_chain0  nf_begin            output  func   nf_begin            373.6       93.2          146.9      97.2         met
+u_chain0  nf_error            output  func   nf_error            375.9       100.7         146.4      95.0         met
+u_chain0  nf_idle             output  func   nf_idle             481.6       179.7         92.7       57.3         met
+u_chain0  nf_level            output  func   nf_level[17]        522.2       147.8         74.1       48.4         met
+u_chain0  nf_level_valid      output  func   nf_level_valid      435.2       149.1         113.5      64.9         met
+u_chain0  nf_ready            output  func   nf_ready            377.6       84.4          145.8      101.3        met
+u_chain0  nf_start            input   func   nf_start            227.9       24.2          125.9      16.5         met
+u_chain0  nf_threshold        input   func   nf_threshold[1]     432.9       170.2         129.9      13.7         met
+u_chain0  nf_threshold_valid  input   func   nf_threshold_valid  289.6       44.0          106.1      12.6         met
+u_chain0  row_data            output  func   row_data[104]       566.5       127.9         40.5       14.7         met
+u_chain0  row_parity          output  func   row_parity          546.0       104.7         54.3       31.2         met
+u_chain0  row_ready           input   func   row_ready           178.4       26.0          183.9      17.9         met
+u_chain0  row_valid           output  func   row_valid           529.1       157.4         48.6       15.8         met
+u_chain0  rst_n               input   func   rst_n               327.0       127.0         124.6      12.9         met
 u_chain0  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain0  scan_in             input   shift  scan_in[6]          9261.1      4557.1        54.3       18.6         met
-u_chain0  scan_out            output  shift  scan_out[1]         4561.5      4560.5        5147.7     5031.3       met
-u_chain0  smp_data            input   func   smp_data[42]        181.5       162.6         8.2        7.2          met
-u_chain0  smp_valid           input   func   smp_valid           160.6       154.8         12.6       11.6         met
-u_chain0  sts_saturated       output  func   sts_saturated       430.8       104.1         135.0      89.1         met
-u_chain1  cfg_noise_first     input   func   cfg_noise_first[1]  251.6       146.2         256.5      19.2         met
-u_chain1  cfg_noise_last      input   func   cfg_noise_last[1]   288.5       169.3         241.1      11.8         met
-u_chain1  cfg_row_shift       input   func   cfg_row_shift[0]    267.9       154.9         250.4      18.3         met
-u_chain1  nf_abort            input   func   nf_abort            380.5       175.4         124.1      11.4         met
-u_chain1  nf_begin            output  func   nf_begin            458.5       139.7         115.0      76.8         met
-u_chain1  nf_error            output  func   nf_error            409.2       100.7         134.1      94.5         met
-u_chain1  nf_idle             output  func   nf_idle             463.6       177.6         112.3      57.2         met
-u_chain1  nf_level            output  func   nf_level[19]        523.6       142.3         67.0       66.0         met
-u_chain1  nf_level_valid      output  func   nf_level_valid      484.8       148.2         83.5       67.0         met
-u_chain1  nf_ready            output  func   nf_ready            369.2       82.1          161.0      101.8        met
-u_chain1  nf_start            input   func   nf_start            246.0       28.5          123.6      16.1         met
-u_chain1  nf_threshold        input   func   nf_threshold[1]     433.2       163.9         129.7      17.0         met
-u_chain1  nf_threshold_valid  input   func   nf_threshold_valid  244.8       9.5           117.2      17.5         met
-u_chain1  row_data            output  func   row_data[3]         638.6       209.6         8.0        7.0          met
-u_chain1  row_parity          output  func   row_parity          635.8       205.6         8.8        7.8          met
-u_chain1  row_ready           input   func   row_ready           365.5       20.5          51.3       12.5         met
-u_chain1  row_valid           output  func   row_valid           574.9       151.5         40.6       36.5         met
-u_chain1  rst_n               input   func   rst_n               185.9       123.4         207.4      13.5         met
+u_chain0  scan_in             input   shift  scan_in[4]          9265.8      4503.7        43.3       15.0         met
+u_chain0  scan_out            output  shift  scan_out[0]         4547.6      4507.0        5149.1     4997.3       met
+u_chain0  smp_data            input   func   smp_data[8]         87.1        23.4          47.3       25.1         met
+u_chain0  smp_valid           input   func   smp_valid           97.8        73.1          43.3       20.8         met
+u_chain0  sts_saturated       output  func   sts_saturated       427.0       139.4         103.9      76.2         met
+u_chain1  cfg_noise_first     input   func   cfg_noise_first[0]  248.2       150.7         259.8      17.1         met
+u_chain1  cfg_noise_last      input   func   cfg_noise_last[5]   252.1       157.5         257.3      13.6         met
+u_chain1  cfg_row_shift       input   func   cfg_row_shift[3]    292.0       170.7         236.7      12.9         met
+u_chain1  nf_abort            input   func   nf_abort            359.4       145.2         131.2      21.8         met
+u_chain1  nf_begin            output  func   nf_begin            394.3       93.2          149.1      97.2         met
+u_chain1  nf_error            output  func   nf_error            371.0       100.7         162.3      95.0         met
+u_chain1  nf_idle             output  func   nf_idle             492.8       179.7         92.4       57.3         met
+u_chain1  nf_level            output  func   nf_level[17]        527.8       147.8         71.9       48.4         met
+u_chain1  nf_level_valid      output  func   nf_level_valid      454.2       149.1         110.0      64.9         met
+u_chain1  nf_ready            output  func   nf_ready            370.3       84.4          152.4      101.3        met
+u_chain1  nf_start            input   func   nf_start            216.7       24.2          133.8      16.5         met
+u_chain1  nf_threshold        input   func   nf_threshold[20]    422.5       150.3         126.0      16.6         met
+u_chain1  nf_threshold_valid  input   func   nf_threshold_valid  293.5       44.0          101.8      12.6         met
+u_chain1  row_data            output  func   row_data[72]        507.0       85.2          64.3       35.5         met
+u_chain1  row_parity          output  func   row_parity          531.8       104.7         61.2       31.2         met
+u_chain1  row_ready           input   func   row_ready           345.1       26.0          67.5       17.9         met
+u_chain1  row_valid           output  func   row_valid           569.5       157.4         53.5       15.8         met
+u_chain1  rst_n               input   func   rst_n               158.1       127.0         229.7      12.9         met
 u_chain1  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain1  scan_in             input   shift  scan_in[1]          4561.5      4560.5        5147.7     16.1         met
-u_chain1  scan_out            output  shift  scan_out[3]         4691.7      4555.4        5062.3     5033.7       met
-u_chain1  smp_data            input   func   smp_data[3]         154.9       153.9         21.1       14.6         met
-u_chain1  smp_valid           input   func   smp_valid           156.8       154.8         16.6       11.6         met
-u_chain1  sts_saturated       output  func   sts_saturated       280.9       104.1         235.0      89.1         met
-u_chain2  cfg_noise_first     input   func   cfg_noise_first[3]  437.7       155.2         135.6      16.7         met
-u_chain2  cfg_noise_last      input   func   cfg_noise_last[6]   441.2       146.2         110.5      17.6         met
-u_chain2  cfg_row_shift       input   func   cfg_row_shift[2]    443.4       151.9         129.7      16.8         met
-u_chain2  nf_abort            input   func   nf_abort            401.4       175.4         108.9      11.4         met
-u_chain2  nf_begin            output  func   nf_begin            447.5       139.7         114.2      76.8         met
-u_chain2  nf_error            output  func   nf_error            415.8       100.7         121.7      94.5         met
-u_chain2  nf_idle             output  func   nf_idle             491.4       177.6         76.6       57.2         met
-u_chain2  nf_level            output  func   nf_level[18]        519.0       147.2         64.6       63.6         met
-u_chain2  nf_level_valid      output  func   nf_level_valid      447.4       148.2         103.9      67.0         met
-u_chain2  nf_ready            output  func   nf_ready            366.8       82.1          152.3      101.8        met
-u_chain2  nf_start            input   func   nf_start            258.3       28.5          112.8      16.1         met
-u_chain2  nf_threshold        input   func   nf_threshold[13]    439.7       170.7         130.6      12.5         met
-u_chain2  nf_threshold_valid  input   func   nf_threshold_valid  245.9       9.5           116.8      17.5         met
-u_chain2  row_data            output  func   row_data[4]         644.5       203.8         10.1       9.1          met
-u_chain2  row_parity          output  func   row_parity          642.3       205.6         12.1       7.8          met
-u_chain2  row_ready           input   func   row_ready           310.4       20.5          102.1      12.5         met
-u_chain2  row_valid           output  func   row_valid           466.6       151.5         71.4       36.5         met
-u_chain2  rst_n               input   func   rst_n               356.5       123.4         103.2      13.5         met
+u_chain1  scan_in             input   shift  scan_in[0]          4547.6      4514.9        5149.1     19.0         met
+u_chain1  scan_out            output  shift  scan_out[4]         4678.8      4510.2        5063.2     4999.6       met
+u_chain1  smp_data            input   func   smp_data[4]         96.7        38.5          47.2       21.0         met
+u_chain1  smp_valid           input   func   smp_valid           123.2       73.1          35.5       20.8         met
+u_chain1  sts_saturated       output  func   sts_saturated       383.6       139.4         169.9      76.2         met
+u_chain2  cfg_noise_first     input   func   cfg_noise_first[4]  414.2       157.9         147.7      13.3         met
+u_chain2  cfg_noise_last      input   func   cfg_noise_last[6]   402.0       139.2         131.6      19.9         met
+u_chain2  cfg_row_shift       input   func   cfg_row_shift[1]    437.9       171.1         141.2      11.5         met
+u_chain2  nf_abort            input   func   nf_abort            360.0       145.2         131.1      21.8         met
+u_chain2  nf_begin            output  func   nf_begin            383.0       93.2          148.1      97.2         met
+u_chain2  nf_error            output  func   nf_error            372.9       100.7         148.5      95.0         met
+u_chain2  nf_idle             output  func   nf_idle             453.4       179.7         109.6      57.3         met
+u_chain2  nf_level            output  func   nf_level[21]        541.6       154.7         56.9       42.4         met
+u_chain2  nf_level_valid      output  func   nf_level_valid      406.2       149.1         121.1      64.9         met
+u_chain2  nf_ready            output  func   nf_ready            352.9       84.4          162.8      101.3        met
+u_chain2  nf_start            input   func   nf_start            229.8       24.2          124.4      16.5         met
+u_chain2  nf_threshold        input   func   nf_threshold[1]     432.5       170.2         130.4      13.7         met
+u_chain2  nf_threshold_valid  input   func   nf_threshold_valid  291.0       44.0          104.9      12.6         met
+u_chain2  row_data            output  func   row_data[11]        530.4       91.4          60.8       32.8         met
+u_chain2  row_parity          output  func   row_parity          538.5       104.7         58.6       31.2         met
+u_chain2  row_ready           input   func   row_ready           350.8       26.0          67.5       17.9         met
+u_chain2  row_valid           output  func   row_valid           530.7       157.4         48.6       15.8         met
+u_chain2  rst_n               input   func   rst_n               329.8       127.0         122.0      12.9         met
 u_chain2  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain2  scan_in             input   shift  scan_in[0]          4577.9      4576.9        5140.3     20.7         met
-u_chain2  scan_out            output  shift  scan_out[0]         4775.5      4576.9        5024.9     5023.9       met
-u_chain2  smp_data            input   func   smp_data[1]         163.2       162.2         16.8       9.6          met
-u_chain2  smp_valid           input   func   smp_valid           155.8       154.8         16.8       11.6         met
-u_chain2  sts_saturated       output  func   sts_saturated       445.3       104.1         127.8      89.1         met
-u_chain3  cfg_noise_first     input   func   cfg_noise_first[1]  251.9       146.2         256.2      19.2         met
-u_chain3  cfg_noise_last      input   func   cfg_noise_last[1]   288.7       169.3         240.9      11.8         met
-u_chain3  cfg_row_shift       input   func   cfg_row_shift[0]    268.1       154.9         250.2      18.3         met
-u_chain3  nf_abort            input   func   nf_abort            382.1       175.4         122.8      11.4         met
-u_chain3  nf_begin            output  func   nf_begin            415.6       139.7         127.3      76.8         met
-u_chain3  nf_error            output  func   nf_error            384.3       100.7         149.4      94.5         met
-u_chain3  nf_idle             output  func   nf_idle             459.4       177.6         105.9      57.2         met
-u_chain3  nf_level            output  func   nf_level[28]        536.3       160.2         64.4       63.4         met
-u_chain3  nf_level_valid      output  func   nf_level_valid      441.4       148.2         117.4      67.0         met
-u_chain3  nf_ready            output  func   nf_ready            372.5       82.1          152.7      101.8        met
-u_chain3  nf_start            input   func   nf_start            247.8       28.5          122.0      16.1         met
-u_chain3  nf_threshold        input   func   nf_threshold[1]     433.8       163.9         129.2      17.0         met
-u_chain3  nf_threshold_valid  input   func   nf_threshold_valid  246.5       9.5           115.8      17.5         met
-u_chain3  row_data            output  func   row_data[0]         647.3       208.4         4.3        3.3          met
-u_chain3  row_parity          output  func   row_parity          639.5       205.6         12.3       7.8          met
-u_chain3  row_ready           input   func   row_ready           157.7       20.5          168.3      12.5         met
-u_chain3  row_valid           output  func   row_valid           550.2       151.5         37.5       36.5         met
-u_chain3  rst_n               input   func   rst_n               190.2       123.4         204.4      13.5         met
+u_chain2  scan_in             input   shift  scan_in[6]          4521.4      4491.6        5157.5     23.5         met
+u_chain2  scan_out            output  shift  scan_out[6]         4791.7      4506.9        5012.2     4998.7       met
+u_chain2  smp_data            input   func   smp_data[4]         103.8       38.5          42.1       21.0         met
+u_chain2  smp_valid           input   func   smp_valid           94.9        73.1          44.4       20.8         met
+u_chain2  sts_saturated       output  func   sts_saturated       471.7       139.4         93.3       76.2         met
+u_chain3  cfg_noise_first     input   func   cfg_noise_first[0]  251.4       150.7         257.5      17.1         met
+u_chain3  cfg_noise_last      input   func   cfg_noise_last[5]   255.2       157.5         255.0      13.6         met
+u_chain3  cfg_row_shift       input   func   cfg_row_shift[3]    295.0       170.7         234.5      12.9         met
+u_chain3  nf_abort            input   func   nf_abort            364.1       145.2         127.6      21.8         met
+u_chain3  nf_begin            output  func   nf_begin            361.3       93.2          156.9      97.2         met
+u_chain3  nf_error            output  func   nf_error            380.1       100.7         157.3      95.0         met
+u_chain3  nf_idle             output  func   nf_idle             464.1       179.7         114.1      57.3         met
+u_chain3  nf_level            output  func   nf_level[21]        522.6       154.7         71.7       42.4         met
+u_chain3  nf_level_valid      output  func   nf_level_valid      468.7       149.1         90.4       64.9         met
+u_chain3  nf_ready            output  func   nf_ready            386.0       84.4          142.1      101.3        met
+u_chain3  nf_start            input   func   nf_start            221.5       24.2          130.1      16.5         met
+u_chain3  nf_threshold        input   func   nf_threshold[20]    427.2       150.3         122.4      16.6         met
+u_chain3  nf_threshold_valid  input   func   nf_threshold_valid  298.0       44.0          98.3       12.6         met
+u_chain3  row_data            output  func   row_data[20]        530.3       110.1         52.9       22.3         met
+u_chain3  row_parity          output  func   row_parity          527.6       104.7         56.3       31.2         met
+u_chain3  row_ready           input   func   row_ready           245.9       26.0          138.2      17.9         met
+u_chain3  row_valid           output  func   row_valid           527.2       157.4         55.4       15.8         met
+u_chain3  rst_n               input   func   rst_n               166.1       127.0         223.9      12.9         met
 u_chain3  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain3  scan_in             input   shift  scan_in[0]          4693.8      4576.9        5067.4     20.7         met
-u_chain3  scan_out            output  shift  scan_out[0]         4577.9      4576.9        5140.3     5023.9       met
-u_chain3  smp_data            input   func   smp_data[0]         157.7       156.7         19.3       13.2         met
-u_chain3  smp_valid           input   func   smp_valid           158.2       154.8         15.5       11.6         met
-u_chain3  sts_saturated       output  func   sts_saturated       302.4       104.1         219.5      89.1         met
+u_chain3  scan_in             input   shift  scan_in[2]          4683.0      4514.5        5067.5     14.5         met
+u_chain3  scan_out            output  shift  scan_out[6]         4521.4      4506.9        5157.5     4998.7       met
+u_chain3  smp_data            input   func   smp_data[9]         93.0        30.2          45.0       22.1         met
+u_chain3  smp_valid           input   func   smp_valid           128.1       73.1          32.0       20.8         met
+u_chain3  sts_saturated       output  func   sts_saturated       363.3       139.4         188.2      76.2         met
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======

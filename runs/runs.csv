@@ -131,3 +131,19 @@ ce_chain_groute_80e7eca,groute,-32.6,-1438.5,10.0,0,,48389,54.0
 ce_chain_eco_1_80e7eca,eco_1 (full repair; 471878 vias at route),-12.9,-137.7,6.2,,0,48679,54.1
 ce_chain_eco_80e7eca,eco_2 and last round (sizing; 0 slow pins),9.3,0.0,6.3,,0,48692,54.1
 ce_chain_signoff_80e7eca,signoff --record on the clean clone's partition (SIGNOFF PASS 27 checks; 18552 um2),8.6,,6.3,,0,48692,54.1
+desna_ce_place_3428145,top place (clean clone of 80e7eca continued at 3428145 after the DPL-0033 fix),18.9,,,0,,,
+desna_ce_groute_3428145,top groute (budget rows short: u_chain0 sts_saturated hold 61.0 to 67.8 ps against 76.2),-2.5,,-13.3,0,,,
+desna_ce_route_3428145,top route (316233 vias; extracted figures),-20.0,,-12.5,,0,,
+desna_ce_eco_1_3428145,top eco_1 (full round; detailed route stopped with DRT-1231 at three FIFO flops' D/SI pins in 3 tries after legalization moved unchanged cells 3528 um),,,,,,,
+desna_ce_eco_1_498cf39,top eco_1 (unchanged cells frozen; 782.9 um displacement; 587 nets rerouted; no DRT-1231),3.1,0.0,7.2,,0,,
+desna_ce_eco_2_498cf39,top eco_2 (98 slow pins split by 98 repeaters),8.1,0.0,7.2,,0,,
+desna_ce_eco_498cf39,top last ECO round (0 slow pins),8.1,0.0,7.2,,0,,
+desna_ce_signoff_498cf39,top signoff (FAIL clocks: port skew 47.3 ps at SS at the 8 scan lockup latches against 42.6; every other check passed; setup +8.1 SS and hold +7.2 FF in func),8.1,,7.2,,0,,
+desna_ce_cts_598ceb5,top cts (lockup latches on a root of their own: 447.4 / 268.9 ps at SS / FF against the partitions' 458.9 / 286.0; 104 pads; estimated parasitics),-143.6,-708.6,-11.2,,,,
+desna_ce_groute_598ceb5,top groute (budget rows short before repair: u_chain0 sts_saturated hold -8.7 ps and u_chain2 3.0 ps of the 10 ps kept),-5.4,-6.4,-20.9,0,,,
+desna_ce_route_598ceb5,top route (316397 vias; figures on the extracted wires),-5.6,-9.9,-19.3,,0,,
+desna_ce_eco_1_598ceb5,top eco_1 (full round; 112 hold buffers and 3 at partition pins; 460 nets rerouted; no DRT-1231),-14.0,-14.0,8.5,,0,,
+desna_ce_eco_2_598ceb5,top eco_2 (115 slow pins split; after the reroute the parity_error path to u_regs lost 30 ps on the moved wires),-26.3,-59.4,8.5,,0,,
+desna_ce_eco_598ceb5,top last ECO round (2 threshold-voltage swaps and 4 repeaters; worst path the u_chain3 to u_chain2 scan link in the flow's constraints),2.7,0.0,8.5,,0,,
+desna_ce_signoff_598ceb5,top signoff --record (SIGNOFF PASS 28 checks; port skew 24.2 ps at SS; IR VDD 1.24% VSS 1.32%; 97104 um2),2.7,,8.5,,0,,
+flat_timing_598ceb5,make own-checks on the clean clone's databases (flat func setup +3.8 SS hold +6.3 FF; shift every SI pin timed; 2296 budgeted checks keep at least 10 ps; least 11.2 ps),3.8,,6.3,,,,

@@ -15,16 +15,16 @@ ce_chain,timed_endpoints,30608
 ce_chain,wire_length_um,250888
 desna_ce,bench_matrix_cycles,2109
 desna_ce,bench_symbol_latency_cycles,2
-desna_ce,cell_area_um2,4859.91
-desna_ce,core_area_um2,98245.5
-desna_ce,die_area_um2,99618.3
+desna_ce,cell_area_um2,4904.09
+desna_ce,core_area_um2,95755.6
+desna_ce,die_area_um2,97104.4
 desna_ce,excepted_endpoints,132
 desna_ce,exceptions,9
-desna_ce,hold_slack_ns,0.008334
+desna_ce,hold_slack_ns,0.008477
 desna_ce,max_delays_ns,12.5568
 desna_ce,period_ns,0.85227
-desna_ce,power_mw,343.963
-desna_ce,setup_slack_ns,0.010553
+desna_ce,power_mw,343.813
+desna_ce,setup_slack_ns,0.002653
 desna_ce,synth_cells,21621
-desna_ce,timed_endpoints,29074
-desna_ce,wire_length_um,378167
+desna_ce,timed_endpoints,29254
+desna_ce,wire_length_um,345871
