@@ -178,3 +178,85 @@ third is contradicted by a measured run.
      - No change. The first pass routed the partition at 54.0% in 19,174 um² with scan, the tree and repair
        included (eco_2).
      - partition sign-off figure ``die_area_um2`` and the utilization check of the final run
+
+Review of the signed-off state
+------------------------------
+
+The signed-off state of 3b13e0a was read as the integrator's engineer would, and rebuilt once from a clean
+clone of e0ef0ea on another machine of the same kind. Each case below was confirmed in the records or in
+that rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The rebuild gave another layout at both levels, and the top failed sign-off on 9 slew pins (worst
+       0.3255 ns against 0.32) that the ECO stage repaired only 2% inside the limit and left on nets of more
+       than two pins.
+     - serious
+     - Cell mirroring runs in a fresh single-threaded session, so the clock-tree stage repeats. The ECO rounds
+       repair slew and capacitance to 10% inside the limits on nets of any pin count, and setup and hold to
+       10 ps.
+     - top sign-off of top_598ceb5: electrical passes in both modes at SS, TT and FF, the worst pin 38.6 of
+       60 ps (a clock pin) and every other pin more than 21.4 ps inside its limit; its ECO rounds in *desna_ce
+       routing runs*
+   * - 22
+     - The per-pin budgets were one layout's flat slack less 1.0 ps, so the budget table passed by
+       construction. On the rebuild 10 of 96 rows failed (``smp_data[30]`` hold 12.6 to 16.8 ps flat against
+       21.4 ps budgeted), while the partition's own flow still closed against the first budgets.
+     - serious
+     - Group budgets of the worst measured share plus 10 ps for the spread between builds and 10 ps of margin,
+       read by the partition's flow and sign-off. The top's flow times its side flat at global route and in
+       every ECO round, and repairs hold at the pin.
+     - flat timing of top_598ceb5: 2,296 of 2,296 budgeted checks keep at least 10 ps (least 11.2 ps);
+       ``make budgets-check`` in CI
+   * - 23
+     - The shift constraints held ``scan_en`` at 1 on the port, so the timer disabled the clock gates'
+       CLK to GCLK arcs, and in sign-off fewer than one SI pin in ten had a timed path (6,596 of 6,907
+       untimed in the partition).
+     - serious
+     - The constant goes on the scan flops' SE pins and the gates' SE stays free, in the committed shift
+       constraints that sign-off, the hand-off views and flat timing read alike.
+     - flat timing of top_598ceb5: every SI pin timed in the shift mode (6,907 in the partition alone,
+       34,174 flat), and the same check failed on the constraints of e0ef0ea (run flat_shift_old); shift
+       mode of both levels' sign-off
+   * - 24
+     - The hand-off timing model was optimistic: output earliest delays up to 36.9 ps later than flat timing
+       (``mat_data[308]`` at SS), latest delays up to 4.0 ps earlier.
+     - serious
+     - An early library for each corner beside the late one, both timed on the flat block, and a comparison
+       that fails on an optimistic difference over 1 ps.
+     - ``make handoff-compare`` on the views of top_598ceb5: no figure optimistic by more than 1.0 ps; on
+       the same views with the late libraries as the early ones it failed on 1,616 figures (*desna_ce
+       hand-off views*)
+   * - 25
+     - At a release only the main bench counts for mutants, and it catches 23 of 30 at the top (26 needed),
+       because the parity faults live in an extra bench.
+     - serious
+     - Open. A parity fault run inside the main bench needs a probe bound into the design, which the
+       sign-off's design check counts as reaching inside the design (``bench/inside``).
+     - top sign-off of top_598ceb5: 27 of 30 with the parity fault bench, 22 by the main bench alone
+   * - 26
+     - ``aclk`` was modelled edge-aligned with ``clk`` at the pins with no stated tolerance, while an outside
+       divider delays it and the top's hold slack was about 8 ps.
+     - moderate
+     - The sign-off constraints close ``aclk`` for a source latency of 0 to 105 ps, which holds a kit divider
+       with 8 fF of load, and the integration notes state the measured window.
+     - ``make aclk-window`` on top_598ceb5: ``aclk`` may arrive 245.7 ps late and 26.3 ps early at SS,
+       137.0 ps late and 10.3 ps early at FF, which holds the kit's divide-by-two flop at both corners
+       (*aclk offset window*)
+   * - 27
+     - The partition stood at 51.9% routed against 54%, because the outline's 12% growth allowance exceeded
+       the real growth. Two layout pictures were from before the row pins moved.
+     - moderate
+     - Outline sized from the measured growth of 6.4%, die goals of 18,850 and 97,900 um², pictures drawn
+       again from the final databases.
+     - partition sign-off of make_signoff_80e7eca: 54.1% routed in 18,552 um²; top sign-off of
+       top_598ceb5: 97,104 um²; runs/ce_chain_placed.png and runs/desna_ce_placed.png from those final
+       databases

@@ -606,14 +606,19 @@ sites in the spine's rows, which the placer keeps out of.
 From the crossing, a root for the partitions feeds two BUFx12f for each partition, one beside the crossing
 and one at the spine's edge halfway to the pin, so the four pins are reached alike. A branch of the same
 buffers runs up the spine to the north band and one down to the south band, and the channel is fed at the
-crossing. Each band has a root for its flops and latches and, in the south band, one for its clock gates,
-placed amid their sinks, and the tree builder makes a tree under each that stays inside its band (leaf
+crossing. Each band has a root for its flops, in the south band one for its clock gates, and in the north
+band one for the eight scan lockup latches at the ``scan_out`` ports, each placed amid its sinks, and the
+tree builder makes a tree under each that stays inside its band (leaf
 clusters of at most 20 um, repeaters at most 30 um apart). Each band is also cut in x at the spine and at the
 partitions' centre lines, and each piece has roots of its own, fed along the band by BUFx12f at most 36 um
 apart and padded there. A register beside a partition (in the spine or a side margin) joins the band nearest
 to it. With one root for the channel, its tree spread 591 flops over 300 um, a leaf at its far end took 122.8
 ps at FF against 66.1 ps for its neighbour, and four reset flops sat on an upper level's wire at a clock slew
-of 343.9 ps (eco_1); a spine register at y 32.4 um given to the channel's tree was 82 ps late (eco_2). The FIFO entries' and the matrix register's gates
+of 343.9 ps (eco_1); a spine register at y 32.4 um given to the channel's tree was 82 ps late (eco_2). The
+lockup latches drive ports, so they are port registers, and among the north band's flops they shared a leaf
+that reached them 37 ps after the band's mean and 47.3 ps after the port registers' mean at SS, over the
+42.6 ps limit (top sign-off of make_signoff_80e7eca, continued at 498cf39); they have had their own root
+since. The FIFO entries' and the matrix register's gates
 are first split by location until no copy drives more than 32 flops, and each copy is an ICGx3. ``aclk`` has
 a root under its pin and a tree of its own.
 

@@ -614,7 +614,15 @@ so_ce, sign-off of ``ce_chain``        6,907 of 6,907     4,527.3   4,559.2   26
 so_top, sign-off of ``desna_ce``       6,546 of 6,546     4,584.4   4,671.2   16.2     8.3
 flat_shift_final, ``ce_chain`` alone   6,907 of 6,907     4,527.4   4,558.6   26.0     3.3
 flat_shift_final, flat block           34,174 of 34,174   4,528.9   4,677.1   16.2     4.3
+make_signoff_80e7eca, ``ce_chain``     6,907 of 6,907     4,489.7   4,536.6   20.3     6.3
+top_598ceb5, sign-off of ``desna_ce``  6,546 of 6,546     4,576.5   4,682.7   26.3     8.5
+top_598ceb5, ``ce_chain`` alone        6,907 of 6,907     4,489.3   4,537.3   20.3     6.3
+top_598ceb5, flat block                34,174 of 34,174   4,521.4   4,693.1   20.3     6.3
 =====================================  =================  ========  ========  =======  =======
+
+The rows of make_signoff_80e7eca and top_598ceb5 give the sign-off of each level and the flat timing of
+the clean clone's databases. The SI pin counts of the two sign-off runs come from the ``FLAT_SIGNOFF``
+check, which passed on both at SS, TT and FF (27,628 SI pins of the four partitions and the top's 6,546).
 
 The top's sign-off counts its own scan flops only, and the partitions' 27,628 are timed in the partition's
 run. With ``scan_en`` free, the clock gates' SE pins are timed from it too: 480 gates in the partition with
@@ -691,43 +699,44 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-These are the own checks of one ``make signoff`` from a clean clone of 3b13e0a, on the databases it built
-(partition eco_6, top route_17 with eco_11), both signed off in the same command (runs/desna_ce_route.rst,
-"make signoff from a clean clone, end to end").
+These are the own checks on the databases of the clean clone that make_signoff_80e7eca began: the partition
+that its ``make signoff`` built, and the top built again in the same clone from its clock tree at 598ceb5
+(run top_598ceb5), both signed off (*desna_ce routing runs*, "The top on the 54% partition").
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
 ==================  ==============================================================  ================================
-scan, partition     final ce_chain netlist (eco_6), Icarus                          pass: 8 chains of 863 or 864
+scan, partition     final ce_chain netlist, Icarus                                  pass: 8 chains of 863 or 864
                                                                                     flip-flops (6,907 in all)
-scan, top           final desna_ce netlist (eco_11) with the final partition        pass: 8 chains of 4,270 to
-                    netlist, Icarus                                                 4,275 flip-flops, through all
+scan, top           final desna_ce netlist with the final partition netlist,        pass: 8 chains of 4,270 to
+                    Icarus                                                          4,275 flip-flops, through all
                                                                                     four partitions and the top's
                                                                                     segment of 818 or 819; 34,174
                                                                                     scan flops
 xcheck              RTL                                                             pass: every control output is
                                                                                     known from cycle 12 to 3,016
-flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +6.2 ps at SS,
-                    propagated clocks, SS and FF, both modes                        hold +4.3 ps at FF; shift setup
-                                                                                    +4,528.9 ps, hold +4.3 ps, every
-                                                                                    SI pin timed; 96 of 96 port
-                                                                                    rows at their budget
-budgets             runs/budget_table.csv against the two budgets files             pass: both are what the table
-                                                                                    gives, within 0.15 ps
-SLVT                final netlists                                                  pass: 0.3% in the partition,
-                                                                                    the top's own cells and the
-                                                                                    assembled block
+flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +3.8 ps at SS,
+                    propagated clocks, SS and FF, both modes                        hold +6.3 ps at FF; shift setup
+                                                                                    +4,521.4 ps, hold +6.3 ps, every
+                                                                                    SI pin timed
+budgets             runs/budget_table.csv and the budgets files against the basis   pass: the files are what the
+                                                                                    basis gives, and all 2,296
+                                                                                    budgeted checks keep at least
+                                                                                    10 ps (least 11.2 ps)
+SLVT                final netlists                                                  pass: 0.5% in the partition,
+                                                                                    0.3% of the top's own cells,
+                                                                                    0.5% assembled
 matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
                                                                                     u_chain0 to u_chain3
-channels            routed top database                                             pass: 11.868 um east-west,
+channels            routed top database                                             pass: 11.844 um east-west,
                                                                                     10.80 um north-south
 ==================  ==============================================================  ================================
 
 On the first pass's routed top (route_4), flat timing and the top's own sign-off timing disagreed by far on the
 northern partitions' row nets (flat setup -191.2 ps from a first script that dropped the wires into the
-partitions, against -1,127 ps through the partition's timing model); runs/desna_ce_timing_views.rst gives the
-worst paths of each and the explanation. On the signed-off databases both pass: the top's sign-off through the views reads setup +10.6 ps and hold
-+8.3 ps, flat timing +6.2 and +4.3 ps.
+partitions, against -1,127 ps through the partition's timing model); *desna_ce timing views* gives the
+worst paths of each and the explanation. On the databases of top_598ceb5 both pass: the top's sign-off
+through the views reads setup +2.7 ps and hold +8.5 ps, flat timing +3.8 and +6.3 ps.
 
 Each check was also seen to fail on a bad input:
 
@@ -754,8 +763,14 @@ hold ``scan_en``'s port (``FLAT_CONSTRAINTS``)            partition's 6,907 SI p
 scan path check on copies of the sign-off runs without    FAIL ce_chain shift FF, 26,236 of 27,628 SI pins
 the FF hold slacks of ``u_threshold``'s SI pins           with a setup and a hold slack (signoff_scan_bad)
 (``FLAT_SIGNOFF``)
-budget table of the first budgets, with no record of the  FAIL derive_budgets: runs/budget_table.inputs
-budgets files it was measured with                        missing
-final budget table with u_chain3 ``row_data[117]``'s      FAIL derive_budgets: 1 delay, ``row_data[117]``
-flat hold slack lowered from 4.7 to 1.0 ps                -min -41.7 -> -45.4
+budget table of the clean clone of 3b13e0a, measured      FAIL derive_budgets: runs/budget_table.csv was
+with the earlier per-pin budgets files                    measured with another
+                                                          constraints/ce_chain_budgets.sdc; run make
+                                                          flat-timing
+constraints/ce_chain_budgets.sdc with the ``nf_level``    FAIL derive_budgets: the file is not what
+-min delay edited from -25 to -24 ps                      runs/budget_basis.csv gives, and the table was
+                                                          measured with another one
+budget table of top_598ceb5 with ``u_chain3``             FAIL derive_budgets: 1 of 2296 budgeted checks
+``smp_valid``'s flat hold slack set 5.0 ps above its      keep less than 10 ps: u_chain3/smp_valid hold
+budget                                                    +5.0
 ========================================================  =================================================

@@ -5,7 +5,8 @@ These runs wrote the hand-off views of both levels with ``make handoff`` and com
 assembled block with the flat timing it was written from (``make handoff-compare``). Both ran on kept copies
 of the first pass's final databases, route_4 for the top and eco_2 for the partition, with
 ``HANDOFF_NUM_CORES=1`` and one thread for the comparison. The figures of this first section are first pass,
-route_4. The later sections give those of the release run and of eco_11.
+route_4. The later sections give those of the release run, of eco_11 and of top_598ceb5, the last of
+which the integration notes now cite.
 
 Views
 -----
@@ -319,3 +320,44 @@ interfaces and 3.0 ps at the AXI and test inputs, the outputs' latest delays 2.6
 model, and the outputs' earliest delays up to 36.9 ps (SS) and 17.9 ps (FF) later, at the matrix outputs.
 ``report_power`` in the flat sessions, with the timing tool's default switching activity, gave 632 mW at SS
 and 946 mW at FF; these are estimates.
+
+Views of top_598ceb5
+--------------------
+
+``make handoff`` and ``make handoff-compare`` ran on the clean clone's final databases (partition of
+make_signoff_80e7eca, top of top_598ceb5), with two threads for the views. The model now comes as a late and
+an early library for each corner. The views' own check passed (``hand-off views: PASS``), with these lines
+among its output::
+
+    PASS desna_ce slow early model: 1628 of 1628 delay tables, 0 later than the late model
+    PASS desna_ce slow slew limits: 509 input pins with their own max_transition
+    PASS desna_ce fast early model: 1628 of 1628 delay tables, 0 later than the late model
+    PASS partition in top layout: 463939 shapes and 854856 instances in ce_chain
+
+The comparison passed (``PASS model against flat timing: no figure optimistic by more than 1.0 ps``). The
+worst port of each interface, by the flat figure, in ps, model less flat:
+
+================  ======  =========  ======================  ========  ========  =====
+interface         corner  figure     port                    flat      model     diff
+================  ======  =========  ======================  ========  ========  =====
+chain samples     SS      setup req  ``chain1_data[41]``     -168.1    -163.1    +5.0
+chain samples     FF      hold req   ``chain3_valid``        204.3     206.2     +1.9
+symbol bus in     SS      hold req   ``sym_in_data[121]``    300.5     305.7     +5.2
+symbol bus out    SS      min delay  ``sym_out_data[187]``   551.1     546.1     -5.0
+matrix out        SS      max delay  ``mat_data[49]``        659.7     659.7     0.0
+matrix out        SS      min delay  ``mat_data[313]``       522.7     517.7     -5.0
+matrix out        FF      min delay  ``mat_data[313]``       314.6     312.4     -2.2
+AXI requests      SS      hold req   ``s_axi_arvalid``       26.9      32.4      +5.5
+AXI responses     SS      min delay  ``s_axi_arready``       241.8     237.6     -4.2
+scan out          SS      min delay  ``scan_out[0]``         931.2     926.1     -5.1
+================  ======  =========  ======================  ========  ========  =====
+
+Every requirement is larger in the model and every earliest output delay earlier, by up to 6.6 ps at SS and
+3.0 ps at FF, and the latest output delays agree within 0.1 ps, so the model is pessimistic by a few ps and
+never optimistic. No port's path passes a memory.
+
+The comparison was seen to fail on a model of the earlier kind, which carried the latest paths only: the
+same views with each corner's late library copied in as its early one (library renamed), compared against
+the same flat sessions (``COMPARE_REUSE=1`` on a work folder holding the flat results and the two new model
+sessions). It reported ``FAIL model against flat timing: 1616 figures optimistic by more than 1.0 ps``, the
+worst ``mat_bin[0]`` at SS, whose earliest change came 38.4 ps later in that model than in the flat block.

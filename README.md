@@ -8,22 +8,45 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-Both levels are signed off. One `make signoff` from a clean clone of 3b13e0a, with an empty build folder,
-rebuilt both levels to GDS (partition eco_6, top route_17 with three ECO rounds, eco_11), signed them off, ran
-the own checks and ended with exit status 0 in 4 hours 1 minute (runs/desna_ce_route.rst, "make signoff from
-a clean clone, end to end"):
+Both levels are signed off on the databases of one clean clone with an empty build folder and an empty
+HOME, built on 8 threads (7 at the top). Its `make signoff` at 80e7eca built and signed off the partition
+(run make_signoff_80e7eca) and stopped in the top's clock tree. The top was then built again in the same
+clone from each stage that a fix changed, the last time from its clock tree at 598ceb5 (run top_598ceb5),
+and signed off with the own checks (*desna_ce routing runs*, "The top on the 54% partition"):
 
-- `ce_chain`: SIGNOFF PASS, 29 checks, setup +4.6 ps at SS, hold +3.9 ps at FF, against its per-pin port
-  budgets (doc/floorplan.rst, "Per-pin budgets"). Two separate builds of it gave the same final DEF.
-- `desna_ce`: SIGNOFF PASS, 30 checks (`levels` included), setup +10.6 ps at SS, hold +8.3 ps at FF, no slew over 0.32 ns, with
-  nothing on the pending list (signoff/pending is gone).
-- Flat timing of both levels (`make flat-timing`): PASS in both modes, setup +6.2 ps at SS and hold +4.3 ps
-  at FF in the functional mode, every scan input timed in the shift mode, and all 96 partition port rows at
-  or above their budget (runs/budget_table.rst). The scan shift simulations of both levels, the four-state
-  run, the budgets check and the targets check pass in the same command.
+- `ce_chain`: SIGNOFF PASS, setup +8.6 ps at SS, hold +6.3 ps at FF, with its group port budgets, at 54.1%
+  routed utilization in 18,552 um².
+- `desna_ce`: SIGNOFF PASS, setup +2.7 ps at SS, hold +8.5 ps at FF, port skew 24.2 ps at SS, on a die of
+  97,104 um².
+- Flat timing of both levels (`make flat-timing`): PASS in both modes, setup +3.8 ps at SS and hold +6.3 ps
+  at FF in the functional mode, every one of the 34,174 SI pins timed in the shift mode, and all 2,296
+  budgeted port checks keep at least 10 ps (least 11.2 ps, `u_chain3` `smp_valid` hold). The scan shift
+  simulations, the four-state run, the budgets check and the targets check pass too.
 
-The benches catch 27 of 30 mutants at the top (22 by the main bench, which is what counts at a release).
-The picture shows route_17 after eco_11.
+What each level's sign-off leaves at its worst item, against the limit or the ECO stages' margin (*Desna-CE
+physical plan*, "ECO margins"):
+
+| item | `ce_chain` (make_signoff_80e7eca) | `desna_ce` (top_598ceb5) |
+|---|---|---|
+| setup at SS | +8.6 ps (ECO margin 10 ps) | +2.7 ps at the scan link from `u_chain3` to `u_chain2` (ECO margin 10 ps) |
+| hold at FF | +6.3 ps (ECO margin 10 ps) | +8.5 ps (ECO margin 10 ps) |
+| slew | 0.2868 ns of 0.32 ns, 10.4% left | 38.6 ps of 60 ps at `u_chain0/clk`; every other pin more than 21.4 ps inside its limit |
+| capacitance | 13.39 fF of 23.04 fF | 4.86 fF of 23.04 fF |
+
+Neither level reaches the 10 ps setup and hold margins that its ECO rounds repair to, so the margins are
+targets that the last round did not fully meet, not figures that a rebuild is known to keep. The top's
+worst setup path is a scan link between two partitions, which only shifts data but is timed in the
+functional mode through the partitions' timing views, and sizing could not shorten it further.
+
+What has been shown of repeatability is this. On this machine at 8 threads, the partition's clock-tree
+stage run twice on one placed database gave identical databases, and the partition's stages built again in
+a second session gave the same figures at every stage (*Repeatability of the flow*). The partition's
+synthesis netlist equals the one built on another machine of the same kind. No full rebuild on another machine has been made since the fix
+that made the clock-tree stage repeat, so repeatability across machines is not shown.
+
+The benches catch 27 of 30 mutants at the top with the parity fault bench, and 22 by the main bench alone,
+which is what counts at a release.
+The pictures show the final databases of make_signoff_80e7eca (runs/ce_chain_placed.png) and top_598ceb5.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -39,29 +62,30 @@ with the report that called for it:
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
 are estimates where a path touches a memory. Figures at the top rest on the partition's timing views, and
-the flat figures on both levels' netlists and parasitics.
+the flat figures on both levels' netlists and parasitics. The partition's figures are from
+make_signoff_80e7eca (commit 80e7eca) and the top's from top_598ceb5 (commit 598ceb5).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +4.6 ps; top +10.6 ps; flat +6.2 ps | make signoff from a clean clone of 3b13e0a (both sign-off runs and flat timing) |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +3.9 ps; top +8.3 ps; flat +4.3 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 17.6 ps at SS, 13.8 ps at TT and FF; top 31.8 ps at SS, 18.2 ps at TT, 16.9 ps at FF | make signoff from a clean clone of 3b13e0a |
-| clock slew | at most 60 ps | partition 40.4 ps; top 31.0 ps | as above |
-| partition port budgets | flat slack at least the budget | 96 of 96 port rows met | runs/budget_table.rst (flat timing with the per-pin budgets, clean clone's databases) |
-| AXI clock | 586.67 MHz, synchronous | `aclk` arrives 11.2 ps after `clk`'s mean at SS, 28.3 ps at FF | hand-off views of eco_11 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +8.6 ps; top +2.7 ps; flat +3.8 ps | sign-off of each level; flat timing of top_598ceb5 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.3 ps; top +8.5 ps; flat +6.3 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 18.2 ps at SS, 17.6 ps at TT, 17.2 ps at FF; top 24.2, 22.0 and 20.1 ps | sign-off of each level |
+| clock slew | at most 60 ps | partition 41.5 ps; top 41.3 ps | sign-off of each level |
+| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 11.2 ps | flat timing of top_598ceb5 (runs/budget_table.rst) |
+| AXI clock | 586.67 MHz, synchronous | see *Desna-CE integration notes*, "Clocks", for the `aclk` window | `make aclk-window` on top_598ceb5 |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,171 routed | make signoff from a clean clone of 3b13e0a |
-| die area | partition at most 19,500 um², top at most 100,000 um² | 19,235 um²; top 99,618 um² (307.464 x 324.0 um) | make signoff from a clean clone of 3b13e0a |
-| utilization | 54% in the partitions | 51.9% routed | release run |
-| channels between partitions | at most 12 um | spine 11.868 um, channel 10.80 um | top floorplan log |
-| SLVT share | at most 25% of cells | 0.3% in the partition | `make check-targets` |
-| static IR drop | 1% partition, 2% top | partition 0.534%; top VDD 1.28%, VSS 1.47% | make signoff from a clean clone of 3b13e0a |
-| DRC, LVS | no marker | both pass on the partition and on the top | make signoff from a clean clone of 3b13e0a |
-| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | make signoff from a clean clone of 3b13e0a (`make scan-sim-ce_chain`, `make scan-sim-desna_ce`) |
-| mutants | 26 of 30 | partition passes; top 27 of 30 with the parity fault bench, 22 by the main bench alone (the three survivors change no port) | `signoff run --only design,bench,coverage,mutants` after the gate check |
-| coverage | 90% of lines and branches | 99.6% of lines (1,092 of 1,096) and 99.2% of branches (504 of 508) at the top; 100% of both in the partition | make signoff from a clean clone of 3b13e0a |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets`, top_598ceb5 |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,692 routed | make_signoff_80e7eca |
+| die area | partition at most 18,850 um², top at most 97,900 um² | 18,552 um² (132.138 x 140.4 um); top 97,104 um² (297.720 x 326.160 um) | make_signoff_80e7eca; top_598ceb5 |
+| utilization | 54% in the partitions | 54.1% routed | make_signoff_80e7eca |
+| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um | `make check-targets`, top_598ceb5 |
+| SLVT share | at most 25% of cells | 0.5% in the partition, 0.3% of the top's own cells, 0.5% assembled | `make check-targets`, top_598ceb5 |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% | sign-off of each level |
+| DRC, LVS | no marker | both pass on the partition and on the top | sign-off of each level |
+| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce`, top_598ceb5 |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (the three survivors change no port) | sign-off of each level |
+| coverage | 90% of lines and branches | 99.6% of lines (1,092 of 1,096) and 99.2% of branches (504 of 508) at the top; 100% of both in the partition | sign-off of each level |
 
 ## Release 1.0
 
@@ -103,10 +127,13 @@ clock tree and routing runs*.
 Both levels' ECO stages run in three rounds on the routed database (`make eco-ce_chain`, `make
 eco-desna_ce`): a full repair, then two sizing rounds. They repair slew and capacitance to 10% inside the
 limits on nets of any pin count, and setup and hold to 10 ps (*Desna-CE physical plan*, "ECO margins"). Each
-top round routes in an OpenROAD session of its own. When the router meets a pin without an access point
-(DRT-1231), the session is started again, at most three times, with the named pins' nets unrouted, and the
-log reports each restart. The rounds reroute the scan-enable nets next to every changed cell first, which
-removed the cause seen in the partition (a new cell in the row above a scan flop's SE pin at the row edge).
+top round routes in an OpenROAD session of its own. Unchanged cells stay where they are in every round, so
+legalization moves only new and resized cells, and the rounds reroute the scan-enable nets next to every
+changed cell first. Those two removed the causes of DRT-1231 (a pin without an access point) that the
+builds met: unchanged flops moved by legalization, and a new cell in the row above a scan flop's SE pin at
+the row edge. The restart stays as a guard: when the router meets DRT-1231, the session is started again,
+at most three times, with the named pins' nets unrouted, and the log reports each restart. No round of
+top_598ceb5 needed it.
 
 The partition's port budgets are set per port group from the top's measured share of each path plus 10 ps
 for the spread between builds and 10 ps of margin (*Desna-CE physical plan*, "Port budgets"). The
