@@ -352,9 +352,10 @@ AXI responses     SS      min delay  ``s_axi_arready``       241.8     237.6    
 scan out          SS      min delay  ``scan_out[0]``         931.2     926.1     -5.1
 ================  ======  =========  ======================  ========  ========  =====
 
-Every requirement is larger in the model and every earliest output delay earlier, by up to 6.6 ps at SS and
-3.0 ps at FF, and the latest output delays agree within 0.1 ps, so the model is pessimistic by a few ps and
-never optimistic. No port's path passes a memory.
+The model's requirements are larger and its earliest output delays earlier, by up to 10.5 ps (the hold
+requirement of ``scan_en`` at SS), and its latest output delays agree with the flat block's within 0.1 ps.
+No figure is optimistic by more than 0.1 ps (``aresetn`` setup), inside the check's 1.0 ps. No port's path
+passes a memory.
 
 The comparison was seen to fail on a model of the earlier kind, which carried the latest paths only: the
 same views with each corner's late library copied in as its early one (library renamed), compared against
