@@ -342,6 +342,12 @@ hold                   10 ps        As setup. Flat hold inside the partition rea
 partition budgets      10 ps        The budget table's margin, which the top keeps at every pin.
 =====================  ===========  ====================================================================
 
+The setup and hold margins are what the rounds repair to, and a round can end short of them where sizing
+finds nothing more. The partition of make_signoff_80e7eca ended at +8.6 ps setup and +6.3 ps hold in its
+sign-off, and the top of top_598ceb5 at +2.7 ps setup, on the scan link from ``u_chain3`` to ``u_chain2``
+that the flow's constraints time in the functional mode, and +8.5 ps hold. Slew and capacitance kept their
+margins at both levels.
+
 Slew repair covers nets of any pin count. A slow driver takes a stronger drive. Slow loads take a stronger
 driver when every load of the net is slow, and otherwise a repeater at their centre, which also serves
 where the driver is a port or a macro (flow/scripts/eco_electrical.tcl). The top also splits every long
