@@ -241,7 +241,8 @@ that rebuild.
      - serious
      - Open. A parity fault run inside the main bench needs a probe bound into the design, which the
        sign-off's design check counts as reaching inside the design (``bench/inside``).
-     - top sign-off of top_598ceb5: 27 of 30 with the parity fault bench, 22 by the main bench alone
+     - top sign-off of top_598ceb5: 27 of 30 with the parity fault bench; release_598ceb5: 23 by the
+       main bench alone
    * - 26
      - ``aclk`` was modelled edge-aligned with ``clk`` at the pins with no stated tolerance, while an outside
        divider delays it and the top's hold slack was about 8 ps.

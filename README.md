@@ -12,7 +12,9 @@ Both levels are signed off on the databases of one clean clone with an empty bui
 HOME, built on 8 threads (7 at the top). Its `make signoff` at 80e7eca built and signed off the partition
 (run make_signoff_80e7eca) and stopped in the top's clock tree. The top was then built again in the same
 clone from each stage that a fix changed, the last time from its clock tree at 598ceb5 (run top_598ceb5),
-and signed off with the own checks (*desna_ce routing runs*, "The top on the 54% partition"):
+and signed off with the own checks (*desna_ce routing runs*, "The top on the 54% partition"). A second clean
+clone, of 598ceb5, then ran `make signoff RELEASE=1` as one command (run release_598ceb5) and
+built final layouts and netlists of both levels byte for byte equal to these:
 
 - `ce_chain`: SIGNOFF PASS, setup +8.6 ps at SS, hold +6.3 ps at FF, with its group port budgets, at 54.1%
   routed utilization in 18,552 um².
@@ -38,14 +40,15 @@ targets that the last round did not fully meet, not figures that a rebuild is kn
 worst setup path is a scan link between two partitions, which only shifts data but is timed in the
 functional mode through the partitions' timing views, and sizing could not shorten it further.
 
-What has been shown of repeatability is this. On this machine at 8 threads, the partition's clock-tree
-stage run twice on one placed database gave identical databases, and the partition's stages built again in
-a second session gave the same figures at every stage (*Repeatability of the flow*). The partition's
+What has been shown of repeatability is this. On this machine at 8 threads (7 at the top), two clean
+clones built in different sessions, one stage by stage and one in a single command, gave byte-identical final
+DEF and netlists at both levels. Before that, the partition's clock-tree stage run twice on one placed
+database gave identical databases (*Repeatability of the flow*). The partition's
 synthesis netlist equals the one built on another machine of the same kind. No full rebuild on another machine has been made since the fix
 that made the clock-tree stage repeat, so repeatability across machines is not shown.
 
-The benches catch 27 of 30 mutants at the top with the parity fault bench, and 22 by the main bench alone,
-which is what counts at a release.
+The benches catch 27 of 30 mutants at the top with the parity fault bench, and 23 by the main bench alone
+in the release run, which is what counts at a release.
 The pictures show the final databases of make_signoff_80e7eca (runs/ce_chain_placed.png) and top_598ceb5.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
@@ -84,25 +87,30 @@ make_signoff_80e7eca (commit 80e7eca) and the top's from top_598ceb5 (commit 598
 | static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% | sign-off of each level |
 | DRC, LVS | no marker | both pass on the partition and on the top | sign-off of each level |
 | scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce`, top_598ceb5 |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (the three survivors change no port) | sign-off of each level |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench (top_598ceb5), 23 by the main bench alone (release_598ceb5) | sign-off of each level |
 | coverage | 90% of lines and branches | 99.6% of lines (1,092 of 1,096) and 99.2% of branches (504 of 508) at the top; 100% of both in the partition | sign-off of each level |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the annotated tag `v1.0`. It holds the RTL, testbenches, constraints, flow, sign-off
-configuration and records of both levels as they stood then; the figures above that name the release run are
-that run's, and the others name the later run that measured them. Its sign-off state: `ce_chain` SIGNOFF PASS; `desna_ce` not signed off, with these items open in
-signoff/pending:
+Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) gives the figures above. Its design is commit
+598ceb5, and its release run (release_598ceb5) was `make signoff RELEASE=1` as one command in a clean clone
+of 598ceb5 with an empty build folder and an empty HOME. That run rebuilt both levels to final layouts and
+netlists byte for byte equal to those of make_signoff_80e7eca and top_598ceb5, and ended with exit status 1
+at the release bars:
 
-| item | state in the release run |
+| level or check | state at the release bars |
 |---|---|
-| `desna_ce:slack` | setup -2.6 ps at SS at two endpoints behind `mat_ready` |
-| `desna_ce:electrical` | slew over 0.32 ns at 40 symbol bus pins beside the spine (worst 0.467 ns) |
-| `desna_ce:mutants` | 25 of 30 caught, 22 by the main bench alone (26 needed) |
-| `flat_timing` | func setup -55.0 ps at SS on the scan links between partitions; 71 of 96 budget rows met |
+| `ce_chain` | SIGNOFF PASS, 28 checks |
+| `desna_ce` | SIGNOFF FAIL on `mutants`: 23 of 30 caught by the main bench alone (26 needed), 3 others proved equivalent; every other design check passed |
+| `desna_ce` `record` | failed in that run, because runs/signoff.csv at 598ceb5 still held the earlier build's top figures (die 99,618 um²); it has since been written from top_598ceb5's identical databases |
+| own checks | @OWN_RELEASE@ |
 
-The views for the integrator are not part of the repository; `make handoff` writes them from the release
-run's databases, and *Desna-CE integration notes* describe them.
+Open items of release 1.1: the mutant bar at the top, which needs a parity fault run in the main bench that
+the sign-off's design check rejects as a bench reaching inside the design (`bench/inside`), so the parity
+fault bench stands in outside the release bar; the ECO rounds' 10 ps setup and hold margins, which the last
+rounds did not fully reach; and a rebuild on another machine since the clock-tree stage was made to repeat.
+
+Release 1.0 (tag `v1.0` on a5a3b93) held the top open on slack, electrical and mutants.
 
 ## Using it
 
@@ -170,6 +178,7 @@ inputs changes.
 - doc/floorplan.rst: the physical plan and the derivation of sizes and budgets
 - doc/verification.rst: the testbench, its runs, and what is not covered
 - doc/design_review.rst: the review cases and what covers each
+- doc/releases.rst: the releases, their commits, release runs and open items
 - runs/: run records and pictures
 
 ## Hand-off views
