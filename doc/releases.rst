@@ -15,7 +15,8 @@ that is never optimistic by more than 1 ps, and the ``aclk`` window measured.
 =====================  ========================================================================================
 commit of the design   598ceb5 (later commits change documents and run records only)
 release run            release_598ceb5: ``make signoff RELEASE=1`` as one command in a clean clone of 598ceb5,
-                       with an empty build folder and an empty HOME, 8 threads (7 at the top)
+                       with an empty build folder and an empty HOME, 8 threads (7 at the top); exit status 2
+                       after 4 h 9 min, for the top's release bars
 ``ce_chain``           SIGNOFF PASS at the release bars, 28 checks; setup +8.6 ps at SS, hold +6.3 ps at FF
 ``desna_ce``           SIGNOFF FAIL at the release bars on ``mutants`` (23 of 30 caught by the main bench
                        alone, 26 needed) and ``record`` (runs/signoff.csv at 598ceb5 still held the earlier

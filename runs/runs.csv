@@ -147,3 +147,4 @@ desna_ce_eco_2_598ceb5,top eco_2 (115 slow pins split; after the reroute the par
 desna_ce_eco_598ceb5,top last ECO round (2 threshold-voltage swaps and 4 repeaters; worst path the u_chain3 to u_chain2 scan link in the flow's constraints),2.7,0.0,8.5,,0,,
 desna_ce_signoff_598ceb5,top signoff --record (SIGNOFF PASS 28 checks; port skew 24.2 ps at SS; IR VDD 1.24% VSS 1.32%; 97104 um2),2.7,,8.5,,0,,
 flat_timing_598ceb5,make own-checks on the clean clone's databases (flat func setup +3.8 SS hold +6.3 FF; shift every SI pin timed; 2296 budgeted checks keep at least 10 ps; least 11.2 ps),3.8,,6.3,,,,
+release_598ceb5,make signoff RELEASE=1 from a clean clone of 598ceb5 (final DEF and netlist of both levels equal to make_signoff_80e7eca and top_598ceb5; ce_chain SIGNOFF PASS; desna_ce FAIL on mutants 23 of 30 by the main bench and on the stale record),2.7,,8.5,,0,,

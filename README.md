@@ -13,7 +13,7 @@ HOME, built on 8 threads (7 at the top). Its `make signoff` at 80e7eca built and
 (run make_signoff_80e7eca) and stopped in the top's clock tree. The top was then built again in the same
 clone from each stage that a fix changed, the last time from its clock tree at 598ceb5 (run top_598ceb5),
 and signed off with the own checks (*desna_ce routing runs*, "The top on the 54% partition"). A second clean
-clone, of 598ceb5, then ran `make signoff RELEASE=1` as one command (run release_598ceb5) and
+clone, of 598ceb5, then ran `make signoff RELEASE=1` as one command (run release_598ceb5, 4 h 9 min) and
 built final layouts and netlists of both levels byte for byte equal to these:
 
 - `ce_chain`: SIGNOFF PASS, setup +8.6 ps at SS, hold +6.3 ps at FF, with its group port budgets, at 54.1%
@@ -95,15 +95,15 @@ make_signoff_80e7eca (commit 80e7eca) and the top's from top_598ceb5 (commit 598
 Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) gives the figures above. Its design is commit
 598ceb5, and its release run (release_598ceb5) was `make signoff RELEASE=1` as one command in a clean clone
 of 598ceb5 with an empty build folder and an empty HOME. That run rebuilt both levels to final layouts and
-netlists byte for byte equal to those of make_signoff_80e7eca and top_598ceb5, and ended with exit status 1
-at the release bars:
+netlists byte for byte equal to those of make_signoff_80e7eca and top_598ceb5, and ended with exit status 2
+after 4 h 9 min, on the top's release bars:
 
 | level or check | state at the release bars |
 |---|---|
 | `ce_chain` | SIGNOFF PASS, 28 checks |
 | `desna_ce` | SIGNOFF FAIL on `mutants`: 23 of 30 caught by the main bench alone (26 needed), 3 others proved equivalent; every other design check passed |
 | `desna_ce` `record` | failed in that run, because runs/signoff.csv at 598ceb5 still held the earlier build's top figures (die 99,618 um²); it has since been written from top_598ceb5's identical databases |
-| own checks | @OWN_RELEASE@ |
+| own checks | pass: flat timing with the same figures, and a budget table byte for byte the committed one |
 
 Open items of release 1.1: the mutant bar at the top, which needs a parity fault run in the main bench that
 the sign-off's design check rejects as a bench reaching inside the design (`bench/inside`), so the parity
