@@ -62,3 +62,14 @@ same inputs came out with the same figures: placement (setup -23.8 ps, 44,336 ce
 routing (471,878 vias) and the first ECO round (setup -12.9 ps, hold +6.2 ps, 48,679 cells). Synthesis gave
 the netlist of the rebuild on the other machine (sha256 beginning 321d9f70e83e7197). A whole build on
 another machine has not been made since the fix.
+
+Two clean clones, final layouts compared
+----------------------------------------
+
+The clean clone of make_signoff_80e7eca built the partition in one session, and its top was built again in
+the next session from the clock-tree stage at 598ceb5 (top_598ceb5). A second clean clone, of 598ceb5, ran
+``make signoff RELEASE=1`` as one command in that later session (release_598ceb5), on the same thread counts.
+The final DEF and netlist of both levels came out byte for byte equal (sha256 of the partition's final.def
+beginning 5108b835cee57024, of the top's b6a658ee8e3c91fd), and so did the budget table of flat timing. Both
+clones ran on this machine; a rebuild on another machine has still not been made since the fix.
+

@@ -41,8 +41,8 @@ worst setup path is a scan link between two partitions, which only shifts data b
 functional mode through the partitions' timing views, and sizing could not shorten it further.
 
 What has been shown of repeatability is this. On this machine at 8 threads (7 at the top), two clean
-clones built in different sessions, one stage by stage and one in a single command, gave byte-identical final
-DEF and netlists at both levels. Before that, the partition's clock-tree stage run twice on one placed
+clones, the first built stage by stage over two sessions and the second in a single command in a later
+session, gave byte-identical final DEF and netlists at both levels. Before that, the partition's clock-tree stage run twice on one placed
 database gave identical databases (*Repeatability of the flow*). The partition's
 synthesis netlist equals the one built on another machine of the same kind. No full rebuild on another machine has been made since the fix
 that made the clock-tree stage repeat, so repeatability across machines is not shown.
