@@ -92,15 +92,18 @@ until the core reset has ended. A request accepted in that last cycle completes 
 lost.
 
 Responses are OKAY (0) for every mapped address and SLVERR (2) for an unmapped one. A read of an unmapped
-address returns 0. The address is a byte address, and bits [1:0] are ignored.
+address returns 0. The address is a byte address, and bits [1:0] are ignored. In release 1.1 the last mapped
+address is 0x24 (THRESHOLD). Release 1.2 maps 0x28 (DROP_CAUSE), which then answers OKAY, and every address
+from 0x2C up still answers SLVERR.
 
 Registers
 ---------
 
-========  ==============  ======  ==========  ================================================================
+========  ==============  ======  ==========  ===================================================================
 offset    name            access  reset       contents
-========  ==============  ======  ==========  ================================================================
-0x00      ID              RO      0x44430001  block identifier and version
+========  ==============  ======  ==========  ===================================================================
+0x00      ID              RO      by release  block identifier and version, 0x44430001 in release 1.1 and
+                                              0x44430002 in release 1.2
 0x04      ROW_SHIFT       RW      0x00000008  [4:0] rounding shift of the row output, 0 to 16 (17 to 31 act as 16)
 0x08      NOISE_RANGE     RW      0x005F0040  [6:0] first noise tap, [22:16] last noise tap
 0x0C      NOISE_FACTOR    RW      0x00000100  [15:0] threshold factor, unsigned 8.8
@@ -110,10 +113,31 @@ offset    name            access  reset       contents
 0x1C      SATURATIONS     RC      0           saturated rows, all chains together, saturates at 0xFFFF
 0x20      PARITY_ERRORS   RC      0           matrices whose four rows differ in parity, saturates at 0xFFFF
 0x24      THRESHOLD       RO      0           the last threshold sent to the partitions
-========  ==============  ======  ==========  ================================================================
+0x28      DROP_CAUSE      RC      0           causes of the drops since the last clear, release 1.2 only
+========  ==============  ======  ==========  ===================================================================
 
 RW bits not listed read as 0 and ignore writes. Writes honour ``s_axi_wstrb`` byte by byte. RO registers ignore
-writes and respond OKAY. An RC counter is cleared by any write to it, whatever the data and strobes.
+writes and respond OKAY. An RC register (a counter or DROP_CAUSE) is cleared by any write to it, whatever the
+data and strobes.
+
+Release 1.2 adds DROP_CAUSE, which tells why packets were dropped. Each of bits [2:0] stands for one kind of
+drop, with the packets named as in the specification (*Desna-CE specification*, packet control). Bits [31:3]
+read as 0.
+
+===  ========  ===========================================================================================
+bit  name      set in the cycle in which
+===  ========  ===========================================================================================
+0    ARRIVAL   an arriving packet is dropped, because a chain reported ``nf_error`` for its field or the
+               four ready reports did not come within 8 cycles of the first
+1    WAITING   a waiting packet is dropped, because of an error of one of its fields or because it did not
+               start within 16 cycles of a newer field's first ``nf_begin`` (for example with the partitions
+               held busy by ``mat_ready`` low)
+2    ABORT     a running packet is aborted with ``nf_abort``
+===  ========  ===========================================================================================
+
+A bit is set by the same event that adds to DROPS, in the same cycle. Every change of DROPS therefore sets at
+least one bit. A bit stays set until a write to DROP_CAUSE, and the core reset clears the register as it
+clears DROPS.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -132,6 +156,11 @@ write accepted, then ``rst_n`` asserted                 the write may be lost, a
 request in the first cycle after a reset port rises     it waits while the reset is still asserted inside (two to four cycles), then is accepted
 ``mat_ready`` low past the tolerance                    the waiting packet is dropped and counted, and the running one finishes once ``mat_ready`` rises
 field on one chain only, or one chain missing           the packet is dropped and counted once
+drop cause in the cycle of a DROP_CAUSE clear           the cause's bit is set after the clear (no cause is lost)
+read and write of DROP_CAUSE accepted in one cycle      the read returns the bits before the clear, and a cause in that cycle stays set
+two or three drop causes in one cycle                   each sets its bit, and DROPS counts each drop
+``aresetn`` alone, with DROP_CAUSE bits set             the bits are kept, as DROPS is
+read or write of 0x28                                   SLVERR in release 1.1, and OKAY (DROP_CAUSE) from release 1.2
 ======================================================  ================================================================================================
 
 Resets

@@ -268,7 +268,9 @@ It acts as follows.
   at about begin + 128 + j, so the pass must start within about 33 cycles of the new field, less the chain
   skew of 4 cycles and the control latency.
 
-Each dropped packet is counted once in the DROPS register. A dropped packet produces no matrix.
+Each dropped packet is counted once in the DROPS register. A dropped packet produces no matrix. From release
+1.2 the combiner also reports the kind of each drop, which sets one bit of the DROP_CAUSE register: ARRIVAL
+for an arriving packet, WAITING for a waiting one and ABORT for a running one.
 
 After its start, the combiner waits for the four noise levels, which arrive in the same cycle because the four
 partitions run in step. It returns::
@@ -332,11 +334,11 @@ AXI channel logic directly, and ``rst_n`` reaches the ``clk`` flip-flops through
 one cycle later.
 
 A core reset alone returns every partition to idle, empties the merge, clears the packet control, the
-configuration registers (to their reset values), the counters and the symbol bus's valid bits. The AXI side
-keeps running but holds its ready outputs low until the core reset ends.
+configuration registers (to their reset values), the counters, DROP_CAUSE and the symbol bus's valid bits. The
+AXI side keeps running but holds its ready outputs low until the core reset ends.
 
 An AXI reset alone clears only the AXI channel logic: a pending response is lost, and the ready outputs stay
-low until the reset ends. The configuration and the counters are kept, and packets go on.
+low until the reset ends. The configuration, the counters and DROP_CAUSE are kept, and packets go on.
 
 Each packet uses the configuration copied in the cycle of its start, the same cycle in all four partitions
 and in the top, and keeps it until its last row leaves. A register write in mid-packet takes effect from the
