@@ -14,7 +14,7 @@ Nine runs play a case in the format of the testbench cases description (tests/ca
 tests/cases/NAME/ and ``low_shift`` from tests/bench/cases/, which ``+cases=tests/bench/cases`` selects. The
 ``core_reset`` and ``axi_reset`` runs go on after their case with a reset phase of their own (see below). One run,
 ``axi``, exercises the register port with directed accesses and no case files. Every run ends with ``BENCH PASS``
-or ``BENCH FAIL`` as its last line.
+or ``BENCH FAIL`` as its last line. Release 1.2 adds a second directed run, ``drop_cause`` (see release 1.2 below).
 
 Row parity faults cannot be caused at the ports, so they are tested by a second bench, ``parity_faults_tb``, which
 does reach inside the design (see parity faults below).
@@ -484,6 +484,148 @@ Not covered
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
 * Cell count and timing (design review 9), which belong to the flow and sign-off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the DROP_CAUSE register at 0x28 and changes ID to 0x44430002 (*Desna-CE interface*,
+Registers). The sources of release 1.1 are left as they are, and every RTL, model and testbench change of
+release 1.2 is kept as a patch in eco/. ``make eco-source`` copies rtl/, model/, tb/ and tests/ to
+build/eco/src, applies the patches to the copy and generates the cases again from the patched model, ``low_shift``
+included. The ECO's design file, designs/desna_ce_eco.json, takes its RTL and bench from the copy, and each of its
+bench runs carries ``+tree=build/eco/src``, which the bench puts in front of every case file path. Its sign-off
+configuration is signoff/desna_ce_eco.toml, with the same parity fault bench as an extra bench. The main bench
+has eleven runs, the ten above and ``drop_cause``. Everything above also holds for release 1.2, apart from the
+changes given here.
+
+Cases
+~~~~~
+
+The patched generator gives every drop a cause and models DROP_CAUSE as the bits of the causes since the last
+write to it or the last core reset. The ``config`` case checks the new address and ID, and ``faults``, ``stall``
+and ``core_reset`` read DROP_CAUSE after their drops and clear it, as the testbench cases description gives
+(*Testbench cases*, Release 1.2). The generator also refuses a clear that comes within its margin of a change of
+the register it clears, so no case depends on which side of a clear a drop falls.
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+Both the bench and ``axi_lite_checker`` map word addresses 0x00 to 0x28, so SLVERR is expected from 0x2C on. The
+bench knows DROP_CAUSE with reset value 0 and no writable bits. In the existing runs it adds these checks:
+
+=========================  ==========================================================================================
+run                        DROP_CAUSE checks
+=========================  ==========================================================================================
+every case run             At the end, after the counters, DROP_CAUSE is cleared by a write of random data and
+                           strobes and read back as 0.
+``core_reset`` phase       ARRIVAL after the opening dropped packet, 0 after the first reset, ARRIVAL after the
+                           field of the second reset is dropped and again at the end of the phase.
+``axi_reset`` phase        ARRIVAL after the opening dropped packet, after the first ``aresetn`` pulse and at the
+                           end of the phase.
+``axi``                    Listed below.
+=========================  ==========================================================================================
+
+summary.hex has no line for DROP_CAUSE, so its value at the end of a case is not compared, only its clear. The
+``axi`` run adds:
+
+* DROP_CAUSE among the reset values, also with byte address bits 1:0 set, and the unmapped addresses from 0x2C to
+  0xFC;
+* a write of all ones with every strobe, which sets no bit;
+* DROP_CAUSE read as ARRIVAL after the 40 malformed fields of the DROPS race, which never clear it;
+* the same race on DROP_CAUSE. A read accepted in the cycle of a clear returns ARRIVAL, and a read after them
+  returns 0. Then 40 more malformed fields come 23 cycles apart, while a read and a clear of DROP_CAUSE (the
+  clear with random data and strobes) are accepted together over and over. Every read must return 0 or ARRIVAL,
+  and exactly 40 must return ARRIVAL, because the drops are further apart than two clears. DROPS counts all 40;
+* ARRIVAL kept across the ``aresetn`` pulse.
+
+The drop_cause run
+~~~~~~~~~~~~~~~~~~
+
+``drop_cause`` is a directed run like ``axi``, with no case files of its own. It uses the ``workload`` case's
+configuration and its packet 0, and places three-cycle fields on all four chains as the reset phases do. Its
+watchdog stops it at cycle 60,000. The steps below follow each other in one run, and after every step the
+registers are cleared by writes with random data and strobes unless the table says that they are kept.
+
+=====================  ==========================================================  ===================================
+step                   stimulus                                                    expected
+=====================  ==========================================================  ===================================
+clear sweep            A three-cycle field, placed at 24 offsets against a clear   The other register always shows
+                       at a fixed ``aclk`` edge, first of DROPS and then of        the drop. The cleared one loses
+                       DROP_CAUSE.                                                 it at the first offsets and keeps
+                                                                                   it from some offset on, the same
+                                                                                   offset for both registers.
+missing chain          A packet on chains 0 to 2 only.                             ARRIVAL by the 8-cycle ready
+                                                                                   timeout, DROPS 1, STATUS 0.
+waiting, error         Packet 0 held by ``mat_ready`` low, and a packet behind it  WAITING, DROPS 1, STATUS 1.
+                       whose chain 0 field runs 4 cycles long.
+waiting, deadline      A second packet waits behind packet 0 (STATUS 3), then a    WAITING from the 16-cycle
+                       200-cycle field begins with ``mat_ready`` still low.        deadline, then ARRIVAL when the
+                                                                                   short field is dropped. DROPS 2,
+                                                                                   both bits kept. Packet 0 then
+                                                                                   gives its matrices, PACKETS 1.
+abort                  A packet whose chain 0 field runs 4 cycles long, with the   ABORT added, so DROPS 3 and all
+                       partitions idle, so that it has started when the error      three bits set, from three drops
+                       comes.                                                      in sequence.
+AXI reset              ``aresetn`` low for 6 ``aclk`` cycles.                      DROPS 3 and all three bits kept.
+core reset             ``rst_n`` low for 12 cycles.                                DROPS 0, DROP_CAUSE 0.
+abort alone            The abort step again.                                       ABORT alone, DROPS 1.
+two causes             At six offsets, chain 0 starts 4 cycles late and runs 4     ARRIVAL and ABORT, DROPS 2, at
+                       cycles long, while chain 1 ends its field and begins a      every offset. After the last, a
+                       short one that ends near the cycle of chain 0's error.      read in the cycle of a clear
+                                                                                   returns 0b101 and a read after
+                                                                                   them 0, and the same for DROPS
+                                                                                   returns 2 and 0.
+=====================  ==========================================================  ===================================
+
+The sweep prints the first offset at which each register keeps the drop. Both switch at offset 18 in the sign-off
+run of the results below.
+
+Results
+~~~~~~~
+
+These are the figures of ``signoff run signoff/desna_ce_eco.toml --only lock,design,bench,coverage,mutants -j 4``
+on the patched copy that ``make eco-source`` writes. As in release 1.1, the coverage and mutant checks count the
+parity fault bench as well.
+
+=========================  ==================================================================================
+check                      result
+=========================  ==================================================================================
+bench                      11 of 11 runs pass, the ten of release 1.1 and ``drop_cause``
+line coverage              99.8% (1,104 of 1,106)
+branch coverage            99.4% (509 of 512)
+mutants                    27 of 30 caught (26 needed), 2 more proved equivalent, 22 of them by the main
+                           bench alone
+mutants in control logic   20 of 20 caught (14 needed)
+=========================  ==================================================================================
+
+At a release only the main bench counts, and its 22 of 30 is below the bar of 26. Release 1.1 stood at 23 of 30
+at its release (*Desna-CE releases*). Three of the mutants that the main bench misses are in PARITY_ERRORS and
+need a row parity fault, which no port can make.
+
+Each of the following copies of the patched RTL, edited by hand, was caught by the runs of release 1.2. They
+were scratch copies and are not committed, so this check cannot be repeated from the repository.
+
+* a cause that arrives in the cycle of a DROP_CAUSE clear is lost;
+* the cause is set one cycle after DROPS counts the drop;
+* WAITING and ABORT swapped;
+* bit 2 of DROP_CAUSE not readable;
+* a new cause clears the bits already set;
+* a write to any register clears DROP_CAUSE;
+* the AXI reset clears DROP_CAUSE;
+* the core reset does not clear DROP_CAUSE.
+
+Not covered in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two causes in exactly one cycle, as seen at the ports. The two-cause step reads the same ARRIVAL and ABORT
+  whether the causes came in one cycle or in two. A probe inside the RTL, in a scratch copy, showed that one of
+  the six offsets does put them in one cycle, but no committed test shows it.
+* WAITING together with ARRIVAL in one cycle is not tried. All three causes in one cycle look impossible to make
+  from the ports.
+* tb/run_bench.sh knows neither the ``drop_cause`` run nor ``+tree``. The bench of release 1.2 runs only through
+  sign-off, with ``signoff run signoff/desna_ce_eco.toml --only bench`` after ``make eco-source``.
+* The parity fault bench still reads tests/cases/workload from the project root, not from the patched copy. The
+  ``workload`` case does not change in release 1.2.
 
 Own checks
 ----------
