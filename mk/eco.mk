@@ -43,7 +43,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.inputs
 # The patch: the cones of the endpoints whose function differs between the two syntheses, cut where the
 # released database already has a net of the same function
 ECO_BUILD = build/desna_ce_eco
-.PHONY: eco-patch eco-desna_ce
+.PHONY: eco-patch eco-drop-cause
 eco-patch: $(ECO_BUILD)/patch.json
 
 $(ECO_BUILD)/patch.inputs: $(ECO_DIR)/1_synth.v implementation-inputs
@@ -81,32 +81,25 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
 	done; \
 	[ $$status -eq 0 ] || { tail -n 30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
 
-# The round of the top's ECO stage that sizes on the extracted wires: threshold voltages and sizes against a
-# setup margin, a repeater halfway along each long two-pin net whose slew is near the limit, and hold. The
-# patch's nets from the channel to the north band run up the spine on M3, as the symbol bus's did, which
-# the estimate from placement does not see.
-$(ECO_BUILD)/eco_2.inputs: $(ECO_BUILD)/eco.odb implementation-inputs
+# Repair on the extracted wires of the routed patch, by threshold-voltage swaps in place: setup against the
+# ECO margin, and a faster driver for any pin over the slew limit. No wire changes, so the round needs no
+# routing. (The top's own sizing round places repeaters, and the released database's fillers leave it no
+# free site.)
+$(ECO_BUILD)/patch_2.inputs: $(ECO_BUILD)/eco.odb implementation-inputs
 	$(call top_inputs_hash,$(ECO_BUILD)/eco.odb $(CE_BUILD)/views/ce_chain_slow.lib $(CE_BUILD)/views/ce_chain_fast.lib \
-		constraints/desna_ce.sdc $(TOP_SETUP) $(TOP_ECO_SCRIPTS) mk/eco.mk)
-$(ECO_BUILD)/eco_2.odb: $(ECO_BUILD)/eco_2.inputs
-	@mkdir -p $(ECO_BUILD)/logs && echo "openroad top_eco eco_2" && \
-	export ECO_INPUT=eco ECO_OUTPUT=eco_2 ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_MODE=sizing ECO_LAST=1 && \
-	{ $(ECO_RUN) flow/scripts/top_eco.tcl > $(ECO_BUILD)/logs/eco_2.log 2>&1 || \
-		{ tail -n 30 $(ECO_BUILD)/logs/eco_2.log; exit 1; }; } && \
-	rm -f $(ECO_BUILD)/logs/eco_2_route.log $(ECO_BUILD)/eco_2_retry.txt && \
-	for try in 1 2 3; do \
-		$(ECO_RUN) flow/scripts/top_eco_route.tcl >> $(ECO_BUILD)/logs/eco_2_route.log 2>&1; \
-		status=$$?; [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { tail -n 30 $(ECO_BUILD)/logs/eco_2_route.log; exit 1; }
-eco-desna_ce: $(ECO_BUILD)/eco_2.odb
+		constraints/desna_ce.sdc $(TOP_SETUP) flow/scripts/eco_size.tcl flow/scripts/eco_procs.tcl $(TOP_ECO_SCRIPTS))
+$(ECO_BUILD)/patch_2.odb: $(ECO_BUILD)/patch_2.inputs
+	@mkdir -p $(ECO_BUILD)/logs && echo "openroad eco_size" && \
+	ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) $(ECO_RUN) flow/scripts/eco_size.tcl > $(ECO_BUILD)/logs/eco_size.log 2>&1 || \
+		{ tail -n 30 $(ECO_BUILD)/logs/eco_size.log; exit 1; }
+eco-drop-cause: $(ECO_BUILD)/patch_2.odb
 
 # fill, final database and parasitics, the report of the new nets, then the GDS as for release 1.1
 .PHONY: final-desna_ce_eco
 final-desna_ce_eco: $(ECO_BUILD)/final.gds
 
-$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco_2.odb implementation-inputs
-	$(call top_inputs_hash,$(ECO_BUILD)/eco_2.odb $(CE_BUILD)/views/ce_chain.lef $(TOP_SETUP) flow/scripts/eco_finish.tcl flow/scripts/eco_procs.tcl)
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/patch_2.odb implementation-inputs
+	$(call top_inputs_hash,$(ECO_BUILD)/patch_2.odb $(CE_BUILD)/views/ce_chain.lef $(TOP_SETUP) flow/scripts/eco_finish.tcl flow/scripts/eco_procs.tcl)
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.inputs
 	@mkdir -p $(ECO_BUILD)/logs && echo "openroad eco_finish" && \
 	{ $(ECO_RUN) flow/scripts/eco_finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 || \
@@ -120,3 +113,29 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.inputs
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 || \
 		{ tail -n 30 $(ECO_BUILD)/logs/stream.log; exit 1; }
+
+# The own checks on the ECO's final database, as for release 1.1: scan shift with the new chain lengths,
+# the four-state run of the patched RTL, flat timing and the budget table, the targets, the hand-off
+# views and their comparison, and the aclk window.
+ECO_CHECK_WORK = build/checks_eco
+ECO_CHECK_VARS = CHECK_WORK=$(ECO_CHECK_WORK) TOP_CHECK_NETLIST=$(ECO_BUILD)/final.v TOP_CHECK_DATABASE=$(ECO_BUILD)/final.odb \
+	LATENCY_NETLIST=$(ECO_DIR)/1_synth.v FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/final.spef \
+	FLAT_TABLE=runs/desna_ce_eco_budget_table
+.PHONY: own-checks-eco handoff-eco xcheck-eco
+xcheck-eco: $(ECO_SRC)/.done
+	scripts/xcheck.sh $(ECO_CHECK_WORK)/xcheck $(ECO_SRC)/rtl
+
+handoff-eco:
+	@$(MAKE) --no-print-directory HANDOFF_TOP_DIR=$(ECO_BUILD) HANDOFF_DIR=build/handoff_eco handoff
+	@$(MAKE) --no-print-directory HANDOFF_TOP_DIR=$(ECO_BUILD) HANDOFF_DIR=build/handoff_eco handoff-compare
+
+own-checks-eco:
+	@status=0; \
+	for target in scan-sim-desna_ce flat-timing budgets-check check-targets; do \
+		$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-eco || status=1; \
+	$(MAKE) --no-print-directory handoff-eco || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) ACLK_WORK=$(ECO_CHECK_WORK)/aclk_window \
+		ACLK_RECORD=runs/desna_ce_eco_aclk_window.rst aclk-window || status=1; \
+	exit $$status

@@ -30,8 +30,9 @@ early-ce_chain: $(CE_BUILD)/place.odb
 early-desna_ce: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/desna_ce.toml --early $(TOP_BUILD)/1_synth.v -j $(NUM_CORES) --out build/signoff/desna_ce.early
 
-# Every level to GDS, then the sign-off command and the own checks. It takes hours, so CI does not run it.
-# RELEASE=1 holds both levels to the release bars.
+# Every level to GDS, then the sign-off command and the own checks, then release 1.2's ECO on the top with
+# its own sign-off and checks. It takes hours, so CI does not run it. RELEASE=1 holds all three
+# configurations to the release bars.
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
@@ -49,4 +50,10 @@ signoff:
 	if [ $$top -ne 0 ]; then exit 1; fi; \
 	signoff run signoff/desna_ce.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce || status=1; \
 	$(MAKE) own-checks || status=1; \
+	if $(MAKE) NUM_CORES=$(NUM_CORES) final-desna_ce_eco; then \
+		signoff run signoff/desna_ce_eco.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce_eco || status=1; \
+		$(MAKE) own-checks-eco || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
