@@ -4,6 +4,36 @@ Desna-CE releases
 Each release is an annotated tag. A clone of the repository may carry no tags, so each release is recorded
 here as well, with the commit whose figures it gives, the run that signed it off and what was open.
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 adds DROP_CAUSE at 0x28 and the ID 0x44430002 (*Desna-CE interface*, "Registers"), made as an ECO
+on release 1.1's routed top with the partitions and their views untouched. It has no tag yet.
+
+=====================  ========================================================================================
+commit                 7429aec (the ECO stage and its configuration; later commits change documents and run
+                       records only)
+ECO run                eco_7429aec on the base layouts of the clean clone of release_598ceb5: 90 cells added,
+                       46 removed, no released cell moved, 301 nets rerouted (*Release 1.2 ECO runs*)
+``desna_ce_eco``       SIGNOFF PASS at the normal bars, 30 checks; setup +1.8 ps at SS, hold +8.4 ps at FF,
+                       port skew 24.8 ps, IR drop 1.32%; mutants 27 of 30 with the parity fault bench
+own checks             flat timing setup +3.8 ps at SS and hold +6.3 ps at FF, 2,296 budgeted port checks keep
+                       at least 10 ps (least 11.3 ps), scan shift through every chain with the new lengths,
+                       four-state run, targets
+release run            not made
+=====================  ========================================================================================
+
+Open before the release:
+
+- The release run, ``make signoff RELEASE=1`` as one command in a clean clone with an empty build folder and
+  HOME. Its base partition and top final DEF and netlists must equal release 1.1's record byte for byte
+  (sha256 beginning 5108b835cee57024 and b6a658ee8e3c91fd).
+- Mutants at the top's release bar: the main bench alone catches 22 of 30 on the patched RTL, against 26,
+  and 23 of 30 on release 1.1's. The three PARITY_ERRORS mutants need a row parity fault that no port can
+  make.
+- The ECO leaves the top's worst setup path, the scan link from ``u_chain3`` to ``u_chain2``, at +1.8 ps in
+  the sign-off against +2.7 ps in release 1.1, under the ECO rounds' 10 ps margin, as before.
+
 Release 1.1
 -----------
 

@@ -148,3 +148,6 @@ desna_ce_eco_598ceb5,top last ECO round (2 threshold-voltage swaps and 4 repeate
 desna_ce_signoff_598ceb5,top signoff --record (SIGNOFF PASS 28 checks; port skew 24.2 ps at SS; IR VDD 1.24% VSS 1.32%; 97104 um2),2.7,,8.5,,0,,
 flat_timing_598ceb5,make own-checks on the clean clone's databases (flat func setup +3.8 SS hold +6.3 FF; shift every SI pin timed; 2296 budgeted checks keep at least 10 ps; least 11.2 ps),3.8,,6.3,,,,
 release_598ceb5,make signoff RELEASE=1 from a clean clone of 598ceb5 (final DEF and netlist of both levels equal to make_signoff_80e7eca and top_598ceb5; ce_chain SIGNOFF PASS; desna_ce FAIL on mutants 23 of 30 by the main bench and on the stale record),2.7,,8.5,,0,,
+eco_7429aec,release 1.2 ECO on the final top of release_598ceb5 (edit and route: 90 cells added; 46 removed; 0 moved; 206 nets routed and 95 moved by the router; 0 DRT violations; then one threshold-voltage swap),1.8,0.0,8.4,,0,,
+desna_ce_eco_signoff_7429aec,desna_ce_eco signoff --record (SIGNOFF PASS 30 checks; frozen PASS; port skew 24.8 ps at SS; IR 1.32%; mutants 27 of 30),1.8,,8.4,,0,,
+flat_timing_eco_7429aec,make own-checks-eco (flat func setup +3.8 SS hold +6.3 FF; every SI pin timed in shift; 2296 budgeted checks keep at least 10 ps; least 11.3 ps; scan shift with the new chain lengths),3.8,,6.3,,,,

@@ -28,3 +28,18 @@ desna_ce,setup_slack_ns,0.002653
 desna_ce,synth_cells,21621
 desna_ce,timed_endpoints,29254
 desna_ce,wire_length_um,345871
+desna_ce_eco,bench_matrix_cycles,2109
+desna_ce_eco,bench_symbol_latency_cycles,2
+desna_ce_eco,cell_area_um2,4909.38
+desna_ce_eco,core_area_um2,95755.6
+desna_ce_eco,die_area_um2,97104.4
+desna_ce_eco,excepted_endpoints,132
+desna_ce_eco,exceptions,9
+desna_ce_eco,hold_slack_ns,0.008427
+desna_ce_eco,max_delays_ns,12.5568
+desna_ce_eco,period_ns,0.85227
+desna_ce_eco,power_mw,343.827
+desna_ce_eco,setup_slack_ns,0.001795
+desna_ce_eco,synth_cells,21639
+desna_ce_eco,timed_endpoints,29274
+desna_ce_eco,wire_length_um,347318

@@ -1,0 +1,64 @@
+Release 1.2 ECO runs
+====================
+
+The ECO adds DROP_CAUSE to release 1.1's routed top (``make eco-drop-cause``, then ``make
+final-desna_ce_eco``). It starts from build/desna_ce/final.odb of the clean clone whose base layouts are
+byte for byte those of top_598ceb5, at 7 threads. ``flow/scripts/eco_drop_cause.tcl`` makes the edit,
+placement and first repair, ``flow/scripts/top_eco_route.tcl`` routes the changed nets as in the top's own
+ECO rounds, ``flow/scripts/eco_size.tcl`` repairs by threshold-voltage swaps on the extracted wires, and
+``flow/scripts/eco_finish.tcl`` fills and writes the final views. The run that was signed off is
+eco_7429aec.
+
+The patch
+---------
+
+``scripts/eco_cones.py`` flattens both syntheses and gives every endpoint (a register or clock-gate input,
+a partition input, a top output) its value over 16,384 random patterns of its cone's leaves, the same leaf
+getting the same values in both. Of 7,883 endpoints, exactly the ten that the RTL change names differ: the
+five new flops, ``read_snapshot[0]`` to ``[2]``, ``bresp_error`` and ``rresp_error``. Structural signatures
+had flagged 401, because synthesis of the two changed modules reorders their logic. The copied cones are
+cut wherever the released database holds a net of the same function, so the patch is 78 cells: 73 gates
+and 5 scan flops, where the whole cones would have been 187 gates. The sign-off's ``equiv`` then proves the
+final netlist against the new synthesis.
+
+===========================================  =========================================================
+figure                                       eco_7429aec
+===========================================  =========================================================
+cells added                                  90 (78 of the patch; 8 hold buffers and 4 repeaters on two long new nets from repair)
+cells removed                                46 (the old cones of the ten endpoints)
+cells moved or resized among the released    0 moved; 1 threshold-voltage swap (``wire9062``)
+nets routed                                  206 by the ECO, 95 more moved by the router
+wire                                         347,317.6 um against 345,871.0 um released (+1,446.6 um)
+detailed route                               924 violations after the first pass, 0 after the fourth
+worst path through a new net                 setup +53.1 ps at SS, hold +20.4 ps at FF
+flow timing after the swaps (patch_2)        setup +1.8 ps at SS (released: +2.7), hold +8.4 ps at FF
+budget table of the ECO round                0 of 2,296 checks under 10 ps, least 11.3 ps
+===========================================  =========================================================
+
+What the tries found
+--------------------
+
+The first edit took the new cones' address bits straight from the AXI ports. The released layout carries
+hold buffers on each port branch, because the port budget's minimum input delay is zero, so the new
+``bresp_error`` path read -88.5 ps of hold at FF, and hold repair put five buffers in front of the D pin,
+where they also delay the ``s_axi_awvalid`` path (setup -72.8 ps after the route). The edit now takes each
+port from the deepest buffered copy that the old cones read, or from the deepest copy of any for a bit that
+they did not read (``s_axi_awaddr[2]``, new in the compare against word 10). Hold before repair then read
+-27.3 ps, and repair to the 10 ps margin added eight buffers.
+
+The same route left 469 ps of slew at a new north-band load of ``nf_abort``, whose driver is an INVx2 in the
+channel, while the released net already runs north through a BUFx12f in the spine. A new load on a reused
+net now takes the buffered copy whose driver is nearest to it (59 loads moved), and the worst slew after the
+route was 320.7 ps at one repair buffer, which one swap to LVT mended.
+
+Sweeping before the cones were connected removed the drivers of nets that the cones reuse, and the router
+stopped with DRT-0222 (six pins without a guide). Those nets are now held through the sweep. The top's own
+sizing round could not serve as the second round: it places repeaters, and the released database's
+fillers left no free site (DPL-0036), so the ECO's second round swaps threshold voltages only and routes
+nothing.
+
+The new nets from the channel to the north band have to pass the spine's north end at the channel. The new
+cells keep at least 20 um from the crossing in the channel, and the closest rerouted net has a path point
+6.3 um from the crossing's centre (``net9053`` and ``net9055``, the two repair buffers' nets of
+``drop_cause[0]`` and ``[1]``). The released worst path, the scan link from ``u_chain3`` to ``u_chain2``,
+lost 0.9 ps in the flow's timing (+2.7 to +1.8 ps), which sizing could not recover.

@@ -8,6 +8,19 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
+Release 1.2 adds one register, DROP_CAUSE at 0x28, which tells firmware why packets were dropped, and ID
+0x44430002. It is made as an ECO on release 1.1's routed top (*Desna-CE interface*, "Registers"): the RTL,
+model and testbench changes are patches in eco/ that `make eco-source` applies to a copy, and
+`make eco-drop-cause final-desna_ce_eco` patches the released database with the partitions untouched. Its
+sign-off configuration `desna_ce_eco` gave SIGNOFF PASS with 30 checks at commit 7429aec (run
+eco_7429aec, on the base layouts of the clean clone below): setup +1.8 ps at SS, hold +8.4 ps at FF, port
+skew 24.8 ps, IR drop 1.32%, 90 cells added, 46 removed, none of the released cells moved, 301 nets rerouted
+(*Release 1.2 ECO runs*). Its own checks pass on the ECO's final database: flat setup +3.8 ps and hold
++6.3 ps, all 2,296 budgeted port checks keep at least 10 ps (least 11.3 ps), and every chain shifts with its
+new length. Release 1.2 is not released yet: its release run, `make signoff RELEASE=1` in a clean clone, has
+not been made, and the main bench alone catches 22 of 30 mutants on the patched RTL (26 needed at a
+release). Release 1.1 below is the released state.
+
 Both levels are signed off on the databases of one clean clone with an empty build folder and an empty
 HOME, built on 8 threads (7 at the top). Its `make signoff` at 80e7eca built and signed off the partition
 (run make_signoff_80e7eca) and stopped in the top's clock tree. The top was then built again in the same
@@ -92,6 +105,12 @@ make_signoff_80e7eca (commit 80e7eca) and the top's from top_598ceb5 (commit 598
 
 ## Releases
 
+Release 1.2 (DROP_CAUSE as an ECO at the top) is built and signed off at the normal bars at 7429aec
+(eco_7429aec) but not released: its release run, `make signoff RELEASE=1` as one command in a clean clone,
+which must rebuild release 1.1's final DEF and netlists byte for byte before the ECO, has not been made. At
+the release bars it keeps 1.1's open mutant item, now 22 of 30 by the main bench on the patched RTL, because
+the three PARITY_ERRORS mutants need a row parity fault that no port can make (*Desna-CE releases*).
+
 Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) gives the figures above. Its design is commit
 598ceb5, and its release run (release_598ceb5) was `make signoff RELEASE=1` as one command in a clean clone
 of 598ceb5 with an empty build folder and an empty HOME. That run rebuilt both levels to final layouts and
@@ -123,13 +142,14 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's self-checks, `signoff run --only` with lock, design, bench and mutants at
-both levels (and coverage at the top), the budgets check, the partition's flow through placement with its
+both levels and on release 1.2's patched copy (and coverage at the top and on the copy), the budgets check, the partition's flow through placement with its
 floorplan and placement checks, the top's synthesis and floorplan check, and `signoff run --early` on both
 levels, with 8 threads for the flow.
 
-`make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks. The
-partition's sign-off runs beside the top's build. `make signoff RELEASE=1` applies the release bars to both
-levels (`signoff run --release`). The clean-clone runs are recorded in *desna_ce routing runs* and *ce_chain
+`make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks, then
+builds release 1.2's ECO on the top's final database and signs it off (`desna_ce_eco`) with its own checks.
+The partition's sign-off runs beside the top's build. `make signoff RELEASE=1` applies the release bars to
+all three configurations (`signoff run --release`). The clean-clone runs are recorded in *desna_ce routing runs* and *ce_chain
 clock tree and routing runs*.
 
 Both levels' ECO stages run in three rounds on the routed database (`make eco-ce_chain`, `make
@@ -167,6 +187,9 @@ Other targets:
 | `make check-top-floorplan-early` | the top's floorplan targets on its power grid: partition pins on top tracks in R0 and MY, row pin order, channels, pin sides |
 | `make handoff`, `make pin-order`, `make handoff-compare` | the integrator's views and pin files from the final databases, and the timing model against flat timing |
 | `make aclk-window` | how late and how early `aclk` may arrive against `clk` at the pins, on the final databases |
+| `make eco-source`, `make synth-eco` | release 1.2's patched copy of rtl/, model/, tb/ and tests/ with its cases generated again (build/eco/src), and its synthesis |
+| `make eco-patch`, `make eco-drop-cause`, `make final-desna_ce_eco` | the patch's cones, the ECO on release 1.1's final top, and its final views and GDS (build/desna_ce_eco) |
+| `make own-checks-eco`, `make handoff-eco` | the own checks and the hand-off views on the ECO's final database |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
