@@ -318,6 +318,37 @@ handoff_compare_598ceb5), so the block's model and the figures under Clocks and 
 them. The partition's models were not examined for it. The power figures rest on the memories' typical power
 views, the slow and fast ones also on default switching activity, and are estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 adds DROP_CAUSE at 0x28 and the ID 0x44430002 (*Desna-CE interface*, "Registers") as an ECO on
+the top's released layout. The ECO keeps the block's ports, pins, pin order, outline, placement and clock tree
+(the sign-off's ``[frozen]`` check of run eco_7429aec against top_598ceb5's final database), and the
+partitions and their views are unchanged, so the abstract, the pin files and the pin order below stand for
+both releases. ``make handoff-eco`` writes 1.2's views into ``build/handoff_eco`` from the ECO's final database,
+and its check of the views passed on eco_7429aec. ``make handoff-compare`` on those views passed with every
+input at its slew limit, no figure of the model optimistic by more than 1 ps, and ``make aclk-window`` on the
+ECO's databases (runs/desna_ce_eco_aclk_window.rst) still holds the kit's divide-by-two flop at both corners.
+What an integrator sees change:
+
+=====================  =====================================  =========================================
+item                   release 1.1 (top_598ceb5)              release 1.2 (eco_7429aec)
+=====================  =====================================  =========================================
+registers              0x00 to 0x24; 0x28 answers SLVERR      0x00 to 0x28; ID 0x44430002
+scan chain 3           4,271 flops, comes out inverted        4,274 flops, comes out true
+scan chain 5           4,274 flops, true                      4,276 flops, true
+scan flops in all      34,174                                 34,179
+setup at SS            +2.7 ps                                +1.8 ps
+hold at FF             +8.5 ps                                +8.4 ps
+port skew at SS        24.2 ps                                24.8 ps
+``aclk`` window, SS     245.7 ps late, 26.3 ps early           240.7 ps late, 24.9 ps early
+``aclk`` window, FF     137.0 ps late, 10.3 ps early           137.8 ps late, 10.3 ps early
+=====================  =====================================  =========================================
+
+The new flops are on chains 3 and 5 because they are stitched into the top's segments next to the registers
+that they sit beside (the DROPS counter in the north band and ``drop_count`` in the channel). A tester
+pattern set of release 1.1 must be regenerated for 1.2. Every other chain keeps its length and polarity.
+
 Pin order
 ---------
 

@@ -62,3 +62,19 @@ cells keep at least 20 um from the crossing in the channel, and the closest rero
 6.3 um from the crossing's centre (``net9053`` and ``net9055``, the two repair buffers' nets of
 ``drop_cause[0]`` and ``[1]``). The released worst path, the scan link from ``u_chain3`` to ``u_chain2``,
 lost 0.9 ps in the flow's timing (+2.7 to +1.8 ps), which sizing could not recover.
+
+Repeatability and the checks on the final database
+---------------------------------------------------
+
+The ECO was built a second time from the committed scripts into an empty folder
+(``make ECO_BUILD=build/desna_ce_eco_rebuild final-desna_ce_eco``, 7 threads), from the same base layouts.
+Every stage gave the same figures, and the final DEF and netlist are byte for byte those of eco_7429aec
+(sha256 beginning 574682c0067c8ba3 and 951d3e364fc22f16). The GDS files differ, as they carry the time of
+writing.
+
+``make own-checks-eco`` on eco_7429aec passed: scan shift through all 8 chains (34,179 flops, chain 3 now
+4,274 flops and true, chain 5 4,276), flat timing (setup +3.8 ps at SS, hold +6.3 ps at FF, every SI pin timed
+in the shift mode), the budgets check on runs/desna_ce_eco_budget_table.csv (least 11.3 ps,
+``u_chain3`` ``smp_valid`` hold), the four-state run of the patched RTL, the targets, the hand-off views and
+their comparison (no figure optimistic by more than 1 ps), and the ``aclk`` window
+(runs/desna_ce_eco_aclk_window.rst). Not run on the ECO: a rebuild on another machine.
