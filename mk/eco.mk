@@ -139,3 +139,11 @@ own-checks-eco:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) ACLK_WORK=$(ECO_CHECK_WORK)/aclk_window \
 		ACLK_RECORD=runs/desna_ce_eco_aclk_window.rst aclk-window || status=1; \
 	exit $$status
+
+# picture of the ECO: new cells and the nets it routed over the released top
+$(ECO_BUILD)/picture.inputs: $(ECO_BUILD)/final.gds implementation-inputs
+	$(call top_inputs_hash,$(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/eco_changes.txt $(TOP_SETUP) flow/scripts/eco_picture.tcl)
+runs/desna_ce_eco.png: $(ECO_BUILD)/picture.inputs
+	TOP_BUILD_DIR=$(ECO_BUILD) $(RUN_TOP_OPENROAD) flow/scripts/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	convert $(ECO_BUILD)/eco_picture.svg $@
+final-desna_ce_eco: runs/desna_ce_eco.png

@@ -9,6 +9,12 @@ ECO rounds, ``flow/scripts/eco_size.tcl`` repairs by threshold-voltage swaps on 
 ``flow/scripts/eco_finish.tcl`` fills and writes the final views. The run that was signed off is
 eco_7429aec.
 
+.. image:: desna_ce_eco.png
+
+The picture (``make runs/desna_ce_eco.png``, from eco_7429aec's final database) shows the new cells in the
+north band and the channel, and the wires of the nets that the ECO routed. The nets from the channel to the
+north band run up the spine and over ``u_chain2`` on M7.
+
 The patch
 ---------
 
