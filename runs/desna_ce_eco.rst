@@ -25,7 +25,9 @@ five new flops, ``read_snapshot[0]`` to ``[2]``, ``bresp_error`` and ``rresp_err
 had flagged 401, because synthesis of the two changed modules reorders their logic. The copied cones are
 cut wherever the released database holds a net of the same function, so the patch is 78 cells: 73 gates
 and 5 scan flops, where the whole cones would have been 187 gates. The sign-off's ``equiv`` then proves the
-final netlist against the new synthesis.
+final netlist against the new synthesis. The finder was tried on two bad inputs: the released synthesis
+against itself gives no changed endpoint, and against a copy with one AND3 of the combiner made an OR3 it
+gives the two endpoints behind that gate (``nf_threshold[20]`` and ``[21]``).
 
 ===========================================  =========================================================
 figure                                       eco_7429aec

@@ -202,7 +202,8 @@ inputs changes.
 - doc/verification.rst: the testbench, its runs, and what is not covered
 - doc/design_review.rst: the review cases and what covers each
 - doc/releases.rst: the releases, their commits, release runs and open items
-- runs/: run records and pictures
+- eco/: release 1.2's RTL, model and testbench changes, as patches to a copy of the sources
+- runs/: run records and pictures, release 1.2's ECO in runs/desna_ce_eco.rst
 
 ## Hand-off views
 
@@ -210,7 +211,9 @@ inputs changes.
 databases of both levels (`HANDOFF_CE_DIR` and `HANDOFF_TOP_DIR` point it at other copies of them), and
 checks that they agree. `make pin-order` rewrites only the pin order of the integration notes and the pin
 files. The notes themselves are *Desna-CE integration notes*, and the model's comparison with flat timing is
-the run record *desna_ce hand-off views* (`make handoff-compare`).
+the run record *desna_ce hand-off views* (`make handoff-compare`). `make handoff-eco` writes release 1.2's
+views into `build/handoff_eco/` from the ECO's final database and compares its model in the same way; the
+abstract, pins and pin order are release 1.1's (*Desna-CE integration notes*, "Release 1.2").
 
 | level | views |
 |---|---|
