@@ -148,7 +148,9 @@ levels, with 8 threads for the flow.
 
 `make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks, then
 builds release 1.2's ECO on the top's final database and signs it off (`desna_ce_eco`) with its own checks.
-The partition's sign-off runs beside the top's build. `make signoff RELEASE=1` applies the release bars to
+Work that only reads a finished database runs beside the next build: the partition's sign-off beside the
+top's build, the top's sign-off and own checks beside the ECO's build, and the ECO's sign-off beside its own
+checks, each with its log under build/signoff. `make signoff RELEASE=1` applies the release bars to
 all three configurations (`signoff run --release`). The clean-clone runs are recorded in *desna_ce routing runs* and *ce_chain
 clock tree and routing runs*.
 
