@@ -293,8 +293,9 @@ timing of the new paths.
      - moderate
      - SIGNOFF PASS is claimed at the normal bars, and the release notes carry the mutant bar as open with
        its figure (22 of 30 by the main bench on the patched RTL).
-     - open until the release run of 1.2, whose ``--release`` verdict of ``desna_ce_eco`` the release
-       notes will quote
+     - release_62fa19a: ``desna_ce_eco`` at ``--release`` fails ``mutants`` alone, 23 of 30 by the main
+       bench (the release draw proves one more mutant equivalent and draws another), as the release notes
+       quote
    * - 30
      - The incremental route moves neighbouring wires and the clock trunk, and the new nets pass where the
        spine crosses the channel, beside the top's worst path (+2.7 ps). A neighbour that loses a few ps

@@ -4,35 +4,51 @@ Desna-CE releases
 Each release is an annotated tag. A clone of the repository may carry no tags, so each release is recorded
 here as well, with the commit whose figures it gives, the run that signed it off and what was open.
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds DROP_CAUSE at 0x28 and the ID 0x44430002 (*Desna-CE interface*, "Registers"), made as an ECO
-on release 1.1's routed top with the partitions and their views untouched. It has no tag yet.
+Tag ``v1.2``. Release 1.2 adds DROP_CAUSE at 0x28 and the ID 0x44430002 (*Desna-CE interface*, "Registers"),
+made as an ECO on release 1.1's routed top with the partitions and their views untouched (*Release 1.2 ECO
+runs*). The partition and release 1.1's top are those of release 1.1, byte for byte.
 
 =====================  ========================================================================================
-commit                 7429aec (the ECO stage and its configuration; later commits change documents and run
-                       records only)
-ECO run                eco_7429aec on the base layouts of the clean clone of release_598ceb5: 90 cells added,
-                       46 removed, no released cell moved, 301 nets rerouted (*Release 1.2 ECO runs*)
-``desna_ce_eco``       SIGNOFF PASS at the normal bars, 30 checks; setup +1.8 ps at SS, hold +8.4 ps at FF,
-                       port skew 24.8 ps, IR drop 1.32%; mutants 27 of 30 with the parity fault bench
-own checks             flat timing setup +3.8 ps at SS and hold +6.3 ps at FF, 2,296 budgeted port checks keep
-                       at least 10 ps (least 11.3 ps), scan shift through every chain with the new lengths,
-                       four-state run, targets
-release run            not made
+commit of the design   7429aec (the ECO stage and its configuration; later commits change documents, run
+                       records, the ECO picture's script and the order in which ``make signoff`` runs its
+                       steps)
+release run            release_62fa19a: ``make signoff RELEASE=1`` as one command in a clean clone of 62fa19a,
+                       with an empty build folder and an empty HOME, 8 threads (7 at the top), on a machine
+                       laid anew since release 1.1 (AMD EPYC, 15 cores); exit status 2
+                       after 5 h 58 min, for the mutant bar of both tops
+rebuild                final DEF and netlists of ``ce_chain`` and of release 1.1's top byte for byte those of
+                       release_598ceb5 (sha256 beginning 5108b835cee57024 and b6a658ee8e3c91fd), and the
+                       ECO's byte for byte those of eco_7429aec (574682c0067c8ba3 and 951d3e364fc22f16)
+``ce_chain``           SIGNOFF PASS at the release bars, 29 checks; setup +8.6 ps at SS, hold +6.3 ps at FF
+``desna_ce``           release 1.1's top: SIGNOFF FAIL at the release bars on ``mutants`` alone (23 of 30
+                       caught by the main bench, 3 others proved equivalent, 26 needed); every other check
+                       passed, ``record`` too; setup +2.7 ps at SS, hold +8.5 ps at FF
+``desna_ce_eco``       release 1.2's top: SIGNOFF FAIL at the release bars on ``mutants`` alone (23 of 30
+                       caught by the main bench, 3 others proved equivalent, 26 needed); every other check
+                       passed, ``frozen`` and ``record`` too; setup +1.8 ps at SS, hold +8.4 ps at FF, port
+                       skew 24.8 ps. At the normal bars it gave SIGNOFF PASS with 30 checks on the same
+                       databases (eco_7429aec, ``--record``), 27 of 30 mutants with the parity fault bench
+own checks             pass in the release run on both tops' databases: flat timing setup +3.8 ps at SS and
+                       hold +6.3 ps at FF, all 2,296 budgeted port checks keep at least 10 ps (least 11.3 ps
+                       on release 1.2's), scan shift through every chain with the new lengths, four-state
+                       run, targets, hand-off views and their comparison, ``aclk`` window
 =====================  ========================================================================================
 
-Open before the release:
+Open at this release:
 
-- The release run, ``make signoff RELEASE=1`` as one command in a clean clone with an empty build folder and
-  HOME. Its base partition and top final DEF and netlists must equal release 1.1's record byte for byte
-  (sha256 beginning 5108b835cee57024 and b6a658ee8e3c91fd).
-- Mutants at the top's release bar: the main bench alone catches 22 of 30 on the patched RTL, against 26,
-  and 23 of 30 on release 1.1's. The three PARITY_ERRORS mutants need a row parity fault that no port can
-  make.
+- Mutants at the top's release bar, in both top configurations: the main bench alone catches 23 of 30,
+  against 26. Of the seven that it leaves in release 1.2's draw, four are caught by the parity fault bench
+  at the normal bars (two in PARITY_ERRORS, the reset term of a row clock gate and chain 3's threshold reset
+  copy), and three survive both benches (*Release 1.2 ECO runs*, "The release run"). A parity fault run
+  inside the main bench needs a probe bound into the design, which the sign-off's design check rejects
+  (``bench/inside``), so the parity fault bench stays an extra bench, which does not count at a release.
 - The ECO leaves the top's worst setup path, the scan link from ``u_chain3`` to ``u_chain2``, at +1.8 ps in
-  the sign-off against +2.7 ps in release 1.1, under the ECO rounds' 10 ps margin, as before.
+  the sign-off against +2.7 ps in release 1.1, under the ECO rounds' 10 ps margin, as before. The
+  partition stays at +8.6 ps setup and +6.3 ps hold against the same margin.
+- Repeatability across machines rests on one rebuild on one other machine (this release run).
 
 Release 1.1
 -----------

@@ -598,8 +598,10 @@ mutants                    27 of 30 caught (26 needed), 2 more proved equivalent
 mutants in control logic   20 of 20 caught (14 needed)
 =========================  ==================================================================================
 
-At a release only the main bench counts, and its 22 of 30 is below the bar of 26. Release 1.1 stood at 23 of 30
-at its release (*Desna-CE releases*). Three of the mutants that the main bench misses are in PARITY_ERRORS and
+At a release only the main bench counts, and its 22 of 30 is below the bar of 26. The release run of 1.2
+(release_62fa19a) gave 23 of 30 at ``--release``: without the parity fault bench the check proved one more
+mutant equivalent at the ports (the merge's ``parity_mismatch``) and drew another in its place, which the main
+bench caught. Release 1.1 stood at 23 of 30 at its release (*Desna-CE releases*). Three of the mutants that the main bench misses are in PARITY_ERRORS and
 need a row parity fault, which no port can make.
 
 Each of the following copies of the patched RTL, edited by hand, was caught by the runs of release 1.2. They

@@ -86,3 +86,72 @@ in the shift mode), the budgets check on runs/desna_ce_eco_budget_table.csv (lea
 ``u_chain3`` ``smp_valid`` hold), the four-state run of the patched RTL, the targets, the hand-off views and
 their comparison (no figure optimistic by more than 1 ps), and the ``aclk`` window
 (runs/desna_ce_eco_aclk_window.rst). Not run on the ECO: a rebuild on another machine.
+
+The release run: release_62fa19a
+--------------------------------
+
+A clean clone of 62fa19a, with an empty build folder and an empty HOME, ran ``make signoff RELEASE=1`` as
+one command on 8 threads (7 at the top), started at 00:59 UTC and ended at 06:57 UTC with exit status 2, for the mutant bar of both tops. The machine was laid anew since release 1.1:
+its build cache was empty, and ``lscpu`` gave "AMD EPYC", 15 cores, one thread a core, with 47 GiB of
+memory (*Repeatability of the flow*, "A rebuild on a new machine"). That commit's ``make signoff`` ran its
+steps one after another; the later commit that runs the sign-offs and own checks beside the builds changes
+no stage.
+
+==================================  ============  =========================================================
+step                                ended (UTC)   result
+==================================  ============  =========================================================
+partition to GDS                    02:03         final DEF and netlist byte for byte release 1.1's
+partition sign-off (``--release``)  02:17         SIGNOFF PASS, 29 checks; setup +8.6 ps SS, hold +6.3 ps FF
+top to GDS                          03:35         final DEF and netlist byte for byte release 1.1's
+top sign-off (``--release``)        04:07         SIGNOFF FAIL on ``mutants`` alone: 23 of 30 by the main
+                                                  bench, 3 others proved equivalent; ``record`` passed
+own checks of release 1.1           04:55         pass: scan shift of both levels, four-state run, flat
+                                                  timing (setup +3.8 ps SS, hold +6.3 ps FF, every SI pin
+                                                  timed), 2,296 budgeted checks keep 10 ps, targets
+ECO to GDS                          05:06         final DEF and netlist byte for byte eco_7429aec's
+ECO sign-off (``--release``)        05:40         SIGNOFF FAIL on ``mutants`` alone: 23 of 30 by the main
+                                                  bench, 3 others proved equivalent; the other 30 checks
+                                                  passed, ``frozen`` and ``record`` too; setup +1.8 ps SS,
+                                                  hold +8.4 ps FF, port skew 24.8 ps SS
+own checks of release 1.2           06:57         pass: scan shift (8 chains, 34,179 flops), four-state run,
+                                                  flat timing (setup +3.8 ps SS, hold +6.3 ps FF), budget
+                                                  table (least 11.3 ps), targets, hand-off views and their
+                                                  comparison, ``aclk`` window (240.7 and 24.9 ps at SS)
+==================================  ============  =========================================================
+
+============  ===============================  ===============================
+level         final.def, sha256 (first 16)     final.v, sha256 (first 16)
+============  ===============================  ===============================
+ce_chain      5108b835cee57024                 186d2af182184d91
+desna_ce      b6a658ee8e3c91fd                 bfe1ba63d4b7153f
+desna_ce_eco  574682c0067c8ba3                 951d3e364fc22f16
+============  ===============================  ===============================
+
+Each table and picture that the run writes into the clone came out as committed: the budget tables of both
+tops byte for byte, and the pictures pixel for pixel (``compare -metric AE`` gives 0; the PNG files differ
+in the time of writing that they carry). The SPEF and GDS files carry their time of writing too, so their
+sha256 differs from the earlier build's, and the ``aclk`` window records, which list the SPEF hashes, differ
+in those two lines only.
+
+At the release bars, the ECO configuration fails ``mutants`` alone, as release 1.1's top does: 23 of 30
+caught by the main bench, 3 others proved equivalent, against 26. At the normal bars the same check gives
+27 of 30 with the parity fault bench, 22 of them by the main bench (eco_7429aec; the CI run of f5ad524 gave
+the same verdicts). The two draws are the same but for one mutant. Without the parity fault bench, the
+mutant ``head[0][128] != head[2][128]`` stuck at 0 in the merge's ``parity_mismatch`` survives the main
+bench, and the check proved it equivalent at the ports; it then drew one more mutant in its place (bit 1 of
+``u_chain0.u_golay.u_stages_5_6.b_out`` stuck at 0), which the ``saturation`` case caught. Seven mutants
+survive the main bench in the release draw (build/signoff/desna_ce_eco/mutants/mutants.csv of the run):
+
+- four that the parity fault bench catches at the normal bars: bit 2 of the PARITY_ERRORS word's constant
+  in the read mux, bit 9 of the PARITY_ERRORS counter stuck at 0, the reset term of ``u_chain0``'s row clock
+  gate, and ``u_chain3.rst_threshold_n`` stuck at 1;
+- three that survive both benches, as at the normal bars: ``shift_copy[2]`` of ``u_chain3``'s row output,
+  ``cosine[4]`` of ``u_chain3``'s twiddle, and ``subblock[1]`` of ``u_chain0``'s accumulator.
+
+Beside the run, the own checks of release 1.2 were run once more on the run's ECO database from a second
+clone of the same sources (each check in a process of its own, started at 05:07, all ended by
+05:37): scan shift through the 8 chains (34,179 flops), the four-state run of the patched RTL, flat
+timing (setup +3.8 ps SS, hold +6.3 ps FF, every one of the 34,179 SI pins timed in the shift mode), the
+budgets check (all 2,296 budgeted checks keep at least 10 ps), the targets, the hand-off views and their
+comparison, and the ``aclk`` window (240.7 ps late and 24.9 ps early at SS). All passed, with the figures
+of eco_7429aec.

@@ -73,3 +73,21 @@ The final DEF and netlist of both levels came out byte for byte equal (sha256 of
 beginning 5108b835cee57024, of the top's b6a658ee8e3c91fd), and so did the budget table of flat timing. Both
 clones ran on this machine; a rebuild on another machine has still not been made since the fix.
 
+
+A rebuild on a new machine
+--------------------------
+
+The release run of release 1.2 (release_62fa19a, *Release 1.2 ECO runs*) ran on a machine laid anew since
+release 1.1: the build cache that the earlier sessions had left was gone, and the machine had been started
+two minutes before the run. ``lscpu`` gave "AMD EPYC", 15 cores, one thread a core; the record of
+release_598ceb5 names no CPU model, so whether the host's processor differs is not known, but the machine
+is not the one on which release 1.1 was built. This is the first rebuild on another machine since the
+clock-tree fix. At the same thread counts (8, and 7 at the top) it repeated every stage that can be
+compared: synthesis (sha256 beginning 321d9f70e83e7197), the partition's placement (setup -23.8 ps, 44,336
+cells, 51.5%), clock tree (setup -2.3 ps, hold +2.0 ps, 48,157 cells), global routing (setup -32.6 ps, hold
++10.0 ps) and detailed routing (471,878 vias), and the final DEF and netlist of the partition, of release
+1.1's top and of release 1.2's ECO, byte for byte. The flat budget tables of both tops came out byte for
+byte the committed ones.
+
+What this does not show: both machines are of the same kind, with the same tool versions; a host with
+other tools or another thread count was not tried.

@@ -151,3 +151,4 @@ release_598ceb5,make signoff RELEASE=1 from a clean clone of 598ceb5 (final DEF 
 eco_7429aec,release 1.2 ECO on the final top of release_598ceb5 (edit and route: 90 cells added; 46 removed; 0 moved; 206 nets routed and 95 moved by the router; 0 DRT violations; then one threshold-voltage swap),1.8,0.0,8.4,,0,,
 desna_ce_eco_signoff_7429aec,desna_ce_eco signoff --record (SIGNOFF PASS 30 checks; frozen PASS; port skew 24.8 ps at SS; IR 1.32%; mutants 27 of 30),1.8,,8.4,,0,,
 flat_timing_eco_7429aec,make own-checks-eco (flat func setup +3.8 SS hold +6.3 FF; every SI pin timed in shift; 2296 budgeted checks keep at least 10 ps; least 11.3 ps; scan shift with the new chain lengths),3.8,,6.3,,,,
+release_62fa19a,make signoff RELEASE=1 from a clean clone of 62fa19a on a new machine (final DEF and netlist of both levels equal to release_598ceb5 and of the ECO to eco_7429aec; ce_chain SIGNOFF PASS; desna_ce and desna_ce_eco FAIL on mutants alone at 23 of 30 by the main bench),1.8,,8.4,,0,,

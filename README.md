@@ -8,61 +8,60 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-Release 1.2 adds one register, DROP_CAUSE at 0x28, which tells firmware why packets were dropped, and ID
-0x44430002. It is made as an ECO on release 1.1's routed top (*Desna-CE interface*, "Registers"): the RTL,
-model and testbench changes are patches in eco/ that `make eco-source` applies to a copy, and
-`make eco-drop-cause final-desna_ce_eco` patches the released database with the partitions untouched. Its
-sign-off configuration `desna_ce_eco` gave SIGNOFF PASS with 30 checks at commit 7429aec (run
-eco_7429aec, on the base layouts of the clean clone below): setup +1.8 ps at SS, hold +8.4 ps at FF, port
-skew 24.8 ps, IR drop 1.32%, 90 cells added, 46 removed, none of the released cells moved, 301 nets rerouted
-(*Release 1.2 ECO runs*). Its own checks pass on the ECO's final database: flat setup +3.8 ps and hold
-+6.3 ps, all 2,296 budgeted port checks keep at least 10 ps (least 11.3 ps), and every chain shifts with its
-new length. Release 1.2 is not released yet: its release run, `make signoff RELEASE=1` in a clean clone, has
-not been made, and the main bench alone catches 22 of 30 mutants on the patched RTL (26 needed at a
-release). Release 1.1 below is the released state.
+Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the released state. It adds one register, DROP_CAUSE at
+0x28, which tells firmware why packets were dropped, and the ID 0x44430002 (*Desna-CE interface*,
+"Registers"). It is made as an ECO on release 1.1's routed top with the partitions and their views
+untouched: the RTL, model and testbench changes are patches in eco/ that `make eco-source` applies to a
+copy, and `make eco-drop-cause final-desna_ce_eco` patches the released database (*Release 1.2 ECO runs*).
+Its design is commit 7429aec.
 
-Both levels are signed off on the databases of one clean clone with an empty build folder and an empty
-HOME, built on 8 threads (7 at the top). Its `make signoff` at 80e7eca built and signed off the partition
-(run make_signoff_80e7eca) and stopped in the top's clock tree. The top was then built again in the same
-clone from each stage that a fix changed, the last time from its clock tree at 598ceb5 (run top_598ceb5),
-and signed off with the own checks (*desna_ce routing runs*, "The top on the 54% partition"). A second clean
-clone, of 598ceb5, then ran `make signoff RELEASE=1` as one command (run release_598ceb5, 4 h 9 min) and
-built final layouts and netlists of both levels byte for byte equal to these:
+Its release run, release_62fa19a, was `make signoff RELEASE=1` as one command in a clean clone of 62fa19a
+with an empty build folder and an empty HOME, on 8 threads (7 at the top), on a machine laid anew since
+release 1.1 (AMD EPYC, 15 cores). It ended after 5 h 58 min with exit status 2, for the mutant bar of both tops. It rebuilt the final DEF and netlists of the partition and
+of release 1.1's top byte for byte (sha256 of the final DEF beginning 5108b835cee57024 and
+b6a658ee8e3c91fd), and the ECO's byte for byte those of its first build, eco_7429aec (574682c0067c8ba3).
+That is the first rebuild on another machine since the clock-tree stage was made to repeat (*Repeatability
+of the flow*, "A rebuild on a new machine").
 
-- `ce_chain`: SIGNOFF PASS, setup +8.6 ps at SS, hold +6.3 ps at FF, with its group port budgets, at 54.1%
-  routed utilization in 18,552 um².
-- `desna_ce`: SIGNOFF PASS, setup +2.7 ps at SS, hold +8.5 ps at FF, port skew 24.2 ps at SS, on a die of
-  97,104 um².
-- Flat timing of both levels (`make flat-timing`): PASS in both modes, setup +3.8 ps at SS and hold +6.3 ps
-  at FF in the functional mode, every one of the 34,174 SI pins timed in the shift mode, and all 2,296
-  budgeted port checks keep at least 10 ps (least 11.2 ps, `u_chain3` `smp_valid` hold). The scan shift
-  simulations, the four-state run, the budgets check and the targets check pass too.
+| configuration | at the release bars (release_62fa19a) | at the normal bars |
+|---|---|---|
+| `ce_chain`, the partition | SIGNOFF PASS, 29 checks; setup +8.6 ps at SS, hold +6.3 ps at FF, at 54.1% routed utilization in 18,552 um² | SIGNOFF PASS (make_signoff_80e7eca, same databases) |
+| `desna_ce_eco`, release 1.2's top | SIGNOFF FAIL on `mutants` alone: 23 of 30 caught by the main bench, 3 others proved equivalent, 26 needed; setup +1.8 ps at SS, hold +8.4 ps at FF, port skew 24.8 ps at SS, on a die of 97,104 um² | SIGNOFF PASS, 30 checks, 27 of 30 mutants with the parity fault bench (eco_7429aec, same databases) |
+| `desna_ce`, release 1.1's top | SIGNOFF FAIL on `mutants` alone: 23 of 30 by the main bench, 3 others proved equivalent; setup +2.7 ps at SS, hold +8.5 ps at FF | SIGNOFF PASS, 28 checks (top_598ceb5, same databases) |
 
-What each level's sign-off leaves at its worst item, against the limit or the ECO stages' margin (*Desna-CE
+The own checks pass on release 1.2's final database (release_62fa19a, and eco_7429aec on the same
+databases): flat timing of both levels (`make own-checks-eco`) gives setup +3.8 ps at SS and hold +6.3 ps
+at FF in the functional mode, every one of the 34,179 SI pins timed in the shift mode, and all 2,296
+budgeted port checks keep at least 10 ps (least 11.3 ps, `u_chain3` `smp_valid` hold); the scan shift
+simulation passes through all 8 chains with the new lengths (chain 3 4,274 flops, chain 5 4,276), and the
+four-state run, the targets, the hand-off views and their comparison pass too. All of them passed again inside the release run itself.
+
+What the sign-off leaves at its worst item, against the limit or the ECO stages' margin (*Desna-CE
 physical plan*, "ECO margins"):
 
-| item | `ce_chain` (make_signoff_80e7eca) | `desna_ce` (top_598ceb5) |
+| item | `ce_chain` (release_62fa19a) | `desna_ce_eco` (release_62fa19a) |
 |---|---|---|
-| setup at SS | +8.6 ps (ECO margin 10 ps) | +2.7 ps at the scan link from `u_chain3` to `u_chain2` (ECO margin 10 ps) |
-| hold at FF | +6.3 ps (ECO margin 10 ps) | +8.5 ps (ECO margin 10 ps) |
-| slew | 0.2868 ns of 0.32 ns, 10.4% left | 38.6 ps of 60 ps at `u_chain0/clk`; every other pin more than 21.4 ps inside its limit |
+| setup at SS | +8.6 ps (ECO margin 10 ps) | +1.8 ps at the scan link from `u_chain3` to `u_chain2` (ECO margin 10 ps) |
+| hold at FF | +6.3 ps (ECO margin 10 ps) | +8.4 ps (ECO margin 10 ps) |
+| slew | 0.2868 ns of 0.32 ns, 10.4% left | 0.3155 ns of 0.32 ns at `wire9061/A`, an input of one of the ECO's hold buffers, 1.4% left; clock pins 41.2 ps of 60 ps |
 | capacitance | 13.39 fF of 23.04 fF | 4.86 fF of 23.04 fF |
 
 Neither level reaches the 10 ps setup and hold margins that its ECO rounds repair to, so the margins are
 targets that the last round did not fully meet, not figures that a rebuild is known to keep. The top's
 worst setup path is a scan link between two partitions, which only shifts data but is timed in the
-functional mode through the partitions' timing views, and sizing could not shorten it further.
+functional mode through the partitions' timing views; sizing could not shorten it further, and release
+1.2's incremental route took 0.9 ps from it.
 
-What has been shown of repeatability is this. On this machine at 8 threads (7 at the top), two clean
-clones, the first built stage by stage over two sessions and the second in a single command in a later
-session, gave byte-identical final DEF and netlists at both levels. Before that, the partition's clock-tree stage run twice on one placed
-database gave identical databases (*Repeatability of the flow*). The partition's
-synthesis netlist equals the one built on another machine of the same kind. No full rebuild on another machine has been made since the fix
-that made the clock-tree stage repeat, so repeatability across machines is not shown.
+What has been shown of repeatability: two clean clones on the machine of release 1.1 and one on the new
+machine of release 1.2's release run gave byte-identical final DEF and netlists at both levels, at 8
+threads (7 at the top), and the partition's clock-tree stage run twice on one placed database gave
+identical databases (*Repeatability of the flow*). Tools of other versions and other thread counts were not
+tried.
 
 The benches catch 27 of 30 mutants at the top with the parity fault bench, and 23 by the main bench alone
-in the release run, which is what counts at a release.
-The pictures show the final databases of make_signoff_80e7eca (runs/ce_chain_placed.png) and top_598ceb5.
+at the release bars, which is what counts at a release. The pictures show the final databases of
+make_signoff_80e7eca (runs/ce_chain_placed.png) and top_598ceb5, which release_62fa19a rebuilt byte for
+byte, and the ECO's new cells and routed nets (runs/desna_ce_eco.png).
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -78,40 +77,42 @@ with the report that called for it:
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
 are estimates where a path touches a memory. Figures at the top rest on the partition's timing views, and
-the flat figures on both levels' netlists and parasitics. The partition's figures are from
-make_signoff_80e7eca (commit 80e7eca) and the top's from top_598ceb5 (commit 598ceb5).
+the flat figures on both levels' netlists and parasitics. They are release 1.2's: the partition's and the
+top's (`desna_ce_eco`) from the release run release_62fa19a (commit 62fa19a, design 7429aec), whose
+databases are byte for byte those of make_signoff_80e7eca and eco_7429aec; the own checks' from
+eco_7429aec and from the same checks run again on release_62fa19a's ECO database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +8.6 ps; top +2.7 ps; flat +3.8 ps | sign-off of each level; flat timing of top_598ceb5 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.3 ps; top +8.5 ps; flat +6.3 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 18.2 ps at SS, 17.6 ps at TT, 17.2 ps at FF; top 24.2, 22.0 and 20.1 ps | sign-off of each level |
-| clock slew | at most 60 ps | partition 41.5 ps; top 41.3 ps | sign-off of each level |
-| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 11.2 ps | flat timing of top_598ceb5 (runs/budget_table.rst) |
-| AXI clock | 586.67 MHz, synchronous | see *Desna-CE integration notes*, "Clocks", for the `aclk` window | `make aclk-window` on top_598ceb5 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +8.6 ps; top +1.8 ps; flat +3.8 ps | sign-off of each configuration; flat timing (`make own-checks-eco`) |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.3 ps; top +8.4 ps; flat +6.3 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 18.2 ps at SS, 17.6 ps at TT, 17.2 ps at FF; top 24.8, 22.3 and 20.3 ps | sign-off of each configuration |
+| clock slew | at most 60 ps | partition 41.5 ps; top 41.2 ps | sign-off of each configuration |
+| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 11.3 ps | flat timing (runs/desna_ce_eco_budget_table.rst) |
+| AXI clock | 586.67 MHz, synchronous | see *Desna-CE integration notes*, "Clocks" and "Release 1.2", for the `aclk` window (240.7 ps late, 24.9 ps early at SS) | `make own-checks-eco` (runs/desna_ce_eco_aclk_window.rst) |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets`, top_598ceb5 |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,692 routed | make_signoff_80e7eca |
-| die area | partition at most 18,850 um², top at most 97,900 um² | 18,552 um² (132.138 x 140.4 um); top 97,104 um² (297.720 x 326.160 um) | make_signoff_80e7eca; top_598ceb5 |
-| utilization | 54% in the partitions | 54.1% routed | make_signoff_80e7eca |
-| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um | `make check-targets`, top_598ceb5 |
-| SLVT share | at most 25% of cells | 0.5% in the partition, 0.3% of the top's own cells, 0.5% assembled | `make check-targets`, top_598ceb5 |
-| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% | sign-off of each level |
-| DRC, LVS | no marker | both pass on the partition and on the top | sign-off of each level |
-| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,275 flops (34,174 scan flops) | `make scan-sim-ce_chain`, `make scan-sim-desna_ce`, top_598ceb5 |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench (top_598ceb5), 23 by the main bench alone (release_598ceb5) | sign-off of each level |
-| coverage | 90% of lines and branches | 99.6% of lines (1,092 of 1,096) and 99.2% of branches (504 of 508) at the top; 100% of both in the partition | sign-off of each level |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the ECO's synthesis |
+| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,692 routed | release_62fa19a |
+| die area | partition at most 18,850 um², top at most 97,900 um² | 18,552 um² (132.138 x 140.4 um); top 97,104 um² (297.720 x 326.160 um) | release_62fa19a |
+| utilization | 54% in the partitions | 54.1% routed | release_62fa19a |
+| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um | `make check-targets` on the ECO's database |
+| SLVT share | at most 25% of cells | 0.5% in the partition, 0.3% of the top's own cells (112 of 32,550), 0.5% assembled | `make check-targets` on the ECO's database |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% | sign-off of each configuration |
+| DRC, LVS | no marker | both pass on the partition and on the top | sign-off of each configuration |
+| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,276 flops (34,179 scan flops) | `make scan-sim-ce_chain`; `make scan-sim-desna_ce` on the ECO's netlist |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench (eco_7429aec), 23 by the main bench alone (release_62fa19a) | sign-off of each configuration |
+| coverage | 90% of lines and branches | 99.8% of lines (1,104 of 1,106) and 99.4% of branches (509 of 512) at the top; 100% of both in the partition | sign-off of each configuration |
 
 ## Releases
 
-Release 1.2 (DROP_CAUSE as an ECO at the top) is built and signed off at the normal bars at 7429aec
-(eco_7429aec) but not released: its release run, `make signoff RELEASE=1` as one command in a clean clone,
-which must rebuild release 1.1's final DEF and netlists byte for byte before the ECO, has not been made. At
-the release bars it keeps 1.1's open mutant item, now 22 of 30 by the main bench on the patched RTL, because
-the three PARITY_ERRORS mutants need a row parity fault that no port can make (*Desna-CE releases*).
+Release 1.2 (tag `v1.2`) is the released state given above: commit 7429aec, release run release_62fa19a.
+Open at this release: the mutant bar at the top, where the main bench alone catches 23 of 30 against 26
+(four of the seven it leaves are caught by the parity fault bench, which does not count at a release); the
+ECO margins of 10 ps, which the top's scan link (+1.8 ps) and the partition (+8.6 ps setup, +6.3 ps hold)
+do not reach; and repeatability shown on two machines of one kind only (*Desna-CE releases*).
 
-Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) gives the figures above. Its design is commit
+Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) is release 1.2 without the ECO. Its design is commit
 598ceb5, and its release run (release_598ceb5) was `make signoff RELEASE=1` as one command in a clean clone
 of 598ceb5 with an empty build folder and an empty HOME. That run rebuilt both levels to final layouts and
 netlists byte for byte equal to those of make_signoff_80e7eca and top_598ceb5, and ended with exit status 2
@@ -127,7 +128,8 @@ after 4 h 9 min, on the top's release bars:
 Open items of release 1.1: the mutant bar at the top, which needs a parity fault run in the main bench that
 the sign-off's design check rejects as a bench reaching inside the design (`bench/inside`), so the parity
 fault bench stands in outside the release bar; the ECO rounds' 10 ps setup and hold margins, which the last
-rounds did not fully reach; and a rebuild on another machine since the clock-tree stage was made to repeat.
+rounds did not fully reach; and a rebuild on another machine since the clock-tree stage was made to repeat,
+which release 1.2's release run has since made.
 
 Release 1.0 (tag `v1.0` on a5a3b93) held the top open on slack, electrical and mutants.
 
