@@ -43,7 +43,7 @@ physical plan*, "ECO margins"):
 |---|---|---|
 | setup at SS | +8.6 ps (ECO margin 10 ps) | +1.8 ps at the scan link from `u_chain3` to `u_chain2` (ECO margin 10 ps) |
 | hold at FF | +6.3 ps (ECO margin 10 ps) | +8.4 ps (ECO margin 10 ps) |
-| slew | 0.2868 ns of 0.32 ns, 10.4% left | 0.3155 ns of 0.32 ns at `wire9061/A`, an input of one of the ECO's hold buffers, 1.4% left; clock pins 41.2 ps of 60 ps |
+| slew | 0.2868 ns of 0.32 ns, 10.4% left | 0.3155 ns of 0.32 ns at `wire9061/A`, the input of a repeater (BUFx12f) that the ECO added, 1.4% left; clock pins 41.2 ps of 60 ps |
 | capacitance | 13.39 fF of 23.04 fF | 4.86 fF of 23.04 fF |
 
 Neither level reaches the 10 ps setup and hold margins that its ECO rounds repair to, so the margins are
