@@ -66,7 +66,7 @@
       "tests/cases",
       "tests/bench/cases"
     ],
-    "seconds": 5,
+    "seconds": 8,
     "plusargs": [
       "+case=workload",
       "+case=faults",
@@ -77,7 +77,8 @@
       "+case=saturation",
       "+case=low_shift +cases=tests/bench/cases",
       "+case=threshold",
-      "+case=axi"
+      "+case=axi",
+      "+case=drop_cause"
     ]
   },
   "spec": "doc/specification.rst",

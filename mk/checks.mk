@@ -1,4 +1,5 @@
-# Own checks: scan shift, four-state reset, flat timing and the targets that signoff does not measure
+# Own checks: scan shift, four-state reset, flat timing, the targets that signoff does not measure, the
+# hand-off views and the aclk window
 
 CHECK_WORK = build/checks
 CHECK_OPENROAD ?= openroad
@@ -65,7 +66,8 @@ check-targets:
 
 own-checks:
 	@status=0; \
-	for target in scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing budgets-check check-targets; do \
+	for target in scan-sim-ce_chain scan-sim-desna_ce xcheck flat-timing budgets-check check-targets handoff \
+		handoff-compare aclk-window; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

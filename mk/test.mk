@@ -30,24 +30,22 @@ early-ce_chain: $(CE_BUILD)/place.odb
 early-desna_ce: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/desna_ce.toml --early $(TOP_BUILD)/1_synth.v -j $(NUM_CORES) --out build/signoff/desna_ce.early
 
-# Every level to GDS, then the sign-off command and the own checks, then release 1.2's ECO on the top with
-# its own sign-off and checks. It takes hours, so CI does not run it. RELEASE=1 holds all three
-# configurations to the release bars.
+# Every level to GDS, then the sign-off command and the own checks. It takes hours, so CI does not run it.
+# RELEASE=1 holds both levels to the release bars.
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+
 .PHONY: signoff
 # A level that is not signed off does not stop the next one: the target fails at the end instead. Work that
 # only reads a finished database runs beside the next build: the partition's sign-off beside the top's
-# build, which needs only its views; the top's sign-off and own checks beside the ECO's build, which reads
-# only the top's final database; and the ECO's sign-off beside its own checks. Each of those runs writes its
-# own log under build/signoff, shown once it has ended. The own checks are make targets without
+# build, which needs only its views, and the top's sign-off beside the own checks. Each of those runs
+# writes its own log under build/signoff, shown once it has ended. The own checks are make targets without
 # prerequisites, so no two make runs judge the same stage at once.
 signoff:
 	@status=0; \
 	$(MAKE) NUM_CORES=$(NUM_CORES) final-ce_chain views-ce_chain || exit 1; \
 	mkdir -p build/signoff; \
-	rm -f build/signoff/desna_ce.log build/signoff/own_checks.log build/signoff/desna_ce_eco.log \
-		build/signoff/own_checks_eco.log; \
+	rm -f build/signoff/desna_ce.log build/signoff/own_checks.log; \
 	$(MAKE) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) signoff-ce_chain > build/signoff/ce_chain.log 2>&1 & \
 	partition=$$!; \
 	top=0; $(MAKE) NUM_CORES=$(NUM_CORES) TOP_PARTITION_VIEWS=final final-desna_ce || top=1; \
@@ -57,21 +55,9 @@ signoff:
 	signoff run signoff/desna_ce.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce \
 		> build/signoff/desna_ce.log 2>&1 & \
 	base=$$!; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & \
-	checks=$$!; \
-	eco=0; $(MAKE) NUM_CORES=$(NUM_CORES) final-desna_ce_eco || eco=1; \
-	if [ $$eco -eq 0 ]; then \
-		signoff run signoff/desna_ce_eco.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out build/signoff/desna_ce_eco \
-			> build/signoff/desna_ce_eco.log 2>&1 & \
-		ecosign=$$!; \
-		$(MAKE) --no-print-directory own-checks-eco > build/signoff/own_checks_eco.log 2>&1 || status=1; \
-		wait $$ecosign || status=1; \
-	else \
-		status=1; \
-	fi; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	wait $$checks || status=1; \
-	for log in desna_ce own_checks desna_ce_eco own_checks_eco; do \
-		if [ -f build/signoff/$$log.log ]; then echo "== build/signoff/$$log.log"; cat build/signoff/$$log.log; fi; \
+	for log in desna_ce own_checks; do \
+		echo "== build/signoff/$$log.log"; cat build/signoff/$$log.log; \
 	done; \
 	exit $$status

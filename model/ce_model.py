@@ -43,6 +43,11 @@ AXI_RESET_LATENCY = 2
 # Bits of a partition's noise level that can be nonzero (nf_level): four streams over 96 taps stay below 2**30.
 LEVEL_PORT_BITS = 30
 
+# Drop causes, one bit each in DROP_CAUSE
+DROP_ARRIVAL = 1 << 0
+DROP_WAITING = 1 << 1
+DROP_ABORT = 1 << 2
+
 
 @dataclass(frozen=True)
 class Config:

@@ -7,6 +7,7 @@ import traceback
 import numpy as np
 
 import ce_model as model
+import gen_cases
 
 GA_START = "+++-++-++++---+-"
 
@@ -234,6 +235,79 @@ def test_packet_end_to_end():
 
     loud = model.packet(samples, model.Config(row_shift=0, noise_first=96, noise_last=127))
     assert loud.saturated_rows == [128, 128, 128, 128]
+
+
+# Registers and drop causes
+
+def missing_chain_case(seed):
+    """A case whose one packet has no field on chain 3, and the cycle in which it is dropped on arrival."""
+    case = gen_cases.Case(f"missing_chain_{seed}", seed)
+    packet = case.add_packet(gen_cases.FIRST_FIELD, missing=(3,), expect="dropped")
+    return case, packet.starts[0] + model.FIELD_CYCLES - gen_cases.READY_LEAD + gen_cases.READY_WINDOW
+
+
+def test_register_map():
+    assert gen_cases.REGISTERS["ID"] == (0x00, 0x4443_0002, None)
+    assert gen_cases.REGISTERS["DROP_CAUSE"] == (0x28, 0, None)
+    assert "DROP_CAUSE" in gen_cases.CLEARED_BY_WRITE
+    assert (model.DROP_ARRIVAL, model.DROP_WAITING, model.DROP_ABORT) == (1, 2, 4)
+
+    case = gen_cases.Case("registers", 0)
+    gen_cases.check_registers(case, gen_cases.SETUP_CYCLE)
+    case.run()
+    reads = {(access.op, access.address): access.data for access in case.accesses if access.op != gen_cases.OP_WRITE}
+    assert reads[gen_cases.OP_READ, 0x00] == 0x4443_0002
+    assert reads[gen_cases.OP_READ, 0x28] == 0 and reads[gen_cases.OP_READ, 0x2B] == 0
+    assert (gen_cases.OP_READ, 0x24) in reads and (gen_cases.OP_READ_SLVERR, 0x2C) in reads
+    assert (gen_cases.OP_READ_SLVERR, 0x28) not in reads
+
+
+def test_drop_cause_resets():
+    case, drop = missing_chain_case(21)
+    case.read(drop + 200, "DROP_CAUSE")
+    case.axi_reset(drop + 400, 12)
+    case.read(drop + 420, "DROP_CAUSE")
+    case.core_reset(drop + 600, 5)
+    case.read(drop + 620, "DROP_CAUSE")
+    case.run()
+    assert [access.data for access in case.accesses] == [model.DROP_ARRIVAL, model.DROP_ARRIVAL, 0]
+
+
+def test_drop_cause_clear():
+    case, drop = missing_chain_case(22)
+    case.read(drop + 200, "DROP_CAUSE")
+    case.write(drop + 200, "DROP_CAUSE", 0)
+    case.read(drop + 200, "DROP_CAUSE")
+    case.run()
+    assert [access.data for access in case.accesses] == [model.DROP_ARRIVAL, 0, 0]
+
+    # a read or a clear within MARGIN of a drop would depend on the exact cycle
+    for clear in (False, True):
+        case, drop = missing_chain_case(23)
+        if clear:
+            case.write(drop - gen_cases.MARGIN // 2, "DROP_CAUSE", 0)
+        else:
+            case.read(drop - gen_cases.MARGIN // 2, "DROP_CAUSE")
+        try:
+            case.run()
+        except AssertionError:
+            continue
+        raise AssertionError(f"{case.accesses[0]} is accepted {gen_cases.MARGIN // 2} cycles before a drop")
+
+
+def test_drop_causes_in_cases():
+    arrival, waiting, abort = model.DROP_ARRIVAL, model.DROP_WAITING, model.DROP_ABORT
+    expected = {
+        "faults": [arrival, 0, arrival, arrival | abort, 0],
+        "stall": [waiting, 0],
+        "core_reset": [arrival, 0],
+    }
+    for builder in (gen_cases.case_faults, gen_cases.case_stall, gen_cases.case_core_reset):
+        case = builder()
+        case.run()
+        reads = [access.data for access in case.accesses
+                 if access.register == "DROP_CAUSE" and access.op == gen_cases.OP_READ]
+        assert reads == expected[case.name], (case.name, reads)
 
 
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

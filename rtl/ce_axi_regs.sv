@@ -38,6 +38,7 @@ module ce_axi_regs (
   input  logic [31:0] threshold,
   input  logic        packet_done,
   input  logic [1:0]  drop_count,
+  input  logic [2:0]  drop_cause,
   input  logic [3:0]  chain_saturated,
   input  logic        parity_error
 );
@@ -52,8 +53,9 @@ module ce_axi_regs (
   localparam logic [5:0] WORD_SATURATIONS = 6'd7;
   localparam logic [5:0] WORD_PARITY_ERRORS = 6'd8;
   localparam logic [5:0] WORD_THRESHOLD = 6'd9;
+  localparam logic [5:0] WORD_DROP_CAUSE = 6'd10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4443_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4443_0002;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -93,6 +95,7 @@ module ce_axi_regs (
   logic [31:0] read_snapshot;
   logic [31:0] packets;
   logic [15:0] drops;
+  logic [2:0]  drop_causes;
   logic [15:0] saturations;
   logic [15:0] parity_errors;
   logic [3:0]  saturated_q;
@@ -141,10 +144,10 @@ module ce_axi_regs (
       write_request <= write_fire;
       read_request <= ar_taken;
       if (aw_taken) begin
-        bresp_error <= s_axi_awaddr[7:2] > WORD_THRESHOLD;
+        bresp_error <= s_axi_awaddr[7:2] > WORD_DROP_CAUSE;
       end
       if (ar_taken) begin
-        rresp_error <= read_word > WORD_THRESHOLD;
+        rresp_error <= read_word > WORD_DROP_CAUSE;
       end
     end
   end
@@ -185,6 +188,7 @@ module ce_axi_regs (
       WORD_SATURATIONS: read_value = {16'd0, saturations};
       WORD_PARITY_ERRORS: read_value = {16'd0, parity_errors};
       WORD_THRESHOLD: read_value = threshold;
+      WORD_DROP_CAUSE: read_value = {29'd0, drop_causes};
       default: read_value = 32'd0;
     endcase
   end
@@ -275,6 +279,18 @@ module ce_axi_regs (
     .increment ({1'b0, drop_count}),
     .count     (drops)
   );
+
+  // Drop causes stay set until a write to DROP_CAUSE. A cause in the cycle of that
+  // write is kept, as a counter keeps an increment in the cycle of its clear.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      drop_causes <= 3'd0;
+    end else if (write_pulse && write_word == WORD_DROP_CAUSE) begin
+      drop_causes <= drop_cause;
+    end else begin
+      drop_causes <= drop_causes | drop_cause;
+    end
+  end
 
   ce_event_counter u_saturations (
     .clk       (clk),

@@ -23,7 +23,8 @@ module ce_noise_combiner (
   input  logic [15:0]  noise_factor,
   output logic         packet_running,
   output logic         packet_waiting,
-  output logic [1:0]   drop_count
+  output logic [1:0]   drop_count,
+  output logic [2:0]   drop_cause
 );
 
   localparam logic [1:0] REPORT_NONE = 2'd0;
@@ -266,16 +267,18 @@ module ce_noise_combiner (
     end
   end
 
-  // Commands and drop count
+  // Commands, drop count and drop causes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nf_start <= 1'b0;
       nf_abort <= 1'b0;
       drop_count <= 2'd0;
+      drop_cause <= 3'd0;
     end else begin
       nf_start <= start_now;
       nf_abort <= abort_now;
       drop_count <= 2'(arriving_drop) + 2'(waiting_drop) + 2'(abort_now);
+      drop_cause <= {abort_now, waiting_drop, arriving_drop};
     end
   end
 

@@ -80,6 +80,7 @@ module desna_ce (
   logic         packet_waiting;
   logic         packet_done;
   logic [1:0]   drop_count;
+  logic [2:0]   drop_cause;
   logic         parity_error;
 
   logic [7:0]   scan_chain0_to_chain1;
@@ -265,6 +266,7 @@ module desna_ce (
     .threshold       (nf_threshold),
     .packet_done     (packet_done),
     .drop_count      (drop_count),
+    .drop_cause      (drop_cause),
     .chain_saturated (sts_saturated),
     .parity_error    (parity_error)
   );
@@ -293,7 +295,8 @@ module desna_ce (
     .noise_factor       (noise_factor),
     .packet_running     (packet_running),
     .packet_waiting     (packet_waiting),
-    .drop_count         (drop_count)
+    .drop_count         (drop_count),
+    .drop_cause         (drop_cause)
   );
 
   // Matrices

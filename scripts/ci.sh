@@ -27,14 +27,6 @@ step() {
 ) > build/ci/signoff_desna_ce.log 2>&1 &
 top_job=$!
 
-# release 1.2: the same checks of the patched copy (eco/ applied, cases generated again from its model)
-(
-    make eco-source && \
-    signoff run signoff/desna_ce_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/desna_ce_eco.ci
-    echo "exit $?"
-) > build/ci/signoff_desna_ce_eco.log 2>&1 &
-eco_job=$!
-
 step model make model-test
 # the partition's per-pin budgets against the committed budget table
 step budgets make budgets-check
@@ -53,8 +45,7 @@ step early_ce_chain make NUM_CORES=8 early-ce_chain
 step early_desna_ce make NUM_CORES=8 early-desna_ce
 
 wait $top_job
-wait $eco_job
-for name in signoff_desna_ce signoff_desna_ce_eco; do
+for name in signoff_desna_ce; do
     echo "== $name"
     if grep -q '^exit 0$' build/ci/$name.log; then
         echo "PASS $name"

@@ -81,7 +81,7 @@ module axi_lite_checker (
   end
 
   function automatic bit mapped(input logic [7:0] address);
-    return address[7:2] <= 6'd9;
+    return address[7:2] <= 6'd10;
   endfunction
 
   function automatic void fail(input string message);

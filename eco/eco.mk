@@ -1,4 +1,7 @@
 # Release 1.2: DROP_CAUSE as an ECO on the routed top of release 1.1
+#
+# Kept for reference, outside the build: the design now carries DROP_CAUSE in rtl/, so these targets no
+# longer apply. They run at commit 696aec9, where this file was mk/eco.mk.
 
 # The patched copy of the sources. rtl/ and everything that builds release 1.1 stay as they are; the patches
 # in eco/ apply in name order to a copy of rtl/, model/, tb/ and tests/, and the bench's cases are
