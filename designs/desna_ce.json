@@ -78,7 +78,11 @@
       "+case=low_shift +cases=tests/bench/cases",
       "+case=threshold",
       "+case=axi",
-      "+case=drop_cause"
+      "+case=drop_cause",
+      "+case=field_overlap",
+      "+case=bin_reset",
+      "+case=packet_grouping",
+      "+case=axi_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

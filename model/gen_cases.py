@@ -127,6 +127,7 @@ class Packet:
     drop: int = None
     cause: int = 0
     lost: int = None
+    near_deadline: bool = False
     config: model.Config = None
     result: model.PacketResult = None
 
@@ -177,7 +178,12 @@ class Case:
 
     # stimulus
 
-    def add_packet(self, base, skews=(0, 0, 0, 0), lengths=None, taps=None, expect="done", missing=(), gain=1):
+    def add_packet(self, base, skews=(0, 0, 0, 0), lengths=None, taps=None, expect="done", missing=(), gain=1,
+                   small=False, near_deadline=False):
+        """A packet whose chain c begins at base + skews[c]. With small, the samples are random in -1 to +1
+        instead of a channel's output, so that no row clips at ROW_SHIFT 0. near_deadline marks a waiting
+        packet that the case makes start a few cycles before its deadline from the design's exact timing, where
+        the nominal timing has no margin."""
         lengths = list(lengths or (FIELD_CYCLES,) * CHAINS)
         taps = multipath(self.rng) if taps is None else taps
         starts = []
@@ -188,8 +194,11 @@ class Case:
                 samples.append(None)
                 continue
             starts.append(base + skews[c])
-            samples.append(receive(self.rng, taps[c] * gain))
-        packet = Packet(len(self.packets), starts, lengths, samples, taps * gain, expect)
+            if small:
+                samples.append(self.rng.integers(-1, 2, size=(model.FIELD_SAMPLES, 2)))
+            else:
+                samples.append(receive(self.rng, taps[c] * gain))
+        packet = Packet(len(self.packets), starts, lengths, samples, taps * gain, expect, near_deadline=near_deadline)
         assert max(skews) - min(skews) <= MAX_SKEW
         self.packets.append(packet)
         return packet
@@ -325,10 +334,12 @@ class Case:
             else:
                 assert max(readies) - min(readies) <= MAX_SKEW
                 packet.ready = max(readies)
-                if deadline is not None:
+                start = max(packet.ready, idle) + START_LATENCY
+                if packet.near_deadline:
+                    assert deadline is not None and 0 <= deadline - start < MARGIN, (self.name, packet.index)
+                elif deadline is not None:
                     slack = deadline - idle - START_LATENCY
                     assert abs(slack) >= MARGIN, (self.name, packet.index, "start deadline too close")
-                start = max(packet.ready, idle) + START_LATENCY
                 if deadline is not None and start > deadline:
                     self.drop(packet, deadline, model.DROP_WAITING)
                 else:
@@ -919,6 +930,124 @@ def case_threshold():
     return case
 
 
+# Exact timing of the design for packets without chain skew, fields back to back and idle partitions: the
+# first matrix leaves FIRST_MATRIX cycles after the last sample, and with mat_ready low for more than
+# STALL_LIMIT cycles from that matrix the next packet misses its deadline. From about 966 cycles the next
+# packet starts after the newer field's first windows, so the stalls below make it start late within the
+# deadline.
+FIRST_MATRIX = 1982
+STALL_LIMIT = 985
+LATE_STALLS = (STALL_LIMIT - 2, 975, 967)
+OVERLAP_SKEWS = ((0, 0, 0, 2), (0, 0, 0, 3), (0, 0, 0, 4), (4, 4, 4, 0), (2, 0, 4, 1))
+
+
+def case_field_overlap(name="field_overlap", skews=OVERLAP_SKEWS, stalls=LATE_STALLS):
+    """Packets whose first windows come while the previous packet's cover pass reads the banks."""
+    case = Case(name, 109)
+    case.configure(SETUP_CYCLE, row_shift=0, first=64, last=95, factor=0)
+
+    # chain skew: two packets of each skew, each one low cycle after the previous one on every chain
+    packet = None
+    for skew in skews:
+        for _ in range(2):
+            base = FIRST_FIELD if packet is None else case.follow(packet, 1, skew)
+            packet = case.add_packet(base, skew, small=True)
+        case.read(packet.last_sample() + 2600, "PACKETS")
+
+    # a stall that makes the middle packet of three start late, within the deadline
+    for stall in stalls:
+        base = FIRST_FIELD if packet is None else case.follow(packet, 200)
+        first = case.add_packet(base, small=True)
+        case.stall(first.last_sample() + FIRST_MATRIX, stall)
+        middle = case.add_packet(case.follow(first, 1), small=True, near_deadline=True)
+        packet = case.add_packet(case.follow(middle, 1), small=True)
+        case.read(packet.last_sample() + 2600, "PACKETS")
+        case.read(packet.last_sample() + 2600, "DROPS")
+    return case
+
+
+def aborted_packet(case, base, long_chain, late_chain):
+    """A packet whose long field on one chain aborts it after its start, with one chain 4 cycles late."""
+    skews = [0, 0, 0, 0]
+    skews[late_chain] = 4
+    lengths = [FIELD_CYCLES] * CHAINS
+    lengths[long_chain] = FIELD_CYCLES + 2
+    return case.add_packet(base, tuple(skews), lengths=lengths, expect="dropped")
+
+
+def case_bin_reset(name="bin_reset", aborted_runs=(1, 3)):
+    """Bins of the packets after a core reset whose first packets are aborted."""
+    case = Case(name, 110)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+
+    # the initial reset, then one aborted packet
+    packet = aborted_packet(case, FIRST_FIELD, 3, 3)
+    for gap in (1, 1):
+        packet = case.add_packet(case.follow(packet, gap), (0, 2, 1, 0))
+    case.read(packet.last_sample() + 2600, "PACKETS")
+    read_drop_cause(case, packet.last_sample() + 2600)
+
+    # a reset in mid-run, then one or three aborted packets
+    for aborted in aborted_runs:
+        reset = packet.last_sample() + 2800
+        case.core_reset(reset, 5 + aborted)
+        case.configure(reset + 40, **WORKLOAD_CONFIG)
+        packet = None
+        for k in range(aborted):
+            base = reset + 300 if packet is None else case.follow(packet, 1)
+            packet = aborted_packet(case, base, k, (k + 2) % CHAINS)
+        packet = case.add_packet(case.follow(packet, 1), (3, 0, 1, 2))
+        case.read(packet.last_sample() + 2600, "PACKETS")
+        read_drop_cause(case, packet.last_sample() + 2600)
+        case.read(packet.last_sample() + 2600, "DROPS")
+    return case
+
+
+LACKING = (((0,), 1, (0, 0, 0, 0)), ((3,), 1, (0, 1, 2, 0)), ((0,), 2, (0, 0, 0, 0)))
+RUNNING_OFFSETS = range(-3, 4)
+SHORT_FIELDS = tuple((length, skew) for length in (1, 2, 3) for skew in range(length + 1, 5))
+
+
+def case_packet_grouping(name="packet_grouping", lacking=LACKING, offsets=RUNNING_OFFSETS, short=SHORT_FIELDS):
+    """Fields that belong to two packets where one chain's field is missing, short or still running."""
+    case = Case(name, 111)
+    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
+    packet = None
+
+    def record(last):
+        case.read(last + 200, "DROPS")
+        case.read(last + 200, "DROP_CAUSE")
+        case.read(last + 200, "PACKETS")
+
+    # a packet without one chain's field, then a good one after one or two low cycles
+    base = FIRST_FIELD
+    for missing, gap, skews in lacking:
+        first = case.add_packet(base, skews, missing=missing, expect="dropped")
+        packet = case.add_packet(case.follow(first, gap, skews), skews)
+        if missing == (0,) and gap == 1:
+            packet = case.add_packet(case.follow(packet, 1))
+        record(packet.last_sample() + 2600)
+        base = packet.last_sample() + 3000
+
+    # a packet of short fields whose chain 3 is still receiving when the next packet, malformed too, begins
+    for offset in offsets:
+        first = case.add_packet(base, (0, 0, 0, 4), lengths=(10, 10, 10, 2000), expect="dropped")
+        chain3 = base + 2005
+        others = base + 2004 + offset
+        low = min(chain3, others)
+        skews = (others - low, others - low, others - low, chain3 - low)
+        second = case.add_packet(low, skews, lengths=(3072, 5, 3072, 3072), expect="dropped")
+        record(second.last_sample())
+        base = second.last_sample() + 400
+
+    # short fields on chains 0 to 2 that end before chain 3 begins
+    for length, skew in short:
+        packet = case.add_packet(base, (0, 0, 0, skew), lengths=(length, length, length, 3072), expect="dropped")
+        record(packet.last_sample())
+        base = packet.last_sample() + 400
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_faults,
@@ -928,6 +1057,9 @@ CASE_BUILDERS = [
     case_axi_reset,
     case_saturation,
     case_threshold,
+    case_field_overlap,
+    case_bin_reset,
+    case_packet_grouping,
 ]
 
 

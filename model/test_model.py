@@ -2,7 +2,9 @@
 """Self-checks of the reference model."""
 
 import sys
+import tempfile
 import traceback
+from pathlib import Path
 
 import numpy as np
 
@@ -308,6 +310,105 @@ def test_drop_causes_in_cases():
         reads = [access.data for access in case.accesses
                  if access.register == "DROP_CAUSE" and access.op == gen_cases.OP_READ]
         assert reads == expected[case.name], (case.name, reads)
+
+
+# Cases of the fields that meet at the ports
+
+def register_reads(case, register):
+    return [access.data for access in case.accesses if access.register == register and access.op == gen_cases.OP_READ]
+
+
+def test_small_samples():
+    case = gen_cases.Case("small", 31)
+    case.configure(gen_cases.SETUP_CYCLE, row_shift=0, first=64, last=95, factor=0)
+    packet = case.add_packet(gen_cases.FIRST_FIELD, small=True)
+    case.run()
+    for chain in packet.samples:
+        assert chain.shape == (model.FIELD_SAMPLES, 2) and chain.min() == -1 and chain.max() == 1
+    assert packet.config.row_shift == 0 and packet.result.threshold == 0
+    assert packet.result.saturated_rows == [0, 0, 0, 0]
+
+
+def test_near_deadline():
+    # without the mark, a start this close to the deadline is refused
+    for near in (False, True):
+        case = gen_cases.Case("late", 32)
+        first = case.add_packet(gen_cases.FIRST_FIELD, small=True)
+        case.stall(first.last_sample() + gen_cases.FIRST_MATRIX, gen_cases.LATE_STALLS[0])
+        middle = case.add_packet(case.follow(first, 1), small=True, near_deadline=near)
+        last = case.add_packet(case.follow(middle, 1), small=True)
+        try:
+            case.run()
+        except AssertionError:
+            assert not near
+            continue
+        assert near
+        deadline = last.starts[0] + 1 + gen_cases.BEGIN_DEADLINE
+        assert middle.outcome == "done" and middle.start <= deadline
+        assert [p.outcome for p in case.packets] == ["done"] * 3
+
+
+def test_field_overlap_case():
+    case = gen_cases.case_field_overlap()
+    case.run()
+    assert all(packet.outcome == "done" for packet in case.packets)
+    assert len(case.packets) == 2 * len(gen_cases.OVERLAP_SKEWS) + 3 * len(gen_cases.LATE_STALLS)
+    for packet in case.packets:
+        assert packet.result.saturated_rows == [0, 0, 0, 0]
+        skew = [start - min(packet.starts) for start in packet.starts]
+        assert max(skew) <= gen_cases.MAX_SKEW
+    for previous, packet in zip(case.packets, case.packets[1:]):
+        gaps = {packet.starts[c] - previous.end(c) for c in range(model.CHAINS)}
+        if [start - previous.starts[0] for start in previous.starts] == [start - packet.starts[0] for start in packet.starts]:
+            assert gaps in ({1}, {200}), gaps
+    assert register_reads(case, "DROPS") == [0] * len(gen_cases.LATE_STALLS)
+
+
+def test_bin_reset_case():
+    case = gen_cases.case_bin_reset()
+    case.run()
+    outcomes = [packet.outcome for packet in case.packets]
+    assert outcomes == ["dropped", "done", "done", "dropped", "done", "dropped", "dropped", "dropped", "done"]
+    for packet in case.packets:
+        if packet.outcome == "dropped":
+            assert packet.cause == model.DROP_ABORT
+    assert register_reads(case, "DROP_CAUSE") == [model.DROP_ABORT] * 3
+    assert register_reads(case, "DROPS") == [1, 3]
+    assert register_reads(case, "PACKETS") == [2, 1, 1]
+
+    # every packet that gives matrices lists bins 0 to 127 in order
+    with tempfile.TemporaryDirectory() as folder:
+        case.write_files(Path(folder))
+        lines = (Path(folder) / "expected.hex").read_text().split()
+    bins = [int(line[2:4], 16) for line in lines]
+    assert bins == list(range(model.BINS)) * 4
+
+
+def test_packet_grouping_case():
+    case = gen_cases.case_packet_grouping()
+    case.run()
+    drops = []
+    packets = []
+    dropped = 0
+    done = 0
+    for missing, gap, _ in gen_cases.LACKING:
+        dropped += 1
+        done += 2 if (missing, gap) == ((0,), 1) else 1
+        drops.append(dropped)
+        packets.append(done)
+    for _ in gen_cases.RUNNING_OFFSETS:
+        dropped += 2
+        drops.append(dropped)
+        packets.append(done)
+    for _ in gen_cases.SHORT_FIELDS:
+        dropped += 1
+        drops.append(dropped)
+        packets.append(done)
+    assert register_reads(case, "DROPS") == drops
+    assert register_reads(case, "PACKETS") == packets
+    assert set(register_reads(case, "DROP_CAUSE")) == {model.DROP_ARRIVAL}
+    assert len(gen_cases.SHORT_FIELDS) == 6 and all(skew > length for length, skew in gen_cases.SHORT_FIELDS)
+    assert list(gen_cases.RUNNING_OFFSETS) == [-3, -2, -1, 0, 1, 2, 3]
 
 
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

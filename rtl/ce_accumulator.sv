@@ -2,7 +2,9 @@
 // Bank p takes lane (m + p) mod 3 with m = (k + 2) mod 3. When m + p wraps past lane 2 the tap is in the
 // next cycle's samples, so that bank runs one cycle behind the others on the previous window position.
 // Each bank does read, register, add, register, write, and sub-block 0 writes without reading. The add
-// also completes the correlator's stage 8, and the cover pass shares the read port and read registers.
+// also completes the correlator's stage 8, and the cover pass shares the read port and read registers. The
+// window's own address goes down the pipeline in a register of its own, because a sub-block 0 window of the
+// next field may be issued in a cycle of the cover pass, whose address then holds the read port.
 module ce_accumulator (
   input  logic         clk,
   input  logic         rst_n,
@@ -92,6 +94,7 @@ module ce_accumulator (
     // Read stage
     logic       read_enable;
     logic [6:0] read_address;
+    logic [6:0] window_address;
     logic       read_accumulate;
     logic       read_first;
     logic       read_use_b;
@@ -115,6 +118,7 @@ module ce_accumulator (
         read_address <= late_address;
       else
         read_address <= {window_repetition, window_group};
+      window_address <= select_late ? late_address : {window_repetition, window_group};
       read_first <= subblock == 3'd0;
       read_use_b <= SUBBLOCK_USES_GB[subblock];
       read_negate <= SUBBLOCK_NEGATIVE[subblock];
@@ -144,7 +148,7 @@ module ce_accumulator (
       data_use_b <= read_use_b;
       data_negate <= read_negate;
       data_lane <= read_lane;
-      data_address <= read_address;
+      data_address <= window_address;
     end
 
     logic [63:0]                 bank_data;

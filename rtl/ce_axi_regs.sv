@@ -8,6 +8,7 @@ module ce_axi_regs (
   input  logic        clk,
   input  logic        aclk,
   input  logic        core_rst_n,
+  input  logic [1:0]  core_rst_ahead,
   input  logic        axi_rst_n,
 
   input  logic [7:0]  s_axi_awaddr,
@@ -61,6 +62,7 @@ module ce_axi_regs (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // AXI channel state (aclk)
+  logic        core_free;
   logic        aw_able;
   logic        w_able;
   logic        ar_able;
@@ -117,14 +119,19 @@ module ce_axi_regs (
   assign rvalid_next = read_request | (s_axi_rvalid & ~s_axi_rready);
 
   // The ready flags are registered, because the port budgets leave no time for a
-  // path from valid to ready. The core reset reaches them at the next aclk edge.
-  // During the AXI reset they follow the core reset while the port gates them
-  // with the AXI reset, so a request in the first cycle after it is taken at once.
+  // path from valid to ready. core_rst_ahead[0] and [1] are core_rst_n as it will be
+  // one and two clk cycles later, so at an aclk edge the flags see whether the
+  // register logic is in reset in either clk cycle of the aclk cycle that begins,
+  // and are low in every aclk cycle in which it is. During the AXI reset they follow
+  // the core reset while the port gates them with the AXI reset, so a request in the
+  // first cycle after it is taken at once.
+  assign core_free = &core_rst_ahead;
+
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
-      aw_able <= core_rst_n;
-      w_able <= core_rst_n;
-      ar_able <= core_rst_n;
+      aw_able <= core_free;
+      w_able <= core_free;
+      ar_able <= core_free;
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -134,9 +141,9 @@ module ce_axi_regs (
       bresp_error <= 1'b0;
       rresp_error <= 1'b0;
     end else begin
-      aw_able <= core_rst_n & ~aw_held_next & ~bvalid_next;
-      w_able <= core_rst_n & ~w_held_next & ~bvalid_next;
-      ar_able <= core_rst_n & ~ar_taken & ~rvalid_next;
+      aw_able <= core_free & ~aw_held_next & ~bvalid_next;
+      w_able <= core_free & ~w_held_next & ~bvalid_next;
+      ar_able <= core_free & ~ar_taken & ~rvalid_next;
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       s_axi_bvalid <= bvalid_next;

@@ -1,7 +1,8 @@
 // Matrix merge. Each chain's rows are registered at the partition's inner edge,
 // cross the spine through one more register for the northern chains, and queue in
 // an 8-row FIFO. The four FIFOs are popped together into the output register,
-// which numbers the matrices of a packet and flags rows of different parity.
+// which numbers the matrices of a packet and flags rows of different parity. The
+// first matrix after reset is bin 0 whatever its parity, since no matrix precedes it.
 module ce_merge (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +36,7 @@ module ce_merge (
   logic         parity_change;
   logic         parity_mismatch;
   logic         last_parity;
+  logic         matrix_sent;
   logic         matrix_clk;
 
   for (genvar chain = 0; chain < 4; chain++) begin : g_chain
@@ -113,7 +115,7 @@ module ce_merge (
   assign pop = ~(|fifo_empty) & (~mat_valid | mat_ready);
 
   // Chain 0's parity numbers the matrices.
-  assign parity_change = head[0][128] != last_parity;
+  assign parity_change = head[0][128] != last_parity || !matrix_sent;
   assign parity_mismatch = head[0][128] != head[1][128] || head[0][128] != head[2][128] || head[0][128] != head[3][128];
 
   always_ff @(posedge clk) begin
@@ -121,12 +123,14 @@ module ce_merge (
       mat_valid <= 1'b0;
       mat_bin <= 7'd0;
       last_parity <= 1'b0;
+      matrix_sent <= 1'b0;
       packet_done <= 1'b0;
       parity_error <= 1'b0;
     end else begin
       mat_valid <= pop | (mat_valid & ~mat_ready);
       if (pop) begin
         last_parity <= head[0][128];
+        matrix_sent <= 1'b1;
         mat_bin <= parity_change ? 7'd0 : mat_bin + 7'd1;
       end
       packet_done <= mat_valid && mat_ready && mat_bin == 7'd127;

@@ -1,9 +1,14 @@
-// Packet control and noise-floor combiner. For each chain we remember whether its
-// current field is being received and which packet its ready report belongs to:
-// the arriving one while the 8-cycle ready window is open, then the waiting one,
-// then the running one. Errors are charged to that packet, so running, waiting and
-// arriving packets can overlap and each drop is counted once. After a start, the
-// four noise levels are averaged, scaled by the packet's factor and returned as
+// Packet control and noise-floor combiner. Fields are grouped into packets by their
+// start: an nf_begin opens a new arriving packet unless one was opened within the
+// last 8 cycles, and every field begun in that span belongs to it. Two arriving
+// packets may overlap, the last cycles of one field and the start of the next, so
+// each carries one of two arrival numbers with its own ready window and its own
+// failed flag. For each chain we remember the number of its current field, whether
+// that field is still being received, and which packet its ready report belongs
+// to: the arriving one while its 8-cycle ready window is open, then the waiting
+// one, then the running one. Errors are charged to that packet, so running, waiting
+// and arriving packets can overlap and each drop is counted once. After a start,
+// the four noise levels are averaged, scaled by the packet's factor and returned as
 // one threshold.
 module ce_noise_combiner (
   input  logic         clk,
@@ -32,7 +37,8 @@ module ce_noise_combiner (
   localparam logic [1:0] REPORT_WAITING = 2'd2;
   localparam logic [1:0] REPORT_RUNNING = 2'd3;
 
-  // Ready reports up to 8 cycles after the first one complete a packet.
+  // Ready reports up to 8 cycles after the first one complete a packet, and fields
+  // begun up to 8 cycles after its first one belong to it.
   localparam logic [3:0] WINDOW_LAST = 4'd8;
 
   // A waiting packet must be started by the 15th cycle after the registered
@@ -49,35 +55,45 @@ module ce_noise_combiner (
 
   // Packet state
   logic [3:0]  receiving;
+  logic [3:0]  field_number;
   logic [1:0]  report [4];
-  logic        window_open;
-  logic [3:0]  window_age;
-  logic        arrival_failed;
+  logic        begin_open;
+  logic [3:0]  begin_age;
+  logic        arrival_number;
+  logic [1:0]  window_open;
+  logic [3:0]  window_age [2];
+  logic [1:0]  arrival_failed;
   logic        waiting;
   logic        deadline_active;
   logic [3:0]  deadline_age;
   logic        running;
   logic        busy_seen;
 
+  logic        open_arrival;
+  logic        begin_number;
   logic [3:0]  in_window;
   logic [3:0]  in_waiting;
   logic [3:0]  in_running;
-  logic        arriving_error;
+  logic [3:0]  ready_live;
+  logic [3:0]  of_number [2];
+  logic [1:0]  reopened;
+  logic [1:0]  orphaned;
+  logic [1:0]  arriving_error;
   logic        waiting_error;
   logic        running_error;
-  logic        window_complete;
-  logic        window_expired;
-  logic        window_close;
+  logic [1:0]  window_complete;
+  logic [1:0]  window_expired;
+  logic [1:0]  window_close;
+  logic [1:0]  arrival_left;
+  logic [1:0]  arrival_drop;
   logic        arriving_drop;
-  logic        now_waiting;
-  logic        new_arrival;
+  logic [1:0]  now_waiting;
   logic        deadline_expired;
   logic        waiting_drop;
   logic        partitions_idle;
   logic        running_done;
   logic        start_now;
   logic        abort_now;
-  logic [1:0]  report_after_window;
 
   // Threshold pipeline
   logic [15:0] factor_copy;
@@ -120,7 +136,12 @@ module ce_noise_combiner (
     end
   end
 
-  // Owner of each chain's report
+  // Grouping by start: the arrival number of the fields that begin in this cycle
+  assign open_arrival = (|begin_q) & ~begin_open;
+  assign begin_number = open_arrival ? ~arrival_number : arrival_number;
+
+  // Owner of each chain's report. A ready report counts only for a field that is
+  // still being received, not for one whose packet has already gone.
   always_comb begin
     for (int chain = 0; chain < 4; chain++) begin
       in_window[chain] = report[chain] == REPORT_WINDOW;
@@ -129,18 +150,37 @@ module ce_noise_combiner (
     end
   end
 
-  assign arriving_error = |(error_q & (receiving | in_window));
+  assign ready_live = ready_q & receiving;
+  assign of_number[0] = ~field_number;
+  assign of_number[1] = field_number;
+
   assign waiting_error = |(error_q & in_waiting);
   assign running_error = |(error_q & in_running);
 
-  // Ready window of the arriving packet
-  assign window_complete = &(in_window | ready_q);
-  assign window_expired = window_open && window_age == WINDOW_LAST && !window_complete;
-  assign window_close = window_complete | window_expired;
-  assign arriving_drop = (arriving_error | window_expired) & ~arrival_failed;
-  assign now_waiting = window_complete & ~arriving_error & ~arrival_failed;
-  assign new_arrival = (|begin_q) & ~(|receiving) & ~window_open;
-  assign report_after_window = now_waiting ? REPORT_WAITING : REPORT_NONE;
+  // Arriving packets, one for each arrival number. An arrival number is opened
+  // again only once the packet that last had it can no longer complete: some chain
+  // has begun two newer fields since. If that packet still has a field, it is
+  // dropped then, unless it has already failed.
+  for (genvar number = 0; number < 2; number++) begin : g_arrival
+    logic [3:0] window_members;
+    logic [3:0] members;
+
+    assign window_members = in_window & of_number[number];
+    assign members = (receiving | in_window) & of_number[number];
+    assign reopened[number] = open_arrival & (begin_number == 1'(number));
+    assign arriving_error[number] = |(error_q & members);
+    assign window_complete[number] = &(window_members | (ready_live & of_number[number]));
+    assign window_expired[number] = window_open[number] && window_age[number] == WINDOW_LAST
+                                    && !window_complete[number];
+    assign window_close[number] = window_complete[number] | window_expired[number];
+    assign orphaned[number] = reopened[number] & ~window_complete[number];
+    assign arrival_left[number] = orphaned[number] & (|members);
+    assign arrival_drop[number] = (arriving_error[number] | window_expired[number] | arrival_left[number])
+                                  & ~arrival_failed[number];
+    assign now_waiting[number] = window_complete[number] & ~arriving_error[number] & ~arrival_failed[number];
+  end
+
+  assign arriving_drop = |arrival_drop;
 
   // Waiting and running packets
   assign deadline_expired = deadline_active && deadline_age == DEADLINE_LAST;
@@ -157,6 +197,7 @@ module ce_noise_combiner (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       receiving <= 4'd0;
+      field_number <= 4'd0;
       for (int chain = 0; chain < 4; chain++) begin
         report[chain] <= REPORT_NONE;
       end
@@ -164,18 +205,31 @@ module ce_noise_combiner (
       for (int chain = 0; chain < 4; chain++) begin
         if (begin_q[chain]) begin
           receiving[chain] <= 1'b1;
+          field_number[chain] <= begin_number;
           report[chain] <= REPORT_NONE;
-        end else if (ready_q[chain]) begin
+        end else if (orphaned[field_number[chain]] && (receiving[chain] || in_window[chain])) begin
+          // The field's packet has gone: its later reports and errors count for nothing.
           receiving[chain] <= 1'b0;
-          report[chain] <= window_close ? report_after_window : REPORT_WINDOW;
+          if (in_window[chain]) begin
+            report[chain] <= REPORT_NONE;
+          end
+        end else if (ready_live[chain]) begin
+          receiving[chain] <= 1'b0;
+          if (!window_close[field_number[chain]]) begin
+            report[chain] <= REPORT_WINDOW;
+          end else if (now_waiting[field_number[chain]]) begin
+            report[chain] <= REPORT_WAITING;
+          end else begin
+            report[chain] <= REPORT_NONE;
+          end
         end else begin
           if (error_q[chain]) begin
             receiving[chain] <= 1'b0;
           end
           case (report[chain])
             REPORT_WINDOW: begin
-              if (window_close) begin
-                report[chain] <= report_after_window;
+              if (window_close[field_number[chain]]) begin
+                report[chain] <= now_waiting[field_number[chain]] ? REPORT_WAITING : REPORT_NONE;
               end
             end
             REPORT_WAITING: begin
@@ -198,30 +252,47 @@ module ce_noise_combiner (
     end
   end
 
-  // Arriving packet
+  // Arriving packets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_open <= 1'b0;
-      arrival_failed <= 1'b0;
+      begin_open <= 1'b0;
+      arrival_number <= 1'b0;
+      window_open <= 2'd0;
+      arrival_failed <= 2'd0;
     end else begin
-      if (window_close) begin
-        window_open <= 1'b0;
-      end else if (|ready_q) begin
-        window_open <= 1'b1;
+      if (open_arrival) begin
+        begin_open <= 1'b1;
+        arrival_number <= begin_number;
+      end else if (begin_age == WINDOW_LAST) begin
+        begin_open <= 1'b0;
       end
-      if (new_arrival) begin
-        arrival_failed <= 1'b0;
-      end else if (arriving_drop) begin
-        arrival_failed <= 1'b1;
+      for (int number = 0; number < 2; number++) begin
+        if (window_close[number] || reopened[number]) begin
+          window_open[number] <= 1'b0;
+        end else if (|(ready_live & of_number[number])) begin
+          window_open[number] <= 1'b1;
+        end
+        if (reopened[number]) begin
+          arrival_failed[number] <= 1'b0;
+        end else if (arrival_drop[number]) begin
+          arrival_failed[number] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!window_open) begin
-      window_age <= 4'd1;
+    if (!begin_open) begin
+      begin_age <= 4'd1;
     end else begin
-      window_age <= window_age + 4'd1;
+      begin_age <= begin_age + 4'd1;
+    end
+    for (int number = 0; number < 2; number++) begin
+      if (!window_open[number]) begin
+        window_age[number] <= 4'd1;
+      end else begin
+        window_age[number] <= window_age[number] + 4'd1;
+      end
     end
   end
 
@@ -231,7 +302,7 @@ module ce_noise_combiner (
       waiting <= 1'b0;
       deadline_active <= 1'b0;
     end else begin
-      if (now_waiting) begin
+      if (|now_waiting) begin
         waiting <= 1'b1;
       end else if (start_now || waiting_drop) begin
         waiting <= 1'b0;
@@ -267,7 +338,10 @@ module ce_noise_combiner (
     end
   end
 
-  // Commands, drop count and drop causes
+  // Commands, drop count and drop causes. At most three packets are dropped in one
+  // cycle: the two arriving ones and either the waiting or the running one, since a
+  // running packet's errors come only before its chains begin the field that a
+  // waiting packet needs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nf_start <= 1'b0;
@@ -277,7 +351,7 @@ module ce_noise_combiner (
     end else begin
       nf_start <= start_now;
       nf_abort <= abort_now;
-      drop_count <= 2'(arriving_drop) + 2'(waiting_drop) + 2'(abort_now);
+      drop_count <= 2'(arrival_drop[0]) + 2'(arrival_drop[1]) + 2'(waiting_drop) + 2'(abort_now);
       drop_cause <= {abort_now, waiting_drop, arriving_drop};
     end
   end

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_first
 );
 
   logic first_stage;
@@ -16,5 +17,8 @@ module reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : second_stage;
+
+  // The first stage tells a clock cycle ahead of rst_n_out what the reset will be.
+  assign rst_n_first = test_mode ? rst_n_in : first_stage;
 
 endmodule

@@ -33,8 +33,8 @@ module axi_lite_checker (
 );
 
   // Reset latencies from the port to the logic, in cycles of each reset's own clock. The core reset reaches
-  // every clk flop in exactly CORE_RESET_LATENCY cycles, and the registered ready flags take it at the next
-  // aclk edge. The channel logic takes the AXI reset in exactly AXI_RESET_LATENCY aclk cycles.
+  // every clk flop, the register logic's among them, in exactly CORE_RESET_LATENCY cycles. The channel logic
+  // takes the AXI reset in exactly AXI_RESET_LATENCY aclk cycles.
   localparam int CORE_RESET_LATENCY = 3;
   localparam int AXI_RESET_LATENCY = 2;
 
@@ -112,6 +112,7 @@ module axi_lite_checker (
     bit axi_inside;
     bit axi_before;
     bit core_inside;
+    bit core_recent;
     bit settled;
     bit write_response;
     bit read_response;
@@ -131,11 +132,12 @@ module axi_lite_checker (
     else
       axi_low++;
 
-    // The channel logic is in reset at this edge, or was at the previous one. The ready flags were registered
-    // at the previous aclk edge, two clk cycles back, from the core reset of that edge.
+    // The channel logic is in reset at this edge, or was at the previous one. The register logic is in the
+    // core reset in the clk cycle that this edge ends, and was in it within the last two cycles.
     axi_inside = axi_history[AXI_RESET_LATENCY];
     axi_before = axi_history[AXI_RESET_LATENCY + 1];
-    core_inside = core_history[CORE_RESET_LATENCY + 2];
+    core_inside = core_history[CORE_RESET_LATENCY];
+    core_recent = |core_history[CORE_RESET_LATENCY +: 3];
 
     // Nothing is judged before both resets have acted.
     core_seen = core_seen || core_low > 3;
@@ -229,8 +231,9 @@ module axi_lite_checker (
     if (read_taken && read_pending && !read_response)
       fail($sformatf("read of 0x%02h accepted while a read response is pending", araddr));
 
-    // A request with nothing pending and neither reset holding the port is accepted at once.
-    settled = !axi_inside && !core_inside;
+    // A request with nothing pending and neither reset holding the port is accepted at once. After the core
+    // reset the port gets one aclk cycle to raise its readies.
+    settled = !axi_inside && !core_recent;
     if (settled && awvalid && wvalid && !write_taken && !write_pending)
       fail($sformatf("write to 0x%02h not accepted in the cycle it was presented", awaddr));
     if (settled && arvalid && !read_taken && !read_pending)

@@ -4,7 +4,7 @@
 
 module desna_ce_tb;
 
-  localparam int MAX_LINES = 65536;
+  localparam int MAX_LINES = 131072;
   localparam int MAX_MATRICES = 8192;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_PACKETS = 256;
@@ -1687,7 +1687,6 @@ module desna_ce_tb;
     sweep_clears();
     missing_chain();
 
-    // The workload packet must be the first to start after reset, so that its parity starts the bins at 0
     drop_waiting();
 
     // All three bits, then each reset alone
@@ -1715,6 +1714,103 @@ module desna_ce_tb;
     end_run("");
   endtask
 
+  // Directed run of AXI requests at a core reset
+
+  function automatic int aclk_edge_from(input int edge_cycle);
+    return edge_cycle + edge_cycle % 2;
+  endfunction
+
+  // rst_n is low for length cycles from cycle from, and a write of 0x11 to ROW_SHIFT and a read of ID are
+  // presented from cycle from + offset. Neither may be accepted at an aclk edge that ends a cycle in which the
+  // register logic is in the core reset, and the write counts only if it is accepted after that reset.
+  task automatic request_at_reset(input int from, input int length, input int offset, inout int earlier,
+                                  inout int later);
+    int rise;
+    int inside_first;
+    int inside_last;
+    int presented;
+    int limit;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_lost;
+    bit read_lost;
+    int write_accepted;
+    int read_accepted;
+
+    rise = from + length;
+    inside_first = from + CORE_RESET_LATENCY;
+    inside_last = rise + CORE_RESET_LATENCY - 1;
+    presented = from + offset;
+    limit = aclk_edge_from(rise + CORE_RESET_LATENCY + 2);
+    if (aclk_edge_from(presented) > limit)
+      limit = aclk_edge_from(presented);
+    schedule_core_reset(from, length);
+
+    while (edge_number + 1 < presented) begin
+      @(posedge clk);
+      #(drive_delay_ns);
+    end
+    fork
+      axi_write(ROW_SHIFT, 32'h0000_0011, 4'hF, 0, write_response, write_lost, write_accepted);
+      axi_read(ID, 0, data, read_response, read_lost, read_accepted);
+    join
+
+    if (write_accepted >= inside_first && write_accepted <= inside_last)
+      report_error($sformatf("write presented at %0d accepted at %0d, with the register logic in reset from %0d to %0d",
+                             presented, write_accepted, inside_first, inside_last));
+    if (read_accepted >= inside_first && read_accepted <= inside_last)
+      report_error($sformatf("read presented at %0d accepted at %0d, with the register logic in reset from %0d to %0d",
+                             presented, read_accepted, inside_first, inside_last));
+    if (write_accepted > limit || read_accepted > limit)
+      report_error($sformatf("requests presented at %0d accepted at %0d (write) and %0d (read), limit %0d", presented,
+                             write_accepted, read_accepted, limit));
+    if (write_lost || write_response !== OKAY)
+      report_error($sformatf("write presented at %0d: lost %b, response %0d", presented, write_lost, write_response));
+    if (read_lost || read_response !== OKAY || data !== RESET_VALUE[0])
+      report_error($sformatf("read of ID presented at %0d: lost %b, response %0d, data %h", presented, read_lost,
+                             read_response, data));
+
+    wait_until(rise + 16);
+    if (write_accepted > inside_last) begin
+      expect_read(ROW_SHIFT, 32'h0000_0011, OKAY);
+      later++;
+    end
+    else if (write_accepted < inside_first) begin
+      expect_read(ROW_SHIFT, RESET_VALUE[1], OKAY);
+      earlier++;
+    end
+  endtask
+
+  // Resets of 3, 4, 5 and 8 cycles in both aclk phases, with requests presented in every cycle from the fall
+  // until the first after the register logic leaves reset, and a few more
+  task automatic axi_core_reset_directed();
+    int lengths [4];
+    int from;
+    int earlier;
+    int later;
+    int trials;
+
+    lengths = '{3, 4, 5, 8};
+    earlier = 0;
+    later = 0;
+    trials = 0;
+    wait_until(16);
+    for (int phase = 0; phase < 2; phase++)
+      foreach (lengths[i])
+        for (int offset = 0; offset <= lengths[i] + CORE_RESET_LATENCY + 4; offset++) begin
+          from = aclk_edge_from(next_aclk_edge() + 20) + phase;
+          request_at_reset(from, lengths[i], offset, earlier, later);
+          trials++;
+        end
+    $display("note cycle %0d: %0d requests at a core reset, writes accepted %0d before it acted and %0d after it",
+             cycle, trials, earlier, later);
+    if (later == 0 || trials != earlier + later)
+      report_error($sformatf("of %0d writes, %0d were accepted before the reset and %0d after it", trials, earlier,
+                             later));
+    end_run("");
+  endtask
+
   task automatic setup_directed();
     stimulus_lines = MAX_LINES;
     for (int k = 0; k < MAX_LINES; k++)
@@ -1739,7 +1835,7 @@ module desna_ce_tb;
     void'($value$plusargs("tree=%s", tree));
     drive_delay_ns = period_ns / 8.0;
 
-    if (case_name == "axi" || case_name == "drop_cause")
+    if (case_name == "axi" || case_name == "drop_cause" || case_name == "axi_core_reset")
       setup_directed();
     else
       load_case();
@@ -1758,6 +1854,8 @@ module desna_ce_tb;
       axi_directed();
     else if (case_name == "drop_cause")
       drop_cause_directed();
+    else if (case_name == "axi_core_reset")
+      axi_core_reset_directed();
     else
       run_case();
   end

@@ -9,7 +9,8 @@ set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_DIR:-$root/build/bench}
-cases="workload faults stall config core_reset axi_reset saturation low_shift threshold axi drop_cause parity_faults"
+cases="workload faults stall config core_reset axi_reset saturation low_shift threshold axi drop_cause field_overlap
+bin_reset packet_grouping axi_core_reset parity_faults"
 period=0.85227
 
 cd "$root"
@@ -59,7 +60,7 @@ for name in $cases; do
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict"
-  printf '%-14s %8s s  %s\n' "$name" "$seconds" "$verdict"
+  printf '%-16s %8s s  %s\n' "$name" "$seconds" "$verdict"
   grep -m 5 '^ERROR' "$log" | sed 's/^/    /'
   grep '^FIGURE' "$log" | sed 's/^/    /'
   case $verdict in "BENCH PASS") ;; *) status=1 ;; esac

@@ -360,17 +360,22 @@ module desna_ce_top_tb;
     end
   end
 
-  // No ready may be high at an aclk edge during the AXI reset, or once the core reset has been seen at an
-  // earlier aclk edge. The ready flags are aclk registers, so they follow the core reset one aclk edge late.
-  logic core_seen_low = 1'b0;
+  // No ready may be high at an aclk edge during the AXI reset, or at one that ends a clk cycle in which the
+  // register logic is in the core reset, which is from three clk cycles after rst_n falls until three after
+  // it rises. Bit i of rst_low_edges is set when rst_n was low at the clk edge i + 1 edges back.
+  logic [2:0] rst_low_edges = '0;
+  int         ready_window_edges = 0;
 
-  always @(posedge aclk) begin
-    if (!dut.axi_rst_n) begin
-      check(!awready && !wready && !arready, "ready high during the AXI reset");
-    end else if (!dut.core_rst_n && core_seen_low) begin
-      check(!awready && !wready && !arready, "ready high during the core reset");
+  always @(posedge clk) begin
+    if (aclk) begin
+      if (!dut.axi_rst_n) begin
+        check(!awready && !wready && !arready, "ready high during the AXI reset");
+      end else if (rst_low_edges[2]) begin
+        check(!awready && !wready && !arready, "ready high during the core reset");
+        ready_window_edges++;
+      end
     end
-    core_seen_low = !dut.core_rst_n;
+    rst_low_edges = {rst_low_edges[1:0], !rst_n};
   end
 
   // Symbol bus: exactly two cycles, valid cleared by the core reset
@@ -1135,6 +1140,36 @@ module desna_ce_top_tb;
     expect_register(ADDRESS_PACKETS, 32'h1);
   endtask
 
+  // Core resets of 3, 4, 5 and 8 cycles in both aclk phases, with the port idle so that the readies would be
+  // high without the reset
+  task automatic test_ready_window();
+    int lengths [4];
+    int checked;
+    $display("ready window");
+    lengths = '{3, 4, 5, 8};
+    checked = ready_window_edges;
+    for (int phase = 0; phase < 2; phase++) begin
+      foreach (lengths[i]) begin
+        @(posedge aclk);
+        if (phase == 1) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(lengths[i]);
+        rst_n = 1'b1;
+        wait_cycles(8);
+        check(awready && wready && arready, "readies low after the core reset");
+      end
+    end
+    check(ready_window_edges - checked >= 16, $sformatf("readies judged at %0d aclk edges of the core reset",
+                                                        ready_window_edges - checked));
+    expected_tags.delete();
+    expected_rows.delete();
+    expected_bin = 0;
+    schedule.delete();
+  endtask
+
   initial begin
     errors = 0;
     rst_n = 1'b0;
@@ -1183,6 +1218,7 @@ module desna_ce_top_tb;
     test_core_reset();
     core_reset();
     test_axi_reset();
+    test_ready_window();
 
     wait_cycles(20);
     check(symbol_checks > 1000, "symbol bus not checked");
