@@ -133,10 +133,10 @@ module axi_lite_checker (
       axi_low++;
 
     // The channel logic is in reset at this edge, or was at the previous one. The register logic is in the
-    // core reset in the clk cycle that this edge ends, and was in it within the last two cycles.
+    // core reset in one of the two clk cycles that this aclk edge ends, and was in it within the last three.
     axi_inside = axi_history[AXI_RESET_LATENCY];
     axi_before = axi_history[AXI_RESET_LATENCY + 1];
-    core_inside = core_history[CORE_RESET_LATENCY];
+    core_inside = |core_history[CORE_RESET_LATENCY +: 2];
     core_recent = |core_history[CORE_RESET_LATENCY +: 3];
 
     // Nothing is judged before both resets have acted.
