@@ -111,15 +111,16 @@ Second review
        repetition 0. The matrices are wrong without a flag.
      - serious
      - Partitions report each field's begin. A waiting packet must start within 16 cycles of the first begin of a
-       newer field or it is dropped. The stall tolerance is derived again from that deadline (about 950 cycles of
-       ``mat_ready`` low with fields back to back).
+       newer field or it is dropped. The stall tolerance follows from that deadline (*Desna-CE specification*,
+       "Matrix stall tolerance").
      - bench run ``stall``
    * - 15
      - One abort signal could not say which of the overlapping packets to drop.
      - serious
      - The partitions frame their own fields, so a waiting or arriving packet is dropped in the top alone by not
-       starting it. ``nf_abort`` stops only the running packet, and the only error that can reach it is a long field
-       found 11 cycles after its ready report. The specification states which packet each cause removes.
+       starting it. ``nf_abort`` stops only the running packet, and the only errors that can reach it come from the
+       last cycles of its own field, after the ready report. The specification states which packet each cause
+       removes.
      - bench run ``faults`` (early end, missing chain, long field after the start)
    * - 16
      - An asynchronous reset assertion reached synchronous-reset flops at an arbitrary time while the other domain
@@ -132,8 +133,10 @@ Second review
      - AXI writes were accepted and lost while only the core was in reset, and it was unclear whether ``aresetn``
        alone cleared the configuration.
      - moderate
-     - The AXI ready outputs stay low while either reset is asserted. ``aresetn`` alone clears only the channel
-       logic and keeps the configuration.
+     - The AXI ready outputs are low while the channel logic is in the AXI reset, and at every ``aclk`` edge that
+       ends an ``aclk`` cycle in which the register logic is in the core reset, so a request presented then is
+       taken after the reset has ended. ``aresetn`` alone clears only the channel logic and keeps the
+       configuration.
      - bench runs ``core_reset`` and ``axi_reset``
 
 Review after the first full pass

@@ -68,7 +68,7 @@ Matrix output
 and ``mat_data`` and ``mat_bin`` do not change while ``mat_valid`` is high and ``mat_ready`` low. Each packet gives
 128 matrices, bins 0 to 127 in order. With ``mat_ready`` high, the last matrix of a packet leaves within 2,400
 cycles of the packet's last sample. ``mat_ready`` may be low at any time. A long stall holds the running packet
-and can make the next one be dropped (see the specification, matrix stall tolerance).
+and can make the next one be dropped (*Desna-CE specification*, "Matrix stall tolerance").
 
 Symbol bus
 ~~~~~~~~~~
@@ -86,15 +86,14 @@ have been taken, in the same cycle or in different ones. The write response foll
 write address or data is taken until the response has been accepted. A read is accepted when ``s_axi_arvalid`` and
 ``s_axi_arready`` are high, and its data follows two cycles later, because the register values are sampled on
 ``clk`` at the edge where a write accepted in the same cycle would take effect. A read and a write may be accepted
-in the same cycle. The ready outputs are low while the AXI reset is asserted. They follow the core reset one
-``aclk`` edge after it is asserted inside, so they are low from at most four ``clk`` cycles after ``rst_n`` falls
-until the core reset has ended. A request accepted in that last cycle completes with OKAY, and a write may be
-lost.
+in the same cycle. The ready outputs are low while the AXI reset is asserted inside. They are also low at every
+``aclk`` edge that ends an ``aclk`` cycle in which the register logic is in the core reset, that is from three
+``clk`` cycles after ``rst_n`` falls until three ``clk`` cycles after it rises. A request presented then is taken
+after the reset has ended.
 
 Responses are OKAY (0) for every mapped address and SLVERR (2) for an unmapped one. A read of an unmapped
-address returns 0. The address is a byte address, and bits [1:0] are ignored. In release 1.1 the last mapped
-address is 0x24 (THRESHOLD). Release 1.2 maps 0x28 (DROP_CAUSE), which then answers OKAY, and every address
-from 0x2C up still answers SLVERR.
+address returns 0. The address is a byte address, and bits [1:0] are ignored. The last mapped address is 0x28
+(DROP_CAUSE), so every address from 0x2C up answers SLVERR.
 
 Registers
 ---------
@@ -102,33 +101,34 @@ Registers
 ========  ==============  ======  ==========  ===================================================================
 offset    name            access  reset       contents
 ========  ==============  ======  ==========  ===================================================================
-0x00      ID              RO      by release  block identifier and version, 0x44430001 in release 1.1 and
-                                              0x44430002 in release 1.2
+0x00      ID              RO      0x44430002  block identifier and version
 0x04      ROW_SHIFT       RW      0x00000008  [4:0] rounding shift of the row output, 0 to 16 (17 to 31 act as 16)
 0x08      NOISE_RANGE     RW      0x005F0040  [6:0] first noise tap, [22:16] last noise tap
 0x0C      NOISE_FACTOR    RW      0x00000100  [15:0] threshold factor, unsigned 8.8
-0x10      STATUS          RO      0x00000000  [0] a packet is running, [1] a packet is waiting
+0x10      STATUS          RO      0x00000000  [0] a packet is running, [1] a packet is waiting. Bit 0 falls once the
+                                              partitions have passed the packet's last rows to the merge, while up
+                                              to 9 of its matrices (bins 119 to 127) may still be waiting to leave
 0x14      PACKETS         RC      0           packets whose last matrix has left, wraps at 2**32
 0x18      DROPS           RC      0           dropped packets, saturates at 0xFFFF
 0x1C      SATURATIONS     RC      0           saturated rows, all chains together, saturates at 0xFFFF
 0x20      PARITY_ERRORS   RC      0           matrices whose four rows differ in parity, saturates at 0xFFFF
 0x24      THRESHOLD       RO      0           the last threshold sent to the partitions
-0x28      DROP_CAUSE      RC      0           causes of the drops since the last clear, release 1.2 only
+0x28      DROP_CAUSE      RC      0           causes of the drops since the last clear
 ========  ==============  ======  ==========  ===================================================================
 
 RW bits not listed read as 0 and ignore writes. Writes honour ``s_axi_wstrb`` byte by byte. RO registers ignore
 writes and respond OKAY. An RC register (a counter or DROP_CAUSE) is cleared by any write to it, whatever the
 data and strobes.
 
-Release 1.2 adds DROP_CAUSE, which tells why packets were dropped. Each of bits [2:0] stands for one kind of
-drop, with the packets named as in the specification (*Desna-CE specification*, packet control). Bits [31:3]
-read as 0.
+DROP_CAUSE tells why packets were dropped. Each of bits [2:0] stands for one kind of drop, with the packets
+named as in *Desna-CE specification*, "Packet control". Bits [31:3] read as 0.
 
 ===  ========  ===========================================================================================
 bit  name      set in the cycle in which
 ===  ========  ===========================================================================================
-0    ARRIVAL   an arriving packet is dropped, because a chain reported ``nf_error`` for its field or the
-               four ready reports did not come within 8 cycles of the first
+0    ARRIVAL   an arriving packet is dropped, because a chain reported ``nf_error`` for its field, the
+               four ready reports did not come within 8 cycles of the first, or two newer packets began
+               while it was still incomplete
 1    WAITING   a waiting packet is dropped, because of an error of one of its fields or because it did not
                start within 16 cycles of a newer field's first ``nf_begin`` (for example with the partitions
                held busy by ``mat_ready`` low)
@@ -137,7 +137,8 @@ bit  name      set in the cycle in which
 
 A bit is set by the same event that adds to DROPS, in the same cycle. Every change of DROPS therefore sets at
 least one bit. A bit stays set until a write to DROP_CAUSE, and the core reset clears the register as it
-clears DROPS.
+clears DROPS. When a field fails after its chain's ready report (a long field, or an early end in the last few
+cycles), the bit set depends on the chain skew, by the rule in *Desna-CE specification*, "Packet control".
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -147,20 +148,19 @@ case                                                    outcome
 ======================================================  ================================================================================================
 read and write of one register accepted in one cycle    the read returns the value before the write
 counter increment in the cycle of its clear             the count becomes the increment (no event is lost)
-read of a counter, then a write that clears it          every event is either in the value read or in the count after the clear
+read and clear of a counter accepted in one cycle       every event is either in the value read or in the count after the clear
 several increments of SATURATIONS in one cycle          all are counted (up to four a cycle)
 register write during a packet                          the packet keeps its copy, and the next packet takes the value
-write accepted, then ``rst_n`` asserted                 the write may be lost, and its response is still OKAY
-``rst_n`` low, AXI request                              not accepted: the ready outputs stay low
-``aresetn`` low, AXI request                            not accepted, and a pending response is lost
-request in the first cycle after a reset port rises     it waits while the reset is still asserted inside (two to four cycles), then is accepted
+write accepted, then ``rst_n`` asserted                 the response is OKAY, and the core reset returns the register to its reset value
+``rst_n`` low, AXI request                              not accepted while the register logic is in reset, and taken after the reset has ended
+``aresetn`` low, AXI request                            not accepted from two ``aclk`` cycles after the fall until the reset has ended, and a response pending then is lost
+request in the first cycle after a reset port rises     taken 4 or 5 ``clk`` cycles after ``rst_n`` rises, or 2 ``aclk`` cycles after ``aresetn`` rises
 ``mat_ready`` low past the tolerance                    the waiting packet is dropped and counted, and the running one finishes once ``mat_ready`` rises
 field on one chain only, or one chain missing           the packet is dropped and counted once
 drop cause in the cycle of a DROP_CAUSE clear           the cause's bit is set after the clear (no cause is lost)
 read and write of DROP_CAUSE accepted in one cycle      the read returns the bits before the clear, and a cause in that cycle stays set
 two or three drop causes in one cycle                   each sets its bit, and DROPS counts each drop
 ``aresetn`` alone, with DROP_CAUSE bits set             the bits are kept, as DROPS is
-read or write of 0x28                                   SLVERR in release 1.1, and OKAY (DROP_CAUSE) from release 1.2
 ======================================================  ================================================================================================
 
 Resets
@@ -168,9 +168,11 @@ Resets
 
 ``rst_n`` and ``aresetn`` are each synchronized to their own clock, assertion and release both, so a reset acts
 two or three cycles after the port changes. Each must be held low for at least 3 cycles of its clock, with the
-clock running. The effect of each reset alone is described in the specification (clocks, resets and modes).
-After ``rst_n`` ends, a field whose ``valid`` is already high is ignored, and the first field that starts after a
-low cycle of ``valid`` is processed.
+clock running. The effect of each reset alone is described in *Desna-CE specification*, "Clocks, resets and
+modes". A field whose ``valid`` is already high when ``rst_n`` rises, or rises up to 2 cycles after it, is
+ignored, and one whose ``valid`` rises 3 or more cycles after ``rst_n`` is processed. Each chain applies this rule
+on its own, so a packet whose chains start on both sides of that point is incomplete and is dropped. After an
+ignored field, the first field that starts after a low cycle of ``valid`` is processed.
 
 Scan
 ~~~~

@@ -214,8 +214,8 @@ read-out of 128 rows and the top's merge                  about 135
 total, from the start                                     about 2,145
 ========================================================  ================
 
-The start normally comes a few cycles before the field's last sample, so the last matrix leaves within
-2,400 cycles of that sample with more than 250 cycles to spare.
+With idle partitions the start comes one cycle before the latest chain's last field sample, so the last matrix
+leaves within 2,400 cycles of that sample with more than 250 cycles to spare.
 
 Field framing in the partition (ce_sequencer)
 ---------------------------------------------
@@ -223,7 +223,8 @@ Field framing in the partition (ce_sequencer)
 The sequencer counts field cycles c = 0 to 3,071 from the first cycle of ``valid``. It reports to the top:
 
 * ``nf_begin``, a one-cycle pulse when a field begins;
-* ``nf_ready``, a one-cycle pulse when repetition 3's last window is written to the banks;
+* ``nf_ready``, a one-cycle pulse when repetition 3's last window is written to the banks, in field cycle
+  3,065;
 * ``nf_error``, a one-cycle pulse when the field is malformed: ``valid`` falls before cycle 3,072 (early
   end), or is still high in cycle 3,072 (long field).
 
@@ -243,34 +244,52 @@ Top level
 Packet control (ce_noise_combiner)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to three packets can be in the block at once: the running packet, whose data is in the transform banks; the
+Three kinds of packet can be in the block at once: the running packet, whose data is in the transform banks; the
 waiting packet, whose field is complete in the accumulator banks but whose cover pass has not started; and the
 arriving packet, whose field is being received. The accumulator banks hold one field, so a waiting packet and an
 arriving one share them, and the arriving field overwrites repetition 0 of the waiting one from about 128
 cycles after it begins.
 
-The combiner keeps, for each chain, whether its current field has begun, has been reported ready, or has failed.
-It acts as follows.
+Fields are grouped into packets by their start. An ``nf_begin`` opens a new arriving packet unless one was
+opened within the last 8 cycles, and every field begun in that span belongs to that packet. Because the last
+cycles of one field and the start of the next can overlap across chains, two arriving packets may be present
+at once. Each has its own 8-cycle ready window and its own failed state, so the fault of one never counts
+against the other. The combiner keeps, for each chain, the packet of its current field, whether that field is
+still being received, and which packet its ready report went to. It acts as follows.
 
-* A packet is ready when all four chains have reported ``nf_ready`` within 8 cycles of the first of them, and
-  no chain has reported ``nf_error`` for that field. When the 8 cycles pass without all four, the packet is
-  dropped.
-* An error from a chain belongs to the field that the chain is receiving, or, after its ready report, to the
-  field that it reported. If that packet is arriving or waiting, it is dropped. If it is running, the combiner
-  sends ``nf_abort`` to all four partitions and the running packet is dropped. An error can reach a
-  running packet only from the last cycles of its own field: a long field, found a few cycles after the ready
-  report, or an early end in those few cycles.
+* A packet is ready when all four chains have reported ``nf_ready`` for its fields within 8 cycles of the
+  first of those reports, and no chain has reported ``nf_error`` for them. When the 8 cycles pass without all
+  four, the packet is dropped. A ready report counts only for a field that is still being received.
+* An error from a chain belongs to the packet of the field that the chain is receiving, or, after its ready
+  report, to the packet that it reported. If that packet is arriving or waiting, it is dropped. If it is
+  running, the combiner sends ``nf_abort`` to all four partitions and the running packet is dropped. An error
+  can reach a running packet only from the last cycles of its own field: a long field, found 7 cycles after
+  the chain's ready report, or an early end in those cycles.
+* When a packet opens while the packet two before it still has a field being received or a ready report in its
+  window, that older packet is dropped then, unless it has already been dropped. Its later reports and errors
+  count for nothing.
 * A ready packet starts when all four partitions are idle, with one ``nf_start`` to all four in the same cycle.
   With no newer field begun, it may wait for as long as the partitions are busy.
 * Once any chain has begun a newer field, the waiting packet must start within 16 cycles of the first such
-  ``nf_begin``. If it has not, it is dropped. This deadline keeps the cover pass ahead of the new field's
-  repetition-0 writes: the pass reads tap group j of repetition 0 at start + 4 j, and the new field writes it
-  at about begin + 128 + j, so the pass must start within about 33 cycles of the new field, less the chain
-  skew of 4 cycles and the control latency.
+  ``nf_begin``. If it has not, it is dropped. The newer field's windows may be issued while the cover pass
+  runs. The pass and the windows share the accumulator's read port, but each window carries its own write
+  address down the pipeline, so a sub-block 0 window issued during the pass writes its own tap. The deadline
+  keeps the pass's reads ahead of the new field's repetition-0 writes: the pass reads tap group j of
+  repetition 0 at start + 4 j, and the new field writes it at about begin + 128 + j, so the pass must start
+  within about 33 cycles of the new field, less the chain skew of 4 cycles and the control latency.
 
-Each dropped packet is counted once in the DROPS register. A dropped packet produces no matrix. From release
-1.2 the combiner also reports the kind of each drop, which sets one bit of the DROP_CAUSE register: ARRIVAL
-for an arriving packet, WAITING for a waiting one and ABORT for a running one.
+Each dropped packet is counted once in the DROPS register. A dropped packet produces no matrix. The combiner
+also reports the kind of each drop, which sets one bit of the DROP_CAUSE register: ARRIVAL for an arriving
+packet, WAITING for a waiting one and ABORT for a running one.
+
+When a field fails after its chain's ready report, the bit therefore depends on the chain skew. The fault is
+seen in the first low cycle of an early end, or in field cycle 3,072 of a long field. If that cycle is no later
+than field cycle 3,065 of the chain whose field began last, the packet is still arriving and ARRIVAL is set.
+Otherwise WAITING is set while the packet has not started, and ABORT once it has. With idle partitions, a
+fault one cycle after that chain's field cycle 3,065 sets WAITING and a later one ABORT. For example, an early
+end whose first low cycle is field cycle 3,067 sets ARRIVAL on a chain that leads the others by 2 cycles, and
+ABORT on the chain whose field began last. A long field within the 4-cycle skew sets ABORT, or WAITING while
+the packet waits for busy partitions.
 
 After its start, the combiner waits for the four noise levels, which arrive in the same cycle because the four
 partitions run in step. It returns::
@@ -284,12 +303,17 @@ mean tap magnitude over a range of N taps, software sets factor = 256 K / (4 N).
 Matrix stall tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``mat_ready`` low the partitions cannot read their banks out, so a running packet holds the transform
-banks. The next packet waits, and the deadline above decides whether it survives. With fields back to back
-(one idle cycle between them), packet A's last row must leave its partition no later than about 3,090 cycles
-after A's field ends. A packet normally finishes about 2,135 cycles after its field ends, and the merge
-FIFOs hold 8 rows, so ``mat_ready`` may be low for about 950 cycles in total during one packet's read-out before
-the next packet is dropped. With longer gaps between fields the tolerance grows by the gap.
+With ``mat_ready`` low the partitions cannot read their banks out, so a running packet A holds the transform
+banks. The next packet B waits, and the deadline above decides whether it survives. With fields back to back
+(one low cycle between them) and no chain skew, ``mat_ready`` may be low for 985 cycles in total from A's first
+matrix, and a stall of 986 cycles from A's first matrix drops B. The cycles may be split over several stalls,
+and a stall that begins on one of matrices 115 to 118 is allowed one cycle more. Once A's matrix 119 is on the
+port, the partitions have passed A's last rows to the merge FIFOs, and later stalls no longer hold B.
+
+The tolerance follows the distance D, in cycles, from the last sample of A's latest chain to the first sample
+of B's earliest chain, and is 983 + D cycles. Back to back without skew, D is 2, and every further low cycle
+between the fields adds one cycle. Chain skew shortens D. With one chain 4 cycles late in both packets and one
+low cycle on each chain, D is -2 and the tolerance 981 cycles.
 
 Merge (ce_merge)
 ~~~~~~~~~~~~~~~~
@@ -297,8 +321,9 @@ Merge (ce_merge)
 Each chain's rows enter a FIFO of 8 rows. The merge pops all four FIFOs together when none is empty and the
 output register is free or being emptied, and assembles the 512-bit matrix: entry (chain c, stream s) is at
 ``mat_data[32(4c + s) + 31 : 32(4c + s)]``, Q above I. ``mat_bin`` counts the matrices of a packet from 0 to 127,
-and returns to 0 on the first row whose parity differs from the previous matrix's. When the four rows'
-parities differ, the matrix is still sent and the PARITY_ERRORS register counts it.
+and returns to 0 on the first row whose parity differs from the previous matrix's. The first matrix after a core
+reset is bin 0 whatever its parity. When the four rows' parities differ, the matrix is still sent and the
+PARITY_ERRORS register counts it.
 
 A row takes at most four cycles from the partition's row register to ``mat_data`` when ``mat_ready`` is high.
 
@@ -335,14 +360,21 @@ one cycle later.
 
 A core reset alone returns every partition to idle, empties the merge, clears the packet control, the
 configuration registers (to their reset values), the counters, DROP_CAUSE and the symbol bus's valid bits. The
-AXI side keeps running but holds its ready outputs low until the core reset ends.
+AXI side keeps running, and its ready outputs are low while the register logic is in reset (*Desna-CE
+interface*, "AXI4-Lite port").
 
 An AXI reset alone clears only the AXI channel logic: a pending response is lost, and the ready outputs stay
 low until the reset ends. The configuration, the counters and DROP_CAUSE are kept, and packets go on.
 
 Each packet uses the configuration copied in the cycle of its start, the same cycle in all four partitions
 and in the top, and keeps it until its last row leaves. A register write in mid-packet takes effect from the
-next packet.
+next packet. A write is accepted at the ``aclk`` edge at which both its address and its data have been taken.
+It applies to a packet if it is accepted at least 3 cycles before the packet's start, and to the next packet
+otherwise. With idle partitions, for which "Partition packet timeline" gives the start, a write accepted 4 or
+more cycles before the latest chain's last field sample applies to that packet, and one accepted later applies
+to the next. A packet that waits for busy partitions (STATUS bit 1) starts later, so a write accepted
+from 3 cycles before the latest chain's last field sample until 3 cycles before the delayed start may apply to
+either packet.
 
 The modes are ``func``, and ``shift``, scan shift at 100 MHz on both clocks with ``scan_en`` = 1. The design has
 full scan: each partition has 8 chains that end in a lockup latch, and each of the top's 8 chains passes one
