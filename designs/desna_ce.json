@@ -79,10 +79,7 @@
       "+case=threshold",
       "+case=axi",
       "+case=drop_cause",
-      "+case=field_overlap",
-      "+case=bin_reset",
-      "+case=packet_grouping",
-      "+case=axi_core_reset"
+      "+case=field_overlap"
     ]
   },
   "spec": "doc/specification.rst",

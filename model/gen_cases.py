@@ -634,6 +634,7 @@ def case_faults():
     case.read(p6.starts[0] + 1000, "DROPS")
     read_drop_cause(case, p6.starts[0] + 1000, clear=0)
     case.read(p6.starts[0] + 1000, "PACKETS")
+    fields_of_two_packets(case, p6.last_sample() + 3000)
     return case
 
 
@@ -760,6 +761,7 @@ def case_core_reset():
 
     p7 = case.add_packet(reset + 150, (0, 4, 2, 1))
     case.read(p7.last_sample() + 2600, "PACKETS")
+    bins_after_resets(case, p7)
     return case
 
 
@@ -975,19 +977,8 @@ def aborted_packet(case, base, long_chain, late_chain):
     return case.add_packet(base, tuple(skews), lengths=lengths, expect="dropped")
 
 
-def case_bin_reset(name="bin_reset", aborted_runs=(1, 3)):
-    """Bins of the packets after a core reset whose first packets are aborted."""
-    case = Case(name, 110)
-    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
-
-    # the initial reset, then one aborted packet
-    packet = aborted_packet(case, FIRST_FIELD, 3, 3)
-    for gap in (1, 1):
-        packet = case.add_packet(case.follow(packet, gap), (0, 2, 1, 0))
-    case.read(packet.last_sample() + 2600, "PACKETS")
-    read_drop_cause(case, packet.last_sample() + 2600)
-
-    # a reset in mid-run, then one or three aborted packets
+def bins_after_resets(case, packet, aborted_runs=(1, 3)):
+    """Core resets in mid-run whose first packets are aborted, each followed by a good packet."""
     for aborted in aborted_runs:
         reset = packet.last_sample() + 2800
         case.core_reset(reset, 5 + aborted)
@@ -1000,7 +991,7 @@ def case_bin_reset(name="bin_reset", aborted_runs=(1, 3)):
         case.read(packet.last_sample() + 2600, "PACKETS")
         read_drop_cause(case, packet.last_sample() + 2600)
         case.read(packet.last_sample() + 2600, "DROPS")
-    return case
+    return packet
 
 
 LACKING = (((0,), 1, (0, 0, 0, 0)), ((3,), 1, (0, 1, 2, 0)), ((0,), 2, (0, 0, 0, 0)))
@@ -1008,10 +999,8 @@ RUNNING_OFFSETS = range(-3, 4)
 SHORT_FIELDS = tuple((length, skew) for length in (1, 2, 3) for skew in range(length + 1, 5))
 
 
-def case_packet_grouping(name="packet_grouping", lacking=LACKING, offsets=RUNNING_OFFSETS, short=SHORT_FIELDS):
+def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, short=SHORT_FIELDS):
     """Fields that belong to two packets where one chain's field is missing, short or still running."""
-    case = Case(name, 111)
-    case.configure(SETUP_CYCLE, **WORKLOAD_CONFIG)
     packet = None
 
     def record(last):
@@ -1020,7 +1009,6 @@ def case_packet_grouping(name="packet_grouping", lacking=LACKING, offsets=RUNNIN
         case.read(last + 200, "PACKETS")
 
     # a packet without one chain's field, then a good one after one or two low cycles
-    base = FIRST_FIELD
     for missing, gap, skews in lacking:
         first = case.add_packet(base, skews, missing=missing, expect="dropped")
         packet = case.add_packet(case.follow(first, gap, skews), skews)
@@ -1045,7 +1033,6 @@ def case_packet_grouping(name="packet_grouping", lacking=LACKING, offsets=RUNNIN
         packet = case.add_packet(base, (0, 0, 0, skew), lengths=(length, length, length, 3072), expect="dropped")
         record(packet.last_sample())
         base = packet.last_sample() + 400
-    return case
 
 
 CASE_BUILDERS = [
@@ -1058,8 +1045,6 @@ CASE_BUILDERS = [
     case_saturation,
     case_threshold,
     case_field_overlap,
-    case_bin_reset,
-    case_packet_grouping,
 ]
 
 

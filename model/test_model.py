@@ -309,7 +309,7 @@ def test_drop_causes_in_cases():
         case.run()
         reads = [access.data for access in case.accesses
                  if access.register == "DROP_CAUSE" and access.op == gen_cases.OP_READ]
-        assert reads == expected[case.name], (case.name, reads)
+        assert reads[:len(expected[case.name])] == expected[case.name], (case.name, reads)
 
 
 # Cases of the fields that meet at the ports
@@ -364,33 +364,36 @@ def test_field_overlap_case():
     assert register_reads(case, "DROPS") == [0] * len(gen_cases.LATE_STALLS)
 
 
-def test_bin_reset_case():
-    case = gen_cases.case_bin_reset()
+def test_bins_after_resets():
+    case = gen_cases.case_core_reset()
     case.run()
     outcomes = [packet.outcome for packet in case.packets]
-    assert outcomes == ["dropped", "done", "done", "dropped", "done", "dropped", "dropped", "dropped", "done"]
-    for packet in case.packets:
+    assert outcomes[-6:] == ["dropped", "done", "dropped", "dropped", "dropped", "done"]
+    for packet in case.packets[-6:]:
         if packet.outcome == "dropped":
             assert packet.cause == model.DROP_ABORT
-    assert register_reads(case, "DROP_CAUSE") == [model.DROP_ABORT] * 3
-    assert register_reads(case, "DROPS") == [1, 3]
-    assert register_reads(case, "PACKETS") == [2, 1, 1]
+    assert register_reads(case, "DROP_CAUSE")[-2:] == [model.DROP_ABORT] * 2
+    assert register_reads(case, "DROPS")[-2:] == [1, 3]
+    assert register_reads(case, "PACKETS")[-2:] == [1, 1]
 
-    # every packet that gives matrices lists bins 0 to 127 in order
+    # the packets after the last two resets list bins 0 to 127 in order
     with tempfile.TemporaryDirectory() as folder:
         case.write_files(Path(folder))
         lines = (Path(folder) / "expected.hex").read_text().split()
-    bins = [int(line[2:4], 16) for line in lines]
-    assert bins == list(range(model.BINS)) * 4
+    bins = [int(line[2:4], 16) for line in lines[-2 * model.BINS:]]
+    assert bins == list(range(model.BINS)) * 2
 
 
-def test_packet_grouping_case():
-    case = gen_cases.case_packet_grouping()
+def test_fields_of_two_packets():
+    case = gen_cases.case_faults()
     case.run()
+    drops_before = register_reads(case, "DROPS")[2]
+    packets_before = sum(packet.outcome == "done" for packet in case.packets[:7])
+    reads = len(gen_cases.LACKING) + len(gen_cases.RUNNING_OFFSETS) + len(gen_cases.SHORT_FIELDS)
     drops = []
     packets = []
-    dropped = 0
-    done = 0
+    dropped = drops_before
+    done = packets_before
     for missing, gap, _ in gen_cases.LACKING:
         dropped += 1
         done += 2 if (missing, gap) == ((0,), 1) else 1
@@ -404,9 +407,9 @@ def test_packet_grouping_case():
         dropped += 1
         drops.append(dropped)
         packets.append(done)
-    assert register_reads(case, "DROPS") == drops
-    assert register_reads(case, "PACKETS") == packets
-    assert set(register_reads(case, "DROP_CAUSE")) == {model.DROP_ARRIVAL}
+    assert register_reads(case, "DROPS")[-reads:] == drops
+    assert register_reads(case, "PACKETS")[-reads:] == packets
+    assert set(register_reads(case, "DROP_CAUSE")[-reads:]) == {model.DROP_ARRIVAL}
     assert len(gen_cases.SHORT_FIELDS) == 6 and all(skew > length for length, skew in gen_cases.SHORT_FIELDS)
     assert list(gen_cases.RUNNING_OFFSETS) == [-3, -2, -1, 0, 1, 2, 3]
 

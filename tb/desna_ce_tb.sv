@@ -1366,7 +1366,6 @@ module desna_ce_tb;
 
     reset_scopes();
     check_registers();
-    end_run("");
   endtask
 
   task automatic hold_write_response();
@@ -1835,7 +1834,7 @@ module desna_ce_tb;
     void'($value$plusargs("tree=%s", tree));
     drive_delay_ns = period_ns / 8.0;
 
-    if (case_name == "axi" || case_name == "drop_cause" || case_name == "axi_core_reset")
+    if (case_name == "axi" || case_name == "drop_cause")
       setup_directed();
     else
       load_case();
@@ -1850,12 +1849,12 @@ module desna_ce_tb;
     join_none
     running = 1'b1;
 
-    if (case_name == "axi")
+    if (case_name == "axi") begin
       axi_directed();
+      axi_core_reset_directed();
+    end
     else if (case_name == "drop_cause")
       drop_cause_directed();
-    else if (case_name == "axi_core_reset")
-      axi_core_reset_directed();
     else
       run_case();
   end

@@ -9,8 +9,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_DIR:-$root/build/bench}
-cases="workload faults stall config core_reset axi_reset saturation low_shift threshold axi drop_cause field_overlap
-bin_reset packet_grouping axi_core_reset parity_faults"
+cases="workload faults stall config core_reset axi_reset saturation low_shift threshold axi drop_cause field_overlap parity_faults"
 period=0.85227
 
 cd "$root"
