@@ -270,7 +270,9 @@ Review of release 1.2
 
 The plan for release 1.2 (DROP_CAUSE as an ECO at the top) was reviewed from the requirements, the released
 project and the sign-off command's documentation. No fault was found in the register's function or in the
-timing of the new paths.
+timing of the new paths. DROP_CAUSE is part of the sources, and the ECO stage is kept in eco/eco.mk, which runs
+at 696aec9. The last column names what covers each case in the tree, and the ECO configuration's own runs where
+the case belongs to that configuration alone.
 
 .. list-table::
    :header-rows: 1
@@ -286,19 +288,20 @@ timing of the new paths.
        0x44430001 and SLVERR at 0x28. A patch of RTL, model and testbench alone fails ``+case=config`` on
        the patched RTL, and with it the bench, gate simulation and mutants.
      - serious
-     - ``make eco-source`` generates the cases again from the patched model inside the copy, and the ECO's
-       design file points every bench run at them (``+tree=build/eco/src``).
-     - ``signoff run signoff/desna_ce_eco.toml`` on eco_7429aec: bench 15 of 15, gatesim 22 of 22;
-       the same configuration's lock, design, bench, coverage and mutants in CI
+     - The model and the case generator carry DROP_CAUSE, and the committed cases are generated from them, so
+       ``config`` expects ID 0x44430002 and DROP_CAUSE at 0x28.
+     - main bench runs ``config``, ``axi`` and ``drop_cause``: 12 of 12 runs pass in run bench_a6a9e86
+       (*Desna-CE verification*, "Results")
    * - 29
      - At the release bars only the main bench counts, and it cannot reach the three PARITY_ERRORS
        mutants, so the ECO cannot pass ``--release`` either.
      - moderate
      - SIGNOFF PASS is claimed at the normal bars, and the release notes carry the mutant bar as open with
-       its figure (22 of 30 by the main bench on the patched RTL).
-     - release_62fa19a: ``desna_ce_eco`` at ``--release`` fails ``mutants`` alone, 23 of 30 by the main
-       bench (the release draw proves one more mutant equivalent and draws another), as the release notes
-       quote
+       its figure (22 of 30 by the main bench in the ECO configuration).
+     - signoff_src_e58e4fa: 27 of 30 with the parity fault bench, 22 of 30 by the main bench alone; the three
+       PARITY_ERRORS mutants are caught by the parity fault bench only. For the ECO configuration,
+       release_62fa19a: ``desna_ce_eco`` at ``--release`` fails ``mutants`` alone, 23 of 30 by the main bench
+       (the release draw proves one more mutant equivalent and draws another), as the release notes quote
    * - 30
      - The incremental route moves neighbouring wires and the clock trunk, and the new nets pass where the
        spine crosses the channel, beside the top's worst path (+2.7 ps). A neighbour that loses a few ps
@@ -306,18 +309,22 @@ timing of the new paths.
      - moderate
      - New cells keep 20 um from the crossing, every path and the budget table are timed after the route,
        and repair is by threshold-voltage swaps in place.
-     - eco_7429aec: flow setup +1.8 ps at SS, hold +8.4 ps at FF, 0 of 2,296 budgeted checks under 10 ps;
-       sign-off of eco_7429aec (slack PASS); ``make own-checks-eco`` (flat timing and budget table)
+     - ECO configuration only: eco_7429aec, flow setup +1.8 ps at SS, hold +8.4 ps at FF, 0 of 2,296 budgeted
+       checks under 10 ps; sign-off of eco_7429aec (slack PASS); ``make own-checks-eco`` (flat timing and
+       budget table). The tree makes no incremental route, and no layout of its RTL is recorded in runs/.
    * - 31
      - ``record`` has no row for the new configuration, so it fails until a ``--record`` run is
        committed, as in 1.1's release run.
      - minor
      - A ``--record`` run of ``desna_ce_eco`` is committed before the release run.
-     - runs/signoff.csv rows ``desna_ce_eco`` from the ``--record`` sign-off of eco_7429aec
+     - ECO configuration only: runs/signoff.csv rows ``desna_ce_eco`` from the ``--record`` sign-off of
+       eco_7429aec. The tree signs off the design with DROP_CAUSE as ``desna_ce``, whose rows in
+       runs/signoff.csv are still those of top_598ceb5 (release 1.1's layout).
    * - 32
      - CI checks only 1.1's RTL and bench, so the patched design is never tested on a landing, and
        ``design`` fails on a clean checkout until the patch is applied.
      - moderate
-     - CI runs ``make eco-source`` and then the ECO configuration's lock, design, bench, coverage and
-       mutants, beside the base's.
-     - .ci/run on a clean checkout (step ``signoff_desna_ce_eco``)
+     - The sources carry DROP_CAUSE, so CI's sign-off of the sources (lock, design, bench, coverage and
+       mutants of ``desna_ce``) checks it on every landing.
+     - scripts/ci.sh, which .ci/run starts through ``make test``, step ``signoff_desna_ce``. The bench has 12
+       runs, the most that the design check accepts (*Desna-CE verification*, "Results").

@@ -3,18 +3,22 @@ Desna-CE verification
 
 The top-level testbench, ``desna_ce_tb`` in tb/desna_ce_tb.sv, drives ``desna_ce`` at its ports and checks every
 output against the cases of the reference model and against the rules of the interface description
-(*Desna-CE interface*). It was written from the specification (*Desna-CE specification*) and the interface description,
-not from the RTL, and it never looks inside ``dut``. The one exception is how the generator picks the noise ranges
-of the threshold case's carry packets, which follows the combiner's adder (tests/cases/README.rst). Protocol rules
-of the AXI4-Lite port are checked by a second module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the
-same pins.
+(*Desna-CE interface*). It was written from the specification (*Desna-CE specification*) and the interface
+description, not from the RTL, and it never looks inside ``dut``. Two parts of the cases follow the RTL instead.
+The generator picks the noise ranges of the threshold case's carry packets from the combiner's adder
+(*Testbench cases*, "threshold"). The stalls of ``field_overlap`` rest on two figures measured on the RTL at its
+ports: with fields back to back, no chain skew and idle partitions, the first matrix leaves 1,982 cycles after
+the last field sample, and a stall of 986 cycles from that matrix drops the waiting packet. *Desna-CE
+specification*, "Matrix stall tolerance", gives the same tolerance, 985 cycles. Protocol rules of the AXI4-Lite
+port are checked by a second module, ``axi_lite_checker`` in tb/axi_lite_checker.sv, which sees the same pins.
 
 The bench is built once with Verilator (``--binary --timing``) and run once per case, selected by ``+case=NAME``.
-Nine runs play a case in the format of the testbench cases description (tests/cases/README.rst): eight from
-tests/cases/NAME/ and ``low_shift`` from tests/bench/cases/, which ``+cases=tests/bench/cases`` selects. The
-``core_reset`` and ``axi_reset`` runs go on after their case with a reset phase of their own (see below). One run,
-``axi``, exercises the register port with directed accesses and no case files. Every run ends with ``BENCH PASS``
-or ``BENCH FAIL`` as its last line. Release 1.2 adds a second directed run, ``drop_cause`` (see release 1.2 below).
+It has twelve runs, the most that the sign-off command accepts. Ten play a case in the format of *Testbench
+cases*: nine from tests/cases/NAME/ and ``low_shift`` from tests/bench/cases/, which ``+cases=tests/bench/cases``
+selects. The ``core_reset`` and ``axi_reset`` runs go on after their case with a reset phase of their own (see
+below). Two runs are directed and have no case files: ``axi`` exercises the register port and then AXI requests
+that meet a core reset, and ``drop_cause`` exercises the DROP_CAUSE register. Every run ends with ``BENCH PASS``
+or ``BENCH FAIL`` as its last line.
 
 Row parity faults cannot be caused at the ports, so they are tested by a second bench, ``parity_faults_tb``, which
 does reach inside the design (see parity faults below).
@@ -43,8 +47,9 @@ Each matrix that moves (``mat_valid`` and ``mat_ready`` high) is compared with t
 A case run ends once the stimulus has been played, every expected matrix has been seen and axi.hex is done, and
 no earlier than 2,600 cycles after the last field sample, so that a packet that should have been dropped has time
 to show up. The bench then reads PACKETS, DROPS, SATURATIONS and PARITY_ERRORS and compares them with summary.hex,
-reads STATUS as 0, clears each of the four counters with a write of random data and strobes, and reads each back
-as 0. A matrix still waiting at the port at that point fails the run.
+and reads STATUS as 0. It clears each of the four counters and DROP_CAUSE with a write of random data and strobes,
+and reads each back as 0. summary.hex has no line for DROP_CAUSE, so its value at the end of a case is not
+compared, only its clear. A matrix still waiting at the port at that point fails the run.
 
 Runs
 ----
@@ -64,24 +69,34 @@ Runs
      - 1, 7, 10
    * - ``faults``
      - Early end on chain 2, no field on chain 3, a field of 3,080 cycles on chain 1 that aborts the running packet,
-       clean packets between them (DROPS 3).
-     - field framing, packet control
+       clean packets between them (DROPS 3). DROP_CAUSE reads ARRIVAL, then ARRIVAL and ABORT together. Then
+       fields of two packets that meet: three packets without chain 0 or chain 3, each followed one or two low
+       cycles later by good packets, seven pairs of malformed packets whose second begins from 3 cycles before to
+       3 cycles after the end of the first's 2,000-cycle field on chain 3, two such pairs whose second packet is
+       good (chain 3's late error must stay with the first), and six packets with fields of L cycles on chains 0
+       to 2 (L from 1 to 3) and a full field on chain 3 that begins s cycles later (s from L + 1 to 4). Each
+       malformed packet counts once (DROPS 28 in all, DROP_CAUSE ARRIVAL), and the good packets give their
+       matrices (PACKETS 10).
+     - field framing, packet control, requests that meet
      - 2, 15
    * - ``stall``
-     - ``mat_ready`` low for 2,000 cycles, so the next packet misses its start deadline (DROPS 1), and a 300-cycle
-       stall that costs nothing.
+     - ``mat_ready`` low for 2,000 cycles, so the next packet misses its start deadline (DROPS 1, DROP_CAUSE
+       WAITING), and a 300-cycle stall that costs nothing.
      - matrix stall tolerance, packet control
      - 3, 14
    * - ``config``
-     - Register writes in mid-field, during the cover pass and during read-out, read back.
-     - configuration copy at the start
-     - 4
+     - Reset values (ID 0x44430002, DROP_CAUSE at 0x28, SLVERR from 0x2C), register writes in mid-field, during
+       the cover pass and during read-out, read back.
+     - configuration copy at the start, registers
+     - 4, 28
    * - ``core_reset``
-     - ``rst_n`` alone for 5 cycles in mid-traffic, then a release inside the chain skew (DROPS 1), and a write
-       right after the release. A last reset comes while a stalled read-out holds rows in the merge FIFOs and
-       in the partitions' row and skid registers, and no row of that packet may appear after it. The reset
-       phase follows.
-     - clocks, resets and modes
+     - ``rst_n`` alone for 5 cycles in mid-traffic, then a release inside the chain skew (DROPS 1, DROP_CAUSE
+       ARRIVAL), and a write right after the release. A last reset comes while a stalled read-out holds rows in
+       the merge FIFOs and in the partitions' row and skid registers, and no row of that packet may appear after
+       it. Two more resets of 6 and 8 cycles are each followed by one and three packets that start and are then
+       aborted by a long field, and by a good packet, which must give bins 0 to 127 in order (DROPS 1 and 3,
+       DROP_CAUSE ABORT). The reset phase follows.
+     - clocks, resets and modes, merge
      - 2, 16, 17
    * - ``axi_reset``
      - ``aresetn`` alone for 6 ``aclk`` cycles with a read waiting, and accesses right after the release. The
@@ -104,34 +119,112 @@ Runs
        shows every bit of the mean.
      - tap threshold, packet control
      - 8
+   * - ``field_overlap``
+     - Ten packets in pairs of one chain skew, (0, 0, 0, 2), (0, 0, 0, 3), (0, 0, 0, 4), (4, 4, 4, 0) and
+       (2, 0, 4, 1), each field one low cycle after its chain's previous one, so the leading chains' first
+       windows are issued during the previous packet's cover pass. Then three groups of three packets back to
+       back, with ``mat_ready`` low for 983, 975 and 967 cycles from the first packet's first matrix, so the
+       second packet starts within the deadline but after the third packet's first windows. Samples of -1 to
+       +1 at ROW_SHIFT 0, so every bit of a bin shows. All 19 packets give their matrices (2,432), DROPS 0.
+     - accumulator, packet control, matrix stall tolerance
+     - 1, 14
    * - ``axi``
-     - Directed register accesses, listed below.
-     - registers, requests that meet
-     - 5, 17
+     - Directed register accesses, then core resets of 3, 4, 5 and 8 cycles in both ``aclk`` phases with a write
+       and a read presented in every cycle around them, listed below.
+     - registers, requests that meet, clocks, resets and modes
+     - 5, 17, 28
+   * - ``drop_cause``
+     - Directed. Clears of DROPS and DROP_CAUSE across a drop, drops of each cause, both resets and two causes
+       close together, listed below.
+     - packet control, registers, requests that meet
+     - 5
 
 The design review numbers refer to the tables of *Design review*. Findings 6, 9, 11 and
 13 are left to other tests, see below.
 
 The ``axi`` run checks:
 
-* the reset value of every register, and the same values with byte address bits 1:0 set;
-* SLVERR with data 0 for a read of every unmapped word address (0x28 to 0xFC), and SLVERR for a write to each,
+* the reset value of every register, DROP_CAUSE included, and the same values with byte address bits 1:0 set;
+* SLVERR with data 0 for a read of every unmapped word address (0x2C to 0xFC), and SLVERR for a write to each,
   which changes no register;
 * whole-word writes of all ones, all zeros, two checkerboards and a random word to ROW_SHIFT, NOISE_RANGE and
   NOISE_FACTOR, with the unlisted bits reading as 0;
 * writes of each byte lane alone, of no lane, and of random lanes;
-* writes to ID, STATUS and THRESHOLD, which respond OKAY and change nothing;
+* writes to ID, STATUS and THRESHOLD, which respond OKAY and change nothing, and a write of all ones to
+  DROP_CAUSE, which sets no bit;
 * a read and a write of one register accepted in the same cycle, where the read returns the old value;
 * a write response and a read response held for 4 cycles with ``bready`` or ``rready`` low, while a second request
   of the same kind waits and is accepted only once the first response is taken;
 * 40 malformed fields of 3 cycles, 23 cycles apart, alternately on all four chains and on one chain, each one
   dropped packet. Meanwhile DROPS is read and cleared in the same cycle, over and over. The values read must add
-  up to 40, so an increment lost at a clear fails the run, whichever ``aclk`` phase it falls on;
+  up to 40, so an increment lost at a clear fails the run, whichever ``aclk`` phase it falls on. DROP_CAUSE,
+  which those clears do not touch, then reads ARRIVAL;
+* the same race on DROP_CAUSE. A read accepted in the cycle of a clear returns ARRIVAL, and a read after them
+  returns 0. Then 40 more malformed fields come 23 cycles apart, while a read and a clear of DROP_CAUSE (the
+  clear with random data and strobes) are accepted together over and over. Every read must return 0 or ARRIVAL,
+  and exactly 40 must return ARRIVAL, because the drops are further apart than two clears. DROPS counts all 40;
 * ``aresetn`` alone for 6 ``aclk`` cycles while a read response is held: the response must be lost, a write waiting
-  during the reset completes after it, and the configuration and DROPS are kept;
+  during the reset completes after it, and the configuration, DROPS and DROP_CAUSE (ARRIVAL) are kept;
 * ``rst_n`` alone for 12 cycles starting in the cycle a write is accepted: the write still gets OKAY, a read
   waiting during the reset completes after it, and every register returns to its reset value. The write carries
   NOISE_RANGE's reset value, because whether it survives the reset is left open.
+
+After these accesses the ``axi`` run holds ``rst_n`` low for 3, 4, 5 and 8 cycles, each length once with the
+fall on an ``aclk`` edge and once a ``clk`` cycle later. Each reset is a trial of its own, with a write of 0x11 to
+ROW_SHIFT and a read of ID presented together in one cycle, from the cycle of the fall to 7 cycles after the
+rise, so the run makes 104 trials. With ``rst_n`` low from edge f to edge r - 1, the register logic is in reset
+from edge f + 3 to edge r + 2, and each trial checks that:
+
+* neither request is accepted at an edge from f + 3 to r + 2;
+* both are accepted by the first ``aclk`` edge at or after r + 5, or at the edge at which they are presented if
+  that is later;
+* the write gets OKAY, and the read OKAY with ID 0x44430002;
+* 16 cycles after the rise, ROW_SHIFT reads 0x11 if the write was accepted after the reset and 8 if it was
+  accepted before the reset acted.
+
+At least one write must be accepted after a reset. The run prints how many were accepted before and after it
+(20 and 84 in the bench run of the results below).
+
+The drop_cause run
+~~~~~~~~~~~~~~~~~~
+
+``drop_cause`` uses the ``workload`` case's configuration and its packet 0, and places three-cycle fields on all
+four chains as the reset phases do. The steps below follow each other in one run, and after every step the
+registers are cleared by writes with random data and strobes unless the table says that they are kept.
+
+=====================  ==========================================================  ===================================
+step                   stimulus                                                    expected
+=====================  ==========================================================  ===================================
+clear sweep            A three-cycle field, placed at 24 offsets against a clear   The other register always shows
+                       at a fixed ``aclk`` edge, first of DROPS and then of        the drop. The cleared one loses
+                       DROP_CAUSE.                                                 it at the first offsets and keeps
+                                                                                   it from some offset on, the same
+                                                                                   offset for both registers.
+missing chain          A packet on chains 0 to 2 only.                             ARRIVAL by the 8-cycle ready
+                                                                                   timeout, DROPS 1, STATUS 0.
+waiting, error         Packet 0 held by ``mat_ready`` low, and a packet behind it  WAITING, DROPS 1, STATUS 1.
+                       whose chain 0 field runs 4 cycles long.
+waiting, deadline      A second packet waits behind packet 0 (STATUS 3), then a    WAITING from the 16-cycle
+                       200-cycle field begins with ``mat_ready`` still low.        deadline, then ARRIVAL when the
+                                                                                   short field is dropped. DROPS 2,
+                                                                                   both bits kept. Packet 0 then
+                                                                                   gives its matrices, PACKETS 1.
+abort                  A packet whose chain 0 field runs 4 cycles long, with the   ABORT added, so DROPS 3 and all
+                       partitions idle, so that it has started when the error      three bits set, from three drops
+                       comes.                                                      in sequence.
+AXI reset              ``aresetn`` low for 6 ``aclk`` cycles.                      DROPS 3 and all three bits kept.
+core reset             ``rst_n`` low for 12 cycles.                                DROPS 0, DROP_CAUSE 0.
+abort alone            The abort step again.                                       ABORT alone, DROPS 1.
+two causes             At six offsets, chain 0 starts 4 cycles late and runs 4     ARRIVAL and ABORT, DROPS 2, at
+                       cycles long, while chain 1 ends its field and begins a      every offset. After the last, a
+                       short one that ends near the cycle of chain 0's error.      read in the cycle of a clear
+                                                                                   returns 0b101 and a read after
+                                                                                   them 0, and the same for DROPS
+                                                                                   returns 2 and 0.
+=====================  ==========================================================  ===================================
+
+The sweep prints the first offset at which each register keeps the drop. Both switch at offset 18 in the bench
+run of the results below.
 
 Checks in every run
 -------------------
@@ -167,31 +260,32 @@ after a reset.
 Reset timing at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench takes the reset latencies of the specification (Desna-CE specification, Clocks, resets and modes) as
+The bench takes the reset latencies of the specification (*Desna-CE specification*, "Clocks, resets and modes") as
 exact. Counting from edge j, the first edge of its own clock that samples the port low, every ``clk`` flip-flop
 takes the core reset at edges j + 3 on, and the AXI channel logic takes ``aresetn`` at ``aclk`` edges j + 2 on.
 Release works the same way from the first edge that samples the port high, so the first cycle after a core reset
-is cycle j + 3 and the first after an AXI reset is ``aclk`` cycle j + 2. The ready flags are registered on ``aclk``
-from the core reset, so at an ``aclk`` edge they show the core reset of the ``aclk`` edge before. That gives these
-rules, in edges of ``clk`` (k is the edge being checked):
+is cycle j + 3 and the first after an AXI reset is ``aclk`` cycle j + 2. An ``aclk`` edge ends two ``clk``
+cycles, and the ready outputs must be low at that edge if the register logic is in the core reset in either of
+them. That gives these rules, in edges of ``clk`` (k is the edge being checked):
 
-=================================================  ===========================================================
-condition                                          rule
-=================================================  ===========================================================
-``rst_n`` low at edge k - 5                         ready outputs low at ``aclk`` edge k
-``aresetn`` low at ``aclk`` edge k - 4              ready outputs low at ``aclk`` edge k, pending responses lost
-``aresetn`` low at ``aclk`` edge k - 6              no response at ``aclk`` edge k
-neither of the first two                            a request with nothing pending is accepted at edge k
-``rst_n`` low at edge k - 4 or k - 5                ``sym_out_valid`` low in cycle k, else ``sym_in_valid`` of
-                                                    cycle k - 2
-``rst_n`` low in the last 8 cycles                  the matrix hold check is suspended
-=================================================  ===========================================================
+============================================================  ====================================================
+condition                                                     rule
+============================================================  ====================================================
+``rst_n`` low at edge k - 3 or k - 4                          ready outputs low at ``aclk`` edge k
+``aresetn`` low at ``aclk`` edge k - 4                        ready outputs low at ``aclk`` edge k, pending
+                                                              responses lost
+``aresetn`` low at ``aclk`` edge k - 6                        no response at ``aclk`` edge k
+``rst_n`` high at k - 5 to k - 3, ``aresetn`` high at k - 4   a request with nothing pending is accepted at edge k
+``rst_n`` low at edge k - 4 or k - 5                          ``sym_out_valid`` low in cycle k, else
+                                                              ``sym_in_valid`` of cycle k - 2
+``rst_n`` low in the last 8 cycles                            the matrix hold check is suspended
+============================================================  ====================================================
 
 For example, with ``rst_n`` low at edges 100 to 107 the clk logic is in reset at edges 103 to 110, the ready
-outputs are low at every ``aclk`` edge from 106 to 112, a field whose first sample is in cycle 111 (the first cycle
-after the reset) is taken, and a read presented at edge 112 (the first ``aclk`` edge after the reset) is accepted at
-edge 114. A response
-already visible at the first edge of an AXI reset is neither taken nor judged.
+outputs are low at every ``aclk`` edge from 104 to 110, and a field whose first sample is in cycle 111 (the first
+cycle after the reset) is taken. A read presented at edge 112, the first ``aclk`` edge after the reset, must be
+accepted at edge 112 or 114. A response already visible at the first edge of an AXI reset is neither taken nor
+judged.
 
 Nothing is judged before the resets have surely acted at the start of a run, so the random start states of a
 gate-level run do not count.
@@ -222,6 +316,9 @@ packets A and B                             no matrix, nothing counted
 packet C                                    its 128 matrices, PACKETS 1
 field of the second reset                   chains 0 and 1 skip it, so it is dropped: DROPS 1, no matrix
 counters and configuration                  back to reset values after each reset
+DROP_CAUSE                                  ARRIVAL after the opening dropped packet, 0 after the first
+                                            reset, ARRIVAL after the field of the second reset is dropped
+                                            and at the end of the phase
 ==========================================  =================================================================
 
 In ``axi_reset`` packets A, B and C are workload packets 0 to 2, in their order and spacing. ``aresetn`` is low for
@@ -229,7 +326,8 @@ In ``axi_reset`` packets A, B and C are workload packets 0 to 2, in their order 
 are held at that point must be lost. A read and a write presented in the first cycle after the reset must be
 accepted at that edge. A second ``aresetn`` pulse of 4 ``aclk`` cycles covers the end of B's field and B's start,
 and ends so that C's first sample and another read and write come in the first cycle after it. All three packets
-must give their matrices, the configuration and DROPS must be kept across both resets, and PACKETS must end at 3.
+must give their matrices, the configuration, DROPS and DROP_CAUSE (ARRIVAL, from the opening dropped packet) must
+be kept across both resets, and PACKETS must end at 3.
 
 The placement is checked before the first cycle of the phase. A donor packet that is missing, or whose fields are
 not 3,072 cycles long, stops the run. Each access of the phase must be presented at the edge it was planned for.
@@ -240,9 +338,9 @@ Failing safely
 A check that cannot run fails the run. A missing or unreadable case file, a line of the wrong length, a count that
 disagrees with summary.hex, an empty expected.hex or an axi.hex without its end line stops the run before the
 first cycle. A watchdog stops a case run 4,000 cycles after the later of the stimulus end and the drain above, and
-it prints how many matrices and accesses were done. An access that is not accepted within 4,000 ``aclk`` cycles
-with both resets high, or not answered within 4,000 ``aclk`` cycles of its acceptance, also stops the run. After
-20 errors the run stops.
+it prints how many matrices and accesses were done. The directed runs stop at a fixed cycle, 40,000 (60,000 for
+``drop_cause``). An access that is not accepted within 4,000 ``aclk`` cycles with both resets high, or not
+answered within 4,000 ``aclk`` cycles of its acceptance, also stops the run. After 20 errors the run stops.
 
 Figures
 -------
@@ -263,11 +361,12 @@ Running
 -------
 
 ``tb/run_bench.sh`` builds both benches under build/bench/ (or the folder that ``BENCH_DIR`` names) with the design
-files of designs/desna_ce.json and the macro models of tb/models/, and runs every run, or the runs named on its
-command line. ``parity_faults`` names the parity fault bench. It prints each run's verdict, processor time, first
-errors and figures. The sign-off runner is ``signoff run signoff/desna_ce.toml --only bench``, which adds the macro
-models itself. The ``low_shift`` case is written by ``python3 tests/bench/low_shift.py``, which builds it with the
-case generator of tests/cases/ and a seed of its own.
+files of designs/desna_ce.json and the macro models of tb/models/, and runs all twelve runs and the parity fault
+bench, or the runs named on its command line. ``parity_faults`` names the parity fault bench. It prints each run's
+verdict, processor time, first errors and figures. The sign-off runner is ``signoff run signoff/desna_ce.toml
+--only bench``, which adds the macro models itself. Both read the cases from the tree. The cases of tests/cases/
+are written by ``python3 model/gen_cases.py`` (*Testbench cases*), and the ``low_shift`` case by ``python3
+tests/bench/low_shift.py``, which builds it with the same generator and a seed of its own.
 
 Large components
 ~~~~~~~~~~~~~~~~
@@ -295,6 +394,37 @@ from tests/unit/chain_vectors.py) and then checks that the bench rejects one cor
 registers ``rst_n`` at its pin, so its flip-flops follow the pin one cycle later. The last two fields check that
 edge: a field whose ``valid`` rises in the cycle where the pin returns high is still inside the partition's reset
 and must be skipped, and one that rises a cycle later must be processed.
+
+Top unit bench
+~~~~~~~~~~~~~~
+
+tests/unit/run_top.sh builds the top's own units with a behavioural stand-in in place of each ``ce_chain`` and
+runs tests/unit/desna_ce_top_tb.sv, which commands the stand-ins through their sample inputs. It tests the
+registers and AXI channels, packet control, thresholds, drops and the deadline, the merge, the counters and both
+resets. Its ready check uses the same window as the main bench, with core resets of 3, 4, 5 and 8 cycles in both
+``aclk`` phases. CI does not run it, and some
+of its expectations predate the current design, so it fails. Run on e58e4fa (run top_unit), it ends with
+``TEST FAILED: 26 errors``:
+
+=======  =================================================  ===================================================
+reports  message                                            expectation of the bench
+=======  =================================================  ===================================================
+2        register 0x00 reads 0x44430002, expected           ID of release 1.1
+         0x44430001
+1        read of 0x28 not SLVERR with 0                     0x28 unmapped, before DROP_CAUSE
+4        pending read data lost                             a held read of ID returns 0x44430001
+6        case 1 to 3: threshold (and THRESHOLD read)        noise levels of 2**31 and more on the partition
+         0x3FFFFFFF, 0x403FFFFE and 0, expected             pins, where the top takes 30 bits of each (the
+         0xFFFFFFFF                                         partition's ``nf_level`` stays below 2**30)
+13       symbol valid not delayed by two cycles             ``sym_out_valid`` cleared by the top's
+                                                            ``core_rst_n``, one cycle ahead of the registered
+                                                            copy that the symbol bus takes, so it reports
+                                                            around core resets
+=======  =================================================  ===================================================
+
+The ready window passes. Run in the same way with the RTL of release 1.1 (598ceb5, run top_unit_598ceb5), the
+bench ends with 37 errors: the same 13 symbol and 6 threshold reports, and 18 of ``ready high during the core
+reset``, because release 1.1's ready outputs stay high at one ``aclk`` edge inside the register logic's reset.
 
 Parity faults
 -------------
@@ -350,46 +480,124 @@ the main bench alone.
 Results
 -------
 
-These are the figures of ``signoff run signoff/desna_ce.toml --only lock,design,bench,coverage,mutants -j 4`` with
-its output in build/bench_work/signoff_top/, of ``signoff run signoff/ce_chain.toml --only lock,design,bench,mutants
--j 4`` with its output in build/bench_work/signoff_ce/, and of ``tb/run_bench.sh`` with
-``BENCH_DIR=build/bench_work/bench``. The partition's sign-off runs the same ten runs with ``u_chain0`` as its design.
-The bench and mutant rows of both levels' benches were measured again after ``low_shift`` gained its rail fields,
-by ``signoff run signoff/desna_ce.toml --only design,bench -j 4``, ``--only mutants -j 4`` and ``signoff run
-signoff/ce_chain.toml --only design,bench -j 4``, each with its own output folder under build/signoff/. The
-coverage rows and the partition's mutant row are from the earlier runs and were not repeated. After the parity
-fault bench gained its clock gate check, ``signoff run signoff/desna_ce.toml --only design,bench,coverage,mutants
--j 4`` ran again (output in build/signoff_mut2/): the bench, coverage and control rows came out the same, and
-the mutant row is from that run.
+The bench of the tree was run with ``tb/run_bench.sh`` on a6a9e86 (run bench_a6a9e86). The sign-off figures come
+from ``signoff run signoff/desna_ce.toml --only lock,design,bench,coverage,mutants -j 4`` on e58e4fa, with its
+output in build/signoff/desna_ce.src/ (run signoff_src_e58e4fa). Its bench had fifteen runs: the parts with which
+``faults``, ``core_reset`` and ``axi`` end were the runs ``packet_grouping``, ``bin_reset`` and
+``axi_core_reset``. No sign-off run of a6a9e86 is recorded here. The coverage and mutant checks count the parity
+fault bench as well, and the report gives the main bench's share alone.
 
-=========================  ==================================================================================
-check                      result
-=========================  ==================================================================================
-bench                      10 of 10 runs pass, 4.83 s of simulation in all (``low_shift`` 0.85 s);
-                           ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
-parity fault bench         pass, 0.80 s processor time (``tb/run_bench.sh``)
-line coverage              99.6% (1,086 of 1,090), the same with the main bench alone
-branch coverage            99.2% (500 of 504), the same with the main bench alone
-mutants                    27 of 30 caught (26 needed), 22 of them by the main bench alone, 2 more proved
-                           equivalent and replaced; the three survivors are listed below
-mutants in control logic   20 of 20 caught
-partition, bench           10 of 10 runs pass, 4.05 s of simulation in all
-partition, mutants         28 of 30 caught, control logic 19 of 20 (2 more set aside), which passes
-=========================  ==================================================================================
+=========================  ====================  ==================================================================
+check                      run                   result
+=========================  ====================  ==================================================================
+bench                      bench_a6a9e86         12 of 12 runs pass, 7.88 s processor time in all (``faults``
+                                                 2.04 s, ``core_reset`` 1.09 s, ``field_overlap`` 1.01 s);
+                                                 ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
+parity fault bench         bench_a6a9e86         pass, 0.97 s processor time
+lock                       signoff_src_e58e4fa   pass
+design                     signoff_src_e58e4fa   fail on ``bench/runs`` alone: 15 runs, where the sign-off command
+                                                 allows at most 12
+bench                      signoff_src_e58e4fa   15 of 15 runs pass, 12.5 s of simulation in all;
+                                                 ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
+line coverage              signoff_src_e58e4fa   99.3% (1,126 of 1,134), the same with the main bench alone
+branch coverage            signoff_src_e58e4fa   98.5% (519 of 527), the same with the main bench alone
+mutants                    signoff_src_e58e4fa   27 of 30 caught (26 needed), 22 of them by the main bench alone, 2
+                                                 more proved equivalent; the three survivors are listed below
+mutants in control logic   signoff_src_e58e4fa   19 of 20 caught (14 needed), the same with the main bench alone;
+                                                 the survivor is listed below
+=========================  ====================  ==================================================================
 
-The lines and branches not reached are the saturation of the event counters at 0xFFFF, the drop of a waiting
-packet in the combiner's per-chain report (ce_noise_combiner line 181), the saturation of THRESHOLD (line 379) and
-the test mode bypass of the reset synchronizer. The parity fault bench catches three mutants that the main bench
-cannot: the read decode of PARITY_ERRORS, the parity compare of chain 2, and bit 9 of the count stuck at 0. Its
-clock gate check catches two more: the reset term of chain 0's row register gate stuck at 0, and chain 3's
-copy of the reset for the threshold unit stuck high, which also holds the unit's gates closed in reset. Neither
-changes a port (see below), but each breaks the specification's rule that a gate is open while its reset is
-asserted.
+The lines and branches not reached are the saturation of the event counters at 0xFFFF (ce_event_counter line 20),
+the drop of a packet that still has a field when the packet two after it opens (ce_noise_combiner lines 210 to
+213), a ready report in the cycle in which its packet's window closes without the packet becoming ready (line 220),
+the saturation of THRESHOLD (line 456) and the test mode bypass of the reset synchronizer (reset_sync lines 19 and
+22). The parity fault bench catches three mutants that the main bench cannot: the read decode of PARITY_ERRORS, the
+merge's parity compare of chains 0 and 2, and bit 9 of the count stuck at 0. Its clock gate check catches two more:
+the reset term of chain 0's row register gate stuck at 0, and chain 3's copy of the reset for the threshold unit
+stuck high, which also holds the unit's gates closed in reset. Neither changes a port (see below), but each breaks
+the specification's rule that a gate is open while its reset is asserted.
 
-The partition's survivors are ``reach[14]`` of the row output stuck at 0 in stream 1 Q and inverted in the carry
-test of stream 3 Q, which can only matter for a component of 2**29 or more, and the reset term of the transform's
-pipeline clock gate inverted, which has not been looked into further. The partition's mutant check passes with
-all three.
+Earlier configurations
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are of sources that the tree no longer holds. *Desna-CE releases* quotes those of the
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - configuration and run
+     - result
+   * - release 1.1's sources, ``signoff run signoff/desna_ce.toml --only lock,design,bench,coverage,mutants -j 4``
+       (output in build/bench_work/signoff_top/), mutants from the run after the parity fault bench gained its
+       clock gate check (build/signoff_mut2/)
+     - bench 10 of 10 runs (4.83 s of simulation), line coverage 99.6% (1,086 of 1,090), branch coverage 99.2%
+       (500 of 504), mutants 27 of 30 with 22 by the main bench alone, control logic 20 of 20; 23 of 30 at the
+       release run of 1.1 (*Desna-CE releases*)
+   * - release 1.1's partition, ``signoff run signoff/ce_chain.toml --only lock,design,bench,mutants -j 4``
+       (output in build/bench_work/signoff_ce/), with ``u_chain0`` as its design
+     - bench 10 of 10 runs (4.05 s of simulation), mutants 28 of 30, control logic 19 of 20 (2 more set aside),
+       which passes
+   * - release 1.2's ECO configuration, ``signoff run signoff/desna_ce_eco.toml --only
+       lock,design,bench,coverage,mutants -j 4`` on the patched copy of the sources that ``make eco-source``
+       wrote (eco/eco.mk, which runs at 696aec9)
+     - bench 11 of 11 runs (the ten of release 1.1 and ``drop_cause``), line coverage 99.8% (1,104 of 1,106),
+       branch coverage 99.4% (509 of 512), mutants 27 of 30 with 22 by the main bench alone, control logic 20
+       of 20
+   * - release run release_62fa19a, ECO configuration at ``--release``
+     - mutants 23 of 30 by the main bench: without the parity fault bench the check proved one more mutant
+       equivalent at the ports (the merge's ``parity_mismatch``) and drew another in its place, which the main
+       bench caught
+
+The partition's survivors in its run above are ``reach[14]`` of the row output stuck at 0 in stream 1 Q and
+inverted in the carry test of stream 3 Q, which can only matter for a component of 2**29 or more, and the reset
+term of the transform's pipeline clock gate inverted, which has not been looked into further.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The checks added with the repairs of the ports were run on the RTL before those repairs: the bench of a6a9e86
+with rtl/ of f5fa1b2, which carries DROP_CAUSE (run bench_f5fa1b2).
+
+=====================================  ==========================================================================
+run                                    result on the RTL before the repairs
+=====================================  ==========================================================================
+``faults``                             fails from matrix 512 (packet 8, bin 0), the good packet one low cycle
+                                       after packet 7, which has no field on chain 0: all 16 entries differ
+``core_reset``                         fails at four of its resets with the ready outputs high while the core
+                                       reset holds the register logic, and from matrix 512 (packet 9, bin 0),
+                                       the first good packet after an aborted one: ``mat_bin`` 1 where 0 is
+                                       due, the entries right
+``axi``                                fails with the ready outputs high inside the register logic's reset, and
+                                       with requests at a core reset accepted there (presented at cycle 4,031
+                                       and accepted at 4,032, with the register logic in reset from 4,031 to
+                                       4,033)
+``drop_cause``                         fails with one error of the checker: ready high while the core reset
+                                       holds the register logic
+``field_overlap``                      fails from matrix 128 (packet 1, bin 0), in the first packet whose
+                                       leading chains begin during the previous cover pass: 12 of 16 entries
+                                       differ
+every other run, parity fault bench    pass
+=====================================  ==========================================================================
+
+The checker's ready window takes both ``clk`` cycles that an ``aclk`` edge ends. A scratch copy of the repaired
+RTL whose ready outputs took only the core reset two cycles ahead failed the requests at a core reset (then the
+run ``axi_core_reset``) with 21 errors and ``core_reset`` with 3, and the top unit bench with 14, where a window
+of one ``clk`` cycle passed it. The copy was not committed.
+
+Each of the following copies of the RTL with DROP_CAUSE, edited by hand, was caught by the runs of the ECO
+configuration (``drop_cause`` and the DROP_CAUSE reads of the other runs). They were scratch copies and are not
+committed, so this check cannot be repeated from the repository.
+
+* a cause that arrives in the cycle of a DROP_CAUSE clear is lost;
+* the cause is set one cycle after DROPS counts the drop;
+* WAITING and ABORT swapped;
+* bit 2 of DROP_CAUSE not readable;
+* a new cause clears the bits already set;
+* a write to any register clears DROP_CAUSE;
+* the AXI reset clears DROP_CAUSE;
+* the core reset does not clear DROP_CAUSE.
 
 The reset checks and the parity fault bench were each seen to fail on copies of the RTL made for that purpose:
 
@@ -421,14 +629,16 @@ every gate's reset term removed in ``clock_gate``           parity fault bench: 
 Mutants that no test can catch
 ------------------------------
 
-The main bench leaves the five mutants below alive, and the parity fault bench catches the last two with its
-clock gate check. None of them can change a port in a run that the main bench can make, for the reasons given.
+In the main draw of signoff_src_e58e4fa, the main bench leaves the five mutants below alive, and the parity fault
+bench catches the last two with its clock gate check. The sign-off run of release 1.1's sources left the same five.
+None of them can change a port in a run that the main bench can make, for the reasons given.
 
 Each was also compared once, output port by output port in every cycle, valid or not, against the unmutated
 design, under stimuli built to reach its logic (rail fields at ROW_SHIFT 8 to 10, fields back to back at every
 cover-pass start that the deadline lets through, and core resets at the end of the cover pass and during held
-read-outs). No output of any of the five differed. That comparison ran outside the bench and sign-off, and its
-scripts are not kept.
+read-outs). No output of any of the five differed. That comparison ran on release 1.1's RTL, outside the bench
+and sign-off, and its scripts are not kept. On the current RTL, whose accumulator windows carry their own
+write address, the third mutant also passes ``field_overlap``, which issues windows during the cover pass.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +680,11 @@ The main bench also cannot catch the three PARITY_ERRORS mutants that the parity
 faults). At a release, where only the main bench counts, 22 of 30 is therefore the most it can reach with this
 draw, four short of the 26 that the sign-off bar asks for.
 
+The control draw of signoff_src_e58e4fa leaves one mutant alive, which no bench catches. It inverts the condition
+under which ce_noise_combiner sets chain 3's field number on an ``nf_begin`` (line 206), so the number follows the
+current arrival number in every cycle without a begin and is kept in the cycle of a begin. It has not been looked
+into further.
+
 Not covered
 -----------
 
@@ -484,150 +699,24 @@ Not covered
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
 * Cell count and timing (design review 9), which belong to the flow and sign-off.
-
-Release 1.2
------------
-
-Release 1.2 adds the DROP_CAUSE register at 0x28 and changes ID to 0x44430002 (*Desna-CE interface*,
-Registers). The sources of release 1.1 are left as they are, and every RTL, model and testbench change of
-release 1.2 is kept as a patch in eco/. ``make eco-source`` copies rtl/, model/, tb/ and tests/ to
-build/eco/src, applies the patches to the copy and generates the cases again from the patched model, ``low_shift``
-included. The ECO's design file, designs/desna_ce_eco.json, takes its RTL and bench from the copy, and each of its
-bench runs carries ``+tree=build/eco/src``, which the bench puts in front of every case file path. Its sign-off
-configuration is signoff/desna_ce_eco.toml, with the same parity fault bench as an extra bench. The main bench
-has eleven runs, the ten above and ``drop_cause``. Everything above also holds for release 1.2, apart from the
-changes given here.
-
-Cases
-~~~~~
-
-The patched generator gives every drop a cause and models DROP_CAUSE as the bits of the causes since the last
-write to it or the last core reset. The ``config`` case checks the new address and ID, and ``faults``, ``stall``
-and ``core_reset`` read DROP_CAUSE after their drops and clear it, as the testbench cases description gives
-(*Testbench cases*, Release 1.2). The generator also refuses a clear that comes within its margin of a change of
-the register it clears, so no case depends on which side of a clear a drop falls.
-
-Changes to the bench
-~~~~~~~~~~~~~~~~~~~~
-
-Both the bench and ``axi_lite_checker`` map word addresses 0x00 to 0x28, so SLVERR is expected from 0x2C on. The
-bench knows DROP_CAUSE with reset value 0 and no writable bits. In the existing runs it adds these checks:
-
-=========================  ==========================================================================================
-run                        DROP_CAUSE checks
-=========================  ==========================================================================================
-every case run             At the end, after the counters, DROP_CAUSE is cleared by a write of random data and
-                           strobes and read back as 0.
-``core_reset`` phase       ARRIVAL after the opening dropped packet, 0 after the first reset, ARRIVAL after the
-                           field of the second reset is dropped and again at the end of the phase.
-``axi_reset`` phase        ARRIVAL after the opening dropped packet, after the first ``aresetn`` pulse and at the
-                           end of the phase.
-``axi``                    Listed below.
-=========================  ==========================================================================================
-
-summary.hex has no line for DROP_CAUSE, so its value at the end of a case is not compared, only its clear. The
-``axi`` run adds:
-
-* DROP_CAUSE among the reset values, also with byte address bits 1:0 set, and the unmapped addresses from 0x2C to
-  0xFC;
-* a write of all ones with every strobe, which sets no bit;
-* DROP_CAUSE read as ARRIVAL after the 40 malformed fields of the DROPS race, which never clear it;
-* the same race on DROP_CAUSE. A read accepted in the cycle of a clear returns ARRIVAL, and a read after them
-  returns 0. Then 40 more malformed fields come 23 cycles apart, while a read and a clear of DROP_CAUSE (the
-  clear with random data and strobes) are accepted together over and over. Every read must return 0 or ARRIVAL,
-  and exactly 40 must return ARRIVAL, because the drops are further apart than two clears. DROPS counts all 40;
-* ARRIVAL kept across the ``aresetn`` pulse.
-
-The drop_cause run
-~~~~~~~~~~~~~~~~~~
-
-``drop_cause`` is a directed run like ``axi``, with no case files of its own. It uses the ``workload`` case's
-configuration and its packet 0, and places three-cycle fields on all four chains as the reset phases do. Its
-watchdog stops it at cycle 60,000. The steps below follow each other in one run, and after every step the
-registers are cleared by writes with random data and strobes unless the table says that they are kept.
-
-=====================  ==========================================================  ===================================
-step                   stimulus                                                    expected
-=====================  ==========================================================  ===================================
-clear sweep            A three-cycle field, placed at 24 offsets against a clear   The other register always shows
-                       at a fixed ``aclk`` edge, first of DROPS and then of        the drop. The cleared one loses
-                       DROP_CAUSE.                                                 it at the first offsets and keeps
-                                                                                   it from some offset on, the same
-                                                                                   offset for both registers.
-missing chain          A packet on chains 0 to 2 only.                             ARRIVAL by the 8-cycle ready
-                                                                                   timeout, DROPS 1, STATUS 0.
-waiting, error         Packet 0 held by ``mat_ready`` low, and a packet behind it  WAITING, DROPS 1, STATUS 1.
-                       whose chain 0 field runs 4 cycles long.
-waiting, deadline      A second packet waits behind packet 0 (STATUS 3), then a    WAITING from the 16-cycle
-                       200-cycle field begins with ``mat_ready`` still low.        deadline, then ARRIVAL when the
-                                                                                   short field is dropped. DROPS 2,
-                                                                                   both bits kept. Packet 0 then
-                                                                                   gives its matrices, PACKETS 1.
-abort                  A packet whose chain 0 field runs 4 cycles long, with the   ABORT added, so DROPS 3 and all
-                       partitions idle, so that it has started when the error      three bits set, from three drops
-                       comes.                                                      in sequence.
-AXI reset              ``aresetn`` low for 6 ``aclk`` cycles.                      DROPS 3 and all three bits kept.
-core reset             ``rst_n`` low for 12 cycles.                                DROPS 0, DROP_CAUSE 0.
-abort alone            The abort step again.                                       ABORT alone, DROPS 1.
-two causes             At six offsets, chain 0 starts 4 cycles late and runs 4     ARRIVAL and ABORT, DROPS 2, at
-                       cycles long, while chain 1 ends its field and begins a      every offset. After the last, a
-                       short one that ends near the cycle of chain 0's error.      read in the cycle of a clear
-                                                                                   returns 0b101 and a read after
-                                                                                   them 0, and the same for DROPS
-                                                                                   returns 2 and 0.
-=====================  ==========================================================  ===================================
-
-The sweep prints the first offset at which each register keeps the drop. Both switch at offset 18 in the sign-off
-run of the results below.
-
-Results
-~~~~~~~
-
-These are the figures of ``signoff run signoff/desna_ce_eco.toml --only lock,design,bench,coverage,mutants -j 4``
-on the patched copy that ``make eco-source`` writes. As in release 1.1, the coverage and mutant checks count the
-parity fault bench as well.
-
-=========================  ==================================================================================
-check                      result
-=========================  ==================================================================================
-bench                      11 of 11 runs pass, the ten of release 1.1 and ``drop_cause``
-line coverage              99.8% (1,104 of 1,106)
-branch coverage            99.4% (509 of 512)
-mutants                    27 of 30 caught (26 needed), 2 more proved equivalent, 22 of them by the main
-                           bench alone
-mutants in control logic   20 of 20 caught (14 needed)
-=========================  ==================================================================================
-
-At a release only the main bench counts, and its 22 of 30 is below the bar of 26. The release run of 1.2
-(release_62fa19a) gave 23 of 30 at ``--release``: without the parity fault bench the check proved one more
-mutant equivalent at the ports (the merge's ``parity_mismatch``) and drew another in its place, which the main
-bench caught. Release 1.1 stood at 23 of 30 at its release (*Desna-CE releases*). Three of the mutants that the main bench misses are in PARITY_ERRORS and
-need a row parity fault, which no port can make.
-
-Each of the following copies of the patched RTL, edited by hand, was caught by the runs of release 1.2. They
-were scratch copies and are not committed, so this check cannot be repeated from the repository.
-
-* a cause that arrives in the cycle of a DROP_CAUSE clear is lost;
-* the cause is set one cycle after DROPS counts the drop;
-* WAITING and ABORT swapped;
-* bit 2 of DROP_CAUSE not readable;
-* a new cause clears the bits already set;
-* a write to any register clears DROP_CAUSE;
-* the AXI reset clears DROP_CAUSE;
-* the core reset does not clear DROP_CAUSE.
-
-Not covered in release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* Two causes in exactly one cycle, as seen at the ports. The two-cause step reads the same ARRIVAL and ABORT
-  whether the causes came in one cycle or in two. A probe inside the RTL, in a scratch copy, showed that one of
-  the six offsets does put them in one cycle, but no committed test shows it.
+* The drop of a packet that still has a field being received or a ready report in its window when the packet
+  two after it opens (*Desna-CE specification*, "Packet control"). The bench of signoff_src_e58e4fa did not
+  reach it (see the coverage above).
+* The exact acceptance cycle after a core reset. *Desna-CE interface*, "Requests that meet", has a request
+  taken 4 or 5 cycles after ``rst_n`` rises, but the checker and the ``axi`` run's requests at a core reset
+  require acceptance only from the fifth ``clk`` edge after the rise. After a reset whose rise falls on an
+  ``aclk`` edge, a port that took the request one ``aclk`` cycle late would pass.
+* Two drop causes in exactly one cycle, as seen at the ports. The two-cause step of ``drop_cause`` reads the same
+  ARRIVAL and ABORT whether the causes came in one cycle or in two. A probe inside a scratch copy of the RTL
+  before the repairs of the ports showed that one of the six offsets does put them in one cycle. The probe has
+  not been repeated on the current combiner, and no committed test shows it.
 * WAITING together with ARRIVAL in one cycle is not tried. All three causes in one cycle look impossible to make
   from the ports.
-* tb/run_bench.sh knows neither the ``drop_cause`` run nor ``+tree``. The bench of release 1.2 runs only through
-  sign-off, with ``signoff run signoff/desna_ce_eco.toml --only bench`` after ``make eco-source``.
-* The parity fault bench still reads tests/cases/workload from the project root, not from the patched copy. The
-  ``workload`` case does not change in release 1.2.
+* The partition's sign-off bench (designs/ce_chain.json) lists ten runs, without ``drop_cause`` and
+  ``field_overlap``, so those two do not count for the partition's mutants. ``field_overlap`` is the run that
+  issues the accumulator's windows during the cover pass.
+* The top unit bench (tests/unit/run_top.sh) is not run by CI, and it fails on expectations that predate the
+  current design (see top unit bench).
 
 Own checks
 ----------

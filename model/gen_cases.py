@@ -1028,6 +1028,14 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
         record(second.last_sample())
         base = second.last_sample() + 400
 
+    # the same with a good second packet, which chain 3's late error of the first must not reach
+    for offset in (-3, 0):
+        first = case.add_packet(base, (0, 0, 0, 4), lengths=(10, 10, 10, 2000), expect="dropped")
+        others = base + 2004 + offset
+        second = case.add_packet(others, (0, 0, 0, 1 - offset))
+        record(second.last_sample() + 2600)
+        base = second.last_sample() + 3000
+
     # short fields on chains 0 to 2 that end before chain 3 begins
     for length, skew in short:
         packet = case.add_packet(base, (0, 0, 0, skew), lengths=(length, length, length, 3072), expect="dropped")

@@ -4,7 +4,7 @@
 
 module desna_ce_tb;
 
-  localparam int MAX_LINES = 131072;
+  localparam int MAX_LINES = 262144;
   localparam int MAX_MATRICES = 8192;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_PACKETS = 256;
