@@ -40,9 +40,11 @@ CE_STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASA
 	$(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(ASAP7)/lef/$(macro).lef)
 CE_STREAM_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# timing repair on the extracted routed layout, and rerouting of the nets that it changed, in three rounds:
-# the others size on the round before's extraction with a setup margin and repair slews near the limit,
-# and the last must leave no violation
+# timing repair on the extracted routed layout, and rerouting of the nets that it changed, in four rounds:
+# a full repair, a sizing round on its extraction with a setup margin, a second full repair with the same
+# margin for the paths that sizing alone cannot reach (buffers to remove, pins to swap, loads to split),
+# and a last sizing round, which must leave no violation. The sizing rounds also repair slews near the
+# limit.
 CE_ECO_MARGIN = 10
 eco_round = @mkdir -p $(CE_BUILD)/logs && echo "openroad eco $(2)" && \
 	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) ECO_LAST=$(5) $(RUN_OPENROAD) flow/scripts/eco.tcl \
@@ -59,10 +61,15 @@ $(CE_BUILD)/eco_2.inputs: $(CE_BUILD)/eco_1.odb implementation-inputs
 $(CE_BUILD)/eco_2.odb: $(CE_BUILD)/eco_2.inputs
 	$(call eco_round,eco_1,eco_2,$(CE_ECO_MARGIN),sizing,0)
 
-$(CE_BUILD)/eco.inputs: $(CE_BUILD)/eco_2.odb implementation-inputs
+$(CE_BUILD)/eco_3.inputs: $(CE_BUILD)/eco_2.odb implementation-inputs
 	$(call inputs_hash,$(CE_BUILD)/eco_2.odb $(CE_SDC) $(CE_ROUTE_SETUP) $(CE_ECO_SCRIPTS) mk/partition.mk)
+$(CE_BUILD)/eco_3.odb: $(CE_BUILD)/eco_3.inputs
+	$(call eco_round,eco_2,eco_3,$(CE_ECO_MARGIN),full,0)
+
+$(CE_BUILD)/eco.inputs: $(CE_BUILD)/eco_3.odb implementation-inputs
+	$(call inputs_hash,$(CE_BUILD)/eco_3.odb $(CE_SDC) $(CE_ROUTE_SETUP) $(CE_ECO_SCRIPTS) mk/partition.mk)
 $(CE_BUILD)/eco.odb: $(CE_BUILD)/eco.inputs
-	$(call eco_round,eco_2,eco,$(CE_ECO_MARGIN),sizing,1)
+	$(call eco_round,eco_3,eco,$(CE_ECO_MARGIN),sizing,1)
 
 $(CE_BUILD)/final.inputs: $(CE_BUILD)/eco.odb implementation-inputs
 	$(call inputs_hash,$(CE_BUILD)/eco.odb $(CE_SDC) $(CE_ROUTE_SETUP) flow/scripts/finish.tcl)
