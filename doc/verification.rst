@@ -73,10 +73,11 @@ Runs
        fields of two packets that meet: three packets without chain 0 or chain 3, each followed one or two low
        cycles later by good packets, seven pairs of malformed packets whose second begins from 3 cycles before to
        3 cycles after the end of the first's 2,000-cycle field on chain 3, two such pairs whose second packet is
-       good (chain 3's late error must stay with the first), and six packets with fields of L cycles on chains 0
-       to 2 (L from 1 to 3) and a full field on chain 3 that begins s cycles later (s from L + 1 to 4). Each
-       malformed packet counts once (DROPS 28 in all, DROP_CAUSE ARRIVAL), and the good packets give their
-       matrices (PACKETS 10).
+       good (chain 3's late error must stay with the first), a lone chain 3 field still being received when two
+       newer packets begin (it is dropped when the second opens, and its early end must not reach that packet,
+       which chain 3 joins), and six packets with fields of L cycles on chains 0 to 2 (L from 1 to 3) and a full
+       field on chain 3 that begins s cycles later (s from L + 1 to 4). Each malformed packet counts once (DROPS
+       30 in all, DROP_CAUSE ARRIVAL), and the good packets give their matrices (PACKETS 11).
      - field framing, packet control, requests that meet
      - 2, 15
    * - ``stall``

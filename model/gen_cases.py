@@ -1036,6 +1036,15 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
         record(second.last_sample() + 2600)
         base = second.last_sample() + 3000
 
+    # a field on chain 3 alone that is still being received when two newer packets begin on chains 0 to 2, the
+    # first of 5-cycle fields; chain 3's field ends early just after the second begins, and chain 3 then joins
+    # the second, which must not take the early end as its own
+    case.add_packet(base, lengths=(3072, 3072, 3072, 20), missing=(0, 1, 2), expect="dropped")
+    case.add_packet(base + 9, lengths=(5, 5, 5, 3072), missing=(3,), expect="dropped")
+    late = case.add_packet(base + 18, (0, 0, 0, 3))
+    record(late.last_sample() + 2600)
+    base = late.last_sample() + 3000
+
     # short fields on chains 0 to 2 that end before chain 3 begins
     for length, skew in short:
         packet = case.add_packet(base, (0, 0, 0, skew), lengths=(length, length, length, 3072), expect="dropped")

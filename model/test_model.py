@@ -389,7 +389,7 @@ def test_fields_of_two_packets():
     case.run()
     drops_before = register_reads(case, "DROPS")[2]
     packets_before = sum(packet.outcome == "done" for packet in case.packets[:7])
-    reads = len(gen_cases.LACKING) + len(gen_cases.RUNNING_OFFSETS) + 2 + len(gen_cases.SHORT_FIELDS)
+    reads = len(gen_cases.LACKING) + len(gen_cases.RUNNING_OFFSETS) + 3 + len(gen_cases.SHORT_FIELDS)
     drops = []
     packets = []
     dropped = drops_before
@@ -408,6 +408,10 @@ def test_fields_of_two_packets():
         done += 1
         drops.append(dropped)
         packets.append(done)
+    dropped += 2
+    done += 1
+    drops.append(dropped)
+    packets.append(done)
     for _ in gen_cases.SHORT_FIELDS:
         dropped += 1
         drops.append(dropped)
