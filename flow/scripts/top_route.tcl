@@ -25,7 +25,9 @@ if {[catch {estimate_parasitics -global_routing} message]} {
     puts "Route: no repair on global routes: $message"
     global_route -end_incremental -allow_congestion
 } else {
-    repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap"
+    # No unbuffering here: the critical paths at this stage run through the tree stage's hold buffers, and
+    # removing one made the incremental global router stop (GRT-0228, an edge's use read as 65535).
+    repair_timing -setup -sequence "sizeup,swap,vt_swap"
     detailed_placement -max_displacement $legalize_reach
     global_route -end_incremental
 }
