@@ -50,7 +50,7 @@ module desna_ce (
 );
 
   logic         core_rst_n;
-  logic         core_rst_first_n;
+  logic [1:0]   core_rst_ahead;
   logic         axi_rst_n;
 
   logic [511:0] row_data;
@@ -91,19 +91,19 @@ module desna_ce (
 
   // Resets
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .test_mode (test_mode),
+    .clk         (clk),
+    .test_mode   (test_mode),
     .rst_n_in    (rst_n),
     .rst_n_out   (core_rst_n),
-    .rst_n_first (core_rst_first_n)
+    .rst_n_ahead (core_rst_ahead)
   );
 
   reset_sync u_axi_reset_sync (
-    .clk       (aclk),
-    .test_mode (test_mode),
+    .clk         (aclk),
+    .test_mode   (test_mode),
     .rst_n_in    (aresetn),
     .rst_n_out   (axi_rst_n),
-    .rst_n_first ()
+    .rst_n_ahead ()
   );
 
   // Each partition registers core_rst_n at its pin, so the top's own clk logic takes registered copies
@@ -242,7 +242,7 @@ module desna_ce (
     .clk             (clk),
     .aclk            (aclk),
     .core_rst_n      (rst_regs_n),
-    .core_rst_ahead  ({core_rst_first_n, core_rst_n}),
+    .core_rst_ahead  (core_rst_ahead),
     .axi_rst_n       (axi_rst_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
