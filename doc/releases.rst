@@ -4,6 +4,20 @@ Desna-CE releases
 Each release is an annotated tag. A clone of the repository may carry no tags, so each release is recorded
 here as well, with the commit whose figures it gives, the run that signed it off and what was open.
 
+After release 1.2
+-----------------
+
+The sources on main after release 1.2 carry DROP_CAUSE in rtl/ itself, with four defects at the ports
+repaired: a new field's first taps written while the previous packet's cover pass held the accumulator's
+address register, bin numbers after a core reset whose first packet was aborted, fields grouped into packets
+by the combiner's state rather than by their start, and AXI requests taken while the register logic was in
+the core reset (*Desna-CE specification*, "Packet control" and "Merge", and *Desna-CE interface*, "AXI4-Lite
+port"). Both levels are laid out anew from these sources, without an ECO. The ECO of release 1.2 (eco/ with
+eco/eco.mk, flow/scripts/eco_drop_cause.tcl, eco_size.tcl, eco_finish.tcl and eco_picture.tcl,
+scripts/eco_cones.py, flow/desna_ce_eco/, designs/desna_ce_eco.json and signoff/desna_ce_eco.toml) is no
+longer needed, stays in the tree outside the build and CI, and runs at commit 696aec9. This state has no tag
+and no release run; the README gives its runs and what is open.
+
 Release 1.2
 -----------
 

@@ -481,12 +481,11 @@ the main bench alone.
 Results
 -------
 
-The bench of the tree was run with ``tb/run_bench.sh`` on a6a9e86 (run bench_a6a9e86). The sign-off figures come
-from ``signoff run signoff/desna_ce.toml --only lock,design,bench,coverage,mutants -j 4`` on e58e4fa, with its
-output in build/signoff/desna_ce.src/ (run signoff_src_e58e4fa). Its bench had fifteen runs: the parts with which
-``faults``, ``core_reset`` and ``axi`` end were the runs ``packet_grouping``, ``bin_reset`` and
-``axi_core_reset``. No sign-off run of a6a9e86 is recorded here. The coverage and mutant checks count the parity
-fault bench as well, and the report gives the main bench's share alone.
+The bench of the tree was run with ``tb/run_bench.sh`` on a6a9e86 (run bench_a6a9e86); the runs added to
+``faults`` since then pass too. The sign-off figures come from CI's ``signoff run signoff/desna_ce.toml --only
+lock,design,bench,coverage,mutants -j 4`` in a clean clone of f8ac896 with an empty HOME (run ci_f8ac896, all
+11 CI steps passed). The coverage and mutant checks count the parity fault bench as well, and the report gives
+the main bench's share alone.
 
 =========================  ====================  ==================================================================
 check                      run                   result
@@ -495,24 +494,20 @@ bench                      bench_a6a9e86         12 of 12 runs pass, 7.88 s proc
                                                  2.04 s, ``core_reset`` 1.09 s, ``field_overlap`` 1.01 s);
                                                  ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
 parity fault bench         bench_a6a9e86         pass, 0.97 s processor time
-lock                       signoff_src_e58e4fa   pass
-design                     signoff_src_e58e4fa   fail on ``bench/runs`` alone: 15 runs, where the sign-off command
-                                                 allows at most 12
-bench                      signoff_src_e58e4fa   15 of 15 runs pass, 12.5 s of simulation in all;
-                                                 ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
-line coverage              signoff_src_e58e4fa   99.3% (1,126 of 1,134), the same with the main bench alone
-branch coverage            signoff_src_e58e4fa   98.5% (519 of 527), the same with the main bench alone
-mutants                    signoff_src_e58e4fa   27 of 30 caught (26 needed), 22 of them by the main bench alone, 2
+design                     ci_f8ac896            pass, 14 of 14 items (12 bench runs)
+bench                      ci_f8ac896            12 of 12 runs and the parity fault bench pass
+line coverage              ci_f8ac896            99.5% (1,130 of 1,136), the same with the main bench alone
+branch coverage            ci_f8ac896            98.9% (521 of 527), the same with the main bench alone
+mutants                    ci_f8ac896            27 of 30 caught (26 needed), 22 of them by the main bench alone, 2
                                                  more proved equivalent; the three survivors are listed below
-mutants in control logic   signoff_src_e58e4fa   19 of 20 caught (14 needed), the same with the main bench alone;
-                                                 the survivor is listed below
+mutants in control logic   ci_f8ac896            20 of 20 caught (14 needed), the same with the main bench alone
 =========================  ====================  ==================================================================
 
 The lines and branches not reached are the saturation of the event counters at 0xFFFF (ce_event_counter line 20),
-the drop of a packet that still has a field when the packet two after it opens (ce_noise_combiner lines 210 to
+part of the drop of a packet that still has a field when the packet two after it opens (ce_noise_combiner line
 213), a ready report in the cycle in which its packet's window closes without the packet becoming ready (line 220),
-the saturation of THRESHOLD (line 456) and the test mode bypass of the reset synchronizer (reset_sync lines 19 and
-22). The parity fault bench catches three mutants that the main bench cannot: the read decode of PARITY_ERRORS, the
+the saturation of THRESHOLD (line 456) and the test mode bypass of the reset synchronizer (reset_sync, lines 19
+and 29). The parity fault bench catches three mutants that the main bench cannot: the read decode of PARITY_ERRORS, the
 merge's parity compare of chains 0 and 2, and bit 9 of the count stuck at 0. Its clock gate check catches two more:
 the reset term of chain 0's row register gate stuck at 0, and chain 3's copy of the reset for the threshold unit
 stuck high, which also holds the unit's gates closed in reset. Neither changes a port (see below), but each breaks
@@ -630,7 +625,7 @@ every gate's reset term removed in ``clock_gate``           parity fault bench: 
 Mutants that no test can catch
 ------------------------------
 
-In the main draw of signoff_src_e58e4fa, the main bench leaves the five mutants below alive, and the parity fault
+In the main draws of signoff_src_e58e4fa and ci_f8ac896, the main bench leaves the five mutants below alive, and the parity fault
 bench catches the last two with its clock gate check. The sign-off run of release 1.1's sources left the same five.
 None of them can change a port in a run that the main bench can make, for the reasons given.
 
@@ -681,10 +676,11 @@ The main bench also cannot catch the three PARITY_ERRORS mutants that the parity
 faults). At a release, where only the main bench counts, 22 of 30 is therefore the most it can reach with this
 draw, four short of the 26 that the sign-off bar asks for.
 
-The control draw of signoff_src_e58e4fa leaves one mutant alive, which no bench catches. It inverts the condition
-under which ce_noise_combiner sets chain 3's field number on an ``nf_begin`` (line 206), so the number follows the
-current arrival number in every cycle without a begin and is kept in the cycle of a begin. It has not been looked
-into further.
+The control draw of an earlier sign-off run (on e58e4fa) left one mutant alive: the condition under which
+ce_noise_combiner sets chain 3's field number on an ``nf_begin``, inverted, so that the number follows the
+current arrival number in every cycle without a begin. ``faults`` now has two pairs whose second packet is good
+and must not take chain 3's late error of the first, and a scratch copy with that mutant fails ``faults`` at
+packet 29. The control draw of ci_f8ac896 leaves none.
 
 Not covered
 -----------
@@ -700,9 +696,9 @@ Not covered
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
 * Cell count and timing (design review 9), which belong to the flow and sign-off.
-* The drop of a packet that still has a field being received or a ready report in its window when the packet
-  two after it opens (*Desna-CE specification*, "Packet control"). The bench of signoff_src_e58e4fa did not
-  reach it (see the coverage above).
+* The drop of a packet whose arrival number is reused while one of its fields is still in its ready window. The
+  lone-field group of ``faults`` reaches the drop with a field still being received, and scratch copies without
+  the drop or without clearing the chain's state fail ``faults``.
 * The exact acceptance cycle after a core reset. *Desna-CE interface*, "Requests that meet", has a request
   taken 4 or 5 cycles after ``rst_n`` rises, but the checker and the ``axi`` run's requests at a core reset
   require acceptance only from the fifth ``clk`` edge after the rise. After a reset whose rise falls on an

@@ -458,3 +458,62 @@ eco_6 (two in the row output's reach logic, one in the pipeline clock gate's res
 runs/ce_chain_placed.png shows the cells of this run's final database by unit, with the filler left out and
 the row pins on the south edge beside the inner memory column (``make runs/ce_chain_placed.png``), and
 runs/ce_chain_routed.png its M2 to M6.
+
+The repaired RTL: repair_aea2d82
+--------------------------------
+
+The accumulator's window address now travels in a register of its own (window_address, 21 flops across the
+three banks), so that a sub-block 0 window issued during the cover pass writes its own tap. The partition was
+taken again from synthesis (``make final-ce_chain views-ce_chain`` at 8 threads, then ``make signoff``'s
+partition sign-off with ``--record``). Synthesis gave 44,252 cells against 44,498, and the floorplan, which
+sizes the outline from the cell area, came out at 131.760 x 140.400 um (18,499 um²) against 132.138 x 140.4 um.
+
+==========================  ==================================  =====================================
+stage                       repair_aea2d82                      make_signoff_80e7eca
+==========================  ==================================  =====================================
+tree stage                  setup -7.4 ps, hold +8.6 ps         setup -2.3 ps, hold +2.0 ps
+global route                setup -53.7 ps, hold +10.0 ps       setup -32.6 ps, hold +10.0 ps
+detailed route (extracted)  setup -42.6 ps, hold +6.7 ps
+eco_1 (full)                setup -39.0 ps, hold +7.7 ps
+eco_2 (sizing)              setup -1.8 ps, hold +7.7 ps
+eco_3 (full), new           setup +2.3 ps, hold +7.7 ps
+eco (last, sizing)          setup +2.3 ps, hold +7.7 ps,        setup +9.3 ps, hold +6.3 ps
+                            49,321 cells, 475,046 vias          48,692 cells, 473,285 vias
+==========================  ==================================  =====================================
+
+The first ECO round left -39.0 ps on ``u_cover/even_difference[19]``. Its start, bit 0 of the lane-2 repetition
+``stage_repetition[5]``, drives 119 loads through one BUFx24, and on the extracted wires the far loads see
+93 ps of wire and 282 ps of slew, which the round's placement estimate had not shown. The sizing round took
+it to +10 ps, and then stopped at -1.8 ps on ``u_threshold/total[21]``: a 28-stage adder from
+``stream_magnitude``, already all in SLVT, with its launch clock 42 ps later than its capture clock. The
+last sizing round could not move it, and the stage stopped as it should (the last round must leave no
+violation). A second full round now runs between the sizing rounds (eco_3, 10 ps margin, every move): it
+inserted 5 buffers, resized 4 cells and swapped 21 pins, and the reroute left +2.3 ps. The last sizing round
+found nothing more to gain.
+
+Sign-off (``signoff run signoff/ce_chain.toml --record -j 8`` inside ``make signoff``): **SIGNOFF PASS**, 28
+checks passed.
+
+============================  =============================================  =====================
+figure                        repair_aea2d82                                 limit
+============================  =============================================  =====================
+setup slack (SS)              +2.3 ps (``u_threshold`` adder), +7.2 ps at    0
+                              ``scan_out[2]``
+hold slack (FF)               +7.7 ps (``u_cover`` into a scan input of      0
+                              ``u_golay``)
+slew (SS)                     0.257 ns, 19.7% inside the limit               0.32 ns
+capacitance                   10.55 fF at FF, 46% of the limit               23.04 fF
+port skew (SS / TT / FF)      20.1 / 18.4 / 17.6 ps                          42.6 ps
+clock slew (TT)               44.9 ps                                        60 ps
+static IR drop (VDD / VSS)    0.534% / 0.506%                                1%
+power (TT, workload)          83.4 mW
+die area                      18,499 um²                                     18,850 um²
+utilization                   54.7%                                          54%
+cell area                     6,904 um², 49,321 cells
+coverage                      100% of lines (752) and branches (369)         90%
+mutants                       28 of 30                                       26
+============================  =============================================  =====================
+
+Power and IR drop rest on the memories' typical-only models and are estimates, as are the slacks of paths
+through the memories. The setup margin of 10 ps that the ECO rounds repair to was not reached: +2.3 ps is
+what the last rounds left.

@@ -1,18 +1,18 @@
 name,figure,value
 ce_chain,bench_matrix_cycles,2109
 ce_chain,bench_symbol_latency_cycles,2
-ce_chain,cell_area_um2,6838.22
-ce_chain,core_area_um2,17393.5
-ce_chain,die_area_um2,18552.2
+ce_chain,cell_area_um2,6903.85
+ce_chain,core_area_um2,17342
+ce_chain,die_area_um2,18499.1
 ce_chain,excepted_endpoints,0
 ce_chain,exceptions,2
-ce_chain,hold_slack_ns,0.006305
+ce_chain,hold_slack_ns,0.007668
 ce_chain,period_ns,0.85227
-ce_chain,power_mw,83.2551
-ce_chain,setup_slack_ns,0.008597
-ce_chain,synth_cells,44498
-ce_chain,timed_endpoints,30608
-ce_chain,wire_length_um,250888
+ce_chain,power_mw,83.4237
+ce_chain,setup_slack_ns,0.002299
+ce_chain,synth_cells,44252
+ce_chain,timed_endpoints,30659
+ce_chain,wire_length_um,251066
 desna_ce,bench_matrix_cycles,2109
 desna_ce,bench_symbol_latency_cycles,2
 desna_ce,cell_area_um2,4904.09

@@ -144,20 +144,19 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's self-checks, `signoff run --only` with lock, design, bench and mutants at
-both levels and on release 1.2's patched copy (and coverage at the top and on the copy), the budgets check, the partition's flow through placement with its
+both levels (and coverage at the top), the budgets check, the partition's flow through placement with its
 floorplan and placement checks, the top's synthesis and floorplan check, and `signoff run --early` on both
 levels, with 8 threads for the flow.
 
-`make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks, then
-builds release 1.2's ECO on the top's final database and signs it off (`desna_ce_eco`) with its own checks.
-Work that only reads a finished database runs beside the next build: the partition's sign-off beside the
-top's build, the top's sign-off and own checks beside the ECO's build, and the ECO's sign-off beside its own
-checks, each with its log under build/signoff. `make signoff RELEASE=1` applies the release bars to
-all three configurations (`signoff run --release`). The clean-clone runs are recorded in *desna_ce routing runs* and *ce_chain
-clock tree and routing runs*.
+`make signoff` rebuilds every level to GDS and runs the sign-off command and the project's own checks,
+hand-off views and `aclk` window included. Work that only reads a finished database runs beside the next
+build: the partition's sign-off beside the top's build, and the top's sign-off beside the own checks, each
+with its log under build/signoff. `make signoff RELEASE=1` applies the release bars to both levels (`signoff
+run --release`). The runs are recorded in *desna_ce routing runs* and *ce_chain clock tree and routing runs*.
 
-Both levels' ECO stages run in three rounds on the routed database (`make eco-ce_chain`, `make
-eco-desna_ce`): a full repair, then two sizing rounds. They repair slew and capacitance to 10% inside the
+The partition's ECO stage runs in four rounds on the routed database (`make eco-ce_chain`): a full repair, a
+sizing round, a second full repair and a last sizing round. The top's runs in three (`make eco-desna_ce`): a
+full repair, then two sizing rounds. They repair slew and capacitance to 10% inside the
 limits on nets of any pin count, and setup and hold to 10 ps (*Desna-CE physical plan*, "ECO margins"). Each
 top round routes in an OpenROAD session of its own. Unchanged cells stay where they are in every round, so
 legalization moves only new and resized cells, and the rounds reroute the scan-enable nets next to every
@@ -186,14 +185,11 @@ Other targets:
 | `make check-floorplan`, `make check-placed` | hold the placed partition to the floorplan, scan, constraint and supply targets |
 | `make cts-ce_chain` ... `make eco-ce_chain` ... `make views-ce_chain`, `make signoff-ce_chain` | the partition's clock tree, routing, ECO repair, GDS, views and sign-off |
 | `make place-desna_ce`, `make cts-desna_ce`, `make final-desna_ce` | the top level's floorplan, power grid, placement, scan, clock tree, routing and GDS (`TOP_PARTITION_VIEWS=final` for the routed partition's views) |
-| `make own-checks` | scan shift simulation, four-state run, flat timing, budgets check, SLVT share, matrix latency, channels |
+| `make own-checks` | scan shift simulation, four-state run, flat timing, budgets check, SLVT share, matrix latency, channels, hand-off views and their comparison, `aclk` window |
 | `make budgets`, `make budgets-check` | write the partition's port budgets from the basis, or check the budgets files and the budget table against it |
 | `make check-top-floorplan-early` | the top's floorplan targets on its power grid: partition pins on top tracks in R0 and MY, row pin order, channels, pin sides |
 | `make handoff`, `make pin-order`, `make handoff-compare` | the integrator's views and pin files from the final databases, and the timing model against flat timing |
 | `make aclk-window` | how late and how early `aclk` may arrive against `clk` at the pins, on the final databases |
-| `make eco-source`, `make synth-eco` | release 1.2's patched copy of rtl/, model/, tb/ and tests/ with its cases generated again (build/eco/src), and its synthesis |
-| `make eco-patch`, `make eco-drop-cause`, `make final-desna_ce_eco` | the patch's cones, the ECO on release 1.1's final top, and its final views and GDS (build/desna_ce_eco) |
-| `make own-checks-eco`, `make handoff-eco` | the own checks and the hand-off views on the ECO's final database |
 
 Results go to `build/`, which may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
@@ -206,7 +202,7 @@ inputs changes.
 - doc/verification.rst: the testbench, its runs, and what is not covered
 - doc/design_review.rst: the review cases and what covers each
 - doc/releases.rst: the releases, their commits, release runs and open items
-- eco/: release 1.2's RTL, model and testbench changes, as patches to a copy of the sources
+- eco/: release 1.2's ECO, kept for reference outside the build and CI (see "Releases")
 - runs/: run records and pictures, release 1.2's ECO in runs/desna_ce_eco.rst
 
 ## Hand-off views
@@ -215,9 +211,7 @@ inputs changes.
 databases of both levels (`HANDOFF_CE_DIR` and `HANDOFF_TOP_DIR` point it at other copies of them), and
 checks that they agree. `make pin-order` rewrites only the pin order of the integration notes and the pin
 files. The notes themselves are *Desna-CE integration notes*, and the model's comparison with flat timing is
-the run record *desna_ce hand-off views* (`make handoff-compare`). `make handoff-eco` writes release 1.2's
-views into `build/handoff_eco/` from the ECO's final database and compares its model in the same way; the
-abstract, pins and pin order are release 1.1's (*Desna-CE integration notes*, "Release 1.2").
+the run record *desna_ce hand-off views* (`make handoff-compare`).
 
 | level | views |
 |---|---|
