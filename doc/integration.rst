@@ -13,6 +13,13 @@ clone from its clock-tree stage at commit 598ceb5 and signed off (run top_598ceb
 those databases, and the views and pin files are those that ``make handoff`` wrote from them (run
 handoff_598ceb5).
 
+These notes describe the views of releases 1.1 and 1.2. The sources after release 1.2 repair four defects at
+the ports, which change what the block does in four cases: a new field that starts during the previous
+packet's cover pass, the bins after a core reset whose first packet is aborted, fields that belong to two
+packets, and AXI requests during a core reset, which are now taken only after the register logic leaves reset
+(*Desna-CE interface*, "AXI4-Lite port"). Their top is not yet laid out to sign-off, so no hand-off views of
+them exist, and the figures below stay those of the releases.
+
 Views
 -----
 

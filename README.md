@@ -8,60 +8,36 @@ is SystemVerilog, synthesis is OpenROAD-flow-scripts, and the later stages are t
 
 ![the assembled block, routed](runs/desna_ce_routed.png)
 
-Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the released state. It adds one register, DROP_CAUSE at
-0x28, which tells firmware why packets were dropped, and the ID 0x44430002 (*Desna-CE interface*,
-"Registers"). It is made as an ECO on release 1.1's routed top with the partitions and their views
-untouched: the RTL, model and testbench changes are patches in eco/ that `make eco-source` applies to a
-copy, and `make eco-drop-cause final-desna_ce_eco` patches the released database (*Release 1.2 ECO runs*).
-Its design is commit 7429aec.
+The sources on main are release 1.2's design (DROP_CAUSE at 0x28 and the ID 0x44430002, now in rtl/ itself)
+with four defects at the ports repaired: a new field's first taps were written to the address that the
+previous packet's cover pass was reading (ce_accumulator), the bins after a core reset whose first packet was
+aborted were numbered 1 to 127, 0 (ce_merge), fields were grouped into packets by the combiner's state
+instead of by their start, which lost or miscounted packets (ce_noise_combiner), and the AXI port took a
+request while the register logic was in the core reset (ce_axi_regs and reset_sync). Each repair has a bench
+run that fails on the design before it (*Desna-CE verification*). Both levels are laid out anew from these
+sources with the project's flow, without an ECO.
 
-Its release run, release_62fa19a, was `make signoff RELEASE=1` as one command in a clean clone of 62fa19a
-with an empty build folder and an empty HOME, on 8 threads (7 at the top), on a machine laid anew since
-release 1.1 (AMD EPYC, 15 cores). It ended after 5 h 58 min with exit status 2, for the mutant bar of both tops. It rebuilt the final DEF and netlists of the partition and
-of release 1.1's top byte for byte (sha256 of the final DEF beginning 5108b835cee57024 and
-b6a658ee8e3c91fd), and the ECO's byte for byte those of its first build, eco_7429aec (574682c0067c8ba3).
-That is the first rebuild on another machine since the clock-tree stage was made to repeat (*Repeatability
-of the flow*, "A rebuild on a new machine").
+Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the last release, made as an ECO on release 1.1's routed top.
+Its patches and scripts are no longer needed by the new layout and stay in the tree outside the build and CI:
+eco/ (with eco/eco.mk, which was mk/eco.mk), flow/scripts/eco_drop_cause.tcl, eco_size.tcl, eco_finish.tcl
+and eco_picture.tcl, scripts/eco_cones.py, flow/desna_ce_eco/, designs/desna_ce_eco.json and
+signoff/desna_ce_eco.toml. They run at commit 696aec9.
 
-| configuration | at the release bars (release_62fa19a) | at the normal bars |
+State of the layout of the repaired sources:
+
+| level | run | state |
 |---|---|---|
-| `ce_chain`, the partition | SIGNOFF PASS, 29 checks; setup +8.6 ps at SS, hold +6.3 ps at FF, at 54.1% routed utilization in 18,552 um² | SIGNOFF PASS (make_signoff_80e7eca, same databases) |
-| `desna_ce_eco`, release 1.2's top | SIGNOFF FAIL on `mutants` alone: 23 of 30 caught by the main bench, 3 others proved equivalent, 26 needed; setup +1.8 ps at SS, hold +8.4 ps at FF, port skew 24.8 ps at SS, on a die of 97,104 um² | SIGNOFF PASS, 30 checks, 27 of 30 mutants with the parity fault bench (eco_7429aec, same databases) |
-| `desna_ce`, release 1.1's top | SIGNOFF FAIL on `mutants` alone: 23 of 30 by the main bench, 3 others proved equivalent; setup +2.7 ps at SS, hold +8.5 ps at FF | SIGNOFF PASS, 28 checks (top_598ceb5, same databases) |
+| `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`make signoff` with `--record`); setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
+| `desna_ce` | repair_f8ac896 | open: not signed off. Flat timing at global route reads -27.6 ps of setup at `u_chain1` and `u_chain3` `rst_n`, because the core reset synchronizer is placed at the north edge (*desna_ce routing runs*, "The repaired RTL") |
 
-The own checks pass on release 1.2's final database (release_62fa19a, and eco_7429aec on the same
-databases): flat timing of both levels (`make own-checks-eco`) gives setup +3.8 ps at SS and hold +6.3 ps
-at FF in the functional mode, every one of the 34,179 SI pins timed in the shift mode, and all 2,296
-budgeted port checks keep at least 10 ps (least 11.3 ps, `u_chain3` `smp_valid` hold); the scan shift
-simulation passes through all 8 chains with the new lengths (chain 3 4,274 flops, chain 5 4,276), and the
-four-state run, the targets, the hand-off views and their comparison pass too. All of them passed again inside the release run itself.
+The first top run of these sources (repair_35ef940) was stopped after its first ECO round: the AXI readies'
+hold buffers sat on the core reset net that also feeds the partitions, and flat timing read -111.2 ps of setup
+at `u_chain1` `rst_n` against its budget, which the ECO rounds do not repair. The synchronizer now gives the
+readies a copy of its second stage (f8ac896), and the second run's tree stage leaves that path +430 ps.
 
-What the sign-off leaves at its worst item, against the limit or the ECO stages' margin (*Desna-CE
-physical plan*, "ECO margins"):
-
-| item | `ce_chain` (release_62fa19a) | `desna_ce_eco` (release_62fa19a) |
-|---|---|---|
-| setup at SS | +8.6 ps (ECO margin 10 ps) | +1.8 ps at the scan link from `u_chain3` to `u_chain2` (ECO margin 10 ps) |
-| hold at FF | +6.3 ps (ECO margin 10 ps) | +8.4 ps (ECO margin 10 ps) |
-| slew | 0.2868 ns of 0.32 ns, 10.4% left | 0.3155 ns of 0.32 ns at `wire9061/A`, the input of a repeater (BUFx12f) that the ECO added, 1.4% left; clock pins 41.2 ps of 60 ps |
-| capacitance | 13.39 fF of 23.04 fF | 4.86 fF of 23.04 fF |
-
-Neither level reaches the 10 ps setup and hold margins that its ECO rounds repair to, so the margins are
-targets that the last round did not fully meet, not figures that a rebuild is known to keep. The top's
-worst setup path is a scan link between two partitions, which only shifts data but is timed in the
-functional mode through the partitions' timing views; sizing could not shorten it further, and release
-1.2's incremental route took 0.9 ps from it.
-
-What has been shown of repeatability: two clean clones on the machine of release 1.1 and one on the new
-machine of release 1.2's release run gave byte-identical final DEF and netlists at both levels, at 8
-threads (7 at the top), and the partition's clock-tree stage run twice on one placed database gave
-identical databases (*Repeatability of the flow*). Tools of other versions and other thread counts were not
-tried.
-
-The benches catch 27 of 30 mutants at the top with the parity fault bench, and 23 by the main bench alone
-at the release bars, which is what counts at a release. The pictures show the final databases of
-make_signoff_80e7eca (runs/ce_chain_placed.png) and top_598ceb5, which release_62fa19a rebuilt byte for
-byte, and the ECO's new cells and routed nets (runs/desna_ce_eco.png).
+CI (`.ci/run` in a clean clone of f8ac896 with an empty HOME, run ci_f8ac896) passed all 11 steps. At the top
+the benches catch 27 of 30 mutants (2 more proved equivalent) and the control draw 20 of 20; the main bench
+alone catches 22, which is below the release bar of 26. Coverage is 99.5% of lines and 98.9% of branches.
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -72,66 +48,57 @@ with the report that called for it:
   endpoints behind the tied `nf_level[31:30]`)
 - the transform's zero flags copied per operand half (8f80f7e: partition sign-off eco_3, -8.1 ps at four
   endpoints behind `lower_zero`'s 52-load net)
+- DROP_CAUSE from release 1.2's patches (f5fa1b2), and the repairs of the four port defects (a2b3452)
+- a copy of the core reset synchronizer's second stage for the AXI readies (f8ac896: top run repair_35ef940,
+  flat setup -111.2 ps at `u_chain1` `rst_n` after the route)
 
 ## Targets and results
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
-are estimates where a path touches a memory. Figures at the top rest on the partition's timing views, and
-the flat figures on both levels' netlists and parasitics. They are release 1.2's: the partition's and the
-top's (`desna_ce_eco`) from the release run release_62fa19a (commit 62fa19a, design 7429aec), whose
-databases are byte for byte those of make_signoff_80e7eca and eco_7429aec; the own checks' from
-eco_7429aec and from the same checks run again on release_62fa19a's ECO database.
+are estimates where a path touches a memory. The partition's figures are those of the repaired sources
+(repair_aea2d82). The top of the repaired sources is not signed off, so the top's and the flat figures are
+still release 1.2's (`desna_ce_eco` in release_62fa19a, and eco_7429aec for the own checks), which differ
+from the sources on main in the four repairs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +8.6 ps; top +1.8 ps; flat +3.8 ps | sign-off of each configuration; flat timing (`make own-checks-eco`) |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +6.3 ps; top +8.4 ps; flat +6.3 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 18.2 ps at SS, 17.6 ps at TT, 17.2 ps at FF; top 24.8, 22.3 and 20.3 ps | sign-off of each configuration |
-| clock slew | at most 60 ps | partition 41.5 ps; top 41.2 ps | sign-off of each configuration |
-| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 11.3 ps | flat timing (runs/desna_ce_eco_budget_table.rst) |
-| AXI clock | 586.67 MHz, synchronous | see *Desna-CE integration notes*, "Clocks" and "Release 1.2", for the `aclk` window (240.7 ps late, 24.9 ps early at SS) | `make own-checks-eco` (runs/desna_ce_eco_aclk_window.rst) |
-| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` |
-| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` on the ECO's synthesis |
-| partition size | about 26,000 cells (limit 52,000) | 44,498 synthesized, 48,692 routed | release_62fa19a |
-| die area | partition at most 18,850 um², top at most 97,900 um² | 18,552 um² (132.138 x 140.4 um); top 97,104 um² (297.720 x 326.160 um) | release_62fa19a |
-| utilization | 54% in the partitions | 54.1% routed | release_62fa19a |
-| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um | `make check-targets` on the ECO's database |
-| SLVT share | at most 25% of cells | 0.5% in the partition, 0.3% of the top's own cells (112 of 32,550), 0.5% assembled | `make check-targets` on the ECO's database |
-| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% | sign-off of each configuration |
-| DRC, LVS | no marker | both pass on the partition and on the top | sign-off of each configuration |
-| scan | every chain shifts | 8 chains of the partition (6,907 flops); through the routed top 8 chains of 4,270 to 4,276 flops (34,179 scan flops) | `make scan-sim-ce_chain`; `make scan-sim-desna_ce` on the ECO's netlist |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench (eco_7429aec), 23 by the main bench alone (release_62fa19a) | sign-off of each configuration |
-| coverage | 90% of lines and branches | 99.8% of lines (1,104 of 1,106) and 99.4% of branches (509 of 512) at the top; 100% of both in the partition | sign-off of each configuration |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +2.3 ps; top +1.8 ps and flat +3.8 ps in release 1.2 | repair_aea2d82; release_62fa19a, eco_7429aec |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +7.7 ps; top +8.4 ps and flat +6.3 ps in release 1.2 | as above |
+| skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 24.8, 22.3 and 20.3 ps in release 1.2 | as above |
+| clock slew | at most 60 ps | partition 44.9 ps; top 41.2 ps in release 1.2 | as above |
+| partition port budgets | every budgeted check keeps 10 ps | release 1.2: 2,296 of 2,296, least 11.3 ps; repair_f8ac896 at global route: 17 short, `rst_n` of the southern partitions 127.6 ps short | runs/desna_ce_eco_budget_table.rst; *desna_ce routing runs* |
+| AXI clock | 586.67 MHz, synchronous | release 1.2's `aclk` window: 240.7 ps late, 24.9 ps early at SS (*Desna-CE integration notes*) | eco_7429aec |
+| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (ci_f8ac896) |
+| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (ci_f8ac896) |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) in release 1.2 | `make check-targets` on release 1.2's synthesis |
+| partition size | about 26,000 cells (limit 52,000) | 44,252 synthesized, 49,321 routed | repair_aea2d82 |
+| die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 97,104 um² in release 1.2 | repair_aea2d82; release_62fa19a |
+| utilization | 54% in the partitions | 54.7% routed | repair_aea2d82 |
+| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um in release 1.2 | `make check-targets` on release 1.2's database |
+| SLVT share | at most 25% of cells | release 1.2: 0.5% in the partition, 0.3% of the top's own cells, 0.5% assembled | `make check-targets` on release 1.2's database |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% in release 1.2 | repair_aea2d82; release_62fa19a |
+| DRC, LVS | no marker | both pass on the partition; on release 1.2's top | repair_aea2d82; release_62fa19a |
+| scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through release 1.2's top 8 chains of 4,270 to 4,276 flops | `make scan-sim-ce_chain` on repair_aea2d82; eco_7429aec |
+| four-state reset | every control output known after reset | pass on the repaired RTL | `make xcheck` |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; ci_f8ac896 |
+| coverage | 90% of lines and branches | 99.5% of lines (1,130 of 1,136) and 98.9% of branches (521 of 527) at the top; 100% of both in the partition | ci_f8ac896; repair_aea2d82 |
+
+Neither level reaches the 10 ps setup margin that its ECO rounds repair to: the partition ends at +2.3 ps
+(repair_aea2d82) and release 1.2's top at +1.8 ps. Byte-identical rebuilds were shown for release 1.1 and 1.2
+(*Repeatability of the flow*); the layouts of the repaired sources have not been rebuilt.
+
+The pictures show release 1.1's top (runs/desna_ce_routed.png, top_598ceb5), release 1.2's ECO
+(runs/desna_ce_eco.png) and the partition of the repaired sources (runs/ce_chain_placed.png and
+runs/ce_chain_routed.png, repair_aea2d82).
 
 ## Releases
 
-Release 1.2 (tag `v1.2`) is the released state given above: commit 7429aec, release run release_62fa19a.
-Open at this release: the mutant bar at the top, where the main bench alone catches 23 of 30 against 26
-(four of the seven it leaves are caught by the parity fault bench, which does not count at a release); the
-ECO margins of 10 ps, which the top's scan link (+1.8 ps) and the partition (+8.6 ps setup, +6.3 ps hold)
-do not reach; and repeatability shown on two machines of one kind only (*Desna-CE releases*).
-
-Release 1.1 (tag `v1.1`, recorded in *Desna-CE releases*) is release 1.2 without the ECO. Its design is commit
-598ceb5, and its release run (release_598ceb5) was `make signoff RELEASE=1` as one command in a clean clone
-of 598ceb5 with an empty build folder and an empty HOME. That run rebuilt both levels to final layouts and
-netlists byte for byte equal to those of make_signoff_80e7eca and top_598ceb5, and ended with exit status 2
-after 4 h 9 min, on the top's release bars:
-
-| level or check | state at the release bars |
-|---|---|
-| `ce_chain` | SIGNOFF PASS, 28 checks |
-| `desna_ce` | SIGNOFF FAIL on `mutants`: 23 of 30 caught by the main bench alone (26 needed), 3 others proved equivalent; every other design check passed |
-| `desna_ce` `record` | failed in that run, because runs/signoff.csv at 598ceb5 still held the earlier build's top figures (die 99,618 um²); it has since been written from top_598ceb5's identical databases |
-| own checks | pass: flat timing with the same figures, and a budget table byte for byte the committed one |
-
-Open items of release 1.1: the mutant bar at the top, which needs a parity fault run in the main bench that
-the sign-off's design check rejects as a bench reaching inside the design (`bench/inside`), so the parity
-fault bench stands in outside the release bar; the ECO rounds' 10 ps setup and hold margins, which the last
-rounds did not fully reach; and a rebuild on another machine since the clock-tree stage was made to repeat,
-which release 1.2's release run has since made.
-
-Release 1.0 (tag `v1.0` on a5a3b93) held the top open on slack, electrical and mutants.
+Release 1.2 (tag `v1.2`) is the last release: commit 7429aec, release run release_62fa19a, an ECO on release
+1.1's routed top (*Desna-CE releases*). Its partition and release 1.1's top were rebuilt byte for byte on a new
+machine in its release run, and it was open at the release bars on the mutant bar of the top (23 of 30 by the
+main bench alone) and on the ECO margins of 10 ps. Release 1.1 (tag `v1.1`, commit 598ceb5, release run
+release_598ceb5) is release 1.2 without the ECO. Release 1.0 (tag `v1.0` on a5a3b93) held the top open on
+slack, electrical and mutants. The sources on main after release 1.2 have no tag and no release run.
 
 ## Using it
 
