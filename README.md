@@ -28,14 +28,24 @@ State of the layout of the repaired sources:
 | level | run | state |
 |---|---|---|
 | `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`make signoff` with `--record`); setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
-| `desna_ce` | repair_f8ac896 | open: not signed off. Flat timing at global route reads -27.6 ps of setup at `u_chain1` and `u_chain3` `rst_n`, because the core reset synchronizer is placed at the north edge (*desna_ce routing runs*, "The repaired RTL") |
+| `desna_ce` | repair_c908d5f | open: not signed off. The run stopped in its first ECO round, whose router met DRT-1231 (a pin without an access point) in all three of its sessions |
 
-The first top run of these sources (repair_35ef940) was stopped after its first ECO round: the AXI readies'
-hold buffers sat on the core reset net that also feeds the partitions, and flat timing read -111.2 ps of setup
-at `u_chain1` `rst_n` against its budget, which the ECO rounds do not repair. The synchronizer now gives the
-readies a copy of its second stage (f8ac896), and the second run's tree stage leaves that path +430 ps.
+Three top runs of these sources were made (*desna_ce routing runs*, "The repaired RTL"). The first
+(repair_35ef940) was stopped after its first ECO round: the AXI readies' hold buffers sat on the core reset
+net that also feeds the partitions, and flat timing read -111.2 ps of setup at `u_chain1` `rst_n` against its
+budget, which the ECO rounds do not repair. The synchronizer now gives the readies a copy of its second stage
+(f8ac896). In the second run (repair_f8ac896) the hold buffers were gone from that net, but the readies' loads
+pulled the whole synchronizer to the north edge, about 300 um from the southern partitions' pins, and flat
+timing at global route still read -27.6 ps there. The floorplan now holds the synchronizer in the channel's
+middle stretch (c908d5f). The third run (repair_c908d5f) placed it in the middle of the die, and flat timing
+at global route gives the four partitions' `rst_n` +195.7 to +198.9 ps against the budget of 100 ps, with 7
+budgeted checks under 10 ps after the route (least -1.0 ps, all hold but one) for the ECO rounds to repair.
+Its first ECO round added 297 cells (165 hold buffers) and then stopped, because the router met DRT-1231 at
+a scan pin in each of its three sessions. Until the top of these sources is signed off, the
+top's figures below are release 1.2's.
 
-CI (`.ci/run` in a clean clone of f8ac896 with an empty HOME, run ci_f8ac896) passed all 11 steps. At the top
+CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on f8ac896 (run ci_f8ac896) and on
+c908d5f (run ci_c908d5f). At the top
 the benches catch 27 of 30 mutants (2 more proved equivalent) and the control draw 20 of 20; the main bench
 alone catches 22, which is below the release bar of 26. Coverage is 99.5% of lines and 98.9% of branches.
 
@@ -66,7 +76,7 @@ from the sources on main in the four repairs.
 | hold at FF, 8 ps uncertainty | WNS >= 0 | partition +7.7 ps; top +8.4 ps and flat +6.3 ps in release 1.2 | as above |
 | skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 24.8, 22.3 and 20.3 ps in release 1.2 | as above |
 | clock slew | at most 60 ps | partition 44.9 ps; top 41.2 ps in release 1.2 | as above |
-| partition port budgets | every budgeted check keeps 10 ps | release 1.2: 2,296 of 2,296, least 11.3 ps; repair_f8ac896 at global route: 17 short, `rst_n` of the southern partitions 127.6 ps short | runs/desna_ce_eco_budget_table.rst; *desna_ce routing runs* |
+| partition port budgets | every budgeted check keeps 10 ps | release 1.2: 2,296 of 2,296, least 11.3 ps; repair_c908d5f after the route, before its ECO rounds: 7 short, least -1.0 ps (hold) | runs/desna_ce_eco_budget_table.rst; *desna_ce routing runs* |
 | AXI clock | 586.67 MHz, synchronous | release 1.2's `aclk` window: 240.7 ps late, 24.9 ps early at SS (*Desna-CE integration notes*) | eco_7429aec |
 | throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (ci_f8ac896) |
 | symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (ci_f8ac896) |
