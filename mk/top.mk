@@ -108,14 +108,15 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 TOP_ECO_MARGIN = 10
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl \
 	flow/scripts/eco_electrical.tcl $(TOP_FLAT_INPUTS)
-# The routing session exits with 3 after DRT-1231 and is started again, at most three times.
+# The routing session exits with 3 after DRT-1231 and is started again, in up to TOP_ECO_TRIES sessions.
+TOP_ECO_TRIES = 6
 top_eco_round = @mkdir -p $(TOP_BUILD)/logs && echo "openroad top_eco $(2)" && \
 	export ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SETUP_MARGIN=$(3) ECO_MODE=$(4) ECO_LAST=$(5) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
-	PARTITION_DIR=$(PARTITION_DIR) && \
+	PARTITION_DIR=$(PARTITION_DIR) ECO_TRIES=$(TOP_ECO_TRIES) && \
 	{ $(RUN_TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/top_$(2).log 2>&1 || \
 		{ tail -n 30 $(TOP_BUILD)/logs/top_$(2).log; exit 1; }; } && \
 	rm -f $(TOP_BUILD)/logs/top_$(2)_route.log $(TOP_BUILD)/$(2)_retry.txt && \
-	for try in 1 2 3; do \
+	for try in $$(seq $(TOP_ECO_TRIES)); do \
 		$(RUN_TOP_OPENROAD) flow/scripts/top_eco_route.tcl >> $(TOP_BUILD)/logs/top_$(2)_route.log 2>&1; \
 		status=$$?; [ $$status -eq 3 ] || break; \
 	done; \

@@ -19,7 +19,13 @@ set_test_exceptions
 # pins left without an access point by earlier tries
 # The detailed router can stop with DRT-1231 at a pin of a net that kept its old wire, untouched by the
 # round. Started again in the same session, it then left 1,570 and 1,110 violations (route_17's second
-# round). In a new session with that pin's net unrouted, the same round routed clean.
+# round). In a new session with that pin's net unrouted, the same round routed clean. In repair_c908d5f's
+# first round each new session met the error at another pin that kept its wire (a scan-enable pin with no
+# changed cell within 2 um, another scan-enable pin, then a FIFO flop's SI), while the violations left
+# fell (3,605 after the first pass of the second session, 262 after the second pass of the third). So
+# each pin's net and the nets of every cell within 2 um of it lose their wires, and up to ECO_TRIES
+# sessions are run.
+set tries_allowed $::env(ECO_TRIES)
 set retry_file $build_dir/${output_stage}_retry.txt
 set tries {}
 if {[file exists $retry_file]} {
@@ -37,11 +43,24 @@ foreach pin $tries {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "ECO: no net on pin $pin"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set reach [$block micronsToDbu 2.0]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set freed {}
+    foreach other [$block getInsts] {
+        set bounds [$other getBBox]
+        if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
+        foreach other_iterm [$other getITerms] {
+            set net [$other_iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend freed [$net getName]
+        }
     }
-    puts "ECO: [$net getName] rerouted, for $pin"
+    puts "ECO: [[$iterm getNet] getName] and [expr {[llength $freed] - 1}] more nets within 2 um rerouted, for $pin"
 }
 
 # The global router skips every net that has a wire, so only the changed nets are routed and get new guides.
@@ -64,7 +83,7 @@ if {$failed} {
     set handle [open $retry_file w]
     puts $handle [join $tries "\n"]
     close $handle
-    if {[llength $tries] < 3} {
+    if {[llength $tries] < $tries_allowed} {
         puts "ECO: DRT-1231 at $pin, routing again in a new session"
         exit 3
     }
