@@ -136,8 +136,10 @@ Second review
      - The AXI ready outputs are low while the channel logic is in the AXI reset, and at every ``aclk`` edge that
        ends an ``aclk`` cycle in which the register logic is in the core reset, so a request presented then is
        taken after the reset has ended. ``aresetn`` alone clears only the channel logic and keeps the
-       configuration.
-     - bench runs ``core_reset`` and ``axi_reset``
+       configuration. The flags see the core reset coming from the synchronizer's output, two ``clk`` cycles
+       ahead of the register logic, so the core reset takes four cycles and the synchronizer's first stage
+       feeds only its second.
+     - bench runs ``core_reset``, ``axi_reset`` and ``axi``; crossings check of the top's sign-off
 
 Review after the first full pass
 --------------------------------

@@ -87,8 +87,8 @@ write address or data is taken until the response has been accepted. A read is a
 ``s_axi_arready`` are high, and its data follows two cycles later, because the register values are sampled on
 ``clk`` at the edge where a write accepted in the same cycle would take effect. A read and a write may be accepted
 in the same cycle. The ready outputs are low while the AXI reset is asserted inside. They are also low at every
-``aclk`` edge that ends an ``aclk`` cycle in which the register logic is in the core reset, that is from three
-``clk`` cycles after ``rst_n`` falls until three ``clk`` cycles after it rises. A request presented then is taken
+``aclk`` edge that ends an ``aclk`` cycle in which the register logic is in the core reset, that is from four
+``clk`` cycles after ``rst_n`` falls until four ``clk`` cycles after it rises. A request presented then is taken
 after the reset has ended.
 
 Responses are OKAY (0) for every mapped address and SLVERR (2) for an unmapped one. A read of an unmapped
@@ -167,10 +167,10 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``aresetn`` are each synchronized to their own clock, assertion and release both, so a reset acts
-two or three cycles after the port changes. Each must be held low for at least 3 cycles of its clock, with the
+four (``rst_n``) or two (``aresetn``) cycles after the port changes. Each must be held low for at least 3 cycles of its clock, with the
 clock running. The effect of each reset alone is described in *Desna-CE specification*, "Clocks, resets and
-modes". A field whose ``valid`` is already high when ``rst_n`` rises, or rises up to 2 cycles after it, is
-ignored, and one whose ``valid`` rises 3 or more cycles after ``rst_n`` is processed. Each chain applies this rule
+modes". A field whose ``valid`` is already high when ``rst_n`` rises, or rises up to 3 cycles after it, is
+ignored, and one whose ``valid`` rises 4 or more cycles after ``rst_n`` is processed. Each chain applies this rule
 on its own, so a packet whose chains start on both sides of that point is incomplete and is dropped. After an
 ignored field, the first field that starts after a low cycle of ``valid`` is processed.
 

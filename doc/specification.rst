@@ -350,13 +350,16 @@ partitions see ``clk`` alone.
 The resets are ``rst_n`` for the core (``clk``) and ``aresetn`` for the AXI channel logic (``aclk``), both active
 low. Each passes through two plain flip-flops of its own clock, so both assertion and release are
 synchronous. The AXI channel logic resets synchronously from its synchronizer's second stage, two ``aclk``
-cycles after ``aresetn`` changes. The core reset passes one more register: each partition registers it at
-its pin, one copy for each unit's region, and the top's own ``clk`` logic takes registered copies in the
-same cycle, so every ``clk`` flip-flop enters and leaves reset three ``clk`` cycles after ``rst_n`` changes
-(the reset entry, one cycle more than the synchronizer alone). A reset must stay asserted for at least 3
+cycles after ``aresetn`` changes. The core reset passes two more registers: the spread register at the top,
+which drives the partitions' ``rst_n`` pins, and the reset entry, where each partition registers it at its pin
+and the top's own ``clk`` logic takes registered copies, one for each unit's region, in the same cycle. So
+every ``clk`` flip-flop enters and leaves reset four ``clk`` cycles after ``rst_n`` changes. The AXI ready flags
+take the synchronizer's output and a copy of the spread register, two cycles and one cycle ahead of the
+register logic, so that they can be low in every ``aclk`` cycle in which the register logic is in reset while
+the synchronizer's first stage feeds its second stage alone. A reset must stay asserted for at least 3
 cycles of its clock while the clock runs. In test mode the synchronizers are bypassed: ``aresetn`` drives the
-AXI channel logic directly, and ``rst_n`` reaches the ``clk`` flip-flops through the reset entry's register,
-one cycle later.
+AXI channel logic directly, and ``rst_n`` reaches the ``clk`` flip-flops through the spread register and the
+reset entry's register, two cycles later.
 
 A core reset alone returns every partition to idle, empties the merge, clears the packet control, the
 configuration registers (to their reset values), the counters, DROP_CAUSE and the symbol bus's valid bits. The

@@ -467,7 +467,7 @@ have the right parity. The run checks:
 * PARITY_ERRORS read as 0 after that, PACKETS 6, DROPS 0 and STATUS 0;
 * exactly 809 row loads held, and exactly three gates found;
 * every clock gate on ``clk`` open in each cycle of the opening core reset in which all flip-flops are in
-  reset, that is from the fourth edge with ``rst_n`` low (the specification's reset entry takes three). The
+  reset, that is from the fourth edge with ``rst_n`` low (the specification's core reset takes four cycles). The
   gates of the merge's FIFO entries and matrix register are left out, since the registers behind them have
   no reset and their gates take none.
 

@@ -36,9 +36,10 @@ ROW_MIN = -(1 << 15)
 ROW_MAX = (1 << 15) - 1
 
 # Reset latency, in cycles of each reset's clock from the reset port's edge to the flops it resets: two
-# synchronizer stages, and for the core one more register (each partition's copies at its pin and the top's
-# own copies), so that every clk flop enters and leaves reset in the same cycle.
-CORE_RESET_LATENCY = 3
+# synchronizer stages, and for the core two more registers (the top's spread register, then the reset entry:
+# each partition's copy at its pin and the top's own copies), so that every clk flop enters and leaves reset
+# in the same cycle.
+CORE_RESET_LATENCY = 4
 AXI_RESET_LATENCY = 2
 # Bits of a partition's noise level that can be nonzero (nf_level): four streams over 96 taps stay below 2**30.
 LEVEL_PORT_BITS = 30

@@ -91,38 +91,50 @@ module desna_ce (
 
   // Resets
   reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .test_mode   (test_mode),
-    .rst_n_in    (rst_n),
-    .rst_n_out   (core_rst_n),
-    .rst_n_ahead (core_rst_ahead)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_rst_n)
   );
 
   reset_sync u_axi_reset_sync (
-    .clk         (aclk),
-    .test_mode   (test_mode),
-    .rst_n_in    (aresetn),
-    .rst_n_out   (axi_rst_n),
-    .rst_n_ahead ()
+    .clk       (aclk),
+    .test_mode (test_mode),
+    .rst_n_in  (aresetn),
+    .rst_n_out (axi_rst_n)
   );
 
-  // Each partition registers core_rst_n at its pin, so the top's own clk logic takes registered copies
-  // too, one for each unit's region: every clk flop leaves reset in the same cycle, one cycle after the
-  // synchronizer. The copies are kept apart so that synthesis does not merge them into one flop.
+  // core_rst_n passes the spread register before the reset entry, so the AXI readies see a core reset two
+  // clk cycles before the register logic enters or leaves it, from the synchronizer's output and not from
+  // its first stage. The spread register drives the partitions' rst_n pins and the top's copies. A second
+  // copy of it serves the readies alone, so that hold buffers for their aclk flops stay off the
+  // partitions' reset net.
+  logic core_rst_spread_n;
+  logic core_rst_ready_n;
+
+  (* keep *) always_ff @(posedge clk) core_rst_spread_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_ready_n <= core_rst_n;
+
+  assign core_rst_ahead = {core_rst_n, core_rst_ready_n};
+
+  // Each partition registers core_rst_spread_n at its pin (the reset entry), so the top's own clk logic
+  // takes registered copies too, one for each unit's region: every clk flop enters and leaves reset in the
+  // same cycle, two cycles after the synchronizer. The copies are kept apart so that synthesis does not
+  // merge them into one flop.
   logic rst_regs_n;
   logic rst_combiner_n;
   logic rst_merge_n;
   logic rst_symbol_n;
 
-  (* keep *) always_ff @(posedge clk) rst_regs_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) rst_combiner_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) rst_merge_n <= core_rst_n;
-  (* keep *) always_ff @(posedge clk) rst_symbol_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) rst_regs_n <= core_rst_spread_n;
+  (* keep *) always_ff @(posedge clk) rst_combiner_n <= core_rst_spread_n;
+  (* keep *) always_ff @(posedge clk) rst_merge_n <= core_rst_spread_n;
+  (* keep *) always_ff @(posedge clk) rst_symbol_n <= core_rst_spread_n;
 
   // Partitions
   ce_chain u_chain0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_spread_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in),
     .scan_out           (scan_chain0_to_chain1),
@@ -150,7 +162,7 @@ module desna_ce (
 
   ce_chain u_chain1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_spread_n),
     .scan_en            (scan_en),
     .scan_in            (scan_chain0_to_chain1),
     .scan_out           (scan_chain1_to_chain3),
@@ -178,7 +190,7 @@ module desna_ce (
 
   ce_chain u_chain2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_spread_n),
     .scan_en            (scan_en),
     .scan_in            (scan_chain3_to_chain2),
     .scan_out           (scan_partitions_out),
@@ -206,7 +218,7 @@ module desna_ce (
 
   ce_chain u_chain3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_spread_n),
     .scan_en            (scan_en),
     .scan_in            (scan_chain1_to_chain3),
     .scan_out           (scan_chain3_to_chain2),

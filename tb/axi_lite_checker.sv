@@ -35,7 +35,7 @@ module axi_lite_checker (
   // Reset latencies from the port to the logic, in cycles of each reset's own clock. The core reset reaches
   // every clk flop, the register logic's among them, in exactly CORE_RESET_LATENCY cycles. The channel logic
   // takes the AXI reset in exactly AXI_RESET_LATENCY aclk cycles.
-  localparam int CORE_RESET_LATENCY = 3;
+  localparam int CORE_RESET_LATENCY = 4;
   localparam int AXI_RESET_LATENCY = 2;
 
   // Port history: bit i is set when the port was low at the edge i cycles of its own clock back

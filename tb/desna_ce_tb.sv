@@ -16,7 +16,7 @@ module desna_ce_tb;
   localparam logic [239:0] MARKER = {8{30'h2b6d_1c35}};
 
   // Cycles of clk from the rst_n port to every clk flop
-  localparam int CORE_RESET_LATENCY = 3;
+  localparam int CORE_RESET_LATENCY = 4;
 
   // Registers
   localparam logic [7:0] ID = 8'h00;

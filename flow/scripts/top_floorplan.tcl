@@ -397,10 +397,10 @@ foreach {outer inner west} {0 1 1 3 2 0} {
 
 # Packet control sits in the channel's middle stretch, between the partitions' inner pins. Left free,
 # the placer split its multiplier between the channel and the north band (-155.7 ps at placement).
-# Its region leaves out the northern edge registers' boxes. The core reset synchronizer shares it, at
-# the same distance from all four partitions' rst_n pins: left free, the AXI readies' loads on its stages
-# pulled it to the north edge, and the southern partitions' rst_n missed its budget by 127.6 ps in flat
-# timing at global route (repair_f8ac896).
+# Its region leaves out the northern edge registers' boxes. The core reset synchronizer and the spread
+# register that drives the partitions' rst_n pins share it, at the same distance from all four pins: left
+# free, the AXI readies' loads on the synchronizer pulled it to the north edge, and the southern
+# partitions' rst_n missed its budget by 127.6 ps in flat timing at global route (repair_f8ac896).
 set packet_reach [dbu 70.0]
 set left [expr {[dbu $spine_left] - $packet_reach}]
 set boxes {}
@@ -415,7 +415,8 @@ dict set groups packet [add_region packet_control $boxes]
 set members [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match u_combiner/* $name] || [string match u_core_reset_sync/* $name]} {
+    if {[string match u_combiner/* $name] || [string match u_core_reset_sync/* $name] ||
+        [string match core_rst_spread_n* $name]} {
         set group packet
     } elseif {[regexp {^u_merge/g_chain\[([0-3])\]\.u_fifo/} $name -> chain]} {
         set group fifo$chain

@@ -20,8 +20,8 @@ IGNORED = 4
 
 RESET_CYCLES = 8
 # The partition registers rst_n at its pin, so its flops enter and leave reset this many cycles after the pin.
-# The rest of the core reset latency is the top's two synchronizer stages.
-PIN_RESET_LATENCY = model.CORE_RESET_LATENCY - 2
+# The rest of the core reset latency is the top's two synchronizer stages and its spread register.
+PIN_RESET_LATENCY = model.CORE_RESET_LATENCY - 3
 SAMPLE_RMS = 35.0
 NOISE_SIGMA = 2.0
 TRANSMIT = np.array([model.field(s) for s in range(model.STREAMS)], dtype=float)

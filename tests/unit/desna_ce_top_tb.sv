@@ -361,21 +361,21 @@ module desna_ce_top_tb;
   end
 
   // No ready may be high at an aclk edge during the AXI reset, or at one that ends an aclk cycle in which the
-  // register logic is in the core reset, which is from three clk cycles after rst_n falls until three after
+  // register logic is in the core reset, which is from four clk cycles after rst_n falls until four after
   // it rises. Bit i of rst_low_edges is set when rst_n was low at the clk edge i + 1 edges back.
-  logic [3:0] rst_low_edges = '0;
+  logic [4:0] rst_low_edges = '0;
   int         ready_window_edges = 0;
 
   always @(posedge clk) begin
     if (aclk) begin
       if (!dut.axi_rst_n) begin
         check(!awready && !wready && !arready, "ready high during the AXI reset");
-      end else if (|rst_low_edges[3:2]) begin
+      end else if (|rst_low_edges[4:3]) begin
         check(!awready && !wready && !arready, "ready high during the core reset");
         ready_window_edges++;
       end
     end
-    rst_low_edges = {rst_low_edges[2:0], !rst_n};
+    rst_low_edges = {rst_low_edges[3:0], !rst_n};
   end
 
   // Symbol bus: exactly two cycles, valid cleared by the core reset
