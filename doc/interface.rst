@@ -154,7 +154,7 @@ register write during a packet                          the packet keeps its cop
 write accepted, then ``rst_n`` asserted                 the response is OKAY, and the core reset returns the register to its reset value
 ``rst_n`` low, AXI request                              not accepted while the register logic is in reset, and taken after the reset has ended
 ``aresetn`` low, AXI request                            not accepted from two ``aclk`` cycles after the fall until the reset has ended, and a response pending then is lost
-request in the first cycle after a reset port rises     taken 4 or 5 ``clk`` cycles after ``rst_n`` rises, or 2 ``aclk`` cycles after ``aresetn`` rises
+request in the first cycle after a reset port rises     taken 5 or 6 ``clk`` cycles after ``rst_n`` rises, or 2 ``aclk`` cycles after ``aresetn`` rises
 ``mat_ready`` low past the tolerance                    the waiting packet is dropped and counted, and the running one finishes once ``mat_ready`` rises
 field on one chain only, or one chain missing           the packet is dropped and counted once
 drop cause in the cycle of a DROP_CAUSE clear           the cause's bit is set after the clear (no cause is lost)

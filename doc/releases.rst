@@ -12,7 +12,10 @@ repaired: a new field's first taps written while the previous packet's cover pas
 address register, bin numbers after a core reset whose first packet was aborted, fields grouped into packets
 by the combiner's state rather than by their start, and AXI requests taken while the register logic was in
 the core reset (*Desna-CE specification*, "Packet control" and "Merge", and *Desna-CE interface*, "AXI4-Lite
-port"). Both levels are laid out anew from these sources, without an ECO. The ECO of release 1.2 (eco/ with
+port"). For the last of these the core reset now takes four ``clk`` cycles from ``rst_n`` to every ``clk``
+flip-flop instead of three: a spread register follows the synchronizer, so that the AXI ready flags see the
+reset coming from the synchronizer's output while its first stage feeds only its second (*Desna-CE
+specification*, "Clocks, resets and modes"). Both levels are laid out anew from these sources, without an ECO. The ECO of release 1.2 (eco/ with
 eco/eco.mk, flow/scripts/eco_drop_cause.tcl, eco_size.tcl, eco_finish.tcl and eco_picture.tcl,
 scripts/eco_cones.py, flow/desna_ce_eco/, designs/desna_ce_eco.json and signoff/desna_ce_eco.toml) is no
 longer needed, stays in the tree outside the build and CI, and runs at commit 696aec9. This state has no tag

@@ -700,8 +700,8 @@ Not covered
   lone-field group of ``faults`` reaches the drop with a field still being received, and scratch copies without
   the drop or without clearing the chain's state fail ``faults``.
 * The exact acceptance cycle after a core reset. *Desna-CE interface*, "Requests that meet", has a request
-  taken 4 or 5 cycles after ``rst_n`` rises, but the checker and the ``axi`` run's requests at a core reset
-  require acceptance only from the fifth ``clk`` edge after the rise. After a reset whose rise falls on an
+  taken 5 or 6 cycles after ``rst_n`` rises, but the checker and the ``axi`` run's requests at a core reset
+  require acceptance only from the sixth ``clk`` edge after the rise. After a reset whose rise falls on an
   ``aclk`` edge, a port that took the request one ``aclk`` cycle late would pass.
 * Two drop causes in exactly one cycle, as seen at the ports. The two-cause step of ``drop_cause`` reads the same
   ARRIVAL and ABORT whether the causes came in one cycle or in two. A probe inside a scratch copy of the RTL

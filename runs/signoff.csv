@@ -8,7 +8,7 @@ ce_chain,excepted_endpoints,0
 ce_chain,exceptions,2
 ce_chain,hold_slack_ns,0.007668
 ce_chain,period_ns,0.85227
-ce_chain,power_mw,83.4237
+ce_chain,power_mw,83.4246
 ce_chain,setup_slack_ns,0.002299
 ce_chain,synth_cells,44252
 ce_chain,timed_endpoints,30659

@@ -13,9 +13,11 @@ with four defects at the ports repaired: a new field's first taps were written t
 previous packet's cover pass was reading (ce_accumulator), the bins after a core reset whose first packet was
 aborted were numbered 1 to 127, 0 (ce_merge), fields were grouped into packets by the combiner's state
 instead of by their start, which lost or miscounted packets (ce_noise_combiner), and the AXI port took a
-request while the register logic was in the core reset (ce_axi_regs and reset_sync). Each repair has a bench
-run that fails on the design before it (*Desna-CE verification*). Both levels are laid out anew from these
-sources with the project's flow, without an ECO.
+request while the register logic was in the core reset (ce_axi_regs and the top's reset registers). For
+the last of these the core reset now takes four `clk` cycles from `rst_n` to every `clk` flip-flop instead
+of three, so that the ready flags see it coming from the synchronizer's output while the synchronizer's first
+stage feeds only its second. Each repair has a bench run that fails on the design before it (*Desna-CE
+verification*). Both levels are laid out anew from these sources with the project's flow, without an ECO.
 
 Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the last release, made as an ECO on release 1.1's routed top.
 Its patches and scripts are no longer needed by the new layout and stay in the tree outside the build and CI:
@@ -27,27 +29,30 @@ State of the layout of the repaired sources:
 
 | level | run | state |
 |---|---|---|
-| `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`make signoff` with `--record`); setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
-| `desna_ce` | repair_c908d5f | open: not signed off. The run stopped in its first ECO round, whose router met DRT-1231 (a pin without an access point) in all three of its sessions |
+| `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`--record`), again on f7ef735's sources, since the partition's sign-off also reads the top's RTL; setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
+| `desna_ce` | repair_f7ef735 | open: not signed off. Routed through its first ECO round (setup -1.4 ps, hold +7.6 ps); the second round stopped when the global router left 573 overflows (GRT-0116) around `u_regs` in the north band, which the AXI inputs' hold buffers fill |
 
-Three top runs of these sources were made (*desna_ce routing runs*, "The repaired RTL"). The first
-(repair_35ef940) was stopped after its first ECO round: the AXI readies' hold buffers sat on the core reset
-net that also feeds the partitions, and flat timing read -111.2 ps of setup at `u_chain1` `rst_n` against its
-budget, which the ECO rounds do not repair. The synchronizer now gives the readies a copy of its second stage
-(f8ac896). In the second run (repair_f8ac896) the hold buffers were gone from that net, but the readies' loads
-pulled the whole synchronizer to the north edge, about 300 um from the southern partitions' pins, and flat
-timing at global route still read -27.6 ps there. The floorplan now holds the synchronizer in the channel's
-middle stretch (c908d5f). The third run (repair_c908d5f) placed it in the middle of the die, and flat timing
-at global route gives the four partitions' `rst_n` +195.7 to +198.9 ps against the budget of 100 ps, with 7
-budgeted checks under 10 ps after the route (least -1.0 ps, all hold but one) for the ECO rounds to repair.
-Its first ECO round added 297 cells (165 hold buffers) and then stopped, because the router met DRT-1231 at
-a scan pin in each of its three sessions. Until the top of these sources is signed off, the
-top's figures below are release 1.2's.
+The top runs of these sources are recorded in *desna_ce routing runs*, "The repaired RTL". The first three
+(repair_35ef940, repair_f8ac896, repair_c908d5f) were stopped on the way: the AXI readies' hold buffers on
+the partitions' reset net, then the core reset synchronizer pulled to the north edge (flat timing -27.6 ps
+at the southern partitions' `rst_n`, fixed by holding it in the channel's middle, c908d5f), then DRT-1231 in
+the first ECO round in all three routing sessions. The fourth (repair_3578ca6) frees the nets around each
+pin that meets DRT-1231 and runs up to six sessions (3578ca6); it routed its first round in five and reached
+GDS with setup +3.1 ps and hold +10.1 ps at sign-off, but its sign-off failed the crossings check: the
+synchronizer's first stage fed the AXI ready flags besides its second stage, the structure that the readies'
+repair had used. With a three-cycle core reset no registered ready can see a reset in time from the second
+stage alone, so the core reset now takes four cycles (f7ef735), and the top is laid out again from
+synthesis (repair_f7ef735). Its route met every partition budget at global route (`rst_n` +224.3 to +245.8 ps
+against 100 ps), and its first ECO round routed in two sessions, but its second round's 57 hold buffers and
+140 repeaters could not be routed: the north band around `u_regs` is full. Letting the global router keep
+that overflow left about 300 routing violations that the detailed router did not clear. Until the top of
+these sources is signed off, the top's figures below are release 1.2's.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on f8ac896 (run ci_f8ac896) and on
-c908d5f (run ci_c908d5f). At the top
-the benches catch 27 of 30 mutants (2 more proved equivalent) and the control draw 20 of 20; the main bench
-alone catches 22, which is below the release bar of 26. Coverage is 99.5% of lines and 98.9% of branches.
+c908d5f (run ci_c908d5f). On f7ef735's sources, `signoff run --only lock,design,bench,coverage,mutants -j 4`
+(signoff_src_f7ef735, the top's source checks of CI) passed: the benches catch 27 of 30 mutants (2 more proved
+equivalent) and the control draw 20 of 20; the main bench alone catches 22, which is below the release bar of
+26. Coverage is 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525).
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -61,6 +66,8 @@ with the report that called for it:
 - DROP_CAUSE from release 1.2's patches (f5fa1b2), and the repairs of the four port defects (a2b3452)
 - a copy of the core reset synchronizer's second stage for the AXI readies (f8ac896: top run repair_35ef940,
   flat setup -111.2 ps at `u_chain1` `rst_n` after the route)
+- the core reset's spread register, four cycles from `rst_n` to every flop, with the synchronizer's first
+  stage feeding only its second (f7ef735: sign-off of repair_3578ca6, crossings check)
 
 ## Targets and results
 
@@ -78,8 +85,8 @@ from the sources on main in the four repairs.
 | clock slew | at most 60 ps | partition 44.9 ps; top 41.2 ps in release 1.2 | as above |
 | partition port budgets | every budgeted check keeps 10 ps | release 1.2: 2,296 of 2,296, least 11.3 ps; repair_c908d5f after the route, before its ECO rounds: 7 short, least -1.0 ps (hold) | runs/desna_ce_eco_budget_table.rst; *desna_ce routing runs* |
 | AXI clock | 586.67 MHz, synchronous | release 1.2's `aclk` window: 240.7 ps late, 24.9 ps early at SS (*Desna-CE integration notes*) | eco_7429aec |
-| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (ci_f8ac896) |
-| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (ci_f8ac896) |
+| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (signoff_src_f7ef735) |
+| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (signoff_src_f7ef735) |
 | matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) in release 1.2 | `make check-targets` on release 1.2's synthesis |
 | partition size | about 26,000 cells (limit 52,000) | 44,252 synthesized, 49,321 routed | repair_aea2d82 |
 | die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 97,104 um² in release 1.2 | repair_aea2d82; release_62fa19a |
@@ -90,8 +97,8 @@ from the sources on main in the four repairs.
 | DRC, LVS | no marker | both pass on the partition; on release 1.2's top | repair_aea2d82; release_62fa19a |
 | scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through release 1.2's top 8 chains of 4,270 to 4,276 flops | `make scan-sim-ce_chain` on repair_aea2d82; eco_7429aec |
 | four-state reset | every control output known after reset | pass on the repaired RTL | `make xcheck` |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; ci_f8ac896 |
-| coverage | 90% of lines and branches | 99.5% of lines (1,130 of 1,136) and 98.9% of branches (521 of 527) at the top; 100% of both in the partition | ci_f8ac896; repair_aea2d82 |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; signoff_src_f7ef735 |
+| coverage | 90% of lines and branches | 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525) at the top; 100% of both in the partition | signoff_src_f7ef735; repair_aea2d82 |
 
 Neither level reaches the 10 ps setup margin that its ECO rounds repair to: the partition ends at +2.3 ps
 (repair_aea2d82) and release 1.2's top at +1.8 ps. Byte-identical rebuilds were shown for release 1.1 and 1.2
@@ -140,8 +147,9 @@ legalization moves only new and resized cells, and the rounds reroute the scan-e
 changed cell first. Those two removed the causes of DRT-1231 (a pin without an access point) that the
 builds met: unchanged flops moved by legalization, and a new cell in the row above a scan flop's SE pin at
 the row edge. The restart stays as a guard: when the router meets DRT-1231, the session is started again,
-at most three times, with the named pins' nets unrouted, and the log reports each restart. No round of
-top_598ceb5 needed it.
+in up to six sessions, with the named pins' nets and the nets of every cell within 2 um of them unrouted,
+and the log reports each restart. No round of top_598ceb5 needed it; the first round of repair_3578ca6
+routed in its fifth session, after four pins of unchanged flops had lost their access points.
 
 The partition's port budgets are set per port group from the top's measured share of each path plus 10 ps
 for the spread between builds and 10 ps of margin (*Desna-CE physical plan*, "Port budgets"). The
