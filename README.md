@@ -17,7 +17,8 @@ request while the register logic was in the core reset (ce_axi_regs and the top'
 the last of these the core reset now takes four `clk` cycles from `rst_n` to every `clk` flip-flop instead
 of three, so that the ready flags see it coming from the synchronizer's output while the synchronizer's first
 stage feeds only its second. Each repair has a bench run that fails on the design before it (*Desna-CE
-verification*). Both levels are laid out anew from these sources with the project's flow, without an ECO.
+verification*). Both levels are to be laid out anew from these sources with the project's flow, without an
+ECO: the partition is signed off, the top is not yet (below).
 
 Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the last release, made as an ECO on release 1.1's routed top.
 Its patches and scripts are no longer needed by the new layout and stay in the tree outside the build and CI:
