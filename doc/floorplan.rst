@@ -450,7 +450,7 @@ Pins
 
 The chain samples are on M4 at the west and east edges, level with the partition's own sample pins, so
 each bit runs straight across the margin. All other pins are on M5 at the north and south edges, the
-matrix bits, AXI and test ports one on every sixth track (0.288 um), the symbol bus and the matrix handshake
+matrix bits and test ports one on every sixth track (0.288 um), the symbol bus and the matrix handshake
 one on every fourth (0.192 um), so that the bus's M7 columns over the inner partitions (x 129.8 to 177.6 um)
 keep clear of the northern rows, which come down 21 to 34 um from the spine. The bits nearest the spine do
 not stay on M7, though: the router takes some of them up the spine on M3, at 5.6 kOhm for 164 um where M7
@@ -459,6 +459,13 @@ and M5 for its own cells sent other nets round and left detailed routing at 55 v
 moving the bus's two halves out beside the rows' columns pulled the FIFOs' inverters to the die's edges
 (605 slew violations on route_15), so neither is in the flow. Each row is ordered so that its middle faces
 the spine.
+
+The AXI ports and the two resets are spread over the north edge from the west partition's west edge to the
+symbol bus, one on every 23rd track (1.104 um). Each AXI request input takes about 17 hold buffers, since its
+minimum input delay of 0 is read against the late end of ``aclk``'s source latency (105 ps). On every sixth
+track the group spanned 29 um, its hold buffers filled the band above it to 70%, and the second ECO round's
+global routing overflowed where nets of ``u_regs`` were sent over ``u_chain0``, which leaves only M7 free
+(*desna_ce routing runs*, repair_f7ef735).
 
 =======  ======================================================================  ====================
 edge     order (west to east, or south to north)                                 position (um)
@@ -470,7 +477,7 @@ east     ``chain2_data``, ``chain2_valid``                                      
 south    ``mat_data`` bits 0 to 255, ``sym_in_data`` bits 0 to 119,              x 56.0 to 251.2
          ``mat_ready``, ``mat_valid``, ``mat_bin``, ``sym_in_data`` bits 120 to
          239, ``sym_in_valid``, ``mat_data`` bits 256 to 511
-north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0    x 101.7 to 182.1
+north    ``s_axi_*`` by name, ``aresetn``, ``rst_n``, ``sym_out_data`` bits 0    x 14.9 to 176.8
          to 119, ``clk`` and ``aclk`` at the spine's middle, ``sym_out_data``
          bits 120 to 239, ``sym_out_valid``, ``scan_en``, ``test_mode``,
          ``scan_in``, ``scan_out``

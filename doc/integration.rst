@@ -300,7 +300,8 @@ abstract that leaves the gaps between them open, which has not been written or c
 
 The signal pins are 0.24 um long and lie on the die edge. On the west and east edges they are on every second
 M4 track (0.096 um). On the north and south edges they are on every fourth or sixth M5 track (0.192 or
-0.288 um), and ``clk`` and ``aclk`` are two tracks apart (0.096 um). The integrator's wires must reach them at
+0.288 um), the AXI ports and the two resets on every 23rd (1.104 um), and ``clk`` and ``aclk`` are two
+tracks apart (0.096 um). The integrator's wires must reach them at
 that pitch from outside the edge. No halo around the block has been derived.
 
 Scan

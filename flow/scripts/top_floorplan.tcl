@@ -222,7 +222,14 @@ foreach port [$block getBTerms] {
 }
 set axi_ports [lsort -dictionary $axi_ports]
 set west_group [concat $axi_ports aresetn rst_n]
-place_pin_row $west_group north [expr {$x - [llength $west_group] * $north_tracks * $m5_pitch}] $north_tracks
+# The AXI group spreads from the west partition's west edge to the symbol bus. Each AXI request input
+# takes about 17 hold buffers, since its minimum input delay of 0 is read against aclk's late source
+# latency (105 ps). At every sixth track the group spanned 29 um, and its hold buffers filled the band
+# above it to 70% (repair_f7ef735): nets of u_regs were then sent over u_chain0, where only M7 is free,
+# and global routing of the second ECO round overflowed.
+set west_tracks [expr {max($north_tracks, int(floor(($x - $west_x) / ([llength $west_group] * $m5_pitch))))}]
+place_pin_row $west_group north [expr {$x - [llength $west_group] * $west_tracks * $m5_pitch}] $west_tracks
+puts "Floorplan: [llength $west_group] AXI and reset pins on the north edge, one every $west_tracks M5 tracks"
 place_pin_row [lrange [bus sym_out_data 240] 0 119] north $x $symbol_tracks
 place_edge_pin clk north [expr {$m5_offset + [snap_down [expr {$spine_middle - $m5_pitch - $m5_offset}] $m5_pitch]}]
 place_edge_pin aclk north [expr {$m5_offset + [snap_down [expr {$spine_middle + $m5_pitch - $m5_offset}] $m5_pitch]}]
