@@ -152,3 +152,10 @@ eco_7429aec,release 1.2 ECO on the final top of release_598ceb5 (edit and route:
 desna_ce_eco_signoff_7429aec,desna_ce_eco signoff --record (SIGNOFF PASS 30 checks; frozen PASS; port skew 24.8 ps at SS; IR 1.32%; mutants 27 of 30),1.8,,8.4,,0,,
 flat_timing_eco_7429aec,make own-checks-eco (flat func setup +3.8 SS hold +6.3 FF; every SI pin timed in shift; 2296 budgeted checks keep at least 10 ps; least 11.3 ps; scan shift with the new chain lengths),3.8,,6.3,,,,
 release_62fa19a,make signoff RELEASE=1 from a clean clone of 62fa19a on a new machine (final DEF and netlist of both levels equal to release_598ceb5 and of the ECO to eco_7429aec; ce_chain SIGNOFF PASS; desna_ce and desna_ce_eco FAIL on mutants alone at 23 of 30 by the main bench),1.8,,8.4,,0,,
+repair_aea2d82,ce_chain from synthesis on the repaired sources to GDS (last ECO round; SIGNOFF PASS 28 checks),2.3,0.0,7.7,,0,49321,54.7
+repair_35ef940,desna_ce from synthesis on the repaired sources (stopped after eco_1: flat setup -111.2 ps at u_chain1 rst_n against its budget),-5.1,,6.6,,,,
+repair_f8ac896,desna_ce from synthesis (stopped at global route: flat setup -27.6 ps at u_chain1 and u_chain3 rst_n; synchronizer pulled to the north edge),-15.2,,,,,,
+repair_c908d5f,desna_ce from the floorplan (stopped in eco_1: DRT-1231 in all three routing sessions),-16.2,,-6.4,,,,
+repair_3578ca6,desna_ce eco rounds from repair_c908d5f's route (GDS; sign-off FAIL on crossings: the synchronizer's first stage fed the AXI readies),0.7,0.0,10.1,0,0,,
+repair_f7ef735,desna_ce from synthesis with the four-cycle core reset (stopped in eco_2: GRT-0116 with 573 overflows around u_regs in the north band),-1.4,-1.4,7.6,573,,,
+repair_4bf2862,desna_ce from the floorplan with the AXI pins spread along the north edge (GDS; last ECO round),10.9,0.0,10.0,0,0,,
