@@ -17,8 +17,8 @@ request while the register logic was in the core reset (ce_axi_regs and the top'
 the last of these the core reset now takes four `clk` cycles from `rst_n` to every `clk` flip-flop instead
 of three, so that the ready flags see it coming from the synchronizer's output while the synchronizer's first
 stage feeds only its second. Each repair has a bench run that fails on the design before it (*Desna-CE
-verification*). Both levels are to be laid out anew from these sources with the project's flow, without an
-ECO: the partition is signed off, the top is not yet (below).
+verification*). Both levels were laid out anew from these sources with the project's flow, without an ECO,
+and both are signed off (below).
 
 Release 1.2 (tag `v1.2`, *Desna-CE releases*) is the last release, made as an ECO on release 1.1's routed top.
 Its patches and scripts are no longer needed by the new layout and stay in the tree outside the build and CI:
@@ -31,23 +31,18 @@ State of the layout of the repaired sources:
 | level | run | state |
 |---|---|---|
 | `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`--record`), again on f7ef735's sources, since the partition's sign-off also reads the top's RTL; setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
-| `desna_ce` | repair_f7ef735 | open: not signed off. Routed through its first ECO round (setup -1.4 ps, hold +7.6 ps); the second round stopped when the global router left 573 overflows (GRT-0116) around `u_regs` in the north band, which the AXI inputs' hold buffers fill |
+| `desna_ce` | repair_4bf2862 | SIGNOFF PASS, 29 checks (signoff_4bf2862, `--record`); setup +14.2 ps at SS, hold +10.0 ps at FF, port skew 12.7 ps, on 297.000 x 326.160 um (96,869.5 um²); flat timing and every own check pass |
 
-The top runs of these sources are recorded in *desna_ce routing runs*, "The repaired RTL". The first three
-(repair_35ef940, repair_f8ac896, repair_c908d5f) were stopped on the way: the AXI readies' hold buffers on
-the partitions' reset net, then the core reset synchronizer pulled to the north edge (flat timing -27.6 ps
-at the southern partitions' `rst_n`, fixed by holding it in the channel's middle, c908d5f), then DRT-1231 in
-the first ECO round in all three routing sessions. The fourth (repair_3578ca6) frees the nets around each
-pin that meets DRT-1231 and runs up to six sessions (3578ca6); it routed its first round in five and reached
-GDS with setup +3.1 ps and hold +10.1 ps at sign-off, but its sign-off failed the crossings check: the
-synchronizer's first stage fed the AXI ready flags besides its second stage, the structure that the readies'
-repair had used. With a three-cycle core reset no registered ready can see a reset in time from the second
-stage alone, so the core reset now takes four cycles (f7ef735), and the top is laid out again from
-synthesis (repair_f7ef735). Its route met every partition budget at global route (`rst_n` +224.3 to +245.8 ps
-against 100 ps), and its first ECO round routed in two sessions, but its second round's 57 hold buffers and
-140 repeaters could not be routed: the north band around `u_regs` is full. Letting the global router keep
-that overflow left about 300 routing violations that the detailed router did not clear. Until the top of
-these sources is signed off, the top's figures below are release 1.2's.
+The top runs of these sources are recorded in *desna_ce routing runs*, "The repaired RTL". The first five
+did not reach a signed-off database. repair_35ef940 and repair_f8ac896 were stopped on flat timing at the
+partitions' `rst_n` (the AXI readies' loads pulled the core reset synchronizer to the north edge, fixed by
+holding it in the channel's middle, c908d5f). repair_c908d5f stopped on DRT-1231 in its first ECO round,
+which the routing sessions now clear by freeing the nets around the failing pin (3578ca6). repair_3578ca6
+reached GDS, but its sign-off failed the crossings check because the synchronizer's first stage fed the AXI
+ready flags, so the core reset now takes four cycles (f7ef735). repair_f7ef735 stopped in its second ECO round
+when global routing overflowed in the north band, which the AXI inputs' hold buffers filled to 70%. The AXI
+ports and resets are now spread along the north edge (4bf2862), and repair_4bf2862 routed all three ECO rounds
+without overflow, ended at setup +10.9 ps and hold +10.0 ps in the flow, and was signed off.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on f8ac896 (run ci_f8ac896) and on
 c908d5f (run ci_c908d5f). On f7ef735's sources, `signoff run --only lock,design,bench,coverage,mutants -j 4`
@@ -73,40 +68,41 @@ with the report that called for it:
 ## Targets and results
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
-are estimates where a path touches a memory. The partition's figures are those of the repaired sources
-(repair_aea2d82). The top of the repaired sources is not signed off, so the top's and the flat figures are
-still release 1.2's (`desna_ce_eco` in release_62fa19a, and eco_7429aec for the own checks), which differ
-from the sources on main in the four repairs.
+are estimates where a path touches a memory. The figures are those of the repaired sources: the partition of
+repair_aea2d82, the top of repair_4bf2862 with its sign-off signoff_4bf2862, and the own checks on both
+levels' final databases (flat_4bf2862).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +2.3 ps; top +1.8 ps and flat +3.8 ps in release 1.2 | repair_aea2d82; release_62fa19a, eco_7429aec |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +7.7 ps; top +8.4 ps and flat +6.3 ps in release 1.2 | as above |
-| skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 24.8, 22.3 and 20.3 ps in release 1.2 | as above |
-| clock slew | at most 60 ps | partition 44.9 ps; top 41.2 ps in release 1.2 | as above |
-| partition port budgets | every budgeted check keeps 10 ps | release 1.2: 2,296 of 2,296, least 11.3 ps; repair_c908d5f after the route, before its ECO rounds: 7 short, least -1.0 ps (hold) | runs/desna_ce_eco_budget_table.rst; *desna_ce routing runs* |
-| AXI clock | 586.67 MHz, synchronous | release 1.2's `aclk` window: 240.7 ps late, 24.9 ps early at SS (*Desna-CE integration notes*) | eco_7429aec |
-| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (signoff_src_f7ef735) |
-| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (signoff_src_f7ef735) |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) in release 1.2 | `make check-targets` on release 1.2's synthesis |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +2.3 ps; top +14.2 ps; flat +2.3 ps (inside the partition) | repair_aea2d82; signoff_4bf2862; flat_4bf2862 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | partition +7.7 ps; top +10.0 ps; flat +8.8 ps | as above |
+| skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 12.7, 11.3 and 12.4 ps | repair_aea2d82; signoff_4bf2862 |
+| clock slew | at most 60 ps | partition 44.9 ps; top 43.9 ps | as above |
+| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 10.2 ps (`u_chain2` `nf_level[15]`, hold) | runs/budget_table.rst (flat_4bf2862) |
+| AXI clock | 586.67 MHz, synchronous | `aclk` window 269.7 ps late and 20.9 ps early at SS, 118.5 ps late and 10.4 ps early at FF (*Desna-CE integration notes*) | runs/aclk_window.rst (flat_4bf2862) |
+| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (signoff_4bf2862) |
+| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (signoff_4bf2862) |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` (flat_4bf2862) |
 | partition size | about 26,000 cells (limit 52,000) | 44,252 synthesized, 49,321 routed | repair_aea2d82 |
-| die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 97,104 um² in release 1.2 | repair_aea2d82; release_62fa19a |
+| die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 96,869.5 um² (297.000 x 326.160 um) | repair_aea2d82; signoff_4bf2862 |
 | utilization | 54% in the partitions | 54.7% routed | repair_aea2d82 |
-| channels between partitions | at most 12 um | spine 11.844 um, channel 10.80 um in release 1.2 | `make check-targets` on release 1.2's database |
-| SLVT share | at most 25% of cells | release 1.2: 0.5% in the partition, 0.3% of the top's own cells, 0.5% assembled | `make check-targets` on release 1.2's database |
-| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.24%, VSS 1.32% in release 1.2 | repair_aea2d82; release_62fa19a |
-| DRC, LVS | no marker | both pass on the partition; on release 1.2's top | repair_aea2d82; release_62fa19a |
-| scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through release 1.2's top 8 chains of 4,270 to 4,276 flops | `make scan-sim-ce_chain` on repair_aea2d82; eco_7429aec |
+| channels between partitions | at most 12 um | spine 11.880 um, channel 10.800 um | `make check-targets` (flat_4bf2862) |
+| SLVT share | at most 25% of cells | 1.6% in the partition, 0.3% of the top's own cells, 1.4% assembled | `make check-targets` (flat_4bf2862) |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.34%, VSS 1.32% | repair_aea2d82; signoff_4bf2862 |
+| DRC, LVS | no marker | both pass at both levels | repair_aea2d82; signoff_4bf2862 |
+| scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through the top 8 chains of 4,285 or 4,286 flops, 34,282 in all | `make scan-sim-ce_chain` on repair_aea2d82; `make scan-sim-desna_ce` (flat_4bf2862) |
 | four-state reset | every control output known after reset | pass on the repaired RTL | `make xcheck` |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; signoff_src_f7ef735 |
-| coverage | 90% of lines and branches | 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525) at the top; 100% of both in the partition | signoff_src_f7ef735; repair_aea2d82 |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; signoff_4bf2862 |
+| coverage | 90% of lines and branches | 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525) at the top; 100% of both in the partition | signoff_4bf2862; repair_aea2d82 |
 
-Neither level reaches the 10 ps setup margin that its ECO rounds repair to: the partition ends at +2.3 ps
-(repair_aea2d82) and release 1.2's top at +1.8 ps. Byte-identical rebuilds were shown for release 1.1 and 1.2
-(*Repeatability of the flow*); the layouts of the repaired sources have not been rebuilt.
+The partition does not reach the 10 ps setup margin that its ECO rounds repair to (+2.3 ps, repair_aea2d82),
+and flat timing of the assembled block inherits it. The top's rounds reached it (+10.9 ps in the flow). The
+top's power, 343.9 mW at TT on the workload, rests on the partitions' stated 83.1 mW each and is an estimate.
+Byte-identical rebuilds were shown for release 1.1 and 1.2 (*Repeatability of the flow*); the layouts of the
+repaired sources have not been rebuilt.
 
-The pictures show release 1.1's top (runs/desna_ce_routed.png, top_598ceb5), release 1.2's ECO
-(runs/desna_ce_eco.png) and the partition of the repaired sources (runs/ce_chain_placed.png and
+The pictures show the top of the repaired sources (runs/desna_ce_routed.png and runs/desna_ce_placed.png,
+repair_4bf2862), release 1.2's ECO (runs/desna_ce_eco.png) and the partition (runs/ce_chain_placed.png and
 runs/ce_chain_routed.png, repair_aea2d82).
 
 ## Releases
@@ -150,7 +146,8 @@ builds met: unchanged flops moved by legalization, and a new cell in the row abo
 the row edge. The restart stays as a guard: when the router meets DRT-1231, the session is started again,
 in up to six sessions, with the named pins' nets and the nets of every cell within 2 um of them unrouted,
 and the log reports each restart. No round of top_598ceb5 needed it; the first round of repair_3578ca6
-routed in its fifth session, after four pins of unchanged flops had lost their access points.
+routed in its fifth session, after four pins of unchanged flops had lost their access points, and that of
+repair_4bf2862 in its second.
 
 The partition's port budgets are set per port group from the top's measured share of each path plus 10 ps
 for the spread between builds and 10 ps of margin (*Desna-CE physical plan*, "Port budgets"). The
