@@ -929,44 +929,47 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-These are the own checks on the databases of the clean clone that make_signoff_80e7eca began: the partition
-that its ``make signoff`` built, and the top built again in the same clone from its clock tree at 598ceb5
-(run top_598ceb5), both signed off (*desna_ce routing runs*, "The top on the 54% partition").
+These are the own checks on the databases of the repaired sources: the partition of run repair_aea2d82 and
+the top of run repair_4bf2862, both signed off (*desna_ce routing runs*, signoff_4bf2862). The scan shift of
+the partition ran on repair_aea2d82's netlist, the four-state run on the RTL after the core reset's last
+change, and the other checks on both final databases (run flat_4bf2862).
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
 ==================  ==============================================================  ================================
-scan, partition     final ce_chain netlist, Icarus                                  pass: 8 chains of 863 or 864
-                                                                                    flip-flops (6,907 in all)
-scan, top           final desna_ce netlist with the final partition netlist,        pass: 8 chains of 4,270 to
-                    Icarus                                                          4,275 flip-flops, through all
+scan, partition     final ce_chain netlist, Icarus                                  pass: 8 chains of 866
+                                                                                    flip-flops (6,928 in all)
+scan, top           final desna_ce netlist with the final partition netlist,        pass: 8 chains of 4,285 or
+                    Icarus                                                          4,286 flip-flops, through all
                                                                                     four partitions and the top's
-                                                                                    segment of 818 or 819; 34,174
+                                                                                    segment of 821 or 822; 34,282
                                                                                     scan flops
 xcheck              RTL                                                             pass: every control output is
                                                                                     known from cycle 12 to 3,016
-flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +3.8 ps at SS,
-                    propagated clocks, SS and FF, both modes                        hold +6.3 ps at FF; shift setup
-                                                                                    +4,521.4 ps, hold +6.3 ps, every
+flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +2.3 ps at SS,
+                    propagated clocks, SS and FF, both modes                        hold +8.8 ps at FF; shift setup
+                                                                                    +4,540.6 ps, hold +7.7 ps, every
                                                                                     SI pin timed
 budgets             runs/budget_table.csv and the budgets files against the basis   pass: the files are what the
                                                                                     basis gives, and all 2,296
                                                                                     budgeted checks keep at least
-                                                                                    10 ps (least 11.2 ps)
-SLVT                final netlists                                                  pass: 0.5% in the partition,
+                                                                                    10 ps (least 10.2 ps)
+SLVT                final netlists                                                  pass: 1.6% in the partition,
                                                                                     0.3% of the top's own cells,
-                                                                                    0.5% assembled
+                                                                                    1.4% assembled
 matrix latency      top synthesis netlist                                           pass: 4, 3, 4 and 3 cycles for
                                                                                     u_chain0 to u_chain3
-channels            routed top database                                             pass: 11.844 um east-west,
-                                                                                    10.80 um north-south
+channels            routed top database                                             pass: 11.880 um east-west,
+                                                                                    10.800 um north-south
 ==================  ==============================================================  ================================
 
 On the first pass's routed top (route_4), flat timing and the top's own sign-off timing disagreed by far on the
 northern partitions' row nets (flat setup -191.2 ps from a first script that dropped the wires into the
 partitions, against -1,127 ps through the partition's timing model); *desna_ce timing views* gives the
-worst paths of each and the explanation. On the databases of top_598ceb5 both pass: the top's sign-off
-through the views reads setup +2.7 ps and hold +8.5 ps, flat timing +3.8 and +6.3 ps.
+worst paths of each and the explanation. On the databases of repair_4bf2862 both pass: the top's sign-off
+through the views reads setup +14.2 ps and hold +10.0 ps, flat timing +2.3 and +8.8 ps. Flat setup is lower
+because its worst path is the partition's own ``u_threshold`` adder, which the top's sign-off times through the
+partition's view.
 
 Each check was also seen to fail on a bad input:
 
