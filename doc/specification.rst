@@ -250,10 +250,12 @@ arriving packet, whose field is being received. The accumulator banks hold one f
 arriving one share them, and the arriving field overwrites repetition 0 of the waiting one from about 128
 cycles after it begins.
 
-Fields are grouped into packets by their start. An ``nf_begin`` opens a new arriving packet unless one was
-opened within the last 8 cycles, and every field begun in that span belongs to that packet. Because the last
-cycles of one field and the start of the next can overlap across chains, two arriving packets may be present
-at once. Each has its own 8-cycle ready window and its own failed state, so the fault of one never counts
+Fields are grouped into packets by their start, and a packet has at most one field per chain. An ``nf_begin``
+opens a new arriving packet when no packet was opened within the last 8 cycles, or when its chain already has
+a field in the packet opened last, and the 8-cycle span then starts again. Every field joins the packet opened
+most recently, including one opened in the same cycle. A field that begins within 4 cycles of the first fields
+of two packets therefore joins the later one. Because the last cycles of one field and the start of the next
+can overlap across chains, two arriving packets may be present at once. Each has its own 8-cycle ready window and its own failed state, so the fault of one never counts
 against the other. The combiner keeps, for each chain, the packet of its current field, whether that field is
 still being received, and which packet its ready report went to. It acts as follows.
 
@@ -310,10 +312,12 @@ matrix, and a stall of 986 cycles from A's first matrix drops B. The cycles may 
 and a stall that begins on one of matrices 115 to 118 is allowed one cycle more. Once A's matrix 119 is on the
 port, the partitions have passed A's last rows to the merge FIFOs, and later stalls no longer hold B.
 
-The tolerance follows the distance D, in cycles, from the last sample of A's latest chain to the first sample
-of B's earliest chain, and is 983 + D cycles. Back to back without skew, D is 2, and every further low cycle
-between the fields adds one cycle. Chain skew shortens D. With one chain 4 cycles late in both packets and one
-low cycle on each chain, D is -2 and the tolerance 981 cycles.
+B is dropped only by the deadline that the next packet C sets with its first field, so the tolerance follows
+the distance E, in cycles, from the last sample of A's latest chain to the first sample of C's earliest chain,
+and is E - 2,090 cycles. Back to back without skew, E is 3,075 and the tolerance 985 cycles, and every further
+low cycle between A and B or between B and C adds one cycle. Chain skew shortens E. With one chain 4 cycles
+late in every packet and one low cycle on each chain, E is 3,071 and the tolerance 981 cycles. With no packet
+C, B waits out any stall.
 
 Merge (ce_merge)
 ~~~~~~~~~~~~~~~~
