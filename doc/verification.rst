@@ -76,8 +76,13 @@ Runs
        good (chain 3's late error must stay with the first), a lone chain 3 field still being received when two
        newer packets begin (it is dropped when the second opens, and its early end must not reach that packet,
        which chain 3 joins), and six packets with fields of L cycles on chains 0 to 2 (L from 1 to 3) and a full
-       field on chain 3 that begins s cycles later (s from L + 1 to 4). Each malformed packet counts once (DROPS
-       30 in all, DROP_CAUSE ARRIVAL), and the good packets give their matrices (PACKETS 11).
+       field on chain 3 that begins s cycles later (s from L + 1 to 4). Then a burst of 58 packets of 1- to
+       3-cycle fields on all four chains, one low cycle apart with chain skews of up to 2, and a good packet one
+       low cycle after it. Last, eleven packets of 1- to 5-cycle fields on every chain, each followed by a good
+       packet that begins 2 to 9 cycles after them. A chain that already has a field in the packet opened last
+       opens the next one, so each short packet counts on its own and no good packet joins one. Each malformed
+       packet counts once (DROPS 99 in all, DROP_CAUSE ARRIVAL), and the good packets give their matrices
+       (PACKETS 23).
      - field framing, packet control, requests that meet
      - 2, 15
    * - ``stall``

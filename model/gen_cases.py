@@ -25,6 +25,7 @@ THRESHOLD_LATENCY = 140
 MERGE_LATENCY = 4
 MERGE_DEPTH = 9
 READY_WINDOW = 8
+BEGIN_SPAN = 8
 BEGIN_DEADLINE = 16
 MAX_SKEW = 4
 RESET_DELAY = (2, 3)
@@ -300,6 +301,38 @@ class Case:
             later += [other.starts[c] + 1 for c in self.visible_chains(other)]
         return min(later, default=None)
 
+    def group_fields(self):
+        """Packet indices of the visible fields in each packet that packet control opens. A field opens a packet
+        when none was opened within BEGIN_SPAN cycles or since a core reset, or when its chain already has a
+        field in the packet opened last. Every field joins the packet opened last, one opened in its own cycle
+        included."""
+        begins = {}
+        for packet in self.packets:
+            for c in self.visible_chains(packet):
+                begins.setdefault(packet.starts[c], []).append((c, packet.index))
+        groups = []
+        opened = None
+        chains = set()
+        for cycle in sorted(begins):
+            starting = {c for c, _ in begins[cycle]}
+            reset = opened is not None and any(first <= cycle and opened < stop + RESET_DELAY[1]
+                                               for first, stop in self.core_resets[1:])
+            if opened is None or cycle - opened > BEGIN_SPAN or reset or starting & chains:
+                groups.append([])
+                opened = cycle
+                chains = set()
+            chains |= starting
+            groups[-1] += [index for _, index in begins[cycle]]
+        return groups
+
+    def check_grouping(self):
+        """Each packet of the case must be exactly one packet of packet control."""
+        owners = [set(group) for group in self.group_fields()]
+        for group in owners:
+            assert len(group) == 1, (self.name, "fields of packets", sorted(group), "open one packet")
+        indices = [min(group) for group in owners]
+        assert len(indices) == len(set(indices)), (self.name, "a packet opens twice")
+
     def add_event(self, low, high, register, kind, value=0):
         self.events.append(Event(low, high, len(self.events), register, kind, value))
 
@@ -482,6 +515,7 @@ class Case:
     def run(self):
         self.accesses.sort(key=lambda access: access.cycle)
         self.build_ready_line()
+        self.check_grouping()
         self.run_packets()
         self.run_accesses()
         self.record_writes()
@@ -634,7 +668,9 @@ def case_faults():
     case.read(p6.starts[0] + 1000, "DROPS")
     read_drop_cause(case, p6.starts[0] + 1000, clear=0)
     case.read(p6.starts[0] + 1000, "PACKETS")
-    fields_of_two_packets(case, p6.last_sample() + 3000)
+    base = fields_of_two_packets(case, p6.last_sample() + 3000)
+    base = fast_malformed_fields(case, base)
+    short_fields_before_packets(case, base)
     return case
 
 
@@ -994,6 +1030,12 @@ def bins_after_resets(case, packet, aborted_runs=(1, 3)):
     return packet
 
 
+def record_drops(case, cycle):
+    case.read(cycle, "DROPS")
+    case.read(cycle, "DROP_CAUSE")
+    case.read(cycle, "PACKETS")
+
+
 LACKING = (((0,), 1, (0, 0, 0, 0)), ((3,), 1, (0, 1, 2, 0)), ((0,), 2, (0, 0, 0, 0)))
 RUNNING_OFFSETS = range(-3, 4)
 SHORT_FIELDS = tuple((length, skew) for length in (1, 2, 3) for skew in range(length + 1, 5))
@@ -1003,18 +1045,13 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
     """Fields that belong to two packets where one chain's field is missing, short or still running."""
     packet = None
 
-    def record(last):
-        case.read(last + 200, "DROPS")
-        case.read(last + 200, "DROP_CAUSE")
-        case.read(last + 200, "PACKETS")
-
     # a packet without one chain's field, then a good one after one or two low cycles
     for missing, gap, skews in lacking:
         first = case.add_packet(base, skews, missing=missing, expect="dropped")
         packet = case.add_packet(case.follow(first, gap, skews), skews)
         if missing == (0,) and gap == 1:
             packet = case.add_packet(case.follow(packet, 1))
-        record(packet.last_sample() + 2600)
+        record_drops(case, packet.last_sample() + 2800)
         base = packet.last_sample() + 3000
 
     # a packet of short fields whose chain 3 is still receiving when the next packet, malformed too, begins
@@ -1025,7 +1062,7 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
         low = min(chain3, others)
         skews = (others - low, others - low, others - low, chain3 - low)
         second = case.add_packet(low, skews, lengths=(3072, 5, 3072, 3072), expect="dropped")
-        record(second.last_sample())
+        record_drops(case, second.last_sample() + 200)
         base = second.last_sample() + 400
 
     # the same with a good second packet, which chain 3's late error of the first must not reach
@@ -1033,7 +1070,7 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
         first = case.add_packet(base, (0, 0, 0, 4), lengths=(10, 10, 10, 2000), expect="dropped")
         others = base + 2004 + offset
         second = case.add_packet(others, (0, 0, 0, 1 - offset))
-        record(second.last_sample() + 2600)
+        record_drops(case, second.last_sample() + 2800)
         base = second.last_sample() + 3000
 
     # a field on chain 3 alone that is still being received when two newer packets begin on chains 0 to 2, the
@@ -1042,14 +1079,75 @@ def fields_of_two_packets(case, base, lacking=LACKING, offsets=RUNNING_OFFSETS, 
     case.add_packet(base, lengths=(3072, 3072, 3072, 20), missing=(0, 1, 2), expect="dropped")
     case.add_packet(base + 9, lengths=(5, 5, 5, 3072), missing=(3,), expect="dropped")
     late = case.add_packet(base + 18, (0, 0, 0, 3))
-    record(late.last_sample() + 2600)
+    record_drops(case, late.last_sample() + 2800)
     base = late.last_sample() + 3000
 
     # short fields on chains 0 to 2 that end before chain 3 begins
     for length, skew in short:
         packet = case.add_packet(base, (0, 0, 0, skew), lengths=(length, length, length, 3072), expect="dropped")
-        record(packet.last_sample())
+        record_drops(case, packet.last_sample() + 200)
         base = packet.last_sample() + 400
+    return base
+
+
+# Fast malformed fields, each length on all four chains and the next group at least one low cycle later on every
+# chain, and the chain skews of each run of them, taken in turn. Where the skews alternate, the chains that begin
+# a group joined the previous one after it opened.
+BURST_LENGTHS = (1, 2, 3, 1, 1, 3, 2, 2, 3, 3, 1, 2, 1, 3, 1, 2)
+BURST_SKEWS = (((0, 0, 0, 0),), ((0, 1, 1, 0),), ((0, 1, 0, 1), (1, 0, 1, 0)), ((0, 2, 1, 2), (2, 0, 2, 1)))
+
+# Short fields on every chain, the low cycles after them and the chain skews of both packets, before a good
+# packet. The good packet begins from 2 to 8 cycles after the short ones, inside their packet's 8-cycle span,
+# except in the last pair. In the first skewed pair the good packet's chain 3 begins 9 cycles after the short
+# fields and 4 after the good packet opens. In the second its first chains are the ones that joined the short
+# packet late.
+SHORT_THEN_GOOD = (
+    (1, 1, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (2, 1, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (1, 3, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (3, 2, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (5, 1, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (1, 6, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (5, 3, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (2, 6, (0, 0, 0, 0), (0, 0, 0, 0)),
+    (1, 4, (0, 0, 0, 0), (0, 0, 0, 4)),
+    (2, 1, (0, 1, 0, 1), (1, 0, 1, 0)),
+    (3, 6, (0, 0, 0, 0), (0, 0, 0, 0)),
+)
+
+
+def burst_groups(runs=BURST_SKEWS):
+    """(skews, length) of each group. A run keeps the lengths of BURST_LENGTHS that leave each chain's next
+    field beginning after the latest start of the current group."""
+    groups = []
+    for run in runs:
+        spread = max(max(skews) - min(skews) for skews in run)
+        lengths = [length for length in BURST_LENGTHS if length + 1 > spread]
+        groups += [(run[k % len(run)], length) for k, length in enumerate(lengths)]
+    return groups
+
+
+def fast_malformed_fields(case, base, runs=BURST_SKEWS):
+    """Groups of 1- to 3-cycle fields on every chain, each group one packet, then a good packet."""
+    packet = None
+    for skews, length in burst_groups(runs):
+        if packet is not None:
+            base = case.follow(packet, 1, skews)
+            assert base + min(skews) > max(packet.starts)
+        packet = case.add_packet(base, skews, lengths=(length,) * CHAINS, expect="dropped")
+    record_drops(case, packet.last_sample() + 200)
+    packet = case.add_packet(case.follow(packet, 1))
+    record_drops(case, packet.last_sample() + 2400)
+    return packet.last_sample() + 2600
+
+
+def short_fields_before_packets(case, base, pairs=SHORT_THEN_GOOD):
+    """A packet of short fields on every chain, then a good packet on chains that all have a field in it."""
+    for length, gap, short_skews, good_skews in pairs:
+        short = case.add_packet(base, short_skews, lengths=(length,) * CHAINS, expect="dropped")
+        packet = case.add_packet(case.follow(short, gap, good_skews), good_skews)
+        record_drops(case, packet.last_sample() + 2400)
+        base = packet.last_sample() + 2600
 
 
 CASE_BUILDERS = [

@@ -384,12 +384,17 @@ def test_bins_after_resets():
     assert bins == list(range(model.BINS)) * 2
 
 
+# reads of the faults case after fields_of_two_packets
+LATER_READS = 2 + len(gen_cases.SHORT_THEN_GOOD)
+
+
 def test_fields_of_two_packets():
     case = gen_cases.case_faults()
     case.run()
     drops_before = register_reads(case, "DROPS")[2]
     packets_before = sum(packet.outcome == "done" for packet in case.packets[:7])
     reads = len(gen_cases.LACKING) + len(gen_cases.RUNNING_OFFSETS) + 3 + len(gen_cases.SHORT_FIELDS)
+    group = slice(-reads - LATER_READS, -LATER_READS)
     drops = []
     packets = []
     dropped = drops_before
@@ -416,11 +421,75 @@ def test_fields_of_two_packets():
         dropped += 1
         drops.append(dropped)
         packets.append(done)
-    assert register_reads(case, "DROPS")[-reads:] == drops
-    assert register_reads(case, "PACKETS")[-reads:] == packets
-    assert set(register_reads(case, "DROP_CAUSE")[-reads:]) == {model.DROP_ARRIVAL}
+    assert register_reads(case, "DROPS")[group] == drops
+    assert register_reads(case, "PACKETS")[group] == packets
+    assert set(register_reads(case, "DROP_CAUSE")[group]) == {model.DROP_ARRIVAL}
     assert len(gen_cases.SHORT_FIELDS) == 6 and all(skew > length for length, skew in gen_cases.SHORT_FIELDS)
     assert list(gen_cases.RUNNING_OFFSETS) == [-3, -2, -1, 0, 1, 2, 3]
+
+
+def test_fast_and_short_fields():
+    case = gen_cases.case_faults()
+    case.run()
+    drops = register_reads(case, "DROPS")[-LATER_READS:]
+    packets = register_reads(case, "PACKETS")[-LATER_READS:]
+    dropped = register_reads(case, "DROPS")[-LATER_READS - 1]
+    done = register_reads(case, "PACKETS")[-LATER_READS - 1]
+
+    # each group of the burst is one packet, and the good packet after it gives its matrices
+    groups = gen_cases.burst_groups()
+    assert len(groups) == 58 and {length for _, length in groups} == {1, 2, 3}
+    assert drops[:2] == [dropped + len(groups)] * 2 and packets[:2] == [done, done + 1]
+
+    # each pair adds one drop and one packet
+    pairs = len(gen_cases.SHORT_THEN_GOOD)
+    assert drops[2:] == [dropped + len(groups) + k for k in range(1, pairs + 1)]
+    assert packets[2:] == [done + 1 + k for k in range(1, pairs + 1)]
+    assert set(register_reads(case, "DROP_CAUSE")[-LATER_READS:]) == {model.DROP_ARRIVAL}
+    assert (case.value("DROPS"), case.value("PACKETS")) == (99, 23)
+
+    # every good packet but the last begins within 8 cycles of the short fields before it
+    last = case.packets[-2 * pairs:]
+    offsets = [min(good.starts) - min(short.starts) for short, good in zip(last[::2], last[1::2])]
+    assert offsets == [2, 3, 4, 5, 6, 7, 8, 8, 5, 4, 9]
+    assert {length for length, _, _, _ in gen_cases.SHORT_THEN_GOOD} == {1, 2, 3, 5}
+    assert {gap for _, gap, _, _ in gen_cases.SHORT_THEN_GOOD} == {1, 2, 3, 4, 6}
+
+
+def grouping_case(*packets):
+    """A case of packets given as (offset from FIRST_FIELD, skews, lengths, missing chains)."""
+    case = gen_cases.Case("grouping", 33)
+    for offset, skews, lengths, missing in packets:
+        case.add_packet(gen_cases.FIRST_FIELD + offset, skews, lengths=lengths, missing=missing)
+    case.build_ready_line()
+    return case
+
+
+def refused(case):
+    try:
+        case.check_grouping()
+    except AssertionError:
+        return True
+    return False
+
+
+def test_grouping():
+    short = (0, (0, 0, 0, 0), (1, 1, 1, 1), ())
+
+    # a chain that has a field in the packet opened last opens the next, inside the 8-cycle span too
+    case = grouping_case(short, (2, (0, 0, 0, 0), None, ()))
+    assert case.group_fields() == [[0] * 4, [1] * 4] and not refused(case)
+
+    # the span starts again at each opening, so a field 9 cycles after the first packet joins the second
+    case = grouping_case(short, (5, (0, 0, 0, 4), None, ()))
+    assert case.group_fields() == [[0] * 4, [1] * 4] and not refused(case)
+    assert refused(grouping_case(short, (5, (0, 0, 0, 0), None, (3,)), (9, (0, 0, 0, 0), None, (0, 1, 2))))
+
+    # other chains join within 8 cycles of the opening and open a packet from 9 on
+    halves = [(0, (0, 0, 0, 0), None, (2, 3)), (8, (0, 0, 0, 0), None, (0, 1))]
+    assert grouping_case(*halves).group_fields() == [[0, 0, 1, 1]] and refused(grouping_case(*halves))
+    halves[1] = (9, (0, 0, 0, 0), None, (0, 1))
+    assert grouping_case(*halves).group_fields() == [[0, 0], [1, 1]] and not refused(grouping_case(*halves))
 
 
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

@@ -1,6 +1,7 @@
 // Packet control and noise-floor combiner. Fields are grouped into packets by their
-// start: an nf_begin opens a new arriving packet unless one was opened within the
-// last 8 cycles, and every field begun in that span belongs to it. Two arriving
+// start: an nf_begin opens a new arriving packet when none was opened within the
+// last 8 cycles, or when its chain already has a field in the packet opened last,
+// and every field joins the packet opened most recently. Two arriving
 // packets may overlap, the last cycles of one field and the start of the next, so
 // each carries one of two arrival numbers with its own ready window and its own
 // failed flag. For each chain we remember the number of its current field, whether
@@ -38,7 +39,7 @@ module ce_noise_combiner (
   localparam logic [1:0] REPORT_RUNNING = 2'd3;
 
   // Ready reports up to 8 cycles after the first one complete a packet, and fields
-  // begun up to 8 cycles after its first one belong to it.
+  // begun up to 8 cycles after its opening may join it.
   localparam logic [3:0] WINDOW_LAST = 4'd8;
 
   // A waiting packet must be started by the 15th cycle after the registered
@@ -59,6 +60,7 @@ module ce_noise_combiner (
   logic [1:0]  report [4];
   logic        begin_open;
   logic [3:0]  begin_age;
+  logic [3:0]  span_member;
   logic        arrival_number;
   logic [1:0]  window_open;
   logic [3:0]  window_age [2];
@@ -136,8 +138,10 @@ module ce_noise_combiner (
     end
   end
 
-  // Grouping by start: the arrival number of the fields that begin in this cycle
-  assign open_arrival = (|begin_q) & ~begin_open;
+  // Grouping by start: the arrival number of the fields that begin in this cycle.
+  // A packet has at most one field per chain, so a chain that begins again within
+  // the span opens the next packet, which every field begun in that cycle joins.
+  assign open_arrival = (|begin_q) & (~begin_open | (|(begin_q & span_member)));
   assign begin_number = open_arrival ? ~arrival_number : arrival_number;
 
   // Owner of each chain's report. A ready report counts only for a field that is
@@ -257,14 +261,19 @@ module ce_noise_combiner (
     if (!rst_n) begin
       begin_open <= 1'b0;
       arrival_number <= 1'b0;
+      span_member <= 4'd0;
       window_open <= 2'd0;
       arrival_failed <= 2'd0;
     end else begin
       if (open_arrival) begin
         begin_open <= 1'b1;
         arrival_number <= begin_number;
-      end else if (begin_age == WINDOW_LAST) begin
-        begin_open <= 1'b0;
+        span_member <= begin_q;
+      end else begin
+        span_member <= span_member | begin_q;
+        if (begin_age == WINDOW_LAST) begin
+          begin_open <= 1'b0;
+        end
       end
       for (int number = 0; number < 2; number++) begin
         if (window_close[number] || reopened[number]) begin
@@ -282,7 +291,7 @@ module ce_noise_combiner (
   end
 
   always_ff @(posedge clk) begin
-    if (!begin_open) begin
+    if (!begin_open || open_arrival) begin
       begin_age <= 4'd1;
     end else begin
       begin_age <= begin_age + 4'd1;
