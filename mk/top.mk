@@ -46,7 +46,7 @@ floorplan-desna_ce: $(TOP_BUILD)/pdn.odb
 place-desna_ce: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 cts-desna_ce: $(TOP_BUILD)/cts.odb
 route-desna_ce: $(TOP_BUILD)/route.odb
-eco-desna_ce: $(TOP_BUILD)/eco.odb
+eco-desna_ce: $(TOP_BUILD)/eco_swap.odb
 final-desna_ce: $(TOP_BUILD)/final.gds runs/desna_ce_routed.png runs/desna_ce_placed.png
 check-top-floorplan: $(TOP_BUILD)/check_floorplan.log
 
@@ -138,7 +138,15 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/eco_2.odb implementation-inputs
 	$(call top_inputs_hash,$(TOP_BUILD)/eco_2.odb $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc $(TOP_SETUP) \
 		$(TOP_ECO_SCRIPTS) mk/top.mk)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	$(call top_eco_round,eco_2,eco,$(TOP_ECO_MARGIN),sizing,1)
+	$(call top_eco_round,eco_2,eco,$(TOP_ECO_MARGIN),sizing,0)
+
+# Drivers that the last round's reroute left over the slew limit take a faster threshold voltage in place,
+# and the stage then holds the block to the checks of the last round.
+$(TOP_BUILD)/eco_swap.inputs: $(TOP_BUILD)/eco.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef $(TOP_PARTITION_LIBS) constraints/desna_ce.sdc \
+		$(TOP_SETUP) $(TOP_ECO_SCRIPTS) flow/scripts/top_eco_swap.tcl)
+$(TOP_BUILD)/eco_swap.odb: $(TOP_BUILD)/eco_swap.inputs
+	$(call run_top_stage,top_eco_swap)
 
 # Fill, final database, DEF and parasitics, then the GDS of the assembled block. KLayout reads the DEF
 # with the platform's layer map and finds the LEFs relative to the DEF's folder. With the placed views
@@ -150,8 +158,8 @@ TOP_STREAM_GDS = $(foreach vt,L R SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_22012
 	$(if $(filter final,$(TOP_PARTITION_VIEWS)),$(PARTITION_DIR)/final.gds)
 TOP_EMPTY_CELLS = $(if $(filter final,$(TOP_PARTITION_VIEWS)),fake.*,ce_chain|fake.*)
 
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb implementation-inputs
-	$(call top_inputs_hash,$(TOP_BUILD)/eco.odb $(TOP_PARTITION_VIEW_FILES) $(TOP_SETUP) flow/scripts/top_finish.tcl)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco_swap.odb implementation-inputs
+	$(call top_inputs_hash,$(TOP_BUILD)/eco_swap.odb $(TOP_PARTITION_VIEW_FILES) $(TOP_SETUP) flow/scripts/top_finish.tcl)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	$(call run_top_stage,top_finish)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_ASAP7)/KLayout/asap7.lyt \

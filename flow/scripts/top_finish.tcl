@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_swap
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
