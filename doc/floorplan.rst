@@ -322,8 +322,10 @@ ECO margins
 Both levels repair on the extracted routed layout in ECO rounds (flow/scripts/eco.tcl for the partition,
 flow/scripts/top_eco.tcl for the top), the first on nets estimated from placement and the others by sizing
 and repeaters on the extracted wires, and the last round must leave no violation of timing, slew or
-capacitance. The margins that repair keeps are derived from what changed between estimate and extraction
-and between builds:
+capacitance. At the top a stage after the last round swaps each driver that its reroute left over the slew
+limit to the next faster threshold voltage in place (flow/scripts/top_eco_swap.tcl), which changes no wire,
+and makes those checks instead. The margins that repair keeps are derived from what changed between estimate
+and extraction and between builds:
 
 =====================  ===========  ====================================================================
 item                   margin       derivation
