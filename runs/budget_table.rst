@@ -27,100 +27,100 @@ build/desna_ce/final.spef and build/ce_chain/final.spef ({corner} is SS or FF).
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======
 instance  port                dir     mode   bit                 setup flat  setup budget  hold flat  hold budget  result
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======
-u_chain0  cfg_noise_first     input   func   cfg_noise_first[4]  439.4       163.9         137.6      11.8         met
-u_chain0  cfg_noise_last      input   func   cfg_noise_last[6]   420.2       135.5         121.1      21.9         met
-u_chain0  cfg_row_shift       input   func   cfg_row_shift[1]    439.5       171.0         141.6      13.9         met
-u_chain0  nf_abort            input   func   nf_abort            345.4       149.5         150.2      22.8         met
-u_chain0  nf_begin            output  func   nf_begin            425.6       115.8         122.4      86.8         met
-u_chain0  nf_error            output  func   nf_error            423.0       124.4         123.0      80.4         met
-u_chain0  nf_idle             output  func   nf_idle             485.6       192.5         83.6       49.1         met
-u_chain0  nf_level            output  func   nf_level[14]        532.5       145.9         63.0       48.8         met
-u_chain0  nf_level_valid      output  func   nf_level_valid      439.2       147.3         110.8      66.7         met
-u_chain0  nf_ready            output  func   nf_ready            399.6       76.4          131.7      107.0        met
-u_chain0  nf_start            input   func   nf_start            224.9       14.4          111.5      16.2         met
-u_chain0  nf_threshold        input   func   nf_threshold[9]     354.0       132.4         144.5      19.4         met
-u_chain0  nf_threshold_valid  input   func   nf_threshold_valid  219.0       10.2          137.7      23.7         met
-u_chain0  row_data            output  func   row_data[61]        564.7       115.5         35.8       18.3         met
-u_chain0  row_parity          output  func   row_parity          542.8       129.4         54.9       21.9         met
-u_chain0  row_ready           input   func   row_ready           86.1        22.2          249.0      13.2         met
-u_chain0  row_valid           output  func   row_valid           539.2       156.1         41.9       16.3         met
-u_chain0  rst_n               input   func   rst_n               276.5       100.0         138.7      13.3         met
+u_chain0  cfg_noise_first     input   func   cfg_noise_first[1]  432.3       163.3         140.6      11.9         met
+u_chain0  cfg_noise_last      input   func   cfg_noise_last[6]   419.8       135.5         130.4      21.9         met
+u_chain0  cfg_row_shift       input   func   cfg_row_shift[0]    422.9       148.9         146.2      22.7         met
+u_chain0  nf_abort            input   func   nf_abort            334.8       149.5         165.0      22.8         met
+u_chain0  nf_begin            output  func   nf_begin            411.6       115.8         126.5      86.8         met
+u_chain0  nf_error            output  func   nf_error            455.2       124.4         103.6      80.4         met
+u_chain0  nf_idle             output  func   nf_idle             503.2       192.5         80.3       49.1         met
+u_chain0  nf_level            output  func   nf_level[7]         538.8       152.0         56.2       42.2         met
+u_chain0  nf_level_valid      output  func   nf_level_valid      454.7       147.3         110.4      66.7         met
+u_chain0  nf_ready            output  func   nf_ready            405.7       76.4          133.9      107.0        met
+u_chain0  nf_start            input   func   nf_start            253.1       14.4          113.7      16.2         met
+u_chain0  nf_threshold        input   func   nf_threshold[11]    398.9       139.8         134.5      20.9         met
+u_chain0  nf_threshold_valid  input   func   nf_threshold_valid  242.2       10.2          121.9      23.7         met
+u_chain0  row_data            output  func   row_data[110]       577.4       130.5         35.8       16.2         met
+u_chain0  row_parity          output  func   row_parity          574.8       129.4         39.1       21.9         met
+u_chain0  row_ready           input   func   row_ready           179.6       22.2          188.6      13.2         met
+u_chain0  row_valid           output  func   row_valid           528.7       156.1         50.2       16.3         met
+u_chain0  rst_n               input   func   rst_n               205.8       100.0         172.1      13.3         met
 u_chain0  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain0  scan_in             input   shift  scan_in[4]          9287.8      4509.5        31.7       13.3         met
-u_chain0  scan_out            output  shift  scan_out[3]         4546.1      4509.0        5142.9     4995.1       met
-u_chain0  smp_data            input   func   smp_data[0]         107.0       44.4          41.3       15.8         met
-u_chain0  smp_valid           input   func   smp_valid           121.6       68.2          36.5       22.0         met
-u_chain0  sts_saturated       output  func   sts_saturated       408.8       75.7          120.5      99.7         met
-u_chain1  cfg_noise_first     input   func   cfg_noise_first[6]  267.4       159.7         249.0      14.0         met
-u_chain1  cfg_noise_last      input   func   cfg_noise_last[3]   281.6       160.7         236.8      12.7         met
-u_chain1  cfg_row_shift       input   func   cfg_row_shift[1]    299.0       171.0         234.6      13.9         met
-u_chain1  nf_abort            input   func   nf_abort            367.1       149.5         145.2      22.8         met
-u_chain1  nf_begin            output  func   nf_begin            410.6       115.8         127.9      86.8         met
-u_chain1  nf_error            output  func   nf_error            428.1       124.4         131.0      80.4         met
-u_chain1  nf_idle             output  func   nf_idle             514.8       192.5         77.7       49.1         met
-u_chain1  nf_level            output  func   nf_level[2]         534.4       157.2         57.5       45.4         met
-u_chain1  nf_level_valid      output  func   nf_level_valid      445.3       147.3         111.6      66.7         met
-u_chain1  nf_ready            output  func   nf_ready            387.8       76.4          141.9      107.0        met
-u_chain1  nf_start            input   func   nf_start            195.9       14.4          134.3      16.2         met
-u_chain1  nf_threshold        input   func   nf_threshold[25]    367.3       132.3         129.0      21.1         met
-u_chain1  nf_threshold_valid  input   func   nf_threshold_valid  222.4       10.2          134.3      23.7         met
-u_chain1  row_data            output  func   row_data[68]        536.4       92.6          47.1       31.7         met
-u_chain1  row_parity          output  func   row_parity          563.5       129.4         45.7       21.9         met
-u_chain1  row_ready           input   func   row_ready           294.4       22.2          82.1       13.2         met
-u_chain1  row_valid           output  func   row_valid           541.3       156.1         45.9       16.3         met
-u_chain1  rst_n               input   func   rst_n               300.1       100.0         117.5      13.3         met
+u_chain0  scan_in             input   shift  scan_in[6]          9294.5      4518.8        36.5       18.9         met
+u_chain0  scan_out            output  shift  scan_out[3]         4538.5      4509.0        5148.6     4995.1       met
+u_chain0  smp_data            input   func   smp_data[0]         106.8       44.4          39.7       15.8         met
+u_chain0  smp_valid           input   func   smp_valid           121.8       68.2          34.7       22.0         met
+u_chain0  sts_saturated       output  func   sts_saturated       398.3       75.7          128.8      99.7         met
+u_chain1  cfg_noise_first     input   func   cfg_noise_first[4]  266.9       163.9         247.2      11.8         met
+u_chain1  cfg_noise_last      input   func   cfg_noise_last[4]   286.0       157.7         236.3      14.4         met
+u_chain1  cfg_row_shift       input   func   cfg_row_shift[1]    287.9       171.0         243.1      13.9         met
+u_chain1  nf_abort            input   func   nf_abort            348.7       149.5         154.0      22.8         met
+u_chain1  nf_begin            output  func   nf_begin            390.1       115.8         157.2      86.8         met
+u_chain1  nf_error            output  func   nf_error            443.8       124.4         117.2      80.4         met
+u_chain1  nf_idle             output  func   nf_idle             501.5       192.5         94.4       49.1         met
+u_chain1  nf_level            output  func   nf_level[23]        517.9       130.0         69.2       55.8         met
+u_chain1  nf_level_valid      output  func   nf_level_valid      473.2       147.3         98.1       66.7         met
+u_chain1  nf_ready            output  func   nf_ready            409.6       76.4          138.9      107.0        met
+u_chain1  nf_start            input   func   nf_start            248.6       14.4          116.5      16.2         met
+u_chain1  nf_threshold        input   func   nf_threshold[16]    434.8       150.2         118.9      13.8         met
+u_chain1  nf_threshold_valid  input   func   nf_threshold_valid  224.9       10.2          133.9      23.7         met
+u_chain1  row_data            output  func   row_data[69]        556.7       112.9         42.8       24.2         met
+u_chain1  row_parity          output  func   row_parity          564.2       129.4         45.7       21.9         met
+u_chain1  row_ready           input   func   row_ready           303.9       22.2          77.9       13.2         met
+u_chain1  row_valid           output  func   row_valid           564.8       156.1         43.6       16.3         met
+u_chain1  rst_n               input   func   rst_n               224.4       100.0         170.3      13.3         met
 u_chain1  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain1  scan_in             input   shift  scan_in[4]          4549.1      4509.5        5144.4     13.3         met
-u_chain1  scan_out            output  shift  scan_out[7]         4686.5      4505.6        5062.9     5002.2       met
-u_chain1  smp_data            input   func   smp_data[45]        77.6        15.7          54.6       28.9         met
-u_chain1  smp_valid           input   func   smp_valid           92.4        68.2          47.3       22.0         met
-u_chain1  sts_saturated       output  func   sts_saturated       297.2       75.7          214.0      99.7         met
-u_chain2  cfg_noise_first     input   func   cfg_noise_first[4]  438.0       163.9         138.6      11.8         met
-u_chain2  cfg_noise_last      input   func   cfg_noise_last[6]   420.8       135.5         120.5      21.9         met
-u_chain2  cfg_row_shift       input   func   cfg_row_shift[1]    439.8       171.0         141.4      13.9         met
-u_chain2  nf_abort            input   func   nf_abort            345.5       149.5         149.8      22.8         met
-u_chain2  nf_begin            output  func   nf_begin            430.3       115.8         124.9      86.8         met
-u_chain2  nf_error            output  func   nf_error            440.7       124.4         110.9      80.4         met
-u_chain2  nf_idle             output  func   nf_idle             493.6       192.5         84.4       49.1         met
-u_chain2  nf_level            output  func   nf_level[15]        529.8       140.3         60.3       50.1         met
-u_chain2  nf_level_valid      output  func   nf_level_valid      450.2       147.3         97.2       66.7         met
-u_chain2  nf_ready            output  func   nf_ready            371.9       76.4          151.8      107.0        met
-u_chain2  nf_start            input   func   nf_start            226.7       14.4          109.7      16.2         met
-u_chain2  nf_threshold        input   func   nf_threshold[24]    352.9       119.8         147.4      25.5         met
-u_chain2  nf_threshold_valid  input   func   nf_threshold_valid  220.5       10.2          136.1      23.7         met
-u_chain2  row_data            output  func   row_data[104]       579.9       132.6         33.4       15.2         met
-u_chain2  row_parity          output  func   row_parity          574.7       129.4         39.2       21.9         met
-u_chain2  row_ready           input   func   row_ready           238.5       22.2          142.1      13.2         met
-u_chain2  row_valid           output  func   row_valid           532.0       156.1         46.4       16.3         met
-u_chain2  rst_n               input   func   rst_n               276.0       100.0         138.7      13.3         met
+u_chain1  scan_in             input   shift  scan_in[7]          4553.4      4510.4        5148.6     13.5         met
+u_chain1  scan_out            output  shift  scan_out[4]         4680.5      4504.1        5062.7     5003.0       met
+u_chain1  smp_data            input   func   smp_data[6]         93.0        34.3          46.3       20.1         met
+u_chain1  smp_valid           input   func   smp_valid           119.0       68.2          36.6       22.0         met
+u_chain1  sts_saturated       output  func   sts_saturated       323.8       75.7          194.6      99.7         met
+u_chain2  cfg_noise_first     input   func   cfg_noise_first[1]  428.1       163.3         143.8      11.9         met
+u_chain2  cfg_noise_last      input   func   cfg_noise_last[6]   416.1       135.5         133.3      21.9         met
+u_chain2  cfg_row_shift       input   func   cfg_row_shift[0]    418.7       148.9         149.4      22.7         met
+u_chain2  nf_abort            input   func   nf_abort            331.4       149.5         167.9      22.8         met
+u_chain2  nf_begin            output  func   nf_begin            442.3       115.8         116.4      86.8         met
+u_chain2  nf_error            output  func   nf_error            457.5       124.4         108.0      80.4         met
+u_chain2  nf_idle             output  func   nf_idle             493.4       192.5         82.8       49.1         met
+u_chain2  nf_level            output  func   nf_level[13]        512.5       123.5         68.2       56.9         met
+u_chain2  nf_level_valid      output  func   nf_level_valid      475.3       147.3         99.9       66.7         met
+u_chain2  nf_ready            output  func   nf_ready            379.0       76.4          148.8      107.0        met
+u_chain2  nf_start            input   func   nf_start            250.3       14.4          116.1      16.2         met
+u_chain2  nf_threshold        input   func   nf_threshold[11]    394.8       139.8         137.7      20.9         met
+u_chain2  nf_threshold_valid  input   func   nf_threshold_valid  239.6       10.2          124.1      23.7         met
+u_chain2  row_data            output  func   row_data[47]        569.9       113.9         37.5       22.1         met
+u_chain2  row_parity          output  func   row_parity          581.1       129.4         35.1       21.9         met
+u_chain2  row_ready           input   func   row_ready           243.9       22.2          137.8      13.2         met
+u_chain2  row_valid           output  func   row_valid           511.5       156.1         51.8       16.3         met
+u_chain2  rst_n               input   func   rst_n               199.7       100.0         177.2      13.3         met
 u_chain2  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain2  scan_in             input   shift  scan_in[5]          4542.3      4511.9        5154.3     14.9         met
-u_chain2  scan_out            output  shift  scan_out[1]         4809.3      4512.6        5009.9     4995.0       met
-u_chain2  smp_data            input   func   smp_data[0]         109.1       44.4          39.8       15.8         met
-u_chain2  smp_valid           input   func   smp_valid           123.9       68.2          34.9       22.0         met
-u_chain2  sts_saturated       output  func   sts_saturated       402.0       75.7          128.8      99.7         met
-u_chain3  cfg_noise_first     input   func   cfg_noise_first[6]  269.4       159.7         247.9      14.0         met
-u_chain3  cfg_noise_last      input   func   cfg_noise_last[3]   283.6       160.7         235.6      12.7         met
-u_chain3  cfg_row_shift       input   func   cfg_row_shift[1]    301.3       171.0         233.1      13.9         met
-u_chain3  nf_abort            input   func   nf_abort            369.1       149.5         143.9      22.8         met
-u_chain3  nf_begin            output  func   nf_begin            417.8       115.8         125.5      86.8         met
-u_chain3  nf_error            output  func   nf_error            411.6       124.4         129.7      80.4         met
-u_chain3  nf_idle             output  func   nf_idle             511.6       192.5         74.7       49.1         met
-u_chain3  nf_level            output  func   nf_level[3]         526.9       152.2         68.6       43.8         met
-u_chain3  nf_level_valid      output  func   nf_level_valid      448.4       147.3         107.0      66.7         met
-u_chain3  nf_ready            output  func   nf_ready            387.6       76.4          144.2      107.0        met
-u_chain3  nf_start            input   func   nf_start            199.9       14.4          131.4      16.2         met
-u_chain3  nf_threshold        input   func   nf_threshold[25]    371.0       132.3         126.5      21.1         met
-u_chain3  nf_threshold_valid  input   func   nf_threshold_valid  225.9       10.2          131.7      23.7         met
-u_chain3  row_data            output  func   row_data[6]         538.8       102.5         54.2       28.2         met
-u_chain3  row_parity          output  func   row_parity          556.7       129.4         47.0       21.9         met
-u_chain3  row_ready           input   func   row_ready           246.1       22.2          148.0      13.2         met
-u_chain3  row_valid           output  func   row_valid           554.5       156.1         51.2       16.3         met
-u_chain3  rst_n               input   func   rst_n               270.3       100.0         131.7      13.3         met
+u_chain2  scan_in             input   shift  scan_in[2]          4537.6      4508.4        5161.3     18.7         met
+u_chain2  scan_out            output  shift  scan_out[7]         4788.7      4505.6        5018.6     5002.2       met
+u_chain2  smp_data            input   func   smp_data[0]         103.8       44.4          42.3       15.8         met
+u_chain2  smp_valid           input   func   smp_valid           118.6       68.2          37.4       22.0         met
+u_chain2  sts_saturated       output  func   sts_saturated       419.0       75.7          115.9      99.7         met
+u_chain3  cfg_noise_first     input   func   cfg_noise_first[4]  270.9       163.9         244.9      11.8         met
+u_chain3  cfg_noise_last      input   func   cfg_noise_last[4]   290.2       157.7         233.9      14.4         met
+u_chain3  cfg_row_shift       input   func   cfg_row_shift[1]    292.1       171.0         240.6      13.9         met
+u_chain3  nf_abort            input   func   nf_abort            353.8       149.5         150.5      22.8         met
+u_chain3  nf_begin            output  func   nf_begin            450.0       115.8         102.4      86.8         met
+u_chain3  nf_error            output  func   nf_error            442.8       124.4         105.1      80.4         met
+u_chain3  nf_idle             output  func   nf_idle             506.0       192.5         79.1       49.1         met
+u_chain3  nf_level            output  func   nf_level[4]         525.6       148.9         61.2       44.3         met
+u_chain3  nf_level_valid      output  func   nf_level_valid      458.8       147.3         96.2       66.7         met
+u_chain3  nf_ready            output  func   nf_ready            370.1       76.4          154.7      107.0        met
+u_chain3  nf_start            input   func   nf_start            254.6       14.4          112.4      16.2         met
+u_chain3  nf_threshold        input   func   nf_threshold[16]    439.7       150.2         115.9      13.8         met
+u_chain3  nf_threshold_valid  input   func   nf_threshold_valid  230.3       10.2          130.1      23.7         met
+u_chain3  row_data            output  func   row_data[21]        512.3       78.9          58.0       37.0         met
+u_chain3  row_parity          output  func   row_parity          552.3       129.4         43.9       21.9         met
+u_chain3  row_ready           input   func   row_ready           200.9       22.2          173.6      13.2         met
+u_chain3  row_valid           output  func   row_valid           536.0       156.1         51.1       16.3         met
+u_chain3  rst_n               input   func   rst_n               187.5       100.0         187.8      13.3         met
 u_chain3  scan_en             input   func   scan_en             none        none          none       none         met
-u_chain3  scan_in             input   shift  scan_in[2]          4673.2      4508.4        5071.6     18.7         met
-u_chain3  scan_out            output  shift  scan_out[3]         4540.6      4509.0        5144.0     4995.1       met
-u_chain3  smp_data            input   func   smp_data[0]         111.1       44.4          38.5       15.8         met
-u_chain3  smp_valid           input   func   smp_valid           126.7       68.2          33.2       22.0         met
-u_chain3  sts_saturated       output  func   sts_saturated       302.0       75.7          211.9      99.7         met
+u_chain3  scan_in             input   shift  scan_in[2]          4675.4      4508.4        5070.4     18.7         met
+u_chain3  scan_out            output  shift  scan_out[6]         4549.9      4515.1        5157.3     4996.4       met
+u_chain3  smp_data            input   func   smp_data[0]         109.2       44.4          38.1       15.8         met
+u_chain3  smp_valid           input   func   smp_valid           124.8       68.2          32.8       22.0         met
+u_chain3  sts_saturated       output  func   sts_saturated       280.2       75.7          229.1      99.7         met
 ========  ==================  ======  =====  ==================  ==========  ============  =========  ===========  ======

@@ -517,3 +517,17 @@ mutants                       28 of 30                                       26
 Power and IR drop rest on the memories' typical-only models and are estimates, as are the slacks of paths
 through the memories. The setup margin of 10 ps that the ECO rounds repair to was not reached: +2.3 ps is
 what the last rounds left.
+
+A rebuild on a new machine: make_signoff_f7393c6
+------------------------------------------------
+
+The build cache of the earlier sessions was gone when the machine was laid anew, so ``make signoff`` at
+f7393c6 (8 threads, 7 at the top) rebuilt the partition from synthesis in an empty build folder (run
+make_signoff_f7393c6, *Repeatability of the flow*). It took 81 minutes to GDS and 83 to its views. Every stage came out
+with repair_aea2d82's figures: 44,252 cells synthesized, the rounds' slacks (eco_1 -39.0/+7.7 ps, eco_2
+-1.8/+7.7 ps, eco_3 and the last round +2.3/+7.7 ps), 49,321 cells and 475,046 vias at the end. Its sign-off
+inside ``make signoff`` (``signoff run signoff/ce_chain.toml -j 8``) gave **SIGNOFF PASS**, 29 checks passed
+and 5 not applicable, with the figures of the table above (setup +2.299 ps, hold +7.668 ps, port skew 20.1
+ps, power 83.4246 mW, mutants 28 of 30, control 19 of 20) and its record check within runs/signoff.csv. The
+sha256 of its final.def begins a3dc165c7701d40d and of its final.v b9ef316561ae0364; repair_aea2d82's were not
+recorded, so the layouts are compared by their figures only.

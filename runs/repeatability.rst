@@ -91,3 +91,15 @@ byte the committed ones.
 
 What this does not show: both machines are of the same kind, with the same tool versions; a host with
 other tools or another thread count was not tried.
+
+The repaired sources on a new machine
+-------------------------------------
+
+The machine was laid anew again before make_signoff_f7393c6 (*desna_ce routing runs*), with an empty build
+cache; ``lscpu`` gave "AMD EPYC", 15 cores, as before. ``make signoff`` at the same thread counts rebuilt the
+partition with every figure of repair_aea2d82 (44,252 cells synthesized, each ECO round's slack, 49,321
+cells and 475,046 vias, and the sign-off figures) and the top with every figure of repair_a768799, made on the
+machine before: each stage's setup and hold, the budget counts, the DRT-1231 of the first ECO round at the
+same pin, the last round's one slew violation and the same swap. Neither earlier run recorded the hash of its
+final DEF, so the layouts are compared by their figures. For the next rebuild the sha256 of this run's final.def
+begins a3dc165c7701d40d (partition) and b4de3e9adce06fa7 (top).

@@ -159,3 +159,6 @@ repair_c908d5f,desna_ce from the floorplan (stopped in eco_1: DRT-1231 in all th
 repair_3578ca6,desna_ce eco rounds from repair_c908d5f's route (GDS; sign-off FAIL on crossings: the synchronizer's first stage fed the AXI readies),0.7,0.0,10.1,0,0,,
 repair_f7ef735,desna_ce from synthesis with the four-cycle core reset (stopped in eco_2: GRT-0116 with 573 overflows around u_regs in the north band),-1.4,-1.4,7.6,573,,,
 repair_4bf2862,desna_ce from the floorplan with the AXI pins spread along the north edge (GDS; last ECO round),10.9,0.0,10.0,0,0,,
+repair_a768799,desna_ce from synthesis on the sources of a768799 (GDS after the new swap stage; its sign-off cut off by a machine shutdown),10.9,0.0,10.0,0,0,,
+make_signoff_f7393c6,make signoff at f7393c6 in an empty build folder on a new machine (both levels with the figures of repair_aea2d82 and repair_a768799 at every stage; ce_chain SIGNOFF PASS; desna_ce FAIL on the stale record alone),10.9,0.0,10.0,0,0,,
+signoff_f7393c6,signoff run signoff/desna_ce.toml --record on make_signoff_f7393c6's top (SIGNOFF PASS 29 checks),10.9,,10.0,,0,32804,

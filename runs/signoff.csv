@@ -15,19 +15,19 @@ ce_chain,timed_endpoints,30659
 ce_chain,wire_length_um,251066
 desna_ce,bench_matrix_cycles,2109
 desna_ce,bench_symbol_latency_cycles,2
-desna_ce,cell_area_um2,4956.4
+desna_ce,cell_area_um2,4940.43
 desna_ce,core_area_um2,95528.2
 desna_ce,die_area_um2,96869.5
 desna_ce,excepted_endpoints,120
 desna_ce,exceptions,9
-desna_ce,hold_slack_ns,0.010003
+desna_ce,hold_slack_ns,0.009998
 desna_ce,max_delays_ns,12.5568
 desna_ce,period_ns,0.85227
-desna_ce,power_mw,343.916
-desna_ce,setup_slack_ns,0.01418
-desna_ce,synth_cells,21836
-desna_ce,timed_endpoints,29350
-desna_ce,wire_length_um,357074
+desna_ce,power_mw,343.825
+desna_ce,setup_slack_ns,0.010942
+desna_ce,synth_cells,21869
+desna_ce,timed_endpoints,29366
+desna_ce,wire_length_um,364921
 desna_ce_eco,bench_matrix_cycles,2109
 desna_ce_eco,bench_symbol_latency_cycles,2
 desna_ce_eco,cell_area_um2,4909.38
