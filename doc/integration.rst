@@ -6,16 +6,18 @@ in ASAP7 that holds four copies of the partition ``ce_chain`` around a spine of 
 modem's integrator as a fixed block, to be placed with its pins and budgets as they are. Its ports and
 registers are described in *Desna-CE interface*.
 
-These notes describe the views of the repaired sources. The partition was built from synthesis and signed off
-with its port budgets in run repair_aea2d82 (*ce_chain clock tree and routing runs*, "The repaired RTL:
-repair_aea2d82"). The top was laid out on that partition from its floorplan in run repair_4bf2862 (*desna_ce
-routing runs*, "The repaired RTL: repair_35ef940 and repair_f8ac896") and signed off in run signoff_4bf2862
-(``signoff run signoff/desna_ce.toml --record``). Figures here come from those databases, and the views and
-pin files are those that ``make handoff`` wrote from them (run handoff_4bf2862).
+These notes describe the views of the repaired sources. Both levels were built from synthesis in an empty
+build folder by ``make signoff`` in run make_signoff_f7393c6, the partition with its port budgets (*ce_chain
+clock tree and routing runs*, "A rebuild on a new machine: make_signoff_f7393c6") and the top on it (*desna_ce
+routing runs*, "make signoff on a new machine: make_signoff_f7393c6"). The partition was signed off inside
+that run and the top in run signoff_f7393c6 (``signoff run signoff/desna_ce.toml --record``). Figures here come
+from those databases, and the views and pin files are those that ``make handoff`` wrote from them in the same
+run (run handoff_f7393c6).
 
 The repaired sources correct four defects at the ports of releases 1.1 and 1.2, which change what the block
 does in four cases: a new field that starts during the previous packet's cover pass, the bins after a core
-reset whose first packet is aborted, fields that belong to two packets, and AXI requests during a core reset.
+reset whose first packet is aborted, fields that belong to two packets or that begin again within a packet's
+first 8 cycles, and AXI requests during a core reset.
 Such requests are now taken only after the register logic leaves reset (*Desna-CE interface*, "AXI4-Lite
 port"), and the core reset takes four ``clk`` cycles from ``rst_n`` to every ``clk`` flop instead of three
 (*Desna-CE specification*, "Clocks, resets and modes"). The registers are those of release 1.2. The block was
@@ -28,7 +30,7 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff`` from both levels' final databases. The pin order at
 the end of these notes and the pin files are rewritten with it (``make pin-order`` does that step alone). In
-run handoff_4bf2862 its own check of the views passed (``hand-off views: PASS``).
+run handoff_f7393c6 its own check of the views passed (``hand-off views: PASS``).
 
 ===========================  =====================================  ===========================================
 view                         desna_ce                               ce_chain
@@ -79,58 +81,60 @@ that.
 ======  ===========================  ============================
 corner  ``aclk`` late by at most     ``aclk`` early by at most
 ======  ===========================  ============================
-SS      269.7 ps                     20.9 ps
-FF      118.5 ps                     10.4 ps
+SS      179.9 ps                     30.4 ps
+FF      128.3 ps                     11.0 ps
 ======  ===========================  ============================
 
-The early limit is set by hold at both corners, on the paths from ``aclk`` to ``clk`` that carry the AXI
-write data into ``u_regs/noise_factor``. At FF the late limit is set by hold too, on the paths from ``clk`` to
-``aclk`` that carry the sampled register values (``u_regs/read_snapshot``) into the read data register
-``u_regs/s_axi_rdata``. At SS the late limit is set by setup, on the paths from ``aclk`` to ``clk``
-(``u_regs/write_word`` into the saturation counter ``u_regs/u_saturations/count``), and hold alone would allow
-``aclk`` 303.2 ps late there. The window was measured on the flat block of repair_4bf2862, with ``aclk`` moved
-by a source latency and the block timed again at each limit and 1 ps beyond it (``make aclk-window``, run
-aclk_window_4bf2862, run record *aclk offset window*).
+The early limit is set by hold at both corners, on paths from ``aclk`` to ``clk``: at SS those that carry a
+read word (``u_regs/read_word_held``) into the sampled register values ``u_regs/read_snapshot``, at FF those
+that carry the AXI write data into ``u_regs/noise_factor``. At FF the late limit is set by hold too, on the
+path from ``clk`` to ``aclk`` that carries the core reset from the synchronizer's second stage
+(``u_core_reset_sync/second_stage``) into the AXI ready flags (``u_regs/aw_able``). At SS the late limit is
+set by setup, on the paths from ``aclk`` to ``clk`` (``u_regs/write_request`` into the parity error counter
+``u_regs/u_parity_errors/count``), and hold alone would allow ``aclk`` 279.6 ps late there. The window was
+measured on the flat block of make_signoff_f7393c6, with ``aclk`` moved by a source latency and the block
+timed again at each limit and 1 ps beyond it (``make aclk-window``, run aclk_window_f7393c6, run record *aclk
+offset window*).
 
 A divide-by-two flop that is clocked by ``clk`` beside the block fits this window at both corners. From the
 kit's Liberty, a ``DFFHQNx1_ASAP7_75t_L`` whose ``QN`` drives its own ``D``, with its clock through a BUFx4, a
 BUFx4 at the root of the ``aclk`` tree and 2 fF of wire, rises 70.0 ps after its clock at SS and 36.5 ps at
-FF. That is 199.7 ps inside the late limit at SS and 82.0 ps at FF. The kit's other flops fit as well, since
+FF. That is 109.9 ps inside the late limit at SS and 91.8 ps at FF. The kit's other flops fit as well, since
 the RVT flop, the slowest of them, rises after 92.4 ps at SS and 43.9 ps at FF. The block's functional
 constraints, and ``desna_ce_func.sdc`` among the views, give ``aclk`` a source latency of 0 to 105 ps, so the
 block was also signed off with ``aclk`` up to 105 ps late.
 
 Each clock has its own tree inside the block, and the integrator's tree ends at the pins. The insertion delay
 from the pin to the block's registers is carried in the timing model as the shortest and the longest clock
-path. These are the figures of the views of handoff_4bf2862, the same in the late and the early library of
+path. These are the figures of the views of handoff_f7393c6, the same in the late and the early library of
 each corner:
 
 =========  ====================  ====================  ==============================================
 clock      SS (ps)               FF (ps)               at
 =========  ====================  ====================  ==============================================
-``clk``    382.5 to 469.4        242.9 to 304.4        the top's flops and the partitions' flops
-``aclk``   352.6 to 377.3        246.3 to 261.2        the AXI registers
+``clk``    377.3 to 468.2        237.9 to 303.5        the top's flops and the partitions' flops
+``aclk``   324.0 to 347.2        225.9 to 238.7        the AXI registers
 =========  ====================  ====================  ==============================================
 
-These are rising edges. Falling edges arrive 29.7 to 36.1 ps later at SS. The port budgets count from the
+These are rising edges. Falling edges arrive 23.9 to 32.2 ps later at SS. The port budgets count from the
 mean arrival at the top's own registers, which the hand-off run logs when it writes the functional
-constraints (run handoff_4bf2862):
+constraints (run handoff_f7393c6):
 
 =========  ========  ========
 clock      SS (ps)   FF (ps)
 =========  ========  ========
-``clk``    434.2     271.9
-``aclk``   439.4     315.7
+``clk``    433.1     270.8
+``aclk``   410.6     294.6
 =========  ========  ========
 
 The mean arrivals are measured with the functional constraints, which drive the clock pins from a BUFx4 that
 the model's arcs leave out. For ``aclk`` they also hold half of the constraints' 0 to 105 ps source latency,
-that is 52.5 ps. The shift constraints, which give ``aclk`` no source latency, put its mean at 386.9 ps (SS)
-and 263.2 ps (FF). Without the source latency the ``aclk`` registers are therefore clocked 47.3 ps (SS) and
-8.7 ps (FF) before the mean of the ``clk`` registers, which the integrator's tree cannot correct from outside
+that is 52.5 ps. The shift constraints, which give ``aclk`` no source latency, put its mean at 358.1 ps (SS)
+and 242.1 ps (FF). Without the source latency the ``aclk`` registers are therefore clocked 75.0 ps (SS) and
+28.7 ps (FF) before the mean of the ``clk`` registers, which the integrator's tree cannot correct from outside
 and which comes out of the paths between the two clocks. Inside each partition the flops are clocked 201.9 ps
 (SS) and 125.6 ps (FF) after the partition's own clock pin on average (the partition's constraints in run
-handoff_4bf2862).
+handoff_f7393c6).
 
 Resets
 ------
@@ -190,10 +194,10 @@ the driver of every input, 4 fF of load on every output, 25 ps of setup and 8 ps
 ``scan_out`` has a short budget because each chain ends in a lockup latch that launches on the falling edge.
 
 The block meets these budgets inside itself. With the views of its partitions, the top's sign-off gives setup
-+14.2 ps at SS and hold +10.0 ps at FF (signoff_4bf2862). The flat timing of both levels on the databases of
-repair_aea2d82 and repair_4bf2862 (``make flat-timing``, run flat_4bf2862) gives setup +2.3 ps at SS and hold +8.8 ps at FF in
-the functional mode, and all 2,296 budgeted checks of the partitions' ports keep at least 10 ps (*Partition
-port budgets*).
++10.9 ps at SS and hold +10.0 ps at FF (signoff_f7393c6). The flat timing of both levels on the same
+databases (``make flat-timing``, run flat_f7393c6) gives setup +2.3 ps at SS and hold +8.8 ps at FF in the
+functional mode, and all 2,296 budgeted checks of the partitions' ports keep at least 10 ps (*Partition port
+budgets*).
 
 Timing model
 ------------
@@ -213,9 +217,9 @@ FF      ``desna_ce_fast.lib``   ``desna_ce_fast_early.lib``
 In OpenSTA, for example, that is ``read_liberty -corner slow -max desna_ce_slow.lib`` and ``read_liberty
 -corner slow -min desna_ce_slow_early.lib``. Two libraries are needed because a Liberty arc has one delay,
 while every path of the block is faster in hold analysis than in setup analysis. The kit gives each cell input
-a smaller capacitance for the earliest paths than for the latest. In the SS views of handoff_4bf2862, for
+a smaller capacitance for the earliest paths than for the latest. In the SS views of handoff_f7393c6, for
 example, the arc from ``clk`` through the clock tree and the register of ``mat_data[308]`` to that pin gives a
-rising output 500.8 ps after the clock edge in the early library and 535.7 ps in the late one, at the tables'
+rising output 502.8 ps after the clock edge in the early library and 538.1 ps in the late one, at the tables'
 smallest load of 1.44 fF. Both libraries have the same arcs. Their clock-to-output and input-to-output tables
 are timed on the flat block at each load of the tables, the latest paths for one and the earliest for the
 other, and the early library also gives every input pin its earliest capacitance. The setup and hold
@@ -227,14 +231,14 @@ slew at the block's inputs, so they are written for a range of slews. The latest
 that a BUFx4 (``BUFx4_ASAP7_75t_L``), the driver of the block's own constraints, gives at each pin, and the
 earliest at 0 ps. Each input pin carries that slew as its ``max_transition``, and the model holds for any slew
 up to it. A worse slew is reported as a slew violation, and needs a model written for it. The slew limits of
-the views of handoff_4bf2862 are these:
+the views of handoff_f7393c6 are these:
 
 ==============================  ========  ========
 input                           SS (ps)   FF (ps)
 ==============================  ========  ========
 ``clk``                         17        10
-``aclk``                        63        16
-``scan_en``                     44        16
+``aclk``                        62        18
+``scan_en``                     39        17
 every other input               12 to 18  6 to 10
 ==============================  ========  ========
 
@@ -244,10 +248,10 @@ reads as if the block's registers were clocked at the pin.
 
 ``make handoff-compare`` times the model, in a harness with the block's ports, against the flat block it was
 written from, port by port, and fails where the model is optimistic by more than 1 ps: a smaller setup or hold
-requirement, an earlier latest or a later earliest output delay. On the views of handoff_4bf2862 it passes at
-both corners with every input at its slew limit (run handoff_compare_4bf2862), and its figures for every port
+requirement, an earlier latest or a later earliest output delay. On the views of handoff_f7393c6 it passes at
+both corners with every input at its slew limit (run handoff_compare_f7393c6), and its figures for every port
 are in ``build/handoff/compare/model_compare.csv``. No figure of the model is optimistic by more than 0.1 ps,
-and the most pessimistic is the hold requirement of ``scan_en`` at SS, 9.9 ps larger than the flat block's.
+and the most pessimistic is the hold requirement of ``scan_en`` at SS, 10.4 ps larger than the flat block's.
 With the inputs at their slew limits no margin therefore needs to be added to the model for hold or setup at
 the integrator's registers. The comparison with every input at 0 ps was not run on these views. Every model
 sets a default slew limit of 320 ps on its output pins.
@@ -260,17 +264,17 @@ The supply pins are straps on M9 that run the whole height of the die, 15 for ``
 block has M8 straps across the die, M7 straps joining the partitions' M6 supply pins, and the lower grid of
 each level.
 
-Sign-off's power analysis in signoff_4bf2862 gives the block an estimated 343.9 mW at its typical corner. It
+Sign-off's power analysis in signoff_f7393c6 gives the block an estimated 343.8 mW at its typical corner. It
 counts each partition at 83.1 mW, the figure that the top's sign-off configuration gives it from an earlier
-partition run, while the partition's own sign-off in repair_aea2d82 measures 83.4 mW. For the slow and fast
-corners there is only an estimate from the flat block, with the timing tool's default switching activity (run
-handoff_compare_4bf2862). The memories' typical power views make 156 mW of each figure.
+partition run, while the partition's own sign-off in make_signoff_f7393c6 measures 83.4 mW. For the slow and
+fast corners there is only an estimate from the flat block, with the timing tool's default switching activity
+(run handoff_compare_f7393c6). The memories' typical power views make 156 mW of each figure.
 
 ======  ============  ==========  ======================
 corner  supply (V)    power (mW)  current in VDD and VSS
 ======  ============  ==========  ======================
-SS      0.63          671         1.07 A
-FF      0.77          1,010       1.31 A
+SS      0.63          682         1.08 A
+FF      0.77          1,030       1.34 A
 ======  ============  ==========  ======================
 
 The static drop inside the block is shared between its levels. Each partition's own grid may lose at most 1%
@@ -278,8 +282,8 @@ of the supply, and the top's grid 2% from the M9 straps down to the partitions' 
 in all, counted from the M9 straps. Sign-off feeds every M9 strap along its whole length, since no supply
 sources are named for it, so these shares hold only when the integrator's grid (or its bumps) reaches each of
 the 30 straps along its length and holds it at the nominal supply while the block draws the current above.
-Feeding the straps only at their ends has not been analysed. The partition's sign-off (repair_aea2d82) reads
-VDD 0.534% and VSS 0.506% against its 1%, and the top's (signoff_4bf2862) VDD 1.34% and VSS 1.32% against
+Feeding the straps only at their ends has not been analysed. The partition's sign-off (make_signoff_f7393c6)
+reads VDD 0.534% and VSS 0.506% against its 1%, and the top's (signoff_f7393c6) VDD 1.30% and VSS 1.32% against
 its 2%.
 
 Layers and keep-outs
@@ -311,10 +315,10 @@ Scan
 In the shift mode both clocks run at 100 MHz with aligned edges, ``scan_en`` and ``test_mode`` are high, and
 ``scan_in[i]`` shifts into chain i, which appears at ``scan_out[i]``. Each of the 8 chains passes one chain of
 each partition (``u_chain0``, ``u_chain1``, ``u_chain3``, ``u_chain2`` in that order, 866 flops each) and then
-a segment of the top's flops, and ends in a DLLx1 lockup latch next to its ``scan_out`` pin. Chains 3 and 7
-hold 4,286 flops and the others 4,285, 34,282 in all (the scan shift simulation through the top of
-repair_4bf2862, run scan_4bf2862). Chains 3 and 7 come out true and the others inverted, because the scan
-flops have only an inverted output.
+a segment of the top's flops, and ends in a DLLx1 lockup latch next to its ``scan_out`` pin. Chains 0 and 4
+hold 4,285 flops and the others 4,286, 34,286 in all (the scan shift simulation through the top of
+make_signoff_f7393c6, run scan_f7393c6). Chains 0 and 4 come out inverted and the others true, because the
+scan flops have only an inverted output.
 
 In test mode the reset synchronizers are bypassed. ``aresetn`` then reaches the AXI logic directly, and
 ``rst_n`` reaches the ``clk`` flops through two registers. The shift constraints bound both resets to one
@@ -325,8 +329,8 @@ What is an estimate
 
 The memories' timing and power views are the kit's fake macros, with a typical view only. The partition's own
 constraints give them twice the cells' derate, but every figure that rests on a memory path is an estimate. In
-the views of handoff_4bf2862 no path from or to a port of the block passes a memory (run
-handoff_compare_4bf2862), so the block's model and the figures under Clocks and Port budgets do not rest on
+the views of handoff_f7393c6 no path from or to a port of the block passes a memory (run
+handoff_compare_f7393c6), so the block's model and the figures under Clocks and Port budgets do not rest on
 them. The partition's models were not examined for it. The power figures rest on the memories' typical power
 views, the slow and fast ones also on default switching activity, and are estimates.
 
@@ -341,7 +345,7 @@ for both releases. ``make handoff-eco`` wrote 1.2's views into ``build/handoff_e
 database, and its check of the views passed on eco_7429aec. ``make handoff-compare`` on those views passed
 with every input at its slew limit, no figure of the model optimistic by more than 1 ps, and ``make
 aclk-window`` on the ECO's databases held the kit's divide-by-two flop at both corners. The views of both
-releases are replaced by those of handoff_4bf2862. What an integrator saw change from 1.1 to 1.2:
+releases are replaced by those of handoff_f7393c6. What an integrator saw change from 1.1 to 1.2:
 
 =====================  =====================================  =========================================
 item                   release 1.1 (top_598ceb5)              release 1.2 (eco_7429aec)
@@ -368,33 +372,33 @@ The repaired sources keep release 1.2's registers, ID and ports. Their layout is
 has placed release 1.2 sees these changes:
 
 =====================  =======================================  ===========================================
-item                   release 1.2 (eco_7429aec)                repaired sources (repair_4bf2862)
+item                   release 1.2 (eco_7429aec)                repaired sources (make_signoff_f7393c6)
 =====================  =======================================  ===========================================
 die                    297.720 x 326.160 um                     297.000 x 326.160 um
 signal pins            release 1.1's positions                  same edges and order, new positions
 AXI ports and resets   every sixth M5 track on the north edge   every 23rd M5 track, x 14.9 to 124.2 um
 supply straps on M9    15 ``VDD``, 16 ``VSS``                   15 ``VDD``, 15 ``VSS``
 core reset             three ``clk`` cycles                     four ``clk`` cycles
-setup at SS            +1.8 ps                                  +14.2 ps
+setup at SS            +1.8 ps                                  +10.9 ps
 hold at FF             +8.4 ps                                  +10.0 ps
-port skew at SS        24.8 ps                                  12.7 ps
-``aclk`` window, SS    240.7 ps late, 24.9 ps early             269.7 ps late, 20.9 ps early
-``aclk`` window, FF    137.8 ps late, 10.3 ps early             118.5 ps late, 10.4 ps early
+port skew at SS        24.8 ps                                  16.4 ps
+``aclk`` window, SS    240.7 ps late, 24.9 ps early             179.9 ps late, 30.4 ps early
+``aclk`` window, FF    137.8 ps late, 10.3 ps early             128.3 ps late, 11.0 ps early
 scan chain lengths     4,270 to 4,276 flops                     4,285 or 4,286 flops
-scan chain polarity    chain 7 inverted, the others true        chains 3 and 7 true, the others inverted
-scan flops in all      34,179                                   34,282
+scan chain polarity    chain 7 inverted, the others true        chains 0 and 4 inverted, the others true
+scan flops in all      34,179                                   34,286
 =====================  =======================================  ===========================================
 
 The setup, hold and port skew figures are those of the top's sign-off (desna_ce_eco_signoff_7429aec and
-signoff_4bf2862), the port skew at ``clk``. The window of the repaired sources comes from run
-aclk_window_4bf2862 and their chains from run scan_4bf2862. The window is narrower at FF on the late side and
-at SS on the early side. A tester pattern set of release 1.2 must be regenerated for the repaired sources.
+signoff_f7393c6), the port skew at ``clk``. The window of the repaired sources comes from run
+aclk_window_f7393c6 and their chains from run scan_f7393c6. The window is narrower on the late side at both
+corners and wider on the early side. A tester pattern set of release 1.2 must be regenerated for the repaired sources.
 
 Pin order
 ---------
 
-The pin order below is that of the top's database of repair_4bf2862, written by ``make handoff`` (run
-handoff_4bf2862). Against the pin order of release 1.1, every pin keeps its edge and its place in the order,
+The pin order below is that of the top's database of make_signoff_f7393c6, written by ``make handoff`` (run
+handoff_f7393c6). Against the pin order of release 1.1, every pin keeps its edge and its place in the order,
 but the positions moved. The die is 0.72 um narrower, and the AXI ports and the two resets are spread along
 the north edge, one on every 23rd M5 track from x 14.9 to 124.2 um. The signal pins must stay exactly where
 they are, since the block's routing ends on them.

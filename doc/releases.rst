@@ -15,8 +15,11 @@ the core reset (*Desna-CE specification*, "Packet control" and "Merge", and *Des
 port"). For the last of these the core reset now takes four ``clk`` cycles from ``rst_n`` to every ``clk``
 flip-flop instead of three: a spread register follows the synchronizer, so that the AXI ready flags see the
 reset coming from the synchronizer's output while its first stage feeds only its second (*Desna-CE
-specification*, "Clocks, resets and modes"). Both levels were laid out anew from these sources, without an ECO, and
-signed off (partition repair_aea2d82, top repair_4bf2862 with sign-off run signoff_4bf2862). The ECO of release 1.2 (eco/ with
+specification*, "Clocks, resets and modes"). Fields are grouped into packets by their start, and a chain that
+begins a field while it already has one in the packet opened last opens the next packet (*Desna-CE
+specification*, "Packet control"). Both levels were laid out anew from these sources, without an ECO, and
+signed off, both rebuilt from an empty build folder by ``make signoff`` in run make_signoff_f7393c6 (top
+sign-off run signoff_f7393c6). The ECO of release 1.2 (eco/ with
 eco/eco.mk, flow/scripts/eco_drop_cause.tcl, eco_size.tcl, eco_finish.tcl and eco_picture.tcl,
 scripts/eco_cones.py, flow/desna_ce_eco/, designs/desna_ce_eco.json and signoff/desna_ce_eco.toml) is no
 longer needed, stays in the tree outside the build and CI, and runs at commit 696aec9. This state has no tag

@@ -697,6 +697,13 @@ Not covered
 * Unknown values after reset, in earnest. Verilator is two-state, and the four-state Icarus simulation covers it
   (design review 6).
 * Counter saturation at 0xFFFF and the PACKETS wrap, which would take 65,535 events. PARITY_ERRORS reaches 512.
+  DROPS saturating under a long burst of malformed packets is therefore not tried either; the burst of ``faults``
+  has 58.
+* A core reset close to a packet's events. The generator keeps every core reset at least 100 cycles (MARGIN in
+  model/gen_cases.py) from each packet's ready, start, first and last matrix and drop, so the grouping rule's
+  restart at a core reset is tried only far from them.
+* Cases of more than 255 packets. expected.hex gives a matrix's packet index in two hex digits, and the generator
+  does not check the bound; ``faults``, the largest case, has 122 packets.
 * Back-pressure that changes every cycle. ``mat_ready`` follows the cases, which hold it high or low for long
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.
@@ -934,10 +941,9 @@ held by scripts/check_floorplan.tcl.
 Results
 ~~~~~~~
 
-These are the own checks on the databases of the repaired sources: the partition of run repair_aea2d82 and
-the top of run repair_4bf2862, both signed off (*desna_ce routing runs*, signoff_4bf2862). The scan shift of
-the partition ran on repair_aea2d82's netlist, the four-state run on the RTL after the core reset's last
-change, and the other checks on both final databases (run flat_4bf2862).
+These are the own checks of make_signoff_f7393c6 on the databases of the repaired sources, both levels built
+from an empty build folder and signed off (*desna_ce routing runs*, signoff_f7393c6). The four-state run read
+the RTL of a768799 and the other checks both final databases (run flat_f7393c6).
 
 ==================  ==============================================================  ================================
 check               run on                                                          result
@@ -947,18 +953,18 @@ scan, partition     final ce_chain netlist, Icarus                              
 scan, top           final desna_ce netlist with the final partition netlist,        pass: 8 chains of 4,285 or
                     Icarus                                                          4,286 flip-flops, through all
                                                                                     four partitions and the top's
-                                                                                    segment of 821 or 822; 34,282
+                                                                                    segment of 821 or 822; 34,286
                                                                                     scan flops
 xcheck              RTL                                                             pass: every control output is
                                                                                     known from cycle 12 to 3,016
 flat timing         both levels' final netlists and extracted parasitics,           pass: func setup +2.3 ps at SS,
                     propagated clocks, SS and FF, both modes                        hold +8.8 ps at FF; shift setup
-                                                                                    +4,540.6 ps, hold +7.7 ps, every
+                                                                                    +4,537.6 ps, hold +7.7 ps, every
                                                                                     SI pin timed
 budgets             runs/budget_table.csv and the budgets files against the basis   pass: the files are what the
                                                                                     basis gives, and all 2,296
                                                                                     budgeted checks keep at least
-                                                                                    10 ps (least 10.2 ps)
+                                                                                    10 ps (least 10.8 ps)
 SLVT                final netlists                                                  pass: 1.6% in the partition,
                                                                                     0.3% of the top's own cells,
                                                                                     1.4% assembled
@@ -971,8 +977,8 @@ channels            routed top database                                         
 On the first pass's routed top (route_4), flat timing and the top's own sign-off timing disagreed by far on the
 northern partitions' row nets (flat setup -191.2 ps from a first script that dropped the wires into the
 partitions, against -1,127 ps through the partition's timing model); *desna_ce timing views* gives the
-worst paths of each and the explanation. On the databases of repair_4bf2862 both pass: the top's sign-off
-through the views reads setup +14.2 ps and hold +10.0 ps, flat timing +2.3 and +8.8 ps. Flat setup is lower
+worst paths of each and the explanation. On the databases of make_signoff_f7393c6 both pass: the top's
+sign-off through the views reads setup +10.9 ps and hold +10.0 ps, flat timing +2.3 and +8.8 ps. Flat setup is lower
 because its worst path is the partition's own ``u_threshold`` adder, which the top's sign-off times through the
 partition's view.
 

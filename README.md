@@ -16,7 +16,9 @@ instead of by their start, which lost or miscounted packets (ce_noise_combiner),
 request while the register logic was in the core reset (ce_axi_regs and the top's reset registers). For
 the last of these the core reset now takes four `clk` cycles from `rst_n` to every `clk` flip-flop instead
 of three, so that the ready flags see it coming from the synchronizer's output while the synchronizer's first
-stage feeds only its second. Each repair has a bench run that fails on the design before it (*Desna-CE
+stage feeds only its second. Fields are grouped by their start, and a chain that begins a field while it
+already has one in the packet opened last opens the next packet, so a good packet that follows a short one
+within 8 cycles is no longer lost. Each repair has a bench run that fails on the design before it (*Desna-CE
 verification*). Both levels were laid out anew from these sources with the project's flow, without an ECO,
 and both are signed off (below).
 
@@ -30,8 +32,8 @@ State of the layout of the repaired sources:
 
 | level | run | state |
 |---|---|---|
-| `ce_chain` | repair_aea2d82 | SIGNOFF PASS, 28 checks (`--record`), again on f7ef735's sources, since the partition's sign-off also reads the top's RTL; setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
-| `desna_ce` | repair_4bf2862 | SIGNOFF PASS, 29 checks (signoff_4bf2862, `--record`); setup +14.2 ps at SS, hold +10.0 ps at FF, port skew 12.7 ps, on 297.000 x 326.160 um (96,869.5 um²); flat timing and every own check pass |
+| `ce_chain` | repair_aea2d82, rebuilt in make_signoff_f7393c6 | SIGNOFF PASS, 29 checks (inside make_signoff_f7393c6, on the sources of a768799, since the partition's sign-off also reads the top's RTL); setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
+| `desna_ce` | make_signoff_f7393c6 (repair_a768799 rebuilt) | SIGNOFF PASS, 29 checks (signoff_f7393c6, `--record`); setup +10.9 ps at SS, hold +10.0 ps at FF, port skew 16.4 ps, on 297.000 x 326.160 um (96,869.5 um²); flat timing and every own check pass |
 
 The top runs of these sources are recorded in *desna_ce routing runs*, "The repaired RTL". The first five
 did not reach a signed-off database. repair_35ef940 and repair_f8ac896 were stopped on flat timing at the
@@ -42,13 +44,20 @@ reached GDS, but its sign-off failed the crossings check because the synchronize
 ready flags, so the core reset now takes four cycles (f7ef735). repair_f7ef735 stopped in its second ECO round
 when global routing overflowed in the north band, which the AXI inputs' hold buffers filled to 70%. The AXI
 ports and resets are now spread along the north edge (4bf2862), and repair_4bf2862 routed all three ECO rounds
-without overflow, ended at setup +10.9 ps and hold +10.0 ps in the flow, and was signed off.
+without overflow, ended at setup +10.9 ps and hold +10.0 ps in the flow, and was signed off (signoff_4bf2862).
+Its sources still grouped a good packet that began within 8 cycles of a short one into the short one's packet,
+so the combiner was repaired again (a768799) and the top laid out again from synthesis (repair_a768799). That
+run's last ECO round left one inverter input at 323.2 ps against the 320 ps slew limit, and a stage now swaps
+such a driver to a faster threshold voltage in place (caaa6fb). The machine was then laid anew without the
+build cache, and `make signoff` at f7393c6 rebuilt both levels from an empty build folder
+(make_signoff_f7393c6), with repair_aea2d82's and repair_a768799's figures at every stage.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on f8ac896 (run ci_f8ac896) and on
-c908d5f (run ci_c908d5f). On f7ef735's sources, `signoff run --only lock,design,bench,coverage,mutants -j 4`
-(signoff_src_f7ef735, the top's source checks of CI) passed: the benches catch 27 of 30 mutants (2 more proved
+CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on a768799 in 22 minutes (run
+ci_a768799) and on f7393c6 in 20 minutes (run ci_f7393c6). Its sign-off of the top's sources (`signoff run
+--only lock,design,bench,coverage,mutants`) passed: the benches catch 27 of 30 mutants (2 more proved
 equivalent) and the control draw 20 of 20; the main bench alone catches 22, which is below the release bar of
-26. Coverage is 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525).
+26. Coverage is 99.5% of lines (1,133 of 1,139) and
+99.0% of branches (521 of 526).
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
@@ -64,46 +73,50 @@ with the report that called for it:
   flat setup -111.2 ps at `u_chain1` `rst_n` after the route)
 - the core reset's spread register, four cycles from `rst_n` to every flop, with the synchronizer's first
   stage feeding only its second (f7ef735: sign-off of repair_3578ca6, crossings check)
+- a chain that begins again within a packet's 8-cycle span opens the next packet (a768799: a good packet
+  after a short one was lost at the ports of repair_4bf2862's sources)
 
 ## Targets and results
 
 Figures from the partition rest on the fakeram and fakeregfile models, which have a typical view only, and
-are estimates where a path touches a memory. The figures are those of the repaired sources: the partition of
-repair_aea2d82, the top of repair_4bf2862 with its sign-off signoff_4bf2862, and the own checks on both
-levels' final databases (flat_4bf2862).
+are estimates where a path touches a memory. The figures are those of the repaired sources as rebuilt by
+make_signoff_f7393c6: the partition (the figures of repair_aea2d82), the top with its sign-off
+signoff_f7393c6, and the own checks on both levels' final databases (flat_f7393c6).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +2.3 ps; top +14.2 ps; flat +2.3 ps (inside the partition) | repair_aea2d82; signoff_4bf2862; flat_4bf2862 |
+| core clock, setup at SS with 5% OCV | 852.27 ps, WNS >= 0 | partition +2.3 ps; top +10.9 ps; flat +2.3 ps (inside the partition) | make_signoff_f7393c6; signoff_f7393c6; flat_f7393c6 |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | partition +7.7 ps; top +10.0 ps; flat +8.8 ps | as above |
-| skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 12.7, 11.3 and 12.4 ps | repair_aea2d82; signoff_4bf2862 |
-| clock slew | at most 60 ps | partition 44.9 ps; top 43.9 ps | as above |
-| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 10.2 ps (`u_chain2` `nf_level[15]`, hold) | runs/budget_table.rst (flat_4bf2862) |
-| AXI clock | 586.67 MHz, synchronous | `aclk` window 269.7 ps late and 20.9 ps early at SS, 118.5 ps late and 10.4 ps early at FF (*Desna-CE integration notes*) | runs/aclk_window.rst (flat_4bf2862) |
-| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (signoff_4bf2862) |
-| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (signoff_4bf2862) |
-| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` (flat_4bf2862) |
-| partition size | about 26,000 cells (limit 52,000) | 44,252 synthesized, 49,321 routed | repair_aea2d82 |
-| die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 96,869.5 um² (297.000 x 326.160 um) | repair_aea2d82; signoff_4bf2862 |
-| utilization | 54% in the partitions | 54.7% routed | repair_aea2d82 |
-| channels between partitions | at most 12 um | spine 11.880 um, channel 10.800 um | `make check-targets` (flat_4bf2862) |
-| SLVT share | at most 25% of cells | 1.6% in the partition, 0.3% of the top's own cells, 1.4% assembled | `make check-targets` (flat_4bf2862) |
-| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.34%, VSS 1.32% | repair_aea2d82; signoff_4bf2862 |
-| DRC, LVS | no marker | both pass at both levels | repair_aea2d82; signoff_4bf2862 |
-| scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through the top 8 chains of 4,285 or 4,286 flops, 34,282 in all | `make scan-sim-ce_chain` on repair_aea2d82; `make scan-sim-desna_ce` (flat_4bf2862) |
+| skew at port registers | at most 42.6 ps | partition 20.1 ps at SS, 18.4 ps at TT, 17.6 ps at FF; top 16.4, 15.4 and 14.5 ps | make_signoff_f7393c6; signoff_f7393c6 |
+| clock slew | at most 60 ps | partition 44.9 ps; top 39.4 ps | as above |
+| partition port budgets | every budgeted check keeps 10 ps | 2,296 of 2,296, least 10.8 ps (`u_chain3` `smp_valid`, hold) | runs/budget_table.rst (flat_f7393c6) |
+| AXI clock | 586.67 MHz, synchronous | `aclk` window 179.9 ps late and 30.4 ps early at SS, 128.3 ps late and 11.0 ps early at FF (*Desna-CE integration notes*) | runs/aclk_window.rst (flat_f7393c6) |
+| throughput | last matrix within 2,400 cycles of the last field sample | 2,109 cycles | bench run `workload` (signoff_f7393c6) |
+| symbol bus latency | exactly 2 cycles | 2 | bench run `workload` (signoff_f7393c6) |
+| matrix register to south port | at most 4 cycles | 4 (northern chains), 3 (southern) | `make check-targets` (flat_f7393c6) |
+| partition size | about 26,000 cells (limit 52,000) | 44,252 synthesized, 49,321 routed | make_signoff_f7393c6 |
+| die area | partition at most 18,850 um², top at most 97,900 um² | 18,499 um² (131.760 x 140.400 um); top 96,869.5 um² (297.000 x 326.160 um) | make_signoff_f7393c6; signoff_f7393c6 |
+| utilization | 54% in the partitions | 54.7% routed | make_signoff_f7393c6 |
+| channels between partitions | at most 12 um | spine 11.880 um, channel 10.800 um | `make check-targets` (flat_f7393c6) |
+| SLVT share | at most 25% of cells | 1.6% in the partition, 0.3% of the top's own cells, 1.4% assembled | `make check-targets` (flat_f7393c6) |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.30%, VSS 1.32% | make_signoff_f7393c6; signoff_f7393c6 |
+| DRC, LVS | no marker | both pass at both levels | make_signoff_f7393c6; signoff_f7393c6 |
+| scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through the top 8 chains of 4,285 or 4,286 flops, 34,286 in all | `make scan-sim-ce_chain` and `make scan-sim-desna_ce` (flat_f7393c6) |
 | four-state reset | every control output known after reset | pass on the repaired RTL | `make xcheck` |
-| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | repair_aea2d82; signoff_4bf2862 |
-| coverage | 90% of lines and branches | 99.5% of lines (1,129 of 1,135) and 99.0% of branches (520 of 525) at the top; 100% of both in the partition | signoff_4bf2862; repair_aea2d82 |
+| mutants | 26 of 30 | partition 28 of 30; top 27 of 30 with the parity fault bench, 22 by the main bench alone (which binds at a release) | make_signoff_f7393c6; signoff_f7393c6 |
+| coverage | 90% of lines and branches | 99.5% of lines (1,133 of 1,139) and 99.0% of branches (521 of 526) at the top; 100% of both in the partition | signoff_f7393c6; make_signoff_f7393c6 |
 
 The partition does not reach the 10 ps setup margin that its ECO rounds repair to (+2.3 ps, repair_aea2d82),
 and flat timing of the assembled block inherits it. The top's rounds reached it (+10.9 ps in the flow). The
-top's power, 343.9 mW at TT on the workload, rests on the partitions' stated 83.1 mW each and is an estimate.
-Byte-identical rebuilds were shown for release 1.1 and 1.2 (*Repeatability of the flow*); the layouts of the
-repaired sources have not been rebuilt.
+top's power, 343.8 mW at TT on the workload, is an estimate: it rests on the partitions' stated 83.1 mW each,
+where the partition's own sign-off measures 83.4 mW. Byte-identical rebuilds were shown for release
+1.1 and 1.2 (*Repeatability of the flow*). make_signoff_f7393c6 rebuilt the repaired sources on a new machine
+with the figures of the earlier runs at every stage; those runs recorded no hash of their layouts, so the
+rebuild is compared by figures only.
 
 The pictures show the top of the repaired sources (runs/desna_ce_routed.png and runs/desna_ce_placed.png,
-repair_4bf2862), release 1.2's ECO (runs/desna_ce_eco.png) and the partition (runs/ce_chain_placed.png and
-runs/ce_chain_routed.png, repair_aea2d82).
+make_signoff_f7393c6), release 1.2's ECO (runs/desna_ce_eco.png) and the partition (runs/ce_chain_placed.png
+and runs/ce_chain_routed.png, repair_aea2d82, which the rebuild drew again byte for byte).
 
 ## Releases
 
@@ -137,7 +150,8 @@ run --release`). The runs are recorded in *desna_ce routing runs* and *ce_chain 
 
 The partition's ECO stage runs in four rounds on the routed database (`make eco-ce_chain`): a full repair, a
 sizing round, a second full repair and a last sizing round. The top's runs in three (`make eco-desna_ce`): a
-full repair, then two sizing rounds. They repair slew and capacitance to 10% inside the
+full repair, then two sizing rounds, and a last stage swaps any driver that the last reroute left over the
+slew limit to a faster threshold voltage in place. They repair slew and capacitance to 10% inside the
 limits on nets of any pin count, and setup and hold to 10 ps (*Desna-CE physical plan*, "ECO margins"). Each
 top round routes in an OpenROAD session of its own. Unchanged cells stay where they are in every round, so
 legalization moves only new and resized cells, and the rounds reroute the scan-enable nets next to every
@@ -146,8 +160,8 @@ builds met: unchanged flops moved by legalization, and a new cell in the row abo
 the row edge. The restart stays as a guard: when the router meets DRT-1231, the session is started again,
 in up to six sessions, with the named pins' nets and the nets of every cell within 2 um of them unrouted,
 and the log reports each restart. No round of top_598ceb5 needed it; the first round of repair_3578ca6
-routed in its fifth session, after four pins of unchanged flops had lost their access points, and that of
-repair_4bf2862 in its second.
+routed in its fifth session, after four pins of unchanged flops had lost their access points, and those of
+repair_4bf2862, repair_a768799 and make_signoff_f7393c6 in their second.
 
 The partition's port budgets are set per port group from the top's measured share of each path plus 10 ps
 for the spread between builds and 10 ps of margin (*Desna-CE physical plan*, "Port budgets"). The
