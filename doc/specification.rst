@@ -251,13 +251,15 @@ arriving one share them, and the arriving field overwrites repetition 0 of the w
 cycles after it begins.
 
 Fields are grouped into packets by their start, and a packet has at most one field per chain. An ``nf_begin``
-opens a new arriving packet when no packet was opened within the last 8 cycles, or when its chain already has
-a field in the packet opened last, and the 8-cycle span then starts again. Every field joins the packet opened
-most recently, including one opened in the same cycle. A field that begins within 4 cycles of the first fields
-of two packets therefore joins the later one. Because the last cycles of one field and the start of the next
-can overlap across chains, two arriving packets may be present at once. Each has its own 8-cycle ready window and its own failed state, so the fault of one never counts
-against the other. The combiner keeps, for each chain, the packet of its current field, whether that field is
-still being received, and which packet its ready report went to. It acts as follows.
+opens a new arriving packet when no packet was opened within the last 8 cycles, or when its chain already has a
+field in the packet opened last, and the 8-cycle span then starts again. Every field joins the packet opened
+most recently when it begins, including one opened in that same cycle. A field that begins in or after the cycle
+in which a second packet opens therefore joins the second, and one that begins before that cycle stays in the
+first, even when the second opens within 4 cycles of it. Because the last cycles of one field and the start of
+the next can overlap across chains, two arriving packets may be present at once. Each has its own 8-cycle ready
+window and its own failed state, so the fault of one never counts against the other. The combiner keeps, for
+each chain, the packet of its current field, whether that field is still being received, and which packet its
+ready report went to. It acts as follows.
 
 * A packet is ready when all four chains have reported ``nf_ready`` for its fields within 8 cycles of the
   first of those reports, and no chain has reported ``nf_error`` for them. When the 8 cycles pass without all
