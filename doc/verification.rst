@@ -702,8 +702,9 @@ Not covered
 * A core reset close to a packet's events. The generator keeps every core reset at least 100 cycles (MARGIN in
   model/gen_cases.py) from each packet's ready, start, first and last matrix and drop, so the grouping rule's
   restart at a core reset is tried only far from them.
-* Cases of more than 255 packets. expected.hex gives a matrix's packet index in two hex digits, and the generator
-  does not check the bound; ``faults``, the largest case, has 122 packets.
+* Cases of more than 256 packets. expected.hex gives a matrix's packet index in two hex digits, and the generator
+  stops with an error on a wider value in any field of its files rather than write it (model self-check
+  ``test_case_file_widths``); ``faults``, the largest case, has 122 packets.
 * Back-pressure that changes every cycle. ``mat_ready`` follows the cases, which hold it high or low for long
   stretches.
 * Resets shorter than 3 cycles, clocks other than the nominal pair, and ``aclk`` out of phase with ``clk``.

@@ -110,6 +110,15 @@ def lane_words(samples):
 
 # Scenario description
 
+def hex_field(value, digits, what):
+    """value in exactly `digits` hex digits. A wider value would shift every later field of the line, so the
+    files' fixed widths are enforced here: expected.hex gives a packet index two digits, so a case can hold
+    at most 256 packets (indices 0 to 255)."""
+    if not 0 <= value < 16 ** digits:
+        raise ValueError(f"{what} {value} does not fit in {digits} hex digits")
+    return f"{value:0{digits}x}"
+
+
 @dataclass
 class Packet:
     index: int
@@ -580,7 +589,8 @@ class Case:
         directory.mkdir(parents=True, exist_ok=True)
         stimulus = self.stimulus_lines()
 
-        axi = [f"{a.cycle:08x}{a.op:02x}{a.address:02x}{a.data:08x}" for a in self.accesses]
+        axi = [hex_field(a.cycle, 8, "AXI access cycle") + hex_field(a.op, 2, "AXI operation")
+               + hex_field(a.address, 2, "AXI address") + hex_field(a.data, 8, "AXI data") for a in self.accesses]
         axi.append(f"{0:08x}{OP_END:02x}{0:02x}{0:08x}")
 
         expected = []
@@ -589,8 +599,10 @@ class Case:
             if packet.outcome != "done":
                 continue
             for f, word in enumerate(packet.result.matrices):
-                expected.append(f"{packet.index:02x}{f:02x}{word:0128x}")
-            packets.append(f"{packet.index:08x}{packet.last_sample():08x}")
+                expected.append(hex_field(packet.index, 2, "packet index") + hex_field(f, 2, "matrix number")
+                                + hex_field(word, 128, "matrix word"))
+            packets.append(hex_field(packet.index, 8, "packet index")
+                           + hex_field(packet.last_sample(), 8, "last sample cycle"))
 
         summary = [
             len(stimulus),
@@ -607,7 +619,7 @@ class Case:
             "axi.hex": axi,
             "expected.hex": expected,
             "packets.hex": packets,
-            "summary.hex": [f"{value:08x}" for value in summary],
+            "summary.hex": [hex_field(value, 8, "summary value") for value in summary],
         }
         for name, lines in contents.items():
             (directory / name).write_text("".join(line + "\n" for line in lines))

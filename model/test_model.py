@@ -492,6 +492,28 @@ def test_grouping():
     assert grouping_case(*halves).group_fields() == [[0, 0], [1, 1]] and not refused(grouping_case(*halves))
 
 
+def test_case_file_widths():
+    """expected.hex gives a packet index two hex digits: the generator writes index 255 and refuses 256,
+    instead of widening the field and shifting the rest of the line."""
+    assert gen_cases.hex_field(255, 2, "packet index") == "ff"
+    case = gen_cases.Case("widths", 3)
+    packet = case.add_packet(gen_cases.FIRST_FIELD)
+    case.run()
+    assert packet.outcome == "done"
+    with tempfile.TemporaryDirectory() as directory:
+        packet.index = 255
+        case.write_files(Path(directory) / "fits")
+        lines = (Path(directory) / "fits" / "expected.hex").read_text().split()
+        assert len(lines) == 128 and all(len(line) == 132 and line.startswith("ff") for line in lines)
+        packet.index = 256
+        try:
+            case.write_files(Path(directory) / "too_many")
+        except ValueError as error:
+            assert "packet index 256" in str(error)
+        else:
+            raise AssertionError("a packet index of 256 was written")
+
+
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
