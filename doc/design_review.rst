@@ -321,7 +321,8 @@ the case belongs to that configuration alone.
      - A ``--record`` run of ``desna_ce_eco`` is committed before the release run.
      - ECO configuration only: runs/signoff.csv rows ``desna_ce_eco`` from the ``--record`` sign-off of
        eco_7429aec. The tree signs off the design with DROP_CAUSE as ``desna_ce``, whose rows in
-       runs/signoff.csv are those of signoff_f7393c6 (the layout of the sources after release 1.2).
+       runs/signoff.csv are those of signoff_power_e27dc4f (the layout of the sources after release 1.2,
+       with each partition's power at its measured 83.42 mW).
    * - 32
      - CI checks only 1.1's RTL and bench, so the patched design is never tested on a landing, and
        ``design`` fails on a clean checkout until the patch is applied.

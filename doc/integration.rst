@@ -264,11 +264,10 @@ The supply pins are straps on M9 that run the whole height of the die, 15 for ``
 block has M8 straps across the die, M7 straps joining the partitions' M6 supply pins, and the lower grid of
 each level.
 
-Sign-off's power analysis in signoff_f7393c6 gives the block an estimated 343.8 mW at its typical corner. It
-counts each partition at 83.1 mW, the figure that the top's sign-off configuration gives it from an earlier
-partition run, while the partition's own sign-off in make_signoff_f7393c6 measures 83.4 mW. For the slow and
-fast corners there is only an estimate from the flat block, with the timing tool's default switching activity
-(run handoff_compare_f7393c6). The memories' typical power views make 156 mW of each figure.
+Sign-off's power analysis in signoff_power_e27dc4f gives the block an estimated 345.1 mW at its typical corner.
+It counts each partition at 83.42 mW, the figure that the partition's own sign-off in make_signoff_f7393c6
+measures and that the top's sign-off configuration gives it. For the slow and fast corners there is only an
+estimate from the flat block, with the timing tool's default switching activity (run handoff_compare_f7393c6). The memories' typical power views make 156 mW of each figure.
 
 ======  ============  ==========  ======================
 corner  supply (V)    power (mW)  current in VDD and VSS
@@ -283,8 +282,8 @@ in all, counted from the M9 straps. Sign-off feeds every M9 strap along its whol
 sources are named for it, so these shares hold only when the integrator's grid (or its bumps) reaches each of
 the 30 straps along its length and holds it at the nominal supply while the block draws the current above.
 Feeding the straps only at their ends has not been analysed. The partition's sign-off (make_signoff_f7393c6)
-reads VDD 0.534% and VSS 0.506% against its 1%, and the top's (signoff_f7393c6) VDD 1.30% and VSS 1.32% against
-its 2%.
+reads VDD 0.534% and VSS 0.506% against its 1%, and the top's (signoff_power_e27dc4f) VDD 1.31% and VSS 1.32%
+against its 2%.
 
 Layers and keep-outs
 --------------------

@@ -162,3 +162,4 @@ repair_4bf2862,desna_ce from the floorplan with the AXI pins spread along the no
 repair_a768799,desna_ce from synthesis on the sources of a768799 (GDS after the new swap stage; its sign-off cut off by a machine shutdown),10.9,0.0,10.0,0,0,,
 make_signoff_f7393c6,make signoff at f7393c6 in an empty build folder on a new machine (both levels with the figures of repair_aea2d82 and repair_a768799 at every stage; ce_chain SIGNOFF PASS; desna_ce FAIL on the stale record alone),10.9,0.0,10.0,0,0,,
 signoff_f7393c6,signoff run signoff/desna_ce.toml --record on make_signoff_f7393c6's top (SIGNOFF PASS 29 checks),10.9,,10.0,,0,32804,
+signoff_power_e27dc4f,signoff run signoff/desna_ce.toml --record on make_signoff_f7393c6's top with each partition counted at its measured 83.42 mW (SIGNOFF PASS 29 checks; 345.1 mW),10.9,,10.0,,0,32804,

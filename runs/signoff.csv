@@ -23,7 +23,7 @@ desna_ce,exceptions,9
 desna_ce,hold_slack_ns,0.009998
 desna_ce,max_delays_ns,12.5568
 desna_ce,period_ns,0.85227
-desna_ce,power_mw,343.825
+desna_ce,power_mw,345.105
 desna_ce,setup_slack_ns,0.010942
 desna_ce,synth_cells,21869
 desna_ce,timed_endpoints,29366

@@ -60,10 +60,10 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "each reset port passes two flops of its own clock before any register uses it"
 
-# The memories sit inside the partitions, whose own sign-off measures 83.1 mW each (the second ECO round of
-# the run with the reset entry, with the memories at 3 mW for a 1R1W and 2.5 mW for a single-port macro)
+# The memories sit inside the partitions, whose own sign-off measures 83.42 mW each (the routed partition of
+# make_signoff_f7393c6, with the memories at 3 mW for a 1R1W and 2.5 mW for a single-port macro)
 [power]
-macro_mw.ce_chain = 83.1
+macro_mw.ce_chain = 83.42
 
 [[allow]]
 what = "latch"

@@ -33,7 +33,7 @@ State of the layout of the repaired sources:
 | level | run | state |
 |---|---|---|
 | `ce_chain` | repair_aea2d82, rebuilt in make_signoff_f7393c6 | SIGNOFF PASS, 29 checks (inside make_signoff_f7393c6, on the sources of a768799, since the partition's sign-off also reads the top's RTL); setup +2.3 ps at SS, hold +7.7 ps at FF, port skew 20.1 ps, on 131.760 x 140.400 um (18,499 um²) at 54.7% utilization |
-| `desna_ce` | make_signoff_f7393c6 (repair_a768799 rebuilt) | SIGNOFF PASS, 29 checks (signoff_f7393c6, `--record`); setup +10.9 ps at SS, hold +10.0 ps at FF, port skew 16.4 ps, on 297.000 x 326.160 um (96,869.5 um²); flat timing and every own check pass |
+| `desna_ce` | make_signoff_f7393c6 (repair_a768799 rebuilt) | SIGNOFF PASS, 29 checks (signoff_f7393c6, and signoff_power_e27dc4f with each partition's power at its measured 83.42 mW, both `--record`); setup +10.9 ps at SS, hold +10.0 ps at FF, port skew 16.4 ps, on 297.000 x 326.160 um (96,869.5 um²); flat timing and every own check pass |
 
 The top runs of these sources are recorded in *desna_ce routing runs*, "The repaired RTL". The first five
 did not reach a signed-off database. repair_35ef940 and repair_f8ac896 were stopped on flat timing at the
@@ -100,7 +100,7 @@ signoff_f7393c6, and the own checks on both levels' final databases (flat_f7393c
 | utilization | 54% in the partitions | 54.7% routed | make_signoff_f7393c6 |
 | channels between partitions | at most 12 um | spine 11.880 um, channel 10.800 um | `make check-targets` (flat_f7393c6) |
 | SLVT share | at most 25% of cells | 1.6% in the partition, 0.3% of the top's own cells, 1.4% assembled | `make check-targets` (flat_f7393c6) |
-| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.30%, VSS 1.32% | make_signoff_f7393c6; signoff_f7393c6 |
+| static IR drop | 1% partition, 2% top | partition VDD 0.534%, VSS 0.506%; top VDD 1.31%, VSS 1.32% | make_signoff_f7393c6; signoff_power_e27dc4f |
 | DRC, LVS | no marker | both pass at both levels | make_signoff_f7393c6; signoff_f7393c6 |
 | scan | every chain shifts | 8 chains of the partition (6,928 flops, 866 a chain); through the top 8 chains of 4,285 or 4,286 flops, 34,286 in all | `make scan-sim-ce_chain` and `make scan-sim-desna_ce` (flat_f7393c6) |
 | four-state reset | every control output known after reset | pass on the repaired RTL | `make xcheck` |
@@ -109,8 +109,8 @@ signoff_f7393c6, and the own checks on both levels' final databases (flat_f7393c
 
 The partition does not reach the 10 ps setup margin that its ECO rounds repair to (+2.3 ps, repair_aea2d82),
 and flat timing of the assembled block inherits it. The top's rounds reached it (+10.9 ps in the flow). The
-top's power, 343.8 mW at TT on the workload, is an estimate: it rests on the partitions' stated 83.1 mW each,
-where the partition's own sign-off measures 83.4 mW. Byte-identical rebuilds were shown for release
+top's power, 345.1 mW at TT on the workload (signoff_power_e27dc4f), is an estimate: it counts each partition at
+the 83.42 mW that the partition's own sign-off measures, and the memories have typical models only. Byte-identical rebuilds were shown for release
 1.1 and 1.2 (*Repeatability of the flow*). make_signoff_f7393c6 rebuilt the repaired sources on a new machine
 with the figures of the earlier runs at every stage; those runs recorded no hash of their layouts, so the
 rebuild is compared by figures only.
