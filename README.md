@@ -54,7 +54,8 @@ build cache, and `make signoff` at f7393c6 rebuilt both levels from an empty bui
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on a768799 in 22 minutes (run
 ci_a768799), on f7393c6 in 20 minutes (run ci_f7393c6) and on a22dd6e, with this layout's budget table, in 15
-minutes (run ci_a22dd6e). Its sign-off of the top's sources (`signoff run
+minutes (run ci_a22dd6e), and on bc245fa, with the case generator's field check and the partitions' measured
+power, in 22 minutes (run ci_bc245fa). Its sign-off of the top's sources (`signoff run
 --only lock,design,bench,coverage,mutants`) passed: the benches catch 27 of 30 mutants (2 more proved
 equivalent) and the control draw 20 of 20; the main bench alone catches 22, which is below the release bar of
 26. Coverage is 99.5% of lines (1,133 of 1,139) and
