@@ -311,6 +311,10 @@ the reset, and its ``valid`` falls in the last cycle that the clk logic is still
 4, whose four chains start together, then starts in the first cycle after the reset, and a read and a write are
 presented at that ``aclk`` edge. A second reset of 4 cycles ends between two ``aclk`` edges, and the next field
 starts on chains 0 and 1 in the last cycle of the reset and on chains 2 and 3 in the first cycle after it.
+Then the donor's configuration is written again and workload packet 0 is played with ``mat_ready`` high. The
+bench waits for its first matrix at the port and holds ``rst_n`` low for 8 cycles from 40 cycles later, while
+the read-out still flows and the transforms issue a bank read in every cycle. Workload packet 1 follows 100
+cycles after the reset has ended, with the configuration written again.
 
 ==========================================  =================================================================
 checked                                     expected
@@ -321,6 +325,11 @@ read and write in the first cycle after     accepted one ``aclk`` edge later, NO
 packets A and B                             no matrix, nothing counted
 packet C                                    its 128 matrices, PACKETS 1
 field of the second reset                   chains 0 and 1 skip it, so it is dropped: DROPS 1, no matrix
+packet read out through a reset            the matrices taken before the reset acts are its first bins,
+                                            in order, at least one and fewer than 128 (44 in bench runs
+                                            so far); no matrix after them until the next packet's bin 0
+next packet after that reset                its 128 matrices; PACKETS 1, DROPS 0, DROP_CAUSE 0,
+                                            SATURATIONS 0, PARITY_ERRORS 0, STATUS 0 at the end
 counters and configuration                  back to reset values after each reset
 DROP_CAUSE                                  ARRIVAL after the opening dropped packet, 0 after the first
                                             reset, ARRIVAL after the field of the second reset is dropped
@@ -627,6 +636,23 @@ row register gates with their reset tied off                parity fault bench: 
 every gate's reset term removed in ``clock_gate``           parity fault bench: 700 gate cycles closed
 ==========================================================  ==============================================
 
+The read-out reset of the ``core_reset`` phase was added for a one-line fault that every earlier run let
+through: ce_transform without the reset of ``issued``, the flag of a bank read issued in the previous cycle.
+The flag then survives a core reset that comes while a read-out flows, and after the reset the transform
+presents the word of that read as one more bin. Each copy below was a scratch copy, run with the bench of the
+commit that added the phase; neither is committed.
+
+==========================================================  ==============================================
+copy of the RTL                                             ``core_reset`` (every other run was not tried)
+==========================================================  ==============================================
+``issued`` not reset, in all four partitions                fails with 21 errors, from matrix 940: a
+                                                            matrix 12 cycles after the reset's last cycle
+                                                            at the port, taken as the next packet's bin 0
+``issued`` not reset in ``u_chain3`` alone                  fails with 21 errors, from matrix 940: the next
+                                                            packet's matrices take chain 3's extra row, so
+                                                            its rows are one bin late
+==========================================================  ==============================================
+
 Mutants that no test can catch
 ------------------------------
 
@@ -699,9 +725,10 @@ Not covered
 * Counter saturation at 0xFFFF and the PACKETS wrap, which would take 65,535 events. PARITY_ERRORS reaches 512.
   DROPS saturating under a long burst of malformed packets is therefore not tried either; the burst of ``faults``
   has 58.
-* A core reset close to a packet's events. The generator keeps every core reset at least 100 cycles (MARGIN in
-  model/gen_cases.py) from each packet's ready, start, first and last matrix and drop, so the grouping rule's
-  restart at a core reset is tried only far from them.
+* A core reset close to a packet's events, apart from the read-out reset of the ``core_reset`` phase, 40 cycles
+  after the packet's first matrix. The generator keeps every core reset of the cases at least 100 cycles (MARGIN
+  in model/gen_cases.py) from each packet's ready, start, first and last matrix and drop, so the grouping rule's
+  restart at a core reset is tried only far from them, and no case resets a read-out that flows.
 * Cases of more than 256 packets. expected.hex gives a matrix's packet index in two hex digits, and the generator
   stops with an error on a wider value in any field of its files rather than write it (model self-check
   ``test_case_file_widths``); ``faults``, the largest case, has 122 packets.

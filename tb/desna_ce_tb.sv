@@ -879,8 +879,10 @@ module desna_ce_tb;
     if (mat_valid)
       report_error("a matrix beyond the expected ones is waiting at the port");
 
-    if (case_name == "core_reset")
+    if (case_name == "core_reset") begin
       core_reset_phase();
+      readout_reset_phase();
+    end
     if (case_name == "axi_reset")
       axi_reset_phase();
 
@@ -1106,6 +1108,88 @@ module desna_ce_tb;
     expect_read(PACKETS, 32'd0, OKAY);
     expect_read(DROPS, 32'd1, OKAY);
     expect_read(DROP_CAUSE, ARRIVAL, OKAY);
+    expect_read(SATURATIONS, 32'd0, OKAY);
+    expect_read(PARITY_ERRORS, 32'd0, OKAY);
+    expect_read(STATUS, 32'd0, OKAY);
+    if (mat_valid)
+      report_error("a matrix beyond the expected ones is waiting at the port");
+  endtask
+
+  // rst_n in the middle of a read-out that flows with mat_ready high, so that the transforms issue a bank read in
+  // every cycle up to the reset. The matrices taken before the reset acts must be the packet's first bins in
+  // order, and no matrix may follow until the next packet's bin 0: a core reset returns every partition to idle
+  // and empties the merge, so no word that a transform had read for the interrupted packet may leave it. The
+  // reset is placed 40 cycles after the first matrix of the packet is seen at the port.
+  localparam int READOUT_RESET_AFTER = 40;
+  localparam int READOUT_RESET_CYCLES = 8;
+
+  task automatic readout_reset_phase();
+    int base;
+    int shift;
+    int first_field;
+    int rise;
+    int reset_from;
+    int release_at;
+    int next_shift;
+    int next_field;
+    int phase_end;
+    int first_index;
+    int taken;
+
+    base = next_aclk_edge() + 40;
+    shift = base + 400 - donor_start(0);
+    first_field = base + 400;
+    phase_end = first_field + 3072 + MATRIX_BOUND + READOUT_RESET_AFTER + READOUT_RESET_CYCLES + CORE_RESET_LATENCY
+                + 100 + 3072 + DRAIN_CYCLES + 10;
+    extend_stimulus(phase_end);
+    for (int c = 0; c < 4; c++)
+      place_field(0, c, donor_first[0][c] + shift, 3072);
+    first_index = expected_count;
+    expect_packet(0);
+    watchdog_cycle = phase_end + 4000;
+
+    wait_until(base);
+    write_donor_config();
+
+    // The first matrix of the packet is presented with mat_ready high, and the reset follows while the rows
+    // still flow.
+    wait (edge_number >= first_field + 3072);
+    wait (mat_valid);
+    rise = edge_number;
+    if (rise > first_field + 3072 + MATRIX_BOUND)
+      end_run($sformatf("read-out reset: first matrix at %0d, later than the bound", rise));
+    reset_from = rise + READOUT_RESET_AFTER;
+    release_at = reset_from + READOUT_RESET_CYCLES;
+    schedule_core_reset(reset_from, READOUT_RESET_CYCLES);
+
+    // The next packet begins well after the reset, with the donor's configuration written again.
+    next_field = release_at + CORE_RESET_LATENCY + 100;
+    next_shift = next_field - donor_start(1);
+    if (next_field + 3072 + DRAIN_CYCLES > phase_end)
+      end_run($sformatf("read-out reset: the next packet at %0d does not fit the phase", next_field));
+    for (int c = 0; c < 4; c++)
+      place_field(1, c, donor_first[1][c] + next_shift, 3072);
+    $display("note cycle %0d: first matrix at %0d, rst_n low at %0d to %0d in its read-out, next packet from %0d",
+             cycle, rise, reset_from, release_at - 1, next_field);
+
+    // Once the reset has acted, the rest of the interrupted packet is lost.
+    wait (edge_number >= reset_from + CORE_RESET_LATENCY + 2);
+    taken = matrix_count - first_index;
+    if (taken == 0 || taken >= 128)
+      report_error($sformatf("read-out reset: %0d of the packet's 128 matrices taken before the reset acted", taken));
+    $display("note cycle %0d: %0d of the packet's 128 matrices taken before the reset acted", cycle, taken);
+    expected_count = matrix_count;
+    expect_packet(1);
+
+    wait_until(release_at + CORE_RESET_LATENCY + 10);
+    write_donor_config();
+
+    wait (matrix_count >= expected_count);
+    wait (edge_number >= phase_end - 10);
+    wait_aclk();
+    expect_read(PACKETS, 32'd1, OKAY);
+    expect_read(DROPS, 32'd0, OKAY);
+    expect_read(DROP_CAUSE, 32'd0, OKAY);
     expect_read(SATURATIONS, 32'd0, OKAY);
     expect_read(PARITY_ERRORS, 32'd0, OKAY);
     expect_read(STATUS, 32'd0, OKAY);
