@@ -326,8 +326,9 @@ packets A and B                             no matrix, nothing counted
 packet C                                    its 128 matrices, PACKETS 1
 field of the second reset                   chains 0 and 1 skip it, so it is dropped: DROPS 1, no matrix
 packet read out through a reset            the matrices taken before the reset acts are its first bins,
-                                            in order, at least one and fewer than 128 (44 in bench runs
-                                            so far); no matrix after them until the next packet's bin 0
+                                            in order, at least one and fewer than 128 (44 in run
+                                            bench_409728a); no matrix after them until the next
+                                            packet's bin 0
 next packet after that reset                its 128 matrices; PACKETS 1, DROPS 0, DROP_CAUSE 0,
                                             SATURATIONS 0, PARITY_ERRORS 0, STATUS 0 at the end
 counters and configuration                  back to reset values after each reset
@@ -495,37 +496,39 @@ the main bench alone.
 Results
 -------
 
-The bench of the tree was run with ``tb/run_bench.sh`` on a6a9e86 (run bench_a6a9e86); the runs added to
-``faults`` since then pass too. The sign-off figures come from CI's ``signoff run signoff/desna_ce.toml --only
-lock,design,bench,coverage,mutants -j 4`` in a clean clone of f8ac896 with an empty HOME (run ci_f8ac896, all
+The bench of the tree was run with ``tb/run_bench.sh`` on 409728a (run bench_409728a, on a machine that was
+running a CI build beside it). The sign-off figures come from CI's ``signoff run signoff/desna_ce.toml --only
+lock,design,bench,coverage,mutants -j 4`` in a clean clone of 409728a with an empty HOME (run ci_409728a, all
 11 CI steps passed). The coverage and mutant checks count the parity fault bench as well, and the report gives
 the main bench's share alone.
 
 =========================  ====================  ==================================================================
 check                      run                   result
 =========================  ====================  ==================================================================
-bench                      bench_a6a9e86         12 of 12 runs pass, 7.88 s processor time in all (``faults``
-                                                 2.04 s, ``core_reset`` 1.09 s, ``field_overlap`` 1.01 s);
+bench                      bench_409728a         12 of 12 runs pass, 7.83 s processor time in all (``faults``
+                                                 2.73 s, ``core_reset`` 1.17 s, ``field_overlap`` 1.06 s);
                                                  ``matrix_cycles`` 2,109, ``symbol_latency_cycles`` 2
-parity fault bench         bench_a6a9e86         pass, 0.97 s processor time
-design                     ci_f8ac896            pass, 14 of 14 items (12 bench runs)
-bench                      ci_f8ac896            12 of 12 runs and the parity fault bench pass
-line coverage              ci_f8ac896            99.5% (1,130 of 1,136), the same with the main bench alone
-branch coverage            ci_f8ac896            98.9% (521 of 527), the same with the main bench alone
-mutants                    ci_f8ac896            27 of 30 caught (26 needed), 22 of them by the main bench alone, 2
+parity fault bench         bench_409728a         pass, 0.76 s processor time
+design                     ci_409728a            pass, 14 of 14 items (12 bench runs)
+bench                      ci_409728a            12 of 12 runs and the parity fault bench pass
+line coverage              ci_409728a            99.5% (1,133 of 1,139), the same with the main bench alone
+branch coverage            ci_409728a            99.0% (521 of 526), the same with the main bench alone
+mutants                    ci_409728a            27 of 30 caught (26 needed), 22 of them by the main bench alone, 2
                                                  more proved equivalent; the three survivors are listed below
-mutants in control logic   ci_f8ac896            20 of 20 caught (14 needed), the same with the main bench alone
+mutants in control logic   ci_409728a            20 of 20 caught (14 needed), the same with the main bench alone
 =========================  ====================  ==================================================================
 
-The lines and branches not reached are the saturation of the event counters at 0xFFFF (ce_event_counter line 20),
-part of the drop of a packet that still has a field when the packet two after it opens (ce_noise_combiner line
-213), a ready report in the cycle in which its packet's window closes without the packet becoming ready (line 220),
-the saturation of THRESHOLD (line 456) and the test mode bypass of the reset synchronizer (reset_sync, lines 19
-and 29). The parity fault bench catches three mutants that the main bench cannot: the read decode of PARITY_ERRORS, the
-merge's parity compare of chains 0 and 2, and bit 9 of the count stuck at 0. Its clock gate check catches two more:
-the reset term of chain 0's row register gate stuck at 0, and chain 3's copy of the reset for the threshold unit
-stuck high, which also holds the unit's gates closed in reset. Neither changes a port (see below), but each breaks
-the specification's rule that a gate is open while its reset is asserted.
+The branches not reached (coverage/uncovered.txt of ci_409728a) are the saturation of the event counters at 0xFFFF
+(ce_event_counter line 20), part of the drop of a packet that still has a field when the packet two after it opens
+(ce_noise_combiner line 217), a ready report in the cycle in which its packet's window closes without the packet
+becoming ready (line 224), the saturation of THRESHOLD (line 465) and the test mode bypass of the reset
+synchronizer (reset_sync line 18). Of the six lines not reached, the report names ce_event_counter lines 20 and 21
+and ce_noise_combiner lines 217 and 218; the other two were not looked up. The parity fault bench catches three
+mutants that the main bench cannot: the read decode of PARITY_ERRORS, the merge's parity compare of chains 0 and 2,
+and bit 9 of the count stuck at 0. Its clock gate check catches two more: the reset term of chain 0's row register
+gate stuck at 0, and chain 3's copy of the reset for the threshold unit stuck high, which also holds the unit's
+gates closed in reset. Neither changes a port (see below), but each breaks the specification's rule that a gate is
+open while its reset is asserted.
 
 Earlier configurations
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -54,12 +54,17 @@ build cache, and `make signoff` at f7393c6 rebuilt both levels from an empty bui
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed all 11 steps on a768799 in 22 minutes (run
 ci_a768799), on f7393c6 in 20 minutes (run ci_f7393c6) and on a22dd6e, with this layout's budget table, in 15
-minutes (run ci_a22dd6e), and on bc245fa, with the case generator's field check and the partitions' measured
-power, in 22 minutes (run ci_bc245fa). Its sign-off of the top's sources (`signoff run
---only lock,design,bench,coverage,mutants`) passed: the benches catch 27 of 30 mutants (2 more proved
+minutes (run ci_a22dd6e), on bc245fa, with the case generator's field check and the partitions' measured power,
+in 22 minutes (run ci_bc245fa), and on 409728a, whose `core_reset` run also resets a read-out that flows, in 16
+minutes (run ci_409728a). Its sign-off of the top's sources (`signoff run --only
+lock,design,bench,coverage,mutants`) passed in ci_409728a: the benches catch 27 of 30 mutants (2 more proved
 equivalent) and the control draw 20 of 20; the main bench alone catches 22, which is below the release bar of
-26. Coverage is 99.5% of lines (1,133 of 1,139) and
-99.0% of branches (521 of 526).
+26. Coverage is 99.5% of lines (1,133 of 1,139) and 99.0% of branches (521 of 526).
+
+The bench gained that read-out reset (409728a) after the layouts above were signed off, and neither level has
+been signed off again since: the sign-off runs in the table used the bench before it, so their gate-level
+simulations (the gatesim check) have not played the new phase on the netlists. The RTL and the layouts are
+unchanged, and CI's sign-off of the sources runs the new bench at both levels (ci_409728a).
 
 RTL freeze: the RTL was frozen at commit 69fc8c7 (the delay line as a packed array). Changes since, each
 with the report that called for it:
